@@ -495,9 +495,18 @@ module avesta_engine_tb;
   logic acknowledge_previous = 1'b0;
   logic request_previous = 1'b0;
 
+  // From power-up, the reset has acted once a host clock edge has risen with it held. A netlist that starts from
+  // random values sees no falling edge of a reset that is low from time zero, so reg_ack is judged only after that.
+  logic host_reset_acted = 1'b0;
+  always @(posedge host_clk) begin
+    if (host_rst_n === 1'b0) begin
+      host_reset_acted <= 1'b1;
+    end
+  end
+
   always @(negedge host_clk) begin
     if (host_rst_n !== 1'b1) begin
-      if (reg_ack !== 1'b0) begin
+      if (host_reset_acted && reg_ack !== 1'b0) begin
         fail("reg_ack is not low during the host reset");
       end
     end else begin
