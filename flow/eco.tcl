@@ -72,15 +72,20 @@ set before [corner_slacks]
 puts "eco: before\n$before"
 puts "eco: open items [expr {[dict size $items] ? $items : {none}}]"
 
-# Leave the database alone when nothing is open
-if {[dict size $items] == 0} {
+# Leave the database alone when nothing is open, or when the router left so many violations that a rerouted patch
+# would only repeat the detailed route
+set too_dirty [expr {$router_violations > $::env(ECO_MAX_ROUTER_VIOLATIONS)}]
+if {$too_dirty} {
+  puts "eco: $router_violations router violations exceed ECO_MAX_ROUTER_VIOLATIONS $::env(ECO_MAX_ROUTER_VIOLATIONS), no repair"
+}
+if {[dict size $items] == 0 || $too_dirty} {
   file copy -force $build/9_route.odb $build/10_eco.odb
   set handle [open $summary w]
   puts $handle "changed_cells 0"
   puts $handle "rerouted_nets 0"
   puts $handle "before\n$before"
   close $handle
-  puts "eco: nothing to fix, 10_eco.odb is 9_route.odb"
+  puts "eco: [expr {$too_dirty ? {skipped} : {nothing to fix}}], 10_eco.odb is 9_route.odb"
   exit
 }
 

@@ -15,8 +15,9 @@ GRT_SETTINGS := $(KIT_SETTINGS) FAST_LIB DONT_USE MIN_LAYER MAX_LAYER CTS_LAYERS
 	DECAP_TARGET_PF POWER_NET GROUND_NET DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN_PCT
 
 # Detailed route
-# Few router iterations while the global route still overflows, to bound the run time
-export DRT_END_ITERATION := 5
+# Few router iterations while the global route still overflows, to bound the run time: two iterations took an hour
+# on 8 threads in the first full pass (runs/first_full_pass.rst)
+export DRT_END_ITERATION := 1
 DRT_SETTINGS := $(KIT_SETTINGS) MIN_LAYER MAX_LAYER CTS_LAYERS DRT_END_ITERATION
 
 # ECO
@@ -24,8 +25,11 @@ export RCX_RULES := $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 export ECO_MAX_PASSES := 10
 # Each antenna round reruns the router's first passes, too long while the design is congested
 export ECO_ANTENNA_ROUNDS := 0
+# Above this many router violations the routed database is too far from clean for a rerouted patch to mean anything,
+# and the ECO leaves it unchanged
+export ECO_MAX_ROUTER_VIOLATIONS := 5000
 ECO_SETTINGS := $(KIT_SETTINGS) FAST_LIB DONT_USE MIN_LAYER MAX_LAYER CTS_LAYERS ROUTING_ADJUSTMENTS SLEW_MARGIN_PCT \
-	CAP_MARGIN_PCT SETUP_MARGIN_NS HOLD_MARGIN_NS ECO_MAX_PASSES DIODE_CELL ECO_ANTENNA_ROUNDS DRT_END_ITERATION \
+	CAP_MARGIN_PCT SETUP_MARGIN_NS HOLD_MARGIN_NS ECO_MAX_PASSES DIODE_CELL ECO_ANTENNA_ROUNDS ECO_MAX_ROUTER_VIOLATIONS DRT_END_ITERATION \
 	RCX_RULES POWER_NET GROUND_NET
 
 GRT := $(BUILD)/8_grt.odb
