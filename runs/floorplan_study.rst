@@ -1,0 +1,94 @@
+Floorplan study
+===============
+
+The first full pass overflowed by 34,676 at global route and left 292,498 violations after two detailed-route
+iterations (``runs/first_full_pass.rst``). This study looked for the cause in the router's congestion report and tried
+floorplan changes against it, each judged at the congestion stage (``make congestion``: the placed and repaired
+database routed globally with the adjustments of 0.45, 0.35 and 0.1 and five passes) and, for the promising ones, at
+global route after the clock tree. None beat the committed floorplan, which stays. Every run started from the same
+synthesized netlist in its own build folder at 5 threads. The committed flow at 5 threads gave exactly the figures of
+its 8-thread run (20,959 at the congestion stage, -0.065 ns placed), so the thread count does not move these figures.
+
+Where the first pass overflowed
+-------------------------------
+
+Binning ``8_grt.congestion.rpt`` by 100 um showed two hot areas: the west end of the band, over and around the sine
+table (up to 809 a bin), and the band center (up to 1,953 a bin). Splitting the congestion stage's overflow by
+gcell gave 12,155 over macros and 8,804 elsewhere; over the sine table alone 2,721 was upright, where no layer runs
+upright (its LEF blocks met1 to met4 over 96% of its area, and met5 runs east to west).
+
+The nets in the overflowing gcells over the sine table were traced to their pins. Most were buffered nets from
+repair. A typical one::
+
+    net14762 u_map_inductance_even.address[6]$_DFF_P_/D (232,517) wire14770/X (287,976)
+
+The address registers of the two south-west and north-west map macros sit beside their port-0 pins, which the plan's
+orientations (R0 north, MX south) put on the west edges of the west macros, in the corner pockets. The address logic
+that feeds both the even and the odd macro of a map therefore settles at the west end, and its nets to the other
+macros cross the sine table or the map macro beside it.
+
+Variants
+--------
+
+Each variant changed one or two things against the committed floorplan:
+
+* orientation: the north-west map macro in MY and the south-west one in R180, so that the port-0 address and
+  control pins of both macros of a map face the channel between them;
+* side channel: the side macros 60 um off their core edges (``SIDE_CHANNEL_UM``), so that routes between the north
+  and south ends can pass them on met2 and met4;
+* pocket margin: the soft blockages of ``runs/pocket_blockages.rst`` beyond 40 um (committed), 150 um or 5,000 um
+  (none) from the last live pin;
+* routability-driven global placement.
+
+The overflow is the router's total over met1 to met5; the placement density is the one that the placer set
+(GPL-0302 raises it when the blockages leave too little free area).
+
+==========================================  ========  ===========  ==================  =========  ============
+Variant                                     density   congestion   of it over macros   placed     after tree,
+                                                      stage                            WNS (ns)   global route
+==========================================  ========  ===========  ==================  =========  ============
+committed                                   0.70      20,959       12,155              -0.065     35,534
+routability-driven                          0.70      28,654       16,141              -0.258
+side channel                                0.72      31,737       15,612              -0.004
+side channel, routability-driven            0.72      87,203       29,118              -2.421
+side channel, no pocket blockages           0.60      33,587       19,563              +0.003
+orientation                                 0.78      20,422       8,111               -0.008     79,515
+orientation, no pocket blockages            0.60      34,944       21,582              -0.185
+orientation, pocket margin 150 um           0.65      25,604       17,523              -0.015
+orientation, routability-driven             0.78      32,735       14,447              -0.329
+orientation, side channel, no blockages     0.60      35,978       20,005              -0.142     48,961
+orientation, side channel, margin 150 um    0.66      29,702       15,974              -0.120     46,006
+==========================================  ========  ===========  ==================  =========  ============
+
+The last column is the global-route stage of the flow (8 passes, clock tree built). The committed row's figure is
+the second full pass (``runs/second_full_pass.rst``); the first pass gave 34,676 on the same placement with the
+intermediate tree.
+
+What the figures say
+--------------------
+
+* The new orientation removed the crossings that it was meant to remove: over-macro overflow fell from 12,155 to
+  8,111 and the west end went quiet. But the pocket blockages then cover the whole of the west corner pockets, which
+  hold no live pin any more, and the placer packed the band at 0.78. Inserting the clock tree into that band moved
+  cells 285,618 um in all and 152 um at most, and lengthened the wire by 12% (the committed floorplan: 88,446 um and
+  2%). Setup after the tree fell to -3.251 ns, and global route after the tree overflowed by 79,515.
+* Every variant that opens pockets or strips lowers the density but brings the crossings back: cells beside a side
+  macro or in a corner pocket talk to cells on its far side, and the router then crosses the macro. The side channel
+  did not stop that; the router still crossed the conductance sets upright.
+* Routability-driven placement raised the overflow in each floorplan it was tried on. The placer's own estimate
+  counts the macro area as overflowed (59% of its tiles), and its inflation then pushed cells into the pockets.
+* Confining clock nets to met3 and met4 is not a cause. Routing the same tree databases with clock nets allowed on
+  met1 to met5 gave 33,246 against 32,713 on the committed floorplan and 61,700 against 61,910 with the new
+  orientation (five passes).
+
+The congestion is therefore not a placement setting. At 46% starting utilization the band and its pockets must carry
+the wiring of the whole design around macros that take 61% of the core, and the central hot spot lies under the MAC
+engine, whose operand selection gathers 39 sources of 24 bits. Either the wire demand falls (the operand selection,
+the net count after repair) or the routing area around the macros grows; both are open.
+
+What was not tried
+------------------
+
+Larger halos, fences for the host bridge and ``gate_avg`` in the corner pockets, open corner pockets with the new
+orientation, and a change of the MAC engine's operand selection. The table's congestion figures come from five
+router passes and are estimates of the stage's result.
