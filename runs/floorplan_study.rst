@@ -56,6 +56,7 @@ orientation                                 0.78      20,422       8,111        
 orientation, no pocket blockages            0.60      34,944       21,582              -0.185
 orientation, pocket margin 150 um           0.65      25,604       17,523              -0.015
 orientation, routability-driven             0.78      32,735       14,447              -0.329
+orientation, corner pockets open            0.60      33,842       22,401              -0.216
 orientation, side channel, no blockages     0.60      35,978       20,005              -0.142     48,961
 orientation, side channel, margin 150 um    0.66      29,702       15,974              -0.120     46,006
 ==========================================  ========  ===========  ==================  =========  ============
@@ -73,7 +74,9 @@ What the figures say
   cells 285,618 um in all and 152 um at most, and lengthened the wire by 12% (the committed floorplan: 88,446 um and
   2%). Setup after the tree fell to -3.251 ns, and global route after the tree overflowed by 79,515.
 * Every variant that opens pockets or strips lowers the density but brings the crossings back: cells beside a side
-  macro or in a corner pocket talk to cells on its far side, and the router then crosses the macro. The side channel
+  macro or in a corner pocket talk to cells on its far side, and the router then crosses the macro. With only the
+  four corner pockets opened (the side-macro strips still blocked), the overflow over macros rose to 22,401, most of
+  it over the conductance sets and the east map macros. The side channel
   did not stop that; the router still crossed the conductance sets upright.
 * Routability-driven placement raised the overflow in each floorplan it was tried on. The placer's own estimate
   counts the macro area as overflowed (59% of its tiles), and its inflation then pushed cells into the pockets.
@@ -86,9 +89,18 @@ the wiring of the whole design around macros that take 61% of the core, and the 
 engine, whose operand selection gathers 39 sources of 24 bits. Either the wire demand falls (the operand selection,
 the net count after repair) or the routing area around the macros grows; both are open.
 
+Rebuilding the variants
+-----------------------
+
+The variants are settings of the committed flow, off by default: ``make congestion`` with ``MAP_ORIENTATION=channel``
+(orientation), ``SIDE_CHANNEL_UM=60`` (side channel), ``POCKET_MARGIN_UM=150`` or ``5000`` (margin or no
+blockages), ``POCKET_CORNERS=open`` and ``PLACE_ROUTABILITY_DRIVEN=1``, and ``make global-route`` with the same
+settings for the last column. With the defaults the floorplan stage writes the same macro placement as before they
+were added.
+
 What was not tried
 ------------------
 
-Larger halos, fences for the host bridge and ``gate_avg`` in the corner pockets, open corner pockets with the new
-orientation, and a change of the MAC engine's operand selection. The table's congestion figures come from five
+Larger halos, fences for the host bridge and ``gate_avg`` in the corner pockets, and a change of the MAC engine's
+operand selection. The table's congestion figures come from five
 router passes and are estimates of the stage's result.
