@@ -5,7 +5,8 @@ The first full pass overflowed by 34,676 at global route and left 292,498 violat
 iterations (``runs/first_full_pass.rst``). This study looked for the cause in the router's congestion report and tried
 floorplan changes against it, each judged at the congestion stage (``make congestion``: the placed and repaired
 database routed globally with the adjustments of 0.45, 0.35 and 0.1 and five passes) and, for the promising ones, at
-global route after the clock tree. None beat the committed floorplan, which stays. Every run started from the same
+global route after the clock tree. Only a 40 um halo beat the committed floorplan; it has not had a full pass yet, so
+the committed floorplan stays for now. Every run but the area mapping started from the same
 synthesized netlist in its own build folder at 5 threads. The committed flow at 5 threads gave exactly the figures of
 its 8-thread run (20,959 at the congestion stage, -0.065 ns placed), so the thread count does not move these figures.
 
@@ -57,6 +58,9 @@ orientation, no pocket blockages            0.60      34,944       21,582       
 orientation, pocket margin 150 um           0.65      25,604       17,523              -0.015
 orientation, routability-driven             0.78      32,735       14,447              -0.329
 orientation, corner pockets open            0.60      33,842       22,401              -0.216
+halo 40 um                                  0.69      8,973        3,761               -0.073     19,413
+halo 40 um, orientation                     0.77      8,935        1,467               -0.252     32,210
+area mapping (ABC's own script)             0.69      20,296       11,846              -1.124
 orientation, side channel, no blockages     0.60      35,978       20,005              -0.142     48,961
 orientation, side channel, margin 150 um    0.66      29,702       15,974              -0.120     46,006
 ==========================================  ========  ===========  ==================  =========  ============
@@ -67,6 +71,15 @@ intermediate tree.
 
 What the figures say
 --------------------
+
+* A halo of 40 um in place of 20 is the one change that helped. The die grows to 1955.0 x 1564.0 um at the same
+  starting utilization (45.85%), since the halos are not free area, and the band gains routing room beside every
+  macro face. The congestion stage fell from 20,959 to 8,973 and global route after the tree from 35,534 to 19,413.
+  Setup after global-route repair was -1.459 ns (TNS -149.0 ns) and fast hold -0.009 ns. The tree's insertion delay
+  at slow rose to 3.794 ns, over the 3.5 ns target, because the 60 um channel between the south macros is now all
+  halo and the root's cells sit farther from their loads.
+* Fewer cells do not lower the congestion: the area mapping (44,950 cells against 56,225) gave 20,296 at the
+  congestion stage, with placed setup at -1.124 ns.
 
 * The new orientation removed the crossings that it was meant to remove: over-macro overflow fell from 12,155 to
   8,111 and the west end went quiet. But the pocket blockages then cover the whole of the west corner pockets, which
@@ -93,7 +106,7 @@ Rebuilding the variants
 -----------------------
 
 The variants are settings of the committed flow, off by default: ``make congestion`` with ``MAP_ORIENTATION=channel``
-(orientation), ``SIDE_CHANNEL_UM=60`` (side channel), ``POCKET_MARGIN_UM=150`` or ``5000`` (margin or no
+(orientation), ``SIDE_CHANNEL_UM=60`` (side channel), ``HALO_UM=40``, ``ABC_SCRIPT=`` (area mapping), ``POCKET_MARGIN_UM=150`` or ``5000`` (margin or no
 blockages), ``POCKET_CORNERS=open`` and ``PLACE_ROUTABILITY_DRIVEN=1``, and ``make global-route`` with the same
 settings for the last column. With the defaults the floorplan stage writes the same macro placement as before they
 were added.
@@ -101,6 +114,7 @@ were added.
 What was not tried
 ------------------
 
-Larger halos, fences for the host bridge and ``gate_avg`` in the corner pockets, and a change of the MAC engine's
+Halos other than 20 and 40 um (one of 60 um with 120 um channels stopped at pin placement, PPL-0076, not
+analysed), fences for the host bridge and ``gate_avg`` in the corner pockets, and a change of the MAC engine's
 operand selection. The table's congestion figures come from five
 router passes and are estimates of the stage's result.
