@@ -73,8 +73,10 @@ dict for {role inst} $macro_of {
   set master [$inst getMaster]
   set width [expr {[$master getWidth] / double($dbu)}]
   set height [expr {[$master getHeight] / double($dbu)}]
-  if {$role in {west east}} {
+  if {$role in {west east} && $::env(SIDE_CHANNEL_UM) == 0} {
     set blocked [expr {$blocked + ($width + $halo) * ($height + 2 * $halo)}]
+  } elseif {$role in {west east}} {
+    set blocked [expr {$blocked + ($width + 2 * $halo) * ($height + 2 * $halo)}]
   } else {
     set blocked [expr {$blocked + ($width + 2 * $halo) * ($height + $halo)}]
   }
@@ -111,19 +113,29 @@ set middle_y [expr {($core_y0 + $core_y1) / 2}]
 
 # Place macros in a ring around the central band
 # Port 0 of each macro lies on its south and west edges, so the orientations turn those edges toward the band.
+# With SIDE_CHANNEL_UM above zero the side macros stand that far off the west and east core edges, so that nets
+# between the north and south ends of the die can pass them on met2 and met4. The plan keeps them flush (0).
+# MAP_ORIENTATION = channel turns the two west map macros (MY north, R180 south), so that the port-0 address and
+# control pins of both macros of a map face the channel between them. The plan keeps R0 and MX (runs/floorplan_study.rst).
 set channel $::env(CHANNEL_UM)
+set side_channel $::env(SIDE_CHANNEL_UM)
+switch -- $::env(MAP_ORIENTATION) {
+  plan { set map_orients {R0 MX} }
+  channel { set map_orients {MY R180} }
+  default { error "floorplan: MAP_ORIENTATION is plan or channel, not $::env(MAP_ORIENTATION)" }
+}
 set step [expr {$grid / double($dbu)}]
 dict for {role inst} $macro_of {
   set master [$inst getMaster]
   set width [expr {[$master getWidth] / double($dbu)}]
   set height [expr {[$master getHeight] / double($dbu)}]
   switch $role {
-    north_west { set x [expr {$middle_x - $channel / 2.0 - $width}]; set y [expr {$core_y1 - $height}]; set orient R0 }
+    north_west { set x [expr {$middle_x - $channel / 2.0 - $width}]; set y [expr {$core_y1 - $height}]; set orient [lindex $map_orients 0] }
     north_east { set x [expr {$middle_x + $channel / 2.0}]; set y [expr {$core_y1 - $height}]; set orient R0 }
-    south_west { set x [expr {$middle_x - $channel / 2.0 - $width}]; set y $core_y0; set orient MX }
+    south_west { set x [expr {$middle_x - $channel / 2.0 - $width}]; set y $core_y0; set orient [lindex $map_orients 1] }
     south_east { set x [expr {$middle_x + $channel / 2.0}]; set y $core_y0; set orient MX }
-    west { set x $core_x0; set y [expr {$middle_y - $height / 2.0}]; set orient MY }
-    east { set x [expr {$core_x1 - $width}]; set y [expr {$middle_y - $height / 2.0}]; set orient R0 }
+    west { set x [expr {$core_x0 + $side_channel}]; set y [expr {$middle_y - $height / 2.0}]; set orient MY }
+    east { set x [expr {$core_x1 - $side_channel - $width}]; set y [expr {$middle_y - $height / 2.0}]; set orient R0 }
   }
   set x [snap $x $step]
   set y [snap $y $step]

@@ -61,6 +61,10 @@ foreach inst $macros {
       }
     }
     if {$near == $far} continue
+    # A corner pocket lies between a map macro on the north or south core edge and the west or east core edge
+    set corner [expr {$face in {west east} && $far in [list [$core xMin] [$core xMax]] &&
+      ([$box yMax] == [$core yMax] || [$box yMin] == [$core yMin])}]
+    if {$corner && $::env(POCKET_CORNERS) eq "open"} continue
     set across [lsort -integer [list $near $far]]
 
     # Find the live pin farthest from the band end
