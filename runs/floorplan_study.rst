@@ -7,7 +7,7 @@ floorplan changes against it, each judged at the congestion stage (``make conges
 database routed globally with the adjustments of 0.45, 0.35 and 0.1 and five passes) and, for the promising ones, at
 global route after the clock tree. Only a 40 um halo beat the committed floorplan; it has not had a full pass yet, so
 the committed floorplan stays for now. Every run but the area mapping started from the same
-synthesized netlist in its own build folder at 5 threads. The committed flow at 5 threads gave exactly the figures of
+synthesized netlist in its own build folder at 5 threads (3 for the halo and area-mapping runs). The committed flow at 5 threads gave exactly the figures of
 its 8-thread run (20,959 at the congestion stage, -0.065 ns placed), so the thread count does not move these figures.
 
 Where the first pass overflowed
@@ -77,7 +77,9 @@ What the figures say
   macro face. The congestion stage fell from 20,959 to 8,973 and global route after the tree from 35,534 to 19,413.
   Setup after global-route repair was -1.459 ns (TNS -149.0 ns) and fast hold -0.009 ns. The tree's insertion delay
   at slow rose to 3.794 ns, over the 3.5 ns target, because the 60 um channel between the south macros is now all
-  halo and the root's cells sit farther from their loads.
+  halo and the root's cells sit farther from their loads. Its detailed route (3 threads, stopped at the landing)
+  left 238,365 violations after the first iteration, against 339,615 for the committed floorplan, so the route is
+  still far from clean.
 * Fewer cells do not lower the congestion: the area mapping (44,950 cells against 56,225) gave 20,296 at the
   congestion stage, with placed setup at -1.124 ns.
 

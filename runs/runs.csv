@@ -18,3 +18,19 @@ delay_mapping_routability_driven,placement,-0.151,-0.587,0.346,-,-,558918.5
 delay_mapping_timing_driven_kept_buffers,placement,0.072,0.000,0.268,-,-,-
 committed_flow_chains_timing_driven,placement,-0.065,-0.065,0.226,-,-,567365.0
 first_full_pass,detailed route (2 iterations; slack and hold from global route),-1.201,-59.486,0.026,34676,292498,691964.9
+floorplan_committed_5_threads,placement (overflow at the congestion estimate of 5 passes),-0.065,-0.065,0.226,20959,-,567365
+floorplan_routability_driven,placement (overflow at the congestion estimate of 5 passes),-0.258,-0.662,0.348,28654,-,568408
+floorplan_side_channel,placement (overflow at the congestion estimate of 5 passes),-0.004,-0.004,0.338,31737,-,570975
+floorplan_side_channel_routability_driven,placement (overflow at the congestion estimate of 5 passes),-2.421,-98.776,0.248,87203,-,573390
+floorplan_side_channel_no_pockets,placement (overflow at the congestion estimate of 5 passes),0.003,0.000,0.221,33587,-,574229
+floorplan_orientation,placement (overflow at global route after the tree),-0.008,-0.013,0.298,79515,-,557217
+floorplan_orientation_no_pockets,placement (overflow at the congestion estimate of 5 passes),-0.185,-0.519,0.338,34944,-,574841
+floorplan_orientation_margin_150,placement (overflow at the congestion estimate of 5 passes),-0.015,-0.015,0.275,25604,-,568744
+floorplan_orientation_routability_driven,placement (overflow at the congestion estimate of 5 passes),-0.329,-2.693,0.244,32735,-,560042
+floorplan_orientation_corner_pockets_open,placement (overflow at the congestion estimate of 5 passes),-0.216,-0.583,0.214,33842,-,-
+floorplan_orientation_side_channel_no_pockets,placement (overflow at global route after the tree),-0.142,-0.147,0.215,48961,-,574013
+floorplan_orientation_side_channel_margin_150,placement (overflow at global route after the tree),-0.120,-0.240,0.231,46006,-,571412
+floorplan_halo_40,global route after the tree (slack and hold after repair),-1.459,-149.023,-0.009,19413,-,569267
+floorplan_halo_40_orientation,placement (overflow at global route after the tree),-0.252,-0.311,0.300,32210,-,558175
+floorplan_area_mapping,placement (overflow at the congestion estimate of 5 passes),-1.124,-48.305,0.321,20296,-,546025
+second_full_pass,sign-off (2 route iterations; slack and hold from sign-off),-3.464,-516.4,0.014,35534,43659,692932

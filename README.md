@@ -8,16 +8,17 @@ dq flux, reads the flux maps, refreshes the companion and computes the torque. A
 loads the maps and tables while the engine is halted. The block is hardened flat on sky130hd with six SRAM macros,
 under a 15-year long-life timing grade.
 
-![Routed layout of the first full pass](runs/11_final.png)
+![Routed layout of the second full pass](runs/11_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-The design is not signed off. The first pass to GDS routes a floorplan that still overflows at global route, so the
-routed figures are those of a dirty layout ([runs/first_full_pass.rst](runs/first_full_pass.rst)). The RTL is frozen
-at commit `a4cabb2` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+The design is not signed off. The second pass to GDS routes a floorplan that still overflows at global route, so the
+routed figures are those of a dirty layout, and the whole `signoff run` on it ends in SIGNOFF OPEN: every failing
+check stands in `signoff/pending` ([runs/second_full_pass.rst](runs/second_full_pass.rst)). The RTL is frozen at
+commit `a4cabb2` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -31,15 +32,18 @@ at commit `a4cabb2` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 | placed setup, aged slow corner | WNS no worse than -0.64 ns at placement | -0.065 ns, every switch-loop stage positive (stage 4 +0.087 ns) | [runs/delay_mapping.rst](runs/delay_mapping.rst) |
 | placed hold, aged slow corner | not negative | +0.226 ns | [runs/delay_mapping.rst](runs/delay_mapping.rst) |
 | code coverage | lines and branches at 90% or more | 100% and 100%, three listed exclusions | `signoff run --only coverage` |
-| clock skew, aged slow corner | 0.6 ns | 0.528 ns (typical 0.336, fast 0.245), placement parasitics | [runs/first_full_pass.rst](runs/first_full_pass.rst) |
-| clock insertion delay | 3.5 ns | 3.469 ns at slow (typical 1.876, fast 1.293), placement parasitics | [runs/first_full_pass.rst](runs/first_full_pass.rst) |
-| clock-pin slew at typical | 150 ps | 0.138 ns with the committed tree | [runs/clock_tree.rst](runs/clock_tree.rst) |
-| flops behind a clock gate | at least 90% | 97.8% (7,363 of 7,532) | [runs/first_full_pass.rst](runs/first_full_pass.rst) |
-| global-route overflow | none before detailed routing | 34,676 (8,177 at the stock adjustment of 0.2) | [runs/first_full_pass.rst](runs/first_full_pass.rst) |
-| setup at global route, aged slow corner | met | -1.201 ns, TNS -59.5 ns after repair | [runs/first_full_pass.rst](runs/first_full_pass.rst) |
-| hold at global route | met at fast and slow | +0.026 ns fast, +0.194 ns slow | [runs/first_full_pass.rst](runs/first_full_pass.rst) |
-| idle power ratio | at most 15% | 2.8% on an earlier placed database without clock tree (estimate) | [runs/own_checks.rst](runs/own_checks.rst) |
-| sign-off in every mode, IR drop 2%, DRC and LVS | SIGNOFF PASS | not passed: setup -3.107 ns at slow, hold +0.070 ns at fast, 292,498 router violations, 988 antenna nets; DRC, LVS and IR not reached | [runs/first_full_pass.rst](runs/first_full_pass.rst) |
+| clock skew, aged slow corner | 0.6 ns | 0.543 ns at the tree stage (fast 0.272); 1.075 ns on the routed parasitics | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
+| clock insertion delay | 3.5 ns | 3.374 ns at slow at the tree stage; 4.032 ns on the routed parasitics | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
+| clock-pin slew at typical | 150 ps | 230.6 ps on 274 of 7,532 pins after routing (0.202 ns at slow at the tree stage) | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
+| flops behind a clock gate | at least 90% | 97.8% (7,363 of 7,532) | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
+| global-route overflow | none before detailed routing | 35,534 (19,413 with a 40 um halo, not yet in a full pass) | [runs/second_full_pass.rst](runs/second_full_pass.rst), [runs/floorplan_study.rst](runs/floorplan_study.rst) |
+| setup at global route, aged slow corner | met | -1.462 ns, TNS -77.6 ns after repair | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
+| setup after routing, aged slow corner | met | -3.464 ns func, -4.555 ns shift (sign-off, unfinished route) | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
+| hold after routing | met at every corner | +0.114 ns slow, +0.057 ns typical, +0.014 ns fast | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
+| idle power ratio | at most 15% | 8.7% of standard-cell power on the routed database (SRAM views typical only: estimate) | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
+| static IR drop | 2% per rail | 0.101% with the feed at the met5 straps' west and east ends | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
+| gate-level simulation | every run on both netlists | 24 of 24 | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
+| sign-off in every mode, DRC and LVS | SIGNOFF PASS | not passed: 306,182 router violations after two iterations, 43,659 DRC violations, 1,666 shorts in LVS, 997 antenna nets, 2,570 slew pins | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
 
 Timing through the SRAMs rests on their typical-only Liberty view with the grade's derates, so every figure on an
 SRAM path is an estimate.
@@ -48,12 +52,13 @@ SRAM path is an estimate.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- Global routing overflows by 34,676. Cells are packed at the placer's density of 0.70 in the central band, because
-  the pocket blockages leave the placer about two thirds of the free area, and nets that cross the SRAMs find only
-  met5 there. The floorplan has to give the band more room or keep fewer nets crossing the macros before routing can
-  be clean, and until then antenna repair is deferred and detailed routing is cut short.
-- Setup at global route misses by 1.2 ns at the aged slow corner after repair, on paths into `u_gate_avg` and the MAC
-  lanes, which the congestion detours lengthen.
+- Global routing overflows by 35,534, and two detailed-route iterations leave 306,182 violations. A study of
+  fourteen floorplan variants ([runs/floorplan_study.rst](runs/floorplan_study.rst)) found the crossings over the
+  SRAMs and the packed band to be the cause, and only a 40 um halo in place of 20 halved the overflow (19,413 after
+  the tree, at the same starting utilization). It raises the tree's insertion delay to 3.794 ns at slow, and it has
+  not had a full pass. Until the route is clean, antenna repair and the ECO do not run.
+- Setup misses by 3.464 ns at the aged slow corner after routing, on paths that the unfinished route lengthens, and
+  the clock tree misses its skew, insertion and slew targets on the routed parasitics.
 - Three mutants survive. One inverts the low limit of phase c's difference, which shows only when the winding
   voltage less the back-EMF falls below -2^23 while the neutral is saturated negative, and no case reaches that yet.
   Two change no output that the specification defines: the lookup's read-first flag is redone at the next lookup
@@ -87,6 +92,9 @@ the own checks, and fails if any of them fails. It takes several hours. Runs rep
 | clock trunks | met3 or met4 at double width and spacing | `make check-trunks` |
 | scan shift | every chain shifts bit for bit | `make scan-shift` |
 | idle power | idle at most 15% of full load | `make idle-power` |
+
+The sign-off configuration feeds each supply at both ends of every met5 strap, as the plan says; its `[power]`
+list is written by `scripts/power_sources.py`.
 
 Each own check was seen to fail on a broken input ([runs/own_checks.rst](runs/own_checks.rst)), and `make check-demos`
 repeats that for four of them. The design is one
