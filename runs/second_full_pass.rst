@@ -46,7 +46,15 @@ The whole run took about 35 minutes on 8 jobs. Its verdict::
     parasitics; open: crossings, routing, antenna, slack, clocks, electrical; not applicable: frozen, rebuilt,
     levels, faults, record
 
-Equiv, rtl, structure, power, ir and parasitics failed only on their pending rows, which named the first pass's
+After the pending rows were brought up to date, the register port's crossings listed and the supply fed at the met5
+straps' ends, the whole run was made again on the same database (about 35 minutes, 8 jobs)::
+
+    SIGNOFF OPEN avesta_engine (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks,
+    electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``, written by ``signoff run --record``. The table below is from the first run,
+with the second run's results for crossings and ir. In the first run, equiv, rtl, structure, power, ir and
+parasitics failed only on their pending rows, which named the first pass's
 name clash: each passed every other item, and the rows were removed. The gate-level simulation passed all 24 runs
 on the synthesized and the final netlist.
 
@@ -57,10 +65,9 @@ size            pass    56,219 synthesized cells
 gatesim         pass    24 of 24 runs, three random starts and all ones on both netlists
 equiv, rtl      pass    besides the stale rows; compared with ``scan_en`` and ``scan_mode`` at 0
 power           pass    42.59 mW at typical over the workload, 32.05 mW of it in the SRAMs (estimate)
-ir              pass    0.026% with the supply fed over the whole met5 straps; 0.101% (1.825 mV) with the feed
-                        at the straps' west and east ends as the plan says, from a run of ``power,ir`` alone
-crossings       fail    85 crossings in func and 6,178 in shift had no entry; with the entries now in the
-                        configuration a run of ``crossings`` alone passed every item but the stale row
+ir              pass    0.026% with the supply fed over the whole met5 straps; 0.101% (1.825 mV) in the second
+                        run, with the feed at the straps' west and east ends as the plan says
+crossings       pass    in the second run; in the first, 85 crossings in func and 6,178 in shift had no entry
 slack           fail    setup -3.464 ns func (737 of 17,073 endpoints) and -4.555 ns shift at slow; setup
                         +3.693 ns typical and +4.380 ns fast; hold +0.114, +0.057 and +0.014 ns at slow,
                         typical and fast
