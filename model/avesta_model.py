@@ -152,6 +152,8 @@ class SwitchSolver:
         self.saturation = saturation
         self.fault = fault
         self.current = [0, 0, 0]
+        self.neutral_sum = 0
+        self.thevenin_less_emf = [0, 0, 0]
 
     def step(self, fractions, companion, set_words, vdc):
         sat = self.saturation.sat
@@ -173,7 +175,12 @@ class SwitchSolver:
         history = sum(companion.eta[k] * self.current[k] for k in range(3)) >> 5
         if self.fault == "neutral":
             history = 0
-        neutral = sat("vn", weighted + history - companion.en, 24)
+        neutral_sum = weighted + history - companion.en
+        neutral = sat("vn", neutral_sum, 24)
+
+        # Keep the operands of the neutral and difference limits for the generator's checks.
+        self.neutral_sum = neutral_sum
+        self.thevenin_less_emf = [thevenin[k] - companion.e[k] for k in range(3)]
 
         # phase currents and winding voltages
         currents = []
@@ -621,7 +628,8 @@ class Engine:
             "word": word, "machine_set": self.active_step,
         })
         self.trace.append({"step": index, "edge": edge, "currents": currents, "voltages": voltages,
-                           "fractions": fractions})
+                           "fractions": fractions, "neutral_sum": self.solver.neutral_sum,
+                           "thevenin_less_emf": self.solver.thevenin_less_emf})
         self.previous_levels = word.level
         self.switch_count += 1
         return True

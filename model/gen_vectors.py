@@ -616,6 +616,143 @@ def leg_break_case(lanes, common):
     return case
 
 
+BACK_EMF_ANGLE = 0x10AA
+BACK_EMF_EVEN = 87292
+BACK_EMF_SPEED = 0x7FFFFF
+BACK_EMF_LIVE = 90
+BACK_EMF_DRIVE = 16
+BACK_EMF_HOLD = 40
+BACK_EMF_TURN = 20
+FULL_SCALE = 1 << 23
+LEGS_LOW = 0b101010
+LEGS_A_C_HIGH = 0b011001
+LEG_B_HIGH = 0b100110
+
+
+def sine_reads(angle):
+    # Word and fraction of the s, c and double-angle reads of each phase at a constant angle
+    reads = []
+    for theta in (angle, angle - 0x5555, angle + 0x5555):
+        theta &= 0xFFFF
+        cosine = (theta + 0x4000) & 0xFFFF
+        double = (2 * theta + 0x4000) & 0xFFFF
+        reads.append({"s": (theta >> 8, theta & 0xFF), "c": (cosine >> 8, cosine & 0xFF),
+                      "d": (double >> 8, double & 0xFF)})
+    return reads
+
+
+def sine_word(sample, delta):
+    return ((delta & 0xFFFF) << 16) | (sample & 0xFFFF)
+
+
+def even_word(value, fraction):
+    # Solve 2 * 32767 + ((D * fraction) >> 7) = value for D
+    rest = value - 2 * 32767
+    delta = -((-rest * 128) // fraction) if fraction else -1
+    if not 0 <= delta <= 32767 or (delta * fraction) >> 7 != rest:
+        raise SystemExit(f"gen_vectors: back_emf_limit: no sine word gives {value} at fraction {fraction}")
+    return sine_word(32767, delta)
+
+
+# The first table reads c = s in every phase, so the flux grows along psi_d = -psi_q, where the speed term of the
+# back-EMF is at right angles to the reads and adds nothing. The second reads c = -s, which takes the whole speed
+# term of that flux into e.
+def back_emf_tables(angle):
+    build = {}
+    limit = {}
+    for read in sine_reads(angle):
+        word, fraction = read["c"]
+        build[word] = even_word(BACK_EMF_EVEN, fraction)
+        limit[word] = sine_word(32767, 32767)
+        word, fraction = read["s"]
+        build[word] = even_word(BACK_EMF_EVEN, fraction)
+        limit[word] = sine_word(-32768, -32768)
+        word, _ = read["d"]
+        build[word] = sine_word(32767, 0)
+        limit[word] = sine_word(32767, 0)
+    if len(build) != 9:
+        raise SystemExit(f"gen_vectors: back_emf_limit: angle 0x{angle:04x} reads a sine word twice")
+    return ([build.get(index, 0) for index in range(model.SINE_WORDS)],
+            [limit.get(index, 0) for index in range(model.SINE_WORDS)])
+
+
+def back_emf_case(lanes, common):
+    memories = dict(common)
+    memories.update(map_banks(lambda row, column: (0x8000_7FFF, 0x7FFF_7FFF)))
+    build, limit = back_emf_tables(BACK_EMF_ANGLE)
+    memories["sine_table"] = build
+    registers = nominal_registers(R_S=0x1FFFF)
+    plant = (BACK_EMF_ANGLE, BACK_EMF_SPEED, 0xFFFF)
+
+    # Halt two machine steps after the flux, taken through the second table, first gives every phase a back-EMF
+    # beyond sat24.
+    coefficients = model.SineLookup(limit).coefficients(BACK_EMF_ANGLE)
+    steps = machine_steps_for(lanes, 1000)
+    probe = Case("back_emf_limit", "", memories, registers, plant, hold_words(steps * 72 // lanes // 8, LEGS_LOW),
+                 [{"machine_steps": steps}])
+    first = None
+    for row in simulate(probe, lanes).machine_trace:
+        back_emf = [(row["e_d"] * coefficients.c[k] - row["e_q"] * coefficients.s[k]) >> 16 for k in range(3)]
+        if min(back_emf) >= FULL_SCALE:
+            first = halt_steps_for(lanes, row["step"] + 2)
+            break
+    if first is None:
+        raise SystemExit("gen_vectors: back_emf_limit: the flux never carries the back-EMF to full scale")
+
+    segments = [
+        {"machine_steps": first},
+        {"machine_steps": machine_steps_for(lanes, BACK_EMF_LIVE, first=0), "gap": 150,
+         "memories": {"sine_table": limit}},
+    ]
+    case = Case(
+        "back_emf_limit",
+        "The back-EMF is carried to full scale, so that vth - e falls below -2^23 while the neutral voltage is "
+        "saturated low. Every map point holds i_d = +512 A, i_q = -512 A and G = 32767, R_S and the speed word are "
+        "at full scale (W saturates), set 0 is active and the link is 1024 V. At angle 0x10AA the phases read their "
+        "nine sine words at fractions 170, 85 and 255. In the first segment every c and s word gives "
+        f"{BACK_EMF_EVEN} (1.33), the largest value that all three fractions reach, so the three back-EMFs are "
+        "equal, the currents stay near zero and the flux grows with psi_d positive and psi_q negative. Legs a and c "
+        f"are high for the last {BACK_EMF_DRIVE} switch steps before the halt, which leaves positive currents on legs "
+        "a and c and a negative one on leg b. The halt follows machine step {last}, two steps after the first one "
+        "whose flux would give every phase a back-EMF beyond sat24 through the second table. While halted, the c "
+        "words are set to S = D = 32767 and the s words to S = D = -32768, so the same flux gives e = 2^23 - 1 on "
+        "every phase and the neutral saturates low. Each low leg whose current is not negative then has vth - e below "
+        f"-2^23: legs a and c first, and leg b once it has been high for {BACK_EMF_TURN} switch steps from switch "
+        f"step {BACK_EMF_HOLD} after the resume.",
+        memories,
+        registers,
+        plant,
+        [],
+        segments,
+    )
+
+    # Find the halt with the legs low, since the gate words do not move it, then drive the currents.
+    total = sum(segment["machine_steps"] for segment in segments)
+    case.words = hold_words(total * 72 // lanes // 8, LEGS_LOW)
+    halt = simulate(case, lanes).halts[0]["phase_outputs"]
+    words = list(case.words)
+    words[halt - BACK_EMF_DRIVE:halt] = hold_words(BACK_EMF_DRIVE, LEGS_A_C_HIGH)
+    turn = halt + BACK_EMF_HOLD
+    words[turn:turn + BACK_EMF_TURN] = hold_words(BACK_EMF_TURN, LEG_B_HIGH)
+    case.words = words
+
+    # Count the switch steps of each leg that reach the low limit of its difference.
+    engine = simulate(case, lanes)
+    reached = [0, 0, 0]
+    for entry in engine.trace:
+        for k in range(3):
+            if entry["neutral_sum"] < -FULL_SCALE and entry["thevenin_less_emf"][k] < -FULL_SCALE:
+                reached[k] += 1
+    print(f"gen_vectors: back_emf_limit: vth - e below -2^23 with the neutral saturated low on {reached[0]}, "
+          f"{reached[1]} and {reached[2]} switch steps of legs a, b and c")
+    if min(reached) == 0:
+        raise SystemExit("gen_vectors: back_emf_limit: a leg never reaches the low limit of its difference")
+    if engine.saturation.hits["psi_wrap"]:
+        raise SystemExit("gen_vectors: back_emf_limit: the flux wraps")
+    case.summary += f" Switch steps at that limit on legs a, b and c: {reached[0]}, {reached[1]} and {reached[2]}."
+    return case
+
+
 CASE_BUILDERS = (
     workload_case,
     constant_voltage_case,
@@ -626,6 +763,7 @@ CASE_BUILDERS = (
     resume_case,
     leg_settle_case,
     leg_break_case,
+    back_emf_case,
 )
 
 

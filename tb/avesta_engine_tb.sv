@@ -2041,10 +2041,12 @@ module avesta_engine_tb;
     run_case("full_scale", -1, -1);
   endtask
 
-  // A leg resistance switched in while halted under a large current drives the solver voltages to sat24.
+  // A leg resistance switched in while halted under a large current drives the solver voltages to sat24, and a
+  // full-scale back-EMF takes vth - e below the low limit of the saturated neutral.
   task automatic test_leg_break();
     set_watchdog(20000.0);
     run_segments("leg_break", 0);
+    run_segments("back_emf_limit", 0);
   endtask
 
   // Halt the engine and check that it stops at a common boundary.

@@ -25,7 +25,7 @@ commit `a4cabb2` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 | switch step | 8 cycles | 8 cycles | bench `+test=workload` (`FIGURE switch_step_cycles`) |
 | machine step | at most 36 cycles, lanes x cycles at most 72 | 36 cycles at 2 lanes | bench `+test=workload` |
 | function against the reference model | bit exact | 12 of 12 runs pass | `signoff run --only bench` |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 and 19 of 20 | `signoff run --only mutants` |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 | `signoff run --only mutants` |
 | cell count | about 37,000 (estimate) | 56,225 after synthesis at 2 lanes with the delay mapping, 75,951 after placement and repair (44,851 at 2 lanes, 45,411 at 3 and 48,073 at 4 with the earlier area mapping; 61,475 at the first synthesis at 3 lanes) | [runs/delay_mapping.rst](runs/delay_mapping.rst) |
 | starting utilization | 46% | 46.05% | [runs/delay_mapping.rst](runs/delay_mapping.rst) |
 | die aspect | 1.25 to 1 | 1890.6 x 1512.3 um | [runs/delay_mapping.rst](runs/delay_mapping.rst) |
@@ -59,11 +59,11 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   not had a full pass. Until the route is clean, antenna repair and the ECO do not run.
 - Setup misses by 3.464 ns at the aged slow corner after routing, on paths that the unfinished route lengthens, and
   the clock tree misses its skew, insertion and slew targets on the routed parasitics.
-- Three mutants survive. One inverts the low limit of phase c's difference, which shows only when the winding
-  voltage less the back-EMF falls below -2^23 while the neutral is saturated negative, and no case reaches that yet.
-  Two change no output that the specification defines: the lookup's read-first flag is redone at the next lookup
-  before use, and the pending eta is written well before the commit, so an inverted commit enable leaves the bus
-  stable.
+- Two mutants survive, and neither changes an output that the specification defines. The lookup's read-first flag
+  is redone at the next lookup before use, and the pending eta is written well before the commit, so an inverted
+  commit enable leaves the bus stable. The case `back_emf_limit` takes the leg Thevenin voltage less the back-EMF
+  below -2^23 while the neutral is saturated low, on all three phases, and catches the mutant that inverted the low
+  limit of phase c's difference.
 - The locked limits give a planned size of 74,000 cells, twice the requirements' estimate of about 37,000. The
   limit is kept unchanged and the row `limits_cells` records it.
 
