@@ -70,7 +70,8 @@ $(BUILD)/stamps/constraints_%.done: $(BUILD)/stamps/constraints_%.hash
 $(BUILD)/stamps/global.hash: FORCE $(BUILD)/4_scan.odb
 	@$(STAMP) $@ '$(PLACE_SETTINGS)' flow/global_place.tcl $(COMMON) constraints/func.sdc constraints/grade.tcl \
 	  $(BUILD)/4_scan.odb
-$(BUILD)/5_global.odb: $(BUILD)/stamps/global.hash $(BUILD)/stamps/constraints_func.done $(BUILD)/stamps/constraints_shift.done
+# The constraint checks must pass first, but placement reads only func.sdc, which its own stamp covers.
+$(BUILD)/5_global.odb: $(BUILD)/stamps/global.hash | $(BUILD)/stamps/constraints_func.done $(BUILD)/stamps/constraints_shift.done
 	$(RUN) global_place $(OPENROAD) flow/global_place.tcl
 
 # Repair and detailed placement

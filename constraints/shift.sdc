@@ -75,11 +75,9 @@ set_max_delay 12.82 -ignore_clock_latency -from [get_ports {core_rst_n host_rst_
 # The synchronizers take the release, so hold has no meaning on the raw reset.
 set_false_path -hold -from [get_ports {core_rst_n host_rst_n}]
 
-# Clock crossings
-# The register-port request and acknowledgement cross as levels through sync_2ff, with the fields held until the
-# acknowledgement returns, so each path between the clocks is bounded to one core period instead of being timed.
-set_max_delay 12.82 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
-set_max_delay 12.82 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
-# The synchronizers resolve the crossing, so hold between unrelated clocks is not checked.
+# Clock relation
+# The tester drives both clocks in phase from one source at 40 ns, so paths between them are timed as synchronous.
+# Hold between the clocks is not checked, because no scan chain links them and their functional paths are not
+# captured while scan_en is high.
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
