@@ -1,7 +1,7 @@
 # Own layout and clock checks
 
 # Databases
-UTILIZATION_DB ?= $(BUILD)/5_global.odb
+UTILIZATION_DB ?= $(BUILD)/2_floorplan.odb
 CLOCK_TREE_DB ?= $(BUILD)/7_cts.odb
 # Parasitics for the clock tree check, with % for the corner name (for example $(BUILD)/handoff/$(TOP)_%.spef);
 # left empty, the check estimates them from placement
@@ -29,9 +29,27 @@ check-gated-share: $(FINAL_DB)
 	CHECK_DB=$< $(RUN) check_gated_share $(OPENROAD) scripts/check_gated_share.tcl
 
 # Skew and insertion delay, one session a corner
-check-clock-tree: $(foreach corner,$(CORNERS),check-clock-tree-$(corner))
+# Every corner runs even after an earlier one misses, and the target fails at the end if any corner did not pass.
+check-clock-tree: $(CLOCK_TREE_DB)
+	status=0; \
+	for corner in $(CORNERS); do \
+	  rm -f $(BUILD)/logs/check_clock_tree_$$corner.log; \
+	  $(MAKE) --no-print-directory check-clock-tree-$$corner || status=1; \
+	done; \
+	echo "check_clock_tree: corners"; \
+	for corner in $(CORNERS); do \
+	  grep -h '^check_clock_tree: \(PASS\|FAIL\) ' $(BUILD)/logs/check_clock_tree_$$corner.log 2>/dev/null \
+	    | sed "s/^check_clock_tree: /check_clock_tree: $$corner /" \
+	    || echo "check_clock_tree: $$corner FAIL no verdict in $(BUILD)/logs/check_clock_tree_$$corner.log"; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check_clock_tree: FAIL, a corner missed or could not be measured"; exit 1; fi; \
+	echo "check_clock_tree: PASS at $(CORNERS)"
+
+# Count a corner as met only by its PASS line, so that a session that ends early without a verdict fails
 check-clock-tree-%: $(CLOCK_TREE_DB)
+	$(if $(CLOCK_TREE_SPEF),$(if $(findstring %,$(CLOCK_TREE_SPEF)),,$(error CLOCK_TREE_SPEF needs % for the corner name)))
 	CHECK_DB=$< CORNER=$* SPEF=$(subst %,$(CORNER_NAME_$*),$(CLOCK_TREE_SPEF)) $(RUN) check_clock_tree_$* $(OPENROAD) scripts/check_clock_tree.tcl
+	grep -q '^check_clock_tree: PASS ' $(BUILD)/logs/check_clock_tree_$*.log
 
 # Trunk layers and rule on the routed database
 check-trunks: $(TRUNK_DB)

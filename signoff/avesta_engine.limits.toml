@@ -102,3 +102,8 @@ max = 36
 figure = "machine_step_lane_cycles"
 value = "bench_machine_step_cycles * bench_mac_lanes"
 max = 72
+
+[[goal]]
+figure = "die_area_um2"
+min = 4400000
+max = 4680000
