@@ -76,7 +76,7 @@ $(BUILD)/5_global.odb: $(BUILD)/stamps/global.hash | $(BUILD)/stamps/constraints
 
 # Repair and detailed placement
 $(BUILD)/stamps/placed.hash: FORCE $(BUILD)/5_chains.odb
-	@$(STAMP) $@ '$(REPAIR_SETTINGS)' flow/repair.tcl $(COMMON) constraints/func.sdc constraints/grade.tcl $(BUILD)/5_chains.odb
+	@$(STAMP) $@ '$(REPAIR_SETTINGS)' flow/repair.tcl flow/channels.tcl $(COMMON) constraints/func.sdc constraints/grade.tcl $(BUILD)/5_chains.odb
 $(PLACED): $(BUILD)/stamps/placed.hash
 	$(RUN) repair $(OPENROAD) flow/repair.tcl
 
@@ -134,11 +134,14 @@ fourstate:
 	tests/fourstate/run.sh
 
 # Sign-off function checks on the RTL
+BENCH_JOBS ?= $(THREADS)
 bench: views
-	signoff run signoff/avesta_engine.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run signoff/avesta_engine.toml -j $(BENCH_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Continuous integration
-ci: check-model check-vectors fourstate ci-flow bench
+# The flow and the bench run side by side, with six bench jobs beside the flow's eight threads.
+ci: check-model check-vectors fourstate
+	$(MAKE) --no-print-directory -j2 ci-flow bench BENCH_JOBS=6
 
 # Later stages and own checks
 include flow/scan.mk

@@ -122,3 +122,41 @@ Second review of the plan
      - Fixed in the plan. A halt takes effect where a machine step and a switch step end together, the take at the
        halt edge is kept, and a resume continues the step sequence.
      - ``resume``
+
+Review of the revised floorplan
+-------------------------------
+
+The outline and macro arrangement were revised after the second full pass, and the revised floorplan was reviewed in
+the same way. Each finding below names the run or check that covers it and its outcome so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 30
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by and outcome
+   * - F1
+     - With the clock pin mid-south and core-clock logic in the free north-east end, the farthest sink lies about
+       3.2 mm from the pin, and the tree's insertion delay would reach about 3.7 ns against 3.5 ns.
+     - high
+     - Root buffer beside the pin, double-width trunk to the middle of the band where the unit gates stand, a
+       level-by-level budget before the tree is built, and one tree level fewer (no regional buffers).
+     - Budget of 2.97 ns in the plan (Clock tree). Built tree: 3.312 ns insertion and 0.458 ns skew at slow, 0.217 ns
+       skew at fast, on placement parasitics (``runs/two_row_floorplan.rst``). ``make check-clock-tree`` on the
+       routed, extracted database at every corner is still to run.
+   * - F2
+     - The clock root was unbuffered for 436 um of channel, an estimated 0.7 to 0.9 ns of transition at slow.
+     - high
+     - Root clock buffer in the channel beside the ``core_clk`` pin, fenced there, and the first buffer of every
+       other port that enters through a channel beside its pin. Only ``core_clk`` enters through a channel.
+     - ``make check-floorplan`` judges the root buffer within 30 um of the pin once the tree is built. Sign-off's
+       electrical check on the final database is still to run.
+   * - F3
+     - Utilization judged on the placed design misses 46% by 2.9 points, because repair adds cells.
+     - medium
+     - Starting utilization judged on the floorplan database, every instance over the core.
+     - ``make check-utilization``: 46.00% on the floorplan database, and FAIL at 41.71% with the sine table macro
+       removed (``runs/own_checks.rst``). The die, 4.544 mm2, lies in the die_area_um2 goal.

@@ -9,7 +9,9 @@ voltages to the analog-output block. Every machine step (``72 / MAC_LANES`` core
 integrates the dq flux, looks up currents and companion conductances in the flux maps, refreshes the companion model and
 computes the torque. A register port on its own clock loads the maps and tables while the engine is halted.
 
-The block is hardened flat as the level ``avesta_engine``. It holds about 37,000 standard cells and six SRAM macros.
+The block is hardened flat as the level ``avesta_engine``. It holds six SRAM macros and 56,219 standard cells after
+synthesis, with two MAC lanes and the delay mapping (synthesis of the second full pass, ``runs/second_full_pass.rst``).
+The requirements estimated about 37,000 cells.
 
 Clocks and resets
 -----------------
@@ -21,7 +23,10 @@ Clock          Period       Logic
 ``host_clk``   40 ns        host front end of ``host_bridge``, asynchronous to ``core_clk``
 =============  ===========  ===============================================================
 
-In scan shift (mode ``shift``) both clocks run at 40 ns with ``scan_mode`` and ``scan_en`` high.
+In scan shift (mode ``shift``) both clocks run at 40 ns with ``scan_mode`` and ``scan_en`` high. The tester drives
+them in phase from one source, so paths between the two clocks are timed there as synchronous single-cycle paths,
+not bounded as crossings. Hold between them is not checked in that mode, because no scan chain links the two clocks
+and their functional paths are not captured while ``scan_en`` is high.
 
 Each reset is active low, asserted asynchronously and released through a two-stage ``reset_sync`` in its own domain.
 The clocks must run during reset.
@@ -382,31 +387,72 @@ access to that macro is under way. The macros have a typical Liberty view only, 
 Floorplan
 ---------
 
-The die is 1.25 wide to 1 tall. Its core holds the six macros in a ring around the logic. Two 2 KB map macros stand
-along the north edge in R0 and two along the south edge in MX, so that their port-0 pins face the central band. The
-sine table sits at the west end of the band (MY), near the angle input, and the conductance sets at the east end (R0),
-beside the switch solver. The side macros are not turned a quarter, because their met4 supply ring would then run
-parallel to the met5 straps and could not be joined. Their port-0 address, control and clock pins face the band, and
-their data pins lie on the south edge at the band's end. The MAC engine and lookups fill the band between the map rows, the switch solver lies south of them
-toward the east, ``gate_avg`` in the south-west near the gate inputs and the host bridge near the north register pins.
+The die is 1.25 wide to 1 tall. Starting utilization is the area of every instance at the floorplan (standard cells
+counted as their scan twins, taps and the six macros) over the core area, as ``initialize_floorplan -utilization``
+and the sign-off placement figure count it. The outline is sized for 46% on the frozen netlist and judged on the
+floorplan database, before placement and repair (``make check-utilization``). The placed and final figures, which
+include repair and tree buffers, are reported as results.
 
-======================================  ========================  ==============
+======================================  ========================  ===================================================
 Item                                    Figure                    Derivation
-======================================  ========================  ==============
+======================================  ========================  ===================================================
 2 KB macro                              683.1 x 416.5 um          kit LEF
 1 KB macro                              479.8 x 397.5 um          kit LEF
-macros with 20 um halos                 1.78 mm2                  4 x 723.1 x 456.5 + 2 x 519.8 x 437.5 um2
-standard cells at first placement       about 0.50 mm2            37,000 cells
-free core area at 46%                   about 1.09 mm2            0.50 / 0.46
-core                                    about 2.87 mm2            1.78 + 1.09, width 1.25 times the height
-channels between macros                 60 um or more
-======================================  ========================  ==============
+macros                                  1.520 mm2                 4 x 683.1 x 416.54 + 2 x 479.78 x 397.5 um2
+standard cells with scan twins          0.483 mm2                 56,219 synthesized cells
+taps                                    1.64% of the free rows    one 0.46 um tap every 28 um of row
+core at 46%                             4.454 mm2                 (0.483 + 1.520 - 0.0164 x 1.697) / (0.46 - 0.0164)
+core                                    2363.0 x 1885.0 um        1.25:1 die with 10 um margins, snapped to rows
+die                                     2383.3 x 1906.7 um        4.544 mm2
+band between the macro rows             2363.0 x 1011.9 um        core height less two 2 KB macros and halos
+======================================  ========================  ===================================================
 
-Starting utilization is the standard-cell area at the first placement divided by the core area less the macros and
-their halos. Soft placement blockages cover the corner pockets and channel ends that hold no macro pins, found from
-the macro positions, because cells placed there talk across a macro, where only met5 is free. The clock enters in the channel between the south map macros. The power grid uses met1 rails and met4 and
-met5 straps that cross every macro's met4 supply ring, and is fed where the met5 straps meet the west and east edges.
-Signal routing uses met1 to met5.
+The 1.697 mm2 in the core's derivation is the macros with their halos, where no tap stands. These figures come from
+the floorplan stage's log.
+
+The six macros stand in two rows against the north and south core edges, and the logic fills one band across the
+full width, so no net has to cross a macro. The north row holds, from the west core edge, the sine table and the two
+current-map macros, and its east end (about 317 um) is free for the host front end beside the register pins. The
+south row holds, from the east core edge, the conductance sets and the two inductance-map macros, and its west end
+(about 317 um) is free for ``gate_avg`` beside the gate inputs. North macros face their port-0 data pins south and
+south macros north, toward the band. Port-0 address and control pins lie on a macro's west edge in R0, so the two
+macros of a map are mirrored about the channel between them, and the sine table and the conductance sets turn
+theirs toward the next channel rather than the core edge.
+
+=========================  ======  ====  ================================
+Macro                      Row     Turn  Port-0 address pins face
+=========================  ======  ====  ================================
+``u_sine_table``           north   MY    the channel to the east
+``u_map_current_even``     north   MY    the current-map channel
+``u_map_current_odd``      north   R0    the current-map channel
+``u_map_inductance_even``  south   R180  the inductance-map channel
+``u_map_inductance_odd``   south   MX    the inductance-map channel
+``u_switch_sets``          south   MX    the channel to the west
+=========================  ======  ====  ================================
+
+Macros are turned only by mirroring or a half turn, because a quarter turn puts the macro's met4 supply ring parallel
+to the met5 straps. Each macro keeps a 20 um halo under a placement blockage, and each of the four channels is
+100 um wide, so that the address pins of both macros can reach their registers on met2 and met3. A channel is fenced
+to the cells that drive its macros' port-0 pins on the channel side (address and control registers and the memory
+clock gate), placed at those pins, and, in the clock channel, the ``core_clk`` root buffer. During global placement
+the channels are blocked, and the fenced cells are moved to their pins afterwards. The band holds about a fifth of its area in cells, so
+global placement packs the logic into a cluster at its target density of 0.45. At 0.60 the MAC engine's operand
+wiring in the middle of the cluster overflowed global route by 4,468.
+
+Pins go where no macro stands: gate pins on the west edge below the middle of the band and plant pins above it,
+phase pins on the east edge below the middle and torque pins above it, register and host pins on the north edge above
+the free north-east end, and ``core_rst_n``, ``scan_mode``, ``scan_en`` and ``scan_in`` on the south edge below the
+free south-west end. ``core_clk`` enters through the south channel nearest the middle of the die (the inductance-map
+channel), and ``scan_out`` leaves through the other south channel.
+
+The power grid uses met1 rails, met4 straps and met5 straps, which cross every macro's met4 supply ring. The supply is
+fed where the met5 straps meet the west and east die edges, and static IR drop is at most 2% on each rail, with 5 mW
+for each active SRAM. Signal routing uses met1 to met5, and clock nets met3 and met4 only.
+
+This outline replaces a first one of 1890.6 x 1512.3 um, which counted the standard cells against the core less the
+macros and their halos and set the macros in a ring around the logic. By the instance measure that die was 74%
+utilized, and global route overflowed by about 35,000 whatever macro orientation, halo, channel or blockage was tried
+(``runs/floorplan_study.rst``).
 
 Timing budgets
 --------------
@@ -435,20 +481,47 @@ Every port is registered at the block edge, so each budget leaves several nanose
 Clock tree
 ----------
 
-The ``core_clk`` tree is built by construction, so that every flop and SRAM clock pin lies exactly six cells below the
-port. A root buffer beside the port drives the channel between the south map macros up to its mouth. The four unit
-gates stand at the mouth, each copied so that one copy drives at most four branch buffers, and two stage buffers there
-start the memory branch and the branch of the free-running logic. Below them come branch buffers (at most 900 um of
-wire), area buffers (eight loads within 700 um) and regional buffers (twelve loads within 300 um). Each leaf gate is
+The ``core_clk`` tree is built by construction, so that every flop and SRAM clock pin lies exactly five cells below
+the port. A large clock buffer stands beside the port in the inductance-map channel and drives a double-width trunk
+about 1.06 mm long to the middle of the band. The four unit gates stand there, each copied so that one copy drives at
+most six branch buffers, and two stage buffers beside them start the memory branch and the branch of the free-running
+logic. The six drivers stand 120 um apart along the middle of the band, so that the branch nets, which carry the
+trunk rule, do not all leave one spot in the densest part of the band. Branch buffers stand beside their driver and
+reach out across the band (at most 900 um of wire unless a
+buffer drives a single load), and area buffers drive the leaves (sixteen loads within 600 um). Each leaf gate is
 copied so that one copy drives at most ten flops within 90 um, which keeps the clock-pin slew under 150 ps at the
-typical corner, and flops behind no gate take a leaf buffer. Each SRAM gate drives only its macro's ``clk0``, and
-copies of it at regional depth drive the capture register beside the macro.
+typical corner, and flops behind no gate take a leaf buffer. Each SRAM gate drives only its macro's ``clk0`` beside
+the pin, and copies of it at area depth drive the capture register beside the macro.
+
+The budget below is for the longest path, from the port to a flop at the far corner of the free south-west end, about
+1.06 mm of trunk and 2.1 mm across the band. Each level's delay is taken from the tree of the second full pass at the
+aged slow corner, where a level with a comparable load took 0.45 to 0.59 ns, and the branch level is given the
+longer wire of this die.
+
+===================================  ==================================================  ==========
+Level                                Load                                                Delay
+===================================  ==================================================  ==========
+port and its input                   root buffer                                         0.07 ns
+root buffer (``clkbuf_16``)          1.06 mm double-width trunk, six cells               0.50 ns
+unit gate or stage buffer copy       six branch buffers beside it                        0.60 ns
+branch buffer (``clkbuf_16``)        up to 1.2 mm of double-width wire                   0.65 ns
+area buffer (``clkbuf_16``)          sixteen leaves within 600 um                        0.55 ns
+leaf gate copy or leaf buffer        ten flops within 90 um                              0.60 ns
+total                                                                                    2.97 ns
+===================================  ==================================================  ==========
+
+The 0.53 ns left of the 3.5 ns insertion limit covers trimming and the routed parasitics. The tree as built
+measured 3.312 ns of insertion and 0.458 ns of skew at the slow corner after trimming, on placement parasitics
+(``runs/two_row_floorplan.rst``). The tree of the first
+outline had one level more (a regional level between area buffers and leaves), which on this die would have budgeted
+about 3.5 ns, so that level is left out here.
 
 Branches are balanced by cell choice. From the root down, a tree cell whose latest sink arrives early is exchanged
 for a weaker buffer, gate or clock delay cell, as long as that sink stays within the latest arrival and the slew limit
 (0.20 ns at leaves, 0.4 ns on the trunk, at the aged slow corner). Nets from the root to the last buffer before the
-flops carry a non-default rule of double width and double spacing on met3 and met4. The constraints are read again
-once the tree is built, and setup and then hold are repaired at the slow and fast corners.
+flops carry a non-default rule of double width and double spacing on met3 and met4, which is kept through global and
+detailed routing (``make check-trunks``). The constraints are read again once the tree is built, and setup and then
+hold are repaired at the slow and fast corners.
 
 Test
 ----
@@ -462,5 +535,5 @@ shift and capture.
 The RTL carries the scan ports, with ``scan_out`` tied low. Flops become scan flops after the power grid, and the
 chains are stitched after global placement, by location. The ``core_clk`` flops are cut into seven bands of equal count
 from south to north, each taken in a serpentine from west to east, because the ``scan_in`` pins lie at the south-west
-and the ``scan_out`` pins at the south-east. Chain 7 holds the ``host_clk`` flops. The two stages of every synchronizer
+and the ``scan_out`` pins in the eastern south channel. Chain 7 holds the ``host_clk`` flops. The two stages of every synchronizer
 stay next to each other on one chain, so that no chain ends on a first stage.

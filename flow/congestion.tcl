@@ -3,7 +3,7 @@ source flow/common.tcl
 read_db $build/6_placed.odb
 set block [ord::get_db_block]
 set reports $build/reports
-set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock met3-$::env(MAX_LAYER)
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
 
 # Set capacity per layer
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {

@@ -1,5 +1,6 @@
 # Clock tree and timing repair
 source flow/common.tcl
+source flow/channels.tcl
 source flow/corners.tcl
 read_db $build/6_placed.odb
 read_corner_views {slow fast}
@@ -176,16 +177,15 @@ proc clock_input {inst} {
 
 # Build one branch of the tree below a net
 # Each leaf gate on the net is copied so that every copy drives one small group of nearby flops, and flops on the net
-# itself get a leaf buffer per group. Regional buffers drive the leaves, area buffers the regional buffers, and
-# buffers beside the net's driver at the anchor the area buffers, so every leaf lies four cells below the net.
-# A gate behind a memory gate counts as a leaf, and copies of the memory gate, each loaded like a leaf, drive its
-# copies in place of regional buffers, so that its flops lie as deep as the others.
+# itself get a leaf buffer per group. Area buffers drive the leaves, and buffers beside the net's driver at the
+# anchor drive the area buffers, so every leaf lies three cells below the net. A gate behind a memory gate counts as
+# a leaf, and copies of the memory gate, each loaded like a leaf, drive its copies in place of area buffers, so that
+# its flops lie as deep as the others.
 proc build_branch {driver prefix anchor} {
   global env gate_pattern memory_gates dbu
   set net [[output_term $driver] getNet]
   set limit $env(CTS_LEAF_FANOUT)
   set wire [expr {round($env(CTS_LEAF_WIRE_UM) * $dbu)}]
-  set region_wire [expr {round($env(CTS_REGION_WIRE_UM) * $dbu)}]
   set flops {}
   set gates {}
   foreach term [$net getITerms] {
@@ -241,15 +241,16 @@ proc build_branch {driver prefix anchor} {
     incr index
   }
 
-  # Regional, area and branch buffers
-  lappend regions {*}[buffer_level $leaves $env(CTS_BUFFER) $env(CTS_REGION_FANOUT) $region_wire ${prefix}_region]
-  set areas [buffer_level $regions $env(CTS_BUFFER) $env(CTS_AREA_FANOUT) \
+  # Area and branch buffers
+  # Copies of a memory gate stand at area depth beside the area buffers, so that their flops lie as deep as the others.
+  set areas [buffer_level $leaves $env(CTS_BUFFER) $env(CTS_AREA_FANOUT) \
     [expr {round($env(CTS_AREA_WIRE_UM) * $dbu)}] ${prefix}_area]
+  lappend areas {*}$regions
   set branch_wire [expr {round($env(CTS_BRANCH_WIRE_UM) * $dbu)}]
   set branches [buffer_level $areas $env(CTS_BUFFER) $env(CTS_BRANCH_FANOUT) $branch_wire ${prefix}_branch $anchor]
   set drivers [split_cell $driver $branches $env(CTS_DRIVER_FANOUT) $branch_wire 0 [center [$driver getBBox]]]
-  puts [format "cts: %s %d leaves (%d gate copies, %d leaf buffers), %d regional, %d area, %d branch, %d driver cells" \
-    $prefix [llength $leaves] $copies $index [llength $regions] [llength $areas] [llength $branches] [llength $drivers]]
+  puts [format "cts: %s %d leaves (%d gate copies, %d leaf buffers), %d area and memory gate copies, %d branch, %d driver cells" \
+    $prefix [llength $leaves] $copies $index [llength $areas] [llength $branches] [llength $drivers]]
 }
 
 # Sort the clock gates by role
@@ -278,27 +279,33 @@ set unit_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b ge
 puts "cts: [llength $unit_gates] unit gates, [dict size $memory_gates] memory gates"
 if {[llength $unit_gates] == 0} { error "cts: unit gates not found" }
 
-# Find the channel mouth above the clock port
-# The port lies in the channel between the two south macros, so the unit gates stand where it opens into the core.
+# Find the middle of the band
+# The port lies in a south channel, and its root buffer drives the trunk to the middle of the band, where the unit
+# gates stand, so that every branch starts at the same point.
 set halo [expr {round($::env(HALO_UM) * $dbu)}]
-set channel [expr {round($::env(CHANNEL_UM) * $dbu)}]
+set core [$block getCoreArea]
 set root_port [$block findBTerm core_clk]
 lassign [center [$root_port getBBox]] root_x root_y
-set mouth_y $root_y
+set band_low [$core yMin]
+set band_high [$core yMax]
 foreach inst $macros {
   set box [$inst getBBox]
-  if {[$box yMin] - $root_y > $halo || [$box xMin] - $channel > $root_x || [$box xMax] + $channel < $root_x} continue
-  set mouth_y [expr {max($mouth_y, [$box yMax] + $halo)}]
+  if {[$box yMin] == [$core yMin]} { set band_low [expr {max($band_low, [$box yMax] + $halo)}] }
+  if {[$box yMax] == [$core yMax]} { set band_high [expr {min($band_high, [$box yMin] - $halo)}] }
 }
-if {$mouth_y == $root_y} { error "cts: no macro beside the clock port" }
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set mouth_y [expr {($band_low + $band_high) / 2}]
 
-# Place the unit gates in a row at the mouth
+# Place the unit gates in a row at the middle of the band
+# The branch drivers stand apart along the row, so that the branch nets of the trunk rule do not all leave one spot
+# in the densest part of the band.
 set row_height [[[lindex $unit_gates 0] getMaster] getHeight]
-set pitch [expr {[[[lindex $unit_gates 0] getMaster] getWidth] + 4 * $row_height}]
-set gate_y [expr {$mouth_y + 3 * $row_height}]
+set pitch [expr {round($::env(CTS_HUB_PITCH_UM) * $dbu)}]
+set first_x [expr {$middle_x - ([llength $unit_gates] + 1) / 2.0 * $pitch}]
+set gate_y $mouth_y
 set index 0
 foreach gate $unit_gates {
-  place_at $gate [expr {$root_x + ($index - [llength $unit_gates] / 2.0) * $pitch}] $gate_y
+  place_at $gate [expr {$first_x + $index * $pitch}] $gate_y
   incr index
 }
 
@@ -329,7 +336,7 @@ set free_loads {}
 foreach term [$root_net getITerms] {
   if {[$term isInputSignal] && $term ni $unit_clocks && $term ni $memory_clocks} { lappend free_loads $term }
 }
-set stage_x [expr {$root_x + ([llength $unit_gates] / 2.0) * $pitch}]
+set stage_x [expr {$first_x + [llength $unit_gates] * $pitch}]
 set memory_stage [insert_clock_buffer $memory_clocks $::env(CTS_STAGE_BUFFER) clock_memory $stage_x $gate_y]
 set free_stage [insert_clock_buffer $free_loads $::env(CTS_STAGE_BUFFER) clock_free [expr {$stage_x + $pitch}] $gate_y]
 
@@ -341,15 +348,25 @@ foreach driver [concat $unit_gates [list $memory_stage $free_stage]] {
   build_branch $driver $name [list $x [expr {$y + 2 * $row_height}]]
 }
 
-# Drive the channel from a buffer beside the port
-set core [$block getCoreArea]
+# Drive the trunk from a buffer beside the port
+# The buffer joins the channel's fence, so that legalization keeps it at the pin.
 set root_buffer [insert_clock_buffer [$root_net getITerms] $::env(CTS_ROOT_BUFFER) clock_root \
-  $root_x [expr {max($root_y, [$core yMin]) + $row_height}]]
+  $root_x [expr {max($root_y, [$core yMin]) + 2 * $row_height}]]
+set fenced 0
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    if {$root_x > [$box xMin] && $root_x < [$box xMax] && [$box yMin] == [$core yMin]} {
+      [lindex [$region getGroups] 0] addInst $root_buffer
+      incr fenced
+    }
+  }
+}
+if {$fenced != 1} { error "cts: the clock port lies in $fenced channel fences" }
 
 # Build the host clock tree from a buffer beside its port
 set host_port [$block findBTerm host_clk]
 lassign [center [$host_port getBBox]] host_x host_y
-set host_x [expr {min(max($host_x, [$core xMin] + $pitch), [$core xMax] - $pitch)}]
+set host_x [expr {min(max($host_x, [$core xMin] + 8 * $row_height), [$core xMax] - 8 * $row_height)}]
 set host_y [expr {min(max($host_y, [$core yMin] + $row_height), [$core yMax] - $row_height)}]
 set host_buffer [insert_clock_buffer [[$host_port getNet] getITerms] $::env(CTS_ROOT_BUFFER) clock_host_root \
   $host_x $host_y]
@@ -357,8 +374,9 @@ build_branch $host_buffer clock_host [list $host_x [expr {$host_y - 2 * $row_hei
 
 # Legalize the tree
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+clear_channels
 detailed_placement
-set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CTS_LAYERS)
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
 
 # Time the built tree
 # The port budgets move to the mean register arrival once the tree exists, so the constraints are read again.
@@ -568,6 +586,7 @@ for {set round 0} {$round < 3 && [sta::worst_slack_cmd max] < $reserve * 1e-9} {
   repair_timing -setup -setup_margin $reserve -repair_tns $::env(REPAIR_TNS_PCT) -max_passes $::env(REPAIR_MAX_PASSES)
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
+clear_channels
 detailed_placement
 estimate_parasitics -placement
 foreach line [split [corner_slacks] \n] { puts "cts: after repair, func $line" }
@@ -578,6 +597,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach line [split [corner_slacks] \n] { puts "cts: shift $line" }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
+clear_channels
 detailed_placement
 estimate_parasitics -placement
 set shift [corner_slacks]

@@ -4,8 +4,8 @@ read_db $build/8_grt.odb
 set reports $build/reports
 
 # Route on the global guides
-set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CTS_LAYERS)
-detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/9_route.drc.rpt \
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
+detailed_route -output_drc $reports/9_route.drc.rpt \
   -output_guide_coverage $reports/9_route.guide_coverage.csv -save_guide_updates
 
 # Record what the router left

@@ -1,5 +1,6 @@
 # Routed-database ECO
 source flow/common.tcl
+source flow/channels.tcl
 source flow/corners.tcl
 read_db $build/9_route.odb
 read_corner_views {slow fast}
@@ -72,27 +73,22 @@ set before [corner_slacks]
 puts "eco: before\n$before"
 puts "eco: open items [expr {[dict size $items] ? $items : {none}}]"
 
-# Leave the database alone when nothing is open, or when the router left so many violations that a rerouted patch
-# would only repeat the detailed route
-set too_dirty [expr {$router_violations > $::env(ECO_MAX_ROUTER_VIOLATIONS)}]
-if {$too_dirty} {
-  puts "eco: $router_violations router violations exceed ECO_MAX_ROUTER_VIOLATIONS $::env(ECO_MAX_ROUTER_VIOLATIONS), no repair"
-}
-if {[dict size $items] == 0 || $too_dirty} {
+# Leave the database alone when nothing is open
+if {[dict size $items] == 0} {
   file copy -force $build/9_route.odb $build/10_eco.odb
   set handle [open $summary w]
   puts $handle "changed_cells 0"
   puts $handle "rerouted_nets 0"
   puts $handle "before\n$before"
   close $handle
-  puts "eco: [expr {$too_dirty ? {skipped} : {nothing to fix}}], 10_eco.odb is 9_route.odb"
+  puts "eco: nothing to fix, 10_eco.odb is 9_route.odb"
   exit
 }
 
 # Start from the routed guides
 lassign [snapshot] cells_before nets_before
-set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CTS_LAYERS)
-foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
@@ -115,6 +111,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+clear_channels
 detailed_placement -max_displacement {600 600}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -170,7 +167,7 @@ tee -file $reports/10_eco.route.log [list global_route -end_incremental]
 set handle [open $reports/10_eco.route.log]
 set relaxed [llength [regexp -all -inline {GRT-0273[^\n]*} [read $handle]]]
 close $handle
-set route_options [list -droute_end_iter $::env(DRT_END_ITERATION) -save_guide_updates]
+set route_options [list -save_guide_updates]
 detailed_route {*}$route_options -output_drc $reports/10_eco.drc.rpt
 
 # Repair antennas on the new wires

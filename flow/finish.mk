@@ -16,7 +16,8 @@ GDS_SETTINGS := TOP TECH_LEF CELL_LEF SRAM_DIR SRAM_MACROS VIEWS CELL_GDS LAYER_
 export RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 export HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_SETTINGS := $(KIT_SETTINGS) FAST_LIB TYPICAL_LIB RCX_DIR HANDOFF
+HANDOFF_MODES := func shift
+HANDOFF_SETTINGS := $(KIT_SETTINGS) FAST_LIB TYPICAL_LIB RCX_DIR HANDOFF FILL_CELLS
 
 KLAYOUT := klayout -zz -r
 ECO := $(BUILD)/10_eco.odb
@@ -42,7 +43,8 @@ $(GDS): $(BUILD)/stamps/gds.hash
 	$(RUN) gds $(KLAYOUT) flow/gds.py
 
 # Hand-off views
-# Each corner gets its own session, because with several corners loaded the fast model takes the slow delays.
+# Each corner gets its own session, because with several corners loaded the fast model takes the slow delays. To
+# build the views of a copied database without its stages: make handoff BUILD=dir -o dir/11_final.odb -o dir/avesta_engine.gds
 $(BUILD)/stamps/handoff.hash: FORCE $(FINAL) $(GDS)
 	@$(STAMP) $@ '$(HANDOFF_SETTINGS)' flow/handoff.tcl $(COMMON) constraints/func.sdc constraints/shift.sdc \
 	  constraints/grade.tcl $(VIEW_FILES) $(FINAL) $(GDS)
@@ -50,10 +52,15 @@ $(HANDOFF)/done: $(BUILD)/stamps/handoff.hash
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(GDS) $(HANDOFF)/
+	VIEW=physical $(RUN) handoff_physical $(OPENROAD) flow/handoff.tcl
 	for corner in $(HANDOFF_CORNERS); do \
-	  CORNER=$$corner MODE=func $(RUN) handoff_$$corner $(OPENROAD) flow/handoff.tcl; \
+	  VIEW=model CORNER=$$corner $(RUN) handoff_$$corner $(OPENROAD) flow/handoff.tcl; \
 	done
-	CORNER=slow MODE=shift $(RUN) handoff_shift $(OPENROAD) flow/handoff.tcl
+	for mode in $(HANDOFF_MODES); do \
+	  VIEW=sdc MODE=$$mode $(RUN) handoff_sdc_$$mode $(OPENROAD) flow/handoff.tcl; \
+	  VIEW=check_sdc MODE=$$mode $(RUN) handoff_check_sdc_$$mode $(OPENROAD) flow/handoff.tcl; \
+	done
+	VIEW=check_views $(RUN) handoff_check_views $(OPENROAD) flow/handoff.tcl
+	cd $(HANDOFF) && sha256sum $(TOP)* > SHA256SUMS
 	ls -l $(HANDOFF)
 	touch $@
-

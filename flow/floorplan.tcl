@@ -13,14 +13,11 @@ proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
 
-# Find macros by master and role
-set roles {
-  north_west u_map_current_even
-  north_east u_map_current_odd
-  south_west u_map_inductance_even
-  south_east u_map_inductance_odd
-  west u_sine_table
-  east u_switch_sets
+# Find macros by role
+# Each row lists its macros from the core's west edge to its east edge, with the free end left for logic.
+set rows {
+  north {u_sine_table MY u_map_current_even MY u_map_current_odd R0}
+  south {u_map_inductance_even R180 u_map_inductance_odd MX u_switch_sets MX}
 }
 set macro_of {}
 foreach inst [$block getInsts] {
@@ -29,35 +26,38 @@ foreach inst [$block getInsts] {
   if {[lsearch -exact $::env(SRAM_MACROS) [$master getName]] < 0} {
     error "floorplan: unexpected macro [$inst getName] ([$master getName])"
   }
-  set found ""
-  dict for {role wrapper} $roles {
-    if {[regexp "^${wrapper}\\W+u_macro\$" [$inst getName]]} { set found $role }
+  if {![regexp {^(\w+)\W+u_macro$} [$inst getName] -> wrapper]} {
+    error "floorplan: macro [$inst getName] has no wrapper"
   }
-  if {$found eq ""} { error "floorplan: macro [$inst getName] has no place in the plan" }
-  if {[dict exists $macro_of $found]} { error "floorplan: two macros for $found" }
-  dict set macro_of $found $inst
+  if {[dict exists $macro_of $wrapper]} { error "floorplan: two macros in $wrapper" }
+  dict set macro_of $wrapper $inst
 }
-if {[dict size $macro_of] != [dict size $roles]} {
-  error "floorplan: found [dict size $macro_of] of [dict size $roles] macros"
+set planned [concat {*}[lmap {row macros} $rows { dict keys $macros }]]
+if {[lsort [dict keys $macro_of]] ne [lsort $planned]} {
+  error "floorplan: macros [lsort [dict keys $macro_of]], plan $planned"
 }
 
-# Measure standard cells with their scan twins
+# Measure instances with scan twins
 set scan_pairs {dfxtp sdfxtp dfrtp sdfrtp dfstp sdfstp dfrtn sdfrtn}
 set cell_area 0.0
+set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
-  set name [$master getName]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
   foreach {plain scan} $scan_pairs {
-    if {[regsub "__${plain}_" $name "__${scan}_" twin]} {
+    if {[regsub "__${plain}_" [$master getName] "__${scan}_" twin]} {
       set twin_master [[ord::get_db] findMaster $twin]
       if {$twin_master ne "NULL"} { set master $twin_master }
     }
   }
-  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
 }
 
-# Estimate tap area per free area
+# Estimate taps over the rows left free
 set tap_master [[ord::get_db] findMaster $::env(TAP_CELL)]
 foreach library [[ord::get_db] getLibs] {
   if {[set site [$library findSite $::env(SITE)]] ne "NULL"} break
@@ -65,36 +65,29 @@ foreach library [[ord::get_db] getLibs] {
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set tap_fraction [expr {[$tap_master getWidth] / double($dbu) / (2.0 * $::env(TAP_DISTANCE_UM))}]
-
-# Blocked area of macros and halos, which lie flush with the core edge
 set halo $::env(HALO_UM)
 set blocked 0.0
-dict for {role inst} $macro_of {
+dict for {wrapper inst} $macro_of {
   set master [$inst getMaster]
   set width [expr {[$master getWidth] / double($dbu)}]
   set height [expr {[$master getHeight] / double($dbu)}]
-  if {$role in {west east} && $::env(SIDE_CHANNEL_UM) == 0} {
-    set blocked [expr {$blocked + ($width + $halo) * ($height + 2 * $halo)}]
-  } elseif {$role in {west east}} {
-    set blocked [expr {$blocked + ($width + 2 * $halo) * ($height + 2 * $halo)}]
-  } else {
-    set blocked [expr {$blocked + ($width + 2 * $halo) * ($height + $halo)}]
-  }
+  set blocked [expr {$blocked + ($width + 2 * $halo) * ($height + $halo)}]
 }
 
 # Size the core for the utilization target at the die's aspect ratio
-set free [expr {$cell_area / ($::env(UTILIZATION) - $tap_fraction)}]
-set total [expr {$free + $blocked}]
+# Utilization counts every instance over the core, so the taps in the free rows are part of the target.
+set core_area [expr {($cell_area + $macro_area - $tap_fraction * $blocked) / ($::env(UTILIZATION) - $tap_fraction)}]
 set margin_x [snap $::env(DIE_MARGIN_UM) $site_width]
 set margin_y [snap $::env(DIE_MARGIN_UM) $row_height]
 set aspect $::env(ASPECT)
 set extra [expr {2 * ($aspect * $margin_y - $margin_x)}]
-set core_height [expr {(-$extra + sqrt($extra * $extra + 4 * $aspect * $total)) / (2 * $aspect)}]
+set core_height [expr {(-$extra + sqrt($extra * $extra + 4 * $aspect * $core_area)) / (2 * $aspect)}]
 set core_height [snap $core_height $row_height]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set core_width [snap [expr {$aspect * $die_height - 2 * $margin_x}] $site_width]
 set die_width [expr {$core_width + 2 * $margin_x}]
-puts [format "floorplan: cells with scan %.0f um2, blocked %.0f um2, taps %.2f%%" $cell_area $blocked [expr {100 * $tap_fraction}]]
+puts [format "floorplan: cells with scan %.0f um2, macros %.0f um2, blocked with halos %.0f um2, taps %.2f%%" \
+  $cell_area $macro_area $blocked [expr {100 * $tap_fraction}]]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, aspect %.4f" \
   $die_width $die_height $core_width $core_height [expr {$die_width / $die_height}]]
 
@@ -108,71 +101,64 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
-set middle_x [expr {($core_x0 + $core_x1) / 2}]
-set middle_y [expr {($core_y0 + $core_y1) / 2}]
 
-# Place macros in a ring around the central band
-# Port 0 of each macro lies on its south and west edges, so the orientations turn those edges toward the band.
-# With SIDE_CHANNEL_UM above zero the side macros stand that far off the west and east core edges, so that nets
-# between the north and south ends of the die can pass them on met2 and met4. The plan keeps them flush (0).
-# MAP_ORIENTATION = channel turns the two west map macros (MY north, R180 south), so that the port-0 address and
-# control pins of both macros of a map face the channel between them. The plan keeps R0 and MX (runs/floorplan_study.rst).
+# Place the macro rows
+# North macros face their port-0 data pins south and south macros north. Port-0 address and control pins lie on the
+# macro's west edge in R0, so the two macros of a map are mirrored about the channel between them, and the first
+# macro of each row turns them toward the next channel rather than the core edge. The north row starts at the west
+# core edge and the south row ends at the east one.
 set channel $::env(CHANNEL_UM)
-set side_channel $::env(SIDE_CHANNEL_UM)
-switch -- $::env(MAP_ORIENTATION) {
-  plan { set map_orients {R0 MX} }
-  channel { set map_orients {MY R180} }
-  default { error "floorplan: MAP_ORIENTATION is plan or channel, not $::env(MAP_ORIENTATION)" }
-}
 set step [expr {$grid / double($dbu)}]
-dict for {role inst} $macro_of {
-  set master [$inst getMaster]
-  set width [expr {[$master getWidth] / double($dbu)}]
-  set height [expr {[$master getHeight] / double($dbu)}]
-  switch $role {
-    north_west { set x [expr {$middle_x - $channel / 2.0 - $width}]; set y [expr {$core_y1 - $height}]; set orient [lindex $map_orients 0] }
-    north_east { set x [expr {$middle_x + $channel / 2.0}]; set y [expr {$core_y1 - $height}]; set orient R0 }
-    south_west { set x [expr {$middle_x - $channel / 2.0 - $width}]; set y $core_y0; set orient [lindex $map_orients 1] }
-    south_east { set x [expr {$middle_x + $channel / 2.0}]; set y $core_y0; set orient MX }
-    west { set x [expr {$core_x0 + $side_channel}]; set y [expr {$middle_y - $height / 2.0}]; set orient MY }
-    east { set x [expr {$core_x1 - $side_channel - $width}]; set y [expr {$middle_y - $height / 2.0}]; set orient R0 }
+set placed {}
+foreach {row macros} $rows {
+  set widths [lmap {wrapper orient} $macros { expr {[[[dict get $macro_of $wrapper] getMaster] getWidth] / double($dbu)} }]
+  set length [expr {[tcl::mathop::+ {*}$widths] + ([llength $widths] - 1) * $channel}]
+  set x [expr {$row eq "north" ? $core_x0 : $core_x1 - $length}]
+  foreach {wrapper orient} $macros {
+    set inst [dict get $macro_of $wrapper]
+    set master [$inst getMaster]
+    set width [expr {[$master getWidth] / double($dbu)}]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    set y [expr {$row eq "north" ? $core_y1 - $height : $core_y0}]
+    $inst setOrient $orient
+    $inst setLocation [expr {round([snap $x $step] * $dbu)}] [expr {round([snap $y $step] * $dbu)}]
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "floorplan: %-5s %-32s %-4s %.3f %.3f to %.3f %.3f" $row [$inst getName] $orient \
+      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    dict lappend placed $row $inst
+    set x [expr {$x + $width + $channel}]
   }
-  set x [snap $x $step]
-  set y [snap $y $step]
-  $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus FIRM
-  set box [$inst getBBox]
-  puts [format "floorplan: %-10s %-32s %-4s %.3f %.3f to %.3f %.3f" $role [$inst getName] $orient \
-    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
 # Check macros against each other and the core
 set boxes {}
-dict for {role inst} $macro_of {
+dict for {wrapper inst} $macro_of {
   set box [$inst getBBox]
   foreach value [list [$box xMin] [$box yMin]] {
-    if {$value % $grid != 0} { error "floorplan: $role macro off the manufacturing grid" }
+    if {$value % $grid != 0} { error "floorplan: $wrapper macro off the manufacturing grid" }
   }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    error "floorplan: $role macro outside the core"
+    error "floorplan: $wrapper macro outside the core"
   }
-  lappend boxes $role $box
+  lappend boxes $wrapper $box
 }
-foreach {role box} $boxes {
+foreach {wrapper box} $boxes {
   foreach {other other_box} $boxes {
-    if {$role >= $other} continue
+    if {$wrapper >= $other} continue
     set gap_x [expr {max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax])}]
     set gap_y [expr {max([$other_box yMin] - [$box yMax], [$box yMin] - [$other_box yMax])}]
     set gap [expr {max($gap_x, $gap_y) / double($dbu)}]
-    if {$gap <= 0} { error "floorplan: macros $role and $other overlap" }
-    if {$gap < $channel} { error [format "floorplan: channel of %.1f um between %s and %s (at least %g)" $gap $role $other $channel] }
+    if {$gap < $channel - 0.01} { error [format "floorplan: %.1f um between %s and %s (at least %g)" $gap $wrapper $other $channel] }
   }
 }
+set band_low [tcl::mathfunc::max {*}[lmap inst [dict get $placed south] { expr {[[$inst getBBox] yMax] / double($dbu) + $halo} }]]
+set band_high [tcl::mathfunc::min {*}[lmap inst [dict get $placed north] { expr {[[$inst getBBox] yMin] / double($dbu) - $halo} }]]
+puts [format "floorplan: band %.2f to %.2f um, %.2f um tall" $band_low $band_high [expr {$band_high - $band_low}]]
 
 # Keep cells out of the halos, in global placement too
-dict for {role inst} $macro_of {
+dict for {wrapper inst} $macro_of {
   set box [$inst getBBox]
   set keepout [expr {round($halo * $dbu)}]
   odb::dbBlockage_create $block \
@@ -185,31 +171,39 @@ tapcell -distance $::env(TAP_DISTANCE_UM) -tapcell_master $::env(TAP_CELL) \
   -halo_width_x $halo -halo_width_y $halo
 
 # Routing layers
-set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock met3-$::env(MAX_LAYER)
+# Clock nets stay on met3 and met4, where the trunk rule applies.
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
 $block setMinRoutingLayer [[$tech findLayer $::env(MIN_LAYER)] getRoutingLevel]
 $block setMaxRoutingLayer [[$tech findLayer $::env(MAX_LAYER)] getRoutingLevel]
 
-# Edges for pins
+# Find the free row ends and the south channels
 proc span {low high} {
   return [format "%.2f-%.2f" $low $high]
 }
-set west_box [[dict get $macro_of west] getBBox]
-set east_box [[dict get $macro_of east] getBBox]
-set north_box [[dict get $macro_of north_west] getBBox]
-set south_west_box [[dict get $macro_of south_west] getBBox]
-set south_east_box [[dict get $macro_of south_east] getBBox]
-set west_low [expr {[$west_box yMin] / double($dbu) - $halo}]
-set west_high [expr {[$west_box yMax] / double($dbu) + $halo}]
-set east_low [expr {[$east_box yMin] / double($dbu) - $halo}]
-set east_high [expr {[$east_box yMax] / double($dbu) + $halo}]
-set north_end [expr {[$north_box xMin] / double($dbu) - $halo}]
-set south_end [expr {[$south_west_box xMin] / double($dbu) - $halo}]
-set south_start [expr {[$south_east_box xMax] / double($dbu) + $halo}]
-set channel_low [expr {[$south_west_box xMax] / double($dbu) + $halo}]
-set channel_high [expr {[$south_east_box xMin] / double($dbu) - $halo}]
+proc x_range {inst} {
+  set box [$inst getBBox]
+  return [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box xMax] / double($::dbu)}]]
+}
+set north [dict get $placed north]
+set south [dict get $placed south]
+set north_free [expr {[lindex [x_range [lindex $north end]] 1] + $halo}]
+set south_free [expr {[lindex [x_range [lindex $south 0]] 0] - $halo}]
+set south_channels {}
+for {set index 0} {$index < [llength $south] - 1} {incr index} {
+  lappend south_channels [list [expr {[lindex [x_range [lindex $south $index]] 1] + $halo}] \
+    [expr {[lindex [x_range [lindex $south $index+1]] 0] - $halo}]]
+}
+set die_middle [expr {$die_width / 2}]
+set south_channels [lsort -command {apply {{a b} {
+  upvar 1 die_middle middle
+  expr {abs(([lindex $a 0] + [lindex $a 1]) / 2 - $middle) < abs(([lindex $b 0] + [lindex $b 1]) / 2 - $middle) ? -1 : 1}
+}}} $south_channels]
+lassign [lindex $south_channels 0] clock_low clock_high
+lassign [lindex $south_channels end] out_low out_high
+puts [format "floorplan: clock channel %.2f to %.2f um, scan output channel %.2f to %.2f um" $clock_low $clock_high $out_low $out_high]
 
-# Place the core clock mid-south in the channel between the south macros
-set clock_x [snap $middle_x 0.46]
+# Place the core clock in the south channel nearest the middle
+set clock_x [snap [expr {($clock_low + $clock_high) / 2}] 0.46]
 place_pin -pin_name core_clk -layer met2 -location [list $clock_x 0] -pin_size {0.28 2.0} -force_to_die_boundary
 
 # Pin regions by edge
@@ -223,14 +217,16 @@ proc ports_like {patterns} {
   if {$names eq ""} { error "floorplan: no port matches $patterns" }
   return $names
 }
-set_io_pin_constraint -pin_names [ports_like {gate_*}] -region left:[span $core_y0 $west_low]
-set_io_pin_constraint -pin_names [ports_like {plant_*}] -region left:[span $west_high $core_y1]
-set_io_pin_constraint -pin_names [ports_like {phase_*}] -region right:[span $core_y0 $east_low]
-set_io_pin_constraint -pin_names [ports_like {torque_*}] -region right:[span $east_high $core_y1]
-set_io_pin_constraint -pin_names [ports_like {reg_* host_clk host_rst_n}] -region top:[span $core_x0 $north_end]
-set_io_pin_constraint -pin_names [ports_like {core_rst_n scan_mode scan_en}] -region bottom:[span $channel_low $channel_high]
-set_io_pin_constraint -pin_names [ports_like {scan_in*}] -region bottom:[span $core_x0 $south_end]
-set_io_pin_constraint -pin_names [ports_like {scan_out*}] -region bottom:[span $south_start $core_x1]
+set band_middle [expr {($band_low + $band_high) / 2}]
+set west_high [expr {[lindex [lmap inst $north { expr {[[$inst getBBox] yMin] / double($dbu)} }] 0] - $halo}]
+set east_low [expr {[[[lindex $south end] getBBox] yMax] / double($dbu) + $halo}]
+set_io_pin_constraint -pin_names [ports_like {gate_*}] -region left:[span $core_y0 $band_middle]
+set_io_pin_constraint -pin_names [ports_like {plant_*}] -region left:[span $band_middle $west_high]
+set_io_pin_constraint -pin_names [ports_like {phase_*}] -region right:[span $east_low $band_middle]
+set_io_pin_constraint -pin_names [ports_like {torque_*}] -region right:[span $band_middle $core_y1]
+set_io_pin_constraint -pin_names [ports_like {reg_* host_clk host_rst_n}] -region top:[span $north_free $core_x1]
+set_io_pin_constraint -pin_names [ports_like {core_rst_n scan_mode scan_en scan_in*}] -region bottom:[span $core_x0 $south_free]
+set_io_pin_constraint -pin_names [ports_like {scan_out*}] -region bottom:[span $out_low $out_high]
 place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
 
 # Save

@@ -1,5 +1,6 @@
 # Global route
 source flow/common.tcl
+source flow/channels.tcl
 source flow/corners.tcl
 read_db $build/7_cts.odb
 read_corner_views {slow fast}
@@ -29,8 +30,8 @@ proc final_overflow {log} {
 }
 
 # Set layers and capacity
-set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CTS_LAYERS)
-foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -38,21 +39,20 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 set trunk_nets [lmap net [$block getNets] { if {[$net getNonDefaultRule] eq "NULL"} continue; set net }]
 if {[llength $trunk_nets] == 0} { error "global_route: no net carries the clock trunk rule" }
 
-# Route the trunks globally without their rule
-# Under congestion the global router relaxes the rule on a few nets at a time and restarts its passes, which took over
-# half an hour here. The trunks are routed globally at the default width instead, and the detailed router, which
-# reads the rule again, draws them at double width and spacing.
-set trunk_rules {}
-foreach net $trunk_nets {
-  dict set trunk_rules [$net getName] [$net getNonDefaultRule]
-  $net setNonDefaultRule NULL
-}
-
 # Route
 # Congestion is allowed here so that the overflow is reported and checked below instead of stopping the router.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 tee -file $reports/8_grt.route.log [list global_route -allow_congestion -verbose \
   -congestion_iterations $::env(GRT_ITERATIONS) -congestion_report_file $reports/8_grt.congestion.rpt]
+
+# Draw the congestion map
+# It is drawn before the overflow is judged, so that a failing route leaves its picture.
+set options {}
+foreach control {Rows/unithd Tracks/Pref {Tracks/Non Pref} Nets/Power Nets/Ground Layers/met4 Layers/met5 Layers/via4} {
+  lappend options -display_option [list $control false]
+}
+save_image -resolution $::env(IMAGE_UM_PER_PIXEL) {*}$options -display_option {{Heat Maps/Routing Congestion} true} \
+  $reports/8_grt.congestion.png
 set overflow [final_overflow $reports/8_grt.route.log]
 if {$overflow eq ""} { error "global_route: no final congestion table in $reports/8_grt.route.log" }
 set handle [open $reports/8_grt.overflow.txt w]
@@ -63,9 +63,18 @@ if {$overflow > $::env(GRT_MAX_OVERFLOW)} {
   error "global_route: overflow $overflow over $::env(GRT_MAX_OVERFLOW), see $reports/8_grt.congestion.rpt"
 }
 
+# Take the trunk rule off during repair
+# The resizer's incremental routing stopped on a clock net with a rule (GRT-0183), and it leaves clock nets alone,
+# so the trunks keep the guides routed with their rule.
+set trunk_rules {}
+foreach net $trunk_nets {
+  dict set trunk_rules [$net getName] [$net getNonDefaultRule]
+  $net setNonDefaultRule NULL
+}
+
 # Repair timing on global-route parasitics
-# Detours around the macros lengthen nets beyond the placement estimate, so slew, setup and hold are repaired here and
-# the changed nets routed again.
+# Routes lengthen nets beyond the placement estimate, so slew, setup and hold are repaired here and the changed nets
+# routed again.
 # The resizer reroutes what it changes, and the nets that legalization moves are routed again after it.
 estimate_parasitics -global_routing
 puts "global_route: before repair\n[corner_slacks]"
@@ -75,10 +84,19 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns $::env(RE
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_passes $::env(REPAIR_MAX_PASSES)
 global_route -start_incremental
 # Wire buffers that repair puts over a macro can lie farther from a row than the default search reaches.
+clear_channels
 detailed_placement -max_displacement {600 600}
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/8_grt.repair_congestion.rpt
 estimate_parasitics -global_routing
 puts "global_route: after repair\n[corner_slacks]"
+
+# Open the channel fences to decap and diodes
+# Decap goes where the grid drops and diodes beside the pins they protect, in the channels too, and the legalizer
+# that these commands run has no fence for them. From here a channel admits any cell, and clear_channels still moves
+# logic cells out before each legalization.
+foreach region [$block getRegions] {
+  if {[string match channel_* [$region getName]]} { $region setRegionType INCLUSIVE }
+}
 
 # Insert decap at the drop hot spots
 # Decap goes in before detailed routing, because cells added beside routed wires can break li1 spacing to pin
@@ -95,8 +113,6 @@ global_connect
 puts "global_route: [expr {[llength [$block getInsts]] - $cells_before}] decap cells for $::env(DECAP_TARGET_PF) pF"
 
 # Repair antennas on the global routes
-# With the global route still overflowing, the router's rip-up after diode insertion did not finish in 30 minutes,
-# so ANTENNA_ITERATIONS = 0 leaves antenna repair to the routed database.
 set diodes 0
 if {$::env(ANTENNA_ITERATIONS) > 0} {
   tee -file $reports/8_grt.antenna.log [list repair_antennas $::env(DIODE_CELL) \

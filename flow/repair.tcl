@@ -1,5 +1,6 @@
 # Repair and detailed placement
 source flow/common.tcl
+source flow/channels.tcl
 read_db $build/5_chains.odb
 read_timing_views
 read_constraints func
@@ -34,6 +35,7 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 # Legalize
 # The tie cell breaks a spacing rule beside some cells, so it keeps one site free on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+clear_channels
 detailed_placement
 
 # Timing after design repair
@@ -91,11 +93,13 @@ if {[llength $chained] > 0} {
   puts [format "repair: after chain removal wns %.3f tns %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 }
+clear_channels
 detailed_placement
 
 # Repair what legalization moved
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
+clear_channels
 detailed_placement
 check_placement -verbose
 global_connect

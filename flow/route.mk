@@ -1,35 +1,31 @@
 # Routing and ECO
 
 # Global route
-# Passes beyond about 15 did not lower the overflow of this floorplan, and 8 keep the stage to a few minutes.
+# The router takes more of met1 and met2 than the placer's estimate assumes, because at the placement values the MAC
+# engine's operand wiring overflowed by 232 after the tree. met3 and met4 keep their whole capacity, which lowers
+# the trunk nets whose rule the router relaxes from 31 to 19 (runs/two_row_floorplan.rst).
+export GRT_ADJUSTMENTS := met1 0.30 met2 0.20 met3 0.0 met4 0.0 met5 0.1
 export GRT_ITERATIONS := 8
-# The stage stops above this overflow. The floorplan still overflows (signoff/pending), so routing goes on with it.
-export GRT_MAX_OVERFLOW := 40000
+# The stage stops on any overflow, since detailed routing starts only from a clean global route.
+export GRT_MAX_OVERFLOW := 0
 export DECAP_TARGET_PF := 200
 export DIODE_CELL := sky130_fd_sc_hd__diode_2
-# Antenna repair waits for the routed database while the global route overflows (flow/global_route.tcl).
-export ANTENNA_ITERATIONS := 0
+export ANTENNA_ITERATIONS := 5
 export ANTENNA_MARGIN_PCT := 30
-GRT_SETTINGS := $(KIT_SETTINGS) FAST_LIB DONT_USE MIN_LAYER MAX_LAYER CTS_LAYERS ROUTING_ADJUSTMENTS GRT_ITERATIONS \
+GRT_SETTINGS := $(KIT_SETTINGS) FAST_LIB DONT_USE MIN_LAYER MAX_LAYER CLOCK_LAYERS GRT_ADJUSTMENTS GRT_ITERATIONS \
 	GRT_MAX_OVERFLOW SLEW_MARGIN_PCT CAP_MARGIN_PCT SETUP_MARGIN_NS REPAIR_TNS_PCT REPAIR_MAX_PASSES HOLD_MARGIN_NS \
-	DECAP_TARGET_PF POWER_NET GROUND_NET DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN_PCT
+	DECAP_TARGET_PF POWER_NET GROUND_NET DIODE_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN_PCT IMAGE_UM_PER_PIXEL
 
 # Detailed route
-# Few router iterations while the global route still overflows, to bound the run time: two iterations took an hour
-# on 8 threads in the first full pass (runs/first_full_pass.rst)
-export DRT_END_ITERATION := 1
-DRT_SETTINGS := $(KIT_SETTINGS) MIN_LAYER MAX_LAYER CTS_LAYERS DRT_END_ITERATION
+DRT_SETTINGS := $(KIT_SETTINGS) MIN_LAYER MAX_LAYER CLOCK_LAYERS
 
 # ECO
 export RCX_RULES := $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 export ECO_MAX_PASSES := 10
-# Each antenna round reruns the router's first passes, too long while the design is congested
-export ECO_ANTENNA_ROUNDS := 0
-# Above this many router violations the routed database is too far from clean for a rerouted patch to mean anything,
-# and the ECO leaves it unchanged
-export ECO_MAX_ROUTER_VIOLATIONS := 5000
-ECO_SETTINGS := $(KIT_SETTINGS) FAST_LIB DONT_USE MIN_LAYER MAX_LAYER CTS_LAYERS ROUTING_ADJUSTMENTS SLEW_MARGIN_PCT \
-	CAP_MARGIN_PCT SETUP_MARGIN_NS HOLD_MARGIN_NS ECO_MAX_PASSES DIODE_CELL ECO_ANTENNA_ROUNDS ECO_MAX_ROUTER_VIOLATIONS DRT_END_ITERATION \
+# Rerouted long nets can break the antenna rule again, and each round reruns the router's first passes
+export ECO_ANTENNA_ROUNDS := 3
+ECO_SETTINGS := $(KIT_SETTINGS) FAST_LIB DONT_USE MIN_LAYER MAX_LAYER CLOCK_LAYERS GRT_ADJUSTMENTS SLEW_MARGIN_PCT \
+	CAP_MARGIN_PCT SETUP_MARGIN_NS HOLD_MARGIN_NS ECO_MAX_PASSES DIODE_CELL ECO_ANTENNA_ROUNDS \
 	RCX_RULES POWER_NET GROUND_NET
 
 GRT := $(BUILD)/8_grt.odb
@@ -45,7 +41,7 @@ eco: $(ECO)
 
 # Global route, decap and antenna repair
 $(BUILD)/stamps/grt.hash: FORCE $(BUILD)/7_cts.odb
-	@$(STAMP) $@ '$(GRT_SETTINGS)' flow/global_route.tcl $(COMMON) $(TIMING_INPUTS) $(BUILD)/7_cts.odb
+	@$(STAMP) $@ '$(GRT_SETTINGS)' flow/global_route.tcl flow/channels.tcl $(COMMON) $(TIMING_INPUTS) $(BUILD)/7_cts.odb
 $(GRT): $(BUILD)/stamps/grt.hash
 	$(RUN) global_route $(OPENROAD) flow/global_route.tcl
 	cat $(BUILD)/reports/8_grt.overflow.txt $(BUILD)/reports/8_grt.timing.txt
@@ -59,7 +55,7 @@ $(ROUTED): $(BUILD)/stamps/route.hash
 
 # Repair on the routed database
 $(BUILD)/stamps/eco.hash: FORCE $(ROUTED)
-	@$(STAMP) $@ '$(ECO_SETTINGS)' flow/eco.tcl $(COMMON) $(TIMING_INPUTS) $(ROUTED)
+	@$(STAMP) $@ '$(ECO_SETTINGS)' flow/eco.tcl flow/channels.tcl $(COMMON) $(TIMING_INPUTS) $(ROUTED)
 $(ECO): $(BUILD)/stamps/eco.hash
 	$(RUN) eco $(OPENROAD) flow/eco.tcl
 	cat $(BUILD)/reports/10_eco.summary.txt

@@ -4,6 +4,8 @@ set -uo pipefail
 name=$1
 shift
 mkdir -p "$BUILD/logs" "$BUILD/reports"
+# Draw pictures without a display
+export QT_QPA_PLATFORM=${QT_QPA_PLATFORM:-offscreen}
 log=$BUILD/logs/$name.log
 start=$(date +%s)
 echo "flow: $name started"

@@ -41,18 +41,17 @@ SYNTH_SETTINGS := $(filter-out THREADS,$(KIT_SETTINGS)) DESIGN_JSON DONT_USE CLO
 export ASPECT := 1.25
 export UTILIZATION ?= 0.46
 export HALO_UM := 20
-export CHANNEL_UM := 60
-# Floorplan variants of runs/floorplan_study.rst; the plan is SIDE_CHANNEL_UM 0 and MAP_ORIENTATION plan
-export SIDE_CHANNEL_UM ?= 0
-export MAP_ORIENTATION ?= plan
+# Channels between macros of a row hold port-0 address pins
+export CHANNEL_UM := 100
 export DIE_MARGIN_UM := 10
 export SITE := unithd
 export TAP_CELL := sky130_fd_sc_hd__tapvpwrvgnd_1
 export TAP_DISTANCE_UM := 14
 export MIN_LAYER := met1
 export MAX_LAYER := met5
-FLOORPLAN_SETTINGS := $(KIT_SETTINGS) ASPECT UTILIZATION HALO_UM CHANNEL_UM SIDE_CHANNEL_UM MAP_ORIENTATION DIE_MARGIN_UM SITE TAP_CELL TAP_DISTANCE_UM \
-	MIN_LAYER MAX_LAYER
+export CLOCK_LAYERS := met3-met4
+FLOORPLAN_SETTINGS := $(KIT_SETTINGS) ASPECT UTILIZATION HALO_UM CHANNEL_UM DIE_MARGIN_UM SITE TAP_CELL TAP_DISTANCE_UM \
+	MIN_LAYER MAX_LAYER CLOCK_LAYERS
 
 # Power grid
 export POWER_NET := VPWR
@@ -66,18 +65,13 @@ SCAN_SETTINGS := $(KIT_SETTINGS) POWER_NET GROUND_NET
 TIMING_SETTINGS := $(KIT_SETTINGS)
 
 # Placement
-# Routing capacity per layer, read by the placer and the router
+# Routing capacity per layer, read by the placer in routability mode and by the congestion estimate
 export ROUTING_ADJUSTMENTS := met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1
-export PLACE_DENSITY ?= 0.60
-# Pockets beside the macros are blocked this far beyond their last live pin
-export POCKET_MARGIN_UM ?= 40
-export POCKET_BLOCKAGE := soft
-# open leaves the four corner pockets beside the map macros without blockage (a variant of runs/floorplan_study.rst)
-export POCKET_CORNERS ?= blocked
+export PLACE_DENSITY ?= 0.45
 export PLACE_ROUTABILITY_DRIVEN ?= 0
 export PLACE_TIMING_DRIVEN ?= 1
-PLACE_SETTINGS := $(KIT_SETTINGS) PLACE_DENSITY HALO_UM POCKET_MARGIN_UM POCKET_BLOCKAGE POCKET_CORNERS PLACE_ROUTABILITY_DRIVEN \
-	PLACE_TIMING_DRIVEN MIN_LAYER MAX_LAYER ROUTING_ADJUSTMENTS
+PLACE_SETTINGS := $(KIT_SETTINGS) PLACE_DENSITY HALO_UM PLACE_ROUTABILITY_DRIVEN PLACE_TIMING_DRIVEN MIN_LAYER MAX_LAYER \
+	CLOCK_LAYERS ROUTING_ADJUSTMENTS
 
 # Repair
 export SLEW_MARGIN_PCT := 10
@@ -94,7 +88,7 @@ REPAIR_SETTINGS := $(KIT_SETTINGS) SLEW_MARGIN_PCT CAP_MARGIN_PCT MAX_FANOUT SWI
 
 # Congestion estimate
 export CONGESTION_ITERATIONS := 5
-CONGESTION_SETTINGS := $(KIT_SETTINGS) MIN_LAYER MAX_LAYER ROUTING_ADJUSTMENTS CONGESTION_ITERATIONS
+CONGESTION_SETTINGS := $(KIT_SETTINGS) MIN_LAYER MAX_LAYER CLOCK_LAYERS ROUTING_ADJUSTMENTS CONGESTION_ITERATIONS
 
 # Layout picture
 export IMAGE_UM_PER_PIXEL := 2.5

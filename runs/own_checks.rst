@@ -8,12 +8,15 @@ which fails unless each check fails on its broken copy with the expected line an
 ===========================  ==============================================  ==================================================
 Check                        Broken input                                    Failing line
 ===========================  ==============================================  ==================================================
-starting utilization         sine table macro removed                        ``FAIL utilization 38.00%`` (clean: 45.86%)
+starting utilization         sine table macro removed                        ``FAIL utilization 41.71%`` (clean: 46.00%)
 gated share                  switch-solver flops clocked from ``core_clk``   ``FAIL gated share 53.3% (3992 of 7484 flops``
 clock tree                   last ``host_clk`` leaf buffer made a delay      ``host_clk skew 0.959 insertion 2.773 (miss)``
                              cell
 clock tree                   placed database, no tree                        ``FAIL clock core_clk has no buffer between port
                                                                              and sinks``
+clock tree, every corner     typical parasitics file removed                 ``typical FAIL no parasitics file``, slow and fast
+                                                                             still run
+clock tree, every corner     session that exits without a verdict            ``fast FAIL no verdict``
 clock trunks                 rule dropped from ``core_clk``                  ``miss: core_clk has no non-default rule``
 clock trunks                 default-width met3 segment on ``host_clk``      ``miss: host_clk has 1 segments narrower than its
                                                                              rule``
@@ -32,6 +35,11 @@ GDS stream-out               one via renamed in the DEF                      ``g
 GDS stream-out               tap cell missing from the cell GDS              ``gds: FAILED, 1 masters have no drawn layout``
 four-state reset             core reset never asserted (``SKIP_CORE_RESET``)  unknown control outputs after reset
 ===========================  ==============================================  ==================================================
+
+The starting utilization check now reads the floorplan database and counts every instance over the core, standard
+cells as their scan twins, as the floorplan sizes the outline. The clock tree target runs the slow, typical and fast
+corners each in its own session and fails at the end if any missed. On the second full pass's final database it read
+skew 1.075, 0.644 and 0.418 ns and insertion 4.032, 2.129 and 1.382 ns (slow, typical, fast), and failed.
 
 Two faults were found this way in the checks themselves. The idle power script first passed with the clock gate
 scopes renamed (ratio 10.5%), because the gate pins kept the load window's activity, and it now clears every pin's

@@ -34,3 +34,8 @@ floorplan_halo_40,global route after the tree (slack and hold after repair),-1.4
 floorplan_halo_40_orientation,placement (overflow at global route after the tree),-0.252,-0.311,0.300,32210,-,558175
 floorplan_area_mapping,placement (overflow at the congestion estimate of 5 passes),-1.124,-48.305,0.321,20296,-,546025
 second_full_pass,sign-off (2 route iterations; slack and hold from sign-off),-3.464,-516.4,0.014,35534,43659,692932
+two_row_a,detailed placement failed (DPL-0036 on 18 cells in channels and halos),-,-,-,-,-,-
+two_row_b,tree and global route (density 0.60; setup and hold after the tree's repair; overflow without the trunk rule),0.087,0.000,0.042,4468,-,-
+two_row_c,tree and global route (density 0.45; overflow without the trunk rule),-0.429,-0.850,0.052,232,-,644942
+two_row_d,tree (drivers 120 um apart; overflow at met1 0.30 and met2 0.20 with the trunk rule),-0.358,-0.705,0.051,0,-,644723
+two_row_e,global route with the trunk rule; legalization after antenna repair failed (DPL-0036 on decap and diodes),-,-,-,0,-,-

@@ -25,17 +25,18 @@ proc microns {value} {
 # Plan targets
 set target_aspect 1.25
 set target_utilization 46.0
-set utilization_tolerance 1.0
+set utilization_tolerance 0.5
 set target_halo 20.0
-set target_channel 60.0
+set target_channel 100.0
 set target_layers {met1 met5}
+set root_reach 30.0
 set roles {
-  north_west {u_map_current_even sky130_sram_2kbyte_1rw1r_32x512_8 R0 north}
-  north_east {u_map_current_odd sky130_sram_2kbyte_1rw1r_32x512_8 R0 north}
-  south_west {u_map_inductance_even sky130_sram_2kbyte_1rw1r_32x512_8 MX south}
-  south_east {u_map_inductance_odd sky130_sram_2kbyte_1rw1r_32x512_8 MX south}
-  west {u_sine_table sky130_sram_1kbyte_1rw1r_32x256_8 MY west}
-  east {u_switch_sets sky130_sram_1kbyte_1rw1r_32x256_8 R0 east}
+  u_sine_table {sky130_sram_1kbyte_1rw1r_32x256_8 MY north 0}
+  u_map_current_even {sky130_sram_2kbyte_1rw1r_32x512_8 MY north 1}
+  u_map_current_odd {sky130_sram_2kbyte_1rw1r_32x512_8 R0 north 2}
+  u_map_inductance_even {sky130_sram_2kbyte_1rw1r_32x512_8 R180 south 0}
+  u_map_inductance_odd {sky130_sram_2kbyte_1rw1r_32x512_8 MX south 1}
+  u_switch_sets {sky130_sram_1kbyte_1rw1r_32x256_8 MX south 2}
 }
 
 # Flow settings
@@ -51,22 +52,21 @@ set core [$block getCoreArea]
 set aspect [expr {[$die dx] / double([$die dy])}]
 result die_aspect [expr {abs($aspect - $target_aspect) < 0.005 * $target_aspect}] [format "%.4f" $aspect]
 
-# Macros by master and instance name
+# Macros by wrapper
 set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set role ""
-  dict for {name plan} $roles {
-    if {[regexp "^[lindex $plan 0]\\W+u_macro\$" [$inst getName]]} { set role $name }
-  }
+  if {[regexp {^(\w+)\W+u_macro$} [$inst getName] -> wrapper] && [dict exists $roles $wrapper]} { set role $wrapper }
   result macro_known [expr {$role ne ""}] [$inst getName]
   if {$role ne ""} { dict set macros $role $inst }
 }
 result macro_count [expr {[dict size $macros] == [dict size $roles]}] "[dict size $macros] of [dict size $roles]"
 
-# Macro orientation, edge and grid
+# Macro orientation, row and grid
+set row_members {north {} south {}}
 dict for {role inst} $macros {
-  lassign [dict get $roles $role] wrapper master orient edge
+  lassign [dict get $roles $role] master orient row index
   set box [$inst getBBox]
   result macro_master/$role [expr {[[$inst getMaster] getName] eq $master}] [[$inst getMaster] getName]
   result macro_orientation/$role [expr {[$inst getOrient] eq $orient}] "[$inst getOrient], plan $orient"
@@ -75,52 +75,87 @@ dict for {role inst} $macros {
   result macro_grid/$role $on_grid "[microns [$box xMin]] [microns [$box yMin]]"
   set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
   result macro_inside/$role $inside "within the core"
-  switch $edge {
-    north { set flush [expr {[$box yMax] == [$core yMax]}] }
-    south { set flush [expr {[$box yMin] == [$core yMin]}] }
-    west { set flush [expr {[$box xMin] == [$core xMin]}] }
-    east { set flush [expr {[$box xMax] == [$core xMax]}] }
-  }
-  result macro_flush/$role $flush "against the $edge core edge"
+  set flush [expr {$row eq "north" ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
+  result macro_row/$role $flush "against the $row core edge"
+  dict lappend row_members $row [list $index $inst]
 }
 
-# Channels between macros
-set pairs 0
-dict for {role inst} $macros {
-  dict for {other other_inst} $macros {
-    if {[string compare $role $other] >= 0} continue
-    set box [$inst getBBox]
-    set other_box [$other_inst getBBox]
-    set gap_x [expr {max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax])}]
-    set gap_y [expr {max([$other_box yMin] - [$box yMax], [$box yMin] - [$other_box yMax])}]
-    set gap [microns [expr {max($gap_x, $gap_y)}]]
-    if {$gap < $target_channel} {
-      result channel/$role/$other 0 [format "%.1f um" $gap]
-    }
-    incr pairs
+# Row order, ends and channels
+# The north row starts at the west core edge and the south row ends at the east one, and each channel in a row
+# holds address pins, so it keeps the plan's width.
+set channels {}
+dict for {row members} $row_members {
+  set members [lmap member [lsort -integer -index 0 $members] { lindex $member 1 }]
+  set xs [lmap inst $members { [$inst getBBox] xMin }]
+  result row_order/$row [expr {$xs eq [lsort -integer $xs]}] "[llength $members] macros from west to east"
+  if {[llength $members] == 0} continue
+  if {$row eq "north"} {
+    result row_end/$row [expr {[[[lindex $members 0] getBBox] xMin] == [$core xMin]}] "first macro at the west core edge"
+  } else {
+    result row_end/$row [expr {[[[lindex $members end] getBBox] xMax] == [$core xMax]}] "last macro at the east core edge"
+  }
+  for {set index 0} {$index < [llength $members] - 1} {incr index} {
+    set west [[lindex $members $index] getBBox]
+    set east [[lindex $members $index+1] getBBox]
+    set gap [microns [expr {[$east xMin] - [$west xMax]}]]
+    result channel/$row/$index [expr {$gap >= $target_channel - 0.01}] [format "%.2f um" $gap]
+    set depth [expr {max([$west getDY], [$east getDY])}]
+    set y0 [expr {$row eq "north" ? [$core yMax] - $depth : [$core yMin]}]
+    set y1 [expr {$row eq "north" ? [$core yMax] : [$core yMin] + $depth}]
+    lappend channels [list channel_${row}_$index [$west xMax] $y0 [$east xMin] $y1]
   }
 }
-result channels [expr {$pairs == 15}] "$pairs macro pairs checked, none closer than $target_channel um unless listed"
+set band_low [tcl::mathfunc::max {*}[lmap member [dict get $row_members south] { [[lindex $member 1] getBBox] yMax }]]
+set band_high [tcl::mathfunc::min {*}[lmap member [dict get $row_members north] { [[lindex $member 1] getBBox] yMin }]]
+result band [expr {[microns [expr {$band_high - $band_low}]] > 2 * $target_halo}] \
+  [format "%.2f um between the rows" [microns [expr {$band_high - $band_low}]]]
 
-# Halos and utilization
+# Clock tree root
+# The root buffer drives the port's net alone and stands beside the pin, once the tree is built.
+set clock_term [$block findBTerm core_clk]
+set clock_net [$clock_term getNet]
+set clock_box [[lindex [$clock_term getBPins] 0] getBBox]
+set root ""
+set root_loads 0
+foreach term [$clock_net getITerms] {
+  if {![$term isInputSignal]} continue
+  incr root_loads
+  if {[string match *__clkbuf_* [[[$term getInst] getMaster] getName]]} { set root [$term getInst] }
+}
+set tree_built [expr {$root ne "" && $root_loads == 1}]
+if {$tree_built} {
+  set box [$root getBBox]
+  set reach [microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$clock_box xMin] + [$clock_box xMax]) / 2) + \
+    abs(([$box yMin] + [$box yMax]) / 2 - ([$clock_box yMin] + [$clock_box yMax]) / 2)}]]
+  result root_buffer [expr {$reach <= $root_reach}] [format "%s %.1f um from the core_clk pin, at most %.0f" [$root getName] $reach $root_reach]
+} else {
+  puts "check_floorplan: root_buffer not judged, no clock tree in this database ($root_loads loads on core_clk)"
+}
+
+# Utilization over the core
+# The starting figure is judged before the tree and repair. Once the tree is built, the figure is only reported.
+set area 0.0
+foreach inst [$block getInsts] {
+  set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
+}
+set utilization [expr {100 * $area / ([$core dx] * double([$core dy]))}]
+if {$tree_built} {
+  puts [format "check_floorplan: utilization %.2f%% of the core, reported after the tree and repair" $utilization]
+} else {
+  result utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+    [format "%.2f%% of the core, plan %.0f%% within %.1f" $utilization $target_utilization $utilization_tolerance]
+}
+
+# Halos, rows and placed cells
 set halo [expr {round($target_halo * $dbu)}]
-set free [expr {[$core dx] * double([$core dy])}]
-dict for {role inst} $macros {
-  set box [$inst getBBox]
-  set x0 [expr {max([$box xMin] - $halo, [$core xMin])}]
-  set y0 [expr {max([$box yMin] - $halo, [$core yMin])}]
-  set x1 [expr {min([$box xMax] + $halo, [$core xMax])}]
-  set y1 [expr {min([$box yMax] + $halo, [$core yMax])}]
-  set free [expr {$free - ($x1 - $x0) * double($y1 - $y0)}]
-}
-set cell_area 0.0
 set in_halo {}
 set unplaced 0
 set taps 0
+set in_channel {}
+set channel_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
-  set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
   if {[$master getType] eq "CORE_WELLTAP"} { incr taps }
   if {![$inst isPlaced]} { incr unplaced; continue }
   set box [$inst getBBox]
@@ -131,12 +166,20 @@ foreach inst [$block getInsts] {
       lappend in_halo [$inst getName]
     }
   }
+  foreach channel $channels {
+    lassign $channel name x0 y0 x1 y1
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+    if {[regexp {__(tapvpwrvgnd|fill|decap|diode)} [$master getName]]} continue
+    incr channel_cells
+    set group [$inst getGroup]
+    set fenced [expr {$group ne "NULL" && [$group getName] eq $name}]
+    if {!$fenced && !($tree_built && $inst eq $root)} { lappend in_channel "[$inst getName] in $name" }
+  }
 }
-set utilization [expr {100 * $cell_area / $free}]
-result utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "%.2f%% of the core less macros and halos, plan %.0f%% within %.0f" $utilization $target_utilization $utilization_tolerance]
 result placed [expr {$unplaced == 0}] "$unplaced cells unplaced"
 result taps [expr {$taps > 0}] "$taps tap cells"
+result channel_cells [expr {$channel_cells > 0 && [llength $in_channel] == 0}] \
+  "$channel_cells logic cells in channels, [llength $in_channel] outside their fence [lrange $in_channel 0 2]"
 set rows_in_halo 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -168,45 +211,56 @@ if {[catch {check_placement} message]} {
   result keepout_cells [expr {[llength $in_halo] == 0}] "[llength $in_halo] cells inside macro halos [lrange $in_halo 0 2]"
 }
 
-# Pin sides
-set sides {
-  gate_* west plant_* west phase_* east torque_* east reg_* north host_clk north host_rst_n north
-  core_clk south core_rst_n south scan_* south
+# Pin edges and spans
+# Each port group has an edge and a span along it: the band's west and east edges, the free north-east end, the
+# free south-west end, and the south channels.
+proc row_x {row index side} {
+  global row_members
+  set inst [lindex [lsort -integer -index 0 [dict get $row_members $row]] $index 1]
+  return [expr {$side eq "low" ? [[$inst getBBox] xMin] : [[$inst getBBox] xMax]}]
 }
+set channel_spans {}
+foreach channel $channels { dict set channel_spans [lindex $channel 0] [list [lindex $channel 1] [lindex $channel 3]] }
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set south_channels [lsort -command {apply {{a b} {
+  upvar 1 middle middle
+  expr {abs(([lindex $a 0] + [lindex $a 1]) / 2 - $middle) < abs(([lindex $b 0] + [lindex $b 1]) / 2 - $middle) ? -1 : 1}
+}}} [list [dict get $channel_spans channel_south_0] [dict get $channel_spans channel_south_1]]]
+set sides [list \
+  gate_* [list west [$core yMin] $band_high] \
+  plant_* [list west [$core yMin] $band_high] \
+  phase_* [list east $band_low [$core yMax]] \
+  torque_* [list east $band_low [$core yMax]] \
+  reg_* [list north [row_x north 2 high] [$core xMax]] \
+  host_* [list north [row_x north 2 high] [$core xMax]] \
+  core_clk [list south {*}[lindex $south_channels 0]] \
+  scan_out* [list south {*}[lindex $south_channels 1]] \
+  core_rst_n [list south [$core xMin] [row_x south 0 low]] \
+  scan_* [list south [$core xMin] [row_x south 0 low]]]
 set misplaced {}
 set checked 0
 foreach term [$block getBTerms] {
   if {[$term getSigType] in {POWER GROUND}} continue
   set name [$term getName]
   set side ""
-  foreach {pattern edge} $sides {
-    if {[string match $pattern $name]} { set side $edge; break }
+  foreach {pattern place} $sides {
+    if {[string match $pattern $name]} { set side $place; break }
   }
   if {$side eq ""} { lappend misplaced "$name (no side in the plan)"; continue }
+  lassign $side edge low high
   foreach pin [$term getBPins] {
     set box [$pin getBBox]
-    switch $side {
-      west { set ok [expr {[$box xMin] == [$die xMin]}] }
-      east { set ok [expr {[$box xMax] == [$die xMax]}] }
-      north { set ok [expr {[$box yMax] == [$die yMax]}] }
-      south { set ok [expr {[$box yMin] == [$die yMin]}] }
+    switch $edge {
+      west { set ok [expr {[$box xMin] == [$die xMin] && [$box yMin] >= $low && [$box yMax] <= $high}] }
+      east { set ok [expr {[$box xMax] == [$die xMax] && [$box yMin] >= $low && [$box yMax] <= $high}] }
+      north { set ok [expr {[$box yMax] == [$die yMax] && [$box xMin] >= $low && [$box xMax] <= $high}] }
+      south { set ok [expr {[$box yMin] == [$die yMin] && [$box xMin] >= $low && [$box xMax] <= $high}] }
     }
-    if {!$ok} { lappend misplaced "$name (not on the $side edge)" }
+    if {!$ok} { lappend misplaced "$name (off its span of the $edge edge)" }
     incr checked
   }
 }
 result pin_sides [expr {[llength $misplaced] == 0 && $checked > 0}] "$checked pins, misplaced [lrange $misplaced 0 3]"
-
-# Core clock in the south channel
-set clock_term [$block findBTerm core_clk]
-set in_channel 0
-if {$clock_term ne "NULL" && [dict exists $macros south_west] && [dict exists $macros south_east]} {
-  set box [[lindex [$clock_term getBPins] 0] getBBox]
-  set west_edge [[[dict get $macros south_west] getBBox] xMax]
-  set east_edge [[[dict get $macros south_east] getBBox] xMin]
-  set in_channel [expr {[$box xMin] >= $west_edge && [$box xMax] <= $east_edge}]
-}
-result clock_pin $in_channel "core_clk between the south macros"
 
 # Routing layers
 set min_layer [$tech findRoutingLayer [$block getMinRoutingLayer]]

@@ -8,17 +8,19 @@ dq flux, reads the flux maps, refreshes the companion and computes the torque. A
 loads the maps and tables while the engine is halted. The block is hardened flat on sky130hd with six SRAM macros,
 under a 15-year long-life timing grade.
 
-![Routed layout of the second full pass](runs/11_final.png)
+![Placed layout of the two-row floorplan](runs/6_placed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the review of the plan is in [doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst), the review of the plan is in [doc/design_review.rst](doc/design_review.rst),
+and the integration notes for the chip are in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
-The design is not signed off. The second pass to GDS routes a floorplan that still overflows at global route, so the
-routed figures are those of a dirty layout, and the whole `signoff run` on it ends in SIGNOFF OPEN: every failing
-check stands in `signoff/pending` ([runs/second_full_pass.rst](runs/second_full_pass.rst)). The RTL is frozen at
-commit `a4cabb2` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+The design is not signed off. The outline was resized for 46% starting utilization by the instance measure and the
+macros rearranged in two rows ([runs/two_row_floorplan.rst](runs/two_row_floorplan.rst)). That floorplan routes
+globally after the clock tree without overflow, but it has not yet been routed in detail, so no sign-off run exists
+for it. The figures of the earlier outline's routed pass are in [runs/second_full_pass.rst](runs/second_full_pass.rst).
+The RTL is frozen at commit `a4cabb2` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -26,24 +28,21 @@ commit `a4cabb2` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 | machine step | at most 36 cycles, lanes x cycles at most 72 | 36 cycles at 2 lanes | bench `+test=workload` |
 | function against the reference model | bit exact | 12 of 12 runs pass | `signoff run --only bench` |
 | mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 | `signoff run --only mutants` |
-| cell count | about 37,000 (estimate) | 56,225 after synthesis at 2 lanes with the delay mapping, 75,951 after placement and repair (44,851 at 2 lanes, 45,411 at 3 and 48,073 at 4 with the earlier area mapping; 61,475 at the first synthesis at 3 lanes) | [runs/delay_mapping.rst](runs/delay_mapping.rst) |
-| starting utilization | 46% | 46.05% | [runs/delay_mapping.rst](runs/delay_mapping.rst) |
-| die aspect | 1.25 to 1 | 1890.6 x 1512.3 um | [runs/delay_mapping.rst](runs/delay_mapping.rst) |
-| placed setup, aged slow corner | WNS no worse than -0.64 ns at placement | -0.065 ns, every switch-loop stage positive (stage 4 +0.087 ns) | [runs/delay_mapping.rst](runs/delay_mapping.rst) |
-| placed hold, aged slow corner | not negative | +0.226 ns | [runs/delay_mapping.rst](runs/delay_mapping.rst) |
+| cell count | about 37,000 (estimate) | 56,219 after synthesis at 2 lanes with the delay mapping | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
+| starting utilization, every instance over the core | 46% | 46.00% on the floorplan database | [runs/two_row_floorplan.rst](runs/two_row_floorplan.rst) |
+| die | 1.25 to 1, 4.40 to 4.68 mm2 | 2383.26 x 1906.72 um, 4.544 mm2 | [runs/two_row_floorplan.rst](runs/two_row_floorplan.rst) |
 | code coverage | lines and branches at 90% or more | 100% and 100%, three listed exclusions | `signoff run --only coverage` |
-| clock skew, aged slow corner | 0.6 ns | 0.543 ns at the tree stage (fast 0.272); 1.075 ns on the routed parasitics | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
-| clock insertion delay | 3.5 ns | 3.374 ns at slow at the tree stage; 4.032 ns on the routed parasitics | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
-| clock-pin slew at typical | 150 ps | 230.6 ps on 274 of 7,532 pins after routing (0.202 ns at slow at the tree stage) | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
+| clock skew | 0.6 ns at every corner | 0.458 ns slow, 0.217 ns fast at the tree stage (placement parasitics) | [runs/two_row_floorplan.rst](runs/two_row_floorplan.rst) |
+| clock insertion delay | 3.5 ns | 3.312 ns at slow at the tree stage, against a budget of 2.97 ns | [runs/two_row_floorplan.rst](runs/two_row_floorplan.rst) |
+| clock-pin slew at typical | 150 ps | not measured on this floorplan (0.212 ns at slow at the tree stage) | [runs/two_row_floorplan.rst](runs/two_row_floorplan.rst) |
 | flops behind a clock gate | at least 90% | 97.8% (7,363 of 7,532) | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
-| global-route overflow | none before detailed routing | 35,534 (19,413 with a 40 um halo, not yet in a full pass) | [runs/second_full_pass.rst](runs/second_full_pass.rst), [runs/floorplan_study.rst](runs/floorplan_study.rst) |
-| setup at global route, aged slow corner | met | -1.462 ns, TNS -77.6 ns after repair | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
-| setup after routing, aged slow corner | met | -3.464 ns func, -4.555 ns shift (sign-off, unfinished route) | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
-| hold after routing | met at every corner | +0.114 ns slow, +0.057 ns typical, +0.014 ns fast | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
-| idle power ratio | at most 15% | 8.7% of standard-cell power on the routed database (SRAM views typical only: estimate) | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
-| static IR drop | 2% per rail | 0.101% with the feed at the met5 straps' west and east ends | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
-| gate-level simulation | every run on both netlists | 24 of 24 | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
-| sign-off in every mode, DRC and LVS | SIGNOFF PASS | not passed: 306,182 router violations after two iterations, 43,659 DRC violations, 1,666 shorts in LVS, 997 antenna nets, 2,570 slew pins | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
+| global-route overflow | none before detailed routing | 0 after the tree | [runs/two_row_floorplan.rst](runs/two_row_floorplan.rst) |
+| setup after the tree, aged slow corner | met | -0.358 ns, TNS -0.705 ns after repair (placement parasitics) | [runs/two_row_floorplan.rst](runs/two_row_floorplan.rst) |
+| shift-mode setup, aged slow corner | met | +2.326 ns (scan_en paths +23.488 ns), second pass's routed database | [runs/shift_constraint.rst](runs/shift_constraint.rst) |
+| hold after the tree | met at every corner | +0.223 ns slow, +0.051 ns fast after repair | [runs/two_row_floorplan.rst](runs/two_row_floorplan.rst) |
+| idle power ratio | at most 15% | 8.7% on the second pass's routed database (SRAM views typical only: estimate) | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
+| static IR drop | 2% per rail | 0.101% on the second pass's routed database | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
+| sign-off in every mode, DRC and LVS | SIGNOFF PASS | not run on this floorplan | - |
 
 Timing through the SRAMs rests on their typical-only Liberty view with the grade's derates, so every figure on an
 SRAM path is an estimate.
@@ -52,20 +51,16 @@ SRAM path is an estimate.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- Global routing overflows by 35,534, and two detailed-route iterations leave 306,182 violations. A study of
-  fourteen floorplan variants ([runs/floorplan_study.rst](runs/floorplan_study.rst)) found the crossings over the
-  SRAMs and the packed band to be the cause, and only a 40 um halo in place of 20 halved the overflow (19,413 after
-  the tree, at the same starting utilization). It raises the tree's insertion delay to 3.794 ns at slow, and it has
-  not had a full pass. Until the route is clean, antenna repair and the ECO do not run.
-- Setup misses by 3.464 ns at the aged slow corner after routing, on paths that the unfinished route lengthens, and
-  the clock tree misses its skew, insertion and slew targets on the routed parasitics.
+- The two-row floorplan has not been routed in detail, so routing, antenna, DRC, LVS, slack, clocks and
+  electrical sign-off are open, and the clock figures rest on placement parasitics.
+- The global router relaxes the trunk rule on 18 to 19 of 317 trunk nets, where the branch nets leave the drivers
+  through the dense middle of the cluster, so the trunk check cannot pass yet.
+- Setup misses by 0.358 ns after the tree's repair. Repair at global route and the ECO have yet to run on it.
 - Two mutants survive, and neither changes an output that the specification defines. The lookup's read-first flag
   is redone at the next lookup before use, and the pending eta is written well before the commit, so an inverted
   commit enable leaves the bus stable. The case `back_emf_limit` takes the leg Thevenin voltage less the back-EMF
   below -2^23 while the neutral is saturated low, on all three phases, and catches the mutant that inverted the low
   limit of phase c's difference.
-- The locked limits give a planned size of 74,000 cells, twice the requirements' estimate of about 37,000. The
-  limit is kept unchanged and the row `limits_cells` records it.
 
 ## Test command
 
