@@ -90,12 +90,20 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 estimate_parasitics -global_routing
 puts "global_route: after repair\n[corner_slacks]"
 
-# Open the channel fences to decap and diodes
-# Decap goes where the grid drops and diodes beside the pins they protect, in the channels too, and the legalizer
-# that these commands run has no fence for them. From here a channel admits any cell, and clear_channels still moves
-# logic cells out before each legalization.
+# Lift the channel fences for decap and antenna repair
+# Both commands put cells in the channels too, and the legalizer inside repair_antennas cannot place a cell that
+# joins no fence inside one, so the fences are lifted here and rebuilt after the repair with those cells as members.
+set fences {}
 foreach region [$block getRegions] {
-  if {[string match channel_* [$region getName]]} { $region setRegionType INCLUSIVE }
+  if {![string match channel_* [$region getName]]} continue
+  set box [lindex [$region getBoundaries] 0]
+  set members {}
+  foreach group [$region getGroups] {
+    lappend members {*}[$group getInsts]
+    odb::dbGroup_destroy $group
+  }
+  lappend fences [list [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $members]
+  odb::dbRegion_destroy $region
 }
 
 # Insert decap at the drop hot spots
@@ -126,6 +134,26 @@ if {$::env(ANTENNA_ITERATIONS) > 0} {
     error "global_route: overflow $overflow after antenna repair"
   }
 }
+
+# Rebuild the channel fences
+set joined 0
+foreach fence $fences {
+  lassign $fence name box members
+  lassign $box x0 y0 x1 y1
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members { $group addInst $inst }
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![regexp {__(decap|diode)_} [[$inst getMaster] getName]]} continue
+    set cell [$inst getBBox]
+    if {[$cell xMax] <= $x0 || [$cell xMin] >= $x1 || [$cell yMax] <= $y0 || [$cell yMin] >= $y1} continue
+    $group addInst $inst
+    incr joined
+  }
+}
+puts "global_route: [llength $fences] channel fences rebuilt, $joined decap and diode cells joined them"
 
 # Give the trunks their rule back
 dict for {name rule} $trunk_rules {

@@ -46,6 +46,11 @@ D      drivers 120 um apart, copies drive six      tree insertion 3.312 ns and s
 E      router adjustments met1 0.30, met2 0.20,    global route overflow 0 with the trunk rule; legalization after
        met3 and met4 0                             antenna repair failed (DPL-0036) on 15 decap cells and 2 diodes in
                                                    the channel fences
+F      channel fences made inclusive before decap  the same 17 cells failed legalization again, so an inclusive
+       and antenna repair                          fence did not admit them either
+G      fences lifted for decap and antenna         global route overflow 0; 6,058 decap cells and 2,414 diodes, 40 of
+       repair and rebuilt with the new cells       them in the channels, where they join the fences; setup -2.651 ns
+                                                   (TNS -43.1 ns) and hold +0.046 ns at global route
 =====  ==========================================  =====================================================================
 
 In run B the root buffer drove 28 copies of the unit gates and stage buffers (0.367 pF) with 0.559 ns of
@@ -83,9 +88,27 @@ its own values.
 The congestion map of run E after the tree (``8_grt_congestion.png``) shows usage near capacity in one region above
 the middle of the cluster, over the MAC engine, but no overflow. The placed layout is ``6_placed.png``.
 
+Setup at global route
+---------------------
+
+The worst setup path of run G is the release of the core reset, a recovery check from ``u_core_reset_sync.stage2``
+to the reset pins of the switch solver's flops::
+
+    u_core_reset_sync.stage2$_DFF_PN0_/Q    1.319  4.483 ^  (sdfrtp_1, 0.066 pF)
+    _94028_/X                               0.813  5.297 ^  (scan-mode bypass mux)
+    ...                                                     eleven buffers, two of them hold delay cells
+    u_switch_solver.voltage[0]$_DFFE_PN0P_/RESET_B  11.498 ^
+    slack -2.651 (VIOLATED)
+
+Spread over a cluster twice the size of the first outline's band, the reset net is buffered eleven levels deep by the
+fanout-limited repair, and hold repair put delay cells on it. The reset needs a tree of its own, built like a clock
+trunk of few large buffers, before the route can close. Timing repair at global route moved the worst slack only from
+-2.812 to -2.686 ns.
+
 Not done
 --------
 
-Detailed routing, antenna repair, the ECO and sign-off had not run on this floorplan when this record was written.
+Detailed routing of run G was started, and it, the ECO and sign-off had not finished when this record was
+written.
 The trunk rule is not yet honoured on every trunk net, so ``make check-trunks`` is expected to fail, and the clock
 figures above rest on placement parasitics.
