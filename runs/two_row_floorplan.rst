@@ -109,6 +109,6 @@ Not done
 --------
 
 Detailed routing of run G was started, and it, the ECO and sign-off had not finished when this record was
-written.
+written. Its first iteration left 76,344 violations, against 339,615 on the first outline.
 The trunk rule is not yet honoured on every trunk net, so ``make check-trunks`` is expected to fail, and the clock
 figures above rest on placement parasitics.
