@@ -40,4 +40,4 @@ two_row_c,tree and global route (density 0.45; overflow without the trunk rule),
 two_row_d,tree (drivers 120 um apart; overflow at met1 0.30 and met2 0.20 with the trunk rule),-0.358,-0.705,0.051,0,-,644723
 two_row_e,global route with the trunk rule; legalization after antenna repair failed (DPL-0036 on decap and diodes),-,-,-,0,-,-
 two_row_f,global route with the trunk rule; legalization after antenna repair failed again (inclusive fences),-,-,-,0,-,-
-two_row_g,global route with the trunk rule (slack and hold after repair; worst path the core reset's recovery),-2.651,-43.125,0.046,0,-,-
+two_row_g,global route with the trunk rule (slack and hold after repair; worst path the gate averager's leg fractions),-2.651,-43.125,0.046,0,-,-

@@ -91,19 +91,27 @@ the middle of the cluster, over the MAC engine, but no overflow. The placed layo
 Setup at global route
 ---------------------
 
-The worst setup path of run G is the release of the core reset, a recovery check from ``u_core_reset_sync.stage2``
-to the reset pins of the switch solver's flops::
+The worst setup path of run G is in the gate averager: from the registered gate edge ``in_gate_edge[5]`` through
+the leg-fraction arithmetic (compare, overlap and two subtractions of eight bits, 45 gate levels) to
+``u_gate_avg.window_legs[73]``::
 
-    u_core_reset_sync.stage2$_DFF_PN0_/Q    1.319  4.483 ^  (sdfrtp_1, 0.066 pF)
-    _94028_/X                               0.813  5.297 ^  (scan-mode bypass mux)
-    ...                                                     eleven buffers, two of them hold delay cells
-    u_switch_solver.voltage[0]$_DFFE_PN0P_/RESET_B  11.498 ^
-    slack -2.651 (VIOLATED)
+    in_gate_edge[5]$_DFF_PN0_/CLK                 3.085 ^  (launch, free branch of the tree)
+    in_gate_edge[5]$_DFF_PN0_/Q            1.037  4.123 ^
+    ...                                                    45 levels of nand2, nor2 and inverters
+    u_gate_avg.window_legs[73]$_DFFE_PN0N_/D      16.930 v
+    capture clock at the flop                     15.245   (2.425 ns of insertion, through the averager's gate)
+    slack -2.651 (VIOLATED), 71 endpoints, TNS -43.1 ns
 
-Spread over a cluster twice the size of the first outline's band, the reset net is buffered eleven levels deep by the
-fanout-limited repair, and hold repair put delay cells on it. The reset needs a tree of its own, built like a clock
-trunk of few large buffers, before the route can close. Timing repair at global route moved the worst slack only from
--2.812 to -2.686 ns.
+Two causes add up. The capture clock arrives 0.66 ns before the launch clock: after the root buffer, the four stages
+of the free branch take 2.28 ns, starting on a clkbuf_2 of 0.659 ns, and the four of the averager's gated branch
+take 1.75 ns. And the global router detours short nets out of the crowded
+cells: net ``_13220_`` joins two cells 41 um apart in one column, and its route climbs to met3 and met4 and runs
+30 um west and back, for 18.4 fF of wire against 5.6 fF on placement parasitics. On placement parasitics the same
+database reads -0.17 ns with two endpoints failing (a session of its own on ``8_grt.odb``).
+
+The core reset's recovery paths, through the reset synchronizer and an eleven-level buffered net, pass by 3.955 ns
+in the same report. An earlier version of this record named them as the worst path, by misreading the report's
+first group (asynchronous) as its worst.
 
 Not done
 --------

@@ -37,7 +37,7 @@ The RTL is frozen at commit `a4cabb2` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst
 | clock-pin slew at typical | 150 ps | not measured on this floorplan (0.212 ns at slow at the tree stage) | [runs/two_row_floorplan.rst](runs/two_row_floorplan.rst) |
 | flops behind a clock gate | at least 90% | 97.8% (7,363 of 7,532) | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
 | global-route overflow | none before detailed routing | 0 after the tree | [runs/two_row_floorplan.rst](runs/two_row_floorplan.rst) |
-| setup at global route, aged slow corner | met | -2.651 ns, TNS -43.1 ns after repair, on the core reset's recovery (-0.358 ns after the tree on placement parasitics) | [runs/two_row_floorplan.rst](runs/two_row_floorplan.rst) |
+| setup at global route, aged slow corner | met | -2.651 ns, TNS -43.1 ns after repair, on the gate averager's leg fractions (-0.358 ns after the tree on placement parasitics) | [runs/two_row_floorplan.rst](runs/two_row_floorplan.rst) |
 | shift-mode setup, aged slow corner | met | +2.326 ns (scan_en paths +23.488 ns), second pass's routed database | [runs/shift_constraint.rst](runs/shift_constraint.rst) |
 | hold at global route | met at every corner | +0.320 ns slow, +0.046 ns fast after repair | [runs/two_row_floorplan.rst](runs/two_row_floorplan.rst) |
 | idle power ratio | at most 15% | 8.7% on the second pass's routed database (SRAM views typical only: estimate) | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
@@ -55,8 +55,8 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   electrical sign-off are open, and the clock figures rest on placement parasitics.
 - The global router relaxes the trunk rule on 18 to 19 of 317 trunk nets, where the branch nets leave the drivers
   through the dense middle of the cluster, so the trunk check cannot pass yet.
-- Setup misses by 2.651 ns at global route, on the release of the core reset: the reset net is buffered eleven
-  levels deep across the cluster. It needs a tree of its own before the route can close.
+- Setup misses by 2.651 ns at global route, on the gate averager's leg-fraction arithmetic (45 gate levels): the
+  capture clock arrives 0.66 ns before the launch clock, and the router detours short nets out of the crowded cells.
 - Two mutants survive, and neither changes an output that the specification defines. The lookup's read-first flag
   is redone at the next lookup before use, and the pending eta is written well before the commit, so an inverted
   commit enable leaves the bus stable. The case `back_emf_limit` takes the leg Thevenin voltage less the back-EMF
