@@ -19,6 +19,73 @@ proc read_parasitics {spef} {
   }
 }
 
+# Detailed route that recovers from pins without an access point
+# After an ECO the router can stop with DRT-1231 on a pin of an unchanged cell on a rerouted net. Its pin access
+# runs again on the routed block, where other nets' wires can cover every access point of such a pin. The wires of
+# that pin's net and of every net with a wire within 2 um of the pin are destroyed, and the route runs again, up to
+# three times.
+set access_retries 3
+proc nets_near_boxes {boxes} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set step [odb::dbWirePathShape]
+    $paths begin $wire
+    set hit 0
+    while {!$hit && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $step]} {
+        set shape [$step cget -shape]
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+            set hit 1
+            break
+          }
+        }
+        if {$hit} break
+      }
+    }
+    if {$hit} { lappend found $net }
+  }
+  return $found
+}
+proc eco_detailed_route {args} {
+  set block [ord::get_db_block]
+  set margin [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {tee -variable output [list detailed_route {*}$args]} message]} { return }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {[llength $pins] == 0 || $attempt >= $::access_retries} {
+      error "eco: detailed route failed: $message"
+    }
+    set boxes {}
+    set nets {}
+    foreach {- pin} $pins {
+      set split [string last / $pin]
+      set name [string range $pin 0 [expr {$split - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+      if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
+      set term [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} { error "eco: pin $pin has no net" }
+      lappend nets [$term getNet]
+      set box [$term getBBox]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    set nets [lsort -unique [concat $nets [nets_near_boxes $boxes]]]
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: [expr {[llength $pins] / 2}] pins without an access point, [llength $nets] nets around them are routed again"
+  }
+}
+
 # Count what is left to fix
 # The SDC sets no fanout limit, and OpenSTA's fanout count crashes without one, so fanout is left out.
 proc open_items {} {
@@ -96,7 +163,16 @@ global_route -start_incremental
 # Repair slew, capacitance, setup and hold at both corners
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -max_passes $::env(ECO_MAX_PASSES) -verbose
+# Setup repair stops at its pass limit with endpoints left, and a further call starts from the new netlist, so it is
+# called again, up to three times, while it gains at least 10 ps.
+set worst [sta::worst_slack_cmd max]
+for {set call 1} {$call <= 3} {incr call} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -max_passes $::env(ECO_MAX_PASSES) -verbose
+  set now [sta::worst_slack_cmd max]
+  puts "eco: setup repair call $call, worst slack [format %.3f [sta::time_sta_ui $now]] ns"
+  if {$now >= 0 || $now - $worst < 10e-12} break
+  set worst $now
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_passes $::env(ECO_MAX_PASSES) -verbose
 
 # Legalize new and resized cells only
@@ -168,7 +244,27 @@ set handle [open $reports/10_eco.route.log]
 set relaxed [llength [regexp -all -inline {GRT-0273[^\n]*} [read $handle]]]
 close $handle
 set route_options [list -save_guide_updates]
-detailed_route {*}$route_options -output_drc $reports/10_eco.drc.rpt
+
+# The router keeps the wires of every net that it is not given, so a large change has no room in a crowded region:
+# 1,768 touched nets stalled at 25,309 violations over ten iterations (runs/routed_pass.rst). Beyond 200 touched
+# nets, every signal wire is destroyed and the whole block is routed again on the updated guides.
+set full_reroute [expr {[dict size $reroute] > 200}]
+if {$full_reroute} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  puts "eco: [dict size $reroute] touched nets, all $count routed signal nets are routed again"
+}
+eco_detailed_route {*}$route_options -output_drc $reports/10_eco.drc.rpt
+
+# Diode nets are routed incrementally, and a route that makes no progress stops after twelve iterations
+lappend route_options -droute_end_iter 12
 
 # Repair antennas on the new wires
 set round 0
@@ -176,7 +272,7 @@ set antennas [check_antennas -report_file $reports/10_eco.antenna.rpt]
 while {$antennas > 0 && $round < $::env(ECO_ANTENNA_ROUNDS)} {
   incr round
   repair_antennas $::env(DIODE_CELL)
-  detailed_route {*}$route_options -output_drc $reports/10_eco.drc.rpt
+  eco_detailed_route {*}$route_options -output_drc $reports/10_eco.drc.rpt
   set antennas [check_antennas -report_file $reports/10_eco.antenna.rpt]
   puts "eco: antenna round $round, $antennas nets over the ratio"
 }
@@ -197,6 +293,7 @@ set handle [open $summary w]
 puts $handle "changed_cells [llength $changed]"
 puts $handle "removed_cells $removed"
 puts $handle "rerouted_nets [dict size $reroute]"
+puts $handle "full_reroute $full_reroute"
 puts $handle "trunks_relaxed $relaxed"
 puts $handle "router_violations $violations"
 puts $handle "antenna_nets $antennas"

@@ -67,7 +67,10 @@ TIMING_SETTINGS := $(KIT_SETTINGS)
 # Placement
 # Routing capacity per layer, read by the placer in routability mode and by the congestion estimate
 export ROUTING_ADJUSTMENTS := met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1
-export PLACE_DENSITY ?= 0.45
+# At 0.45 the cells took half of the band, and detailed routing of that placement stalled near 7,700 violations
+# after nine iterations. At 0.30 setup at global route is 1.1 ns better, and detailed routing converges to no
+# violation in 14 iterations (runs/routing_density.rst).
+export PLACE_DENSITY ?= 0.30
 export PLACE_ROUTABILITY_DRIVEN ?= 0
 export PLACE_TIMING_DRIVEN ?= 1
 PLACE_SETTINGS := $(KIT_SETTINGS) PLACE_DENSITY HALO_UM PLACE_ROUTABILITY_DRIVEN PLACE_TIMING_DRIVEN MIN_LAYER MAX_LAYER \

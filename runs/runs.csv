@@ -41,3 +41,5 @@ two_row_d,tree (drivers 120 um apart; overflow at met1 0.30 and met2 0.20 with t
 two_row_e,global route with the trunk rule; legalization after antenna repair failed (DPL-0036 on decap and diodes),-,-,-,0,-,-
 two_row_f,global route with the trunk rule; legalization after antenna repair failed again (inclusive fences),-,-,-,0,-,-
 two_row_g,global route with the trunk rule (slack and hold after repair; worst path the gate averager's leg fractions),-2.651,-43.125,0.046,0,-,-
+two_row_h,detailed route of run G stopped after 9 iterations (7714 violations left; slack and hold from global route),-2.651,-43.125,0.046,0,7714,-
+density_030_i,detailed route clean at 6 threads (slack and hold from global route; trial folder),-1.534,-31.051,0.054,0,0,738094
