@@ -263,8 +263,27 @@ if {$full_reroute} {
 }
 eco_detailed_route {*}$route_options -output_drc $reports/10_eco.drc.rpt
 
+# Keep the routed block before the antenna rounds, so that a later failure does not cost the route
+write_db $build/10_eco_routed.odb
+
 # Diode nets are routed incrementally, and a route that makes no progress stops after twelve iterations
 lappend route_options -droute_end_iter 12
+
+# Lift the channel fences for antenna repair
+# The legalizer inside repair_antennas cannot place a diode that joins no fence inside a channel (DPL-0036 on 11
+# diodes, runs/routed_pass.rst), so the fences are lifted as at global route and rebuilt with the new diodes.
+set fences {}
+foreach region [$block getRegions] {
+  if {![string match channel_* [$region getName]]} continue
+  set box [lindex [$region getBoundaries] 0]
+  set members {}
+  foreach group [$region getGroups] {
+    lappend members {*}[$group getInsts]
+    odb::dbGroup_destroy $group
+  }
+  lappend fences [list [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $members]
+  odb::dbRegion_destroy $region
+}
 
 # Repair antennas on the new wires
 set round 0
@@ -276,6 +295,26 @@ while {$antennas > 0 && $round < $::env(ECO_ANTENNA_ROUNDS)} {
   set antennas [check_antennas -report_file $reports/10_eco.antenna.rpt]
   puts "eco: antenna round $round, $antennas nets over the ratio"
 }
+
+# Rebuild the channel fences with the diodes that stand in them
+set joined 0
+foreach fence $fences {
+  lassign $fence name box members
+  lassign $box x0 y0 x1 y1
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members { $group addInst $inst }
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![regexp {__(decap|diode)_} [[$inst getMaster] getName]]} continue
+    set cell [$inst getBBox]
+    if {[$cell xMax] <= $x0 || [$cell xMin] >= $x1 || [$cell yMax] <= $y0 || [$cell yMin] >= $y1} continue
+    $group addInst $inst
+    incr joined
+  }
+}
+puts "eco: [llength $fences] channel fences rebuilt, $joined diode cells joined them"
 set violations [drt::detailed_route_num_drvs]
 
 # Write the block before it is extracted

@@ -16,11 +16,11 @@ and the integration notes for the chip are in [doc/integration.rst](doc/integrat
 
 ## Targets and results
 
-The design is not signed off. The outline was resized for 46% starting utilization by the instance measure and the
-macros rearranged in two rows ([runs/two_row_floorplan.rst](runs/two_row_floorplan.rst)). That floorplan routes
-globally after the clock tree without overflow, but it has not yet been routed in detail, so no sign-off run exists
-for it. The figures of the earlier outline's routed pass are in [runs/second_full_pass.rst](runs/second_full_pass.rst).
-The RTL is frozen at commit `a4cabb2` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+The design is not signed off. The outline is sized for 46% starting utilization by the instance measure, with the
+macros in two rows ([runs/two_row_floorplan.rst](runs/two_row_floorplan.rst)). At placement density 0.30 the block
+routes in detail without a violation, and sign-off passes routing, DRC and LVS on that route; setup, antenna,
+electrical and clock-pin slew are open ([runs/routed_pass.rst](runs/routed_pass.rst)). The RTL is frozen at commit
+`a4cabb2` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,17 +32,21 @@ The RTL is frozen at commit `a4cabb2` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst
 | starting utilization, every instance over the core | 46% | 46.00% on the floorplan database | [runs/two_row_floorplan.rst](runs/two_row_floorplan.rst) |
 | die | 1.25 to 1, 4.40 to 4.68 mm2 | 2383.26 x 1906.72 um, 4.544 mm2 | [runs/two_row_floorplan.rst](runs/two_row_floorplan.rst) |
 | code coverage | lines and branches at 90% or more | 100% and 100%, three listed exclusions | `signoff run --only coverage` |
-| clock skew | 0.6 ns at every corner | 0.458 ns slow, 0.217 ns fast at the tree stage (placement parasitics) | [runs/two_row_floorplan.rst](runs/two_row_floorplan.rst) |
-| clock insertion delay | 3.5 ns | 3.312 ns at slow at the tree stage, against a budget of 2.97 ns | [runs/two_row_floorplan.rst](runs/two_row_floorplan.rst) |
-| clock-pin slew at typical | 150 ps | not measured on this floorplan (0.212 ns at slow at the tree stage) | [runs/two_row_floorplan.rst](runs/two_row_floorplan.rst) |
+| clock skew | 0.6 ns at every corner | 0.574 ns slow, 0.276 ns fast at the tree stage (placement parasitics, run I) | [runs/routing_density.rst](runs/routing_density.rst) |
+| clock insertion delay | 3.5 ns | 3.574 ns at slow at the tree stage (run I): missed | [runs/routing_density.rst](runs/routing_density.rst) |
+| clock-pin slew at typical | 150 ps | 176 ps on 66 of 7,532 pins, routed database of run I: missed | [runs/routed_pass.rst](runs/routed_pass.rst) |
+| port-register skew | sign-off's bound, every corner | 0.229 ns slow, 0.143 ns typical, 0.103 ns fast on core_clk (at most 0.5), run I | [runs/routed_pass.rst](runs/routed_pass.rst) |
 | flops behind a clock gate | at least 90% | 97.8% (7,363 of 7,532) | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
-| global-route overflow | none before detailed routing | 0 after the tree | [runs/two_row_floorplan.rst](runs/two_row_floorplan.rst) |
-| setup at global route, aged slow corner | met | -2.651 ns, TNS -43.1 ns after repair, on the gate averager's leg fractions (-0.358 ns after the tree on placement parasitics) | [runs/two_row_floorplan.rst](runs/two_row_floorplan.rst) |
-| shift-mode setup, aged slow corner | met | +2.326 ns (scan_en paths +23.488 ns), second pass's routed database | [runs/shift_constraint.rst](runs/shift_constraint.rst) |
-| hold at global route | met at every corner | +0.320 ns slow, +0.046 ns fast after repair | [runs/two_row_floorplan.rst](runs/two_row_floorplan.rst) |
+| global-route overflow | none before detailed routing | 0 after the tree (run I) | [runs/routing_density.rst](runs/routing_density.rst) |
+| detailed route, DRC, LVS | clean | 0 router violations in 14 iterations; sign-off routing, DRC (236 rules) and LVS pass, 0 SRAM-edge faults (run I, before the ECO) | [runs/routed_pass.rst](runs/routed_pass.rst) |
+| setup, aged slow corner | met | -1.531 ns, 135 endpoints, by sign-off on run I's route before the ECO; the ECO's repair reached -0.175 ns on its own extraction | [runs/routed_pass.rst](runs/routed_pass.rst) |
+| shift-mode setup, aged slow corner | met | +2.661 ns by sign-off, run I | [runs/routed_pass.rst](runs/routed_pass.rst) |
+| hold | met at every corner | +0.064 ns at fast, +0.097 ns typical, +0.205 ns slow by sign-off, run I | [runs/routed_pass.rst](runs/routed_pass.rst) |
+| antenna | no net over the ratio | 261 nets before the ECO (run I) | [runs/routed_pass.rst](runs/routed_pass.rst) |
+| transition and capacitance | 1.0 ns data, 0.5 ns clock, no capacitance over | 688 pins over 1.0 ns, 2 over capacitance before the ECO (run I) | [runs/routed_pass.rst](runs/routed_pass.rst) |
 | idle power ratio | at most 15% | 8.7% on the second pass's routed database (SRAM views typical only: estimate) | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
 | static IR drop | 2% per rail | 0.101% on the second pass's routed database | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
-| sign-off in every mode, DRC and LVS | SIGNOFF PASS | not run on this floorplan | - |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on run I before the ECO (`--only` ten checks) | [runs/routed_pass.rst](runs/routed_pass.rst) |
 
 Timing through the SRAMs rests on their typical-only Liberty view with the grade's derates, so every figure on an
 SRAM path is an estimate.
@@ -51,12 +55,14 @@ SRAM path is an estimate.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The two-row floorplan has not been routed in detail, so routing, antenna, DRC, LVS, slack, clocks and
-  electrical sign-off are open, and the clock figures rest on placement parasitics.
-- The global router relaxes the trunk rule on 18 to 19 of 317 trunk nets, where the branch nets leave the drivers
-  through the dense middle of the cluster, so the trunk check cannot pass yet.
-- Setup misses by 2.651 ns at global route, on the gate averager's leg-fraction arithmetic (45 gate levels): the
-  capture clock arrives 0.66 ns before the launch clock, and the router detours short nets out of the crowded cells.
+- Setup misses at the aged slow corner, on the gate averager's leg-fraction arithmetic (45 gate levels): -1.531 ns
+  by sign-off on the routed database before the ECO. The ECO's setup repair gains about 0.9 ns of it.
+- Clock-pin slew at typical reaches 176 ps on 66 pins, and insertion is 3.574 ns at slow against 3.5 ns: at
+  density 0.30 the cells spread further than the tree was sized for.
+- The trunk rule does not hold: the detailed router takes 498 of 515 trunk nets off met3 and met4 beyond pin
+  access, and the global route guides already leave those layers on 135.
+- Antenna and transition misses of the routed database are the ECO's to repair; its result is in
+  [runs/routed_pass.rst](runs/routed_pass.rst).
 - Two mutants survive, and neither changes an output that the specification defines. The lookup's read-first flag
   is redone at the next lookup before use, and the pending eta is written well before the commit, so an inverted
   commit enable leaves the bus stable. The case `back_emf_limit` takes the leg Thevenin voltage less the back-EMF
@@ -71,7 +77,7 @@ This is what `.ci/run` calls. It checks the reference model (`python3 model/chec
 vectors and fails if they differ from the committed ones, runs the four-state reset check on Icarus, takes the design
 through global placement and scan stitching with the floorplan and scan check and `signoff run --early`, and runs
 `signoff run signoff/avesta_engine.toml --only lock,design,bench,coverage,mutants`, the flow and the bench side by
-side. It took 23 minutes on the CI machine, most of it in global placement.
+side. It took 19.5 minutes on the CI machine at commit `e358ad6`, most of it in global placement.
 
 `make signoff` builds from a clean checkout to GDS and the hand-off views (`build/flow/handoff`: GDS, LEF, Liberty at
 each corner with the aged slow model, netlist, SPEF and SDC), then runs `signoff run signoff/avesta_engine.toml` and
