@@ -127,6 +127,103 @@ puts $handle [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
 puts $handle [list write_spef $build/9_route.spef]
 close $handle
 exec openroad -no_init -no_splash -exit $script >@ stdout 2>@ stderr
+
+# Clock-pin slew at the typical corner, in a session of its own
+# Sign-off limits it to 150 ps; the session lists the tree cells whose clock pins exceed 135 ps, which leaves room for
+# the difference between this extraction and sign-off's.
+set clock_slew_limit 0.135
+proc clock_slew_session {db spef report} {
+  set ::env(CLOCK_SLEW_DB) $db
+  set ::env(CLOCK_SLEW_SPEF) $spef
+  set ::env(CLOCK_SLEW_LIMIT_NS) $::clock_slew_limit
+  set ::env(CLOCK_SLEW_REPORT) $report
+  exec openroad -no_init -no_splash -exit flow/clock_slew.tcl >@ stdout 2>@ stderr
+  set handle [open $report]
+  set lines [split [string trim [read $handle]] \n]
+  close $handle
+  if {![regexp {^pins (\d+) over (\d+) worst (\S+)} [lindex $lines 0] -> pins over worst]} {
+    error "eco: no summary line in $report"
+  }
+  set drivers {}
+  foreach line [lrange $lines 1 end] {
+    if {![regexp {^driver (\S+) (\S+) (\S+)$} $line -> name master slew]} { error "eco: unread line in $report: $line" }
+    dict set drivers $name $master
+  }
+  return [list $over $worst $drivers]
+}
+lassign [clock_slew_session $build/9_route.odb $build/9_route.spef $reports/9_route.clock_slew.txt] \
+  clock_slew_over clock_slew_before slow_clock_drivers
+
+# Strengthen the tree cells over the limit
+# These edits come before the parasitics are read, because the resizer refuses to work on a block that was edited
+# outside it since (EST-0104). The timing repair below takes up the change of latency.
+proc stronger_cell {master} {
+  if {![regexp {^(.*_)(\d+)$} $master -> stem size]} { return "" }
+  foreach bigger {2 4 8 12 16} {
+    if {$bigger <= $size} continue
+    set candidate [[ord::get_db] findMaster $stem$bigger]
+    if {$candidate ne "NULL" && [lsearch -glob -nocase $::env(DONT_USE) [$candidate getName]] < 0} {
+      return [$candidate getName]
+    }
+  }
+  return ""
+}
+
+# Split the load of a tree cell that has no stronger cell of its kind
+# A clock delay cell drives like a two-size buffer, so a copy beside it takes the half of its registers that lies
+# farther along the longer side, and the latency stays that of the delay cell.
+proc split_clock_cell {inst} {
+  set block [ord::get_db_block]
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} { return 0 }
+  set sinks {}
+  foreach term [[$output getNet] getITerms] {
+    if {![$term isInputSignal]} continue
+    set box [$term getBBox]
+    lappend sinks [list $term [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $sinks] < 2} { return 0 }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+  set net [odb::dbNet_create $block [$inst getName]_split_net]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm X] connect $net
+  foreach sink $moved {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $net
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $moved { lindex $sink 1 }]] / [llength $moved]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $moved { lindex $sink 2 }]] / [llength $moved]}]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  return 1
+}
+
+lassign [snapshot] cells_before nets_before
+set upsized 0
+set split 0
+dict for {name master} $slow_clock_drivers {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: no tree cell $name" }
+  set bigger [stronger_cell $master]
+  if {$bigger ne ""} {
+    $inst swapMaster [[ord::get_db] findMaster $bigger]
+    incr upsized
+  } elseif {[split_clock_cell $inst]} {
+    incr split
+  } else {
+    puts "eco: $name ($master) has neither a stronger cell nor a load to split"
+  }
+}
+puts "eco: $upsized tree cells upsized and $split split for clock-pin slew at typical"
+
+# Read the parasitics and count what is open
 read_parasitics $build/9_route.spef
 set handle [open $reports/9_route.drc.txt]
 set text [read $handle]
@@ -136,6 +233,7 @@ if {![regexp {router_violations (\d+)} $text -> router_violations]} {
 }
 set items [open_items]
 if {$router_violations > 0} { dict set items router $router_violations }
+if {$clock_slew_over > 0} { dict set items clock_slew $clock_slew_over }
 set before [corner_slacks]
 puts "eco: before\n$before"
 puts "eco: open items [expr {[dict size $items] ? $items : {none}}]"
@@ -153,12 +251,136 @@ if {[dict size $items] == 0} {
 }
 
 # Start from the routed guides
-lassign [snapshot] cells_before nets_before
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
 foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# Useful skew
+# A setup miss whose capture register's clock arrives before the latest sink of the tree can be taken up by
+# delaying that register's clock. For each leaf net, the registers that capture a setup miss are moved behind a new
+# clock buffer, chosen from the cells below by the delay that it adds at the slow corner. The delay stays within
+# what the registers' launched paths have to spare at setup and their captured paths at hold, and it keeps every
+# register's arrival at or below the latest sink, so insertion delay and skew do not grow. A leaf net that keeps no
+# register pin becomes a trunk net and takes the trunk rule.
+set skew_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
+set skew_slew_limit 0.18
+proc pin_slew {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  return [expr {max([$vertex slew rise max], [$vertex slew fall max])}]
+}
+proc useful_skew {} {
+  global skew_cells skew_slew_limit block
+  set margin [expr {$::env(SETUP_MARGIN_NS)}]
+  set hold_margin [expr {$::env(HOLD_MARGIN_NS)}]
+  # Setup misses at register data pins; the path ends are read before any other query, which frees them
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0 \
+      -sort_by_slack] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  set latest 0.0
+  foreach pin [all_registers -clock_pins] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  set groups {}
+  foreach end $ends {
+    lassign $end name slack
+    if {[string first / $name] < 0} continue
+    set pin [get_pins $name]
+    if {[get_property $pin lib_pin_name] ni {D DE}} continue
+    set inst [$pin instance]
+    set clock_pins [get_pins -of_objects $inst -filter is_clock]
+    if {[llength $clock_pins] != 1} continue
+    set net [sta::sta_to_db_net [[lindex $clock_pins 0] net]]
+    dict lappend groups [$net getName] [list $inst [lindex $clock_pins 0] $slack]
+  }
+  set inserted 0
+  set index 0
+  dict for {net members} $groups {
+    set need 0.0
+    set room 1e9
+    set hold_room 1e9
+    set pins {}
+    set xs {}
+    set ys {}
+    foreach member $members {
+      lassign $member inst clock_pin slack
+      set need [expr {max($need, $margin - $slack)}]
+      foreach out [get_pins -of_objects $inst -filter "direction == output"] {
+        set spare [get_property $out slack_max]
+        if {$spare ne "INF"} { set room [expr {min($room, $spare - $margin)}] }
+      }
+      foreach data [get_pins -of_objects $inst -filter "direction == input"] {
+        if {[get_property $data lib_pin_name] ni {D DE}} continue
+        set spare [get_property $data slack_min]
+        if {$spare ne "INF"} { set hold_room [expr {min($hold_room, $spare - $hold_margin)}] }
+      }
+      set room [expr {min($room, $latest - [get_property $clock_pin arrival_max_rise])}]
+      lappend pins $clock_pin
+      set odb_inst [sta::sta_to_db_inst $inst]
+      lappend xs [[$odb_inst getBBox] xMin]
+      lappend ys [[$odb_inst getBBox] yMin]
+    }
+    if {$room < 0.05 || $hold_room < 0.02} {
+      puts [format "eco: no useful skew on %s, %.3f ns needed, %.3f to spare at setup and %.3f at hold" $net $need \
+        $room $hold_room]
+      continue
+    }
+    set probe [lindex $pins 0]
+    set base_late [get_property $probe arrival_max_rise]
+    set base_early [get_property $probe arrival_min_rise]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set dbu [$block getDbUnitsPerMicron]
+    # The resizer appends a number to the names given
+    set buffer [insert_buffer -buffer_cell [lindex $skew_cells 0] -load_pins $pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name skew_$index \
+      -net_name skew_${index}_net]
+    set name [get_full_name $buffer]
+    if {[$block findInst $name] eq "NULL"} { error "eco: no buffer $name after insert_buffer" }
+    incr index
+    # Take the fastest cell that covers the miss, or else the slowest that fits
+    set best ""
+    set best_added 0.0
+    foreach cell $skew_cells {
+      replace_cell [get_cells $name] $cell
+      set added [expr {[get_property $probe arrival_max_rise] - $base_late}]
+      set early [expr {[get_property $probe arrival_min_rise] - $base_early}]
+      set slew [tcl::mathfunc::max {*}[lmap pin $pins { pin_slew $pin }]]
+      if {$added > $room || $early > $hold_room || $slew > $skew_slew_limit * 1e-9} break
+      set best $cell
+      set best_added $added
+      if {$added >= $need} break
+    }
+    if {$best eq "" || $best_added < 0.03} {
+      remove_buffers [get_cells $name]
+      if {[$block findInst $name] ne "NULL"} { error "eco: $name could not be removed" }
+      continue
+    }
+    replace_cell [get_cells $name] $best
+    set leaf [$block findNet $net]
+    set keeps 0
+    foreach term [$leaf getITerms] {
+      if {![$term isInputSignal]} continue
+      set master [$term getInst]
+      set master [$master getMaster]
+      if {[$master isBlock] || ([[$term getMTerm] getName] eq "CLK" && ![string match *sdlclkp* [$master getName]])} {
+        incr keeps
+      }
+    }
+    if {$keeps == 0} { assign_ndr -ndr clock_trunk -net [$leaf getName] }
+    [[[$block findInst $name] findITerm X] getNet] setSigType CLOCK
+    incr inserted
+    puts [format "eco: useful skew %s on %s, %d registers, %s adds %.3f ns of %.3f needed, %.3f to spare" \
+      $name $net [llength $pins] $best $best_added $need $room]
+  }
+  return $inserted
+}
+set skewed [useful_skew]
+puts "eco: $skewed useful-skew buffers"
 
 # Repair slew, capacitance, setup and hold at both corners
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -174,6 +396,17 @@ for {set call 1} {$call <= 3} {incr call} {
   set worst $now
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_passes $::env(ECO_MAX_PASSES) -verbose
+
+# Repair hold in shift mode
+# The clock changes above move the scan paths' hold too, and sign-off times shift mode, so its hold is repaired as
+# after the tree, and the functional constraints are read back.
+read_constraints shift
+set_propagated_clock [all_clocks]
+foreach line [split [corner_slacks] \n] { puts "eco: shift $line" }
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_passes $::env(ECO_MAX_PASSES) -verbose
+set shift_after [corner_slacks]
+read_constraints func
+set_propagated_clock [all_clocks]
 
 # Legalize new and resized cells only
 # Every unchanged cell is locked, so that the legalizer moves only what the repair added or resized.
@@ -328,6 +561,8 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/10_eco.spef
 read_parasitics $build/10_eco.spef
 set after [corner_slacks]
+lassign [clock_slew_session $build/10_eco.odb $build/10_eco.spef $reports/10_eco.clock_slew.txt] \
+  clock_slew_over clock_slew_after
 set handle [open $summary w]
 puts $handle "changed_cells [llength $changed]"
 puts $handle "removed_cells $removed"
@@ -336,8 +571,14 @@ puts $handle "full_reroute $full_reroute"
 puts $handle "trunks_relaxed $relaxed"
 puts $handle "router_violations $violations"
 puts $handle "antenna_nets $antennas"
+puts $handle "clock_tree_cells_upsized $upsized"
+puts $handle "clock_tree_cells_split $split"
+puts $handle "useful_skew_buffers $skewed"
+puts $handle [format "clock_pin_slew_typical %.4f before %.4f after, %d pins over %.3f after" $clock_slew_before \
+  $clock_slew_after $clock_slew_over $clock_slew_limit]
 puts $handle "before\n$before"
 puts $handle "after\n$after"
+puts $handle "shift after repair, before legalization and routing\n$shift_after"
 close $handle
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/10_eco.electrical.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap input fanout} \

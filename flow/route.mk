@@ -24,8 +24,8 @@ export RCX_RULES := $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 export ECO_MAX_PASSES := 10
 # Rerouted long nets can break the antenna rule again, and each round reruns the router's first passes
 export ECO_ANTENNA_ROUNDS := 3
-ECO_SETTINGS := $(KIT_SETTINGS) FAST_LIB DONT_USE MIN_LAYER MAX_LAYER CLOCK_LAYERS GRT_ADJUSTMENTS SLEW_MARGIN_PCT \
-	CAP_MARGIN_PCT SETUP_MARGIN_NS HOLD_MARGIN_NS ECO_MAX_PASSES DIODE_CELL ECO_ANTENNA_ROUNDS \
+ECO_SETTINGS := $(KIT_SETTINGS) FAST_LIB TYPICAL_LIB DONT_USE MIN_LAYER MAX_LAYER CLOCK_LAYERS GRT_ADJUSTMENTS \
+	SLEW_MARGIN_PCT CAP_MARGIN_PCT SETUP_MARGIN_NS HOLD_MARGIN_NS ECO_MAX_PASSES DIODE_CELL ECO_ANTENNA_ROUNDS \
 	RCX_RULES POWER_NET GROUND_NET
 
 GRT := $(BUILD)/8_grt.odb
@@ -55,7 +55,8 @@ $(ROUTED): $(BUILD)/stamps/route.hash
 
 # Repair on the routed database
 $(BUILD)/stamps/eco.hash: FORCE $(ROUTED)
-	@$(STAMP) $@ '$(ECO_SETTINGS)' flow/eco.tcl flow/channels.tcl $(COMMON) $(TIMING_INPUTS) $(ROUTED)
+	@$(STAMP) $@ '$(ECO_SETTINGS)' flow/eco.tcl flow/clock_slew.tcl flow/channels.tcl $(COMMON) $(TIMING_INPUTS) \
+	  constraints/shift.sdc $(ROUTED)
 $(ECO): $(BUILD)/stamps/eco.hash
 	$(RUN) eco $(OPENROAD) flow/eco.tcl
 	cat $(BUILD)/reports/10_eco.summary.txt
