@@ -523,6 +523,15 @@ flops carry a non-default rule of double width and double spacing on met3 and me
 detailed routing (``make check-trunks``). The constraints are read again once the tree is built, and setup and then
 hold are repaired at the slow and fast corners.
 
+The routed tree is corrected once more by the ECO stage, on the extracted block. A tree cell whose register clock
+pins exceed 135 ps at the typical corner is given the next stronger cell of its kind, and a clock delay cell, which
+has none, is split in two with half of its registers each. The 15 ps below the 150 ps limit cover the difference
+between the flow's extraction and sign-off's. Registers that capture a setup miss while their clock arrives before
+the tree's latest sink are then moved behind a clock buffer or clock delay cell of their own (useful skew). The
+added delay covers the miss where it can, but never more than the registers' launched paths have to spare, the gap
+to the latest sink, or the hold slack of their captured paths at the fast corner, so insertion delay and skew stay
+as built. Hold is repaired in shift mode as well as in func mode afterwards.
+
 Test
 ----
 
