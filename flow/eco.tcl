@@ -170,12 +170,15 @@ proc stronger_cell {master} {
 }
 
 # Split the load of a tree cell that has no stronger cell of its kind
-# A clock delay cell drives like a two-size buffer, so a copy beside it takes the half of its registers that lies
-# farther along the longer side, and the latency stays that of the delay cell.
+# A copy of the cell beside it, on the same inputs, takes the half of its clock pins that lies farther along the
+# longer side, so the latency stays that of the cell. A copy joins its cell's fence.
 proc split_clock_cell {inst} {
   set block [ord::get_db_block]
-  set output [$inst findITerm X]
-  if {$output eq "NULL"} { return 0 }
+  set output ""
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { set output $term }
+  }
+  if {$output eq ""} { return 0 }
   set sinks {}
   foreach term [[$output getNet] getITerms] {
     if {![$term isInputSignal]} continue
@@ -192,8 +195,12 @@ proc split_clock_cell {inst} {
   set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
   set net [odb::dbNet_create $block [$inst getName]_split_net]
   $net setSigType CLOCK
-  [$copy findITerm A] connect [[$inst findITerm A] getNet]
-  [$copy findITerm X] connect $net
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+    }
+  }
+  [$copy findITerm [[$output getMTerm] getName]] connect $net
   foreach sink $moved {
     [lindex $sink 0] disconnect
     [lindex $sink 0] connect $net
@@ -202,6 +209,7 @@ proc split_clock_cell {inst} {
   set y [expr {[tcl::mathop::+ {*}[lmap sink $moved { lindex $sink 2 }]] / [llength $moved]}]
   $copy setLocation $x $y
   $copy setPlacementStatus PLACED
+  if {[$inst getGroup] ne "NULL"} { [$inst getGroup] addInst $copy }
   return 1
 }
 
