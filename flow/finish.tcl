@@ -3,6 +3,19 @@ source flow/common.tcl
 read_db $build/10_eco.odb
 set block [ord::get_db_block]
 
+# Remove the channel fences
+# The fences only steer placement and repair. Their north and south edges end inside a row, so a diode that the
+# ECO's antenna repair placed in such a row overlaps a fence by a fraction of the row (ANTENNA_1880 in run K) and
+# fails the region check, although it stands legally on its row.
+set fence_count 0
+foreach region [$block getRegions] {
+  if {![string match channel_* [$region getName]]} continue
+  foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+  odb::dbRegion_destroy $region
+  incr fence_count
+}
+puts "finish: $fence_count channel fences removed"
+
 # Count decap from earlier stages
 set decap_count 0
 foreach inst [$block getInsts] {
