@@ -213,6 +213,15 @@ proc split_clock_cell {inst} {
   return 1
 }
 
+# Start from the routed guides
+# The global router follows every later edit from here, so that the nets of split tree cells get guides too. Split
+# before it, 13 such nets had none and were left open by the detailed router (run K, runs/routed_pass.rst).
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
 lassign [snapshot] cells_before nets_before
 set upsized 0
 set split 0
@@ -258,12 +267,6 @@ if {[dict size $items] == 0} {
   exit
 }
 
-# Start from the routed guides
-set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
-foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 
 # Useful skew
 # A setup miss whose capture register's clock arrives before the latest sink of the tree can be taken up by
