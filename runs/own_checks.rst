@@ -41,6 +41,12 @@ cells as their scan twins, as the floorplan sizes the outline. The clock tree ta
 corners each in its own session and fails at the end if any missed. On the second full pass's final database it read
 skew 1.075, 0.644 and 0.418 ns and insertion 4.032, 2.129 and 1.382 ns (slow, typical, fast), and failed.
 
+On run K's final database the clock tree check first stopped at every corner on 216 pins that it could not judge,
+the ``DIODE`` pins of antenna diodes that the ECO put on clock nets. A diode loads the net but has no clock pin, so
+the check now passes over ``sky130_fd_sc_hd__diode_*`` on its ``DIODE`` pin and still fails on any other unknown
+load. It then failed at every corner on the 13 open clock nets of that database, which have no parasitics
+(``runs/routed_pass.rst``). That narrowing was not run through the failure demonstrations above.
+
 Two faults were found this way in the checks themselves. The idle power script first passed with the clock gate
 scopes renamed (ratio 10.5%), because the gate pins kept the load window's activity, and it now clears every pin's
 activity before each window. The first gate-level simulation annotated only 28.2% of the pins, because Verilator left

@@ -43,3 +43,4 @@ two_row_f,global route with the trunk rule; legalization after antenna repair fa
 two_row_g,global route with the trunk rule (slack and hold after repair; worst path the gate averager's leg fractions),-2.651,-43.125,0.046,0,-,-
 two_row_h,detailed route of run G stopped after 9 iterations (7714 violations left; slack and hold from global route),-2.651,-43.125,0.046,0,7714,-
 density_030_i,detailed route clean at 6 threads (slack and hold from global route; trial folder),-1.534,-31.051,0.054,0,0,738094
+eco_k,sign-off of the ECO at 8 threads (slack by sign-off; 13 open nets of split tree cells; antenna 4 nets),-1.474,-31.380,0.048,0,0,742522

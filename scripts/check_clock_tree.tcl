@@ -115,6 +115,8 @@ foreach clock [all_clocks] {
       set master [[$inst getMaster] getName]
       set pin [[$term getMTerm] getName]
       set output ""
+      # Skip antenna diodes, which load the net but carry no clock
+      if {[regexp {__diode_\d} $master] && $pin eq "DIODE"} continue
       if {[regexp {__s?dlclkp_} $master] && $pin eq "CLK"} {
         set output GCLK
         set flip 0

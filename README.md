@@ -8,7 +8,7 @@ dq flux, reads the flux maps, refreshes the companion and computes the torque. A
 loads the maps and tables while the engine is halted. The block is hardened flat on sky130hd with six SRAM macros,
 under a 15-year long-life timing grade.
 
-![Placed layout of the two-row floorplan](runs/6_placed.png)
+![Final layout of run K](runs/11_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review of the plan is in [doc/design_review.rst](doc/design_review.rst),
@@ -17,10 +17,12 @@ and the integration notes for the chip are in [doc/integration.rst](doc/integrat
 ## Targets and results
 
 The design is not signed off. The outline is sized for 46% starting utilization by the instance measure, with the
-macros in two rows ([runs/two_row_floorplan.rst](runs/two_row_floorplan.rst)). At placement density 0.30 the block
-routes in detail without a violation, and sign-off passes routing, DRC and LVS on that route; setup, antenna,
-electrical and clock-pin slew are open ([runs/routed_pass.rst](runs/routed_pass.rst)). The RTL is frozen at commit
-`a4cabb2` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+macros in two rows ([runs/two_row_floorplan.rst](runs/two_row_floorplan.rst)). Run K is `make signoff` from an empty
+build folder at the pinned 8 threads, with its ECO at commit `bb8b34d` and its finish at `5156eb8`. Its sign-off gave
+SIGNOFF FAIL with 22 checks passed, DRC and clock-pin slew among them; routing, LVS and parasitics fail on 13 open
+nets of tree cells that the ECO split, and setup, antenna and transition are open
+([runs/routed_pass.rst](runs/routed_pass.rst)). The cause of the open nets is corrected in commit `4593867`, which
+has not yet been run through sign-off. The RTL is frozen at commit `a4cabb2` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,21 +34,21 @@ electrical and clock-pin slew are open ([runs/routed_pass.rst](runs/routed_pass.
 | starting utilization, every instance over the core | 46% | 46.00% on the floorplan database | [runs/two_row_floorplan.rst](runs/two_row_floorplan.rst) |
 | die | 1.25 to 1, 4.40 to 4.68 mm2 | 2383.26 x 1906.72 um, 4.544 mm2 | [runs/two_row_floorplan.rst](runs/two_row_floorplan.rst) |
 | code coverage | lines and branches at 90% or more | 100% and 100%, three listed exclusions | `signoff run --only coverage` |
-| clock skew | 0.6 ns at every corner | 0.574 ns slow, 0.276 ns fast at the tree stage (placement parasitics, run I) | [runs/routing_density.rst](runs/routing_density.rst) |
-| clock insertion delay | 3.5 ns | 3.574 ns at slow at the tree stage (run I): missed | [runs/routing_density.rst](runs/routing_density.rst) |
-| clock-pin slew at typical | 150 ps | 176 ps on 66 of 7,532 pins, routed database of run I: missed | [runs/routed_pass.rst](runs/routed_pass.rst) |
-| port-register skew | sign-off's bound, every corner | 0.229 ns slow, 0.143 ns typical, 0.103 ns fast on core_clk (at most 0.5), run I | [runs/routed_pass.rst](runs/routed_pass.rst) |
-| flops behind a clock gate | at least 90% | 97.8% (7,363 of 7,532) | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
-| global-route overflow | none before detailed routing | 0 after the tree (run I) | [runs/routing_density.rst](runs/routing_density.rst) |
-| detailed route, DRC, LVS | clean | 0 router violations in 14 iterations; sign-off routing, DRC (236 rules) and LVS pass, 0 SRAM-edge faults (run I, before the ECO) | [runs/routed_pass.rst](runs/routed_pass.rst) |
-| setup, aged slow corner | met | -1.531 ns, 135 endpoints, by sign-off on run I's route before the ECO; the ECO's repair reached -0.175 ns on its own extraction | [runs/routed_pass.rst](runs/routed_pass.rst) |
-| shift-mode setup, aged slow corner | met | +2.661 ns by sign-off, run I | [runs/routed_pass.rst](runs/routed_pass.rst) |
-| hold | met at every corner | +0.064 ns at fast, +0.097 ns typical, +0.205 ns slow by sign-off, run I | [runs/routed_pass.rst](runs/routed_pass.rst) |
-| antenna | no net over the ratio | 261 nets before the ECO (run I) | [runs/routed_pass.rst](runs/routed_pass.rst) |
-| transition and capacitance | 1.0 ns data, 0.5 ns clock, no capacitance over | 688 pins over 1.0 ns, 2 over capacitance before the ECO (run I) | [runs/routed_pass.rst](runs/routed_pass.rst) |
-| idle power ratio | at most 15% | 8.7% on the second pass's routed database (SRAM views typical only: estimate) | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
-| static IR drop | 2% per rail | 0.101% on the second pass's routed database | [runs/second_full_pass.rst](runs/second_full_pass.rst) |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on run I before the ECO (`--only` ten checks) | [runs/routed_pass.rst](runs/routed_pass.rst) |
+| clock skew | 0.6 ns at every corner | 0.574 ns slow, 0.276 ns fast at the tree stage (placement parasitics); the final database of run K cannot be judged (13 open clock nets) | [runs/routed_pass.rst](runs/routed_pass.rst) |
+| clock insertion delay | 3.5 ns | 3.574 ns at slow at the tree stage (run K, placement parasitics): missed | [runs/routed_pass.rst](runs/routed_pass.rst) |
+| clock-pin slew at typical | 150 ps | 147.45 ps, 0 of 7,532 pins over, by sign-off on run K (13 clock nets only partly routed) | [runs/routed_pass.rst](runs/routed_pass.rst) |
+| port-register skew | sign-off's bound, every corner | 0.256 ns slow, 0.191 ns typical, 0.135 ns fast on core_clk (at most 0.5), run K | [runs/routed_pass.rst](runs/routed_pass.rst) |
+| flops behind a clock gate | at least 90% | 97.8% (7,363 of 7,532), run K | [runs/routed_pass.rst](runs/routed_pass.rst) |
+| global-route overflow | none before detailed routing | 0 after the tree (run K) | [runs/routed_pass.rst](runs/routed_pass.rst) |
+| detailed route, DRC, LVS | clean | DRC clean (236 rules), 0 shorts, 0 rule violations; 13 open nets of split tree cells in routing and LVS (run K) | [runs/routed_pass.rst](runs/routed_pass.rst) |
+| setup, aged slow corner | met | -1.474 ns, 105 of 17,439 endpoints, by sign-off on run K | [runs/routed_pass.rst](runs/routed_pass.rst) |
+| shift-mode setup, aged slow corner | met | +2.608 ns by sign-off, run K | [runs/routed_pass.rst](runs/routed_pass.rst) |
+| hold | met at every corner | +0.048 ns at fast, +0.126 ns typical, +0.205 ns slow, in func and shift, by sign-off on run K | [runs/routed_pass.rst](runs/routed_pass.rst) |
+| antenna | no net over the ratio | 4 nets, by sign-off on run K | [runs/routed_pass.rst](runs/routed_pass.rst) |
+| transition and capacitance | 1.0 ns data, 0.5 ns clock, no capacitance over | 320 pins over 1.0 ns at slow (worst 2.751 ns), 3 over capacitance, run K | [runs/routed_pass.rst](runs/routed_pass.rst) |
+| idle power ratio | at most 15% | 11.2% on run K's final database (SRAM views typical only: estimate) | [runs/routed_pass.rst](runs/routed_pass.rst) |
+| static IR drop | 2% per rail | 0.359% VPWR, 0.373% VGND by sign-off on run K | [runs/routed_pass.rst](runs/routed_pass.rst) |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on run K, 22 checks passed | [runs/routed_pass.rst](runs/routed_pass.rst) |
 
 Timing through the SRAMs rests on their typical-only Liberty view with the grade's derates, so every figure on an
 SRAM path is an estimate.
@@ -55,14 +57,15 @@ SRAM path is an estimate.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- Setup misses at the aged slow corner, on the gate averager's leg-fraction arithmetic (45 gate levels): -1.531 ns
-  by sign-off on the routed database before the ECO. The ECO's setup repair gains about 0.9 ns of it.
-- Clock-pin slew at typical reaches 176 ps on 66 pins, and insertion is 3.574 ns at slow against 3.5 ns: at
-  density 0.30 the cells spread further than the tree was sized for.
-- The trunk rule does not hold: the detailed router takes 498 of 515 trunk nets off met3 and met4 beyond pin
-  access, and the global route guides already leave those layers on 135.
-- Antenna and transition misses of the routed database are the ECO's to repair; its result is in
-  [runs/routed_pass.rst](runs/routed_pass.rst).
+- Setup misses by 1.474 ns at the aged slow corner on run K. The ECO's repair, with useful skew on the capture
+  registers, read +0.001 ns before its reroute, but the nets that it creates or changes have no parasitics until
+  they are routed, and the reroute took 0.96 ns of it back on its own extraction.
+- 13 nets of tree cells that the ECO split were left open, so routing, LVS, parasitics and the clock tree check
+  fail. The ECO now starts its incremental global route before the split (commit `4593867`, not yet run).
+- Insertion is 3.574 ns at slow at the tree stage against 3.5 ns.
+- The trunk rule does not hold: 582 misses on 558 trunk nets, wires off met3 and met4 beyond pin access, and 45 leaf
+  nets that useful skew emptied of registers carry no rule.
+- 4 antenna nets and 320 transition misses remain after the ECO's three antenna rounds and single repair.
 - Two mutants survive, and neither changes an output that the specification defines. The lookup's read-first flag
   is redone at the next lookup before use, and the pending eta is written well before the commit, so an inverted
   commit enable leaves the bus stable. The case `back_emf_limit` takes the leg Thevenin voltage less the back-EMF
@@ -77,7 +80,7 @@ This is what `.ci/run` calls. It checks the reference model (`python3 model/chec
 vectors and fails if they differ from the committed ones, runs the four-state reset check on Icarus, takes the design
 through global placement and scan stitching with the floorplan and scan check and `signoff run --early`, and runs
 `signoff run signoff/avesta_engine.toml --only lock,design,bench,coverage,mutants`, the flow and the bench side by
-side. It took 19.5 minutes on the CI machine at commit `e358ad6`, most of it in global placement.
+side. It took 19.4 minutes on the CI machine at commit `bb8b34d`, most of it in global placement.
 
 `make signoff` builds from a clean checkout to GDS and the hand-off views (`build/flow/handoff`: GDS, LEF, Liberty at
 each corner with the aged slow model, netlist, SPEF and SDC), then runs `signoff run signoff/avesta_engine.toml` and
