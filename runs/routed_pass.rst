@@ -109,14 +109,13 @@ antenna nets                                    261                             
 detailed-route violations                       0                               5
 ==============================================  ==============================  ==============================
 
-The ECO upsized 63 tree cells and split 22 (18 clock delay cells and 4 memory-gate copies) for clock-pin slew, and
-added 43 useful-skew buffers on the capture registers of the gate averager's and the MAC lanes' misses (0.20 to
-0.53 ns each, every one within its launched paths' spare slack and the tree's latest sink). Setup repair then read
+The ECO upsized 63 tree cells and split 22 (4 of them memory-gate copies) for clock-pin slew, and added 43 useful-skew
+buffers on the capture registers of 43 leaf nets (0.20 to 0.53 ns each, every one within its launched paths' spare slack and the tree's latest sink). Setup repair then read
 -0.118 ns after its first call and +0.001 ns after its second. Hold repair added 35 buffers in func mode and 5 in
 shift mode (+0.051 ns at fast). With 505 cells changed and 1,616 nets touched, every signal wire was routed again:
 66,441 violations after the first iteration and none after the fourteenth. The antenna rounds found 279, 45 and
 16 nets and put in 658, 92 and 38 diodes; each round's incremental route started from 19,391, 4,285 and 1,804
-violations and stopped at its twelfth iteration with 5 left.
+violations and stopped within twelve iterations with 5 left.
 
 The repair before the reroute works on the routed parasitics of the unchanged nets, and the nets that it creates
 or changes have none until they are routed. After the reroute the worst path, from ``u_step_ctrl.ms_slot[2]`` to
@@ -148,8 +147,8 @@ electrical  open      320 pins over 1.0 ns of slew at slow (worst 2.751 ns at ``
 antenna     open      4 nets over the ratio (worst 440.9 against 400 on met1)
 ==========  ========  ==============================================================================================
 
-Because the 13 open nets carry only part of their wiring, the clock-pin slew and the timing of their 60 or so
-registers rest on partial parasitics.
+Because the 13 open nets carry only part of their wiring, the clock-pin slew and the timing of their registers
+rest on partial parasitics.
 
 The split nets were created before ``global_route -start_incremental``, so the global router never saw them, they
 got no guides, and the detailed router left each in pieces. With the incremental global route started before the
@@ -160,7 +159,8 @@ yet been run through the reroute and sign-off.
 Own checks of run K
 ~~~~~~~~~~~~~~~~~~~
 
-The own checks ran on run K's final database after the sign-off command:
+The own checks ran on run K's final database after the sign-off command, one by one with the settings of the
+``signoff`` target, because the run's own loop over them was stopped:
 
 =====================  ========  ===========================================================================
 Check                  Result    Figures
