@@ -79,8 +79,17 @@ foreach net $trunk_nets {
 estimate_parasitics -global_routing
 puts "global_route: before repair\n[corner_slacks]"
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns $::env(REPAIR_TNS_PCT) \
-  -max_passes $::env(REPAIR_MAX_PASSES)
+# Setup repair stops at its pass limit with endpoints left, and a further call starts from the new netlist. On run
+# K's tree three calls gave -1.583, -1.054 and -0.944 ns, so it is called up to six times while it gains 10 ps.
+set worst [sta::worst_slack_cmd max]
+for {set call 1} {$call <= 6} {incr call} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns $::env(REPAIR_TNS_PCT) \
+    -max_passes $::env(REPAIR_MAX_PASSES)
+  set now [sta::worst_slack_cmd max]
+  puts "global_route: setup repair call $call, worst slack [format %.3f [sta::time_sta_ui $now]] ns"
+  if {$now >= 0 || $now - $worst < 10e-12} break
+  set worst $now
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_passes $::env(REPAIR_MAX_PASSES)
 global_route -start_incremental
 # Wire buffers that repair puts over a macro can lie farther from a row than the default search reaches.
