@@ -532,6 +532,15 @@ added delay covers the miss where it can, but never more than the registers' lau
 to the latest sink, or the hold slack of their captured paths at the fast corner, so insertion delay and skew stay
 as built. Hold is repaired in shift mode as well as in func mode afterwards.
 
+Both ECO rounds read parasitics extracted as sign-off extracts them: the kit's foundry-correlated rules, max RC at the
+slow corner, min RC at the fast one and nominal RC for the typical clock-pin slew. The pattern rules that the flow
+used before read 0.43 ns better than sign-off at the slow corner on the same routed block. The first round
+(``flow/eco.tcl``) makes the clock edits and the repair on the routed parasitics of the nets that it leaves alone,
+while the nets that it creates or changes have none until they are routed. The second round
+(``flow/eco_timing.tcl``) therefore repairs slew, capacitance, setup and hold once more on the first round's block,
+extracted at every corner, and reroutes only the nets that it touches. Each round ends with antenna repair and its
+own incremental routes.
+
 Test
 ----
 

@@ -2,6 +2,7 @@
 source flow/common.tcl
 source flow/channels.tcl
 source flow/corners.tcl
+source flow/eco_procs.tcl
 read_db $build/9_route.odb
 read_corner_views {slow fast}
 set ::clock_tree_built 1
@@ -13,145 +14,9 @@ set block [ord::get_db_block]
 set reports $build/reports
 set summary $reports/10_eco.summary.txt
 
-proc read_parasitics {spef} {
-  foreach corner [sta::scenes] {
-    read_spef -corner $corner $spef
-  }
-}
-
-# Detailed route that recovers from pins without an access point
-# After an ECO the router can stop with DRT-1231 on a pin of an unchanged cell on a rerouted net. Its pin access
-# runs again on the routed block, where other nets' wires can cover every access point of such a pin. The wires of
-# that pin's net and of every net with a wire within 2 um of the pin are destroyed, and the route runs again, up to
-# three times.
-set access_retries 3
-proc nets_near_boxes {boxes} {
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set step [odb::dbWirePathShape]
-    $paths begin $wire
-    set hit 0
-    while {!$hit && [$paths getNextPath $path]} {
-      while {[$paths getNextShape $step]} {
-        set shape [$step cget -shape]
-        foreach box $boxes {
-          lassign $box x0 y0 x1 y1
-          if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
-            set hit 1
-            break
-          }
-        }
-        if {$hit} break
-      }
-    }
-    if {$hit} { lappend found $net }
-  }
-  return $found
-}
-proc eco_detailed_route {args} {
-  set block [ord::get_db_block]
-  set margin [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-  for {set attempt 0} {1} {incr attempt} {
-    if {![catch {tee -variable output [list detailed_route {*}$args]} message]} { return }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    if {[llength $pins] == 0 || $attempt >= $::access_retries} {
-      error "eco: detailed route failed: $message"
-    }
-    set boxes {}
-    set nets {}
-    foreach {- pin} $pins {
-      set split [string last / $pin]
-      set name [string range $pin 0 [expr {$split - 1}]]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
-      if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
-      set term [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-      if {$term eq "NULL" || [$term getNet] eq "NULL"} { error "eco: pin $pin has no net" }
-      lappend nets [$term getNet]
-      set box [$term getBBox]
-      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    }
-    set nets [lsort -unique [concat $nets [nets_near_boxes $boxes]]]
-    foreach net $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "eco: [expr {[llength $pins] / 2}] pins without an access point, [llength $nets] nets around them are routed again"
-  }
-}
-
-# Count what is left to fix
-# The SDC sets no fanout limit, and OpenSTA's fanout count crashes without one, so fanout is left out.
-proc open_items {} {
-  set items {}
-  foreach name [sta::scenes] {
-    set scene [sta::find_scene $name]
-    if {[sta::worst_slack_scene $scene max] < 0} { dict set items setup_$name 1 }
-    if {[sta::worst_slack_scene $scene min] < 0} { dict set items hold_$name 1 }
-  }
-  foreach {kind count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
-      antenna [check_antennas]] {
-    if {$count > 0} { dict set items $kind $count }
-  }
-  return $items
-}
-
-# Signature of every placed cell and of every signal net's pins
-proc snapshot {} {
-  set cells {}
-  set nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set pins [lsort [lmap term [$net getITerms] { list [[$term getInst] getName] [[$term getMTerm] getName] }]]
-    dict set nets [$net getName] $pins
-  }
-  return [list $cells $nets]
-}
-
-# Extract the routed database in a session of its own
-# extract_parasitics reorders the wires that it measures and can leave shorts in the block, so this session, which
-# writes the block, runs it only after the block is written.
-set script $build/10_eco.extract.tcl
-set handle [open $script w]
-puts $handle [list read_db $build/9_route.odb]
-puts $handle [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
-puts $handle [list write_spef $build/9_route.spef]
-close $handle
-exec openroad -no_init -no_splash -exit $script >@ stdout 2>@ stderr
-
-# Clock-pin slew at the typical corner, in a session of its own
-# Sign-off limits it to 150 ps; the session lists the tree cells whose clock pins exceed 135 ps, which leaves room for
-# the difference between this extraction and sign-off's.
-set clock_slew_limit 0.135
-proc clock_slew_session {db spef report} {
-  set ::env(CLOCK_SLEW_DB) $db
-  set ::env(CLOCK_SLEW_SPEF) $spef
-  set ::env(CLOCK_SLEW_LIMIT_NS) $::clock_slew_limit
-  set ::env(CLOCK_SLEW_REPORT) $report
-  exec openroad -no_init -no_splash -exit flow/clock_slew.tcl >@ stdout 2>@ stderr
-  set handle [open $report]
-  set lines [split [string trim [read $handle]] \n]
-  close $handle
-  if {![regexp {^pins (\d+) over (\d+) worst (\S+)} [lindex $lines 0] -> pins over worst]} {
-    error "eco: no summary line in $report"
-  }
-  set drivers {}
-  foreach line [lrange $lines 1 end] {
-    if {![regexp {^driver (\S+) (\S+) (\S+)$} $line -> name master slew]} { error "eco: unread line in $report: $line" }
-    dict set drivers $name $master
-  }
-  return [list $over $worst $drivers]
-}
-lassign [clock_slew_session $build/9_route.odb $build/9_route.spef $reports/9_route.clock_slew.txt] \
+# Extract the routed database at every corner
+extract_corners $build/9_route.odb $build/9_route
+lassign [clock_slew_session $build/9_route.odb $build/9_route.typical.spef $reports/9_route.clock_slew.txt] \
   clock_slew_over clock_slew_before slow_clock_drivers
 
 # Strengthen the tree cells over the limit
@@ -201,6 +66,9 @@ proc split_clock_cell {inst} {
     }
   }
   [$copy findITerm [[$output getMTerm] getName]] connect $net
+  # The copy's net is a trunk net where its cell's is
+  set rule [[$output getNet] getNonDefaultRule]
+  if {$rule ne "NULL"} { $net setNonDefaultRule $rule }
   foreach sink $moved {
     [lindex $sink 0] disconnect
     [lindex $sink 0] connect $net
@@ -241,13 +109,8 @@ dict for {name master} $slow_clock_drivers {
 puts "eco: $upsized tree cells upsized and $split split for clock-pin slew at typical"
 
 # Read the parasitics and count what is open
-read_parasitics $build/9_route.spef
-set handle [open $reports/9_route.drc.txt]
-set text [read $handle]
-close $handle
-if {![regexp {router_violations (\d+)} $text -> router_violations]} {
-  error "eco: no router violation count in $reports/9_route.drc.txt"
-}
+read_parasitics $build/9_route
+set router_violations [router_violations $reports/9_route.drc.txt]
 set items [open_items]
 if {$router_violations > 0} { dict set items router $router_violations }
 if {$clock_slew_over > 0} { dict set items clock_slew $clock_slew_over }
@@ -258,9 +121,12 @@ puts "eco: open items [expr {[dict size $items] ? $items : {none}}]"
 # Leave the database alone when nothing is open
 if {[dict size $items] == 0} {
   file copy -force $build/9_route.odb $build/10_eco.odb
+  foreach corner [dict keys $eco_rc] { file copy -force $build/9_route.$corner.spef $build/10_eco.$corner.spef }
   set handle [open $summary w]
+  file copy -force $reports/9_route.drc.rpt $reports/10_eco.drc.rpt
   puts $handle "changed_cells 0"
   puts $handle "rerouted_nets 0"
+  puts $handle "router_violations 0"
   puts $handle "before\n$before"
   close $handle
   puts "eco: nothing to fix, 10_eco.odb is 9_route.odb"
@@ -273,8 +139,9 @@ if {[dict size $items] == 0} {
 # delaying that register's clock. For each leaf net, the registers that capture a setup miss are moved behind a new
 # clock buffer, chosen from the cells below by the delay that it adds at the slow corner. The delay stays within
 # what the registers' launched paths have to spare at setup and their captured paths at hold, and it keeps every
-# register's arrival at or below the latest sink, so insertion delay and skew do not grow. A leaf net that keeps no
-# register pin becomes a trunk net and takes the trunk rule.
+# register's arrival at or below the latest sink, so insertion delay and skew do not grow. The leaf net then drives a
+# clock buffer, which makes it a trunk net, so it takes the trunk rule; run K gave it the rule only where no register
+# stayed on it, and 42 of 45 such nets were left without (runs/routed_pass.rst).
 set skew_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2
   sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
 set skew_slew_limit 0.18
@@ -372,17 +239,7 @@ proc useful_skew {} {
       continue
     }
     replace_cell [get_cells $name] $best
-    set leaf [$block findNet $net]
-    set keeps 0
-    foreach term [$leaf getITerms] {
-      if {![$term isInputSignal]} continue
-      set master [$term getInst]
-      set master [$master getMaster]
-      if {[$master isBlock] || ([[$term getMTerm] getName] eq "CLK" && ![string match *sdlclkp* [$master getName]])} {
-        incr keeps
-      }
-    }
-    if {$keeps == 0} { assign_ndr -ndr clock_trunk -net [$leaf getName] }
+    assign_ndr -ndr clock_trunk -net $net
     [[[$block findInst $name] findITerm X] getNet] setSigType CLOCK
     incr inserted
     puts [format "eco: useful skew %s on %s, %d registers, %s adds %.3f ns of %.3f needed, %.3f to spare" \
@@ -393,191 +250,40 @@ proc useful_skew {} {
 set skewed [useful_skew]
 puts "eco: $skewed useful-skew buffers"
 
-# Repair slew, capacitance, setup and hold at both corners
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
-# Setup repair stops at its pass limit with endpoints left, and a further call starts from the new netlist, so it is
-# called again, up to three times, while it gains at least 10 ps.
-set worst [sta::worst_slack_cmd max]
-for {set call 1} {$call <= 3} {incr call} {
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -max_passes $::env(ECO_MAX_PASSES) -verbose
-  set now [sta::worst_slack_cmd max]
-  puts "eco: setup repair call $call, worst slack [format %.3f [sta::time_sta_ui $now]] ns"
-  if {$now >= 0 || $now - $worst < 10e-12} break
-  set worst $now
-}
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_passes $::env(ECO_MAX_PASSES) -verbose
-
-# Repair hold in shift mode
-# The clock changes above move the scan paths' hold too, and sign-off times shift mode, so its hold is repaired as
-# after the tree, and the functional constraints are read back.
-read_constraints shift
-set_propagated_clock [all_clocks]
-foreach line [split [corner_slacks] \n] { puts "eco: shift $line" }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_passes $::env(ECO_MAX_PASSES) -verbose
-set shift_after [corner_slacks]
-read_constraints func
-set_propagated_clock [all_clocks]
-
-# Legalize new and resized cells only
-# Every unchanged cell is locked, so that the legalizer moves only what the repair added or resized.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-clear_channels
-detailed_placement -max_displacement {600 600}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-check_placement -verbose
-
-# Find the changed cells and the nets to reroute
-lassign [snapshot] cells_after nets_after
-set changed {}
-dict for {name signature} $cells_after {
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $signature} { lappend changed $name }
-}
-set removed [llength [lmap name [dict keys $cells_before] { if {[dict exists $cells_after $name]} continue; set name }]]
-set reroute {}
-dict for {name pins} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} { dict set reroute $name 1 }
-}
-foreach name $changed {
-  foreach term [[$block findInst $name] getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set reroute [$net getName] 1 }
-  }
-}
-
-# Add the nets that the router left with markers
-set handle [open $reports/9_route.drc.rpt]
-foreach {- name} [regexp -all -inline {net:(\S+)} [read $handle]] {
-  set net [$block findNet [string map {\\ {}} $name]]
-  if {$net ne "NULL" && ![$net isSpecial]} { dict set reroute [$net getName] 1 }
-}
-close $handle
-puts "eco: [llength $changed] cells added or changed, $removed removed, [dict size $reroute] nets to reroute"
+# Repair, legalize and find what changed
+set shift_after [repair_block]
+legalize_changed $cells_before
+lassign [changes_since $cells_before $nets_before $reports/9_route.drc.rpt] changed removed reroute
+puts "eco: [llength $changed] cells added or changed, $removed removed, [llength $reroute] nets to reroute"
 
 # Leave the database alone when the repair changed nothing
-if {[llength $changed] == 0 && $removed == 0 && [dict size $reroute] == 0} {
+if {[llength $changed] == 0 && $removed == 0 && [llength $reroute] == 0} {
   file copy -force $build/9_route.odb $build/10_eco.odb
+  foreach corner [dict keys $eco_rc] { file copy -force $build/9_route.$corner.spef $build/10_eco.$corner.spef }
   set handle [open $summary w]
+  file copy -force $reports/9_route.drc.rpt $reports/10_eco.drc.rpt
   puts $handle "changed_cells 0"
   puts $handle "rerouted_nets 0"
+  puts $handle "router_violations $router_violations"
   puts $handle "before\n$before"
   close $handle
   puts "eco: the repair changed nothing, 10_eco.odb is 9_route.odb"
   exit
 }
 
-# Reroute the touched nets
-foreach name [dict keys $reroute] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-tee -file $reports/10_eco.route.log [list global_route -end_incremental]
-set handle [open $reports/10_eco.route.log]
-set relaxed [llength [regexp -all -inline {GRT-0273[^\n]*} [read $handle]]]
-close $handle
-set route_options [list -save_guide_updates]
-
-# The router keeps the wires of every net that it is not given, so a large change has no room in a crowded region:
-# 1,768 touched nets stalled at 25,309 violations over ten iterations (runs/routed_pass.rst). Beyond 200 touched
-# nets, every signal wire is destroyed and the whole block is routed again on the updated guides.
-set full_reroute [expr {[dict size $reroute] > 200}]
-if {$full_reroute} {
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  puts "eco: [dict size $reroute] touched nets, all $count routed signal nets are routed again"
-}
-eco_detailed_route {*}$route_options -output_drc $reports/10_eco.drc.rpt
-
-# Keep the routed block before the antenna rounds, so that a later failure does not cost the route
-write_db $build/10_eco_routed.odb
-
-# Diode nets are routed incrementally, and a route that makes no progress stops after twelve iterations
-lappend route_options -droute_end_iter 12
-
-# Lift the channel fences for antenna repair
-# The legalizer inside repair_antennas cannot place a diode that joins no fence inside a channel (DPL-0036 on 11
-# diodes, runs/routed_pass.rst), so the fences are lifted as at global route and rebuilt with the new diodes.
-set fences {}
-foreach region [$block getRegions] {
-  if {![string match channel_* [$region getName]]} continue
-  set box [lindex [$region getBoundaries] 0]
-  set members {}
-  foreach group [$region getGroups] {
-    lappend members {*}[$group getInsts]
-    odb::dbGroup_destroy $group
-  }
-  lappend fences [list [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $members]
-  odb::dbRegion_destroy $region
-}
-
-# Repair antennas on the new wires
-set round 0
-set antennas [check_antennas -report_file $reports/10_eco.antenna.rpt]
-while {$antennas > 0 && $round < $::env(ECO_ANTENNA_ROUNDS)} {
-  incr round
-  repair_antennas $::env(DIODE_CELL)
-  eco_detailed_route {*}$route_options -output_drc $reports/10_eco.drc.rpt
-  set antennas [check_antennas -report_file $reports/10_eco.antenna.rpt]
-  puts "eco: antenna round $round, $antennas nets over the ratio"
-}
-
-# Rebuild the channel fences with the diodes that stand in them
-set joined 0
-foreach fence $fences {
-  lassign $fence name box members
-  lassign $box x0 y0 x1 y1
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $members { $group addInst $inst }
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || ![regexp {__(decap|diode)_} [[$inst getMaster] getName]]} continue
-    set cell [$inst getBBox]
-    if {[$cell xMax] <= $x0 || [$cell xMin] >= $x1 || [$cell yMax] <= $y0 || [$cell yMin] >= $y1} continue
-    $group addInst $inst
-    incr joined
-  }
-}
-puts "eco: [llength $fences] channel fences rebuilt, $joined diode cells joined them"
+# Reroute the touched nets and repair antennas
+lassign [reroute_nets $reroute 200 10_eco] relaxed full_reroute antennas
 set violations [drt::detailed_route_num_drvs]
 
-# Write the block before it is extracted
-global_connect
-require_supplies
-write_db $build/10_eco.odb
-report_stage 10_eco
-
-# Timing after the ECO
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/10_eco.spef
-read_parasitics $build/10_eco.spef
+# Timing after the ECO, on the block extracted at every corner
+write_and_extract 10_eco
 set after [corner_slacks]
-lassign [clock_slew_session $build/10_eco.odb $build/10_eco.spef $reports/10_eco.clock_slew.txt] \
+lassign [clock_slew_session $build/10_eco.odb $build/10_eco.typical.spef $reports/10_eco.clock_slew.txt] \
   clock_slew_over clock_slew_after
 set handle [open $summary w]
 puts $handle "changed_cells [llength $changed]"
 puts $handle "removed_cells $removed"
-puts $handle "rerouted_nets [dict size $reroute]"
+puts $handle "rerouted_nets [llength $reroute]"
 puts $handle "full_reroute $full_reroute"
 puts $handle "trunks_relaxed $relaxed"
 puts $handle "router_violations $violations"
@@ -591,8 +297,6 @@ puts $handle "before\n$before"
 puts $handle "after\n$after"
 puts $handle "shift after repair, before legalization and routing\n$shift_after"
 close $handle
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/10_eco.electrical.txt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap input fanout} \
-  -digits 3 > $reports/10_eco.paths.txt
+report_round 10_eco
 puts "eco: after\n$after"
 puts "eco: $violations router violations, $antennas nets over the antenna ratio"

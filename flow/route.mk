@@ -20,24 +20,25 @@ GRT_SETTINGS := $(KIT_SETTINGS) FAST_LIB DONT_USE MIN_LAYER MAX_LAYER CLOCK_LAYE
 DRT_SETTINGS := $(KIT_SETTINGS) MIN_LAYER MAX_LAYER CLOCK_LAYERS
 
 # ECO
-export RCX_RULES := $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 export ECO_MAX_PASSES := 10
 # Rerouted long nets can break the antenna rule again, and each round reruns the router's first passes
 export ECO_ANTENNA_ROUNDS := 3
 ECO_SETTINGS := $(KIT_SETTINGS) FAST_LIB TYPICAL_LIB DONT_USE MIN_LAYER MAX_LAYER CLOCK_LAYERS GRT_ADJUSTMENTS \
 	SLEW_MARGIN_PCT CAP_MARGIN_PCT SETUP_MARGIN_NS HOLD_MARGIN_NS ECO_MAX_PASSES DIODE_CELL ECO_ANTENNA_ROUNDS \
-	RCX_RULES POWER_NET GROUND_NET
+	RCX_DIR POWER_NET GROUND_NET
 
 GRT := $(BUILD)/8_grt.odb
 ROUTED := $(BUILD)/9_route.odb
 ECO := $(BUILD)/10_eco.odb
+ECO_TIMING := $(BUILD)/10_eco_timing.odb
 TIMING_INPUTS := flow/corners.tcl constraints/func.sdc constraints/grade.tcl
 
-.PHONY: global-route detail-route eco
+.PHONY: global-route detail-route eco eco-timing
 
 global-route: $(GRT)
 detail-route: $(ROUTED)
 eco: $(ECO)
+eco-timing: $(ECO_TIMING)
 
 # Global route, decap and antenna repair
 $(BUILD)/stamps/grt.hash: FORCE $(BUILD)/7_cts.odb
@@ -55,8 +56,16 @@ $(ROUTED): $(BUILD)/stamps/route.hash
 
 # Repair on the routed database
 $(BUILD)/stamps/eco.hash: FORCE $(ROUTED)
-	@$(STAMP) $@ '$(ECO_SETTINGS)' flow/eco.tcl flow/clock_slew.tcl flow/channels.tcl $(COMMON) $(TIMING_INPUTS) \
-	  constraints/shift.sdc $(ROUTED)
+	@$(STAMP) $@ '$(ECO_SETTINGS)' flow/eco.tcl flow/eco_procs.tcl flow/clock_slew.tcl flow/channels.tcl $(COMMON) \
+	  $(TIMING_INPUTS) constraints/shift.sdc $(ROUTED)
 $(ECO): $(BUILD)/stamps/eco.hash
 	$(RUN) eco $(OPENROAD) flow/eco.tcl
 	cat $(BUILD)/reports/10_eco.summary.txt
+
+# Second round on the extracted result of the first
+$(BUILD)/stamps/eco_timing.hash: FORCE $(ECO)
+	@$(STAMP) $@ '$(ECO_SETTINGS)' flow/eco_timing.tcl flow/eco_procs.tcl flow/clock_slew.tcl flow/channels.tcl \
+	  $(COMMON) $(TIMING_INPUTS) constraints/shift.sdc $(ECO)
+$(ECO_TIMING): $(BUILD)/stamps/eco_timing.hash
+	$(RUN) eco_timing $(OPENROAD) flow/eco_timing.tcl
+	cat $(BUILD)/reports/10_eco_timing.summary.txt

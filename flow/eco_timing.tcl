@@ -1,0 +1,99 @@
+# Timing ECO on the extracted result of the first ECO round
+# The first round repairs on the routed parasitics of the nets that it leaves alone, and the nets that it creates or
+# changes have none until they are routed; its reroute then moved the worst setup slack from +0.001 to -0.959 ns
+# (run K, runs/routed_pass.rst). This round reads that round's block extracted at every corner, repairs slew,
+# capacitance, setup and hold again, legalizes only what it changed, reroutes the touched nets and repairs antennas.
+source flow/common.tcl
+source flow/channels.tcl
+source flow/corners.tcl
+source flow/eco_procs.tcl
+read_db $build/10_eco.odb
+read_corner_views {slow fast}
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+set_wire_models
+set_dont_use $::env(DONT_USE)
+set block [ord::get_db_block]
+set reports $build/reports
+set stage 10_eco_timing
+set summary $reports/$stage.summary.txt
+
+# Start from the routed guides, so that the global router follows every edit
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Read the parasitics and count what is open
+read_parasitics $build/10_eco
+set router_violations [router_violations $reports/10_eco.summary.txt]
+set items [open_items]
+if {$router_violations > 0} { dict set items router $router_violations }
+set before [corner_slacks]
+read_constraints shift
+set_propagated_clock [all_clocks]
+set shift_before [corner_slacks]
+foreach name [sta::scenes] {
+  if {[sta::worst_slack_scene [sta::find_scene $name] min] < 0} { dict set items shift_hold_$name 1 }
+}
+read_constraints func
+set_propagated_clock [all_clocks]
+puts "eco_timing: before\n$before\nshift\n$shift_before"
+puts "eco_timing: open items [expr {[dict size $items] ? $items : {none}}]"
+
+# Keep the first round's block when nothing is open
+proc keep_block {why} {
+  file copy -force $::build/10_eco.odb $::build/$::stage.odb
+  foreach corner [dict keys $::eco_rc] {
+    file copy -force $::build/10_eco.$corner.spef $::build/$::stage.$corner.spef
+  }
+  set handle [open $::summary w]
+  puts $handle "changed_cells 0"
+  puts $handle "rerouted_nets 0"
+  puts $handle "router_violations $::router_violations"
+  puts $handle "before\n$::before"
+  close $handle
+  puts "eco_timing: $why, $::stage.odb is 10_eco.odb"
+  exit
+}
+if {[dict size $items] == 0} { keep_block "nothing to fix" }
+
+# Repair, legalize and find what changed
+lassign [snapshot] cells_before nets_before
+set shift_after [repair_block]
+legalize_changed $cells_before
+lassign [changes_since $cells_before $nets_before $reports/10_eco.drc.rpt] changed removed reroute
+puts "eco_timing: [llength $changed] cells added or changed, $removed removed, [llength $reroute] nets to reroute"
+if {[llength $changed] == 0 && $removed == 0 && [llength $reroute] == 0} { keep_block "the repair changed nothing" }
+
+# Reroute the touched nets and repair antennas
+# This round resizes cells in place and adds few buffers, so every touched net is routed incrementally. A full
+# reroute would move the timing of every other net as well (+0.001 to -0.959 ns in run K's first round).
+lassign [reroute_nets $reroute inf $stage] relaxed full_reroute antennas
+set violations [drt::detailed_route_num_drvs]
+
+# Timing after the round, on the block extracted at every corner
+write_and_extract $stage
+set after [corner_slacks]
+lassign [clock_slew_session $build/$stage.odb $build/$stage.typical.spef $reports/$stage.clock_slew.txt] \
+  clock_slew_over clock_slew_after
+set handle [open $summary w]
+puts $handle "changed_cells [llength $changed]"
+puts $handle "removed_cells $removed"
+puts $handle "rerouted_nets [llength $reroute]"
+puts $handle "full_reroute $full_reroute"
+puts $handle "trunks_relaxed $relaxed"
+puts $handle "router_violations $violations"
+puts $handle "antenna_nets $antennas"
+puts $handle [format "clock_pin_slew_typical %.4f after, %d pins over %.3f" $clock_slew_after $clock_slew_over \
+  $clock_slew_limit]
+puts $handle "before\n$before"
+puts $handle "after\n$after"
+puts $handle "shift before\n$shift_before"
+puts $handle "shift after repair, before legalization and routing\n$shift_after"
+close $handle
+report_round $stage
+puts "eco_timing: after\n$after"
+puts "eco_timing: $violations router violations, $antennas nets over the antenna ratio"
