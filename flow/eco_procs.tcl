@@ -173,14 +173,16 @@ proc router_violations {report} {
 
 # Repair slew, capacitance, setup and hold at both corners, and hold in shift mode
 # Setup repair stops at its pass limit with endpoints left, and a further call starts from the new netlist, so it is
-# called again, up to six times, while it gains at least 10 ps (the third call of a trial still gained 84 ps). The clock changes move the scan paths' hold too,
+# called again, up to three times, while it gains at least 10 ps. The resizer falls back to wire-load estimates on
+# the nets that it changes (EST-0027), so later calls work on ever fewer extracted nets: on run K's ECO result the
+# third call reached -0.055 ns and a fourth went back to -0.174 ns. The clock changes move the scan paths' hold too,
 # and sign-off times shift mode, so its hold is repaired as after the tree, and the functional constraints are read
 # back. Returns the shift-mode slacks after the repair.
 proc repair_block {} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
   set worst [sta::worst_slack_cmd max]
-  for {set call 1} {$call <= 6} {incr call} {
+  for {set call 1} {$call <= 3} {incr call} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -max_passes $::env(ECO_MAX_PASSES) -verbose
     set now [sta::worst_slack_cmd max]
     puts "eco: setup repair call $call, worst slack [format %.3f [sta::time_sta_ui $now]] ns"
