@@ -42,9 +42,9 @@ proc read_parasitics {prefix} {
 # Detailed route that recovers from pins without an access point
 # After an ECO the router can stop with DRT-1231 on a pin of an unchanged cell on a rerouted net. Its pin access
 # runs again on the routed block, where other nets' wires can cover every access point of such a pin. The wires of
-# that pin's net and of every net with a wire within 2 um of the pin are destroyed, and the route runs again, up to
-# three times.
-set access_retries 3
+# that pin's net and of every net with a wire within 2 um of the pin are destroyed, and the route runs again, twice
+# at most.
+set access_retries 2
 proc nets_near_boxes {boxes} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
@@ -79,8 +79,22 @@ proc eco_detailed_route {args} {
   for {set attempt 0} {1} {incr attempt} {
     if {![catch {tee -variable output [list detailed_route {*}$args]} message]} { return }
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    if {[llength $pins] == 0 || $attempt >= $::access_retries} {
+    if {[llength $pins] == 0 || $attempt > $::access_retries} {
       error "eco: detailed route failed: $message"
+    }
+
+    # Route the whole block again on its guides once the retries are used up
+    # Each retry of an incremental route finds one or two more reset pins without access (run K's ECO result,
+    # after a repair that resized reset buffers), so the last attempt destroys every signal wire.
+    if {$attempt == $::access_retries} {
+      set count 0
+      foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+      puts "eco: pins without an access point after $attempt retries, all $count routed signal nets are routed again"
+      continue
     }
     set boxes {}
     set nets {}
