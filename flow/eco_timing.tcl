@@ -69,9 +69,10 @@ puts "eco_timing: [llength $changed] cells added or changed, $removed removed, [
 if {[llength $changed] == 0 && $removed == 0 && [llength $reroute] == 0} { keep_block "the repair changed nothing" }
 
 # Reroute the touched nets and repair antennas
-# This round resizes cells in place and adds few buffers, so every touched net is routed incrementally. A full
-# reroute would move the timing of every other net as well (+0.001 to -0.959 ns in run K's first round).
-lassign [reroute_nets $reroute inf $stage] relaxed full_reroute antennas
+# Beyond 200 touched nets the whole block is routed again on its guides, as in the first round. On run K's ECO
+# result an incremental route of this round's 1,153 nets found unchanged reset pins without access at each of four
+# attempts and stopped with DRT-1231 in its second iteration.
+lassign [reroute_nets $reroute 200 $stage] relaxed full_reroute antennas
 set violations [drt::detailed_route_num_drvs]
 
 # Timing after the round, on the block extracted at every corner
