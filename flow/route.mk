@@ -21,8 +21,9 @@ DRT_SETTINGS := $(KIT_SETTINGS) MIN_LAYER MAX_LAYER CLOCK_LAYERS
 
 # ECO
 export ECO_MAX_PASSES := 10
-# Rerouted long nets can break the antenna rule again, and each round reruns the router's first passes
-export ECO_ANTENNA_ROUNDS := 3
+# Rerouted long nets can break the antenna rule again, and each round reruns the router's first passes. Run K's
+# three rounds left 279, 45, 16 and then 4 nets over the ratio.
+export ECO_ANTENNA_ROUNDS := 5
 ECO_SETTINGS := $(KIT_SETTINGS) FAST_LIB TYPICAL_LIB DONT_USE MIN_LAYER MAX_LAYER CLOCK_LAYERS GRT_ADJUSTMENTS \
 	SLEW_MARGIN_PCT CAP_MARGIN_PCT SETUP_MARGIN_NS HOLD_MARGIN_NS ECO_MAX_PASSES DIODE_CELL ECO_ANTENNA_ROUNDS \
 	RCX_DIR POWER_NET GROUND_NET
