@@ -272,7 +272,7 @@ if {[llength $changed] == 0 && $removed == 0 && [llength $reroute] == 0} {
 }
 
 # Reroute the touched nets and repair antennas
-lassign [reroute_nets $reroute 200 10_eco] relaxed full_reroute antennas
+lassign [reroute_nets $reroute 200 10_eco] relaxed full_reroute antennas overflow
 set violations [drt::detailed_route_num_drvs]
 
 # Timing after the ECO, on the block extracted at every corner
@@ -286,6 +286,7 @@ puts $handle "removed_cells $removed"
 puts $handle "rerouted_nets [llength $reroute]"
 puts $handle "full_reroute $full_reroute"
 puts $handle "trunks_relaxed $relaxed"
+puts $handle "global_route_overflow $overflow"
 puts $handle "router_violations $violations"
 puts $handle "antenna_nets $antennas"
 puts $handle "clock_tree_cells_upsized $upsized"

@@ -313,7 +313,7 @@ proc rebuild_fences {fences} {
   puts "eco: [llength $fences] channel fences rebuilt, $joined diode cells joined them"
 }
 
-# Reroute the given nets, repair antennas on the new wires, and return {relaxed full_reroute antennas}
+# Reroute the given nets, repair antennas on the new wires, and return {relaxed full_reroute antennas overflow}
 # The router keeps the wires of every net that it is not given, so a large change has no room in a crowded region:
 # 1,768 touched nets stalled at 25,309 violations over ten iterations (runs/routed_pass.rst). Beyond FULL_LIMIT
 # touched nets, every signal wire is destroyed and the whole block is routed again on the updated guides. Diode nets
@@ -326,10 +326,22 @@ proc reroute_nets {reroute full_limit stage} {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  tee -file $reports/$stage.route.log [list global_route -end_incremental]
+
+  # Bound the router's congestion passes as at the global-route stage
+  # Left at its default, the incremental route of run L's first round relaxed the trunk rule on one net every three
+  # to four minutes and was stopped after 57 minutes with 18 nets relaxed. Any overflow that is left goes to the
+  # detailed router and is reported.
+  tee -file $reports/$stage.route.log [list global_route -end_incremental -allow_congestion \
+    -congestion_iterations $::env(GRT_ITERATIONS) -congestion_report_file $reports/$stage.congestion.rpt]
   set handle [open $reports/$stage.route.log]
-  set relaxed [llength [regexp -all -inline {GRT-0273[^\n]*} [read $handle]]]
+  set text [read $handle]
   close $handle
+  set relaxed [llength [regexp -all -inline {GRT-0273[^\n]*} $text]]
+  set overflow -
+  foreach line [split $text \n] {
+    if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} { set overflow $total }
+  }
+  puts "eco: incremental global route, overflow $overflow, trunk rule relaxed on $relaxed nets"
   set route_options [list -save_guide_updates]
   set full_reroute [expr {[llength $reroute] > $full_limit}]
   if {$full_reroute} {
@@ -362,7 +374,7 @@ proc reroute_nets {reroute full_limit stage} {
     puts "eco: antenna round $round, $antennas nets over the ratio, [drt::detailed_route_num_drvs] router violations"
   }
   rebuild_fences $fences
-  return [list $relaxed $full_reroute $antennas]
+  return [list $relaxed $full_reroute $antennas $overflow]
 }
 
 # Write the block, extract it at every corner in sessions of their own, and read the result back
