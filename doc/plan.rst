@@ -538,8 +538,8 @@ used before read 0.43 ns better than sign-off at the slow corner on the same rou
 (``flow/eco.tcl``) makes the clock edits and the repair on the routed parasitics of the nets that it leaves alone,
 while the nets that it creates or changes have none until they are routed. The second round
 (``flow/eco_timing.tcl``) therefore repairs slew, capacitance, setup and hold once more on the first round's block,
-extracted at every corner, and reroutes only the nets that it touches. Each round ends with antenna repair and its
-own incremental routes.
+extracted at every corner, and reroutes the nets that it touches, or the whole block on its guides when more than
+200 are touched. Antenna repair and its incremental routes follow the second round only.
 
 Test
 ----

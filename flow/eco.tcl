@@ -271,8 +271,9 @@ if {[llength $changed] == 0 && $removed == 0 && [llength $reroute] == 0} {
   exit
 }
 
-# Reroute the touched nets and repair antennas
-lassign [reroute_nets $reroute 200 10_eco] relaxed full_reroute antennas overflow
+# Reroute the touched nets
+# Antennas are left to the timing round, which routes the block again after its own repair.
+lassign [reroute_nets $reroute 200 10_eco 0] relaxed full_reroute antennas overflow
 set violations [drt::detailed_route_num_drvs]
 
 # Timing after the ECO, on the block extracted at every corner

@@ -319,7 +319,7 @@ proc rebuild_fences {fences} {
 # touched nets, every signal wire is destroyed and the whole block is routed again on the updated guides. Diode nets
 # are routed incrementally, and a route that makes no progress stops after twelve iterations; the last round's
 # route may take thirty, since each of run K's rounds stopped at twelve with 5 violations left (runs/routed_pass.rst).
-proc reroute_nets {reroute full_limit stage} {
+proc reroute_nets {reroute full_limit stage antenna_rounds} {
   set block [ord::get_db_block]
   set reports $::build/reports
   foreach name $reroute {
@@ -364,17 +364,38 @@ proc reroute_nets {reroute full_limit stage} {
   set fences [lift_fences]
   set round 0
   set antennas [check_antennas -report_file $reports/$stage.antenna.rpt]
-  while {$antennas > 0 && $round < $::env(ECO_ANTENNA_ROUNDS)} {
+  while {$antennas > 0 && $round < $antenna_rounds} {
     incr round
     repair_antennas $::env(DIODE_CELL)
+    release_congested_guides
     set options $route_options
-    lappend options -droute_end_iter [expr {$round < $::env(ECO_ANTENNA_ROUNDS) ? 12 : 30}]
+    lappend options -droute_end_iter [expr {$round < $antenna_rounds ? 12 : 30}]
     eco_detailed_route {*}$options -output_drc $reports/$stage.drc.rpt
     set antennas [check_antennas -report_file $reports/$stage.antenna.rpt]
     puts "eco: antenna round $round, $antennas nets over the ratio, [drt::detailed_route_num_drvs] router violations"
   }
   rebuild_fences $fences
   return [list $relaxed $full_reroute $antennas $overflow]
+}
+
+# Clear the congestion mark on the guides that antenna repair routed
+# The global router marks the guides that it routes in a congested block, and the detailed router then refuses the
+# block (DRT-0352). The incremental route above allows its congestion, but the diode nets that repair_antennas
+# routes afterwards came back marked, which stopped run L's first antenna round. Each marked guide is written
+# again, unmarked, with the same box and layers.
+proc release_congested_guides {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {![$guide isCongested]} continue
+      set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+      $copy setIsJumper [$guide isJumper]
+      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+      odb::dbGuide_destroy $guide
+      incr count
+    }
+  }
+  puts "eco: $count congested guides unmarked"
 }
 
 # Write the block, extract it at every corner in sessions of their own, and read the result back

@@ -72,7 +72,7 @@ if {[llength $changed] == 0 && $removed == 0 && [llength $reroute] == 0} { keep_
 # Beyond 200 touched nets the whole block is routed again on its guides, as in the first round. On run K's ECO
 # result an incremental route of this round's 1,153 nets found unchanged reset pins without access at each of four
 # attempts and stopped with DRT-1231 in its second iteration.
-lassign [reroute_nets $reroute 200 $stage] relaxed full_reroute antennas overflow
+lassign [reroute_nets $reroute 200 $stage $::env(ECO_ANTENNA_ROUNDS)] relaxed full_reroute antennas overflow
 set violations [drt::detailed_route_num_drvs]
 
 # Timing after the round, on the block extracted at every corner
