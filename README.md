@@ -57,15 +57,20 @@ SRAM path is an estimate.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- Setup misses by 1.474 ns at the aged slow corner on run K. The ECO's repair, with useful skew on the capture
-  registers, read +0.001 ns before its reroute, but the nets that it creates or changes have no parasitics until
-  they are routed, and the reroute took 0.96 ns of it back on its own extraction.
-- 13 nets of tree cells that the ECO split were left open, so routing, LVS, parasitics and the clock tree check
-  fail. The ECO now starts its incremental global route before the split (commit `4593867`, not yet run).
-- Insertion is 3.574 ns at slow at the tree stage against 3.5 ns.
-- The trunk rule does not hold: 582 misses on 558 trunk nets, wires off met3 and met4 beyond pin access, and 45 leaf
-  nets that useful skew emptied of registers carry no rule.
-- 4 antenna nets and 320 transition misses remain after the ECO's three antenna rounds and single repair.
+- Setup misses by 1.474 ns at the aged slow corner on run K. The ECO now extracts as sign-off does (it read -1.473
+  ns where sign-off read -1.474 ns on the same block), global route calls its setup repair while it gains (-0.652 ns
+  at global route on run L against -1.534 ns), and a second ECO round repairs the first round's extracted result
+  ([runs/eco_rounds.rst](runs/eco_rounds.rst)). On run L the first round's setup repair cloned two gates onto a
+  370 um net and left -5.315 ns; the second round now buffers such nets and repairs without cloning.
+- 13 nets of tree cells that the ECO split were left open on run K, so routing, LVS, parasitics and the clock tree
+  check fail there. The ECO now starts its incremental global route before the split.
+- Insertion is 3.574 ns at slow at the tree stage against 3.5 ns, and up to 4.166 ns on run K's detailed route with
+  max-RC extraction. Two root buffers and a 0.1 ns trim margin gave 3.398 ns at the tree stage in a trial
+  ([runs/two_root_tree.rst](runs/two_root_tree.rst)); that tree has not been routed.
+- The trunk rule does not hold: on run K's detailed route 498 of 515 trunk nets carry met1, met2 or met5 wire beyond
+  pin access, because the detailed router applies one layer range to every net
+  ([runs/trunk_layers.rst](runs/trunk_layers.rst)).
+- 4 antenna nets and 320 transition misses remained on run K. The ECO now allows five antenna rounds.
 - Two mutants survive, and neither changes an output that the specification defines. The lookup's read-first flag
   is redone at the next lookup before use, and the pending eta is written well before the commit, so an inverted
   commit enable leaves the bus stable. The case `back_emf_limit` takes the leg Thevenin voltage less the back-EMF
