@@ -434,7 +434,7 @@ Macros are turned only by mirroring or a half turn, because a quarter turn puts 
 to the met5 straps. Each macro keeps a 20 um halo under a placement blockage, and each of the four channels is
 100 um wide, so that the address pins of both macros can reach their registers on met2 and met3. A channel is fenced
 to the cells that drive its macros' port-0 pins on the channel side (address and control registers and the memory
-clock gate), placed at those pins, and, in the clock channel, the ``core_clk`` root buffer. During global placement
+clock gate), placed at those pins, and, in the clock channel, the ``core_clk`` root buffers. During global placement
 the channels are blocked, and the fenced cells are moved to their pins afterwards. The band holds about a fifth of its area in cells, so
 global placement packs the logic into a cluster at its target density of 0.45. At 0.60 the MAC engine's operand
 wiring in the middle of the cluster overflowed global route by 4,468.
@@ -482,8 +482,9 @@ Clock tree
 ----------
 
 The ``core_clk`` tree is built by construction, so that every flop and SRAM clock pin lies exactly five cells below
-the port. A large clock buffer stands beside the port in the inductance-map channel and drives a double-width trunk
-about 1.06 mm long to the middle of the band. The four unit gates stand there, each copied so that one copy drives at
+the port. Two large clock buffers stand side by side beside the port in the inductance-map channel, and each drives a
+double-width trunk about 1.06 mm long to the middle of the band and half of the copies below, taken from west to
+east. One buffer on all 41 copies gave a 0.75 ns edge at the slow corner. The four unit gates stand there, each copied so that one copy drives at
 most six branch buffers, and two stage buffers beside them start the memory branch and the branch of the free-running
 logic. The six drivers stand 120 um apart along the middle of the band, so that the branch nets, which carry the
 trunk rule, do not all leave one spot in the densest part of the band. Branch buffers stand beside their driver and
@@ -501,8 +502,8 @@ longer wire of this die.
 ===================================  ==================================================  ==========
 Level                                Load                                                Delay
 ===================================  ==================================================  ==========
-port and its input                   root buffer                                         0.07 ns
-root buffer (``clkbuf_16``)          1.06 mm double-width trunk, six cells               0.50 ns
+port and its input                   two root buffers                                    0.07 ns
+root buffers (two ``clkbuf_16``)     1.06 mm double-width trunk, half of the copies      0.50 ns
 unit gate or stage buffer copy       six branch buffers beside it                        0.60 ns
 branch buffer (``clkbuf_16``)        up to 1.2 mm of double-width wire                   0.65 ns
 area buffer (``clkbuf_16``)          sixteen leaves within 600 um                        0.55 ns
@@ -517,8 +518,9 @@ outline had one level more (a regional level between area buffers and leaves), w
 about 3.5 ns, so that level is left out here.
 
 Branches are balanced by cell choice. From the root down, a tree cell whose latest sink arrives early is exchanged
-for a weaker buffer, gate or clock delay cell, as long as that sink stays within the latest arrival and the slew limit
-(0.20 ns at leaves, 0.4 ns on the trunk, at the aged slow corner). Nets from the root to the last buffer before the
+for a weaker buffer, gate or clock delay cell, as long as that sink stays 0.1 ns below the latest arrival and within
+the slew limit (0.20 ns at leaves, 0.4 ns on the trunk, at the aged slow corner). The 0.1 ns is left because paths
+through trimmed cells grew by up to 0.18 ns from placement to the routed parasitics, and others by at most 0.04 ns. Nets from the root to the last buffer before the
 flops carry a non-default rule of double width and double spacing on met3 and met4, which is kept through global and
 detailed routing (``make check-trunks``). The constraints are read again once the tree is built, and setup and then
 hold are repaired at the slow and fast corners.

@@ -2,6 +2,8 @@
 
 # Clock tree
 export CTS_ROOT_BUFFER := sky130_fd_sc_hd__clkbuf_16
+# Root buffers beside the port, each driving its own trunk to a share of the unit gate copies
+export CTS_ROOT_COUNT := 2
 # Stands in for a unit gate on the memory and free branches, with about a gate's delay
 export CTS_STAGE_BUFFER := sky130_fd_sc_hd__clkbuf_4
 export CTS_BUFFER := sky130_fd_sc_hd__clkbuf_16
@@ -27,6 +29,7 @@ export CTS_TRIM_BUFFERS := sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 
 	sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
 export CTS_TRIM_GATES := sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1
 export CTS_TRIM_TOLERANCE_NS := 0.05
+export CTS_TRIM_MARGIN_NS := 0.1
 export CTS_TRIM_PASSES := 3
 export CTS_LEAF_SLEW_NS := 0.20
 export CTS_TRUNK_SLEW_NS := 0.4
@@ -35,10 +38,10 @@ export CTS_SETUP_RESERVE_NS := 0.1
 # Hold margin over both corners, for the gap to sign-off's one-corner sessions and extracted parasitics
 export HOLD_MARGIN_NS := 0.05
 CTS_SETTINGS := $(KIT_SETTINGS) FAST_LIB DONT_USE HALO_UM CHANNEL_UM MIN_LAYER MAX_LAYER CLOCK_LAYERS CTS_ROOT_BUFFER \
-	CTS_STAGE_BUFFER CTS_BUFFER CTS_LEAF_BUFFER CTS_LEAF_FANOUT CTS_LEAF_WIRE_UM \
+	CTS_ROOT_COUNT CTS_STAGE_BUFFER CTS_BUFFER CTS_LEAF_BUFFER CTS_LEAF_FANOUT CTS_LEAF_WIRE_UM \
 	CTS_AREA_FANOUT CTS_AREA_WIRE_UM CTS_BRANCH_FANOUT CTS_BRANCH_WIRE_UM CTS_DRIVER_FANOUT CTS_HUB_PITCH_UM CTS_TRIM_BUFFERS \
-	CTS_TRIM_GATES CTS_TRIM_TOLERANCE_NS CTS_TRIM_PASSES CTS_LEAF_SLEW_NS CTS_TRUNK_SLEW_NS CTS_SETUP_RESERVE_NS \
-	HOLD_MARGIN_NS SLEW_MARGIN_PCT CAP_MARGIN_PCT SETUP_MARGIN_NS REPAIR_TNS_PCT REPAIR_MAX_PASSES
+	CTS_TRIM_GATES CTS_TRIM_TOLERANCE_NS CTS_TRIM_MARGIN_NS CTS_TRIM_PASSES CTS_LEAF_SLEW_NS CTS_TRUNK_SLEW_NS \
+	CTS_SETUP_RESERVE_NS HOLD_MARGIN_NS SLEW_MARGIN_PCT CAP_MARGIN_PCT SETUP_MARGIN_NS REPAIR_TNS_PCT REPAIR_MAX_PASSES
 
 .PHONY: cts
 cts: $(BUILD)/7_cts.odb

@@ -348,20 +348,36 @@ foreach driver [concat $unit_gates [list $memory_stage $free_stage]] {
   build_branch $driver $name [list $x [expr {$y + 2 * $row_height}]]
 }
 
-# Drive the trunk from a buffer beside the port
-# The buffer joins the channel's fence, so that legalization keeps it at the pin.
-set root_buffer [insert_clock_buffer [$root_net getITerms] $::env(CTS_ROOT_BUFFER) clock_root \
-  $root_x [expr {max($root_y, [$core yMin]) + 2 * $row_height}]]
-set fenced 0
-foreach region [$block getRegions] {
-  foreach box [$region getBoundaries] {
-    if {$root_x > [$box xMin] && $root_x < [$box xMax] && [$box yMin] == [$core yMin]} {
-      [lindex [$region getGroups] 0] addInst $root_buffer
-      incr fenced
+# Drive the trunk from buffers beside the port
+# The unit gate and stage buffer copies are shared out from west to east among several root buffers, each with a
+# trunk of its own, because one clkbuf_16 on the whole trunk and all copies gave 0.75 ns of slew at the slow corner.
+# The buffers join the channel's fence, so that legalization keeps them at the pin.
+set root_loads [lsort -integer -index 1 [lmap term [$root_net getITerms] {
+  list $term [lindex [center [[$term getInst] getBBox]] 0]
+}]]
+set root_count $::env(CTS_ROOT_COUNT)
+set root_width [[[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] getWidth]
+set root_buffers {}
+for {set index 0} {$index < $root_count} {incr index} {
+  set group [lrange $root_loads [expr {$index * [llength $root_loads] / $root_count}] \
+    [expr {($index + 1) * [llength $root_loads] / $root_count - 1}]]
+  set x [expr {$root_x + round(($index - ($root_count - 1) / 2.0) * 2 * $root_width)}]
+  lappend root_buffers [insert_clock_buffer [lmap load $group { lindex $load 0 }] $::env(CTS_ROOT_BUFFER) \
+    clock_root_$index $x [expr {max($root_y, [$core yMin]) + 2 * $row_height}]]
+}
+foreach root_buffer $root_buffers {
+  lassign [center [$root_buffer getBBox]] x y
+  set fenced 0
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x > [$box xMin] && $x < [$box xMax] && [$box yMin] == [$core yMin]} {
+        [lindex [$region getGroups] 0] addInst $root_buffer
+        incr fenced
+      }
     }
   }
+  if {$fenced != 1} { error "cts: [$root_buffer getName] lies in $fenced channel fences" }
 }
-if {$fenced != 1} { error "cts: the clock port lies in $fenced channel fences" }
 
 # Build the host clock tree from a buffer beside its port
 set host_port [$block findBTerm host_clk]
@@ -442,10 +458,12 @@ proc report_branches {corner} {
 
 # Trim the branches
 # Working from the root down, each tree cell whose latest sink arrives early at the corner is given the cell of its
-# kind, a weaker drive or a clock delay cell, whose extra delay best fills the gap without passing the latest sink.
+# kind, a weaker drive or a clock delay cell, whose extra delay best fills the gap up to the margin below the latest
+# sink. The margin is left because paths through trimmed cells grew by up to 0.18 ns from placement to the routed
+# parasitics, while untrimmed paths grew by at most 0.04 ns.
 # Depth and wiring stay as built, and a swap that would slow the cell's output edge beyond the slew limit is refused.
 # A second pass takes up what the first left, where a swap above changed the edges below. The choices are listed
-# from fast to slow, so the search ends at the first that passes the latest sink.
+# from fast to slow, so the search ends at the first that passes the target.
 proc trim_clock_tree {port clock corner} {
   global env tree_depth tree_sinks
   set block [ord::get_db_block]
@@ -453,6 +471,7 @@ proc trim_clock_tree {port clock corner} {
   set tree_sinks {}
   walk_clock_tree [[$block findBTerm $port] getNet] 1
   set tolerance [expr {$env(CTS_TRIM_TOLERANCE_NS) * 1e-9}]
+  set margin [expr {$env(CTS_TRIM_MARGIN_NS) * 1e-9}]
   set swaps 0
   set deepest [tcl::mathfunc::max {*}[dict values $tree_depth]]
   set levels {}
@@ -466,7 +485,7 @@ proc trim_clock_tree {port clock corner} {
       if {$depth != $level} continue
       set times [lmap pin [dict get $tree_sinks $inst] { dict get $arrivals $pin }]
       if {$times eq ""} continue
-      set gap [expr {$latest - [tcl::mathfunc::max {*}$times]}]
+      set gap [expr {$latest - $margin - [tcl::mathfunc::max {*}$times]}]
       if {$gap < $tolerance} continue
       set master [[$inst getMaster] getName]
       set choices [expr {[string match *sdlclkp* $master] ? $env(CTS_TRIM_GATES) : $env(CTS_TRIM_BUFFERS)}]

@@ -37,8 +37,8 @@ Change
 
 The copies below the root are shared out from west to east between two ``clkbuf_16`` root buffers beside the pin,
 each with a trunk of its own (``CTS_ROOT_COUNT``). Trimming now fills each branch up to 0.1 ns below the latest sink
-instead of up to it (``CTS_TRIM_MARGIN_NS``), which leaves room for the larger growth of trimmed paths. Run L's tree
-was built before this change, which is not yet in the flow.
+instead of up to it (``CTS_TRIM_MARGIN_NS``), which leaves room for the larger growth of trimmed paths. The flow
+takes this change after run L, whose tree was built before it.
 
 Both columns below come from a tree-stage run at 2 threads on the same placed database (run K's flow at 4 threads
 to placement), judged by ``scripts/check_clock_tree.tcl`` on placement parasitics:

@@ -66,7 +66,7 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   check fail there. The ECO now starts its incremental global route before the split.
 - Insertion is 3.574 ns at slow at the tree stage against 3.5 ns, and up to 4.166 ns on run K's detailed route with
   max-RC extraction. Two root buffers and a 0.1 ns trim margin gave 3.398 ns at the tree stage in a trial
-  ([runs/two_root_tree.rst](runs/two_root_tree.rst)); that tree has not been routed.
+  ([runs/two_root_tree.rst](runs/two_root_tree.rst)). The flow now builds that tree, which has not yet been routed.
 - The trunk rule does not hold: on run K's detailed route 498 of 515 trunk nets carry met1, met2 or met5 wire beyond
   pin access, because the detailed router applies one layer range to every net
   ([runs/trunk_layers.rst](runs/trunk_layers.rst)).
