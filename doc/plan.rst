@@ -541,7 +541,9 @@ used before read 0.43 ns better than sign-off at the slow corner on the same rou
 while the nets that it creates or changes have none until they are routed. The second round
 (``flow/eco_timing.tcl``) therefore repairs slew, capacitance, setup and hold once more on the first round's block,
 extracted at every corner, and reroutes the nets that it touches, or the whole block on its guides when more than
-200 are touched. Antenna repair and its incremental routes follow the second round only.
+200 are touched. Because the resizer cannot buffer a net on extracted parasitics, the second round first puts a
+buffer beside each driver over the 1.0 ns transition limit for its loads beyond 50 um, and its setup repair neither
+clones gates nor removes buffers. Antenna repair and its incremental routes follow the second round only.
 
 Test
 ----

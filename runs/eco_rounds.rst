@@ -81,3 +81,45 @@ The resizer had timed the changed net on a wire-load estimate, and on extracted 
 net (RSZ-0075): the second round's repair at ``d135d0d`` stayed at -4.16, -4.06 and -4.09 ns and was stopped. The
 second round (``6ff6cf5``) now puts a ``buf_16`` beside every driver over the 1.0 ns limit to take its loads beyond
 50 um (43 drivers here, ``_92342_`` among them), and its setup repair skips gate cloning and buffer removal.
+
+Second round
+~~~~~~~~~~~~
+
+The second round (``6ff6cf5``) read the first round's result at -5.315 ns, with 331 slew, 6 capacitance and 266
+antenna violations. It gave 43 drivers a far-load buffer, resized 77 cells and added 1 buffer for slew, and resized
+71 cells with 39 pin swaps in three setup calls. Its own view stayed at -4.04, -3.82 and -3.92 ns, because the nets
+that lost their far loads keep their old extracted load until they are routed again. With 178 cells changed and 510
+nets touched, the whole block was routed again (0 violations). The first antenna round left 40 nets over the ratio
+and 0 router violations, and the second round's route stood at 40 violations after its ninth iteration when the run
+was stopped, to leave time for this record.
+
+The routed block before the antenna rounds (``10_eco_timing_routed.odb``) was extracted at every corner in a separate
+session, as sign-off extracts it:
+
+======================================  ==============================  ==============================
+Figure (func, slow)                     After the first round           After the second round's route
+======================================  ==============================  ==============================
+setup                                   -5.315 ns                       -3.094 ns
+TNS                                     -27.18 ns                       -109.98 ns
+worst endpoint                          MAC lane ``digit_two[7]``       MAC lane ``multiplicand[1]``
+slew and capacitance violations         331 and 6                       65 and 2
+hold at slow and fast                   +0.189 and +0.026 ns            +0.182 and +0.043 ns
+shift setup and hold at slow            +2.596 and +0.261 ns            +2.503 and +0.260 ns
+======================================  ==============================  ==============================
+
+The far-load buffers and the setup repair removed the 5.2 ns edge and most slew misses, but the total negative slack
+grew fourfold, now on the MAC lanes' multiplicand registers. Which change caused that was not found. The 43 buffers
+add a stage on every path through their drivers, and 11 of those drivers are repair buffers with 11 to 45 far loads.
+
+What was not run
+----------------
+
+Run L has no finished ECO, no final database, no GDS and no sign-off. The own checks were not run on it. The figures
+above come from the ECO's own sessions and the separate extraction, not from sign-off. The tree with two root buffers
+(``runs/two_root_tree.rst``) was committed after run L had built its tree.
+
+The resizer's two limits on extracted parasitics shape the next attempt: it times the nets that it changes on
+wire-load estimates (EST-0027), and it cannot buffer a net (RSZ-0075). A repair on the parasitics of a fresh global
+route, which read within 3 ps of sign-off on run I's routed block (-1.534 against -1.531 ns), avoids both. The
+guides that the detailed router saves are incomplete for that (EST-0026 on reset and scan pins, +2.125 ns on run L's
+first-round result).

@@ -44,3 +44,7 @@ two_row_g,global route with the trunk rule (slack and hold after repair; worst p
 two_row_h,detailed route of run G stopped after 9 iterations (7714 violations left; slack and hold from global route),-2.651,-43.125,0.046,0,7714,-
 density_030_i,detailed route clean at 6 threads (slack and hold from global route; trial folder),-1.534,-31.051,0.054,0,0,738094
 eco_k,sign-off of the ECO at 8 threads (slack by sign-off; 13 open nets of split tree cells; antenna 4 nets),-1.474,-31.380,0.048,0,0,742522
+grt_canary_k,global route of run K's tree with setup repair called while it gains (4 threads; trial folder),-0.938,-8.083,0.048,0,-,-
+route_l,detailed route of run L at 8 threads (slack and hold from global route after six repair calls),-0.652,-2.173,0.056,0,0,741467
+eco_l_round1,first ECO round of run L (ECO's own extraction at sign-off's corners; two clones on a 370 um net),-5.315,-27.175,0.026,-,0,-
+eco_l_round2,second ECO round of run L after its reroute (separate extraction; stopped in the antenna rounds),-3.094,-109.976,0.043,-,0,-

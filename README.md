@@ -21,8 +21,10 @@ macros in two rows ([runs/two_row_floorplan.rst](runs/two_row_floorplan.rst)). R
 build folder at the pinned 8 threads, with its ECO at commit `bb8b34d` and its finish at `5156eb8`. Its sign-off gave
 SIGNOFF FAIL with 22 checks passed, DRC and clock-pin slew among them; routing, LVS and parasitics fail on 13 open
 nets of tree cells that the ECO split, and setup, antenna and transition are open
-([runs/routed_pass.rst](runs/routed_pass.rst)). The cause of the open nets is corrected in commit `4593867`, which
-has not yet been run through sign-off. The RTL is frozen at commit `a4cabb2` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+([runs/routed_pass.rst](runs/routed_pass.rst)). Run L took global route to -0.652 ns of setup and a clean detailed
+route, but its ECO left -3.094 ns after two rounds and was stopped before sign-off
+([runs/eco_rounds.rst](runs/eco_rounds.rst)), so the figures below are run K's. The RTL is frozen at commit `a4cabb2`
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -61,9 +63,12 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   ns where sign-off read -1.474 ns on the same block), global route calls its setup repair while it gains (-0.652 ns
   at global route on run L against -1.534 ns), and a second ECO round repairs the first round's extracted result
   ([runs/eco_rounds.rst](runs/eco_rounds.rst)). On run L the first round's setup repair cloned two gates onto a
-  370 um net and left -5.315 ns; the second round now buffers such nets and repairs without cloning.
+  370 um net and left -5.315 ns. The second round buffered the far loads of 43 drivers and repaired without cloning,
+  which removed that net's 5.2 ns edge but left -3.094 ns (TNS -110 ns) on the MAC lanes. The resizer cannot
+  rebuild nets on extracted parasitics, so the next attempt repairs on a fresh global route's parasitics.
 - 13 nets of tree cells that the ECO split were left open on run K, so routing, LVS, parasitics and the clock tree
-  check fail there. The ECO now starts its incremental global route before the split.
+  check fail there. The ECO now starts its incremental global route before the split. Run L did not reach sign-off,
+  so that fix is still unchecked.
 - Insertion is 3.574 ns at slow at the tree stage against 3.5 ns, and up to 4.166 ns on run K's detailed route with
   max-RC extraction. Two root buffers and a 0.1 ns trim margin gave 3.398 ns at the tree stage in a trial
   ([runs/two_root_tree.rst](runs/two_root_tree.rst)). The flow now builds that tree, which has not yet been routed.
