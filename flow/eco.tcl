@@ -109,7 +109,7 @@ dict for {name master} $slow_clock_drivers {
 puts "eco: $upsized tree cells upsized and $split split for clock-pin slew at typical"
 
 # Read the parasitics and count what is open
-read_parasitics $build/9_route
+read_repair_parasitics $build/9_route
 set router_violations [router_violations $reports/9_route.drc.txt]
 set items [open_items]
 if {$router_violations > 0} { dict set items router $router_violations }

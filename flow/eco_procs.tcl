@@ -39,6 +39,33 @@ proc read_parasitics {prefix} {
   }
 }
 
+# Parasitics for a repair: the extraction, and placement estimates for the nets that the repair changes
+# With only SPEF read, the resizer has no estimate of its own, so it timed every net that it created or changed on
+# wire-load models (EST-0027), that is without its wire. Run L's first round cloned two gates 370 um along a net
+# (5.2 ns edge), and its second round's setup repair split loads onto a buf_1 and a buf_2 that then drove 0.24 and
+# 0.37 pF with 4.4 and 2.75 ns edges, which took the block from TNS -27 to -110 ns (runs/eco_rounds.rst). So the
+# whole block is estimated from its placement first, and the extraction then replaces the estimate on every net
+# that it holds; the resizer estimates again only the nets that it touches. At the slow corner the estimate's wire
+# capacitance is scaled by the ratio of extracted to estimated wire capacitance measured on a routed block
+# (runs/eco_rounds.rst); the fast corner keeps the nominal values, which errs early there, so toward
+# hold. The ratio, 1.47, is the calibre max-RC extraction of run L's routed block against its placement estimate on
+# met2's values, summed over 530 sampled nets (median 1.41).
+set eco_wire_cap_scale 1.47
+proc read_repair_parasitics {prefix} {
+  set handle [open $::env(RC_TCL)]
+  set text [read $handle]
+  close $handle
+  if {![regexp {set_layer_rc -layer met2 -capacitance (\S+) -resistance (\S+)} $text -> cap res]} {
+    error "eco: no met2 wire RC in $::env(RC_TCL)"
+  }
+  if {[lsearch [sta::scenes] slow] < 0} { error "eco: no slow corner to scale the wire estimate at" }
+  set scaled [expr {$cap * $::eco_wire_cap_scale}]
+  set_wire_rc -signal -corner slow -resistance $res -capacitance $scaled
+  estimate_parasitics -placement
+  read_parasitics $prefix
+  puts "eco: placement estimate under the extraction, slow wire capacitance [format %.4g $scaled] pF/um"
+}
+
 # Detailed route that recovers from pins without an access point
 # After an ECO the router can stop with DRT-1231 on a pin of an unchanged cell on a rerouted net. Its pin access
 # runs again on the routed block, where other nets' wires can cover every access point of such a pin. The wires of
@@ -186,10 +213,13 @@ proc router_violations {report} {
 }
 
 # Repair slew, capacitance, setup and hold at both corners, and hold in shift mode
+# Setup repair clones no gate and removes no buffer: a clone is placed beside the loads that it takes, which on a
+# routed block can stand hundreds of microns from its driver (run L's first round), and both remake nets whose routed
+# parasitics are then lost.
 # Setup repair stops at its pass limit with endpoints left, and a further call starts from the new netlist, so it is
-# called again, up to three times, while it gains at least 10 ps. The resizer falls back to wire-load estimates on
-# the nets that it changes (EST-0027), so later calls work on ever fewer extracted nets: on run K's ECO result the
-# third call reached -0.055 ns and a fourth went back to -0.174 ns. The clock changes move the scan paths' hold too,
+# called again, up to three times, while it gains at least 10 ps. Each call leaves more nets on estimates: on run K's
+# ECO result, with wire-load models on the changed nets, the third call reached -0.055 ns and a fourth went back to
+# -0.174 ns. The clock changes move the scan paths' hold too,
 # and sign-off times shift mode, so its hold is repaired as after the tree, and the functional constraints are read
 # back. Returns the shift-mode slacks after the repair.
 proc repair_block {} {
@@ -197,7 +227,8 @@ proc repair_block {} {
   repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
   set worst [sta::worst_slack_cmd max]
   for {set call 1} {$call <= 3} {incr call} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -max_passes $::env(ECO_MAX_PASSES) -verbose
+    repair_timing -setup -skip_gate_cloning -skip_buffer_removal -setup_margin $::env(SETUP_MARGIN_NS) \
+      -max_passes $::env(ECO_MAX_PASSES) -verbose
     set now [sta::worst_slack_cmd max]
     puts "eco: setup repair call $call, worst slack [format %.3f [sta::time_sta_ui $now]] ns"
     if {$now >= 0 || $now - $worst < 10e-12} break
