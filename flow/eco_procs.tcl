@@ -374,6 +374,11 @@ proc reroute_nets {reroute full_limit stage antenna_rounds} {
   }
   puts "eco: incremental global route, overflow $overflow, trunk rule relaxed on $relaxed nets"
   set route_options [list -save_guide_updates]
+  if {[llength $reroute] == 0} {
+    # Nothing changed: the routed block goes straight to the antenna rounds
+    write_db $::build/${stage}_routed.odb
+    return [list $relaxed 0 [antenna_rounds $stage $antenna_rounds $route_options] $overflow]
+  }
   set full_reroute [expr {[llength $reroute] > $full_limit}]
   if {$full_reroute} {
     set count 0
@@ -391,7 +396,13 @@ proc reroute_nets {reroute full_limit stage antenna_rounds} {
 
   # Keep the routed block before the antenna rounds, so that a later failure does not cost the route
   write_db $::build/${stage}_routed.odb
+  return [list $relaxed $full_reroute [antenna_rounds $stage $antenna_rounds $route_options] $overflow]
+}
 
+# Antenna rounds on a routed block: diodes, then an incremental detailed route, until no net is over the ratio or
+# the rounds are used up. Returns the nets left over the ratio.
+proc antenna_rounds {stage antenna_rounds route_options} {
+  set reports $::build/reports
   set fences [lift_fences]
   set round 0
   set antennas [check_antennas -report_file $reports/$stage.antenna.rpt]
@@ -406,7 +417,7 @@ proc reroute_nets {reroute full_limit stage antenna_rounds} {
     puts "eco: antenna round $round, $antennas nets over the ratio, [drt::detailed_route_num_drvs] router violations"
   }
   rebuild_fences $fences
-  return [list $relaxed $full_reroute $antennas $overflow]
+  return $antennas
 }
 
 # Clear the congestion mark on the guides that antenna repair routed

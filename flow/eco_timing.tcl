@@ -66,7 +66,9 @@ set shift_after [repair_block]
 legalize_changed $cells_before
 lassign [changes_since $cells_before $nets_before $reports/10_eco.drc.rpt] changed removed reroute
 puts "eco_timing: [llength $changed] cells added or changed, $removed removed, [llength $reroute] nets to reroute"
-if {[llength $changed] == 0 && $removed == 0 && [llength $reroute] == 0} { keep_block "the repair changed nothing" }
+if {[llength $changed] == 0 && $removed == 0 && [llength $reroute] == 0 && ![dict exists $items antenna]} {
+  keep_block "the repair changed nothing"
+}
 
 # Reroute the touched nets and repair antennas
 # Beyond 200 touched nets the whole block is routed again on its guides, as in the first round. On run K's ECO
