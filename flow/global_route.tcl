@@ -95,7 +95,35 @@ global_route -start_incremental
 # Wire buffers that repair puts over a macro can lie farther from a row than the default search reaches.
 clear_channels
 detailed_placement -max_displacement {600 600}
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/8_grt.repair_congestion.rpt
+tee -file $reports/8_grt.repair_route.log [list global_route -end_incremental -allow_congestion \
+  -congestion_report_file $reports/8_grt.repair_congestion.rpt]
+
+# Route again from scratch when the repair's incremental route leaves congestion
+# On run M's two-root tree the incremental route after repair ended congested (GRT-0115), and the antenna repair on
+# that route state left the router without routes, so the stage stopped at its timing report (EST-0005). A full
+# route of the repaired placement, with the trunk rule on as in the first route, starts clean.
+set handle [open $reports/8_grt.repair_route.log]
+set congested [string match *GRT-0115* [read $handle]]
+close $handle
+if {$congested} {
+  dict for {name rule} $trunk_rules {
+    [$block findNet $name] setNonDefaultRule $rule
+  }
+  tee -file $reports/8_grt.reroute.log [list global_route -allow_congestion -verbose \
+    -congestion_iterations $::env(GRT_ITERATIONS) -congestion_report_file $reports/8_grt.reroute_congestion.rpt]
+  set overflow [final_overflow $reports/8_grt.reroute.log]
+  if {$overflow eq ""} { error "global_route: no final congestion table in $reports/8_grt.reroute.log" }
+  set handle [open $reports/8_grt.overflow.txt a]
+  puts $handle "overflow_after_repair $overflow"
+  close $handle
+  puts "global_route: the repair's incremental route left congestion, full route again, overflow $overflow"
+  if {$overflow > $::env(GRT_MAX_OVERFLOW)} {
+    error "global_route: overflow $overflow after repair, see $reports/8_grt.reroute_congestion.rpt"
+  }
+  foreach net $trunk_nets {
+    $net setNonDefaultRule NULL
+  }
+}
 estimate_parasitics -global_routing
 puts "global_route: after repair\n[corner_slacks]"
 
@@ -177,6 +205,7 @@ require_supplies
 # break the spacing rule there.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
+if {![grt::have_routes]} { error "global_route: the router holds no routes after antenna repair" }
 write_db $build/8_grt.odb
 report_stage 8_grt
 
