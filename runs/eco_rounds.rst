@@ -123,3 +123,39 @@ wire-load estimates (EST-0027), and it cannot buffer a net (RSZ-0075). A repair 
 route, which read within 3 ps of sign-off on run I's routed block (-1.534 against -1.531 ns), avoids both. The
 guides that the detailed router saves are incomplete for that (EST-0026 on reset and scan pins, +2.125 ns on run L's
 first-round result).
+
+Cause of the second round's slack
+---------------------------------
+
+A timing session on the second round's routed block, with sign-off's max-RC extraction at slow, listed 74 failing
+endpoints (TNS -109.98 ns). Only 16 of them (TNS -7.84 ns) pass through a far-load buffer. The worst path runs from
+``u_step_ctrl.ms_slot[0]`` to lane 0's ``multiplicand[1]`` through two buffers that the round's setup repair had
+split off a load (``split24838``, a ``buf_1``, and ``split24836``, a ``buf_2``):
+
+==================  ===========  ==========  ==========
+Cell                Load (pF)    Edge (ns)   Delay (ns)
+==================  ===========  ==========  ==========
+``split24838``      0.242        4.396       3.609
+``split24836``      0.365        2.751       3.210
+==================  ===========  ==========  ==========
+
+The resizer had timed both new nets on wire-load models, that is without their wire (EST-0027), as it had the first
+round's clones. So the fault lies in the parasitics that the repair works on, not in the far-load buffers.
+
+Placement estimates under the extraction
+----------------------------------------
+
+OpenROAD keeps the resizer's own estimate only when the block was estimated by it. So the ECO now estimates the whole
+block from its placement first and then reads the extraction, which replaces the estimate on every net that it
+holds; the resizer estimates again only the nets that it changes. On the first round's block (run L), with the
+extraction read over the estimate, the slack was that of the extraction alone (-5.315 ns), and no EST-0027 warning
+came. ``repair_design`` then resized 76 cells and buffered 4 nets (RSZ-0075 no longer stops it), and one setup call
+reached +0.011 ns.
+
+The placement estimate on met2's values reads far better than the extraction: +0.805 ns against -1.156 ns on run
+L's routed block before the ECO. Over 530 sampled nets with wire, the max-RC extraction held 1.47 times the
+estimated wire capacitance (median 1.41, 1.48 on the 105 nets over 10 fF). The repair scales the slow corner's wire
+capacitance by 1.47 for the nets that it estimates; the fast corner keeps the nominal value, which errs toward hold.
+
+Both rounds now repair the same way (``repair_block`` in ``flow/eco_procs.tcl``), without gate cloning or buffer
+removal. The far-load buffers are gone from the second round.
