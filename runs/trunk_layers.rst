@@ -50,6 +50,35 @@ signal range cut to met3 and met4 (``-via_access_layer met2``, 20 iterations, ab
 1000 um. That is the cluster of 323 trunk pins on 146 nets around the clock root (190 ``clkbuf_16`` and 76
 ``sdlclkp`` cells).
 
+Trunks-first trial
+------------------
+
+The two passes were then run in turn on run L's ``8_grt.odb`` in a scratch folder at 3 and 4 threads. The other
+nets' guides had to be cleared for the first pass, because the detailed router reads the guides of special nets too
+and stopped on a met5 guide (DRT-0155); the second pass read them back. Padding of 5 sites on the 257 clock gates
+and buffers in 50 um tiles with at least 30 trunk pins, legalized (219 cells moved, at most 29.5 um) and routed
+globally again, cut the nets whose rule the global router relaxed from 14 to 3.
+
+==========================================  ===========  ===================================  ==============
+Pass                                        Iterations   Violations                           Trunk check
+==========================================  ===========  ===================================  ==============
+trunks alone, with the root cluster padded  20 (39 min)  6,302 falling to 1,523               515 nets, 0
+                                                                                              misses
+the other nets around them (stopped)        5 (65 min)   88,518, 46,865, 40,336, 10,862,      477 misses
+                                                         3,668
+run L's route, for comparison               3 (31 min)   0                                    499 misses
+==========================================  ===========  ===================================  ==============
+
+The second pass changed the wire of 493 of the 515 trunk nets. From its fourth iteration on the router rips up every
+net at a violation, the trunks included, and routes it again within the one layer range. Of its 3,668 violations,
+2,996 involve no trunk net, so the other nets did not route clean either, and 294 nets were over the antenna ratio
+(run L: 261). The trunks' wire went from 151.5 mm on met3 and 87.7 mm on met4 after the first pass to 45.1, 25.6,
+94.5, 53.5 and 0.3 mm on met1 to met5 after the second (run L: 17.4, 23.1, 125.1, 65.7 and 1.7 mm).
+
+So holding the trunks through the second pass needs their wire kept out of the router's reach, for example as special
+wiring; marking it FIXED was not tried. This is the third attempt at the rule, after run K's rule at global route
+and the trunks-only route above, and the rule is still not met.
+
 Next steps
 ----------
 
