@@ -82,8 +82,7 @@ and the trunks-only route above, and the rule is still not met.
 Next steps
 ----------
 
-The detailed route needs a first pass that holds only the trunks, with the signal range at met3 and met4, before the
-other nets are routed on met1 to met5 around them. The ECO's reroute needs the same order. The root cluster must also
-be spread in the tree stage so that double-spaced met3 and met4 access fits there. Antenna repair with the rule kept
-on the trunks stopped with GRT-0183, and with ``-diode_only`` it gave 7,151 diodes and a failed fence check, so it was
-not pursued. None of this has been run through a whole flow.
+The trunks routed alone on met3 and met4 must be held while the other nets route: converted to special wiring, as a
+held net in a scratch session from the DEF, and spliced back afterwards. The ECO's reroute needs the same order.
+Antenna repair with the rule kept on the trunks stopped with GRT-0183, and with ``-diode_only`` it gave 7,151 diodes
+and a failed fence check, so it was not pursued. None of this has been run through a whole flow.
