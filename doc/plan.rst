@@ -536,13 +536,13 @@ as built. Hold is repaired in shift mode as well as in func mode afterwards.
 
 Both ECO rounds read parasitics extracted as sign-off extracts them: the kit's foundry-correlated rules, max RC at the
 slow corner, min RC at the fast one and nominal RC for the typical clock-pin slew. The pattern rules that the flow
-used before read 0.43 ns better than sign-off at the slow corner on the same routed block. The first round
-(``flow/eco.tcl``) makes the clock edits and the repair on the routed parasitics of the nets that it leaves alone,
-while the nets that it creates or changes have none until they are routed. The second round
-(``flow/eco_timing.tcl``) therefore repairs slew, capacitance, setup and hold once more on the first round's block,
-extracted at every corner, and reroutes the nets that it touches, or the whole block on its guides when more than
-200 are touched. Because the resizer cannot buffer a net on extracted parasitics, the second round first puts a
-buffer beside each driver over the 1.0 ns transition limit for its loads beyond 50 um, and its setup repair neither
+used before read 0.43 ns better than sign-off at the slow corner on the same routed block. Each round first
+estimates the whole block from its placement and then reads the extraction over the estimate, so the resizer times
+the nets that it leaves alone on their extraction and the nets that it creates or changes on their placement, with
+the slow corner's wire capacitance at 1.47 times met2's, the ratio measured on a routed block. The first round
+(``flow/eco.tcl``) makes the clock edits and the repair; the second (``flow/eco_timing.tcl``) repairs slew,
+capacitance, setup and hold once more on the first round's block, extracted at every corner. Both reroute the nets
+that they touch, or the whole block on its guides when more than 200 are touched, and their setup repair neither
 clones gates nor removes buffers. Antenna repair and its incremental routes follow the second round only.
 
 Test

@@ -48,3 +48,10 @@ grt_canary_k,global route of run K's tree with setup repair called while it gain
 route_l,detailed route of run L at 8 threads (slack and hold from global route after six repair calls),-0.652,-2.173,0.056,0,0,741467
 eco_l_round1,first ECO round of run L (ECO's own extraction at sign-off's corners; two clones on a 370 um net),-5.315,-27.175,0.026,-,0,-
 eco_l_round2,second ECO round of run L after its reroute (separate extraction; stopped in the antenna rounds),-3.094,-109.976,0.043,-,0,-
+grt_m_first,global route of run M's two-root tree at 8 threads (stopped: EST-0005 after antenna repair on a congested incremental route),-0.555,-,-,0,-,-
+route_m,detailed route of run M at 8 threads (slack and hold at slow and fast from global route after a full route again),-0.613,-4.779,-0.139,0,0,741437
+eco_trial_l,first ECO round with placement estimates under the extraction on run L's routed block (4 threads; trial folder),-1.208,-25.375,0.046,-,0,-
+eco_m_round1,first ECO round of run M (ECO's own extraction at sign-off's corners),-0.754,-4.037,0.030,-,0,-
+eco_m_round2,second ECO round of run M after four antenna rounds (ECO's own extraction),-0.380,-1.090,0.008,-,0,-
+signoff_m,sign-off of run M at 8 threads (SIGNOFF OPEN; slack and electrical open; --release FAIL),-0.387,-1.120,0.047,0,0,644085
+trunks_first_l,trunks-first detailed route on run L's global route (trial folder; second pass stopped at 5 iterations; 477 trunk misses),-,-,-,-,3668,-
