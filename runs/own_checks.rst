@@ -45,7 +45,12 @@ On run K's final database the clock tree check first stopped at every corner on 
 the ``DIODE`` pins of antenna diodes that the ECO put on clock nets. A diode loads the net but has no clock pin, so
 the check now passes over ``sky130_fd_sc_hd__diode_*`` on its ``DIODE`` pin and still fails on any other unknown
 load. It then failed at every corner on the 13 open clock nets of that database, which have no parasitics
-(``runs/routed_pass.rst``). That narrowing was not run through the failure demonstrations above.
+(``runs/routed_pass.rst``). ``make demo-clock-tree`` then ran on run M's final database, which carries antenna
+diodes on its clock nets, with placement parasitics at slow: the clean database read core_clk skew 0.929 ns and
+insertion 3.829 ns (a miss of its own) and host_clk 0.089 and 1.667 ns, the database with the slowed ``host_clk``
+leaf read host_clk 2.275 and 3.849 ns (miss), and the placed database failed with no buffer between port and sinks.
+Both demonstrations ended "failed as expected". Since the clean input misses on core_clk there, the first one tells
+the two apart by the host_clk verdict alone.
 
 Two faults were found this way in the checks themselves. The idle power script first passed with the clock gate
 scopes renamed (ratio 10.5%), because the gate pins kept the load window's activity, and it now clears every pin's
@@ -72,6 +77,6 @@ rise once it is built. Glitches are not counted, and the SRAM figures rest on ty
 What was not checked
 --------------------
 
-The clock tree demonstrations ran on the first tree, and the trunk demonstrations on a route of the clock nets alone,
-because no routed database of the whole design existed then. A scan chain with two flops of the same reset kind
+The trunk demonstrations ran on a route of the clock nets alone, because no routed database of the whole design
+existed then, and have not been repeated on run M's. A scan chain with two flops of the same reset kind
 exchanged cannot be seen by shifting.
