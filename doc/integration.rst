@@ -204,6 +204,10 @@ standard-cell power at full load             sustained workload, typical corner,
 standard-cell power halted, clocks running   same                                           15% of full load
 ===========================================  =============================================  =====================
 
+On the release run's final database (run M), sign-off read 0.359% of drop on VPWR and 0.373% on VGND (6.72 mV),
+and the halted standard cells took 6.162 of 54.849 mW at full load, 11.2%. Both rest on the SRAMs' typical-only
+views and stated power, so they are estimates.
+
 Measured figures are in the README's table of targets, with the run that made them.
 
 Timing models

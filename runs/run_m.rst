@@ -110,7 +110,7 @@ clock tree             fail at slow: core_clk skew 1.104 ns, insertion 3.870 ns;
                        1.994 ns, fast 0.362 and 1.295 ns; host_clk met at every corner
 trunks                 fail: 547 misses on 567 trunk nets
 scan shift             pass, 8 chains, 0 mismatches
-idle power             see below
+idle power             pass, 11.2% (standard cells 6.162 of 54.849 mW; SRAMs 0.090 of 11.699 mW, estimate)
 =====================  ================================================================================
 
 The tree's skew at slow doubled from 0.521 ns at the tree stage to 1.104 ns on the extraction, and insertion grew
