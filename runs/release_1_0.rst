@@ -15,7 +15,8 @@ and the sign-off step of ``make signoff`` with::
     SIGNOFF OPEN avesta_engine (not signed off): 26 passed; open: slack, electrical; not applicable: lock, frozen,
     rebuilt, levels, faults, record
 
-The ``lock`` check read N/A in both, because the run's folder had no copy of the locked files beside it.
+The ``lock`` check read N/A in both, because the run's folder had no copy of the locked files beside it; ``signoff run
+--only lock`` from the project's own folder at ``97bddeb``, with the same limits file, passed (2 of 2 items).
 
 Targets
 -------

@@ -94,7 +94,8 @@ static IR drop                             0.359% VPWR, 0.373% VGND
 utilization                                49.6%
 =========================================  ============================================================
 
-The ``lock`` check read N/A because the run's folder had no copy of the locked files beside it.
+The ``lock`` check read N/A because the run's folder had no copy of the locked files beside it; ``signoff run --only
+lock`` from the project's own folder at ``97bddeb``, with the same limits file, passed (2 of 2 items).
 
 Own checks
 ----------
