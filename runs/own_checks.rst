@@ -23,7 +23,7 @@ clock trunks                 default-width met3 segment on ``host_clk``      ``m
 clock trunks                 tree database without wires                     ``FAIL no trunk net has wires``
 floorplan and scan           database before scan stitching                  ``FAIL chain_cover (0 of 7532 scan flops on a
                                                                              chain)``
-scan shift                   two flops of different kinds swapped in chain 5  ``chain 5 after 2849 edges: scan_out 0, expected 1``
+scan shift                   two flops of other kinds swapped in chain 5     ``chain 5 after 2849 edges: scan_out 0, expected 1``
 scan shift                   a scan input tied to its own flop's output      1,730 mismatches
 scan shift                   chain list with 7 chains                        ``holds 7 chains, the design has 8``
 idle power                   load and idle windows swapped                   ``ratio 3517.6% (limit 15%)``, ``IDLE POWER FAIL``
