@@ -33,7 +33,7 @@ idle power                   clock gate scopes renamed in the idle dump      ``1
 GDS stream-out               one via renamed in the DEF                      ``gds: FAILED, 47127 vias in the layout, 47128 in
                                                                              the DEF``
 GDS stream-out               tap cell missing from the cell GDS              ``gds: FAILED, 1 masters have no drawn layout``
-four-state reset             core reset never asserted (``SKIP_CORE_RESET``)  unknown control outputs after reset
+four-state reset             no core reset (``SKIP_CORE_RESET``)             unknown control outputs after reset
 ===========================  ==============================================  ==================================================
 
 The starting utilization check now reads the floorplan database and counts every instance over the core, standard
