@@ -16,8 +16,11 @@ export CTS_LEAF_WIRE_UM := 90
 # on this die (doc/plan.rst, Clock tree).
 export CTS_AREA_FANOUT := 16
 export CTS_AREA_WIRE_UM := 600
+# A branch buffer stands beside its driver in the middle of the band, so its wire is measured from there: 2,000 um lets
+# one buffer take six area buffers at the far end of the band, where 900 um left 108 of run M's 166 branch buffers with
+# a single area buffer and sent 166 trunk-rule nets out of the middle of the band (runs/branch_grouping.rst).
 export CTS_BRANCH_FANOUT := 6
-export CTS_BRANCH_WIRE_UM := 900
+export CTS_BRANCH_WIRE_UM := 2000
 # Branch buffers on each copy of a unit gate or stage buffer, and the spacing of the unit gates and stage buffers
 export CTS_DRIVER_FANOUT := 6
 export CTS_HUB_PITCH_UM := 120
