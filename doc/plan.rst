@@ -488,8 +488,10 @@ east. One buffer on all 41 copies gave a 0.75 ns edge at the slow corner. The fo
 most six branch buffers, and two stage buffers beside them start the memory branch and the branch of the free-running
 logic. The six drivers stand 120 um apart along the middle of the band, so that the branch nets, which carry the
 trunk rule, do not all leave one spot in the densest part of the band. Branch buffers stand beside their driver and
-reach out across the band (at most 900 um of wire unless a
-buffer drives a single load), and area buffers drive the leaves (sixteen loads within 600 um). Each leaf gate is
+reach out across the band, each to up to six area buffers on at most 2,000 um of wire, and area buffers drive the
+leaves (sixteen loads within 600 um). With 900 um of branch wire, 108 of 166 branch buffers drove a single area
+buffer, and their trunk-rule nets made the hot spot of the congestion map just north of the drivers
+(``runs/branch_grouping.rst``). Each leaf gate is
 copied so that one copy drives at most ten flops within 90 um, which keeps the clock-pin slew under 150 ps at the
 typical corner, and flops behind no gate take a leaf buffer. Each SRAM gate drives only its macro's ``clk0`` beside
 the pin, and copies of it at area depth drive the capture register beside the macro.
@@ -505,13 +507,14 @@ Level                                Load                                       
 port and its input                   two root buffers                                    0.07 ns
 root buffers (two ``clkbuf_16``)     1.06 mm double-width trunk, half of the copies      0.50 ns
 unit gate or stage buffer copy       six branch buffers beside it                        0.60 ns
-branch buffer (``clkbuf_16``)        up to 1.2 mm of double-width wire                   0.65 ns
+branch buffer (``clkbuf_16``)        six area buffers, up to 1.9 mm of double-width wire 0.65 ns
 area buffer (``clkbuf_16``)          sixteen leaves within 600 um                        0.55 ns
 leaf gate copy or leaf buffer        ten flops within 90 um                              0.60 ns
 total                                                                                    2.97 ns
 ===================================  ==================================================  ==========
 
-The 0.53 ns left of the 3.5 ns insertion limit covers trimming and the routed parasitics. The tree as built
+The 0.53 ns left of the 3.5 ns insertion limit covers trimming and the routed parasitics. Run N's largest branch
+net (0.40 pF) took 0.64 ns at its tree stage. The tree as built
 measured 3.312 ns of insertion and 0.458 ns of skew at the slow corner after trimming, on placement parasitics
 (``runs/two_row_floorplan.rst``). The tree of the first
 outline had one level more (a regional level between area buffers and leaves), which on this die would have budgeted
@@ -525,9 +528,16 @@ flops carry a non-default rule of double width and double spacing on met3 and me
 detailed routing (``make check-trunks``). The constraints are read again once the tree is built, and setup and then
 hold are repaired at the slow and fast corners.
 
-The routed tree is corrected once more by the ECO stage, on the extracted block. A tree cell whose register clock
+The routed tree is corrected once more by the ECO stage, on the extracted block. Run M's routed clock nets held up
+to 2.6 times the capacitance that the tree stage had estimated, and the cells trimmed slow on the latest paths then
+made 3.856 ns of insertion and 1.068 ns of skew at the slow corner before any ECO. The ECO therefore chooses every
+tree cell below the root buffers again on the slow extraction, from the root down: the slowest cell of its kind that
+keeps its latest sink at or below 3.35 ns, or the fastest where none does. On run M's routed block that gave 2.713
+to 3.350 ns with 393 cells changed. A leaf gate on one or two registers is fastest as its weakest cell, so registers
+that still arrive more than 0.5 ns before the latest sink are moved behind a clock delay cell of their own, within
+the hold slack of the paths that they capture. A tree cell whose register clock
 pins exceed 135 ps at the typical corner is given the next stronger cell of its kind, and a clock delay cell, which
-has none, is split in two with half of its registers each. The 15 ps below the 150 ps limit cover the difference
+has none, is split in two with half of its registers each; the balance never makes such a cell weaker again. The 15 ps below the 150 ps limit cover the difference
 between the flow's extraction and sign-off's. Registers that capture a setup miss while their clock arrives before
 the tree's latest sink are then moved behind a clock buffer or clock delay cell of their own (useful skew). The
 added delay covers the miss where it can, but never more than the registers' launched paths have to spare, the gap

@@ -90,21 +90,40 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 }
 global_route -start_incremental
 
+# Choose the tree cells
+# Cells upsized for clock-pin slew may grow further in the balance but never shrink below their new cell.
 lassign [snapshot] cells_before nets_before
+set floors {}
+dict for {name master} $slow_clock_drivers {
+  set bigger [stronger_cell $master]
+  if {$bigger ne ""} { lappend floors $name $bigger }
+}
+lassign [clock_balance_session $build/9_route.odb $build/9_route.slow.spef $floors \
+  $reports/9_route.clock_balance.txt] tree_early tree_late balanced_early balanced_late balance_swaps
+puts [format "eco: tree at slow %.3f to %.3f ns, %.3f to %.3f ns after balancing %d cells" $tree_early $tree_late \
+  $balanced_early $balanced_late [dict size $balance_swaps]]
+
+# Strengthen, split and balance the tree cells
 set upsized 0
 set split 0
 dict for {name master} $slow_clock_drivers {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { error "eco: no tree cell $name" }
-  set bigger [stronger_cell $master]
-  if {$bigger ne ""} {
-    $inst swapMaster [[ord::get_db] findMaster $bigger]
+  if {[dict exists $floors $name]} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $floors $name]]
     incr upsized
+  } elseif {[dict exists $balance_swaps $name]} {
+    continue
   } elseif {[split_clock_cell $inst]} {
     incr split
   } else {
     puts "eco: $name ($master) has neither a stronger cell nor a load to split"
   }
+}
+dict for {name master} $balance_swaps {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco: no tree cell $name" }
+  $inst swapMaster [[ord::get_db] findMaster $master]
 }
 puts "eco: $upsized tree cells upsized and $split split for clock-pin slew at typical"
 
@@ -247,6 +266,102 @@ proc useful_skew {} {
   }
   return $inserted
 }
+# Delay the earliest registers
+# A leaf clock gate on one or two registers is fastest as its weakest cell, so the balance cannot slow it. Registers
+# of core_clk whose clock arrives more than the skew budget before the latest sink are moved behind a clock delay cell
+# of their own, one for each leaf net, as for useful skew, within their captured paths' hold slack at the fast corner.
+set skew_budget 0.5
+proc delay_early_registers {} {
+  global skew_cells skew_slew_limit skew_budget block
+  set hold_margin [expr {$::env(HOLD_MARGIN_NS)}]
+  set clock_pins [all_registers -clock [get_clocks core_clk] -clock_pins]
+  set latest 0.0
+  foreach pin $clock_pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  set floor [expr {$latest - $skew_budget}]
+  set groups {}
+  foreach pin $clock_pins {
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
+    if {[get_property $pin arrival_max_rise] >= $floor} continue
+    dict lappend groups [[sta::sta_to_db_net [$pin net]] getName] $pin
+  }
+  set inserted 0
+  set index 0
+  dict for {net pins} $groups {
+    set first 1e9
+    set last 0.0
+    set hold_room 1e9
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      set arrival [get_property $pin arrival_max_rise]
+      set first [expr {min($first, $arrival)}]
+      set last [expr {max($last, $arrival)}]
+      set inst [$pin instance]
+      foreach data [get_pins -of_objects $inst -filter "direction == input"] {
+        if {[get_property $data lib_pin_name] in {CLK CLK_N GATE clk0 clk1}} continue
+        set spare [get_property $data slack_min]
+        if {$spare ne "INF"} { set hold_room [expr {min($hold_room, $spare - $hold_margin)}] }
+      }
+      set box [[sta::sta_to_db_inst $inst] getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    set need [expr {$floor - $first}]
+    set room [expr {$latest - $last}]
+    if {$hold_room < 0.02} {
+      puts [format "eco: no delay on %s, %.3f ns early, %.3f ns to spare at hold" $net $need $hold_room]
+      continue
+    }
+    set probe [lindex $pins 0]
+    set base_late [get_property $probe arrival_max_rise]
+    set base_early [get_property $probe arrival_min_rise]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer [insert_buffer -buffer_cell [lindex $skew_cells 0] -load_pins $pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name early_$index \
+      -net_name early_${index}_net]
+    set name [get_full_name $buffer]
+    if {[$block findInst $name] eq "NULL"} { error "eco: no buffer $name after insert_buffer" }
+    incr index
+
+    # Take the fastest cell that lifts the registers to the budget, or else the slowest that fits
+    set best ""
+    set best_added 0.0
+    foreach cell $skew_cells {
+      replace_cell [get_cells $name] $cell
+      set added [expr {[get_property $probe arrival_max_rise] - $base_late}]
+      set early [expr {[get_property $probe arrival_min_rise] - $base_early}]
+      set slew [tcl::mathfunc::max {*}[lmap pin $pins { pin_slew $pin }]]
+      if {$added > $room || $early > $hold_room || $slew > $skew_slew_limit * 1e-9} break
+      set best $cell
+      set best_added $added
+      if {$added >= $need} break
+    }
+    if {$best eq "" || $best_added < 0.03} {
+      remove_buffers [get_cells $name]
+      if {[$block findInst $name] ne "NULL"} { error "eco: $name could not be removed" }
+      continue
+    }
+    replace_cell [get_cells $name] $best
+    assign_ndr -ndr clock_trunk -net $net
+    [[[$block findInst $name] findITerm X] getNet] setSigType CLOCK
+    incr inserted
+    puts [format "eco: early registers %s on %s, %d registers, %s adds %.3f ns of %.3f needed" $name $net \
+      [llength $pins] $best $best_added $need]
+  }
+  return $inserted
+}
+set delayed [delay_early_registers]
+puts "eco: $delayed delay cells for early registers"
+
+# Time the block in full again
+# On run N's block the worst slack read -5.453 ns after these insertions, where every path end read -1.115 ns.
+sta::find_timing_cmd 1
+puts "eco: after the tree edits\n[corner_slacks]"
+
 set skewed [useful_skew]
 puts "eco: $skewed useful-skew buffers"
 
@@ -293,6 +408,10 @@ puts $handle "antenna_nets $antennas"
 puts $handle "clock_tree_cells_upsized $upsized"
 puts $handle "clock_tree_cells_split $split"
 puts $handle "useful_skew_buffers $skewed"
+puts $handle "early_register_delay_cells $delayed"
+puts $handle [format "clock_tree_slow_before_balance %.4f %.4f" $tree_early $tree_late]
+puts $handle [format "clock_tree_slow_balanced %.4f %.4f, %d cells" $balanced_early $balanced_late \
+  [dict size $balance_swaps]]
 puts $handle [format "clock_pin_slew_typical %.4f before %.4f after, %d pins over %.3f after" $clock_slew_before \
   $clock_slew_after $clock_slew_over $clock_slew_limit]
 puts $handle "before\n$before"

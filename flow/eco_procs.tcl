@@ -179,6 +179,30 @@ proc snapshot {} {
 }
 
 
+# Clock tree balance at the slow corner, in a session of its own
+# The target leaves 0.15 ns of the 3.5 ns insertion limit to the reroute that follows.
+set clock_balance_target 3.35
+proc clock_balance_session {db spef floors report} {
+  set ::env(CLOCK_BALANCE_DB) $db
+  set ::env(CLOCK_BALANCE_SPEF) $spef
+  set ::env(CLOCK_BALANCE_TARGET_NS) $::clock_balance_target
+  set ::env(CLOCK_BALANCE_FLOORS) $floors
+  set ::env(CLOCK_BALANCE_REPORT) $report
+  exec openroad -no_init -no_splash -exit flow/clock_balance.tcl >@ stdout 2>@ stderr
+  set handle [open $report]
+  set lines [split [string trim [read $handle]] \n]
+  close $handle
+  if {![regexp {^before (\S+) (\S+) after (\S+) (\S+)$} [lindex $lines 0] -> early late balanced_early balanced_late]} {
+    error "eco: no summary line in $report"
+  }
+  set swaps {}
+  foreach line [lrange $lines 1 end] {
+    if {![regexp {^swap (\S+) (\S+)$} $line -> name master]} { error "eco: unread line in $report: $line" }
+    dict set swaps $name $master
+  }
+  return [list $early $late $balanced_early $balanced_late $swaps]
+}
+
 # Clock-pin slew at the typical corner, in a session of its own
 # Sign-off limits it to 150 ps; the session lists the tree cells whose clock pins exceed 135 ps, which leaves room for
 # the difference between this extraction and sign-off's.

@@ -26,7 +26,7 @@ export ECO_MAX_PASSES := 10
 export ECO_ANTENNA_ROUNDS := 5
 ECO_SETTINGS := $(KIT_SETTINGS) FAST_LIB TYPICAL_LIB DONT_USE MIN_LAYER MAX_LAYER CLOCK_LAYERS GRT_ADJUSTMENTS GRT_ITERATIONS \
 	SLEW_MARGIN_PCT CAP_MARGIN_PCT SETUP_MARGIN_NS HOLD_MARGIN_NS ECO_MAX_PASSES DIODE_CELL ECO_ANTENNA_ROUNDS \
-	RCX_DIR POWER_NET GROUND_NET
+	RCX_DIR POWER_NET GROUND_NET CTS_TRIM_BUFFERS CTS_TRIM_GATES CTS_TRIM_TOLERANCE_NS CTS_LEAF_SLEW_NS CTS_TRUNK_SLEW_NS
 
 GRT := $(BUILD)/8_grt.odb
 ROUTED := $(BUILD)/9_route.odb
@@ -57,7 +57,8 @@ $(ROUTED): $(BUILD)/stamps/route.hash
 
 # Repair on the routed database
 $(BUILD)/stamps/eco.hash: FORCE $(ROUTED)
-	@$(STAMP) $@ '$(ECO_SETTINGS)' flow/eco.tcl flow/eco_procs.tcl flow/clock_slew.tcl flow/channels.tcl $(COMMON) \
+	@$(STAMP) $@ '$(ECO_SETTINGS)' flow/eco.tcl flow/eco_procs.tcl flow/clock_slew.tcl flow/clock_balance.tcl \
+	  flow/channels.tcl $(COMMON) \
 	  $(TIMING_INPUTS) constraints/shift.sdc $(ROUTED)
 $(ECO): $(BUILD)/stamps/eco.hash
 	$(RUN) eco $(OPENROAD) flow/eco.tcl
