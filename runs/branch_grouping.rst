@@ -7,18 +7,18 @@ stays within ``CTS_BRANCH_WIRE_UM``. At 900 um every area buffer further than th
 branch buffer of its own. ``scripts/study_branch_groups.tcl`` read run M's tree-stage database and grouped each
 branch's area buffers again with the builder's own procedures:
 
-=====================  =====================  ====================  =======================================
-Branch wire limit      Branch buffers         Longest branch wire   Per branch (areas / branch buffers)
-=====================  =====================  ====================  =======================================
-as built (900 um)      168, 108 with one load 1,613 um              -
-900 um                 166                    1,613 um              switch 119/69, mac 65/28, memory 53/37,
-                                                                    lookup 36/14, free 20/15
-1,500 um               83                     1,613 um              switch 119/32, mac 65/16, memory 53/16,
-                                                                    lookup 36/8, free 20/8
-2,000 um               76                     1,926 um              switch 119/32, mac 65/16, memory 53/13,
-                                                                    lookup 36/8, free 20/4
-2,500 um               76                     1,926 um              as at 2,000 um
-=====================  =====================  ====================  =======================================
+======================  ========================  ====================  =======================================
+Branch wire limit       Branch buffers            Longest branch wire   Per branch (areas / branch buffers)
+======================  ========================  ====================  =======================================
+as built (900 um)       168, 108 with one load    1,613 um              -
+900 um                  166                       1,613 um              switch 119/69, mac 65/28, memory 53/37,
+                                                                        lookup 36/14, free 20/15
+1,500 um                83                        1,613 um              switch 119/32, mac 65/16, memory 53/16,
+                                                                        lookup 36/8, free 20/8
+2,000 um                76                        1,926 um              switch 119/32, mac 65/16, memory 53/13,
+                                                                        lookup 36/8, free 20/4
+2,500 um                76                        1,926 um              as at 2,000 um
+======================  ========================  ====================  =======================================
 
 Each branch net carries the trunk rule, so at 900 um 166 double-width, double-spaced nets of 700 to 1,650 um left
 a strip of about 500 by 60 um in the middle of the band. Run M's global-route congestion map has its hot spot just
@@ -35,14 +35,14 @@ Where run M's slew misses sat
 pins over 1.0 ns lie on 18 nets. Sixteen of them have the middle of their pins inside x 980 to 1,550 um and y 900 to
 1,400 um, around the branch drivers, and 12 are routed more than twice their pins' half-perimeter:
 
-==========================================  ====  ==============  ==========  =====
-Net                                         Pins  Half-perimeter  Wire        Ratio
-==========================================  ====  ==============  ==========  =====
-``cset_e_a[4]``                             4     213 um          1,738 um    8.16
-``u_mac_engine.lanes[0].u_lane.shift_...``  2     153 um          1,110 um    7.25
-``net24129``                                2     237 um          1,542 um    6.52
-``_25367_``                                 2     120 um          644 um      5.35
-``running``                                 7     283 um          1,284 um    4.54
-==========================================  ====  ==============  ==========  =====
+===============================================  ====  ==============  ==========  =====
+Net                                              Pins  Half-perimeter  Wire        Ratio
+===============================================  ====  ==============  ==========  =====
+``cset_e_a[4]``                                  4     213 um          1,738 um    8.16
+``u_mac_engine.lanes[0].u_lane.shift_select[2]``  2     153 um          1,110 um    7.25
+``net24129``                                     2     237 um          1,542 um    6.52
+``_25367_``                                      2     120 um          644 um      5.35
+``running``                                      7     283 um          1,284 um    4.54
+===============================================  ====  ==============  ==========  =====
 
 The two nets without a detour are a 20-pin net of 934 um and a 4-pin net of 82 um.
