@@ -35,14 +35,14 @@ Where run M's slew misses sat
 pins over 1.0 ns lie on 18 nets. Sixteen of them have the middle of their pins inside x 980 to 1,550 um and y 900 to
 1,400 um, around the branch drivers, and 12 are routed more than twice their pins' half-perimeter:
 
-===============================================  ====  ==============  ==========  =====
-Net                                              Pins  Half-perimeter  Wire        Ratio
-===============================================  ====  ==============  ==========  =====
-``cset_e_a[4]``                                  4     213 um          1,738 um    8.16
-``u_mac_engine.lanes[0].u_lane.shift_select[2]``  2     153 um          1,110 um    7.25
-``net24129``                                     2     237 um          1,542 um    6.52
-``_25367_``                                      2     120 um          644 um      5.35
-``running``                                      7     283 um          1,284 um    4.54
-===============================================  ====  ==============  ==========  =====
+====================================================  ====  ==============  ==========  =====
+Net                                                   Pins  Half-perimeter  Wire        Ratio
+====================================================  ====  ==============  ==========  =====
+``cset_e_a[4]``                                       4     213 um          1,738 um    8.16
+``u_mac_engine.lanes[0].u_lane.shift_select[2]``      2     153 um          1,110 um    7.25
+``net24129``                                          2     237 um          1,542 um    6.52
+``_25367_``                                           2     120 um          644 um      5.35
+``running``                                           7     283 um          1,284 um    4.54
+====================================================  ====  ==============  ==========  =====
 
 The two nets without a detour are a 20-pin net of 934 um and a 4-pin net of 82 um.
