@@ -60,8 +60,76 @@ proc keep_block {why} {
 }
 if {[dict size $items] == 0} { keep_block "nothing to fix" }
 
+# Buffer the drivers of detoured nets
+# The resizer plans a net's buffering on its pins' placement, so it never buffers a net that the router detoured. Run
+# N's _44334_ joins two pins 109 um apart with 526 um of wire (0.12 pF), and its a2111oi_4 driver gave 2.67 ns of
+# slew after both rounds. A net whose wire exceeds twice its pins' half-perimeter by 200 um or more and whose loads
+# see more than 0.8 ns at slow gets a buffer beside its driver, which then drives the detour.
+proc wire_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set last {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set last {}
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      lassign [$decoder getPoint] x y
+      if {$last ne ""} { set length [expr {$length + abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}] }
+      set last [list $x $y]
+    }
+  }
+  return $length
+}
+proc buffer_detours {} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set buffered 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set driver ""
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+      set box [$term getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$term isOutputSignal]} { set driver $term } elseif {[$term isInputSignal]} { lappend loads $term }
+    }
+    if {$driver eq "" || [llength $loads] == 0 || [llength [$net getBTerms]] > 0} continue
+    set perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set length [wire_length $net]
+    if {$length < 2 * $perimeter + 200 * $dbu} continue
+    set pins [lmap term $loads { get_pins [string map {\\ {}} [[$term getInst] getName]]/[[$term getMTerm] getName] }]
+    set slew 0.0
+    foreach pin $pins {
+      set vertex [lindex [$pin vertices] 0]
+      set slew [expr {max($slew, [$vertex slew rise max], [$vertex slew fall max])}]
+    }
+    if {$slew < 0.8e-9} continue
+    set box [[$driver getInst] getBBox]
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins \
+      -location [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+      -buffer_name detour_$buffered -net_name detour_${buffered}_net]
+    puts [format "eco_timing: %s drives %s, %.0f um of wire over %.0f um of pins, %.3f ns at its loads" \
+      [get_full_name $buffer] [$net getName] [expr {double($length) / $dbu}] [expr {double($perimeter) / $dbu}] \
+      [expr {$slew * 1e9}]]
+    incr buffered
+  }
+  sta::find_timing_cmd 1
+  return $buffered
+}
+
 # Repair, legalize and find what changed
 lassign [snapshot] cells_before nets_before
+set detours [buffer_detours]
+puts "eco_timing: $detours detoured nets buffered at their driver"
 set shift_after [repair_block]
 legalize_changed $cells_before
 lassign [changes_since $cells_before $nets_before $reports/10_eco.drc.rpt] changed removed reroute
@@ -91,6 +159,7 @@ puts $handle "trunks_relaxed $relaxed"
 puts $handle "global_route_overflow $overflow"
 puts $handle "router_violations $violations"
 puts $handle "antenna_nets $antennas"
+puts $handle "detoured_nets_buffered $detours"
 puts $handle [format "clock_pin_slew_typical %.4f after, %d pins over %.3f" $clock_slew_after $clock_slew_over \
   $clock_slew_limit]
 puts $handle "before\n$before"
