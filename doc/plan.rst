@@ -553,7 +553,10 @@ the slow corner's wire capacitance at 1.47 times met2's, the ratio measured on a
 (``flow/eco.tcl``) makes the clock edits and the repair; the second (``flow/eco_timing.tcl``) repairs slew,
 capacitance, setup and hold once more on the first round's block, extracted at every corner. Both reroute the nets
 that they touch, or the whole block on its guides when more than 200 are touched, and their setup repair neither
-clones gates nor removes buffers. Antenna repair and its incremental routes follow the second round only.
+clones gates nor removes buffers. The global router detours some touched nets around full gcells, and the resizer
+plans buffering on the pins' placement, so it never buffers such a net. The second round therefore gives every net
+whose wire exceeds twice its pins' half-perimeter by 200 um or more, and whose loads see more than 0.8 ns at slow, a
+``buf_8`` beside its driver (20 nets on run N's first-round block, the worst a two-pin net of 109 um routed in 526 um). Antenna repair and its incremental routes follow the second round only.
 
 Test
 ----

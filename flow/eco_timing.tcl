@@ -117,7 +117,7 @@ proc buffer_detours {} {
     set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins \
       -location [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
       -buffer_name detour_$buffered -net_name detour_${buffered}_net]
-    puts [format "eco_timing: %s drives %s, %.0f um of wire over %.0f um of pins, %.3f ns at its loads" \
+    puts [format "eco_timing: %s takes the loads of %s, %.0f um of wire over %.0f um of pins, %.3f ns at the loads" \
       [get_full_name $buffer] [$net getName] [expr {double($length) / $dbu}] [expr {double($perimeter) / $dbu}] \
       [expr {$slew * 1e9}]]
     incr buffered
