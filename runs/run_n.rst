@@ -67,12 +67,60 @@ misses are the MAC lanes' digit registers behind the recoding logic, the same en
 Sign-off
 --------
 
-SIGNOFF_TABLE
+The sign-off step of run N2 reported::
+
+    FAIL  antenna      0 of 1 items passed, 188 s
+    OPEN  electrical   17 of 19 items passed, 246 s
+    OPEN  slack        44 of 45 items passed, 248 s
+    SIGNOFF FAIL avesta_engine (not signed off): 25 passed; failed: antenna; open: slack, electrical; not applicable:
+    lock, frozen, rebuilt, levels, faults, record
+
+Run N's own second round gave SIGNOFF FAIL with antenna (1 net) and clocks (152.29 ps of clock-pin slew at typical on
+3 pins) failed, and slack (-2.171 ns, 24 endpoints) and electrical (168 slew pins at slow) open.
+
+=========================================  ==================================  ==================================
+Check                                      Run M                               Run N2
+=========================================  ==================================  ==================================
+setup, func, slow                          -0.387 ns, 12 endpoints, 1.12 ns    -0.531 ns, 17 endpoints, 2.72 ns
+setup, shift, slow                         +2.988 ns                           +2.971 ns
+hold, func                                 +0.047 fast, +0.089 typ, +0.188     +0.060 fast, +0.119 typ, +0.188
+                                           slow                                slow
+slew and capacitance, slow                 210 and 3 pins (worst 2.249 ns)     188 and 0 pins (worst 1.496 ns)
+slew at typical                            2 pins                              0 pins
+clock-pin slew at typical                  141.28 ps                           139.53 ps
+port-register skew, core_clk, func         0.207, 0.176, 0.125 ns              0.274, 0.196, 0.127 ns
+antenna                                    0 nets                              2 nets on met5
+routing, LVS                               0 opens, 0 shorts, 0 violations     0 opens, 0 shorts, 0 violations
+DRC                                        0 markers over 236 rules            0 markers over 236 rules
+static IR drop                             0.359% VPWR, 0.373% VGND            0.356% VPWR, 0.370% VGND
+utilization                                49.6%                               49.5%
+power (sign-off's workload)                45.92 mW                            42.96 mW
+=========================================  ==================================  ==================================
+
+The lock check read N/A, as in run M, because the run's folder had no locked copy beside it.
 
 Own checks
 ----------
 
-OWN_TABLE
+=====================  ====================================  ====================================
+Check                  Run M                                 Run N2
+=====================  ====================================  ====================================
+four-state reset       pass                                  pass
+floorplan and scan     pass                                  pass
+utilization            pass, 46.00%                          pass, 46.00%
+gated share            pass, 97.8%                           pass, 97.8%
+clock tree, slow       fail: skew 1.104 ns, insertion        fail: skew 0.786 ns, insertion
+                       3.870 ns                              3.461 ns
+clock tree, typical    pass: 0.573 and 1.994 ns              pass: 0.423 and 1.805 ns
+clock tree, fast       pass: 0.362 and 1.295 ns              pass: 0.277 and 1.181 ns
+trunks                 fail: 547 misses on 567 nets          fail: 434 misses on 447 nets
+scan shift             pass, 8 chains                        pass, 8 chains
+idle power             pass, 11.2% (6.162 of 54.849 mW)      pass, 7.9% (3.837 of 48.371 mW)
+=====================  ====================================  ====================================
+
+The SRAMs' own idle and load power (0.090 of 11.699 mW in both runs) rests on their typical-only views and is an
+estimate. Run N's own second round gave the same tree figures within 0.01 ns (skew 0.788 ns and insertion 3.480 ns
+at slow).
 
 Not done
 --------

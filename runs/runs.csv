@@ -55,3 +55,9 @@ eco_m_round1,first ECO round of run M (ECO's own extraction at sign-off's corner
 eco_m_round2,second ECO round of run M after four antenna rounds (ECO's own extraction),-0.380,-1.090,0.008,-,0,-
 signoff_m,sign-off of run M at 8 threads (SIGNOFF OPEN; slack and electrical open; --release FAIL),-0.387,-1.120,0.047,0,0,644085
 trunks_first_l,trunks-first detailed route on run L's global route (trial folder; second pass stopped at 5 iterations; 477 trunk misses),-,-,-,-,3668,-
+grt_n,global route of run N after repair (branch buffers on six area buffers; no second full route),-0.618,-3.999,-0.007,0,-,-
+eco_n_round1,first ECO round of run N (tree balanced on the extraction; ECO's own extraction),-1.908,-17.076,-0.034,-,0,-
+eco_n_round2,second ECO round of run N (ECO's own extraction; 1 antenna net left),-2.169,-10.734,0.015,-,0,-
+signoff_n,sign-off of run N at 8 threads (SIGNOFF FAIL; antenna and clocks failed; slack and electrical open),-2.171,-10.78,0.048,0,0,639422
+eco_n2_round2,second ECO round of run N2 with 20 detoured nets buffered (ECO's own extraction; 2 antenna nets left),-0.528,-2.707,0.026,-,0,-
+signoff_n2,sign-off of run N2 at 8 threads (SIGNOFF FAIL; antenna failed; slack and electrical open),-0.531,-2.72,0.060,0,0,639672

@@ -8,7 +8,7 @@ dq flux, reads the flux maps, refreshes the companion and computes the torque. A
 loads the maps and tables while the engine is halted. The block is hardened flat on sky130hd with six SRAM macros,
 under a 15-year long-life timing grade.
 
-![Final layout of run M](runs/11_final.png)
+![Final layout of run N2](runs/11_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review of the plan is in [doc/design_review.rst](doc/design_review.rst),
@@ -16,40 +16,41 @@ and the integration notes for the chip are in [doc/integration.rst](doc/integrat
 
 ## Targets and results
 
-The design is not signed off. Run M is `make signoff` from an empty build folder at the pinned 8 threads, at commit
-`0d9bd47` (synthesis to the tree ran at `2262a3f`, whose inputs to those stages are the same), with the pending list
-of `df15f19` ([runs/run_m.rst](runs/run_m.rst)). Its sign-off gave SIGNOFF OPEN: 26 checks passed, DRC, LVS,
-routing, antenna, parasitics and clocks among them, and setup and transition are open. `signoff run --release` on the
-same block gave SIGNOFF FAIL on those two ([runs/release_1_0.rst](runs/release_1_0.rst)). Of the own checks, the
-clock tree misses at the slow corner and the trunk rule does not hold. The RTL is frozen at commit `a4cabb2`
-([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+The design is not signed off. Run N2 is `make signoff` at the pinned 8 threads: the tree and routing ran at commit
+`695d884`, the first ECO round at `6119b47` and the second at `dc3fbc1`, and the build folder began from a copy of an
+earlier run's stages up to placement, whose inputs are unchanged ([runs/run_n.rst](runs/run_n.rst)). Its sign-off
+gave SIGNOFF FAIL: 25 checks passed, DRC, LVS, routing, parasitics and clocks among them, two nets break the antenna
+rule, and setup and transition are open. The previous run, run M, gave SIGNOFF OPEN with less setup miss
+(-0.387 ns) and no antenna net, but with a clock tree far out at slow ([runs/run_m.rst](runs/run_m.rst)). Of the own
+checks, the clock tree's skew misses at the slow corner and the trunk rule does not hold. The RTL is frozen at
+commit `a4cabb2` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | switch step | 8 cycles | 8 cycles | bench `+test=workload` (`FIGURE switch_step_cycles`) |
 | machine step | at most 36 cycles, lanes x cycles at most 72 | 36 cycles at 2 lanes | bench `+test=workload` |
-| function against the reference model | bit exact | 12 of 12 runs pass; gate-level simulation passed (24 of 24 items) | sign-off, run M |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 | sign-off, run M |
-| cell count | about 37,000 (estimate) | 56,219 after synthesis at 2 lanes with the delay mapping | sign-off, run M |
-| starting utilization, every instance over the core | 46% | 46.00% on the floorplan database; 49.6% placed | run M |
-| die | 1.25 to 1, 4.40 to 4.68 mm2 | 2383.26 x 1906.72 um, 4.544 mm2 | sign-off, run M |
-| code coverage | lines and branches at 90% or more | 100% and 100%, three listed exclusions | sign-off, run M |
-| clock skew | 0.6 ns at every corner | 1.104 ns slow (missed), 0.573 ns typical, 0.362 ns fast, on the extraction | `make check-clock-tree`, run M |
-| clock insertion delay | 3.5 ns | 3.870 ns slow (missed), 1.994 ns typical, 1.295 ns fast | `make check-clock-tree`, run M |
-| clock-pin slew at typical | 150 ps | 141.28 ps, 0 of 7,532 pins over | sign-off, run M |
-| port-register skew | sign-off's bound, every corner | 0.207 ns slow, 0.176 ns typical, 0.125 ns fast on core_clk (at most 0.5) | sign-off, run M |
-| flops behind a clock gate | at least 90% | 97.8% (7,363 of 7,532) | `make check-gated-share`, run M |
-| global-route overflow | none before detailed routing | 0, and 0 on the route again after repair | run M |
-| detailed route, DRC, LVS | clean | 0 router violations, 0 DRC markers (236 rules), 0 opens and 0 shorts in LVS | sign-off, run M |
-| setup, aged slow corner | met | -0.387 ns, 12 of 17,437 endpoints (1.12 ns in all): missed | sign-off, run M |
-| shift-mode setup, aged slow corner | met | +2.988 ns | sign-off, run M |
-| hold | met at every corner | +0.047 ns fast, +0.089 ns typical, +0.188 ns slow (func); +0.219 ns slow (shift) | sign-off, run M |
-| antenna | no net over the ratio | 0 nets | sign-off, run M |
-| transition and capacitance | 1.0 ns data, 0.5 ns clock, no capacitance over | 210 pins over 1.0 ns at slow (worst 2.249 ns), 3 over capacitance, 2 over at typical: missed | sign-off, run M |
-| clock trunks | met3 and met4 at double width | 547 misses on 567 trunk nets: missed | `make check-trunks`, run M |
-| idle power ratio | at most 15% | 11.2% (standard cells 6.162 of 54.849 mW; SRAMs typical only, estimate) | `make idle-power`, run M |
-| static IR drop | 2% per rail | 0.359% VPWR, 0.373% VGND | sign-off, run M |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN (26 passed; slack and electrical open) | sign-off, run M |
+| function against the reference model | bit exact | 12 of 12 runs pass; gate-level simulation passed (24 of 24 items) | sign-off, run N2 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 | sign-off, run N2 |
+| cell count | about 37,000 (estimate) | 56,219 after synthesis at 2 lanes with the delay mapping | sign-off, run N2 |
+| starting utilization, every instance over the core | 46% | 46.00% on the floorplan database; 49.5% placed | run N2 |
+| die | 1.25 to 1, 4.40 to 4.68 mm2 | 2383.26 x 1906.72 um, 4.544 mm2 | sign-off, run N2 |
+| code coverage | lines and branches at 90% or more | 100% and 100%, three listed exclusions | sign-off, run N2 |
+| clock skew | 0.6 ns at every corner | 0.786 ns slow (missed), 0.423 ns typical, 0.277 ns fast, on the extraction | `make check-clock-tree`, run N2 |
+| clock insertion delay | 3.5 ns | 3.461 ns slow, 1.805 ns typical, 1.181 ns fast | `make check-clock-tree`, run N2 |
+| clock-pin slew at typical | 150 ps | 139.53 ps, 0 of 7,532 pins over | sign-off, run N2 |
+| port-register skew | sign-off's bound, every corner | 0.274 ns slow, 0.196 ns typical, 0.127 ns fast on core_clk (at most 0.5) | sign-off, run N2 |
+| flops behind a clock gate | at least 90% | 97.8% (7,363 of 7,532) | `make check-gated-share`, run N2 |
+| global-route overflow | none before detailed routing | 0 | run N2 |
+| detailed route, DRC, LVS | clean | 0 router violations, 0 DRC markers (236 rules), 0 opens and 0 shorts in LVS | sign-off, run N2 |
+| setup, aged slow corner | met | -0.531 ns, 17 of 17,424 endpoints (2.72 ns in all): missed; -0.387 ns in run M | sign-off, run N2 |
+| shift-mode setup, aged slow corner | met | +2.971 ns | sign-off, run N2 |
+| hold | met at every corner | +0.060 ns fast, +0.119 ns typical, +0.188 ns slow (func); +0.251 ns slow (shift) | sign-off, run N2 |
+| antenna | no net over the ratio | 2 nets on met5: missed; 0 in run M | sign-off, run N2 |
+| transition and capacitance | 1.0 ns data, 0.5 ns clock, no capacitance over | 188 pins over 1.0 ns at slow (worst 1.496 ns): missed; none over capacitance, none at typical | sign-off, run N2 |
+| clock trunks | met3 and met4 at double width | 434 misses on 447 trunk nets: missed | `make check-trunks`, run N2 |
+| idle power ratio | at most 15% | 7.9% (standard cells 3.837 of 48.371 mW; SRAMs typical only, estimate) | `make idle-power`, run N2 |
+| static IR drop | 2% per rail | 0.356% VPWR, 0.370% VGND | sign-off, run N2 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (25 passed; antenna failed; slack and electrical open) | sign-off, run N2 |
 
 Timing through the SRAMs rests on their typical-only Liberty view with the grade's derates, so every figure on an
 SRAM path is an estimate, and so are the power and IR-drop figures of the SRAMs.
@@ -58,17 +59,20 @@ SRAM path is an estimate, and so are the power and IR-drop figures of the SRAMs.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- Setup misses by 0.387 ns at the aged slow corner, on 12 endpoints in the MAC lanes. The ECO now repairs on
-  placement estimates under the extraction, and its two rounds took the routed block from -1.384 to -0.754 and
-  then -0.380 ns ([runs/run_m.rst](runs/run_m.rst), [runs/eco_rounds.rst](runs/eco_rounds.rst)). Each round's
-  reroute still loses 0.4 to 0.75 ns against its own view, because nets touched near the clock root cluster are
-  detoured by hundreds of microns. The global-route estimate scatters by 0.36 ns rms against the max-RC extraction
-  ([runs/wire_rc_calibration.rst](runs/wire_rc_calibration.rst)); a slow-corner calibration has been measured but
-  not yet run through the flow.
-- 210 pins over the 1.0 ns transition limit and 3 over capacitance at slow, on nets detoured around the clock root
-  cluster.
-- The clock tree's skew (1.104 ns) and insertion (3.870 ns) miss at slow on the extraction; the tree stage estimated
-  0.521 and 3.398 ns.
+- Setup misses by 0.531 ns at the aged slow corner on run N2 (17 endpoints) and by 0.387 ns on run M (12 endpoints),
+  on the MAC lanes' digit registers behind the recoding logic. Each ECO round's reroute detours some of the nets that
+  it touches, and the resizer, which plans buffering on the pins' placement, did not buffer them; the second round now
+  puts a buffer beside the driver of each detoured net, which took run N2's second round from -2.169 to -0.528 ns on
+  the same first-round block ([runs/run_n.rst](runs/run_n.rst)). The global-route estimate scatters by 0.36 ns rms
+  against the max-RC extraction ([runs/wire_rc_calibration.rst](runs/wire_rc_calibration.rst)); a slow-corner
+  calibration has been measured but not yet run through the flow.
+- 188 pins over the 1.0 ns transition limit at slow, on nets that a reroute detoured.
+- Two nets on met5 break the antenna rule after the second round's five antenna rounds.
+- The clock tree's skew misses at slow (0.786 ns against 0.6 ns). Branch buffers that each take up to six area buffers
+  halved the trunk-rule nets out of the middle of the band, and the routed tree's insertion came down from 3.856 to
+  3.453 ns before the ECO ([runs/branch_grouping.rst](runs/branch_grouping.rst)). The first ECO round balances the
+  tree on the extraction (0.500 ns in its own view), and its reroute moved it to 0.792 ns; the second round does
+  not balance again.
 - The trunk rule does not hold. A trunks-first detailed route kept the trunks on met3 and met4 until the other nets
   were routed, which moved 493 of them again ([runs/trunk_layers.rst](runs/trunk_layers.rst)).
 - Two mutants survive, and neither changes an output that the specification defines. The lookup's read-first flag
@@ -100,7 +104,7 @@ the own checks, and fails if any of them fails. It takes several hours. Runs rep
 | starting utilization | 46% | `make check-utilization` |
 | clock gating | at least 90% of flops behind a gate | `make check-gated-share` |
 | clock tree | skew 0.6 ns, insertion 3.5 ns at every corner | `make check-clock-tree` |
-| clock trunks | met3 or met4 at double width and spacing | `make check-trunks` |
+| clock trunks | met3 and met4 at double width | 434 misses on 447 trunk nets: missed | `make check-trunks`, run N2 |
 | scan shift | every chain shifts bit for bit | `make scan-shift` |
 | idle power | idle at most 15% of full load | `make idle-power` |
 
@@ -133,7 +137,7 @@ flow needs are made under `build/` by `flow/sram_views.sh`.
 | `tests/fourstate/` | the four-state reset check |
 | `constraints/` | SDC by mode and the long-life grade |
 | `flow/` | one Yosys or OpenROAD script per stage, and the settings |
-| `scripts/` | the own checks |
+| `scripts/` | the own checks and two study scripts |
 | `tests/scan/` | the scan shift testbench |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | the runs table and a record of each run that decided something |
