@@ -507,7 +507,7 @@ Level                                Load                                       
 port and its input                   two root buffers                                    0.07 ns
 root buffers (two ``clkbuf_16``)     1.06 mm double-width trunk, half of the copies      0.50 ns
 unit gate or stage buffer copy       six branch buffers beside it                        0.60 ns
-branch buffer (``clkbuf_16``)        six area buffers, up to 1.9 mm of double-width wire 0.65 ns
+branch buffer (``clkbuf_16``)        six area buffers on 1.9 mm of double-width wire     0.65 ns
 area buffer (``clkbuf_16``)          sixteen leaves within 600 um                        0.55 ns
 leaf gate copy or leaf buffer        ten flops within 90 um                              0.60 ns
 total                                                                                    2.97 ns
