@@ -89,8 +89,8 @@ This is what `.ci/run` calls. It checks the reference model (`python3 model/chec
 vectors and fails if they differ from the committed ones, runs the four-state reset check on Icarus, takes the design
 through global placement and scan stitching with the floorplan and scan check and `signoff run --early`, and runs
 `signoff run signoff/avesta_engine.toml --only lock,design,bench,coverage,mutants`, the flow and the bench side by
-side. It took 19.3 minutes on the CI machine at commit `97bddeb`, most of it in global placement, and 24.4 minutes at
-`7ec62fd` while a flow run shared the machine.
+side. It took 20.6 minutes on the CI machine at commit
+`186e8cd`, most of it in global placement, and 19.3 minutes at `97bddeb`.
 
 `make signoff` builds from a clean checkout to GDS and the hand-off views (`build/flow/handoff`: GDS, LEF, Liberty at
 each corner with the aged slow model, netlist, SPEF and SDC), then runs `signoff run signoff/avesta_engine.toml` and
