@@ -1,13 +1,19 @@
-# Timing ECO on the extracted result of the first ECO round
-# The first round's reroute moves the wires of every net that it routes again, so its result is extracted at every
+# Timing ECO pass on the extracted result of the round before
+# Each routed-database round moves the wires of the nets that it routes again, so its result is extracted at every
 # corner and repaired once more with the same repair (slew, capacitance, setup and hold), on the same parasitics: the
-# extraction, and placement estimates for the nets that the repair changes. It legalizes only what it changed,
-# reroutes the touched nets and repairs antennas.
+# extraction, and placement estimates for the nets that the repair changes. A pass legalizes only what it changed,
+# reroutes the touched nets, repairs antennas, and is run twice after the first round (flow/route.mk): ECO_PASS_INPUT
+# names the stage that it reads and ECO_PASS_STAGE the stage that it writes.
 source flow/common.tcl
 source flow/channels.tcl
 source flow/corners.tcl
 source flow/eco_procs.tcl
-read_db $build/10_eco.odb
+foreach name {ECO_PASS_INPUT ECO_PASS_STAGE ECO_PASS_FULL_LIMIT ECO_PASS_ANTENNA_ROUNDS ECO_PASS_SETUP_MARGIN_NS} {
+  if {![info exists ::env($name)]} { error "eco_timing: $name is not set" }
+}
+set input $::env(ECO_PASS_INPUT)
+set stage $::env(ECO_PASS_STAGE)
+read_db $build/$input.odb
 read_corner_views {slow fast}
 set ::clock_tree_built 1
 read_constraints func
@@ -16,7 +22,6 @@ set_wire_models
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 set reports $build/reports
-set stage 10_eco_timing
 set summary $reports/$stage.summary.txt
 
 # Start from the routed guides, so that the global router follows every edit
@@ -26,11 +31,39 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 }
 global_route -start_incremental
 
+# Rebalance the tree on the input's slow extraction
+# The first round balances the tree on the routed block, and its full reroute then moves the clock wires again: run
+# N's first round left 0.792 ns of skew at slow, where its balance had planned 0.500 ns, and a balance session on that
+# block planned 0.576 ns with 219 cells changed (runs/run_n.rst). A pass therefore balances again when the skew at
+# slow exceeds pass_skew_target and the balance lowers it. Tree cells that drive a clock pin over the typical slew
+# limit keep at least their cell, so that the balance cannot slow their edges further. The swaps come before the
+# parasitics are read, because the resizer refuses a block edited outside it since (EST-0104).
+set pass_skew_target 0.55
+lassign [snapshot] cells_before nets_before
+lassign [clock_slew_session $build/$input.odb $build/$input.typical.spef $reports/$stage.clock_slew_before.txt] \
+  clock_slew_over clock_slew_before slow_clock_drivers
+lassign [clock_balance_session $build/$input.odb $build/$input.slow.spef $slow_clock_drivers \
+  $reports/$stage.clock_balance.txt] tree_early tree_late balanced_early balanced_late balance_swaps
+set tree_skew [expr {$tree_late - $tree_early}]
+set balanced_skew [expr {$balanced_late - $balanced_early}]
+set balanced 0
+if {$tree_skew > $pass_skew_target && $balanced_skew < $tree_skew && [dict size $balance_swaps] > 0} {
+  dict for {name master} $balance_swaps {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco_timing: no tree cell $name" }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  set balanced [dict size $balance_swaps]
+}
+puts [format "eco_timing: tree at slow %.3f to %.3f ns, balance plans %.3f to %.3f ns with %d cells, %d applied" \
+  $tree_early $tree_late $balanced_early $balanced_late [dict size $balance_swaps] $balanced]
+
 # Read the parasitics and count what is open
-read_repair_parasitics $build/10_eco
-set router_violations [router_violations $reports/10_eco.summary.txt]
+read_repair_parasitics $build/$input
+set router_violations [router_violations $reports/$input.summary.txt]
 set items [open_items]
 if {$router_violations > 0} { dict set items router $router_violations }
+if {$balanced > 0} { dict set items clock_balance $balanced }
 set before [corner_slacks]
 read_constraints shift
 set_propagated_clock [all_clocks]
@@ -43,19 +76,23 @@ set_propagated_clock [all_clocks]
 puts "eco_timing: before\n$before\nshift\n$shift_before"
 puts "eco_timing: open items [expr {[dict size $items] ? $items : {none}}]"
 
-# Keep the first round's block when nothing is open
+# Keep the input block when nothing is open
 proc keep_block {why} {
-  file copy -force $::build/10_eco.odb $::build/$::stage.odb
+  file copy -force $::build/$::input.odb $::build/$::stage.odb
   foreach corner [dict keys $::eco_rc] {
-    file copy -force $::build/10_eco.$corner.spef $::build/$::stage.$corner.spef
+    file copy -force $::build/$::input.$corner.spef $::build/$::stage.$corner.spef
+  }
+  if {[file exists $::reports/$::input.drc.rpt]} {
+    file copy -force $::reports/$::input.drc.rpt $::reports/$::stage.drc.rpt
   }
   set handle [open $::summary w]
   puts $handle "changed_cells 0"
   puts $handle "rerouted_nets 0"
   puts $handle "router_violations $::router_violations"
+  puts $handle "antenna_nets 0"
   puts $handle "before\n$::before"
   close $handle
-  puts "eco_timing: $why, $::stage.odb is 10_eco.odb"
+  puts "eco_timing: $why, $::stage.odb is $::input.odb"
   exit
 }
 if {[dict size $items] == 0} { keep_block "nothing to fix" }
@@ -63,8 +100,10 @@ if {[dict size $items] == 0} { keep_block "nothing to fix" }
 # Buffer the drivers of detoured nets
 # The resizer plans a net's buffering on its pins' placement, so it never buffers a net that the router detoured. Run
 # N's _44334_ joins two pins 109 um apart with 526 um of wire (0.12 pF), and its a2111oi_4 driver gave 2.67 ns of
-# slew after both rounds. A net whose wire exceeds twice its pins' half-perimeter by 200 um or more and whose loads
-# see more than 0.8 ns at slow gets a buffer beside its driver, which then drives the detour.
+# slew after both rounds. A net of at most three loads whose wire exceeds twice its pins' half-perimeter by 200 um or
+# more and whose loads see more than 0.8 ns at slow gets a buffer beside its driver, which then drives the detour.
+# Wider nets are split by split_wide_nets below: on run N2, a buf_8 so placed on two scan-enable nets of 50 and 56
+# loads still drove 1.7 and 1.9 mm of wire, and their loads held 99 of sign-off's 188 slew misses (runs/run_o.rst).
 proc wire_length {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} { return 0 }
@@ -101,7 +140,7 @@ proc buffer_detours {} {
       lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
       if {[$term isOutputSignal]} { set driver $term } elseif {[$term isInputSignal]} { lappend loads $term }
     }
-    if {$driver eq "" || [llength $loads] == 0 || [llength [$net getBTerms]] > 0} continue
+    if {$driver eq "" || [llength $loads] == 0 || [llength $loads] > 3 || [llength [$net getBTerms]] > 0} continue
     set perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set length [wire_length $net]
@@ -126,23 +165,90 @@ proc buffer_detours {} {
   return $buffered
 }
 
+# Split the loads of wide nets with slow edges
+# A net of four loads or more whose loads see more than 0.8 ns at slow on the extraction has its loads cut in two
+# along the longer side of their box, again and again, until each group holds at most split_loads loads within
+# split_span_um of half-perimeter. Each group gets a buffer at its centre, which the driver then drives: the wires
+# behind the new buffers are short wherever the router takes them, and the driver's net holds only the buffers.
+set split_loads 12
+set split_span_um 250
+proc load_groups {loads dbu} {
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $::split_loads && $width + $height <= $::split_span_um * $dbu} { return [list $loads] }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $dbu] [load_groups [lrange $sorted $half end] $dbu]]
+}
+proc split_wide_nets {} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set nets 0
+  set buffers 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} continue
+    set driver ""
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      } elseif {[$term isInputSignal]} {
+        set box [$term getBBox]
+        set pin [get_pins [string map {\\ {}} [[$term getInst] getName]]/[[$term getMTerm] getName]]
+        lappend loads [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {$driver eq "" || [llength $loads] < 4} continue
+    set slew 0.0
+    foreach load $loads {
+      set vertex [lindex [[lindex $load 0] vertices] 0]
+      set slew [expr {max($slew, [$vertex slew rise max], [$vertex slew fall max])}]
+    }
+    if {$slew < 0.8e-9} continue
+    set groups [load_groups $loads $dbu]
+    if {[llength $groups] < 2} continue
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group]}]
+      set cell [expr {[llength $group] > 6 ? "sky130_fd_sc_hd__buf_8" : "sky130_fd_sc_hd__buf_4"}]
+      insert_buffer -buffer_cell $cell -load_pins [lmap load $group { lindex $load 0 }] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name split_$buffers \
+        -net_name split_${buffers}_net
+      incr buffers
+    }
+    puts [format "eco_timing: %s split into %d groups of its %d loads, %.0f um of wire, %.3f ns at the loads" \
+      [$net getName] [llength $groups] [llength $loads] [expr {double([wire_length $net]) / $dbu}] [expr {$slew * 1e9}]]
+    incr nets
+  }
+  sta::find_timing_cmd 1
+  return [list $nets $buffers]
+}
+
 # Repair, legalize and find what changed
-lassign [snapshot] cells_before nets_before
 set detours [buffer_detours]
 puts "eco_timing: $detours detoured nets buffered at their driver"
+lassign [split_wide_nets] split_nets split_buffers
+puts "eco_timing: $split_nets wide nets split with $split_buffers buffers"
+# The setup repair aims ECO_PASS_SETUP_MARGIN_NS above zero, so that the incremental route may take some of it
+set ::env(SETUP_MARGIN_NS) $::env(ECO_PASS_SETUP_MARGIN_NS)
 set shift_after [repair_block]
 legalize_changed $cells_before
-lassign [changes_since $cells_before $nets_before $reports/10_eco.drc.rpt] changed removed reroute
+lassign [changes_since $cells_before $nets_before $reports/$input.drc.rpt] changed removed reroute
 puts "eco_timing: [llength $changed] cells added or changed, $removed removed, [llength $reroute] nets to reroute"
 if {[llength $changed] == 0 && $removed == 0 && [llength $reroute] == 0 && ![dict exists $items antenna]} {
   keep_block "the repair changed nothing"
 }
 
 # Reroute the touched nets and repair antennas
-# Beyond 200 touched nets the whole block is routed again on its guides, as in the first round. On run K's ECO
-# result an incremental route of this round's 1,153 nets found unchanged reset pins without access at each of four
-# attempts and stopped with DRT-1231 in its second iteration.
-lassign [reroute_nets $reroute 200 $stage $::env(ECO_ANTENNA_ROUNDS)] relaxed full_reroute antennas overflow
+# Beyond ECO_PASS_FULL_LIMIT touched nets the whole block is routed again on its guides, as in the first round. Run
+# N2's second round routed all 65,694 signal nets again for 525 touched nets, and lost 0.53 ns of setup and 188 slew
+# pins to the nets that the new route detoured, against its repair's estimate (runs/run_n.rst). An incremental route
+# keeps every untouched net's extracted wire; a pin left without access point falls back to wider reroutes
+# (eco_detailed_route).
+lassign [reroute_nets $reroute $::env(ECO_PASS_FULL_LIMIT) $stage $::env(ECO_PASS_ANTENNA_ROUNDS)] \
+  relaxed full_reroute antennas overflow
 set violations [drt::detailed_route_num_drvs]
 
 # Timing after the round, on the block extracted at every corner
@@ -160,6 +266,9 @@ puts $handle "global_route_overflow $overflow"
 puts $handle "router_violations $violations"
 puts $handle "antenna_nets $antennas"
 puts $handle "detoured_nets_buffered $detours"
+puts $handle "wide_nets_split $split_nets with $split_buffers buffers"
+puts $handle [format "clock_tree_slow %.4f %.4f, balance plan %.4f %.4f, %d cells applied" $tree_early $tree_late \
+  $balanced_early $balanced_late $balanced]
 puts $handle [format "clock_pin_slew_typical %.4f after, %d pins over %.3f" $clock_slew_after $clock_slew_over \
   $clock_slew_limit]
 puts $handle "before\n$before"

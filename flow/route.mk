@@ -28,17 +28,28 @@ ECO_SETTINGS := $(KIT_SETTINGS) FAST_LIB TYPICAL_LIB DONT_USE MIN_LAYER MAX_LAYE
 	SLEW_MARGIN_PCT CAP_MARGIN_PCT SETUP_MARGIN_NS HOLD_MARGIN_NS ECO_MAX_PASSES DIODE_CELL ECO_ANTENNA_ROUNDS \
 	RCX_DIR POWER_NET GROUND_NET CTS_TRIM_BUFFERS CTS_TRIM_GATES CTS_TRIM_TOLERANCE_NS CTS_LEAF_SLEW_NS CTS_TRUNK_SLEW_NS
 
+# Timing passes after the first round
+# Each pass routes only its touched nets again up to ECO_PASS_FULL_LIMIT of them, aims its setup repair
+# ECO_PASS_SETUP_MARGIN_NS above zero, and repairs antennas in up to ECO_PASS_ANTENNA_ROUNDS rounds (run N2's five
+# left two nets on met5).
+export ECO_PASS_FULL_LIMIT := 1500
+export ECO_PASS_SETUP_MARGIN_NS := 0.05
+export ECO_PASS_ANTENNA_ROUNDS := 8
+ECO_PASS_SETTINGS := $(ECO_SETTINGS) ECO_PASS_FULL_LIMIT ECO_PASS_SETUP_MARGIN_NS ECO_PASS_ANTENNA_ROUNDS
+
 GRT := $(BUILD)/8_grt.odb
 ROUTED := $(BUILD)/9_route.odb
 ECO := $(BUILD)/10_eco.odb
+ECO_PASS := $(BUILD)/10_eco_pass.odb
 ECO_TIMING := $(BUILD)/10_eco_timing.odb
 TIMING_INPUTS := flow/corners.tcl constraints/func.sdc constraints/grade.tcl
 
-.PHONY: global-route detail-route eco eco-timing
+.PHONY: global-route detail-route eco eco-pass eco-timing
 
 global-route: $(GRT)
 detail-route: $(ROUTED)
 eco: $(ECO)
+eco-pass: $(ECO_PASS)
 eco-timing: $(ECO_TIMING)
 
 # Global route, decap and antenna repair
@@ -64,10 +75,16 @@ $(ECO): $(BUILD)/stamps/eco.hash
 	$(RUN) eco $(OPENROAD) flow/eco.tcl
 	cat $(BUILD)/reports/10_eco.summary.txt
 
-# Second round on the extracted result of the first
-$(BUILD)/stamps/eco_timing.hash: FORCE $(ECO)
-	@$(STAMP) $@ '$(ECO_SETTINGS)' flow/eco_timing.tcl flow/eco_procs.tcl flow/clock_slew.tcl flow/channels.tcl \
-	  $(COMMON) $(TIMING_INPUTS) constraints/shift.sdc $(ECO)
+# Two timing passes on the extracted result of the first round, each on the one before
+ECO_PASS_FILES := flow/eco_timing.tcl flow/eco_procs.tcl flow/clock_slew.tcl flow/clock_balance.tcl flow/channels.tcl \
+	$(COMMON) $(TIMING_INPUTS) constraints/shift.sdc
+$(BUILD)/stamps/eco_pass.hash: FORCE $(ECO)
+	@$(STAMP) $@ '$(ECO_PASS_SETTINGS)' $(ECO_PASS_FILES) $(ECO)
+$(ECO_PASS): $(BUILD)/stamps/eco_pass.hash
+	ECO_PASS_INPUT=10_eco ECO_PASS_STAGE=10_eco_pass $(RUN) eco_pass $(OPENROAD) flow/eco_timing.tcl
+	cat $(BUILD)/reports/10_eco_pass.summary.txt
+$(BUILD)/stamps/eco_timing.hash: FORCE $(ECO_PASS)
+	@$(STAMP) $@ '$(ECO_PASS_SETTINGS)' $(ECO_PASS_FILES) $(ECO_PASS)
 $(ECO_TIMING): $(BUILD)/stamps/eco_timing.hash
-	$(RUN) eco_timing $(OPENROAD) flow/eco_timing.tcl
+	ECO_PASS_INPUT=10_eco_pass ECO_PASS_STAGE=10_eco_timing $(RUN) eco_timing $(OPENROAD) flow/eco_timing.tcl
 	cat $(BUILD)/reports/10_eco_timing.summary.txt
