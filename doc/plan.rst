@@ -550,13 +550,20 @@ used before read 0.43 ns better than sign-off at the slow corner on the same rou
 estimates the whole block from its placement and then reads the extraction over the estimate, so the resizer times
 the nets that it leaves alone on their extraction and the nets that it creates or changes on their placement, with
 the slow corner's wire capacitance at 1.47 times met2's, the ratio measured on a routed block. The first round
-(``flow/eco.tcl``) makes the clock edits and the repair; the second (``flow/eco_timing.tcl``) repairs slew,
-capacitance, setup and hold once more on the first round's block, extracted at every corner. Both reroute the nets
-that they touch, or the whole block on its guides when more than 200 are touched, and their setup repair neither
-clones gates nor removes buffers. The global router detours some touched nets around full gcells, and the resizer
-plans buffering on the pins' placement, so it never buffers such a net. The second round therefore gives every net
-whose wire exceeds twice its pins' half-perimeter by 200 um or more, and whose loads see more than 0.8 ns at slow, a
-``buf_8`` beside its driver (20 nets on run N's first-round block, the worst a two-pin net of 109 um routed in 526 um). Antenna repair and its incremental routes follow the second round only.
+(``flow/eco.tcl``) makes the clock edits and the repair, and reroutes the whole block on its guides when it touches
+more than 200 nets. Two timing passes follow (``flow/eco_timing.tcl``), each on the extraction of the one before at
+every corner. A pass balances the tree again when the slow skew exceeds 0.55 ns, splits wide nets with slow edges,
+buffers detoured nets, and repairs slew, capacitance, setup (to 0.05 ns above zero) and hold. It then routes only
+the nets that it touched, up to 1,500 of them, together with the nets whose wires lie within 1 um of a reset pin
+on a touched net, because the router stops on a reset pin whose access points other wires cover. No round clones
+gates or removes buffers at setup.
+
+The resizer plans buffering on the pins' placement, so it never buffers a net that the router detoured or a wide net
+whose route is far longer than its estimate. A pass gives a net of at most three loads whose wire exceeds twice its
+pins' half-perimeter by 200 um or more, and whose loads see more than 0.8 ns at slow, a ``buf_8`` beside its driver.
+A net of four loads or more whose loads see more than 0.8 ns has its loads cut in two along the longer side of their
+box until each group holds at most 12 loads within 250 um of half-perimeter, and each group gets a buffer at its
+centre. Antenna repair, in up to eight rounds with incremental routes, follows each pass.
 
 Test
 ----
