@@ -11,8 +11,6 @@ source flow/eco_procs.tcl
 foreach name {ECO_PASS_INPUT ECO_PASS_STAGE ECO_PASS_FULL_LIMIT ECO_PASS_ANTENNA_ROUNDS ECO_PASS_SETUP_MARGIN_NS} {
   if {![info exists ::env($name)]} { error "eco_timing: $name is not set" }
 }
-# A pass allows four retries of a route that finds pins without access before it routes every net again
-set access_retries 4
 set input $::env(ECO_PASS_INPUT)
 set stage $::env(ECO_PASS_STAGE)
 read_db $build/$input.odb
@@ -243,90 +241,13 @@ if {[llength $changed] == 0 && $removed == 0 && [llength $reroute] == 0 && ![dic
   keep_block "the repair changed nothing"
 }
 
-# Clear the wires around the reset pins of touched nets
-# The detailed router finds a reset pin of an unchanged register without an access point when other nets' wires cover
-# them all, and stops (DRT-1231). On run O's first pass, 1,204 touched nets met four such RESET_B pins of sdfrtp_1
-# registers, one or two at a time over three attempts, and the route fell back to routing every net again
-# (runs/run_o.rst). So the wires of every net within 1 um of a RESET_B or SET_B pin on a touched net are destroyed
-# before the route, and those nets are routed again with the touched ones. Pin boxes go into 20 um buckets, so that
-# each wire shape is compared only with the pins near it.
-proc nets_near_reset_pins {reroute} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set margin $dbu
-  set size [expr {20 * $dbu}]
-  set buckets {}
-  set pins 0
-  set touched {}
-  foreach name $reroute {
-    dict set touched $name 1
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    foreach term [$net getITerms] {
-      if {[[$term getMTerm] getName] ni {RESET_B SET_B}} continue
-      set box [$term getBBox]
-      set x0 [expr {[$box xMin] - $margin}]
-      set y0 [expr {[$box yMin] - $margin}]
-      set x1 [expr {[$box xMax] + $margin}]
-      set y1 [expr {[$box yMax] + $margin}]
-      for {set bx [expr {$x0 / $size}]} {$bx <= $x1 / $size} {incr bx} {
-        for {set by [expr {$y0 / $size}]} {$by <= $y1 / $size} {incr by} {
-          dict lappend buckets $bx,$by [list $x0 $y0 $x1 $y1]
-        }
-      }
-      incr pins
-    }
-  }
-  set found {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set step [odb::dbWirePathShape]
-    $paths begin $wire
-    set hit 0
-    while {!$hit && [$paths getNextPath $path]} {
-      while {!$hit && [$paths getNextShape $step]} {
-        set shape [$step cget -shape]
-        set sx0 [$shape xMin]
-        set sy0 [$shape yMin]
-        set sx1 [$shape xMax]
-        set sy1 [$shape yMax]
-        for {set bx [expr {$sx0 / $size}]} {!$hit && $bx <= $sx1 / $size} {incr bx} {
-          for {set by [expr {$sy0 / $size}]} {!$hit && $by <= $sy1 / $size} {incr by} {
-            if {![dict exists $buckets $bx,$by]} continue
-            foreach box [dict get $buckets $bx,$by] {
-              lassign $box x0 y0 x1 y1
-              if {$sx1 >= $x0 && $sx0 <= $x1 && $sy1 >= $y0 && $sy0 <= $y1} {
-                set hit 1
-                break
-              }
-            }
-          }
-        }
-      }
-    }
-    if {$hit} { lappend found [$net getName] }
-  }
-  puts "eco_timing: $pins reset pins on touched nets, [llength $found] other nets with wires within 1 um of them"
-  return $found
-}
-
 # Reroute the touched nets and repair antennas
-# Beyond ECO_PASS_FULL_LIMIT touched nets the whole block is routed again on its guides, as in the first round. Run
-# N2's second round routed all 65,694 signal nets again for 525 touched nets, and lost 0.53 ns of setup and 188 slew
-# pins to the nets that the new route detoured, against its repair's estimate (runs/run_n.rst). An incremental route
-# keeps every untouched net's extracted wire; a pin still left without access point falls back to wider reroutes
-# (eco_detailed_route).
-set cleared {}
-set full_limit $::env(ECO_PASS_FULL_LIMIT)
-if {[llength $reroute] <= $full_limit} {
-  set cleared [nets_near_reset_pins $reroute]
-  set full_limit [expr {[llength $reroute] + [llength $cleared]}]
-}
-lassign [reroute_nets [concat $reroute $cleared] $full_limit $stage $::env(ECO_PASS_ANTENNA_ROUNDS)] \
+# Beyond ECO_PASS_FULL_LIMIT touched nets the whole block is routed again on its guides, as in the first round. On
+# run O's first pass an incremental route of 1,204 touched nets stopped with DRT-1231 on RESET_B pins of unchanged
+# sdfrtp_1 registers, one or two at a time over three attempts, and the full route that followed in the same session
+# kept the failed attempt's 15,210 violations through every iteration (runs/run_o.rst), so the passes route the
+# whole block whenever they touch a net.
+lassign [reroute_nets $reroute $::env(ECO_PASS_FULL_LIMIT) $stage $::env(ECO_PASS_ANTENNA_ROUNDS)] \
   relaxed full_reroute antennas overflow
 set violations [drt::detailed_route_num_drvs]
 
@@ -339,7 +260,6 @@ set handle [open $summary w]
 puts $handle "changed_cells [llength $changed]"
 puts $handle "removed_cells $removed"
 puts $handle "rerouted_nets [llength $reroute]"
-puts $handle "cleared_around_reset_pins [llength $cleared]"
 puts $handle "full_reroute $full_reroute"
 puts $handle "trunks_relaxed $relaxed"
 puts $handle "global_route_overflow $overflow"
