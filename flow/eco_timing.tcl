@@ -8,7 +8,7 @@ source flow/common.tcl
 source flow/channels.tcl
 source flow/corners.tcl
 source flow/eco_procs.tcl
-foreach name {ECO_PASS_INPUT ECO_PASS_STAGE ECO_PASS_FULL_LIMIT ECO_PASS_ANTENNA_ROUNDS ECO_PASS_SETUP_MARGIN_NS} {
+foreach name {ECO_PASS_INPUT ECO_PASS_STAGE ECO_PASS_ANTENNA_ROUNDS ECO_PASS_SETUP_MARGIN_NS} {
   if {![info exists ::env($name)]} { error "eco_timing: $name is not set" }
 }
 set input $::env(ECO_PASS_INPUT)
@@ -31,39 +31,62 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 }
 global_route -start_incremental
 
-# Rebalance the tree on the input's slow extraction
-# The first round balances the tree on the routed block, and its full reroute then moves the clock wires again: run
-# N's first round left 0.792 ns of skew at slow, where its balance had planned 0.500 ns, and a balance session on that
-# block planned 0.576 ns with 219 cells changed (runs/run_n.rst). A pass therefore balances again when the skew at
-# slow exceeds pass_skew_target and the balance lowers it. Tree cells that drive a clock pin over the typical slew
-# limit keep at least their cell, so that the balance cannot slow their edges further. The swaps come before the
-# parasitics are read, because the resizer refuses a block edited outside it since (EST-0104).
+# Strengthen and rebalance the tree on the input's extraction
+# Tree cells that drive a clock pin over the typical slew limit take the next stronger cell of their kind, and the
+# balance may not make them weaker than that. The first round balances the tree on the routed block, and its full
+# reroute then moves the clock wires again: run N's first round left 0.792 ns of skew at slow, where its balance had
+# planned 0.500 ns (runs/run_n.rst). A pass therefore balances again when the skew at slow exceeds pass_skew_target
+# and the balance lowers it, and its reroute keeps the wires of the clock nets that it does not touch (below). The
+# swaps come before the parasitics are read, because the resizer refuses a block edited outside it since (EST-0104).
 set pass_skew_target 0.55
+proc stronger_cell {master} {
+  if {![regexp {^(.*_)(\d+)$} $master -> stem size]} { return $master }
+  foreach bigger {2 4 8 12 16} {
+    if {$bigger <= $size} continue
+    set candidate [[ord::get_db] findMaster $stem$bigger]
+    if {$candidate ne "NULL" && [lsearch -glob -nocase $::env(DONT_USE) [$candidate getName]] < 0} {
+      return [$candidate getName]
+    }
+  }
+  return $master
+}
 lassign [snapshot] cells_before nets_before
 lassign [clock_slew_session $build/$input.odb $build/$input.typical.spef $reports/$stage.clock_slew_before.txt] \
   clock_slew_over clock_slew_before slow_clock_drivers
-lassign [clock_balance_session $build/$input.odb $build/$input.slow.spef $slow_clock_drivers \
+set floors {}
+dict for {name master} $slow_clock_drivers {
+  dict set floors $name [stronger_cell $master]
+}
+lassign [clock_balance_session $build/$input.odb $build/$input.slow.spef $floors \
   $reports/$stage.clock_balance.txt] tree_early tree_late balanced_early balanced_late balance_swaps
 set tree_skew [expr {$tree_late - $tree_early}]
 set balanced_skew [expr {$balanced_late - $balanced_early}]
 set balanced 0
+set upsized 0
 if {$tree_skew > $pass_skew_target && $balanced_skew < $tree_skew && [dict size $balance_swaps] > 0} {
-  dict for {name master} $balance_swaps {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "eco_timing: no tree cell $name" }
-    $inst swapMaster [[ord::get_db] findMaster $master]
-  }
   set balanced [dict size $balance_swaps]
+} else {
+  set balance_swaps {}
 }
-puts [format "eco_timing: tree at slow %.3f to %.3f ns, balance plans %.3f to %.3f ns with %d cells, %d applied" \
-  $tree_early $tree_late $balanced_early $balanced_late [dict size $balance_swaps] $balanced]
+dict for {name master} $floors {
+  if {![dict exists $balance_swaps $name]} { dict set balance_swaps $name $master }
+}
+dict for {name master} $balance_swaps {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco_timing: no tree cell $name" }
+  if {[[$inst getMaster] getName] eq $master} continue
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  if {[dict exists $floors $name]} { incr upsized }
+}
+puts [format "eco_timing: tree at slow %.3f to %.3f ns, balance plans %.3f to %.3f ns, %d cells balanced, %d upsized \
+for clock-pin slew" $tree_early $tree_late $balanced_early $balanced_late $balanced $upsized]
 
 # Read the parasitics and count what is open
 read_repair_parasitics $build/$input
 set router_violations [router_violations $reports/$input.summary.txt]
 set items [open_items]
 if {$router_violations > 0} { dict set items router $router_violations }
-if {$balanced > 0} { dict set items clock_balance $balanced }
+if {$balanced + $upsized > 0} { dict set items clock_tree [expr {$balanced + $upsized}] }
 set before [corner_slacks]
 read_constraints shift
 set_propagated_clock [all_clocks]
@@ -242,12 +265,26 @@ if {[llength $changed] == 0 && $removed == 0 && [llength $reroute] == 0 && ![dic
 }
 
 # Reroute the touched nets and repair antennas
-# Beyond ECO_PASS_FULL_LIMIT touched nets the whole block is routed again on its guides, as in the first round. On
-# run O's first pass an incremental route of 1,204 touched nets stopped with DRT-1231 on RESET_B pins of unchanged
+# On run O's first pass an incremental route of 1,204 touched nets stopped with DRT-1231 on RESET_B pins of unchanged
 # sdfrtp_1 registers, one or two at a time over three attempts, and the full route that followed in the same session
-# kept the failed attempt's 15,210 violations through every iteration (runs/run_o.rst), so the passes route the
-# whole block whenever they touch a net.
-lassign [reroute_nets $reroute $::env(ECO_PASS_FULL_LIMIT) $stage $::env(ECO_PASS_ANTENNA_ROUNDS)] \
+# kept the failed attempt's 15,210 violations through every iteration (runs/run_o.rst). So every signal wire is
+# destroyed and routed again on its guides, except those of the clock nets that the pass did not touch: a full
+# reroute of the clock nets moved run O's first-pass tree from the balance's 2.774 to 3.350 ns to 2.862 to 3.651 ns.
+set kept_clock_nets 0
+set destroyed 0
+set touched {}
+foreach name $reroute { dict set touched $name 1 }
+foreach net [expr {[llength $reroute] > 0 ? [$block getNets] : {}}] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
+    incr kept_clock_nets
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
+}
+puts "eco_timing: $destroyed signal wires destroyed, $kept_clock_nets untouched clock nets keep theirs"
+lassign [reroute_nets $reroute [llength $reroute] $stage $::env(ECO_PASS_ANTENNA_ROUNDS)] \
   relaxed full_reroute antennas overflow
 set violations [drt::detailed_route_num_drvs]
 
@@ -260,15 +297,16 @@ set handle [open $summary w]
 puts $handle "changed_cells [llength $changed]"
 puts $handle "removed_cells $removed"
 puts $handle "rerouted_nets [llength $reroute]"
-puts $handle "full_reroute $full_reroute"
+puts $handle "signal_wires_rerouted $destroyed"
+puts $handle "clock_nets_kept $kept_clock_nets"
 puts $handle "trunks_relaxed $relaxed"
 puts $handle "global_route_overflow $overflow"
 puts $handle "router_violations $violations"
 puts $handle "antenna_nets $antennas"
 puts $handle "detoured_nets_buffered $detours"
 puts $handle "wide_nets_split $split_nets with $split_buffers buffers"
-puts $handle [format "clock_tree_slow %.4f %.4f, balance plan %.4f %.4f, %d cells applied" $tree_early $tree_late \
-  $balanced_early $balanced_late $balanced]
+puts $handle [format "clock_tree_slow %.4f %.4f, balance plan %.4f %.4f, %d cells balanced, %d upsized" \
+  $tree_early $tree_late $balanced_early $balanced_late $balanced $upsized]
 puts $handle [format "clock_pin_slew_typical %.4f after, %d pins over %.3f" $clock_slew_after $clock_slew_over \
   $clock_slew_limit]
 puts $handle "before\n$before"
