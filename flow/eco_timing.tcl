@@ -125,8 +125,8 @@ if {[dict size $items] == 0} { keep_block "nothing to fix" }
 # N's _44334_ joins two pins 109 um apart with 526 um of wire (0.12 pF), and its a2111oi_4 driver gave 2.67 ns of
 # slew after both rounds. A net of at most three loads whose wire exceeds twice its pins' half-perimeter by 200 um or
 # more and whose loads see more than 0.8 ns at slow gets a buffer beside its driver, which then drives the detour.
-# Wider nets are split by split_wide_nets below: on run N2, a buf_8 so placed on two scan-enable nets of 50 and 56
-# loads still drove 1.7 and 1.9 mm of wire, and their loads held 99 of sign-off's 188 slew misses (runs/run_o.rst).
+# Wider nets are split by split_wide_nets below: on run N2, a buf_8 so placed on two scan-enable nets of 49 and 55
+# loads still drove 1.7 and 1.9 mm of wire, and their loads held 106 of sign-off's 188 slew misses (runs/run_o.rst).
 proc wire_length {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} { return 0 }
