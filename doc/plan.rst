@@ -552,10 +552,11 @@ the nets that it leaves alone on their extraction and the nets that it creates o
 the slow corner's wire capacitance at 1.47 times met2's, the ratio measured on a routed block. The first round
 (``flow/eco.tcl``) makes the clock edits and the repair, and reroutes the whole block on its guides when it touches
 more than 200 nets. Two timing passes follow (``flow/eco_timing.tcl``), each on the extraction of the one before at
-every corner. A pass balances the tree again when the slow skew exceeds 0.55 ns, splits wide nets with slow edges,
+every corner. A pass upsizes the tree cells that drive clock pins over 135 ps at typical, balances the tree again when
+the slow skew exceeds 0.55 ns, splits wide nets with slow edges,
 buffers detoured nets, and repairs slew, capacitance, setup (to 0.05 ns above zero) and hold. It then routes the
-whole block again on its guides, because an incremental route of a pass's touched nets stopped on reset pins
-without an access point. No round clones gates or removes buffers at setup.
+whole block again on its guides, clock nets included: an incremental route of a pass's touched nets stopped on
+reset pins without an access point, and a route that kept the untouched clock nets' wires left 110 of them open. No round clones gates or removes buffers at setup.
 
 The resizer plans buffering on the pins' placement, so it never buffers a net that the router detoured or a wide net
 whose route is far longer than its estimate. A pass gives a net of at most three loads whose wire exceeds twice its

@@ -36,7 +36,7 @@ global_route -start_incremental
 # balance may not make them weaker than that. The first round balances the tree on the routed block, and its full
 # reroute then moves the clock wires again: run N's first round left 0.792 ns of skew at slow, where its balance had
 # planned 0.500 ns (runs/run_n.rst). A pass therefore balances again when the skew at slow exceeds pass_skew_target
-# and the balance lowers it, and its reroute keeps the wires of the clock nets that it does not touch (below). The
+# and the balance lowers it; its own full reroute moves the tree again (runs/run_o.rst). The
 # swaps come before the parasitics are read, because the resizer refuses a block edited outside it since (EST-0104).
 set pass_skew_target 0.55
 proc stronger_cell {master} {
@@ -265,27 +265,13 @@ if {[llength $changed] == 0 && $removed == 0 && [llength $reroute] == 0 && ![dic
 }
 
 # Reroute the touched nets and repair antennas
-# On run O's first pass an incremental route of 1,204 touched nets stopped with DRT-1231 on RESET_B pins of unchanged
-# sdfrtp_1 registers, one or two at a time over three attempts, and the full route that followed in the same session
-# kept the failed attempt's 15,210 violations through every iteration (runs/run_o.rst). So every signal wire is
-# destroyed and routed again on its guides, except those of the clock nets that the pass did not touch: a full
-# reroute of the clock nets moved run O's first-pass tree from the balance's 2.774 to 3.350 ns to 2.862 to 3.651 ns.
-set kept_clock_nets 0
-set destroyed 0
-set touched {}
-foreach name $reroute { dict set touched $name 1 }
-foreach net [expr {[llength $reroute] > 0 ? [$block getNets] : {}}] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
-    incr kept_clock_nets
-    continue
-  }
-  odb::dbWire_destroy [$net getWire]
-  incr destroyed
-}
-puts "eco_timing: $destroyed signal wires destroyed, $kept_clock_nets untouched clock nets keep theirs"
-lassign [reroute_nets $reroute [llength $reroute] $stage $::env(ECO_PASS_ANTENNA_ROUNDS)] \
-  relaxed full_reroute antennas overflow
+# Every signal net, the clock nets among them, is routed again on its guides whenever a pass touches a net. On run O's
+# first pass an incremental route of 1,204 touched nets stopped with DRT-1231 on RESET_B pins of unchanged sdfrtp_1
+# registers, one or two at a time over three attempts, and the full route that followed in the same session kept the
+# failed attempt's 15,210 violations through every iteration. Run O's second pass kept the wires of the 2,541 clock
+# nets that it did not touch and routed the others again: the router reported no violation, but sign-off found 110
+# of those clock nets open and 282 minimum-area markers on their met3 and met4 wires (runs/run_o.rst).
+lassign [reroute_nets $reroute 0 $stage $::env(ECO_PASS_ANTENNA_ROUNDS)] relaxed full_reroute antennas overflow
 set violations [drt::detailed_route_num_drvs]
 
 # Timing after the round, on the block extracted at every corner
@@ -297,8 +283,7 @@ set handle [open $summary w]
 puts $handle "changed_cells [llength $changed]"
 puts $handle "removed_cells $removed"
 puts $handle "rerouted_nets [llength $reroute]"
-puts $handle "signal_wires_rerouted $destroyed"
-puts $handle "clock_nets_kept $kept_clock_nets"
+puts $handle "full_reroute $full_reroute"
 puts $handle "trunks_relaxed $relaxed"
 puts $handle "global_route_overflow $overflow"
 puts $handle "router_violations $violations"

@@ -29,8 +29,7 @@ ECO_SETTINGS := $(KIT_SETTINGS) FAST_LIB TYPICAL_LIB DONT_USE MIN_LAYER MAX_LAYE
 	RCX_DIR POWER_NET GROUND_NET CTS_TRIM_BUFFERS CTS_TRIM_GATES CTS_TRIM_TOLERANCE_NS CTS_LEAF_SLEW_NS CTS_TRUNK_SLEW_NS
 
 # Timing passes after the first round
-# Each pass routes every signal net again on its guides but keeps the wires of the clock nets that it does not touch
-# (runs/run_o.rst), aims its setup repair
+# Each pass routes every signal net again on its guides when it touches a net (runs/run_o.rst), aims its setup repair
 # ECO_PASS_SETUP_MARGIN_NS above zero, and repairs antennas in up to ECO_PASS_ANTENNA_ROUNDS rounds (run N2's five
 # left two nets on met5).
 export ECO_PASS_SETUP_MARGIN_NS := 0.05

@@ -89,3 +89,35 @@ plan by 0.09 to 0.30 ns, and the balance had weakened leaf cells, so the typical
 The worst setup path runs from ``u_step_ctrl.ms_slot[5]`` to lane 0's ``digit_two[2]``. It crosses two nets with
 0.146 pF behind a ``nor2_4`` (1.42 ns of slew) and 0.102 pF behind an ``o21ai_4`` (1.13 ns), and its capture clock
 arrives 0.44 ns before its launch clock (a useful-skew delay cell of the first round on the capture side).
+
+Second pass
+-----------
+
+=============================================  ============================================================
+Figure (ECO's extraction, slow unless named)   Second pass (``e467af4``)
+=============================================  ============================================================
+tree before, balance plan                      2.862 to 3.651 ns, plan 2.753 to 3.454 ns (208 cells)
+tree cells upsized for clock-pin slew          27
+detoured nets buffered, wide nets split        4, and 18 nets with 72 buffers
+setup repair's own estimate                    +0.056 ns
+cells changed, nets touched                    424 and 891
+signal wires routed again, clock nets kept     63,890 and 2,541
+antenna rounds                                 107 nets after the route, then 11, 1, 0
+setup before and after                         -2.272 ns (TNS -42.24) and -0.439 ns (TNS -3.99)
+hold at slow and fast after                    -0.208 and -0.155 ns
+slew pins over 1.0 ns after                    5, on two nets
+clock-pin slew at typical after                145.3 ps, 36 pins over 135 ps
+time                                           2,860 s
+=============================================  ============================================================
+
+The pass took setup from -2.233 to -0.439 ns and left 5 slew pins. They lie on two nets that no rule of the pass
+takes: ``_25924_`` (three pins over 230 um, routed in 626 um, under the detour rule's 660 um, 1.53 ns behind an
+``a22oi_4``) and ``_44382_`` (two pins, 1.15 ns behind an ``o21ai_4``). The resizer times them on the extraction
+but plans its repair on the pins' placement, by which the drivers suffice, so it changes nothing on them.
+
+Hold broke in this pass. The worst hold path at slow (-0.208 ns, from a session with the functional constraints on
+the pass's slow extraction) launches from ``u_sine_table.read_data[17]`` through the memory branch at 2.139 ns and
+captures ``u_sine_lookup.word[17]`` at 3.256 ns behind ``clock_lookup_leaf_18``, which the first pass's balance had
+changed from ``clkdlybuf4s15_1`` to ``clkdlybuf4s25_2``. Twenty endpoints miss at slow, all but one of them
+``u_sine_lookup.word`` bits. The pass repairs hold before it routes, on the extraction with placement estimates for
+the changed nets; how the route then moved these paths by up to 0.26 ns was not found in this run.
