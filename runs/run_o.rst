@@ -115,9 +115,89 @@ takes: ``_25924_`` (three pins over 230 um, routed in 626 um, under the detour r
 ``a22oi_4``) and ``_44382_`` (two pins, 1.15 ns behind an ``o21ai_4``). The resizer times them on the extraction
 but plans its repair on the pins' placement, by which the drivers suffice, so it changes nothing on them.
 
-Hold broke in this pass. The worst hold path at slow (-0.208 ns, from a session with the functional constraints on
-the pass's slow extraction) launches from ``u_sine_table.read_data[17]`` through the memory branch at 2.139 ns and
-captures ``u_sine_lookup.word[17]`` at 3.256 ns behind ``clock_lookup_leaf_18``, which the first pass's balance had
-changed from ``clkdlybuf4s15_1`` to ``clkdlybuf4s25_2``. Twenty endpoints miss at slow, all but one of them
-``u_sine_lookup.word`` bits. The pass repairs hold before it routes, on the extraction with placement estimates for
-the changed nets; how the route then moved these paths by up to 0.26 ns was not found in this run.
+Sign-off, below, found 110 of the 2,541 kept clock nets open, so the figures of this pass that rest on the clock
+tree (hold, skew) come from partial parasitics of those nets. The worst hold path at slow (-0.206 ns by sign-off)
+launches from ``u_sine_table.read_data[17]`` through the memory branch at 2.139 ns and captures
+``u_sine_lookup.word[17]`` at 3.256 ns behind ``clock_lookup_leaf_18``, which the first pass's balance had changed
+from ``clkdlybuf4s15_1`` to ``clkdlybuf4s25_2`` (a session with the functional constraints on the pass's slow
+extraction). Whether the open nets or the route moved these paths was not found.
+
+Sign-off
+--------
+
+The sign-off step of run O reported (the ``signoff`` command, run by hand after the make was stopped, below)::
+
+    FAIL  routing      3 of 7 items passed, 969 s
+    FAIL  antenna      1 of 2 items passed, 164 s
+    FAIL  drc          3 of 6 items passed, 1393 s
+    FAIL  lvs          10 of 11 items passed, 865 s
+    FAIL  parasitics   0 of 3 items passed, 238 s
+    OPEN  electrical   17 of 19 items passed, 238 s
+    OPEN  slack        38 of 45 items passed, 241 s
+    SIGNOFF FAIL avesta_engine (not signed off): 21 passed; failed: routing, antenna, drc, lvs, parasitics; open:
+    slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+=========================================  ==================================  ==================================
+Check                                      Run N2                              Run O
+=========================================  ==================================  ==================================
+setup, func, slow                          -0.531 ns, 17 endpoints, 2.72 ns    -0.447 ns, 28 endpoints, 4.19 ns
+hold, func                                 +0.060 fast, +0.119 typ, +0.188     -0.094 fast, -0.083 typ, -0.206
+                                           slow                                slow (18 endpoints)
+slew and capacitance, slow                 188 and 0 pins (worst 1.496 ns)     5 and 0 pins (worst 1.527 ns)
+clock-pin slew at typical                  139.53 ps                           145.46 ps
+port-register skew, core_clk, func         0.274, 0.196, 0.127 ns              0.330, 0.227, 0.157 ns
+antenna                                    2 nets on met5                      0 nets (the pending row then fails)
+routing and LVS                            clean                               110 clock nets open
+DRC                                        0 markers                           283 on met3 and met4 (172 m3.6,
+                                                                               110 m4.4a, 1 m3.2)
+parasitics                                 every net                           110 nets partial at every corner
+static IR drop                             0.356% VPWR, 0.370% VGND            0.355% VPWR, 0.370% VGND
+power (sign-off's workload)                42.96 mW                            42.44 mW
+=========================================  ==================================  ==================================
+
+The opens, the DRC markers and the partial parasitics all lie on clock nets whose wires the second pass kept while
+it routed every other net again. The router reported no violation, and its own checker does not report opens. The
+committed flow therefore routes every net again in each pass (``55e28cb``).
+
+Make and the own checks
+-----------------------
+
+The make that ran the second pass with ``-o build/flow/10_eco_pass.odb`` went on to the final picture, whose
+recipe calls make again; that inner make does not inherit ``-o``, found the first pass's stamp changed and started
+the first pass again. It was stopped, and the remaining steps ran as top-level commands on the finished database:
+``make image`` with ``-o``, the sign-off command as the ``signoff`` target runs it, and each own check as its own
+make target with ``-o`` and the ``signoff`` target's settings (the three corners of ``check-clock-tree`` one by one).
+
+=====================  ====================================  ====================================
+Check                  Run N2                                Run O
+=====================  ====================================  ====================================
+four-state reset       pass                                  pass
+floorplan and scan     pass                                  pass
+utilization            pass, 46.00%                          pass, 46.00%
+gated share            pass, 97.8%                           pass, 97.8%
+clock tree, slow       fail: skew 0.786 ns, insertion        fail: skew 0.941 ns, insertion
+                       3.461 ns                              3.370 ns
+clock tree, typical    pass: 0.423 and 1.805 ns              pass: 0.528 and 1.766 ns
+clock tree, fast       pass: 0.277 and 1.181 ns              pass: 0.355 and 1.162 ns
+trunks                 fail: 434 misses on 447 nets          fail: 437 misses on 447 nets
+scan shift             pass, 8 chains                        pass, 8 chains
+idle power             pass, 7.9% (3.837 of 48.371 mW)       pass, 7.1% (3.370 of 47.595 mW)
+=====================  ====================================  ====================================
+
+Run O's clock figures rest on the partial parasitics of the 110 open clock nets. The SRAMs' own idle and load power
+(0.090 of 11.699 mW) rests on their typical-only views and is an estimate.
+
+Findings
+--------
+
+* Splitting wide nets works: the slew misses went from 188 (run N2) to 29 after the first pass and 5 after the
+  second. The five sit on two small nets that the resizer leaves alone because their pins' placement says the
+  driver suffices.
+* Antenna repair in up to eight rounds reached 0 nets in both passes (five rounds and three rounds).
+* The setup misses stay on the MAC lanes' digit registers (-0.447 ns). The worst path crosses nets of 0.10 to
+  0.15 pF behind single gates, and each pass's full reroute moves those nets again: the passes' repairs estimated
+  +0.021 and +0.056 ns, and the routes gave -2.233 and -0.439 ns.
+* A full reroute of the clock nets undoes a balance made on the routed block (first pass: plan 0.576 ns, result
+  0.788 ns), and keeping the clock wires instead leaves clock nets open. Neither way closed the slow skew.
+* An incremental route after the passes' edits stops on ``RESET_B`` pins without access, and the retries of
+  ``eco_detailed_route`` do not recover from it.

@@ -61,3 +61,7 @@ eco_n_round2,second ECO round of run N (ECO's own extraction; 1 antenna net left
 signoff_n,sign-off of run N at 8 threads (SIGNOFF FAIL; antenna and clocks failed; slack and electrical open),-2.171,-10.78,0.048,0,0,639422
 eco_n2_round2,second ECO round of run N2 with 20 detoured nets buffered (ECO's own extraction; 2 antenna nets left),-0.528,-2.707,0.026,-,0,-
 signoff_n2,sign-off of run N2 at 8 threads (SIGNOFF FAIL; antenna failed; slack and electrical open),-0.531,-2.72,0.060,0,0,639672
+eco_o_pass1_incremental,first ECO pass of run O at 0ef2993 (incremental route of 1204 nets stopped on DRT-1231; the fallback full route kept 15210 violations; make stopped),-,-,-,-,15210,-
+eco_o_pass1,first ECO pass of run O at 8015240 (81 wide nets split; every net routed again; ECO's own extraction; 0 antenna nets; 29 slew pins),-2.233,-44.600,-0.018,-,0,-
+eco_o_pass2,second ECO pass of run O at e467af4 (untouched clock nets' wires kept; ECO's own extraction; 0 antenna nets; 5 slew pins),-0.439,-3.987,-0.208,-,0,-
+signoff_o,sign-off of run O at 8 threads (SIGNOFF FAIL; routing lvs drc parasitics failed on 110 open clock nets; antenna row stale; slack and electrical open),-0.447,-4.194,-0.206,0,283,644330
