@@ -20,10 +20,15 @@ The design is not signed off. Run N2 is `make signoff` at the pinned 8 threads: 
 `695d884`, the first ECO round at `6119b47` and the second at `dc3fbc1`, and the build folder began from a copy of an
 earlier run's stages up to placement, whose inputs are unchanged ([runs/run_n.rst](runs/run_n.rst)). Its sign-off
 gave SIGNOFF FAIL: 25 checks passed, DRC, LVS, routing, parasitics and clocks among them, two nets break the antenna
-rule, and setup and transition are open. The previous run, run M, gave SIGNOFF OPEN with less setup miss
-(-0.387 ns) and no antenna net, but with a clock tree far out at slow ([runs/run_m.rst](runs/run_m.rst)). Of the own
-checks, the clock tree's skew misses at the slow corner and the trunk rule does not hold. The RTL is frozen at
-commit `a4cabb2` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+rule, and setup and transition are open. It is the best routed result and the one that the table gives. The previous
+run, run M, gave SIGNOFF OPEN with less setup miss (-0.387 ns) and no antenna net, but with a clock tree far out at
+slow ([runs/run_m.rst](runs/run_m.rst)). Run O replaced the ECO's second round by two timing passes on the same
+first-round block ([runs/run_o.rst](runs/run_o.rst)): splitting wide nets took the slew misses from 188 to 5 and
+antenna repair reached 0 nets, with setup at -0.447 ns, but its second pass kept the wires of untouched clock nets
+while it routed the rest again, which left 110 clock nets open and failed routing, LVS, DRC and parasitics. The
+committed flow routes every net again in each pass; that flow has not been run to sign-off. Of the own checks, the
+clock tree's skew misses at the slow corner and the trunk rule does not hold. The RTL is frozen at commit `a4cabb2`
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -59,20 +64,23 @@ SRAM path is an estimate, and so are the power and IR-drop figures of the SRAMs.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- Setup misses by 0.531 ns at the aged slow corner on run N2 (17 endpoints) and by 0.387 ns on run M (12 endpoints),
-  on the MAC lanes' digit registers behind the recoding logic. Each ECO round's reroute detours some of the nets that
-  it touches, and the resizer, which plans buffering on the pins' placement, did not buffer them; the second round now
-  puts a buffer beside the driver of each detoured net, which took run N2's second round from -2.169 to -0.528 ns on
-  the same first-round block ([runs/run_n.rst](runs/run_n.rst)). The global-route estimate scatters by 0.36 ns rms
-  against the max-RC extraction ([runs/wire_rc_calibration.rst](runs/wire_rc_calibration.rst)); a slow-corner
-  calibration has been measured but not yet run through the flow.
-- 188 pins over the 1.0 ns transition limit at slow, on nets that a reroute detoured.
-- Two nets on met5 break the antenna rule after the second round's five antenna rounds.
-- The clock tree's skew misses at slow (0.786 ns against 0.6 ns). Branch buffers that each take up to six area buffers
-  halved the trunk-rule nets out of the middle of the band, and the routed tree's insertion came down from 3.856 to
-  3.453 ns before the ECO ([runs/branch_grouping.rst](runs/branch_grouping.rst)). The first ECO round balances the
-  tree on the extraction (0.500 ns in its own view), and its reroute moved it to 0.792 ns; the second round does
-  not balance again.
+- Setup misses by 0.531 ns at the aged slow corner on run N2 (17 endpoints), by 0.387 ns on run M (12 endpoints)
+  and by 0.447 ns on run O (28 endpoints), on the MAC lanes' digit registers behind the recoding logic. The worst
+  paths cross nets of 0.10 to 0.15 pF behind single gates, and each ECO reroute moves those nets again: run O's
+  passes estimated +0.021 and +0.056 ns before their routes and read -2.233 and -0.439 ns after them
+  ([runs/run_o.rst](runs/run_o.rst)). The global-route estimate scatters by 0.36 ns rms against the max-RC
+  extraction ([runs/wire_rc_calibration.rst](runs/wire_rc_calibration.rst)); a slow-corner calibration has been
+  measured but not yet run through the flow.
+- 188 pins over the 1.0 ns transition limit at slow on run N2. Run O's passes split wide nets with slow edges into
+  load groups and left 5 pins on two small nets, which the resizer leaves alone.
+- Two nets on met5 break the antenna rule on run N2 after five antenna rounds; run O's passes, with up to eight
+  rounds, reached 0 nets.
+- Hold missed by 0.206 ns at slow on run O (18 sine-lookup endpoints), on a block with 110 open clock nets; run N2
+  meets hold at every corner.
+- The clock tree's skew misses at slow (0.786 ns against 0.6 ns on run N2). The first ECO round balances the tree on
+  the extraction (0.500 ns in its own view), and its full reroute moved it to 0.792 ns; run O's first pass balanced
+  it again (plan 0.576 ns) and its reroute moved it to 0.788 ns. Keeping the clock wires through the reroute left
+  clock nets open.
 - The trunk rule does not hold. A trunks-first detailed route kept the trunks on met3 and met4 until the other nets
   were routed, which moved 493 of them again ([runs/trunk_layers.rst](runs/trunk_layers.rst)).
 - Two mutants survive, and neither changes an output that the specification defines. The lookup's read-first flag
@@ -104,7 +112,7 @@ the own checks, and fails if any of them fails. It takes several hours. Runs rep
 | starting utilization | 46% | `make check-utilization` |
 | clock gating | at least 90% of flops behind a gate | `make check-gated-share` |
 | clock tree | skew 0.6 ns, insertion 3.5 ns at every corner | `make check-clock-tree` |
-| clock trunks | met3 and met4 at double width | 434 misses on 447 trunk nets: missed | `make check-trunks`, run N2 |
+| clock trunks | met3 and met4 at double width | `make check-trunks` |
 | scan shift | every chain shifts bit for bit | `make scan-shift` |
 | idle power | idle at most 15% of full load | `make idle-power` |
 
@@ -116,7 +124,7 @@ repeats that for four of them. The design is one
 level with no partitions, so it needs no flat timing across a hierarchy.
 
 Other targets: `make vectors` (regenerate `tests/cases/`), `make place` (the flow through detailed placement),
-`make fourstate`, `make bench`, and one target for each stage (`cts`, `global-route`, `detail-route`, `eco`, `eco-timing`,
+`make fourstate`, `make bench`, and one target for each stage (`cts`, `global-route`, `detail-route`, `eco`, `eco-pass`, `eco-timing`,
 `finish`, `gds`, `handoff`).
 
 ## Tools
