@@ -187,6 +187,77 @@ idle power             pass, 7.9% (3.837 of 48.371 mW)       pass, 7.1% (3.370 o
 Run O's clock figures rest on the partial parasitics of the 110 open clock nets. The SRAMs' own idle and load power
 (0.090 of 11.699 mW) rests on their typical-only views and is an estimate.
 
+Run O2
+------
+
+Run O2 repeats the second pass at ``55e28cb``, which routes every net again, clock nets included, on a copy of run
+O's build folder up to the first pass (``make handoff -o build/flow/10_eco_pass.odb`` in a worktree at
+``55e28cb``, then the picture, the sign-off command and the own checks as top-level commands, as for run O). Up to
+its route it made the same choices as run O's second pass (424 cells changed, 891 nets touched).
+
+=============================================  ==================================  ==================================
+Figure (ECO's extraction, slow unless named)   Run O, second pass                  Run O2, second pass
+=============================================  ==================================  ==================================
+setup after                                    -0.439 ns (TNS -3.99)               -0.643 ns (TNS -4.69)
+hold at slow and fast after                    -0.208 and -0.155 ns                +0.173 and +0.001 ns
+slew pins over 1.0 ns after                    5                                   8
+antenna rounds                                 107, 11, 1, 0 nets                  98, 13, 0 nets
+clock-pin slew at typical after                145.3 ps, 36 pins over 135 ps       149.7 ps, 36 pins over 135 ps
+time                                           2,860 s                             3,099 s
+=============================================  ==================================  ==================================
+
+Its sign-off reported::
+
+    FAIL  antenna      1 of 2 items passed, 154 s
+    OPEN  electrical   17 of 19 items passed, 217 s
+    OPEN  slack        44 of 45 items passed, 219 s
+    SIGNOFF FAIL avesta_engine (not signed off): 25 passed; failed: antenna; open: slack, electrical; not applicable:
+    lock, frozen, rebuilt, levels, faults, record
+
+The antenna check found no net over the ratio and failed on its item ``pending/*``: the pending row for run N2's two
+antenna nets covered nothing. The row is removed from ``signoff/pending``, and ``signoff run --only antenna`` on run
+O2's database with that list reported ``PASS  antenna      1 of 1 items passed, 72 s``.
+
+=========================================  ==================================  ==================================
+Check                                      Run N2                              Run O2
+=========================================  ==================================  ==================================
+setup, func, slow                          -0.531 ns, 17 endpoints, 2.72 ns    -0.649 ns, 23 endpoints, 4.83 ns
+setup, shift, slow                         +2.971 ns                           +3.048 ns
+hold, func                                 +0.060 fast, +0.119 typ, +0.188     +0.058 fast, +0.114 typ, +0.173
+                                           slow                                slow
+slew and capacitance, slow                 188 and 0 pins (worst 1.496 ns)     8 and 0 pins (worst 1.507 ns)
+clock-pin slew at typical                  139.53 ps                           149.93 ps
+port-register skew, core_clk, func         0.274, 0.196, 0.127 ns              0.245, 0.175, 0.124 ns
+antenna                                    2 nets on met5                      0 nets
+routing, LVS, parasitics                   clean                               clean
+DRC                                        0 markers over 236 rules            0 markers over 236 rules
+static IR drop                             0.356% VPWR, 0.370% VGND            0.356% VPWR, 0.370% VGND
+utilization                                49.5%                               49.6%
+power (sign-off's workload)                42.96 mW                            43.07 mW
+=========================================  ==================================  ==================================
+
+The clock-pin slew passes by 0.07 ps; the pass's own view read 149.7 ps against its 135 ps aim, because the
+upsizing covers only the cells over the limit before the pass and the balance and the reroute then move the edges.
+
+=====================  ====================================  ====================================
+Check                  Run N2                                Run O2
+=====================  ====================================  ====================================
+four-state reset       pass                                  pass
+floorplan and scan     pass                                  pass
+utilization            pass, 46.00%                          pass, 46.00%
+gated share            pass, 97.8%                           pass, 97.8%
+clock tree, slow       fail: skew 0.786 ns, insertion        fail: skew 0.674 ns, insertion
+                       3.461 ns                              3.428 ns
+clock tree, typical    pass: 0.423 and 1.805 ns              pass: 0.374 and 1.777 ns
+clock tree, fast       pass: 0.277 and 1.181 ns              pass: 0.255 and 1.167 ns
+trunks                 fail: 434 misses on 447 nets          fail: 434 misses on 447 nets
+scan shift             pass, 8 chains                        pass, 8 chains
+idle power             pass, 7.9% (3.837 of 48.371 mW)       pass, 7.9% (3.864 of 48.965 mW)
+=====================  ====================================  ====================================
+
+The SRAMs' own idle and load power (0.090 of 11.699 mW) rests on their typical-only views and is an estimate, as
+does every figure on an SRAM path.
+
 Findings
 --------
 
@@ -194,10 +265,12 @@ Findings
   second. The five sit on two small nets that the resizer leaves alone because their pins' placement says the
   driver suffices.
 * Antenna repair in up to eight rounds reached 0 nets in both passes (five rounds and three rounds).
-* The setup misses stay on the MAC lanes' digit registers (-0.447 ns). The worst path crosses nets of 0.10 to
-  0.15 pF behind single gates, and each pass's full reroute moves those nets again: the passes' repairs estimated
-  +0.021 and +0.056 ns, and the routes gave -2.233 and -0.439 ns.
-* A full reroute of the clock nets undoes a balance made on the routed block (first pass: plan 0.576 ns, result
-  0.788 ns), and keeping the clock wires instead leaves clock nets open. Neither way closed the slow skew.
+* The setup misses stay on the MAC lanes' digit registers (-0.447 ns in run O, -0.649 ns in run O2). The worst path
+  crosses nets of 0.10 to 0.15 pF behind single gates, and each pass's full reroute moves those nets again: the
+  passes' repairs estimated +0.021 and +0.056 ns, and the routes gave -2.233 and -0.439 ns (run O) or -0.643 ns
+  (run O2) on the same choices.
+* A full reroute of the clock nets undoes a balance made on the routed block in part (first pass: plan 0.576 ns,
+  result 0.788 ns; run O2's second pass: plan 0.701 ns, result 0.674 ns by the own check), and keeping the clock
+  wires instead leaves clock nets open. Neither way closed the slow skew.
 * An incremental route after the passes' edits stops on ``RESET_B`` pins without access, and the retries of
   ``eco_detailed_route`` do not recover from it.

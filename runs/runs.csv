@@ -65,3 +65,5 @@ eco_o_pass1_incremental,first ECO pass of run O at 0ef2993 (incremental route of
 eco_o_pass1,first ECO pass of run O at 8015240 (81 wide nets split; every net routed again; ECO's own extraction; 0 antenna nets; 29 slew pins),-2.233,-44.600,-0.018,-,0,-
 eco_o_pass2,second ECO pass of run O at e467af4 (untouched clock nets' wires kept; ECO's own extraction; 0 antenna nets; 5 slew pins),-0.439,-3.987,-0.208,-,0,-
 signoff_o,sign-off of run O at 8 threads (SIGNOFF FAIL; routing lvs drc parasitics failed on 110 open clock nets; antenna row stale; slack and electrical open),-0.447,-4.194,-0.206,0,283,644330
+eco_o2_pass2,second ECO pass of run O2 at 55e28cb on run O's first pass (every net routed again; ECO's own extraction; 0 antenna nets; 8 slew pins),-0.643,-4.694,0.001,-,0,-
+signoff_o2,sign-off of run O2 at 8 threads (SIGNOFF FAIL; antenna failed on the stale pending row only; slack and electrical open),-0.649,-4.834,0.058,0,0,644230

@@ -8,7 +8,7 @@ dq flux, reads the flux maps, refreshes the companion and computes the torque. A
 loads the maps and tables while the engine is halted. The block is hardened flat on sky130hd with six SRAM macros,
 under a 15-year long-life timing grade.
 
-![Final layout of run N2](runs/11_final.png)
+![Final layout of run O2](runs/11_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review of the plan is in [doc/design_review.rst](doc/design_review.rst),
@@ -16,46 +16,46 @@ and the integration notes for the chip are in [doc/integration.rst](doc/integrat
 
 ## Targets and results
 
-The design is not signed off. Run N2 is `make signoff` at the pinned 8 threads: the tree and routing ran at commit
-`695d884`, the first ECO round at `6119b47` and the second at `dc3fbc1`, and the build folder began from a copy of an
-earlier run's stages up to placement, whose inputs are unchanged ([runs/run_n.rst](runs/run_n.rst)). Its sign-off
-gave SIGNOFF FAIL: 25 checks passed, DRC, LVS, routing, parasitics and clocks among them, two nets break the antenna
-rule, and setup and transition are open. It is the best routed result and the one that the table gives. The previous
-run, run M, gave SIGNOFF OPEN with less setup miss (-0.387 ns) and no antenna net, but with a clock tree far out at
-slow ([runs/run_m.rst](runs/run_m.rst)). Run O replaced the ECO's second round by two timing passes on the same
-first-round block ([runs/run_o.rst](runs/run_o.rst)): splitting wide nets took the slew misses from 188 to 5 and
-antenna repair reached 0 nets, with setup at -0.447 ns, but its second pass kept the wires of untouched clock nets
-while it routed the rest again, which left 110 clock nets open and failed routing, LVS, DRC and parasitics. The
-committed flow routes every net again in each pass; that flow has not been run to sign-off. Of the own checks, the
-clock tree's skew misses at the slow corner and the trunk rule does not hold. The RTL is frozen at commit `a4cabb2`
+The design is not signed off. Run O2 is the best result and the one that the table gives: `make` at the pinned 8
+threads from a copy of run O's build folder up to the ECO's first timing pass, whose inputs are unchanged up to the
+first round (tree and routing at `695d884`, first round at `6119b47`, first pass at `8015240`), with the second
+pass, the hand-off, the sign-off and the own checks at `55e28cb`; the record is [runs/run_o.rst](runs/run_o.rst).
+Its sign-off gave SIGNOFF FAIL with 25 checks passed, DRC, LVS, routing, parasitics, clocks and hold among them:
+setup (-0.649 ns) and transition (8 pins) are open, and antenna failed only because the pending row for run N2's
+two antenna nets found nothing to cover; with that row removed, as committed, the antenna check passes on run O2
+(`signoff run --only antenna`). Run N2 ([runs/run_n.rst](runs/run_n.rst)) had less setup miss (-0.531 ns) but 188
+slew pins and two antenna nets, and run M ([runs/run_m.rst](runs/run_m.rst)) -0.387 ns with its clock tree far out
+at slow. The first pass of the committed flow ran at `8015240`, which differs from `55e28cb` in the pass's clock-cell
+upsizing, so a clean `make signoff` at the current commit has not been run. Of the own checks, the clock tree's skew
+misses at the slow corner (0.674 ns) and the trunk rule does not hold. The RTL is frozen at commit `a4cabb2`
 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | switch step | 8 cycles | 8 cycles | bench `+test=workload` (`FIGURE switch_step_cycles`) |
 | machine step | at most 36 cycles, lanes x cycles at most 72 | 36 cycles at 2 lanes | bench `+test=workload` |
-| function against the reference model | bit exact | 12 of 12 runs pass; gate-level simulation passed (24 of 24 items) | sign-off, run N2 |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 | sign-off, run N2 |
-| cell count | about 37,000 (estimate) | 56,219 after synthesis at 2 lanes with the delay mapping | sign-off, run N2 |
-| starting utilization, every instance over the core | 46% | 46.00% on the floorplan database; 49.5% placed | run N2 |
-| die | 1.25 to 1, 4.40 to 4.68 mm2 | 2383.26 x 1906.72 um, 4.544 mm2 | sign-off, run N2 |
-| code coverage | lines and branches at 90% or more | 100% and 100%, three listed exclusions | sign-off, run N2 |
-| clock skew | 0.6 ns at every corner | 0.786 ns slow (missed), 0.423 ns typical, 0.277 ns fast, on the extraction | `make check-clock-tree`, run N2 |
-| clock insertion delay | 3.5 ns | 3.461 ns slow, 1.805 ns typical, 1.181 ns fast | `make check-clock-tree`, run N2 |
-| clock-pin slew at typical | 150 ps | 139.53 ps, 0 of 7,532 pins over | sign-off, run N2 |
-| port-register skew | sign-off's bound, every corner | 0.274 ns slow, 0.196 ns typical, 0.127 ns fast on core_clk (at most 0.5) | sign-off, run N2 |
-| flops behind a clock gate | at least 90% | 97.8% (7,363 of 7,532) | `make check-gated-share`, run N2 |
-| global-route overflow | none before detailed routing | 0 | run N2 |
-| detailed route, DRC, LVS | clean | 0 router violations, 0 DRC markers (236 rules), 0 opens and 0 shorts in LVS | sign-off, run N2 |
-| setup, aged slow corner | met | -0.531 ns, 17 of 17,424 endpoints (2.72 ns in all): missed; -0.387 ns in run M | sign-off, run N2 |
-| shift-mode setup, aged slow corner | met | +2.971 ns | sign-off, run N2 |
-| hold | met at every corner | +0.060 ns fast, +0.119 ns typical, +0.188 ns slow (func); +0.251 ns slow (shift) | sign-off, run N2 |
-| antenna | no net over the ratio | 2 nets on met5: missed; 0 in run M | sign-off, run N2 |
-| transition and capacitance | 1.0 ns data, 0.5 ns clock, no capacitance over | 188 pins over 1.0 ns at slow (worst 1.496 ns): missed; none over capacitance, none at typical | sign-off, run N2 |
-| clock trunks | met3 and met4 at double width | 434 misses on 447 trunk nets: missed | `make check-trunks`, run N2 |
-| idle power ratio | at most 15% | 7.9% (standard cells 3.837 of 48.371 mW; SRAMs typical only, estimate) | `make idle-power`, run N2 |
-| static IR drop | 2% per rail | 0.356% VPWR, 0.370% VGND | sign-off, run N2 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (25 passed; antenna failed; slack and electrical open) | sign-off, run N2 |
+| function against the reference model | bit exact | 12 of 12 runs pass; gate-level simulation passed (24 of 24 items) | sign-off, run O2 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 | sign-off, run O2 |
+| cell count | about 37,000 (estimate) | 56,219 after synthesis at 2 lanes with the delay mapping | sign-off, run O2 |
+| starting utilization, every instance over the core | 46% | 46.00% on the floorplan database; 49.6% placed | run O2 |
+| die | 1.25 to 1, 4.40 to 4.68 mm2 | 2383.26 x 1906.72 um, 4.544 mm2 | sign-off, run O2 |
+| code coverage | lines and branches at 90% or more | 100% and 100%, three listed exclusions | sign-off, run O2 |
+| clock skew | 0.6 ns at every corner | 0.674 ns slow (missed), 0.374 ns typical, 0.255 ns fast, on the extraction | `make check-clock-tree`, run O2 |
+| clock insertion delay | 3.5 ns | 3.428 ns slow, 1.777 ns typical, 1.167 ns fast | `make check-clock-tree`, run O2 |
+| clock-pin slew at typical | 150 ps | 149.93 ps, 0 of 7,532 pins over | sign-off, run O2 |
+| port-register skew | sign-off's bound, every corner | 0.245 ns slow, 0.175 ns typical, 0.124 ns fast on core_clk (at most 0.5) | sign-off, run O2 |
+| flops behind a clock gate | at least 90% | 97.8% (7,363 of 7,532) | `make check-gated-share`, run O2 |
+| global-route overflow | none before detailed routing | 0 | run N |
+| detailed route, DRC, LVS | clean | 0 router violations, 0 DRC markers (236 rules), 0 opens and 0 shorts in LVS | sign-off, run O2 |
+| setup, aged slow corner | met | -0.649 ns, 23 of 17,424 endpoints (4.83 ns in all): missed; -0.531 ns in run N2, -0.387 ns in run M | sign-off, run O2 |
+| shift-mode setup, aged slow corner | met | +3.048 ns | sign-off, run O2 |
+| hold | met at every corner | +0.058 ns fast, +0.114 ns typical, +0.173 ns slow (func); +0.173 ns slow (shift) | sign-off, run O2 |
+| antenna | no net over the ratio | 0 nets | sign-off, run O2 (`--only antenna` with the committed pending list) |
+| transition and capacitance | 1.0 ns data, 0.5 ns clock, no capacitance over | 8 pins over 1.0 ns at slow (worst 1.507 ns): missed; none over capacitance, none at typical | sign-off, run O2 |
+| clock trunks | met3 and met4 at double width | 434 misses on 447 trunk nets: missed | `make check-trunks`, run O2 |
+| idle power ratio | at most 15% | 7.9% (standard cells 3.864 of 48.965 mW; SRAMs typical only, estimate) | `make idle-power`, run O2 |
+| static IR drop | 2% per rail | 0.356% VPWR, 0.370% VGND | sign-off, run O2 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (25 passed; antenna failed on the stale pending row; slack and electrical open) | sign-off, run O2 |
 
 Timing through the SRAMs rests on their typical-only Liberty view with the grade's derates, so every figure on an
 SRAM path is an estimate, and so are the power and IR-drop figures of the SRAMs.
@@ -64,23 +64,19 @@ SRAM path is an estimate, and so are the power and IR-drop figures of the SRAMs.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- Setup misses by 0.531 ns at the aged slow corner on run N2 (17 endpoints), by 0.387 ns on run M (12 endpoints)
-  and by 0.447 ns on run O (28 endpoints), on the MAC lanes' digit registers behind the recoding logic. The worst
-  paths cross nets of 0.10 to 0.15 pF behind single gates, and each ECO reroute moves those nets again: run O's
-  passes estimated +0.021 and +0.056 ns before their routes and read -2.233 and -0.439 ns after them
-  ([runs/run_o.rst](runs/run_o.rst)). The global-route estimate scatters by 0.36 ns rms against the max-RC
-  extraction ([runs/wire_rc_calibration.rst](runs/wire_rc_calibration.rst)); a slow-corner calibration has been
-  measured but not yet run through the flow.
-- 188 pins over the 1.0 ns transition limit at slow on run N2. Run O's passes split wide nets with slow edges into
-  load groups and left 5 pins on two small nets, which the resizer leaves alone.
-- Two nets on met5 break the antenna rule on run N2 after five antenna rounds; run O's passes, with up to eight
-  rounds, reached 0 nets.
-- Hold missed by 0.206 ns at slow on run O (18 sine-lookup endpoints), on a block with 110 open clock nets; run N2
-  meets hold at every corner.
-- The clock tree's skew misses at slow (0.786 ns against 0.6 ns on run N2). The first ECO round balances the tree on
-  the extraction (0.500 ns in its own view), and its full reroute moved it to 0.792 ns; run O's first pass balanced
-  it again (plan 0.576 ns) and its reroute moved it to 0.788 ns. Keeping the clock wires through the reroute left
-  clock nets open.
+- Setup misses by 0.649 ns at the aged slow corner on run O2 (23 endpoints), by 0.531 ns on run N2 and by 0.387 ns on
+  run M, on the MAC lanes' digit registers behind the recoding logic. The worst paths cross nets of 0.10 to 0.15 pF
+  behind single gates, and each ECO reroute moves those nets again: run O2's passes estimated +0.021 and +0.056 ns
+  before their routes and read -2.233 and -0.643 ns after them ([runs/run_o.rst](runs/run_o.rst)). The global-route
+  estimate scatters by 0.36 ns rms against the max-RC extraction
+  ([runs/wire_rc_calibration.rst](runs/wire_rc_calibration.rst)); a slow-corner calibration has been measured but not
+  yet run through the flow.
+- 8 pins over the 1.0 ns transition limit at slow on run O2, on small nets that the resizer leaves alone because their
+  pins' placement says the driver suffices. Splitting wide nets with slow edges into load groups took run N2's 188
+  pins down to these.
+- The clock tree's skew misses at slow (0.674 ns against 0.6 ns on run O2). A balance on the routed block is undone in
+  part by the next full reroute, and keeping the clock wires through the reroute left 110 clock nets open (run O).
+  The clock-pin slew at typical, 149.93 ps, passes 150 ps by 0.07 ps.
 - The trunk rule does not hold. A trunks-first detailed route kept the trunks on met3 and met4 until the other nets
   were routed, which moved 493 of them again ([runs/trunk_layers.rst](runs/trunk_layers.rst)).
 - Two mutants survive, and neither changes an output that the specification defines. The lookup's read-first flag
@@ -97,8 +93,8 @@ This is what `.ci/run` calls. It checks the reference model (`python3 model/chec
 vectors and fails if they differ from the committed ones, runs the four-state reset check on Icarus, takes the design
 through global placement and scan stitching with the floorplan and scan check and `signoff run --early`, and runs
 `signoff run signoff/avesta_engine.toml --only lock,design,bench,coverage,mutants`, the flow and the bench side by
-side. It took 20.6 minutes on the CI machine at commit
-`186e8cd`, most of it in global placement, and 19.3 minutes at `97bddeb`.
+side. It took 18.9 minutes on the CI machine at commit
+`c0375bb`, most of it in global placement, and 20.6 minutes at `186e8cd`.
 
 `make signoff` builds from a clean checkout to GDS and the hand-off views (`build/flow/handoff`: GDS, LEF, Liberty at
 each corner with the aged slow model, netlist, SPEF and SDC), then runs `signoff run signoff/avesta_engine.toml` and
