@@ -7,8 +7,9 @@
 # the antenna rounds and the extraction follow in sessions of their own (flow/eco_fix.sh).
 #
 # The round leaves alone what its incremental route could not take back cleanly:
-# * clock nets, the tree cells, clock gates and the registers' cells, so that the tree and its routed wires stay as
-#   they are;
+# * clock nets, the tree cells, clock gates and the registers' cells, so that the tree stays as it is. The route
+#   keeps the clock nets' wires, except the trunk nets', which it routes again from their guides
+#   (flow/eco_fix_route.tcl);
 # * nets of more than ECO_FIX_KEEP_LOADS loads and their drivers. A rerouted net needs an access point at each of its
 #   pins among the kept wires of its neighbours, and run O's incremental route of 1,204 touched nets stopped on
 #   DRT-1231 at RESET_B pins of unchanged registers on the reset nets that it had touched (runs/run_o.rst).

@@ -15,6 +15,25 @@ set_propagated_clock [all_clocks]
 set_wire_models
 
 write_and_extract $stage
+
+# Every net with wires must be annotated in full
+# A driver whose net reaches some of its pins without parasitics is an open that the router did not report (run R's
+# closing round, runs/run_r.rst). The round fails on it, so that no stage after it reads an open net. The corners are
+# extracted from the same wires, so one count serves them all.
+tee -variable annotation [list report_parasitic_annotation -report_unannotated]
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial_total]} {
+  error "eco_fix_report: no count of partially annotated drivers in report_parasitic_annotation"
+}
+set handle [open $reports/$stage.annotation.txt w]
+puts $handle $annotation
+close $handle
+set handle [open $reports/$stage.route.txt a]
+puts $handle "partially_annotated_drivers $partial_total"
+close $handle
+if {$partial_total > 0} {
+  error "eco_fix_report: $partial_total drivers reach some of their loads without parasitics (open nets), see\
+$reports/$stage.annotation.txt"
+}
 set after [corner_slacks]
 read_constraints shift
 set_propagated_clock [all_clocks]

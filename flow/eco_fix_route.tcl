@@ -5,6 +5,7 @@
 # status 3, and the next attempt, in a new session, starts again from the unrouted block with the wires of each
 # listed pin's net and of every net within 2 um of a listed pin removed as well. A second detailed route in the
 # session that failed kept the failed attempt's violations (runs/run_o.rst), hence a new session each time.
+# Trunk nets are routed again from their guides in every attempt (see below).
 # After the route, antennas are repaired in up to ECO_FIX_ANTENNA_ROUNDS rounds, each with an incremental route; a
 # DRT-1231 there ends the attempt the same way.
 source flow/common.tcl
@@ -18,6 +19,23 @@ set pins_file $reports/$stage.access_pins.txt
 read_db $build/${stage}_unrouted.odb
 set block [ord::get_db_block]
 file delete -force $build/${stage}_routed.odb
+
+# Route the trunk nets again from their guides
+# An incremental detailed route that reads the wires of nets under a non-default rule from the database writes
+# them back changed: in run R's closing round it moved 309 of the 446 trunk nets near their pins and left 211 of
+# them open, a wide segment written as a single point (runs/run_r.rst). Nets that the router routes from their
+# guides in the same session came out whole, so every trunk net's wire is removed and routed again.
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  if {[llength [$net getGuides]] == 0} { error "eco_fix_route: trunk net [$net getName] has no route guides" }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr trunk_nets
+  }
+}
+puts "eco_fix_route: $trunk_nets trunk nets routed again from their guides"
 
 # Remove the wires around the pins that earlier attempts found without access
 set listed {}
@@ -93,6 +111,7 @@ rebuild_fences $fences
 
 set handle [open $reports/$stage.route.txt w]
 puts $handle "access_pins [llength $listed]"
+puts $handle "trunk_nets_rerouted $trunk_nets"
 puts $handle "router_violations $violations"
 puts $handle "antenna_nets $antennas"
 puts $handle "antenna_rounds $antenna_log"

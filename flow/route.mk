@@ -41,8 +41,9 @@ ECO_PASS_SETTINGS := $(ECO_SETTINGS) ECO_PASS_SETUP_MARGIN_NS ECO_PASS_ANTENNA_R
 # ECO_FIX_SETUP_MARGIN_NS above zero for the changed nets' routes, which the repair knows only by their placement
 # estimate. A net of at most ECO_FIX_SLOW_NET_LOADS loads whose loads see more than ECO_FIX_SLOW_NET_NS at slow on
 # ECO_FIX_SLOW_NET_WIRE_PF or more of wire gets a buffer at its driver. Clock nets and nets of more than
-# ECO_FIX_KEEP_LOADS loads keep their wires. The route may take ECO_FIX_ROUTE_ATTEMPTS sessions when pins lack
-# access, and antennas ECO_FIX_ANTENNA_ROUNDS rounds.
+# ECO_FIX_KEEP_LOADS loads keep their wires, except the trunk nets, which are routed again from their guides. The
+# route may take ECO_FIX_ROUTE_ATTEMPTS sessions when pins lack access, and antennas ECO_FIX_ANTENNA_ROUNDS rounds.
+# The round fails if a net is left open (a driver without parasitics to some of its loads).
 export ECO_FIX_SETUP_MARGIN_NS := 0.1
 export ECO_FIX_SLOW_NET_NS := 0.9
 export ECO_FIX_SLOW_NET_WIRE_PF := 0.04
