@@ -75,11 +75,21 @@ Net                             extracted, fast (pF)         load seen by the ti
 ``clock_switch_branch_30_net``  0.205 before, 0.179 after    0.234 before, 0.064 after
 ==============================  ===========================  ===========================
 
-Their wires were removed either around the pins without access (every net within 2 um of such a pin) or for antenna
-repair, and which of the two it was has not been checked. The sign-off command's parasitics check (below) finds
-211 nets, most of them clock nets, with no or partial parasitics, so the route sessions left nets open that the
-router did not report. The round must therefore keep the clock nets' wires in its route sessions and check the
-block for opens after its route.
+The cause was read afterwards on the databases of the run. The block before the route
+(``10_eco_fix_unrouted.odb``) has every clock wire of the second pass's result; after the route, 442 of the 446
+trunk nets (the nets under the tree's non-default rule) and 12 other clock nets have other wires. Written out as
+DEF and compared with the TAPER marks removed, 309 trunk nets differ in their geometry, and 211 of them are the 211
+drivers that the extraction finds partially annotated, ``clock_root_0_net`` and ``clock_switch_branch_30_net``
+among them. On ``clock_free_area_0_net``, for example, the met3 segment from (330.05, 583.10) to (342.70, 583.10) um
+came back as a single point, which cuts the met4 wire on to two leaf buffers. None of these nets was among the
+275 changed nets or the 87 nets whose wires the round removed around pins. The router thus rewrote nearly every
+trunk net that it read from the database and left half of them open, without reporting a violation. The timing
+passes before it had routed every net from its guides and have no such opens (0 partially annotated drivers on the
+second pass's extraction).
+
+Since commit ``52c77e2`` the route session of the round removes the trunk nets' wires as well and routes them
+again from their guides, and the round fails if the extraction finds any driver partially annotated. That check,
+run on this run's result, fails with 211 drivers.
 
 Clock tree
 ----------
@@ -87,7 +97,7 @@ Clock tree
 The tree at slow on the second pass's extraction ran from 2.844 to 3.626 ns (skew 0.782 ns), so its insertion
 delay misses 3.5 ns as well as its skew. The pass's balance planned 2.734 to 3.577 ns, a skew of 0.843 ns, and was
 therefore not applied. Run O2's tree, built at an earlier commit, read 3.428 ns of insertion and 0.674 ns of skew
-at sign-off. The closing round keeps every clock wire.
+at sign-off. The closing round was meant to keep every clock wire, but rewrote the trunk nets (above).
 
 Sign-off, in part
 -----------------
