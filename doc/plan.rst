@@ -572,10 +572,18 @@ pF of wire a buffer beside its driver (``buf_8`` above 0.05 pF, ``buf_4`` below)
 0.1 ns above zero) and hold in func and shift mode, with clock nets, nets of more than 16 loads and their drivers kept
 and no register resized, legalizes only the new and changed cells, and removes the wires of the nets whose pins
 changed or moved. An incremental global route gives those nets new guides, and the detailed router routes them with
-every other wire in place. A pin of an unchanged cell whose access points the kept wires cover stops the router
-(DRT-1231); the round then starts again from the unrouted block in a new session, with the wires of that pin's net and
-of every net within 2 um of it removed too, up to six times. Antennas are repaired in up to five rounds with
-incremental routes.
+every other wire in place, except the trunk nets': a route that read those wires from the database rewrote 442 of
+the 446 trunk nets and left 211 of them open without reporting a violation (runs/run_r.rst), so each route session
+removes them and routes them again from their guides. A pin of an unchanged cell whose access points the kept wires
+cover stops the router (DRT-1231); the round then starts again from the unrouted block in a new session, with the
+wires of that pin's net and of every net within 2 um of it removed too, up to six times. Antennas are repaired in up
+to five rounds with incremental routes. The round fails if its extraction finds a driver that reaches some of its
+loads without parasitics, that is an open net.
+
+A second closing round (``make eco-fix-2``) repeats the round on the first one's result and extraction. A round
+knows the nets that it changes only by their placement estimate, so what it leaves open is mostly what its own
+changes routed worse than estimated, and the second round repairs that with every other wire kept. On run R2 the
+first round took setup at slow from -0.384 to -0.326 ns (runs/run_r2.rst).
 
 Test
 ----

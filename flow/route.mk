@@ -60,9 +60,10 @@ ECO := $(BUILD)/10_eco.odb
 ECO_PASS := $(BUILD)/10_eco_pass.odb
 ECO_TIMING := $(BUILD)/10_eco_timing.odb
 ECO_FIX := $(BUILD)/10_eco_fix.odb
+ECO_FIX_2 := $(BUILD)/10_eco_fix_2.odb
 TIMING_INPUTS := flow/corners.tcl constraints/func.sdc constraints/grade.tcl
 
-.PHONY: global-route detail-route eco eco-pass eco-timing eco-fix
+.PHONY: global-route detail-route eco eco-pass eco-timing eco-fix eco-fix-2
 
 global-route: $(GRT)
 detail-route: $(ROUTED)
@@ -70,6 +71,7 @@ eco: $(ECO)
 eco-pass: $(ECO_PASS)
 eco-timing: $(ECO_TIMING)
 eco-fix: $(ECO_FIX)
+eco-fix-2: $(ECO_FIX_2)
 
 # Global route, decap and antenna repair
 $(BUILD)/stamps/grt.hash: FORCE $(BUILD)/7_cts.odb
@@ -116,3 +118,13 @@ $(BUILD)/stamps/eco_fix.hash: FORCE $(ECO_TIMING)
 $(ECO_FIX): $(BUILD)/stamps/eco_fix.hash
 	ECO_FIX_INPUT=10_eco_timing ECO_FIX_STAGE=10_eco_fix $(RUN) eco_fix flow/eco_fix.sh
 	cat $(BUILD)/reports/10_eco_fix.summary.txt
+
+# Second closing round on the first one's result
+# A round repairs on the extraction but knows the nets that it changes only by their placement estimate, and it
+# routes only those nets, so what it leaves open is what its own changes routed worse than estimated. The second
+# round repairs that on the first round's extraction, with every other wire kept.
+$(BUILD)/stamps/eco_fix_2.hash: FORCE $(ECO_FIX)
+	@$(STAMP) $@ '$(ECO_FIX_SETTINGS)' $(ECO_FIX_FILES) $(ECO_FIX)
+$(ECO_FIX_2): $(BUILD)/stamps/eco_fix_2.hash
+	ECO_FIX_INPUT=10_eco_fix ECO_FIX_STAGE=10_eco_fix_2 $(RUN) eco_fix_2 flow/eco_fix.sh
+	cat $(BUILD)/reports/10_eco_fix_2.summary.txt
