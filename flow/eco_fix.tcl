@@ -43,6 +43,20 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 }
 global_route -start_incremental
 
+# Setup repair without the buffering move
+# With the global router's incremental mode on, the buffering move of the setup repair builds a net's buffer tree
+# from the router's routes, which it loads from the guides that the last detailed route saved. On run R2's first
+# round the second round's repair stopped there with RSZ-0074 on net _08617_ (a route to 1 of its 4 loads,
+# runs/run_r2.rst). Started only after the repair, the incremental mode cannot follow it: the repair's first pin
+# swap then crashed in the router's callbacks (signal 11 in GlobalRouter::addDirtyNet). The round's setup repair
+# therefore sizes and swaps pins but does not buffer; the first round on run R2 inserted 6 setup buffers, and the
+# second round's first ten moves, sizing and swaps only, took its estimate from -0.326 to -0.012 ns.
+rename repair_timing repair_timing_with_buffering
+proc repair_timing {args} {
+  if {[lsearch -exact $args -setup] >= 0} { lappend args -skip_buffering }
+  repair_timing_with_buffering {*}$args
+}
+
 # Objects the round leaves alone
 proc load_count {net} {
   set count 0
@@ -187,6 +201,15 @@ set text [read $handle]
 close $handle
 set relaxed [llength [regexp -all -inline {GRT-0273[^\n]*} $text]]
 puts "eco_fix: incremental global route, trunk rule relaxed on $relaxed nets"
+set unguided {}
+foreach name $reroute {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [llength [$net getGuides]] > 0} continue
+  lappend unguided $name
+}
+if {[llength $unguided] > 0} {
+  error "eco_fix: [llength $unguided] nets to reroute have no guides after the global route: [lrange $unguided 0 9]"
+}
 
 set handle [open $reports/$stage.reroute.txt w]
 puts $handle "changed_cells [llength $changed]"

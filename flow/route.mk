@@ -123,12 +123,8 @@ $(ECO_FIX): $(BUILD)/stamps/eco_fix.hash
 # A round repairs on the extraction but knows the nets that it changes only by their placement estimate, and it
 # routes only those nets, so what it leaves open is what its own changes routed worse than estimated. The second
 # round repairs that on the first round's extraction, with every other wire kept.
-# The first round's saved guides are the detailed router's, so every net is routed globally again first
-# (flow/eco_fix_guides.tcl).
 $(BUILD)/stamps/eco_fix_2.hash: FORCE $(ECO_FIX)
-	@$(STAMP) $@ '$(ECO_FIX_SETTINGS)' flow/eco_fix_guides.tcl $(ECO_FIX_FILES) $(ECO_FIX)
+	@$(STAMP) $@ '$(ECO_FIX_SETTINGS)' $(ECO_FIX_FILES) $(ECO_FIX)
 $(ECO_FIX_2): $(BUILD)/stamps/eco_fix_2.hash
-	ECO_FIX_GUIDES_INPUT=10_eco_fix ECO_FIX_GUIDES_STAGE=10_eco_fix_guides $(RUN) eco_fix_guides \
-	  $(OPENROAD) flow/eco_fix_guides.tcl
-	ECO_FIX_INPUT=10_eco_fix_guides ECO_FIX_STAGE=10_eco_fix_2 $(RUN) eco_fix_2 flow/eco_fix.sh
+	ECO_FIX_INPUT=10_eco_fix ECO_FIX_STAGE=10_eco_fix_2 $(RUN) eco_fix_2 flow/eco_fix.sh
 	cat $(BUILD)/reports/10_eco_fix_2.summary.txt
