@@ -71,3 +71,6 @@ eco_q_fix_trial,"trial of the closing ECO round at 32efdbb on a copy of run O2's
 trunk_hold,"study on run R's 8_grt.odb at 32efdbb: trunks routed alone on met3 and met4 (402 nets, 0 trunk misses, 10 router violations), other nets routed around them held as special wiring to 0 violations, router stopped with signal 11 writing the route back",-,-,-,-,10,-
 eco_r_pass2,"second ECO pass of run R, clean make signoff at 32efdbb (every net routed again; flow's own extraction; 0 antenna nets; 11 slew pins)",-0.384,-3.106,0.043,-,0,-
 eco_r_fix,"closing ECO round of run R at 32efdbb (11 slow nets buffered, 85 cells changed, 275 nets routed again in 5 route sessions after DRT-1231 on 6 reset pins; 0 antenna nets; 0 slew pins; flow's own extraction; hold broken on scan hops; sign-off stopped before the end found 211 nets with no or partial parasitics, setup -0.204 ns, electrical met)",-0.201,-0.601,-0.159,-,0,-
+eco_r2_fix,"closing ECO round of run R2 at 52c77e2 on run R's second pass (trunk nets routed again from their guides; 85 cells changed, 275 nets routed again in 3 route sessions after DRT-1231 on 4 reset pins; 0 antenna nets; 0 partially annotated drivers; flow's own extraction)",-0.326,-1.182,0.046,-,0,-
+r2_signoff,"sign-off of run R2's final database at 52c77e2: SIGNOFF FAIL, 26 passed, slack open (11 endpoints), electrical failed only on the stale pending row and passes without it; clocks, parasitics, routing, DRC, LVS, antenna pass",-0.332,-1.248,0.072,-,0,644103
+eco_s_fix2_rsz,"second closing round at 3fa8424 on run R2's first round: setup repair stopped with RSZ-0074 on net _08617_ (buffer tree from the global router's routes); a guides pre-step before it routed no net and was dropped",-,-,-,-,-,-
