@@ -8,7 +8,7 @@ dq flux, reads the flux maps, refreshes the companion and computes the torque. A
 loads the maps and tables while the engine is halted. The block is hardened flat on sky130hd with six SRAM macros,
 under a 15-year long-life timing grade.
 
-![Final layout of run O2](runs/11_final.png)
+![Final layout of run R2](runs/11_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review of the plan is in [doc/design_review.rst](doc/design_review.rst),
@@ -16,50 +16,45 @@ and the integration notes for the chip are in [doc/integration.rst](doc/integrat
 
 ## Targets and results
 
-The design is not signed off. Run O2 is the best result and the one that the table gives: `make` at the pinned 8
-threads from a copy of run O's build folder up to the ECO's first timing pass, whose inputs are unchanged up to the
-first round (tree and routing at `695d884`, first round at `6119b47`, first pass at `8015240`), with the second pass,
-the hand-off, the sign-off and the own checks at `55e28cb`; the record is [runs/run_o.rst](runs/run_o.rst). Its
-sign-off gave SIGNOFF FAIL with 25 checks passed, DRC, LVS, routing, parasitics, clocks and hold among them: setup
-(-0.649 ns) and transition (8 pins) are open, and antenna failed only because the pending row for run N2's two
-antenna nets found nothing to cover; with that row removed, as committed, the antenna check passes on run O2
-(`signoff run --only antenna`). Run N2 ([runs/run_n.rst](runs/run_n.rst)) had less setup miss (-0.531 ns) but 188
-slew pins and two antenna nets, and run M ([runs/run_m.rst](runs/run_m.rst)) -0.387 ns with its clock tree far out at
-slow. Run R ([runs/run_r.rst](runs/run_r.rst)) is `make signoff` from an empty build folder at `32efdbb`, the first
-clean run with the closing ECO round. It was stopped before its sign-off command had finished. On the flow's own
-extraction its closing round took setup at slow from -0.384 to -0.201 ns and the slew pins from 11 to 0, but hold
-fell to -0.159 ns at fast. Its sign-off, stopped before the end, found 211 nets with no or partial parasitics, most
-of them clock nets that the round's route sessions had left open, setup at -0.204 ns and every electrical limit met,
-and its clock tree reads 0.782 ns of skew and 3.626 ns of insertion at slow. Of the own checks on run O2, the clock
-tree's skew misses at the slow corner (0.674 ns) and the trunk rule does not hold. The RTL is frozen at commit
-`a4cabb2` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+The design is not signed off. Run R2 is the best result and the one that the table gives: `make signoff` at the
+pinned 8 threads at commit `52c77e2`, in run R's build folder, where every stage before the closing ECO round was
+unchanged by content (run R, from an empty folder at `32efdbb`, built them); the record is
+[runs/run_r2.rst](runs/run_r2.rst). Its sign-off gave SIGNOFF FAIL with 26 checks passed, DRC, LVS, routing,
+parasitics, antenna, clocks and hold at every corner among them. Setup at the aged slow corner is open at -0.332 ns
+on 11 endpoints, and electrical failed only on the pending row for run O2's slew pins, which covered nothing: with
+that row removed, as committed, the electrical check passes on run R2 (`signoff run --only electrical`). Run R
+([runs/run_r.rst](runs/run_r.rst)) showed that the closing round's incremental route rewrote the clock trunk nets
+that it read from the database and left 211 of them open; since `52c77e2` the round routes the trunk nets again from
+their guides and fails on any open net. Run O2 ([runs/run_o.rst](runs/run_o.rst)) had -0.649 ns and 8 slew pins. Of
+the own checks on run R2, the clock tree misses skew and insertion at the slow corner (0.752 and 3.585 ns) and the
+trunk rule does not hold. The RTL is frozen at commit `a4cabb2` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | switch step | 8 cycles | 8 cycles | bench `+test=workload` (`FIGURE switch_step_cycles`) |
 | machine step | at most 36 cycles, lanes x cycles at most 72 | 36 cycles at 2 lanes | bench `+test=workload` |
-| function against the reference model | bit exact | 12 of 12 runs pass; gate-level simulation passed (24 of 24 items) | sign-off, run O2 |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 | sign-off, run O2 |
-| cell count | about 37,000 (estimate) | 56,219 after synthesis at 2 lanes with the delay mapping | sign-off, run O2 |
-| starting utilization, every instance over the core | 46% | 46.00% on the floorplan database; 49.6% placed | run O2 |
-| die | 1.25 to 1, 4.40 to 4.68 mm2 | 2383.26 x 1906.72 um, 4.544 mm2 | sign-off, run O2 |
-| code coverage | lines and branches at 90% or more | 100% and 100%, three listed exclusions | sign-off, run O2 |
-| clock skew | 0.6 ns at every corner | 0.674 ns slow (missed), 0.374 ns typical, 0.255 ns fast, on the extraction | `make check-clock-tree`, run O2 |
-| clock insertion delay | 3.5 ns | 3.428 ns slow, 1.777 ns typical, 1.167 ns fast | `make check-clock-tree`, run O2 |
-| clock-pin slew at typical | 150 ps | 149.93 ps, 0 of 7,532 pins over | sign-off, run O2 |
-| port-register skew | sign-off's bound, every corner | 0.245 ns slow, 0.175 ns typical, 0.124 ns fast on core_clk (at most 0.5) | sign-off, run O2 |
-| flops behind a clock gate | at least 90% | 97.8% (7,363 of 7,532) | `make check-gated-share`, run O2 |
+| function against the reference model | bit exact | 12 of 12 runs pass; gate-level simulation passed (24 of 24 items) | sign-off, run R2 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 | sign-off, run R2 |
+| cell count | about 37,000 (estimate) | 56,219 after synthesis at 2 lanes with the delay mapping | sign-off, run R2 |
+| starting utilization, every instance over the core | 46% | 46.00% on the floorplan database; 49.6% placed | run R2 |
+| die | 1.25 to 1, 4.40 to 4.68 mm2 | 2383.26 x 1906.72 um, 4.544 mm2 | sign-off, run R2 |
+| code coverage | lines and branches at 90% or more | 100% and 100%, three listed exclusions | sign-off, run R2 |
+| clock skew | 0.6 ns at every corner | 0.752 ns slow (missed), 0.414 ns typical, 0.269 ns fast, on the extraction | `make check-clock-tree`, run R2 |
+| clock insertion delay | 3.5 ns | 3.585 ns slow (missed), 1.859 ns typical, 1.213 ns fast | `make check-clock-tree`, run R2 |
+| clock-pin slew at typical | 150 ps | 145.0 ps | sign-off, run R2 |
+| port-register skew | sign-off's bound, every corner | 0.352 ns, sign-off's figure for core_clk (at most 0.5) | sign-off, run R2 |
+| flops behind a clock gate | at least 90% | 97.8% (7,363 of 7,532) | `make check-gated-share`, run R2 |
 | global-route overflow | none before detailed routing | 0 | run N |
-| detailed route, DRC, LVS | clean | 0 router violations, 0 DRC markers (236 rules), 0 opens and 0 shorts in LVS | sign-off, run O2 |
-| setup, aged slow corner | met | -0.649 ns, 23 of 17,424 endpoints (4.83 ns in all): missed; -0.531 ns in run N2, -0.387 ns in run M | sign-off, run O2 |
-| shift-mode setup, aged slow corner | met | +3.048 ns | sign-off, run O2 |
-| hold | met at every corner | +0.058 ns fast, +0.114 ns typical, +0.173 ns slow (func); +0.173 ns slow (shift) | sign-off, run O2 |
-| antenna | no net over the ratio | 0 nets | sign-off, run O2 (`--only antenna` with the committed pending list) |
-| transition and capacitance | 1.0 ns data, 0.5 ns clock, no capacitance over | 8 pins over 1.0 ns at slow (worst 1.507 ns): missed; none over capacitance, none at typical | sign-off, run O2 |
-| clock trunks | met3 and met4 at double width | 434 misses on 447 trunk nets: missed | `make check-trunks`, run O2 |
-| idle power ratio | at most 15% | 7.9% (standard cells 3.864 of 48.965 mW; SRAMs typical only, estimate) | `make idle-power`, run O2 |
-| static IR drop | 2% per rail | 0.356% VPWR, 0.370% VGND | sign-off, run O2 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (25 passed; antenna failed on the stale pending row; slack and electrical open) | sign-off, run O2 |
+| detailed route, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS clean | sign-off, run R2 |
+| setup, aged slow corner | met | -0.332 ns, 11 of 17,424 endpoints (1.248 ns in all): missed; -0.649 ns in run O2 | sign-off, run R2 |
+| shift-mode setup, aged slow corner | met | +2.928 ns | sign-off, run R2 |
+| hold | met at every corner | +0.072 ns fast, +0.122 ns typical, +0.191 ns slow (func); +0.076 ns fast (shift) | sign-off, run R2 |
+| antenna | no net over the ratio | 0 nets | sign-off, run R2 |
+| transition and capacitance | 1.0 ns data, 0.5 ns clock, no capacitance over | no pin over any limit at any corner | sign-off, run R2 (`--only electrical` with the committed pending list) |
+| clock trunks | met3 and met4 at double width | 433 misses on 447 trunk nets: missed | `make check-trunks`, run R2 |
+| idle power ratio | at most 15% | 7.9% (standard cells 3.831 of 48.604 mW; SRAMs typical only, estimate) | `make idle-power`, run R2 |
+| static IR drop | 2% per rail | 0.370% (6.66 mV), worst rail | sign-off, run R2 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (26 passed; slack open; electrical failed on the stale pending row) | sign-off, run R2 |
 
 Timing through the SRAMs rests on their typical-only Liberty view with the grade's derates, so every figure on an
 SRAM path is an estimate, and so are the power and IR-drop figures of the SRAMs.
@@ -68,22 +63,16 @@ SRAM path is an estimate, and so are the power and IR-drop figures of the SRAMs.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- Setup misses by 0.649 ns at the aged slow corner on run O2 (23 endpoints), by 0.531 ns on run N2 and by 0.387 ns on
-  run M, on the MAC lanes' digit registers behind the recoding logic. The worst paths cross nets of 0.10 to 0.15 pF
-  behind single gates, and each ECO reroute moves those nets again: run O2's passes estimated +0.021 and +0.056 ns
-  before their routes and read -2.233 and -0.643 ns after them ([runs/run_o.rst](runs/run_o.rst)). The global-route
-  estimate scatters by 0.36 ns rms against the max-RC extraction
-  ([runs/wire_rc_calibration.rst](runs/wire_rc_calibration.rst)); a slow-corner calibration has been measured but not
-  yet run through the flow. The closing ECO round reroutes only the nets that it changes, and on run R it left -0.201
-  ns on the flow's extraction (-0.204 ns by a sign-off stopped before the end), but its route sessions left 211 nets
-  open, most of them clock nets, which broke hold.
-- 8 pins over the 1.0 ns transition limit at slow on run O2, on small nets that the resizer leaves alone because their
-  pins' placement says the driver suffices. Splitting wide nets with slow edges into load groups took run N2's 188
-  pins down to these.
-- The clock tree's skew misses at slow (0.674 ns against 0.6 ns on run O2; 0.782 ns with 3.626 ns of insertion on run
-  R's flow extraction). A balance on the routed block is undone in
-  part by the next full reroute, and keeping the clock wires through the reroute left 110 clock nets open (run O).
-  The clock-pin slew at typical, 149.93 ps, passes 150 ps by 0.07 ps.
+- Setup misses by 0.332 ns at the aged slow corner on run R2 (11 endpoints), by 0.649 ns on run O2 and by 0.387 ns on
+  run M, on the MAC lanes' digit registers behind the recoding logic. Each full ECO reroute moves the worst paths'
+  nets again: run O2's passes estimated +0.021 and +0.056 ns before their routes and read -2.233 and -0.643 ns after
+  them ([runs/run_o.rst](runs/run_o.rst)). The closing ECO round reroutes only the nets that it changes; on run R2 it
+  took the second pass's -0.384 ns to -0.326 ns on the flow's extraction. A second closing round on its result, with
+  setup repair by sizing and pin swaps only, is in the flow since `37731a7` (runs/run_r2.rst).
+- The clock tree misses at slow: skew 0.752 ns against 0.6 ns and insertion 3.585 ns against 3.5 ns on run R2 (run
+  O2: 0.674 and 3.428 ns). Its worst setup path launches from a register behind a 0.526 ns leaf delay cell. A balance
+  on the routed block is undone in part by the next full reroute, and keeping the clock wires through a reroute left
+  clock nets open (run O's passes: 110 nets; run R's closing round: 211 trunk nets).
 - The trunk rule does not hold. A trunks-first detailed route kept the trunks on met3 and met4 until the other nets
   were routed, which moved 493 of them again ([runs/trunk_layers.rst](runs/trunk_layers.rst)). Held as special
   wiring, the trunks kept the rule while the other nets routed to 0 violations, but the router stopped with signal 11
@@ -117,7 +106,7 @@ the own checks, and fails if any of them fails. It takes several hours. Runs rep
 | starting utilization | 46% | `make check-utilization` |
 | clock gating | at least 90% of flops behind a gate | `make check-gated-share` |
 | clock tree | skew 0.6 ns, insertion 3.5 ns at every corner | `make check-clock-tree` |
-| clock trunks | met3 and met4 at double width | `make check-trunks` |
+| clock trunks | met3 and met4 at double width | 433 misses on 447 trunk nets: missed | `make check-trunks`, run R2 |
 | scan shift | every chain shifts bit for bit | `make scan-shift` |
 | idle power | idle at most 15% of full load | `make idle-power` |
 
@@ -130,7 +119,7 @@ level with no partitions, so it needs no flat timing across a hierarchy.
 
 Other targets: `make vectors` (regenerate `tests/cases/`), `make place` (the flow through detailed placement),
 `make fourstate`, `make bench`, and one target for each stage (`cts`, `global-route`, `detail-route`, `eco`,
-`eco-pass`, `eco-timing`, `eco-fix`, `finish`, `gds`, `handoff`).
+`eco-pass`, `eco-timing`, `eco-fix`, `eco-fix-2`, `finish`, `gds`, `handoff`).
 
 ## Tools
 
