@@ -61,9 +61,10 @@ ECO_PASS := $(BUILD)/10_eco_pass.odb
 ECO_TIMING := $(BUILD)/10_eco_timing.odb
 ECO_FIX := $(BUILD)/10_eco_fix.odb
 ECO_FIX_2 := $(BUILD)/10_eco_fix_2.odb
+ECO_FIX_3 := $(BUILD)/10_eco_fix_3.odb
 TIMING_INPUTS := flow/corners.tcl constraints/func.sdc constraints/grade.tcl
 
-.PHONY: global-route detail-route eco eco-pass eco-timing eco-fix eco-fix-2
+.PHONY: global-route detail-route eco eco-pass eco-timing eco-fix eco-fix-2 eco-fix-3
 
 global-route: $(GRT)
 detail-route: $(ROUTED)
@@ -72,6 +73,7 @@ eco-pass: $(ECO_PASS)
 eco-timing: $(ECO_TIMING)
 eco-fix: $(ECO_FIX)
 eco-fix-2: $(ECO_FIX_2)
+eco-fix-3: $(ECO_FIX_3)
 
 # Global route, decap and antenna repair
 $(BUILD)/stamps/grt.hash: FORCE $(BUILD)/7_cts.odb
@@ -128,3 +130,12 @@ $(BUILD)/stamps/eco_fix_2.hash: FORCE $(ECO_FIX)
 $(ECO_FIX_2): $(BUILD)/stamps/eco_fix_2.hash
 	ECO_FIX_INPUT=10_eco_fix ECO_FIX_STAGE=10_eco_fix_2 $(RUN) eco_fix_2 flow/eco_fix.sh
 	cat $(BUILD)/reports/10_eco_fix_2.summary.txt
+
+# Third closing round on the second one's result
+# On run S the first round took setup at slow from -0.384 to -0.337 ns and the second from -0.337 to -0.126 ns on the
+# flow's extraction, each after its repair had estimated about +0.07 ns (runs/run_s.rst).
+$(BUILD)/stamps/eco_fix_3.hash: FORCE $(ECO_FIX_2)
+	@$(STAMP) $@ '$(ECO_FIX_SETTINGS)' $(ECO_FIX_FILES) $(ECO_FIX_2)
+$(ECO_FIX_3): $(BUILD)/stamps/eco_fix_3.hash
+	ECO_FIX_INPUT=10_eco_fix_2 ECO_FIX_STAGE=10_eco_fix_3 $(RUN) eco_fix_3 flow/eco_fix.sh
+	cat $(BUILD)/reports/10_eco_fix_3.summary.txt
