@@ -62,9 +62,10 @@ ECO_TIMING := $(BUILD)/10_eco_timing.odb
 ECO_FIX := $(BUILD)/10_eco_fix.odb
 ECO_FIX_2 := $(BUILD)/10_eco_fix_2.odb
 ECO_FIX_3 := $(BUILD)/10_eco_fix_3.odb
+ECO_FIX_4 := $(BUILD)/10_eco_fix_4.odb
 TIMING_INPUTS := flow/corners.tcl constraints/func.sdc constraints/grade.tcl
 
-.PHONY: global-route detail-route eco eco-pass eco-timing eco-fix eco-fix-2 eco-fix-3
+.PHONY: global-route detail-route eco eco-pass eco-timing eco-fix eco-fix-2 eco-fix-3 eco-fix-4
 
 global-route: $(GRT)
 detail-route: $(ROUTED)
@@ -74,6 +75,7 @@ eco-timing: $(ECO_TIMING)
 eco-fix: $(ECO_FIX)
 eco-fix-2: $(ECO_FIX_2)
 eco-fix-3: $(ECO_FIX_3)
+eco-fix-4: $(ECO_FIX_4)
 
 # Global route, decap and antenna repair
 $(BUILD)/stamps/grt.hash: FORCE $(BUILD)/7_cts.odb
@@ -139,3 +141,12 @@ $(BUILD)/stamps/eco_fix_3.hash: FORCE $(ECO_FIX_2)
 $(ECO_FIX_3): $(BUILD)/stamps/eco_fix_3.hash
 	ECO_FIX_INPUT=10_eco_fix_2 ECO_FIX_STAGE=10_eco_fix_3 $(RUN) eco_fix_3 flow/eco_fix.sh
 	cat $(BUILD)/reports/10_eco_fix_3.summary.txt
+
+# Fourth closing round on the third one's result
+# On run T the third round took setup at slow from -0.126 to -0.034 ns on the flow's extraction, one endpoint, after
+# an estimate of +0.101 ns (runs/run_s.rst).
+$(BUILD)/stamps/eco_fix_4.hash: FORCE $(ECO_FIX_3)
+	@$(STAMP) $@ '$(ECO_FIX_SETTINGS)' $(ECO_FIX_FILES) $(ECO_FIX_3)
+$(ECO_FIX_4): $(BUILD)/stamps/eco_fix_4.hash
+	ECO_FIX_INPUT=10_eco_fix_3 ECO_FIX_STAGE=10_eco_fix_4 $(RUN) eco_fix_4 flow/eco_fix.sh
+	cat $(BUILD)/reports/10_eco_fix_4.summary.txt

@@ -119,7 +119,7 @@ level with no partitions, so it needs no flat timing across a hierarchy.
 
 Other targets: `make vectors` (regenerate `tests/cases/`), `make place` (the flow through detailed placement),
 `make fourstate`, `make bench`, and one target for each stage (`cts`, `global-route`, `detail-route`, `eco`,
-`eco-pass`, `eco-timing`, `eco-fix`, `eco-fix-2`, `eco-fix-3`, `finish`, `gds`, `handoff`).
+`eco-pass`, `eco-timing`, `eco-fix`, `eco-fix-2`, `eco-fix-3`, `eco-fix-4`, `finish`, `gds`, `handoff`).
 
 ## Tools
 
