@@ -20,6 +20,7 @@ before                                          -0.384      -3.106      0.175   
 first    +0.066    82       271       3         -0.337      -1.292      0.191       0.046
 second   +0.075    14       69        1         -0.126      -0.278      0.189       0.050
 third    +0.101    10       49        1         -0.034      -0.034      0.190       0.052
+fourth   +0.072    0        6         1         +0.054      0.000       0.190       0.044
 =======  ========  =======  ========  ========  ==========  ==========  ==========  ==========
 
 The estimate is the repair's own worst setup slack at slow before the route. The first round's route sessions
