@@ -204,8 +204,8 @@ standard-cell power at full load             sustained workload, typical corner,
 standard-cell power halted, clocks running   same                                           15% of full load
 ===========================================  =============================================  =====================
 
-On the release run's final database (run M), sign-off read 0.359% of drop on VPWR and 0.373% on VGND (6.72 mV),
-and the halted standard cells took 6.162 of 54.849 mW at full load, 11.2%. Both rest on the SRAMs' typical-only
+On run U's final database, sign-off read 0.370% of static drop on the worse rail (6.66 mV), and the halted
+standard cells took 3.832 of 48.619 mW at full load, 7.9% (``make idle-power``). Both rest on the SRAMs' typical-only
 views and stated power, so they are estimates.
 
 Measured figures are in the README's table of targets, with the run that made them.

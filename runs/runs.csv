@@ -74,3 +74,9 @@ eco_r_fix,"closing ECO round of run R at 32efdbb (11 slow nets buffered, 85 cell
 eco_r2_fix,"closing ECO round of run R2 at 52c77e2 on run R's second pass (trunk nets routed again from their guides; 85 cells changed, 275 nets routed again in 3 route sessions after DRT-1231 on 4 reset pins; 0 antenna nets; 0 partially annotated drivers; flow's own extraction)",-0.326,-1.182,0.046,-,0,-
 r2_signoff,"sign-off of run R2's final database at 52c77e2: SIGNOFF FAIL, 26 passed, slack open (11 endpoints), electrical failed only on the stale pending row and passes without it; clocks, parasitics, routing, DRC, LVS, antenna pass",-0.332,-1.248,0.072,-,0,644103
 eco_s_fix2_rsz,"second closing round at 3fa8424 on run R2's first round: setup repair stopped with RSZ-0074 on net _08617_ (buffer tree from the global router's routes); a guides pre-step before it routed no net and was dropped",-,-,-,-,-,-
+s_fix,"run S at 37731a7 on run R2's second pass: first closing round again (setup repair without buffering; 82 cells changed, 271 nets routed again) and second round (14 cells, 69 nets); flow's own extraction after the second round",-0.126,-0.278,0.050,-,0,-
+s_signoff,"sign-off of run S's final database (second closing round) at 37731a7: SIGNOFF FAIL, 26 passed; slack open (3 endpoints); electrical failed only on the stale pending row",-0.133,-0.302,0.072,-,0,644169
+t_fix3,"run T at 13de60c: third closing round on run S's second (10 cells, 49 nets; flow's own extraction)",-0.034,-0.034,0.052,-,0,-
+t_signoff,"sign-off of run T's final database at 13de60c: SIGNOFF OPEN, 27 passed; slack open (1 endpoint); own checks stopped",-0.044,-0.044,0.072,-,0,644220
+u_fix4,"run U at 1857e06: fourth closing round on run T's third (pin swaps on 3 instances, 6 nets and the 446 trunk nets routed again; flow's own extraction)",0.054,0.000,0.044,-,0,-
+u_signoff,"sign-off of run U's final database at bdfbb07 (setup pending row removed): SIGNOFF PASS, 28 passed; own checks: clock tree misses at slow (0.776 ns skew, 3.594 ns insertion), trunks 433 misses on 447",0.045,0.000,0.072,-,0,644225

@@ -6,7 +6,7 @@ avesta_engine,bench_load_start_ns,832800
 avesta_engine,bench_mac_lanes,2
 avesta_engine,bench_machine_step_cycles,36
 avesta_engine,bench_switch_step_cycles,8
-avesta_engine,cell_area_um2,644103
+avesta_engine,cell_area_um2,644225
 avesta_engine,core_area_um2,4.4542e+06
 avesta_engine,die_area_um2,4.54421e+06
 avesta_engine,excepted_endpoints,22114
@@ -15,8 +15,8 @@ avesta_engine,hold_slack_ns,0.072458
 avesta_engine,machine_step_lane_cycles,72
 avesta_engine,max_delays_ns,12.82
 avesta_engine,period_ns,12.82
-avesta_engine,power_mw,42.9883
-avesta_engine,setup_slack_ns,-0.33175
+avesta_engine,power_mw,42.9911
+avesta_engine,setup_slack_ns,0.045199
 avesta_engine,synth_cells,56219
 avesta_engine,timed_endpoints,57001
-avesta_engine,wire_length_um,4.07356e+06
+avesta_engine,wire_length_um,4.07341e+06
