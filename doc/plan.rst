@@ -580,13 +580,14 @@ wires of that pin's net and of every net within 2 um of it removed too, up to si
 to five rounds with incremental routes. The round fails if its extraction finds a driver that reaches some of its
 loads without parasitics, that is an open net.
 
-Two more closing rounds (``make eco-fix-2`` and ``make eco-fix-3``) repeat the round, each on the one before and its
+Three more closing rounds (``make eco-fix-2`` to ``make eco-fix-4``) repeat the round, each on the one before and its
 extraction. A round knows the nets that it changes only by their placement estimate, so what it leaves open is
 mostly what its own changes routed worse than estimated, and the next round repairs that with every other wire kept.
 The rounds' setup repair sizes gates and swaps pins but does not buffer: with the global router's incremental mode
 on, the buffering move builds its buffer tree from the router's routes, loaded from the guides that the last
-detailed route saved, and it stopped the second round with RSZ-0074 on one such net (runs/run_r2.rst). On run S the
-first round took setup at slow from -0.384 to -0.337 ns and the second to -0.126 ns (runs/run_s.rst).
+detailed route saved, and it stopped the second round with RSZ-0074 on one such net (runs/run_r2.rst). In runs S, T
+and U the four rounds took setup at slow from -0.384 ns to -0.337, -0.126, -0.034 and +0.054 ns on the flow's
+extraction, and sign-off read +0.045 ns on the result (runs/run_s.rst).
 
 Test
 ----
