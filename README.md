@@ -27,9 +27,9 @@ empty folder at `32efdbb` ([runs/run_r.rst](runs/run_r.rst)), run R2 rebuilt the
 ([runs/run_r2.rst](runs/run_r2.rst)), and runs S, T and U each took the folder before and ran only the stages whose
 inputs had changed. Its own sign-off step read SIGNOFF FAIL only because the pending row for setup, then still
 listed, covered nothing; the row is removed. A `make signoff` from a clean checkout at the final commit has not been
-run; it takes about seven hours. The closing rounds took setup at slow from -0.384 ns after the second timing pass to
--0.337, -0.126, -0.034 and +0.054 ns on the flow's own extraction. The RTL is frozen at commit `a4cabb2`
-([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+run; by the stage times of runs R to U it would take about eight hours. The closing rounds took setup at slow from
+-0.384 ns after the second timing pass to -0.337, -0.126, -0.034 and +0.054 ns on the flow's own extraction. The RTL
+is frozen at commit `a4cabb2` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
