@@ -92,7 +92,8 @@ vectors and fails if they differ from the committed ones, runs the four-state re
 through global placement and scan stitching with the floorplan and scan check and `signoff run --early`, and runs
 `signoff run signoff/avesta_engine.toml --only lock,design,bench,coverage,mutants`, the flow and the bench side by
 side. It took 17.3 minutes on the CI machine at commit `5a34b07`, most of it in global placement, 18.9 minutes at
-`c0375bb`, and 29.2 minutes at `bdfbb07` on 7 pinned cores beside a flow run.
+`c0375bb`, 29.2 minutes at `bdfbb07` on 7 pinned cores beside a flow run, and 29.9 minutes at `a1daab0` on 14
+pinned cores.
 
 `make signoff` builds from a clean checkout to GDS and the hand-off views (`build/flow/handoff`: GDS, LEF, Liberty at
 each corner with the aged slow model, netlist, SPEF and SDC), then runs `signoff run signoff/avesta_engine.toml` and
