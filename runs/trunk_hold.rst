@@ -7,8 +7,9 @@ route breaks that rule, because the router has one layer range for every net, fo
 from its fourth iteration routes again every net at a violation, trunks included (Trunk layers on the routed
 database, Trunks-first trial). This record tries the order that the Next steps of that record propose: route the
 trunks alone on met3 and met4, hold their wires out of the router's reach while every other net is routed, and then
-turn them back into ordinary routed nets. The first two steps work, but the router stops with signal 11 after the
-second route has converged, so no routed block with held trunks was obtained.
+turn them back into ordinary routed nets. Held in a database read with ``read_db``, the first two steps work, but the
+router stops with signal 11 after the second route has converged. Held in a session read from DEF (Held route read
+from DEF, below), the route writes back, and the block is routed with every trunk on met3 and met4.
 
 Every figure comes from a copy of the current flow's ``8_grt.odb`` (global routed, antenna repaired), in scratch
 sessions of 4 threads, one at a time. The flow itself was not changed.
@@ -59,7 +60,8 @@ is a met3 short of ``clock_switch_branch_25_net`` to a ``VPWR`` via pad::
         srcs: net:VPWR net:clock_switch_branch_25_net
         bbox = (1366.3300, 938.2350) - (1367.9100, 938.3600) on Layer met3
 
-The session took 1,392 s, 1,366 s of it in the detailed router. The trunks have 84.7 mm of wire on met3 and 60.3 mm on met4 and none on any other layer,
+The session took 1,392 s, 1,366 s of it in the detailed router. The trunks have 84.7 mm of wire on met3 and 60.3 mm on
+met4 and none on any other layer,
 and the trunk check passes on ``trunks.odb``::
 
     check_trunks: PASS 402 trunk nets, 0 misses (met3 and met4 at double width and spacing, pin access within 2.0 um)
@@ -96,15 +98,60 @@ while writing the route back, so it left no database::
 no instance points to stored access (index -1), and the trunk route wrote back without fault. The session was
 therefore run again with every instance set to -1 and every pin's stored access lists cleared (3,992) before the
 route, and nothing else changed. It took the same 15 iterations to 0 violations (44 min 34 s in the router) and
-stopped with the same signal 11 at the same place. The stored pin access is therefore not the cause. A third session took the trunk rule off the
+stopped with the same signal 11 at the same place. The stored pin access is therefore not the cause. A third session
+took the trunk rule off the
 held nets and stopped the route after its first iteration (``-droute_end_iter 0``, 54,269 violations). It stopped
 with the same signal 11 after about 12 minutes, so the rule is not the cause either, and the fault can be met again
 in that time. The trunk route, which also had 65,510 special nets but none with special wiring, wrote back without
-fault, so special wiring on nets with instance pins is the likely trigger. The write-back of a route around special nets held in the
+fault, so special wiring on nets with instance pins is the likely trigger. The write-back of a route around special
+nets held in the
 database is the open fault, and the rest of the order could not be judged on a routed block.
 
 Releasing the trunks was checked without a route, on ``trunks.odb`` with the other nets' guides restored: all 402
 nets came back with shapes equal to those before the hold, and the trunk check passes on that database.
+
+Held route read from DEF
+------------------------
+
+The route around the held trunks was run again with the block read from DEF, in three steps of
+``scripts/study_trunk_hold_def.tcl`` and a splice by ``scripts/study_trunk_splice.py``:
+
+#. ``export``: from ``trunks.odb``, give the other nets back to the router, write the block with the trunks as
+   ordinary routed nets (``trunks.def``), hold the trunks as special wiring as above and write ``held.def``.
+#. ``route``: in a new session, read the physical views and ``held.def``, give the other nets their guides from
+   the saved file, route them with the normal range (met1 to met5, clock met3 and met4) and write ``routed.def``.
+#. The splice takes ``routed.def``, removes each trunk's special wiring and puts in its place the routed entry
+   from ``trunks.def``, and fails if a trunk is missing from either file or a section's count is wrong (seen to
+   fail on a short DEF with a wrong count and on one without the trunk's entry).
+#. ``import``: read the spliced DEF and write ``held_def.odb``, counting the signal nets of two or more pins without
+   wire.
+
+The trunk route was repeated for this on run R's ``8_grt.odb`` (the copy in run U's folder), at 4 threads
+beside a flow run. It padded the same 235 cells, moved 372 by at most 20.54 um, and ended with the same 10 violations
+after 31 iterations, in 2,004 s. The route of the other nets, at 6 threads, went 48,229, 24,083, 21,865, 4,131,
+1,127, 586, 385, 306, 251, 132, 24, 14 and 0 violations in 13 iterations (41 min 55 s, 5.4 GB), and wrote its
+result back without fault.
+
+``held_def.odb`` has no signal net without wire. ``scripts/check_trunks.tcl`` first failed on it with 408 trunk
+nets and 18 misses: the four SRAM clock pins read as signal pins from their LEF, while the flow's databases hold them
+as clock pins, so the check took the four memory clock nets, which drive only SRAMs, for trunks. With those pins set
+to clock pins in the import step, as the flow's databases have them, the check passes::
+
+    check_trunks: PASS 402 trunk nets, 0 misses (met3 and met4 at double width and spacing, pin access within 2.0 um)
+
+514 nets are over the antenna ratio, against 247 on the flow's own detailed route of the same global route
+(``9_route.odb``, 0 router violations, 27 min 22 s at 8 threads). The antenna diodes in ``8_grt.odb`` were placed
+for the global route before the trunks were routed again, and 59 trunks were over the ratio after the trunk route
+on run R's database.
+
+This route is not in the flow. To use it, the flow would also need:
+
+* antenna repair of the trunks inside the trunk session, since the other nets' route cannot join a diode to a held
+  trunk, and antenna repair of the other nets with the trunks held;
+* the trunk route's last 10 violations resolved;
+* the hold in every later route: the ECO passes route every signal net again on its guides, and the closing rounds
+  route the trunks again from their guides, which is where the flow's trunks leave met3 and met4;
+* timing, skew and insertion measured after the padding, which moved 372 cells after the tree was built.
 
 Results
 -------
@@ -128,14 +175,17 @@ held trunks without their rule, one iteration  no database (signal 11)     54,26
                                                                            iteration
 hold and release with no route                 PASS, 402 nets, 0 misses,   not routed            14 s
 (from ``trunks.odb``)                          0 nets changed
+other nets around the held trunks, read from   PASS, 402 nets, 0 misses    0 after 13            41 min 55 s
+DEF, spliced (``held_def.odb``, run R's                                    iterations (10 left   in the router
+``8_grt.odb``)                                                             in the trunk route)
 =============================================  ==========================  ====================  ==================
 
 Failed and not checked
 ----------------------
 
-* No routed database with held trunks exists, so the trunk check, the antenna count and extraction of such a
-  block were not run, and the release of the trunks after a route was not seen. Antenna repair with its
-  incremental route was not run on it either.
+* The routed database with held trunks (``held_def.odb``) was neither extracted nor timed, and no antenna repair
+  with its incremental route was run on it. The release by reattaching the kept wires was not seen after a route;
+  the DEF splice stands in its place.
 * The trunk route still leaves 10 violations in ``trunks.odb``, one of them a short to ``VPWR``. The second route
   does not report them, since they lie between held shapes, so its 0 does not make the block clean.
 * 59 trunk nets are over the antenna ratio after the trunk route, every one on the side-area ratio of a long met3
@@ -145,9 +195,10 @@ Failed and not checked
 * The router's spacing between the other nets and the held trunks (the rule's double spacing) was not measured.
 * Padding moved 372 cells after the clock tree was built and timed, up to 20.5 um. Timing, skew and insertion delay
   were not measured.
-* The flow's own detailed route of the same ``8_grt.odb`` was not run, so the table has no row for it. Trunk layers
-  on the routed database gives its misses on earlier runs.
-* Marking the trunk wires ``FIXED`` and holding them in a session read from DEF were not tried.
+* The flow's own detailed route of the same ``8_grt.odb`` is run R's ``9_route.odb`` (0 router violations, 247 nets
+  over the antenna ratio); its trunk misses were not counted for this record. Trunk layers on the routed database
+  gives the misses of earlier runs.
+* Marking the trunk wires ``FIXED`` was not tried.
 
 Reproducing
 -----------
@@ -164,3 +215,16 @@ From the worktree, with ``S`` a scratch folder::
       STUDY_ITERATIONS=24 openroad -no_init -no_splash -exit -threads 4 scripts/study_trunk_hold.tcl
 
 ``STUDY_ROUTE=0`` on the last command holds and releases the trunks without routing.
+
+The route read from DEF takes, after the trunk route, with ``TECH_LEF``, ``CELL_LEF``, ``SRAM_MACROS`` and ``VIEWS``
+set as ``flow/settings.mk`` sets them::
+
+    STUDY_STEP=export STUDY_INPUT=$S/trunks.odb STUDY_TRUNK_DEF=$S/trunks.def STUDY_HELD_DEF=$S/held.def \
+      STUDY_REPORTS=$S/reports openroad -no_init -no_splash -exit scripts/study_trunk_hold_def.tcl
+    STUDY_STEP=route STUDY_THREADS=6 STUDY_HELD_DEF=$S/held.def STUDY_GUIDES=$S/other_guides.txt \
+      STUDY_ROUTED_DEF=$S/routed.def STUDY_ITERATIONS=24 STUDY_REPORTS=$S/reports \
+      openroad -no_init -no_splash -exit scripts/study_trunk_hold_def.tcl
+    python3 scripts/study_trunk_splice.py $S/trunks.def $S/routed.def $S/spliced.def
+    STUDY_STEP=import STUDY_SPLICED_DEF=$S/spliced.def STUDY_OUTPUT=$S/held_def.odb STUDY_REPORTS=$S/reports \
+      openroad -no_init -no_splash -exit scripts/study_trunk_hold_def.tcl
+    CHECK_DB=$S/held_def.odb openroad -no_init -no_splash -exit -threads 4 scripts/check_trunks.tcl

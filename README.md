@@ -76,7 +76,10 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 - The trunk rule does not hold. A trunks-first detailed route kept the trunks on met3 and met4 until the other nets
   were routed, which moved 493 of them again ([runs/trunk_layers.rst](runs/trunk_layers.rst)). Held as special
   wiring, the trunks kept the rule while the other nets routed to 0 violations, but the router stopped with signal 11
-  while writing that route back ([runs/trunk_hold.rst](runs/trunk_hold.rst)).
+  while writing that route back. Read from DEF, the same hold wrote back, and the spliced block passes the trunk
+  check (402 nets, 0 misses) with 514 nets over the antenna ratio; the flow does not use it yet, because antenna
+  repair and the ECO passes, which route every net again, would also have to keep the hold
+  ([runs/trunk_hold.rst](runs/trunk_hold.rst)).
 - Two mutants survive, and neither changes an output that the specification defines. The lookup's read-first flag
   is redone at the next lookup before use, and the pending eta is written well before the commit, so an inverted
   commit enable leaves the bus stable. The case `back_emf_limit` takes the leg Thevenin voltage less the back-EMF
