@@ -139,10 +139,23 @@ to clock pins in the import step, as the flow's databases have them, the check p
 
     check_trunks: PASS 402 trunk nets, 0 misses (met3 and met4 at double width and spacing, pin access within 2.0 um)
 
-514 nets are over the antenna ratio, against 247 on the flow's own detailed route of the same global route
-(``9_route.odb``, 0 router violations, 27 min 22 s at 8 threads). The antenna diodes in ``8_grt.odb`` were placed
-for the global route before the trunks were routed again, and 59 trunks were over the ratio after the trunk route
-on run R's database.
+514 nets are over the antenna ratio, 59 of them trunks, against 247 on the flow's own detailed route of the same
+global route (``9_route.odb``, 0 router violations, 27 min 22 s at 8 threads). The antenna diodes in ``8_grt.odb``
+were placed for the global route before the trunks were routed again.
+
+``scripts/study_routed_timing.tcl`` extracted both routed databases with the kit's max-RC rules and timed them at the
+aged slow corner in the functional mode, with no ECO on either (3 threads each, side by side):
+
+=========================================  ==========  ==========  ========  ======================  ===========
+Database                                   Setup (ns)  TNS (ns)    Hold      core_clk arrival (ns)   Spread (ns)
+=========================================  ==========  ==========  ========  ======================  ===========
+flow's route, run R's ``9_route.odb``      -1.120      -19.424     +0.156    2.764 to 3.453          0.689
+held trunks read from DEF                  -0.872      -15.198     +0.090    2.724 to 3.605          0.881
+=========================================  ==========  ==========  ========  ======================  ===========
+
+The held route is 0.25 ns better on setup, but the core clock's spread grows by 0.19 ns and its latest arrival by
+0.15 ns, which the clock tree check at slow already misses (0.6 and 3.5 ns). Which of the padding's 372 moved cells
+and the trunks' own routes cause that was not separated.
 
 This route is not in the flow. To use it, the flow would also need:
 
@@ -228,3 +241,5 @@ set as ``flow/settings.mk`` sets them::
     STUDY_STEP=import STUDY_SPLICED_DEF=$S/spliced.def STUDY_OUTPUT=$S/held_def.odb STUDY_REPORTS=$S/reports \
       openroad -no_init -no_splash -exit scripts/study_trunk_hold_def.tcl
     CHECK_DB=$S/held_def.odb openroad -no_init -no_splash -exit -threads 4 scripts/check_trunks.tcl
+    STUDY_INPUT=$S/held_def.odb STUDY_PREFIX=$S/held_def \
+      openroad -no_init -no_splash -exit -threads 3 scripts/study_routed_timing.tcl
