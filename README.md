@@ -72,7 +72,10 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 - The clock tree misses at slow: skew 0.776 ns against 0.6 ns and insertion 3.594 ns against 3.5 ns on run U (run O2:
   0.674 and 3.428 ns). On run R2 the worst setup path launched from a register behind a 0.526 ns leaf delay cell. A
   balance on the routed block is undone in part by the next full reroute, and keeping the clock wires through a
-  reroute left clock nets open (run O's passes: 110 nets; run R's closing round: 211 trunk nets).
+  reroute left clock nets open (run O's passes: 110 nets; run R's closing round: 211 trunk nets). A clock step in a
+  fifth closing round, tried on run U's database and not in the flow, brought skew to 0.592 ns but left insertion at
+  3.526 ns, broke the 150 ps clock-pin slew at typical (0.193 ns) and cut setup to +0.014 ns
+  ([runs/clock_step.rst](runs/clock_step.rst)).
 - The trunk rule does not hold. A trunks-first detailed route kept the trunks on met3 and met4 until the other nets
   were routed, which moved 493 of them again ([runs/trunk_layers.rst](runs/trunk_layers.rst)). Held as special
   wiring, the trunks kept the rule while the other nets routed to 0 violations, but the router stopped with signal 11
@@ -95,8 +98,12 @@ vectors and fails if they differ from the committed ones, runs the four-state re
 through global placement and scan stitching with the floorplan and scan check and `signoff run --early`, and runs
 `signoff run signoff/avesta_engine.toml --only lock,design,bench,coverage,mutants`, the flow and the bench side by
 side. It took 17.3 minutes on the CI machine at commit `5a34b07`, most of it in global placement, 18.9 minutes at
-`c0375bb`, 29.2 minutes at `bdfbb07` on 7 pinned cores beside a flow run, and 29.9 minutes at `a1daab0` on 14
-pinned cores.
+`c0375bb`, 29.2 minutes at `bdfbb07` on 7 pinned cores beside a flow run, 29.9 minutes at `a1daab0` on 14
+pinned cores, and 26.3 minutes on the CI machine at `88ffc76`. That is over the 20 minutes that CI should take.
+The stages up to placement have not changed since `c0375bb`, so the spread comes from the machine, and most of it is
+in global placement: in run V's clean build at `88ffc76` it took 1,303 s, of which the second of its two
+timing-driven trial repairs, at an overflow of 0.19, took about 870 s on one thread. Fewer or earlier trial repairs
+would change the placement and every stage after it, so they wait for a flow revision.
 
 `make signoff` builds from a clean checkout to GDS and the hand-off views (`build/flow/handoff`: GDS, LEF, Liberty at
 each corner with the aged slow model, netlist, SPEF and SDC), then runs `signoff run signoff/avesta_engine.toml` and
