@@ -24,12 +24,13 @@ global route           921 s     647 s     overflow 0; reports equal to run R's
 detailed route         2,312 s   1,780 s   0 router violations, 247 nets over the antenna ratio, as run R
 first ECO round        2,596 s   1,950 s   summary equal to run R's: setup at slow -1.908 ns on the flow's
                                            extraction, tree balanced to 2.752 to 3.365 ns at slow
+first timing pass      5,840 s   4,214 s   summary equal to run R's: full reroute, setup at slow -2.123 ns
 =====================  ========  ========  ==================================================================
 
 "Equal" means the report files compare equal byte for byte (``cmp``) with run R's, which ran the same stages from
 an empty folder at ``32efdbb``, where these stages' inputs were the same. Global placement's log matches in its
-iteration count (473), final HPWL and timing-driven figures. The first timing pass was running at the time of this
-record.
+iteration count (473), final HPWL and timing-driven figures. The second timing pass was running at the time of
+this record.
 
 Global placement
 ----------------

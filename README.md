@@ -26,8 +26,10 @@ closing ECO round, in a chain of build folders: run R built every stage up to th
 empty folder at `32efdbb` ([runs/run_r.rst](runs/run_r.rst)), run R2 rebuilt the first closing round at `52c77e2`
 ([runs/run_r2.rst](runs/run_r2.rst)), and runs S, T and U each took the folder before and ran only the stages whose
 inputs had changed. Its own sign-off step read SIGNOFF FAIL only because the pending row for setup, then still
-listed, covered nothing; the row is removed. A `make signoff` from a clean checkout at the final commit has not been
-run; by the stage times of runs R to U it would take about eight hours. The closing rounds took setup at slow from
+listed, covered nothing; the row is removed. A `make signoff` from a clean checkout has not yet finished: run V
+started from an empty folder at `88ffc76` and has reached the second ECO timing pass, with every finished stage
+equal to run R's ([runs/run_v.rst](runs/run_v.rst)); by the stage times of runs R to U the whole run takes about
+eight hours. The closing rounds took setup at slow from
 -0.384 ns after the second timing pass to -0.337, -0.126, -0.034 and +0.054 ns on the flow's own extraction. The RTL
 is frozen at commit `a4cabb2` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
