@@ -139,9 +139,13 @@ bench: views
 	signoff run signoff/avesta_engine.toml -j $(BENCH_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Continuous integration
-# The flow and the bench run side by side, with six bench jobs beside the flow's eight threads.
+# The flow and the bench run side by side, with six bench jobs beside the flow's eight threads. Global placement runs
+# without its timing-driven trial repairs, which take most of its time on one thread and keep no cell; the placement
+# therefore differs from that of `make signoff`, and CI's placement stamp differs from its stamp, so a later
+# `make signoff` in the same folder places again.
+CI_PLACE_TIMING_DRIVEN ?= 0
 ci: check-model check-vectors fourstate
-	$(MAKE) --no-print-directory -j2 ci-flow bench BENCH_JOBS=6
+	$(MAKE) --no-print-directory -j2 ci-flow bench BENCH_JOBS=6 PLACE_TIMING_DRIVEN=$(CI_PLACE_TIMING_DRIVEN)
 
 # Later stages and own checks
 include flow/scan.mk
