@@ -37,4 +37,5 @@ Global placement
 
 Of global placement's 1,303 s, about 330 s went to the Nesterov iterations and the first timing-driven trial repair
 (at an overflow of 0.63), and about 870 s to the second trial repair (at 0.19), on one thread; the log was sampled
-every 15 s. The same stage is most of the CI time.
+every 15 s. The same stage was most of the CI time; CI now places without the timing-driven trial repairs, which
+keep no cell, and took 475 s at ``902f5ce`` with global placement at 103 s.

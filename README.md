@@ -99,13 +99,11 @@ This is what `.ci/run` calls. It checks the reference model (`python3 model/chec
 vectors and fails if they differ from the committed ones, runs the four-state reset check on Icarus, takes the design
 through global placement and scan stitching with the floorplan and scan check and `signoff run --early`, and runs
 `signoff run signoff/avesta_engine.toml --only lock,design,bench,coverage,mutants`, the flow and the bench side by
-side. It took 17.3 minutes on the CI machine at commit `5a34b07`, most of it in global placement, 18.9 minutes at
-`c0375bb`, 29.2 minutes at `bdfbb07` on 7 pinned cores beside a flow run, 29.9 minutes at `a1daab0` on 14
-pinned cores, and 26.3 minutes on the CI machine at `88ffc76`. That is over the 20 minutes that CI should take.
-The stages up to placement have not changed since `c0375bb`, so the spread comes from the machine, and most of it is
-in global placement: in run V's clean build at `88ffc76` it took 1,303 s, of which the second of its two
-timing-driven trial repairs, at an overflow of 0.19, took about 870 s on one thread. Fewer or earlier trial repairs
-would change the placement and every stage after it, so they wait for a flow revision.
+side. Global placement runs there without its timing-driven trial repairs (`CI_PLACE_TIMING_DRIVEN=0`): they keep no
+cell, but the second of them took about 870 s on one thread in run V's global placement (1,303 s in all), and with
+them CI took 26 to 37 minutes. Without them CI took 7.9 minutes (475 s, global placement 103 s) on a clean clone at
+`902f5ce`, on 6 pinned cores beside a flow run. CI's placement is therefore not the one that `make signoff` makes,
+and the early sign-off check in CI judges CI's placement; the timing-driven placement runs in every `make signoff`.
 
 `make signoff` builds from a clean checkout to GDS and the hand-off views (`build/flow/handoff`: GDS, LEF, Liberty at
 each corner with the aged slow model, netlist, SPEF and SDC), then runs `signoff run signoff/avesta_engine.toml` and
