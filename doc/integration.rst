@@ -204,7 +204,7 @@ standard-cell power at full load             sustained workload, typical corner,
 standard-cell power halted, clocks running   same                                           15% of full load
 ===========================================  =============================================  =====================
 
-On run U's final database, sign-off read 0.370% of static drop on the worse rail (6.66 mV), and the halted
+On run V's final database, sign-off read 0.370% of static drop on the worse rail (6.66 mV), and the halted
 standard cells took 3.832 of 48.619 mW at full load, 7.9% (``make idle-power``). Both rest on the SRAMs' typical-only
 views and stated power, so they are estimates.
 

@@ -8,7 +8,7 @@ dq flux, reads the flux maps, refreshes the companion and computes the torque. A
 loads the maps and tables while the engine is halted. The block is hardened flat on sky130hd with six SRAM macros,
 under a 15-year long-life timing grade.
 
-![Final layout of run U](runs/11_final.png)
+![Final layout of run V](runs/11_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review of the plan is in [doc/design_review.rst](doc/design_review.rst),
@@ -16,20 +16,16 @@ and the integration notes for the chip are in [doc/integration.rst](doc/integrat
 
 ## Targets and results
 
-Sign-off passes on run U's final database: `signoff run signoff/avesta_engine.toml` at commit `bdfbb07` gave SIGNOFF
-PASS with 28 checks passed, setup +0.045 ns at the aged slow corner and hold met at every corner among them (lock,
-which compares the locked limits, is not applicable in a run folder without them and passes in CI). The block is not
-signed off against its own checks: the clock tree misses skew and insertion at the slow corner (0.776 and 3.594 ns
-against 0.6 and 3.5 ns) and the trunk rule does not hold (433 misses on 447 trunk nets). Run U is the one that the
-table gives ([runs/run_s.rst](runs/run_s.rst)). It is `make signoff` at the pinned 8 threads at `1857e06`, the fourth
-closing ECO round, in a chain of build folders: run R built every stage up to the second ECO timing pass from an
-empty folder at `32efdbb` ([runs/run_r.rst](runs/run_r.rst)), run R2 rebuilt the first closing round at `52c77e2`
-([runs/run_r2.rst](runs/run_r2.rst)), and runs S, T and U each took the folder before and ran only the stages whose
-inputs had changed. Its own sign-off step read SIGNOFF FAIL only because the pending row for setup, then still
-listed, covered nothing; the row is removed. A `make signoff` from a clean checkout has not yet finished: run V
-started from an empty folder at `88ffc76` and has reached the second ECO timing pass, with every finished stage
-equal to run R's ([runs/run_v.rst](runs/run_v.rst)); by the stage times of runs R to U the whole run takes about
-eight hours. The closing rounds took setup at slow from
+Sign-off passes on run V, `make signoff` from a clean checkout at the pinned 8 threads ([runs/run_v.rst](runs/run_v.rst)):
+it ran at commit `88ffc76` to the first ECO timing pass and, in the same folder, at `4cc0110`, which changes no flow
+input, from there to the end. Its sign-off step gave SIGNOFF PASS with 28 checks passed, setup +0.045 ns at the aged
+slow corner and hold met at every corner among them, and `signoff run signoff/avesta_engine.toml --release` on the
+same databases, from a clone with the locked limits beside it, gave SIGNOFF PASS with 30 passed, lock and record
+among them ([runs/release_1_0.rst](runs/release_1_0.rst)). The block is not signed off against its own checks: the
+clock tree misses skew and insertion at the slow corner (0.776 and 3.594 ns against 0.6 and 3.5 ns) and the trunk
+rule does not hold (433 misses on 447 trunk nets). Every report, the hand-off views and the final picture of run V
+equal those of runs R to U, which first built the same stages in a chain of build folders (runs R, R2, S, T and U;
+[runs/run_r.rst](runs/run_r.rst), [runs/run_s.rst](runs/run_s.rst)). The closing rounds took setup at slow from
 -0.384 ns after the second timing pass to -0.337, -0.126, -0.034 and +0.054 ns on the flow's own extraction. The RTL
 is frozen at commit `a4cabb2` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
@@ -37,28 +33,28 @@ is frozen at commit `a4cabb2` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 |---|---|---|---|
 | switch step | 8 cycles | 8 cycles | bench `+test=workload` (`FIGURE switch_step_cycles`) |
 | machine step | at most 36 cycles, lanes x cycles at most 72 | 36 cycles at 2 lanes | bench `+test=workload` |
-| function against the reference model | bit exact | 12 of 12 runs pass; gate-level simulation passed (24 of 24 items) | sign-off, run U |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 | sign-off, run U |
-| cell count | about 37,000 (estimate) | 56,219 after synthesis at 2 lanes with the delay mapping | sign-off, run U |
-| starting utilization, every instance over the core | 46% | 46.00% on the floorplan database; 49.6% placed | run U |
-| die | 1.25 to 1, 4.40 to 4.68 mm2 | 2383.26 x 1906.72 um, 4.544 mm2 | sign-off, run U |
-| code coverage | lines and branches at 90% or more | 100% and 100%, three listed exclusions | sign-off, run U |
-| clock skew | 0.6 ns at every corner | 0.776 ns slow (missed), 0.419 ns typical, 0.273 ns fast, on the extraction | `make check-clock-tree`, run U |
-| clock insertion delay | 3.5 ns | 3.594 ns slow (missed), 1.856 ns typical, 1.213 ns fast | `make check-clock-tree`, run U |
-| clock-pin slew at typical | 150 ps | 145.0 ps | sign-off, run U |
-| port-register skew | sign-off's bound, every corner | 0.366 ns, sign-off's figure for core_clk (at most 0.5) | sign-off, run U |
-| flops behind a clock gate | at least 90% | 97.8% (7,363 of 7,532) | `make check-gated-share`, run U |
-| global-route overflow | none before detailed routing | 0 | run N |
-| detailed route, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS clean | sign-off, run U |
-| setup, aged slow corner | met | +0.045 ns (func); -0.332 ns on run R2 and -0.649 ns on run O2 | sign-off, run U |
-| shift-mode setup, aged slow corner | met | +2.928 ns | sign-off, run U |
-| hold | met at every corner | +0.072 ns fast, +0.122 ns typical, +0.189 ns slow (func); +0.076 ns fast (shift) | sign-off, run U |
-| antenna | no net over the ratio | 0 nets | sign-off, run U |
-| transition and capacitance | 1.0 ns data, 0.5 ns clock, no capacitance over | no pin over any limit at any corner | sign-off, run U |
-| clock trunks | met3 and met4 at double width | 433 misses on 447 trunk nets: missed | `make check-trunks`, run U |
-| idle power ratio | at most 15% | 7.9% (standard cells 3.832 of 48.619 mW; SRAMs typical only, estimate) | `make idle-power`, run U |
-| static IR drop | 2% per rail | 0.370% (6.66 mV), worst rail | sign-off, run U |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) at `bdfbb07`; SIGNOFF FAIL at `1857e06` on the stale setup row only | sign-off, run U |
+| function against the reference model | bit exact | 12 of 12 runs pass; gate-level simulation passed (24 of 24 items) | sign-off, run V |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 | sign-off, run V |
+| cell count | about 37,000 (estimate) | 56,219 after synthesis at 2 lanes with the delay mapping | sign-off, run V |
+| starting utilization, every instance over the core | 46% | 46.00% on the floorplan database; 49.6% placed | run V |
+| die | 1.25 to 1, 4.40 to 4.68 mm2 | 2383.26 x 1906.72 um, 4.544 mm2 | sign-off, run V |
+| code coverage | lines and branches at 90% or more | 100% and 100%, three listed exclusions | sign-off, run V |
+| clock skew | 0.6 ns at every corner | 0.776 ns slow (missed), 0.419 ns typical, 0.273 ns fast, on the extraction | `make check-clock-tree`, run V |
+| clock insertion delay | 3.5 ns | 3.594 ns slow (missed), 1.856 ns typical, 1.213 ns fast | `make check-clock-tree`, run V |
+| clock-pin slew at typical | 150 ps | 145.0 ps | sign-off, run V |
+| port-register skew | sign-off's bound, every corner | 0.366 ns, sign-off's figure for core_clk (at most 0.5) | sign-off, run V |
+| flops behind a clock gate | at least 90% | 97.8% (7,363 of 7,532) | `make check-gated-share`, run V |
+| global-route overflow | none before detailed routing | 0 | run V (global route report) |
+| detailed route, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS clean | sign-off, run V |
+| setup, aged slow corner | met | +0.045 ns (func) | sign-off, run V |
+| shift-mode setup, aged slow corner | met | +2.928 ns | sign-off, run V |
+| hold | met at every corner | +0.072 ns fast, +0.122 ns typical, +0.189 ns slow (func); +0.076 ns fast (shift) | sign-off, run V |
+| antenna | no net over the ratio | 0 nets | sign-off, run V |
+| transition and capacitance | 1.0 ns data, 0.5 ns clock, no capacitance over | no pin over any limit at any corner | sign-off, run V |
+| clock trunks | met3 and met4 at double width | 433 misses on 447 trunk nets: missed | `make check-trunks`, run V |
+| idle power ratio | at most 15% | 7.9% (standard cells 3.832 of 48.619 mW; SRAMs typical only, estimate) | `make idle-power`, run V |
+| static IR drop | 2% per rail | 0.370% (6.66 mV), worst rail | sign-off, run V |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed); with `--release`, SIGNOFF PASS (30 passed) | sign-off, run V |
 
 Timing through the SRAMs rests on their typical-only Liberty view with the grade's derates, so every figure on an
 SRAM path is an estimate, and so are the power and IR-drop figures of the SRAMs.
@@ -67,11 +63,11 @@ SRAM path is an estimate, and so are the power and IR-drop figures of the SRAMs.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- Setup is met on run U by +0.045 ns at sign-off, after four closing ECO rounds, so the margin is small. The last
+- Setup is met on run V by +0.045 ns at sign-off, after four closing ECO rounds, so the margin is small. The last
   round changed only 6 nets by pin swaps besides routing the 446 trunk nets again; how much of its +0.09 ns came from
   the swaps and how much from the trunks' new routes has not been measured. The worst paths are the MAC lanes' digit
   registers behind the recoding logic (runs/run_s.rst).
-- The clock tree misses at slow: skew 0.776 ns against 0.6 ns and insertion 3.594 ns against 3.5 ns on run U (run O2:
+- The clock tree misses at slow: skew 0.776 ns against 0.6 ns and insertion 3.594 ns against 3.5 ns on run V (run O2:
   0.674 and 3.428 ns). On run R2 the worst setup path launched from a register behind a 0.526 ns leaf delay cell. A
   balance on the routed block is undone in part by the next full reroute, and keeping the clock wires through a
   reroute left clock nets open (run O's passes: 110 nets; run R's closing round: 211 trunk nets). A clock step in a
