@@ -16,18 +16,18 @@ and the integration notes for the chip are in [doc/integration.rst](doc/integrat
 
 ## Targets and results
 
-Sign-off passes on run V, `make signoff` from a clean checkout at the pinned 8 threads ([runs/run_v.rst](runs/run_v.rst)):
-it ran at commit `88ffc76` to the first ECO timing pass and, in the same folder, at `4cc0110`, which changes no flow
-input, from there to the end. Its sign-off step gave SIGNOFF PASS with 28 checks passed, setup +0.045 ns at the aged
-slow corner and hold met at every corner among them, and `signoff run signoff/avesta_engine.toml --release` on the
-same databases, from a clone with the locked limits beside it, gave SIGNOFF PASS with 30 passed, lock and record
-among them ([runs/release_1_0.rst](runs/release_1_0.rst)). The block is not signed off against its own checks: the
-clock tree misses skew and insertion at the slow corner (0.776 and 3.594 ns against 0.6 and 3.5 ns) and the trunk
-rule does not hold (433 misses on 447 trunk nets). Every report, the hand-off views and the final picture of run V
-equal those of runs R to U, which first built the same stages in a chain of build folders (runs R, R2, S, T and U;
-[runs/run_r.rst](runs/run_r.rst), [runs/run_s.rst](runs/run_s.rst)). The closing rounds took setup at slow from
--0.384 ns after the second timing pass to -0.337, -0.126, -0.034 and +0.054 ns on the flow's own extraction. The RTL
-is frozen at commit `a4cabb2` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+Sign-off passes on run V, `make signoff` from a clean checkout at the pinned 8 threads
+([runs/run_v.rst](runs/run_v.rst)): it ran at commit `88ffc76` to the first ECO timing pass and, in the same folder, at
+`4cc0110`, which changes no flow input, from there to the end. Its sign-off step gave SIGNOFF PASS with 28 checks
+passed, setup +0.045 ns at the aged slow corner and hold met at every corner among them, and `signoff run
+signoff/avesta_engine.toml --release` on the same databases, from a clone with the locked limits beside it, gave SIGNOFF
+PASS with 30 passed, lock and record among them ([runs/release_1_0.rst](runs/release_1_0.rst)). The block is not signed
+off against its own checks: the clock tree misses skew and insertion at the slow corner (0.776 and 3.594 ns against 0.6
+and 3.5 ns) and the trunk rule does not hold (433 misses on 447 trunk nets). Every report, the hand-off views and the
+final picture of run V equal those of runs R to U, which first built the same stages in a chain of build folders (runs
+R, R2, S, T and U; [runs/run_r.rst](runs/run_r.rst), [runs/run_s.rst](runs/run_s.rst)). The closing rounds took setup at
+slow from -0.384 ns after the second timing pass to -0.337, -0.126, -0.034 and +0.054 ns on the flow's own extraction.
+The RTL is frozen at commit `a4cabb2` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
