@@ -94,12 +94,13 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 This is what `.ci/run` calls. It checks the reference model (`python3 model/check_model.py`), regenerates the test
 vectors and fails if they differ from the committed ones, runs the four-state reset check on Icarus, takes the design
 through global placement and scan stitching with the floorplan and scan check and `signoff run --early`, and runs
-`signoff run signoff/avesta_engine.toml --only lock,design,bench,coverage,mutants`, the flow and the bench side by
-side. Global placement runs there without its timing-driven trial repairs (`CI_PLACE_TIMING_DRIVEN=0`): they keep no
-cell, but the second of them took about 870 s on one thread in run V's global placement (1,303 s in all), and with
-them CI took 26 to 37 minutes. Without them CI took 7.9 minutes (475 s, global placement 103 s) on a clean clone at
-`902f5ce`, on 6 pinned cores beside a flow run. CI's placement is therefore not the one that `make signoff` makes,
-and the early sign-off check in CI judges CI's placement; the timing-driven placement runs in every `make signoff`.
+`signoff run signoff/avesta_engine.toml --only lock,design,bench,coverage,mutants`, the flow and the bench side by side.
+Global placement runs there without its timing-driven trial repairs (`CI_PLACE_TIMING_DRIVEN=0`): they keep no cell, but
+the second of them took about 870 s on one thread in run V's global placement (1,303 s in all), and with them CI took 26
+to 37 minutes. Without them CI took 7.9 minutes (475 s, global placement 103 s) on a clean clone at `902f5ce`, on 6
+pinned cores beside a flow run, and 5.7 minutes (340 s) at `e1861f5` on 14 pinned cores. CI's placement is therefore not
+the one that `make signoff` makes, and the early sign-off check in CI judges CI's placement; the timing-driven placement
+runs in every `make signoff`.
 
 `make signoff` builds from a clean checkout to GDS and the hand-off views (`build/flow/handoff`: GDS, LEF, Liberty at
 each corner with the aged slow model, netlist, SPEF and SDC), then runs `signoff run signoff/avesta_engine.toml` and
