@@ -69,6 +69,8 @@ Address            Contents                           Access
 other              none                               reads return 0, writes are ignored
 =================  =================================  ===========================================
 
+Unlisted addresses in 0xA00 - 0xA14 behave as other addresses.
+
 An access that the table allows only while halted is refused at any other time: a write changes nothing, a read
 returns 0, the access is acknowledged, and ``FLAGS.refused`` is set. The engine counts as halted only while
 ``STATUS.halted`` is 1.
@@ -79,29 +81,32 @@ Registers
 Fields are right-aligned. Signed values are sign-extended on read. Unused bits read 0. Every register is cleared by a
 core reset.
 
-=======  ================  ======  =========================================================================
-Address  Name              Access  Fields
-=======  ================  ======  =========================================================================
-0xA00    ``CONTROL``       RW      bit 0 ``run``
-0xA01    ``STATUS``        RO      bit 0 ``running``, bit 1 ``halted``, bit 2 ``held`` (switch steps held
-                                   after a seed at run start), bit 3 ``settling`` (settle count nonzero)
-0xA02    ``FLAGS``         RW1C    bit 0 ``refused``, bit 1 ``underrun``, bit 2 ``overrun``,
-                                   bits 5:3 ``shoot_through`` of legs c, b, a (bit 3 is leg a), bit 6 ``reseed``
-0xA03    ``SET_SELECT``    RW*     bits 4:0 active conductance set
-0xA04    ``R_S``           RW*     bits 16:0 stator resistance, 2^-16 Ω
-0xA05    ``K_W``           RW*     bits 16:0 speed factor, ``round(T * 2^40 / 1.5)``, 75,175 at 78 MHz
-0xA06    ``K_TQ``          RW*     bits 16:0 torque factor, ``round(P * T * 2^36)`` for P pole pairs
-0xA07    ``PSI_D0``        RW*     bits 23:0 map origin on the d axis, signed
-0xA08    ``PSI_Q0``        RW*     bits 23:0 map origin on the q axis, signed
-0xA09    ``GRID_SHIFT``    RW*     bits 3:0 map grid spacing, ``2^(GRID_SHIFT + 8)`` flux LSBs
-0xA10    ``SWITCH_COUNT``  RO      switch steps since the core reset, wraps at 2^32
-0xA11    ``MACHINE_COUNT`` RO      machine steps since the core reset, wraps at 2^32
-0xA12    ``PSI_D``         RO      bits 23:0 scaled flux ``psi_d``, signed
-0xA13    ``PSI_Q``         RO      bits 23:0 scaled flux ``psi_q``, signed
-0xA14    ``SETTLE``        RO      bits 3:0 settle count
-=======  ================  ======  =========================================================================
+=======  =================  ======  =========================================================================
+Address  Name               Access  Fields
+=======  =================  ======  =========================================================================
+0xA00    ``CONTROL``        RW      bit 0 ``run``
+0xA01    ``STATUS``         RO      bit 0 ``running``, bit 1 ``halted``, bit 2 ``held`` (running, with the
+                                    switch steps held until the first commit since the core reset), bit 3
+                                    ``settling`` (settle count nonzero)
+0xA02    ``FLAGS``          RW1C    bit 0 ``refused``, bit 1 ``underrun``, bit 2 ``overrun``,
+                                    bits 5:3 ``shoot_through`` of legs c, b, a (bit 3 is leg a), bit 6 ``reseed``
+0xA03    ``SET_SELECT``     RW*     bits 4:0 active conductance set
+0xA04    ``R_S``            RW*     bits 16:0 stator resistance, 2^-16 Ω
+0xA05    ``K_W``            RW*     bits 16:0 speed factor, ``round(T * 2^40 / 1.5)``, 75,177 at
+                                    T = 102.56 ns
+0xA06    ``K_TQ``           RW*     bits 16:0 torque factor, ``round(P * T * 2^36)`` for P pole pairs
+0xA07    ``PSI_D0``         RW*     bits 23:0 map origin on the d axis, signed
+0xA08    ``PSI_Q0``         RW*     bits 23:0 map origin on the q axis, signed
+0xA09    ``GRID_SHIFT``     RW*     bits 3:0 map grid spacing, ``2^(GRID_SHIFT + 8)`` flux LSBs
+0xA10    ``SWITCH_COUNT``   RO      live switch steps since the core reset, wraps at 2^32
+0xA11    ``MACHINE_COUNT``  RO      machine steps since the core reset, wraps at 2^32
+0xA12    ``PSI_D``          RO      bits 23:0 scaled flux ``psi_d``, signed
+0xA13    ``PSI_Q``          RO      bits 23:0 scaled flux ``psi_q``, signed
+0xA14    ``SETTLE``         RO      bits 3:0 settle count
+=======  =================  ======  =========================================================================
 
-RW* registers can be read at any time and written only while halted. ``STATUS.running`` is 1 from the edge at which
+RW* registers can be read at any time and written only while halted. A write at any other time is refused. Writes
+to RO registers are ignored and set no flag. ``STATUS.running`` is 1 from the edge at which
 the core sees ``run`` set until the halt takes effect, and ``STATUS.halted`` is its complement.
 
 Where requests meet

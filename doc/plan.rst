@@ -130,7 +130,7 @@ With ``neg = (i < 0)`` and ``sgn = neg ? -1 : +1``, each step computes, per phas
 ``i_k'`` replaces ``i_k`` as the phase current and history. ``v_k`` is the voltage across the machine winding,
 reported on ``phase_voltage`` and added to the phase's volt-second accumulator. The companion set (``Y``, ``w``,
 ``nu``, ``eta``, ``e`` and ``en``) comes from the machine step. The neutral weights make the three new currents sum to
-zero up to rounding.
+zero up to rounding, except in a step in which ``vn``, a phase difference ``u`` or a current ``i'`` saturates.
 
 Timing
 ~~~~~~
@@ -203,7 +203,8 @@ Parts B1 and B2
 ~~~~~~~~~~~~~~~
 
 Parts B1 and B2 of step ``m`` use the new values of part A of step ``m``, the sine coefficients that part A of step
-``m`` used, and the leg resistances of the active conductance set. B1 computes the lines down to ``SY`` and the torque,
+``m`` used, and the leg resistances of the active conductance set as the switch solver read them last, so after a
+resume those of the set selected then. B1 computes the lines down to ``SY`` and the torque,
 B2 the rest::
 
     G_k   = sat24((G_d' * cc_k + G_q' * ss_k) >> 16)
@@ -243,7 +244,9 @@ when any of the four ``q`` of that step lies outside 65,280 to 65,792 (``S r`` m
 1 if it is zero, and else it is lowered by one if it is not zero. The companion set of a part B2 is committed only when the count is zero
 after that update, so every seed is followed by at least eight Newton steps, the reciprocal of the sum last, and no
 set reaches the loop from a Newton step that was still far from converged. Reciprocals keep their values across
-a halt and are seeded at run start only when they are invalid. A seed after the first commit since the core reset sets the sticky reseed flag.
+a halt and are seeded at run start only when they are invalid. A seed after the first commit since the core reset sets
+the sticky reseed flag. For a seed in the machine step in which the first commit lands, the flag is free. Both bands
+include their edges.
 
 Commit and torque
 ~~~~~~~~~~~~~~~~~
