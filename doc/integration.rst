@@ -190,23 +190,22 @@ met5   1.6 um straps running west to east, 27.2 um pitch,  the supply pins, reac
        y = 38.08 + 27.2 k um
 =====  ==================================================  ======================================================
 
-You must feed every met5 strap at both its west and its east end, because the block's IR drop was computed with a
-source at each of those points and none elsewhere. Your grid's drop up to the strap ends adds to the block's own, so
-the two together must stay within the chip's limit.
+You must feed every met5 strap at both its west and its east end, at the block's ``VPWR`` and ``VGND`` pins there,
+because sign-off computes the block's IR drop with a source at each of those pins and none elsewhere. Your grid's drop
+up to the strap ends adds to the block's own, so the two together must stay within the chip's limit.
 
 ===========================================  =============================================  =====================
 Figure                                       Conditions                                     Limit
 ===========================================  =============================================  =====================
-static IR drop inside the block, each rail   sources at the met5 strap ends, sustained      2% of the supply
-                                             workload activity, 5 mW for each active SRAM
+static IR drop inside the block, each rail   fed at the met5 pins, workload activity while  2% of the supply
+                                             the engine runs, 5 mW for each active SRAM
 standard-cell power at full load             sustained workload, typical corner, routed
                                              parasitics
 standard-cell power halted, clocks running   same                                           15% of full load
 ===========================================  =============================================  =====================
 
-On run V's final database, sign-off read 0.370% of static drop on the worse rail (6.66 mV), and the halted
-standard cells took 3.832 of 48.619 mW at full load, 7.9% (``make idle-power``). Both rest on the SRAMs' typical-only
-views and stated power, so they are estimates.
+The present RTL has not been through a full run yet, so no figure of these is given here. Figures will rest on the
+SRAMs' typical-only views and stated power, so they are estimates.
 
 Measured figures are in the README's table of targets, with the run that made them.
 

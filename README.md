@@ -118,8 +118,8 @@ the own checks, and fails if any of them fails. It takes several hours. Runs rep
 | scan shift | every chain shifts bit for bit | `make scan-shift` |
 | idle power | idle at most 15% of full load | `make idle-power` |
 
-The sign-off configuration feeds each supply at both ends of every met5 strap, as the plan says; its `[power]`
-list is written by `scripts/power_sources.py`.
+Sign-off feeds each supply at the block's met5 pins, which the power grid stage makes at both ends of every met5
+strap, and averages power and IR drop over the window in which the workload runs the engine.
 
 Each own check was seen to fail on a broken input ([runs/own_checks.rst](runs/own_checks.rst)), and `make check-demos`
 repeats that for four of them. The design is one
