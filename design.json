@@ -19,6 +19,7 @@
     "rtl/switch_solver.sv",
     "rtl/mac_csa_tree.sv",
     "rtl/mac_lane.sv",
+    "rtl/divider.sv",
     "rtl/mac_engine.sv",
     "rtl/map_lookup.sv",
     "rtl/sine_lookup.sv",

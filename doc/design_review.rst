@@ -98,8 +98,8 @@ Second review of the plan
      - A run start reseeded every reciprocal. With a leg conductance much larger than the companion's, the seed gives
        a history weight of 0.75 for a few steps, so a 100 A current decays toward 34 A.
      - high
-     - Fixed in the plan. Reciprocals are seeded only when invalid or out of range, and a seed withholds the
-       companion set for eight Newton steps. After a core reset the switch steps wait for the first commit.
+     - Fixed in the plan. Reciprocals are seeded only when invalid or out of range, and the seeds after a core
+       reset withhold the companion set for eight Newton steps. The switch steps wait for that first commit.
      - ``saturated`` and ``resume``
    * - S2
      - A combined reset clears the held request fields and the core's synchronizer with different delays, so the core

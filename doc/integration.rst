@@ -147,6 +147,10 @@ The host loads the block as follows:
 A memory access while the engine runs is refused: a write changes nothing, a read returns 0, the request is
 acknowledged and ``FLAGS.refused`` is set. The formats of the memories and registers are in Ports and registers.
 
+The companion reproduces the conductance map's ``G_d`` and ``G_q`` exactly while they stay within a factor of about
+2.9 of each other at every point the flux reaches. Beyond that ratio the network's conductances fall short of the map's
+on the weaker axis.
+
 Scan
 ----
 

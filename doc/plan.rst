@@ -114,8 +114,10 @@ Leg and network
 
 Each leg is a Thevenin source with the leg resistance ``R_leg`` of the active conductance set. During dead time the
 diode that conducts follows the sign of the phase current, where ``i >= 0`` flows out of the leg. The machine phases
-meet at an isolated neutral. Each phase is a companion of the machine's incremental inductance (conductance ``G``)
-and back-EMF ``e``, in series with the leg, so the phase current is its own history source.
+meet at an isolated neutral. The machine is a star of three companion conductances, one a phase, with a back-EMF
+``e`` in each, in series with the leg, so the phase current is its own history source. Part B1 chooses the star's
+conductances so that the network of the three phases has the d and q conductances of the maps at the rotor angle,
+and ``e`` is what is left of the flux change once the companion has taken its share (see Parts B1 and B2).
 With ``neg = (i < 0)`` and ``sgn = neg ? -1 : +1``, each step computes, per phase ``k``::
 
     vhi_k  = d_u + (neg_k ? d_d : 0)
@@ -130,7 +132,8 @@ With ``neg = (i < 0)`` and ``sgn = neg ? -1 : +1``, each step computes, per phas
 ``i_k'`` replaces ``i_k`` as the phase current and history. ``v_k`` is the voltage across the machine winding,
 reported on ``phase_voltage`` and added to the phase's volt-second accumulator. The companion set (``Y``, ``w``,
 ``nu``, ``eta``, ``e`` and ``en``) comes from the machine step. The neutral weights make the three new currents sum to
-zero up to rounding, except in a step in which ``vn``, a phase difference ``u`` or a current ``i'`` saturates.
+zero up to rounding, except in a step in which ``vn``, a phase difference ``u`` or a current ``i'`` saturates, and
+under the set of a step that seeded ``rs`` and the set after it.
 
 Timing
 ~~~~~~
@@ -193,60 +196,88 @@ step, and primed names are the new ones::
     psi_q' = sat24(((psi_q << 24) - VS_a*s_a - VS_b*s_b - VS_c*s_c - e_q*(24576*n)) >> 24)
     (i_d', i_q', G_d', G_q') = map lookup at (psi_d', psi_q')
     W'     = sat24((omega * K_W) >> 18)
-    e_d'   = sat24((i_d * R_S - psi_q * sat18(W')) >> 18)
-    e_q'   = sat24((i_q * R_S + psi_d * sat18(W')) >> 18)
+    e_d'   = sat24(((i_d >> 6) * R_S - W' * (psi_q >> 6)) >> 12)
+    e_q'   = sat24(((i_q >> 6) * R_S + W' * (psi_d >> 6)) >> 12)
+    sigma  = div((G_q - G_d) << 16, G_d + G_q, 17)                 # saliency, 1.0 = 2^16
+    M_q    = div(6144 * i_q, G_d, 23)                               # L_d * i_q as scaled flux
+    M_d    = div(6144 * i_d, G_q, 23)                               # L_q * i_d
+    E_d'   = sat24((e_d' * 4096 + W' * (M_q >> 6)) >> 12)
+    E_q'   = sat24((e_q' * 4096 - W' * (M_d >> 6)) >> 12)
+    H      = sat24((G_d * min(max(65536 + sigma, 0), 2^17 - 1)) >> 16)   # 2 G_d G_q / (G_d + G_q)
 
-The sums are formed in a 48-bit accumulator that wraps, which only a flux near full scale can reach. The back-EMF therefore reaches the flux one machine step late,
+``div(x, y, b)`` rounds the quotient toward zero and limits its magnitude to ``2^b - 1``. A zero ``y`` gives that
+limit, or 0 when ``x`` is 0. ``W'`` is the 24-bit operand of its products and the flux the 18-bit one, so the back-EMF
+follows every speed that ``plant_speed`` can carry. The sums are formed in a 48-bit accumulator that wraps, which only
+a flux near full scale can reach.
+
+``e_d'`` and ``e_q'`` are the rotor-frame back-EMF of the flux recurrence, ``omega * J * psi`` with the stator drop.
+``E_d'`` and ``E_q'`` are the back-EMF of the phase companion. In the stator frame a phase obeys
+``v = R_S i + d psi / dt``, and the companion's conductance already carries ``L_inc di / dt``, so its source holds
+the rest: the stator drop and ``omega * (J psi - L_inc J i)``, where ``L_inc`` is the incremental inductance
+``diag(L_d, L_q)`` of the maps and ``J`` turns a dq vector by 90 degrees. For a machine without saliency this is the
+magnet's speed voltage alone, and for a salient one it adds the reluctance term ``omega (L_d - L_q) (i_q, i_d)``.
+``M_q`` and ``M_d`` come from a divider beside the lanes, which starts once the values at the start of the step are
+in their registers and takes 24 quotient bits in 12 cycles. The back-EMF reaches the flux one machine step late,
 which keeps part A's dependency chain (flux, map read, row interpolation) within 18 cycles at every lane count.
 
 Parts B1 and B2
 ~~~~~~~~~~~~~~~
 
-Parts B1 and B2 of step ``m`` use the new values of part A of step ``m``, the sine coefficients that part A of step
-``m`` used, and the leg resistances of the active conductance set as the switch solver read them last, so after a
-resume those of the set selected then. B1 computes the lines down to ``SY`` and the torque,
-B2 the rest::
+Parts B1 and B2 of step ``m`` use the values of part A of step ``m`` (``sigma``, ``H``, ``E_d'``, ``E_q'`` and the
+new ``i`` and ``psi`` of the torque), the sine coefficients that part A of step ``m`` used, and the leg resistances
+of the active conductance set as the switch solver read them last, so after a resume those of the set selected then.
+B1 computes the lines down to ``w_k`` and the torque, B2 the rest::
 
-    G_k   = sat24((G_d' * cc_k + G_q' * ss_k) >> 16)
-    S_k   = sat24(((1 << 32) + G_k * R_leg_k) >> 11)                 # 1 + G*R_leg, 1.0 = 2^21
-    q_k   = sat24(((2 << 37) - r_k * (S_k >> 6)) >> 21)               # 2 - S*r, 1.0 = 2^16
-    r_k   = seed(S_k) if reseed_k else sat24((r_k * q_k) >> 16)       # 1 / S, 1.0 = 2^22
-    Y_k   = sat24((G_k * (r_k >> 6)) >> 16)
-    SY    = sat24((G_a*(r_a >> 6) + G_b*(r_b >> 6) + G_c*(r_c >> 6)) >> 16)
+    S_k   = max(sat24(((1 << 32) + 2 * sigma * c2_k + H * R_leg_k) >> 11), 2^16)   # 1 + 2 sigma c2 + H R, 1.0 = 2^21
+    q_k   = sat24(((2 << 32) - r_k * (S_k >> 6)) >> 16)               # 2 - S*r, 1.0 = 2^16
+    r_k   = seed(S_k) if reseed_k else sat24((r_k * q_k) >> 16)       # 1 / S, 1.0 = 2^17
+    Y_k   = sat24((r_k * H) >> 17)
+    SY    = sat24((r_a * H + r_b * H + r_c * H) >> 17)
+    w_k   = sat24(((1 << 32) - Y_k * R_leg_k) >> 15)                  # 1 - R Y, 1.0 = 2^17
     SYc   = max(SY, 1024)
     qs    = sat24(((2 << 27) - SYc * (rs >> 6)) >> 11)
     rs    = seedS(SYc) if reseed_s else sat24((rs * qs) >> 16)        # 2^33 / SY
     nu_k  = sat24((Y_k * (rs >> 6)) >> 10)
-    eta_k = sat24((r_k * (rs >> 6)) >> 22)
-    w_k   = r_k >> 5
-    e_k   = sat24((e_d' * c_k - e_q' * s_k) >> 16)
+    eta_k = sat24((w_k * (rs >> 6)) >> 17)
+    e_k   = sat24((E_d' * c_k - E_q' * s_k) >> 16)
     en    = sat24((e_a * nu_a + e_b * nu_b + e_c * nu_c) >> 17)
     p      = sat24((i_q' * sat18(psi_d' >> 6) - i_d' * sat18(psi_q' >> 6)) >> 16)
     torque = sat16((p * K_TQ) >> 20)
 
 Operands used as the 18-bit multiplier input are first clamped with ``sat18``. The committed ``Y``, ``w``, ``nu`` and
-``eta`` are clamped to 0 to 2^18 - 1. The lines run in the order given,
-and each line sees the results of the lines above it. ``r_k`` and ``rs`` on the right-hand side of ``q_k`` and ``qs``
-are the values from the previous machine step's parts.
+``eta`` are clamped to 0 to 2^18 - 1. The lines run in the order given, and each line sees the results of the lines
+above it. ``r_k`` and ``rs`` on the right-hand side of ``q_k`` and ``qs`` are the values from the previous machine
+step's parts.
+
+The star conductance of phase ``k`` is ``G*_k = H / (1 + 2 sigma c2_k)``. With the neutral isolated, a star of
+these conductances has exactly the maps' ``G_d`` and ``G_q`` on the rotor's axes, at every angle, while
+``1 + 2 sigma c2_k`` stays positive, that is for ``G_d`` and ``G_q`` within a factor of 3 of each other (a saliency
+up to 3 to 1). ``S_k`` is ``1 + G*_k R_leg`` scaled by ``1 + 2 sigma c2_k``, so ``Y_k = G*_k / (1 + G*_k R_leg)``
+and ``w_k = 1 / (1 + G*_k R_leg)``. ``S_k`` is kept at 1/32 or more, which binds only beyond a saliency of about 2.9
+to 1, where the network's conductances fall short of the maps'. The star uses ``G_d`` and ``G_q`` at the start of step
+``m``, one machine step older than the flux of the torque, and so does the back-EMF.
 
 Reciprocals
 ~~~~~~~~~~~
 
 The four reciprocals ``r_a``, ``r_b``, ``r_c`` and ``rs`` are refined by one Newton step ``r' = r (2 - S r)`` in every
-machine step, the leg reciprocals in B1 and ``rs`` in B2. A reciprocal is seeded instead when it is invalid (after a core reset) or when its ``q`` lies outside 32768 to
-98304, that is, when ``S r`` leaves 0.5 to 1.5. The seed is a leading-one shift, which puts ``S r`` in 0.5 to 1::
+machine step, the leg reciprocals in B1 and ``rs`` in B2. A reciprocal is seeded instead when it is invalid (after a
+core reset) or when its ``q`` lies outside 32768 to 98304, that is, when ``S r`` leaves 0.5 to 1.5. The seed is a
+leading-one shift, which puts ``S r`` in 0.5 to 1::
 
-    seed(S)    = 1 << (42 - L)      where bit L is the leading one of S_k (L >= 21)
+    seed(S)    = 1 << (37 - L)      where bit L is the leading one of S_k (16 <= L <= 22)
     seedS(SYc) = min(1 << (32 - L), 2^23 - 1)   where bit L is the leading one of SYc
 
-The settle count is updated at the end of each part B2. It is set to 8 when B1 or B2 of that step seeded. Otherwise,
-when any of the four ``q`` of that step lies outside 65,280 to 65,792 (``S r`` more than 2^-8 from 1), it is raised to
-1 if it is zero, and else it is lowered by one if it is not zero. The companion set of a part B2 is committed only when the count is zero
-after that update, so every seed is followed by at least eight Newton steps, the reciprocal of the sum last, and no
-set reaches the loop from a Newton step that was still far from converged. Reciprocals keep their values across
-a halt and are seeded at run start only when they are invalid. A seed after the first commit since the core reset sets
-the sticky reseed flag. For a seed in the machine step in which the first commit lands, the flag is free. Both bands
-include their edges.
+The settle count is updated at the end of each part B2. It is set to 8 when B1 or B2 of that step seeded an invalid
+reciprocal, which happens only in the first step after a core reset, and is otherwise lowered by one if it is not zero.
+The companion set of a part B2 is committed only when the count is zero after that update. The first set after a core
+reset therefore follows eight Newton steps of every reciprocal, and from then on the set of every step is committed,
+whatever the inputs do. A Newton step leaves ``r`` with the square of the error of ``S r``, so a reciprocal whose ``S``
+moves by a few percent a step still stays within a fraction of a percent. A reciprocal is seeded again when its ``S``
+changes by more than half in one step (the leg sums through the rotor angle of a salient machine, ``SYc`` through the
+maps), and the set of that step then carries the seed. Reciprocals keep their values across a halt and are seeded at run
+start only when they are invalid. A seed after the first commit since the core reset sets the sticky reseed flag. For a
+seed in the machine step in which the first commit lands, the flag is free. The band includes its edges.
 
 Commit and torque
 ~~~~~~~~~~~~~~~~~
@@ -259,33 +290,35 @@ at or before its ``c0``. The torque of step ``m`` is registered at the end of ma
 Schedule
 ~~~~~~~~
 
-A lane multiplies a 24-bit A operand by an 18-bit B operand and adds the product, with an optional left shift, to a
-48-bit accumulator. A lane accepts one product term per cycle, and a result can feed a term issued three cycles after
-the last term that makes it. The lane's carry-propagate and its saturation take one cycle each, so the register file
-is written three cycles after the last term, and a read in the cycle before that takes the result from the lane. A constant added to an accumulator
-costs no slot, and neither does the old flux, which is preloaded into the accumulator. The machine step holds 62
-product terms against 72 lane slots at every lane count (86%).
+A lane multiplies a 24-bit A operand by an 18-bit B operand and adds the product to a 48-bit accumulator. A lane accepts
+one product term per cycle, and a result can feed a term issued three cycles after the last term that makes it. The
+lane's carry-propagate and its saturation take one cycle each, so the register file is written three cycles after the
+last term, and a read in the cycle before that takes the result from the lane. A constant added to an accumulator costs
+no slot, and neither does the old flux, which is preloaded into the accumulator. The machine step holds 67 product terms
+against 72 lane slots at every lane count (93%). The three divisions run beside the lanes.
 
-=============================================  =====
-Work                                           Terms
-=============================================  =====
-flux, part A (two axes of four terms)          8
-row interpolation of the map (four values)     8
-speed factor ``W`` and back-EMF ``e_d, e_q``   5
-companion conductances ``G_k``                 6
-``S_k``, ``q_k``, ``r_k``                      9
-``Y_k`` and the sum ``SY``                     6
-``qs``, ``rs``                                 2
-neutral weights ``nu_k`` and ``eta_k``         6
-phase back-EMF ``e_k`` and ``en``              9
-torque                                         3
-total                                          62
-=============================================  =====
+====================================================  =====
+Work                                                  Terms
+====================================================  =====
+flux, part A (two axes of four terms)                 8
+row interpolation of the map (four values)            8
+speed factor ``W`` and back-EMF ``e_d, e_q``          5
+phase back-EMF ``E_d, E_q`` and the gain ``H``        5
+``S_k``, ``q_k``, ``r_k``                             12
+``Y_k``, the sum ``SY`` and the history factors       9
+``qs``, ``rs``                                        2
+neutral weights ``nu_k`` and ``eta_k``                6
+phase back-EMF ``e_k`` and ``en``                     9
+torque                                                3
+total                                                 67
+====================================================  =====
 
-The chain from ``G_k`` through ``S_k``, ``q_k``, ``r_k``, ``SY``, ``qs`` and ``rs`` to ``nu`` and ``en`` spans 32
-cycles, more than one machine step at any lane count, which is why it is split. Part A's chain (flux, map read, row
-interpolation) takes about 17 cycles, B1's (``G_k`` to ``SY``) 18 and B2's (``qs`` to ``en``) 14, so each fits the
-18-cycle step of 4 lanes.
+The chain from ``S_k`` through ``q_k``, ``r_k``, ``SY``, ``qs`` and ``rs`` to ``nu`` and ``en`` spans about 27
+cycles, more than one machine step at four lanes, which is why it is split. Part A's chain (flux, map read, row
+interpolation) takes about 17 cycles, B1's (``S_k`` to ``SY``) 15 and B2's (``qs`` to ``en``) 14, so each fits the
+18-cycle step of 4 lanes. After a run start the switch solver has the new leg resistances of leg a, b and c only in
+cycles 4, 5 and 6 of the first step, so B1 reads them no earlier. Where a schedule leaves ``w_k`` to the next step, it
+reads the leg resistances before those cycles, which gives the words that B1 of the same step saw.
 
 Lookups
 -------
@@ -326,8 +359,7 @@ with its own multiplier. Per machine step it makes nine reads, for ``k`` in a, b
 
     s_k  = sin16(theta_k)
     c_k  = sin16(theta_k + 0x4000)
-    cc_k = (65536 + sin16(2 theta_k + 0x4000)) >> 1
-    ss_k = 65536 - cc_k
+    c2_k = sin16(2 theta_k + 0x4000)
 
 Run, halt and reset
 -------------------
@@ -354,10 +386,8 @@ same switch and machine steps as an uninterrupted run in which the two switch st
 gate levels and no edges.
 
 After a core reset the reciprocals are invalid and no companion set has been committed. The first run then holds the
-switch steps while the machine steps run with ``n = 0``, which leaves the flux unchanged, until the first commit (the
-end of machine step 13 in every testbench case, which is later than the eight settle steps alone because part A of
-step 0 still sees the cleared sine coefficients and the first Newton steps are far from converged). The first live
-switch step begins at that edge. Torque is reported in those machine steps too.
+switch steps while the machine steps run with ``n = 0``, which leaves the flux unchanged, until the first commit at
+the end of machine step 10. The first live switch step begins at that edge. Torque is reported in those machine steps too.
 
 Memories
 --------

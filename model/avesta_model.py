@@ -16,9 +16,11 @@ SLICE = 128
 # lines need, so the generator picks the speed words for it.
 SPEED_SHIFT = 18
 
-# Newton steps closer than 2^-8 to one count as converged
-CLOSE_LOW = 65280
-CLOSE_HIGH = 65792
+# flux of one current LSB through a conductance LSB, 1.5 * 2^12
+FLUX_PER_CURRENT = 6144
+
+# lowest leg sum, 1/32, reached only beyond a saliency of about 2.9
+LEG_SUM_FLOOR = 1 << 16
 
 MEMORY_NAMES = (
     "map_current_even",
@@ -73,6 +75,16 @@ def clamp(value, low, high):
 
 def leading_one(value):
     return value.bit_length() - 1
+
+
+def divide(numerator, denominator, bits):
+    # Quotient rounded toward zero, its magnitude limited to the signed width; a zero denominator gives the limit.
+    limit = (1 << (bits - 1)) - 1
+    if numerator == 0:
+        return 0
+    magnitude = abs(numerator) // denominator if denominator > 0 else limit
+    magnitude = min(magnitude, limit)
+    return -magnitude if numerator < 0 else magnitude
 
 
 class Saturation:
@@ -138,13 +150,16 @@ class GateAverager:
 
 
 class CompanionSet:
-    def __init__(self, y=(0, 0, 0), w=(0, 0, 0), nu=(0, 0, 0), eta=(0, 0, 0), e=(0, 0, 0), en=0):
+    def __init__(self, y=(0, 0, 0), w=(0, 0, 0), nu=(0, 0, 0), eta=(0, 0, 0), e=(0, 0, 0), en=0, sum_age=None):
         self.y = list(y)
         self.w = list(w)
         self.nu = list(nu)
         self.eta = list(eta)
         self.e = list(e)
         self.en = en
+
+        # machine steps since the sum reciprocal was last seeded
+        self.sum_age = sum_age
 
 
 class SwitchSolver:
@@ -210,24 +225,19 @@ class SineLookup:
         angles = (theta & 0xFFFF, (theta - 0x5555) & 0xFFFF, (theta + 0x5555) & 0xFFFF)
         sines = []
         cosines = []
-        squares_c = []
-        squares_s = []
+        doubles = []
         for angle in angles:
             sines.append(self.sin16(angle))
             cosines.append(self.sin16((angle + 0x4000) & 0xFFFF))
-            double = self.sin16((2 * angle + 0x4000) & 0xFFFF)
-            cc = (65536 + double) >> 1
-            squares_c.append(cc)
-            squares_s.append(65536 - cc)
-        return Coefficients(cosines, sines, squares_c, squares_s)
+            doubles.append(self.sin16((2 * angle + 0x4000) & 0xFFFF))
+        return Coefficients(cosines, sines, doubles)
 
 
 class Coefficients:
-    def __init__(self, c=(0, 0, 0), s=(0, 0, 0), cc=(0, 0, 0), ss=(0, 0, 0)):
+    def __init__(self, c=(0, 0, 0), s=(0, 0, 0), c2=(0, 0, 0)):
         self.c = list(c)
         self.s = list(s)
-        self.cc = list(cc)
-        self.ss = list(ss)
+        self.c2 = list(c2)
 
 
 class MapLookup:
@@ -303,12 +313,15 @@ class MachineModel:
         self.speed_factor = 0
         self.e_d = 0
         self.e_q = 0
+        self.e_d_phase = 0
+        self.e_q_phase = 0
 
         # reciprocals and settle count
         self.r = [0, 0, 0]
         self.r_valid = [False, False, False]
         self.rs = 0
         self.rs_valid = False
+        self.rs_age = 0
         self.settle = 0
 
     def sat(self, name, value, bits):
@@ -334,53 +347,65 @@ class MachineModel:
         i_d, i_q, g_d, g_q, corner = self.map_lookup.lookup(psi_d, psi_q, sat)
 
         # speed factor and back-EMF
+        # W keeps all 24 bits as the multiplicand, so the flux and current take the 18-bit side, 6 bits down.
         speed_factor = sat("w_speed", (omega * self.registers["K_W"]) >> SPEED_SHIFT, 24)
-        factor18 = sat("w_speed18", speed_factor, 18)
         r_s = self.registers["R_S"]
-        e_d = sat("e_dq", self.accumulate("mac_wrap", self.i_d * r_s - self.psi_q * factor18) >> 18, 24)
-        e_q = sat("e_dq", self.accumulate("mac_wrap", self.i_q * r_s + self.psi_d * factor18) >> 18, 24)
+        e_d = sat("e_dq", self.accumulate("mac_wrap", (self.i_d >> 6) * r_s - speed_factor * (self.psi_q >> 6)) >> 12,
+                  24)
+        e_q = sat("e_dq", self.accumulate("mac_wrap", (self.i_q >> 6) * r_s + speed_factor * (self.psi_d >> 6)) >> 12,
+                  24)
+
+        # saliency and the flux of the incremental inductance, from the values at the start of the step
+        sigma = divide((self.g_q - self.g_d) << 16, self.g_d + self.g_q, 18)
+        flux_q = divide(FLUX_PER_CURRENT * self.i_q, self.g_d, 24)
+        flux_d = divide(FLUX_PER_CURRENT * self.i_d, self.g_q, 24)
+
+        # phase back-EMF without the speed voltage of the inductance's own flux
+        e_d_phase = sat("e_phase_dq", self.accumulate("mac_wrap", e_d * 4096 + speed_factor * (flux_q >> 6)) >> 12, 24)
+        e_q_phase = sat("e_phase_dq", self.accumulate("mac_wrap", e_q * 4096 - speed_factor * (flux_d >> 6)) >> 12, 24)
+        g_d_start = self.g_d
 
         self.psi_d, self.psi_q = psi_d, psi_q
         self.i_d, self.i_q = i_d, i_q
         self.g_d, self.g_q = g_d, g_q
         self.speed_factor = speed_factor
         self.e_d, self.e_q = e_d, e_q
+        self.e_d_phase, self.e_q_phase = e_d_phase, e_q_phase
         return {
             "psi_d": psi_d, "psi_q": psi_q, "i_d": i_d, "i_q": i_q, "g_d": g_d, "g_q": g_q,
-            "e_d": e_d, "e_q": e_q, "coefficients": coefficients, "corner": corner,
+            "e_d": e_d, "e_q": e_q, "e_d_phase": e_d_phase, "e_q_phase": e_q_phase,
+            "sigma": sigma, "g_d_start": g_d_start, "coefficients": coefficients, "corner": corner,
         }
 
     def part_b1(self, values, r_leg):
         sat = self.sat
         coefficients = values["coefficients"]
-        cc = [sat("b18", x, 18) for x in coefficients.cc]
-        ss = [sat("b18", x, 18) for x in coefficients.ss]
+        doubles = [sat("b18", x, 18) for x in coefficients.c2]
 
-        # companion and leg reciprocals
-        conductance = []
+        # star conductances G*_k = H / (1 + 2 sigma cos(2 theta_k)) in series with the legs
+        sigma = values["sigma"]
+        gain = sat("h", (values["g_d_start"] * clamp(65536 + sigma, 0, (1 << 17) - 1)) >> 16, 24)
         leg_sum = []
         seeded = False
-        unsettled = False
+        first_seed = False
         for k in range(3):
-            g = sat("g_phase", self.accumulate("mac_wrap", values["g_d"] * cc[k] + values["g_q"] * ss[k]) >> 16, 24)
-            total = sat("s_leg", self.accumulate("mac_wrap", (1 << 32) + g * r_leg[k]) >> 11, 24)
-            q = sat("q_leg", self.accumulate("mac_wrap", (2 << 37) - self.r[k] * (total >> 6)) >> 21, 24)
+            total = sat("s_leg", self.accumulate("mac_wrap", (1 << 32) + 2 * sigma * doubles[k] + gain * r_leg[k]) >> 11,
+                        24)
+            total = max(total, LEG_SUM_FLOOR)
+            q = sat("q_leg", self.accumulate("mac_wrap", (2 << 32) - self.r[k] * (total >> 6)) >> 16, 24)
             if self.r_valid[k] and 32768 <= q <= 98304 and self.fault != "newton":
-                if not CLOSE_LOW <= q <= CLOSE_HIGH:
-                    unsettled = True
                 self.r[k] = sat("r_leg", self.accumulate("mac_wrap", self.r[k] * q) >> 16, 24)
             else:
-                if total <= 0:
-                    raise ValueError("leg sum without a leading one")
-                self.r[k] = 1 << (42 - leading_one(total))
+                self.r[k] = 1 << (37 - leading_one(total))
+                first_seed = first_seed or not self.r_valid[k]
                 self.r_valid[k] = True
                 seeded = True
-            conductance.append(g)
             leg_sum.append(total)
 
-        # series conductances
-        series = [sat("y", (conductance[k] * (self.r[k] >> 6)) >> 16, 24) for k in range(3)]
-        series_sum = sat("sy", self.accumulate("mac_wrap", sum(conductance[k] * (self.r[k] >> 6) for k in range(3))) >> 16, 24)
+        # series conductances and history factors
+        series = [sat("y", (self.r[k] * gain) >> 17, 24) for k in range(3)]
+        series_sum = sat("sy", self.accumulate("mac_wrap", sum(self.r[k] * gain for k in range(3))) >> 17, 24)
+        history = [sat("w", self.accumulate("mac_wrap", (1 << 32) - series[k] * r_leg[k]) >> 15, 24) for k in range(3)]
 
         # torque
         product = (values["i_q"] * sat("b18", values["psi_d"] >> 6, 18)
@@ -389,8 +414,8 @@ class MachineModel:
         torque = sat("torque", (power * self.registers["K_TQ"]) >> 20, 16)
 
         return {
-            "values": values, "g": conductance, "s": leg_sum, "r": list(self.r), "y": series,
-            "sy": series_sum, "torque": torque, "seeded": seeded, "unsettled": unsettled,
+            "values": values, "gain": gain, "s": leg_sum, "r": list(self.r), "y": series, "w": history,
+            "sy": series_sum, "torque": torque, "seeded": seeded, "first_seed": first_seed,
         }
 
     def part_b2(self, stage):
@@ -404,32 +429,32 @@ class MachineModel:
         clamped_sum = max(stage["sy"], 1024)
         q = sat("q_sum", self.accumulate("mac_wrap", (2 << 27) - clamped_sum * (self.rs >> 6)) >> 11, 24)
         seeded = stage["seeded"]
-        unsettled = stage["unsettled"]
+        first_seed = stage["first_seed"]
         if self.rs_valid and 32768 <= q <= 98304:
-            if not CLOSE_LOW <= q <= CLOSE_HIGH:
-                unsettled = True
             self.rs = sat("r_sum", (self.rs * q) >> 16, 24)
+            self.rs_age += 1
         else:
             self.rs = min(1 << (32 - leading_one(clamped_sum)), (1 << 23) - 1)
+            first_seed = first_seed or not self.rs_valid
             self.rs_valid = True
+            self.rs_age = 0
             seeded = True
 
         # weights
-        r = stage["r"]
+        w = stage["w"]
         nu = [sat("nu", (stage["y"][k] * (self.rs >> 6)) >> 10, 24) for k in range(3)]
-        eta = [sat("eta", (r[k] * (self.rs >> 6)) >> 22, 24) for k in range(3)]
-        w = [r[k] >> 5 for k in range(3)]
+        eta = [sat("eta", (w[k] * (self.rs >> 6)) >> 17, 24) for k in range(3)]
 
         # phase back-EMF
-        e = [sat("e_phase", self.accumulate("mac_wrap", values["e_d"] * c[k] - values["e_q"] * s[k]) >> 16, 24)
-             for k in range(3)]
+        e = [sat("e_phase", self.accumulate("mac_wrap", values["e_d_phase"] * c[k] - values["e_q_phase"] * s[k]) >> 16,
+                 24) for k in range(3)]
         en = sat("en", self.accumulate("mac_wrap", sum(e[k] * sat("b18", nu[k], 18) for k in range(3))) >> 17, 24)
 
         # settle count
-        if seeded:
+        # Only the seeds of invalid reciprocals load the count, so a set is committed in every step from the first
+        # commit on, whatever the inputs do.
+        if first_seed:
             self.settle = SETTLE_STEPS
-        elif unsettled:
-            self.settle = max(self.settle, 1)
         elif self.settle:
             self.settle -= 1
 
@@ -441,6 +466,7 @@ class MachineModel:
             [clamp(x, 0, limit) for x in eta],
             e,
             en,
+            self.rs_age,
         )
         return companion, self.settle == 0, seeded
 
@@ -571,7 +597,8 @@ class Engine:
         self.machine_trace.append({
             "step": index, "edge": edge, "take": take, "psi_d": machine.psi_d, "psi_q": machine.psi_q,
             "i_d": machine.i_d, "i_q": machine.i_q, "g_d": machine.g_d, "g_q": machine.g_q,
-            "e_d": machine.e_d, "e_q": machine.e_q, "r": list(machine.r), "rs": machine.rs,
+            "e_d": machine.e_d, "e_q": machine.e_q, "e_d_phase": machine.e_d_phase, "e_q_phase": machine.e_q_phase,
+            "r": list(machine.r), "rs": machine.rs,
             "settle": machine.settle, "b1": stage_b1,
         })
         self.stage_b1 = stage_b1
@@ -628,6 +655,7 @@ class Engine:
             "word": word, "machine_set": self.active_step,
         })
         self.trace.append({"step": index, "edge": edge, "currents": currents, "voltages": voltages,
+                           "sum_age": self.active.sum_age,
                            "fractions": fractions, "neutral_sum": self.solver.neutral_sum,
                            "thevenin_less_emf": self.solver.thevenin_less_emf})
         self.previous_levels = word.level

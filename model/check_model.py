@@ -11,11 +11,18 @@ import avesta_model as model
 import gen_vectors as vectors
 
 SUM_LIMIT = 8
+SUM_SEED_STEPS = 2
 RAMP_LIMIT = 4
 LEG_LIMIT = 2e-3
 SUM_RECIPROCAL_LIMIT = 5e-3
-SALIENT_LIMIT = 0.15
+SALIENT_LIMIT = 0.05
 ROUND_LIMIT = 0.03
+
+# machine cases of the rotating checks: no magnet, 1 mH, the grid of the nominal registers around zero flux
+NO_MAGNET_ORIGIN = -1015808
+TURN_LIMIT_DEGREES = 1.0
+SHORTED_SPEED = 2513.0
+FAST_SPEED = 14000.0
 
 
 class Checker:
@@ -41,10 +48,13 @@ def live_currents(engine):
 
 
 def check_sums(checker, name, engine, skip=0):
-    currents = live_currents(engine)[skip:]
-    worst = max((abs(sum(row)) for row in currents), default=None)
+    # Leave out the steps under the set of a step that seeded rs and the set after it, whose weights are still off.
+    rows = [row for row in engine.trace[skip:] if row["sum_age"] >= SUM_SEED_STEPS]
+    left_out = len(engine.trace[skip:]) - len(rows)
+    worst = max((abs(sum(row["currents"])) for row in rows), default=None)
     checker.expect(worst is not None and worst <= SUM_LIMIT,
-                   f"{name}: three currents sum to zero, worst {worst} LSB over {len(currents)} steps")
+                   f"{name}: three currents sum to zero, worst {worst} LSB over {len(rows)} steps "
+                   f"({left_out} under a new seed of rs left out)")
 
 
 def ramp_steps(engine, lanes):
@@ -98,7 +108,7 @@ def check_reciprocals(checker, name, engine, last=None):
     for index in range(first, len(trace)):
         stage = trace[index]["b1"]
         for k in range(3):
-            leg_error = max(leg_error, abs(stage["r"][k] * stage["s"][k] / 2 ** 43 - 1))
+            leg_error = max(leg_error, abs(stage["r"][k] * stage["s"][k] / 2 ** 38 - 1))
         previous = trace[index - 1]["b1"]
         clamped = max(previous["sy"], 1024)
         sum_error = max(sum_error, abs(trace[index]["rs"] * clamped / 2 ** 33 - 1))
@@ -122,6 +132,109 @@ def check_flux(checker, name, engine, angle, limit):
     checker.expect(error < limit,
                    f"{name}: flux integration agrees with the companion within {limit:.0%} ({error:.1%}), map change "
                    f"({map_d:.1f}, {map_q:.1f}) A, companion ({solver_d:.1f}, {solver_q:.1f}) A")
+
+
+class RotatingEngine(model.Engine):
+    # The plant angle advances at the speed of the plant, sampled in the cycle before each machine step.
+    def __init__(self, memories, registers, lanes, plant, fault, rate):
+        super().__init__(memories, registers, lanes, plant, fault)
+        self.angle_start = plant[0]
+        self.rate = rate
+
+    def machine_step(self, edge, take):
+        angle = int(self.angle_start + self.rate * (edge - 1)) & 0xFFFF
+        self.plant = (angle, self.plant[1], self.plant[2])
+        return super().machine_step(edge, take)
+
+
+def no_magnet_maps(inductance_d, inductance_q):
+    spacing = 1 << 16
+
+    def point(row, column):
+        i_d = (NO_MAGNET_ORIGIN + column * spacing) * vectors.STEP_TIME / 1.5 / inductance_d
+        i_q = (NO_MAGNET_ORIGIN + row * spacing) * vectors.STEP_TIME / 1.5 / inductance_q
+        current = (vectors.to16(i_q * 64) << 16) | vectors.to16(i_d * 64)
+        conductance = ((vectors.to16(vectors.STEP_TIME / inductance_q * 2 ** 24, False) << 16)
+                       | vectors.to16(vectors.STEP_TIME / inductance_d * 2 ** 24, False))
+        return current, conductance
+
+    return vectors.map_banks(point)
+
+
+def rotating_run(lanes, common, fault, inductances, speed, angle, vectors_held):
+    # Drive the given gate levels for the given cycles with no leg resistance, drops or stator resistance.
+    memories = dict(common)
+    memories.update(no_magnet_maps(*inductances))
+    memories["switch_sets"] = [0] * model.SET_WORDS
+    registers = vectors.nominal_registers(R_S=0, PSI_D0=NO_MAGNET_ORIGIN, PSI_Q0=NO_MAGNET_ORIGIN, GRID_SHIFT=8,
+                                          SET_SELECT=0)
+    rate = speed * 12.82e-9 * 65536 / (2 * math.pi)
+    engine = RotatingEngine(memories, registers, lanes, (angle, round(speed * 64), vectors.VDC_NOMINAL), fault, rate)
+    words = []
+    for levels, cycles in vectors_held:
+        words += vectors.hold_words(cycles // 8, levels)
+    cycles = 72 // lanes
+    steps = (len(words) * 8 + 4000) // cycles
+    steps -= steps % (8 // math.gcd(8, cycles))
+    engine.run(steps, lambda index: words[index] if index < len(words) else words[-1])
+    return engine
+
+
+def stator_angle(currents):
+    alpha = currents[0]
+    beta = (currents[1] - currents[2]) / math.sqrt(3)
+    return math.degrees(math.atan2(beta, alpha))
+
+
+def check_shorted_rotor(checker, lanes, common, fault):
+    # A magnet-free round machine with shorted terminals keeps its stator current whatever the rotor does.
+    engine = rotating_run(lanes, common, fault, (1e-3, 1e-3), SHORTED_SPEED, 0, [(0b011010, 1200), (0b101010, 6000)])
+    first = engine.trace[1200 // 8]["currents"]
+    last = engine.trace[(1200 + 6000) // 8 - 1]["currents"]
+    turn = (stator_angle(last) - stator_angle(first) + 180) % 360 - 180
+    checker.expect(abs(turn) < TURN_LIMIT_DEGREES,
+                   f"shorted round machine at {SHORTED_SPEED:.0f} rad/s: the stator current turns {turn:.2f} degrees "
+                   f"in 6000 cycles, limit {TURN_LIMIT_DEGREES}")
+
+
+def check_saliency(checker, lanes, common, fault):
+    # The phase currents of a salient machine at standstill follow the flux state of its maps.
+    levels = (0b011010, 0b100101, 0b101001, 0b010110, 0b100110, 0b011001)
+    angle = 39775
+    engine = rotating_run(lanes, common, fault, (1e-3, 2e-3), 0.0, angle, [(x, 1500) for x in levels])
+    theta = angle / 65536 * 2 * math.pi
+    phases = (theta, theta - 2 * math.pi / 3, theta + 2 * math.pi / 3)
+    worst = 0.0
+    previous = (0.0, 0.0, 0.0, 0.0)
+    for number in range(len(levels)):
+        row = engine.trace[(number + 1) * 1500 // 8 - 1]
+        solver_d = 2 / 3 * sum(row["currents"][k] * math.cos(phases[k]) for k in range(3)) / 4096
+        solver_q = -2 / 3 * sum(row["currents"][k] * math.sin(phases[k]) for k in range(3)) / 4096
+        state = [entry for entry in engine.machine_trace if entry["edge"] <= row["edge"]][-1]
+        flux_d = state["psi_d"] * vectors.STEP_TIME / 1.5 / 1e-3
+        flux_q = state["psi_q"] * vectors.STEP_TIME / 1.5 / 2e-3
+        now = (solver_d, solver_q, flux_d, flux_q)
+        change = [now[k] - previous[k] for k in range(4)]
+        previous = now
+        error = math.hypot(change[0] - change[2], change[1] - change[3]) / max(1e-9, math.hypot(change[2], change[3]))
+        worst = max(worst, error)
+    checker.expect(worst < SALIENT_LIMIT,
+                   f"salient machine at standstill: phase current changes agree with the flux state within "
+                   f"{SALIENT_LIMIT:.0%} ({worst:.1%}) over six vectors")
+
+
+def check_fast_flux(checker, lanes, common, fault):
+    # A shorted magnet-free machine keeps its stator flux, so the flux state turns back as fast as the rotor.
+    engine = rotating_run(lanes, common, fault, (1e-3, 1e-3), FAST_SPEED, 0, [(0b011010, 1200), (0b101010, 12000)])
+    live = [entry for entry in engine.machine_trace if entry["take"][1] > 0]
+    first = live[len(live) // 2]
+    last = next(entry for entry in live if entry["edge"] >= first["edge"] + 4000)
+    turn = math.degrees(math.atan2(last["psi_q"], last["psi_d"]) - math.atan2(first["psi_q"], first["psi_d"]))
+    turn = (turn + 180) % 360 - 180
+    rotor = (math.degrees(FAST_SPEED * (last["edge"] - first["edge"]) * 12.82e-9) + 180) % 360 - 180
+    checker.expect(abs(turn + rotor) < TURN_LIMIT_DEGREES,
+                   f"shorted machine at {FAST_SPEED:.0f} rad/s: the flux state turns {turn:.2f} degrees while the "
+                   f"rotor turns {rotor:.2f}")
 
 
 def check_resume(checker, lanes, common, fault):
@@ -174,7 +287,16 @@ def main():
         workload = simulate(workload_case, lanes, arguments.fault)
         check_sums(checker, "workload", workload)
         check_reciprocals(checker, "workload", workload)
-        check_flux(checker, "workload", workload, workload_case.plant[0], SALIENT_LIMIT)
+
+        # The workload holds its angle with a speed word, so the salient flux check runs it at standstill.
+        standstill = vectors.Case(workload_case.name, "", workload_case.memories, workload_case.registers,
+                                  (workload_case.plant[0], 0, workload_case.plant[2]), workload_case.words,
+                                  workload_case.segments)
+        standing = simulate(standstill, lanes, arguments.fault)
+        check_flux(checker, "workload at standstill", standing, workload_case.plant[0], SALIENT_LIMIT)
+        check_saliency(checker, lanes, common, arguments.fault)
+        check_shorted_rotor(checker, lanes, common, arguments.fault)
+        check_fast_flux(checker, lanes, common, arguments.fault)
 
         round_case = round_machine(lanes, common)
         round_run = simulate(round_case, lanes, arguments.fault)

@@ -527,9 +527,9 @@ def leg_settle_case(lanes, common):
         "Set 12 has leg resistances of 0, 256 and 0 ohm and diode drops of 1.2, 0.9 and 0.6 V. The run starts "
         "with every map conductance at 0 and halts after machine step {last}. While halted the conductance map "
         "is set to {small} on both axes (about 20 uS). After the resume only S_b = 1 + G*R_b moves (by 0.5%), "
-        "so q_b alone leaves 65,280 to 65,792 for one machine step: the legs a and c keep S = 1 and the sum "
-        "stays below 1024, where SYc is clamped. That one far q_b must hold the commit for a step. Gates are "
-        "static (leg a high, legs b and c low).".replace("{small}", str(SMALL_CONDUCTANCE)),
+        "so q_b alone is 0.5% from 1 for one machine step: the legs a and c keep S = 1 and the sum stays below "
+        "1024, where SYc is clamped. The set of that step is committed like every other after the first commit. "
+        "Gates are static (leg a high, legs b and c low).".replace("{small}", str(SMALL_CONDUCTANCE)),
         single_leg_memories(common, 0),
         nominal_registers(SET_SELECT=SINGLE_LEG_SET),
         (angle_word(0), 0, VDC_NOMINAL),
@@ -545,7 +545,7 @@ LEG_BREAK_SET = 26
 LEG_BREAK_LIVE = (30, 100, 60, 150)
 LEG_BREAK_LEVELS = (UPPER_A_LOWER_BC, UPPER_A_LOWER_BC, 0b010110, 0b011010)
 LEG_BREAK_ROWS = range(12, 20)
-LEG_BREAK_COLUMNS = range(0, 8)
+LEG_BREAK_COLUMNS = range(0, 14)
 
 
 def leg_break_memories(common, conductance, resistance_a):
@@ -584,7 +584,7 @@ def leg_break_case(lanes, common):
     case = Case(
         "leg_break",
         "Set 26 starts with no leg resistance, and the conductance map holds 32767 (about 52 uH) in rows 12 to 19 "
-        "and columns 0 to 7, where the flux stays. Leg a high and legs b and c low at a 1024 V link drive a large "
+        "and columns 0 to 13, where the flux stays. Leg a high and legs b and c low at a 1024 V link drive a large "
         "current. While halted, leg a gets 256 ohm and those cells drop to 330, which swings the neutral and winding "
         "voltages far beyond sat24: the neutral voltage, the phase differences, the winding voltages and the "
         "volt-seconds saturate, negative on leg a. The third segment restores the first set with leg a low to "
@@ -618,7 +618,7 @@ def leg_break_case(lanes, common):
 
 BACK_EMF_ANGLE = 0x10AA
 BACK_EMF_EVEN = 87292
-BACK_EMF_SPEED = 0x7FFFFF
+BACK_EMF_SPEED = 457053
 BACK_EMF_LIVE = 90
 BACK_EMF_DRIVE = 16
 BACK_EMF_HOLD = 40
@@ -692,7 +692,8 @@ def back_emf_case(lanes, common):
                  [{"machine_steps": steps}])
     first = None
     for row in simulate(probe, lanes).machine_trace:
-        back_emf = [(row["e_d"] * coefficients.c[k] - row["e_q"] * coefficients.s[k]) >> 16 for k in range(3)]
+        back_emf = [(row["e_d_phase"] * coefficients.c[k] - row["e_q_phase"] * coefficients.s[k]) >> 16
+                    for k in range(3)]
         if min(back_emf) >= FULL_SCALE:
             first = halt_steps_for(lanes, row["step"] + 2)
             break
@@ -707,8 +708,9 @@ def back_emf_case(lanes, common):
     case = Case(
         "back_emf_limit",
         "The back-EMF is carried to full scale, so that vth - e falls below -2^23 while the neutral voltage is "
-        "saturated low. Every map point holds i_d = +512 A, i_q = -512 A and G = 32767, R_S and the speed word are "
-        "at full scale (W saturates), set 0 is active and the link is 1024 V. At angle 0x10AA the phases read their "
+        "saturated low. Every map point holds i_d = +512 A, i_q = -512 A and G = 32767, R_S is at full scale, the "
+        f"speed word {BACK_EMF_SPEED} gives W = 131071, set 0 is active and the link is 1024 V. At angle 0x10AA the "
+        "phases read their "
         "nine sine words at fractions 170, 85 and 255. In the first segment every c and s word gives "
         f"{BACK_EMF_EVEN} (1.33), the largest value that all three fractions reach, so the three back-EMFs are "
         "equal, the currents stay near zero and the flux grows with psi_d positive and psi_q negative. Legs a and c "

@@ -153,12 +153,9 @@ module avesta_engine (
   logic [17:0] sin_previous_a;
   logic [17:0] sin_previous_b;
   logic [17:0] sin_previous_c;
-  logic [17:0] cos_square_a;
-  logic [17:0] cos_square_b;
-  logic [17:0] cos_square_c;
-  logic [17:0] sin_square_a;
-  logic [17:0] sin_square_b;
-  logic [17:0] sin_square_c;
+  logic [17:0] cos_double_a;
+  logic [17:0] cos_double_b;
+  logic [17:0] cos_double_c;
 
   // Memory engine ports
   logic        current_even_read;
@@ -382,12 +379,9 @@ module avesta_engine (
     .sin_previous_a  (sin_previous_a),
     .sin_previous_b  (sin_previous_b),
     .sin_previous_c  (sin_previous_c),
-    .cos_square_a    (cos_square_a),
-    .cos_square_b    (cos_square_b),
-    .cos_square_c    (cos_square_c),
-    .sin_square_a    (sin_square_a),
-    .sin_square_b    (sin_square_b),
-    .sin_square_c    (sin_square_c),
+    .cos_double_a    (cos_double_a),
+    .cos_double_b    (cos_double_b),
+    .cos_double_c    (cos_double_c),
     .cset_y_a        (cset_y_a),
     .cset_y_b        (cset_y_b),
     .cset_y_c        (cset_y_c),
@@ -471,12 +465,9 @@ module avesta_engine (
     .sin_previous_a (sin_previous_a),
     .sin_previous_b (sin_previous_b),
     .sin_previous_c (sin_previous_c),
-    .cos_square_a   (cos_square_a),
-    .cos_square_b   (cos_square_b),
-    .cos_square_c   (cos_square_c),
-    .sin_square_a   (sin_square_a),
-    .sin_square_b   (sin_square_b),
-    .sin_square_c   (sin_square_c)
+    .cos_double_a   (cos_double_a),
+    .cos_double_b   (cos_double_b),
+    .cos_double_c   (cos_double_c)
   );
 
   // Host bridge

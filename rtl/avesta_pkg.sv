@@ -3,7 +3,12 @@
 package avesta_pkg;
 
   // lane count and step lengths
+  // The bench builds other lane counts with AVESTA_MAC_LANES, and synthesis reads the default.
+`ifdef AVESTA_MAC_LANES
+  parameter int MAC_LANES = `AVESTA_MAC_LANES;
+`else
   parameter int MAC_LANES = 2;
+`endif
   parameter int SWITCH_STEP_CYCLES = 8;
   parameter int MACHINE_STEP_CYCLES = 72 / MAC_LANES;
 

@@ -53,12 +53,9 @@ module mac_engine
   input  logic [17:0] sin_previous_a,
   input  logic [17:0] sin_previous_b,
   input  logic [17:0] sin_previous_c,
-  input  logic [17:0] cos_square_a,
-  input  logic [17:0] cos_square_b,
-  input  logic [17:0] cos_square_c,
-  input  logic [17:0] sin_square_a,
-  input  logic [17:0] sin_square_b,
-  input  logic [17:0] sin_square_c,
+  input  logic [17:0] cos_double_a,
+  input  logic [17:0] cos_double_b,
+  input  logic [17:0] cos_double_c,
 
   // companion set
   output logic [17:0] cset_y_a,
@@ -89,8 +86,10 @@ module mac_engine
 );
 
   localparam int ML = MACHINE_STEP_CYCLES;
-  localparam int SHIFT_COUNT = 9;
-  localparam int SHIFTS [SHIFT_COUNT] = '{10, 11, 16, 17, 18, 20, 21, 22, 24};
+  localparam int SHIFT_COUNT = 11;
+  localparam int SHIFTS [SHIFT_COUNT] = '{10, 11, 12, 15, 16, 17, 18, 20, 21, 22, 24};
+  localparam int DIVIDE_CYCLES = 12;
+  localparam logic [23:0] LEG_SUM_FLOOR = 24'h01_0000;
   localparam logic ADD = 1'b0;
   localparam logic SUBTRACT = 1'b1;
 
@@ -101,16 +100,16 @@ module mac_engine
 
   typedef enum logic [5:0] {
     A_NONE,
-    A_VS_A, A_VS_B, A_VS_C, A_OMEGA,
-    A_PSI_D, A_PSI_Q, A_PSI_D_PREVIOUS, A_PSI_Q_PREVIOUS,
+    A_VS_A, A_VS_B, A_VS_C, A_OMEGA, A_W,
     A_E_D, A_E_Q, A_E_D_PREVIOUS, A_E_Q_PREVIOUS,
-    A_I_D, A_I_Q, A_G_D, A_G_Q,
+    A_I_D, A_I_Q, A_I_D_SHIFTED, A_I_Q_SHIFTED, A_G_D, A_G_D_PREVIOUS,
     A_ROW_I_D_0, A_ROW_I_D_1, A_ROW_I_Q_0, A_ROW_I_Q_1,
     A_ROW_G_D_0, A_ROW_G_D_1, A_ROW_G_Q_0, A_ROW_G_Q_1,
-    A_G_A, A_G_B, A_G_C,
+    A_SIGMA_DOUBLE, A_H, A_EC_D, A_EC_Q, A_EC_D_PREVIOUS, A_EC_Q_PREVIOUS,
     A_R_A, A_R_B, A_R_C,
     A_Y_A, A_Y_B, A_Y_C,
-    A_E_A_PREVIOUS, A_E_B_PREVIOUS, A_E_C_PREVIOUS,
+    A_WEIGHT_A, A_WEIGHT_B, A_WEIGHT_C,
+    A_E_A, A_E_B, A_E_C, A_E_A_PREVIOUS, A_E_B_PREVIOUS, A_E_C_PREVIOUS,
     A_P, A_SY, A_RS,
     A_SOURCES
   } source_a_t;
@@ -120,15 +119,13 @@ module mac_engine
     B_COS_A, B_COS_B, B_COS_C, B_SIN_A, B_SIN_B, B_SIN_C,
     B_COS_PREVIOUS_A, B_COS_PREVIOUS_B, B_COS_PREVIOUS_C,
     B_SIN_PREVIOUS_A, B_SIN_PREVIOUS_B, B_SIN_PREVIOUS_C,
-    B_COS_SQUARE_A, B_COS_SQUARE_B, B_COS_SQUARE_C,
-    B_SIN_SQUARE_A, B_SIN_SQUARE_B, B_SIN_SQUARE_C,
+    B_COS_DOUBLE_A, B_COS_DOUBLE_B, B_COS_DOUBLE_C,
     B_STEP_COUNT, B_K_W, B_R_S, B_K_TQ, B_ROW_LOW, B_ROW_HIGH,
     B_R_LEG_A, B_R_LEG_B, B_R_LEG_C,
-    B_W,
+    B_SIGMA_PLUS_ONE, B_H, B_CONST_4096, B_FLUX_D, B_FLUX_Q,
     B_S_SHIFTED_A, B_S_SHIFTED_B, B_S_SHIFTED_C,
     B_Q_A, B_Q_B, B_Q_C,
-    B_R_A, B_R_B, B_R_C,
-    B_PSI_D, B_PSI_Q, B_RS, B_QS,
+    B_PSI_D, B_PSI_Q, B_PSI_D_PREVIOUS, B_PSI_Q_PREVIOUS, B_RS, B_QS,
     B_NU_A, B_NU_B, B_NU_C,
     B_SOURCES
   } source_b_t;
@@ -138,11 +135,13 @@ module mac_engine
     START_S_BIAS, START_Q_BIAS, START_QS_BIAS
   } start_t;
 
+  // The divider writes R_SIGMA, R_FLUX_D and R_FLUX_Q, the lanes every other result.
   typedef enum logic [5:0] {
     R_NONE,
     R_PSI_D, R_PSI_Q, R_W, R_E_D, R_E_Q, R_I_D, R_I_Q, R_G_D, R_G_Q,
-    R_G_A, R_G_B, R_G_C, R_S_A, R_S_B, R_S_C, R_Q_A, R_Q_B, R_Q_C,
-    R_R_A, R_R_B, R_R_C, R_Y_A, R_Y_B, R_Y_C, R_E_A, R_E_B, R_E_C,
+    R_SIGMA, R_FLUX_D, R_FLUX_Q, R_H, R_EC_D, R_EC_Q,
+    R_S_A, R_S_B, R_S_C, R_Q_A, R_Q_B, R_Q_C,
+    R_R_A, R_R_B, R_R_C, R_Y_A, R_Y_B, R_Y_C, R_WEIGHT_A, R_WEIGHT_B, R_WEIGHT_C, R_E_A, R_E_B, R_E_C,
     R_SY, R_P, R_TQ,
     R_QS, R_RS, R_NU_A, R_NU_B, R_NU_C, R_ETA_A, R_ETA_B, R_ETA_C, R_EN,
     RESULT_COUNT
@@ -171,277 +170,292 @@ module mac_engine
     if (MAC_LANES == 4) begin
       // 4 lanes, 18-cycle step
       case (place(slot, lane))
-        place(0, 0):    return '{PART_B1,  A_G_D,             B_COS_SQUARE_B,    ADD,       START_ZERO,     R_NONE};
-        place(0, 1):    return '{PART_B1,  A_G_D,             B_COS_SQUARE_A,    ADD,       START_ZERO,     R_NONE};
-        place(0, 2):    return '{PART_A,   A_VS_A,            B_COS_A,           ADD,       START_PSI_D,    R_NONE};
-        place(0, 3):    return '{PART_A,   A_VS_A,            B_SIN_A,           SUBTRACT,  START_PSI_Q,    R_NONE};
+        place(0, 0):    return '{PART_A,   A_OMEGA,            B_K_W,              ADD,       START_ZERO,     R_W};
+        place(0, 1):    return '{PART_B2,  A_SY,               B_RS,               SUBTRACT,  START_QS_BIAS,  R_QS};
+        place(0, 2):    return '{PART_A,   A_VS_A,             B_COS_A,            ADD,       START_PSI_D,    R_NONE};
+        place(0, 3):    return '{PART_A,   A_VS_A,             B_SIN_A,            SUBTRACT,  START_PSI_Q,    R_NONE};
 
-        place(1, 0):    return '{PART_B1,  A_G_Q,             B_SIN_SQUARE_B,    ADD,       START_NONE,     R_G_B};
-        place(1, 1):    return '{PART_B1,  A_G_Q,             B_SIN_SQUARE_A,    ADD,       START_NONE,     R_G_A};
-        place(1, 2):    return '{PART_A,   A_VS_B,            B_COS_B,           ADD,       START_NONE,     R_NONE};
-        place(1, 3):    return '{PART_A,   A_VS_B,            B_SIN_B,           SUBTRACT,  START_NONE,     R_NONE};
+        place(1, 0):    return '{PART_B2,  A_Y_A,              B_R_LEG_A,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_A};
+        place(1, 1):    return '{PART_B2,  A_Y_B,              B_R_LEG_B,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_B};
+        place(1, 2):    return '{PART_A,   A_VS_B,             B_COS_B,            ADD,       START_NONE,     R_NONE};
+        place(1, 3):    return '{PART_A,   A_VS_B,             B_SIN_B,            SUBTRACT,  START_NONE,     R_NONE};
 
-        place(2, 0):    return '{PART_B2,  A_SY,              B_RS,              SUBTRACT,  START_QS_BIAS,  R_QS};
-        place(2, 1):    return '{PART_A,   A_OMEGA,           B_K_W,             ADD,       START_ZERO,     R_W};
-        place(2, 2):    return '{PART_A,   A_VS_C,            B_COS_C,           ADD,       START_NONE,     R_NONE};
-        place(2, 3):    return '{PART_A,   A_VS_C,            B_SIN_C,           SUBTRACT,  START_NONE,     R_NONE};
+        place(2, 0):    return '{PART_B2,  A_Y_C,              B_R_LEG_C,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_C};
+        place(2, 2):    return '{PART_A,   A_VS_C,             B_COS_C,            ADD,       START_NONE,     R_NONE};
+        place(2, 3):    return '{PART_A,   A_VS_C,             B_SIN_C,            SUBTRACT,  START_NONE,     R_NONE};
 
-        place(3, 0):    return '{PART_B1,  A_I_Q,             B_PSI_D,           ADD,       START_ZERO,     R_NONE};
-        place(3, 1):    return '{PART_B1,  A_G_D,             B_COS_SQUARE_C,    ADD,       START_ZERO,     R_NONE};
-        place(3, 2):    return '{PART_A,   A_E_D,             B_STEP_COUNT,      SUBTRACT,  START_NONE,     R_PSI_D};
-        place(3, 3):    return '{PART_A,   A_E_Q,             B_STEP_COUNT,      SUBTRACT,  START_NONE,     R_PSI_Q};
+        place(3, 0):    return '{PART_B1,  A_SIGMA_DOUBLE,     B_COS_DOUBLE_A,     ADD,       START_S_BIAS,   R_NONE};
+        place(3, 1):    return '{PART_B2,  A_RS,               B_QS,               ADD,       START_ZERO,     R_RS};
+        place(3, 2):    return '{PART_A,   A_E_D,              B_STEP_COUNT,       SUBTRACT,  START_NONE,     R_PSI_D};
+        place(3, 3):    return '{PART_A,   A_E_Q,              B_STEP_COUNT,       SUBTRACT,  START_NONE,     R_PSI_Q};
 
-        place(4, 0):    return '{PART_B1,  A_I_D,             B_PSI_Q,           SUBTRACT,  START_NONE,     R_P};
-        place(4, 1):    return '{PART_B1,  A_G_Q,             B_SIN_SQUARE_C,    ADD,       START_NONE,     R_G_C};
-        place(4, 2):    return '{PART_B1,  A_G_A,             B_R_LEG_A,         ADD,       START_S_BIAS,   R_S_A};
-        place(4, 3):    return '{PART_A,   A_I_Q,             B_R_S,             ADD,       START_ZERO,     R_NONE};
+        place(4, 0):    return '{PART_B1,  A_H,                B_R_LEG_A,          ADD,       START_NONE,     R_S_A};
+        place(4, 2):    return '{PART_B1,  A_SIGMA_DOUBLE,     B_COS_DOUBLE_B,     ADD,       START_S_BIAS,   R_NONE};
+        place(4, 3):    return '{PART_A,   A_I_Q_SHIFTED,      B_R_S,              ADD,       START_ZERO,     R_NONE};
 
-        place(5, 0):    return '{PART_B1,  A_E_D,             B_COS_PREVIOUS_A,  ADD,       START_ZERO,     R_NONE};
-        place(5, 1):    return '{PART_B1,  A_E_D,             B_COS_PREVIOUS_C,  ADD,       START_ZERO,     R_NONE};
-        place(5, 2):    return '{PART_B2,  A_RS,              B_QS,              ADD,       START_ZERO,     R_RS};
-        place(5, 3):    return '{PART_A,   A_PSI_D,           B_W,               ADD,       START_NONE,     R_E_Q};
+        place(5, 0):    return '{PART_B1,  A_EC_D,             B_COS_PREVIOUS_C,   ADD,       START_ZERO,     R_NONE};
+        place(5, 1):    return '{PART_B1,  A_SIGMA_DOUBLE,     B_COS_DOUBLE_C,     ADD,       START_S_BIAS,   R_NONE};
+        place(5, 2):    return '{PART_B1,  A_H,                B_R_LEG_B,          ADD,       START_NONE,     R_S_B};
+        place(5, 3):    return '{PART_A,   A_W,                B_PSI_D,            ADD,       START_NONE,     R_E_Q};
 
-        place(6, 0):    return '{PART_B1,  A_E_Q,             B_SIN_PREVIOUS_A,  SUBTRACT,  START_NONE,     R_E_A};
-        place(6, 1):    return '{PART_B1,  A_E_Q,             B_SIN_PREVIOUS_C,  SUBTRACT,  START_NONE,     R_E_C};
-        place(6, 2):    return '{PART_B1,  A_G_B,             B_R_LEG_B,         ADD,       START_S_BIAS,   R_S_B};
-        place(6, 3):    return '{PART_B1,  A_E_D,             B_COS_PREVIOUS_B,  ADD,       START_ZERO,     R_NONE};
+        place(6, 0):    return '{PART_B1,  A_EC_Q,             B_SIN_PREVIOUS_C,   SUBTRACT,  START_NONE,     R_E_C};
+        place(6, 1):    return '{PART_B1,  A_H,                B_R_LEG_C,          ADD,       START_NONE,     R_S_C};
+        place(6, 2):    return '{PART_B2,  A_Y_A,              B_RS,               ADD,       START_ZERO,     R_NU_A};
+        place(6, 3):    return '{PART_B2,  A_Y_B,              B_RS,               ADD,       START_ZERO,     R_NU_B};
 
-        place(7, 0):    return '{PART_B1,  A_G_C,             B_R_LEG_C,         ADD,       START_S_BIAS,   R_S_C};
-        place(7, 1):    return '{PART_B1,  A_R_A,             B_S_SHIFTED_A,     SUBTRACT,  START_Q_BIAS,   R_Q_A};
-        place(7, 2):    return '{PART_B1,  A_P,               B_K_TQ,            ADD,       START_ZERO,     R_TQ};
-        place(7, 3):    return '{PART_B1,  A_E_Q,             B_SIN_PREVIOUS_B,  SUBTRACT,  START_NONE,     R_E_B};
+        place(7, 0):    return '{PART_B1,  A_R_A,              B_S_SHIFTED_A,      SUBTRACT,  START_Q_BIAS,   R_Q_A};
+        place(7, 1):    return '{PART_B2,  A_Y_C,              B_RS,               ADD,       START_ZERO,     R_NU_C};
+        place(7, 2):    return '{PART_B2,  A_WEIGHT_A,         B_RS,               ADD,       START_ZERO,     R_ETA_A};
+        place(7, 3):    return '{PART_B2,  A_WEIGHT_B,         B_RS,               ADD,       START_ZERO,     R_ETA_B};
 
-        place(8, 0):    return '{PART_B2,  A_R_A,             B_RS,              ADD,       START_ZERO,     R_ETA_A};
-        place(8, 1):    return '{PART_B2,  A_R_C,             B_RS,              ADD,       START_ZERO,     R_ETA_C};
-        place(8, 2):    return '{PART_B2,  A_Y_B,             B_RS,              ADD,       START_ZERO,     R_NU_B};
-        place(8, 3):    return '{PART_B2,  A_Y_C,             B_RS,              ADD,       START_ZERO,     R_NU_C};
+        place(8, 0):    return '{PART_B2,  A_WEIGHT_C,         B_RS,               ADD,       START_ZERO,     R_ETA_C};
+        place(8, 1):    return '{PART_B1,  A_R_B,              B_S_SHIFTED_B,      SUBTRACT,  START_Q_BIAS,   R_Q_B};
+        place(8, 2):    return '{PART_B1,  A_I_Q,              B_PSI_D_PREVIOUS,   ADD,       START_ZERO,     R_NONE};
+        place(8, 3):    return '{PART_B1,  A_EC_D,             B_COS_PREVIOUS_A,   ADD,       START_ZERO,     R_NONE};
 
-        place(9, 0):    return '{PART_B2,  A_Y_A,             B_RS,              ADD,       START_ZERO,     R_NU_A};
-        place(9, 2):    return '{PART_B1,  A_R_B,             B_S_SHIFTED_B,     SUBTRACT,  START_Q_BIAS,   R_Q_B};
-        place(9, 3):    return '{PART_B2,  A_R_B,             B_RS,              ADD,       START_ZERO,     R_ETA_B};
+        place(9, 0):    return '{PART_B1,  A_R_C,              B_S_SHIFTED_C,      SUBTRACT,  START_Q_BIAS,   R_Q_C};
+        place(9, 1):    return '{PART_B2,  A_E_A,              B_NU_A,             ADD,       START_ZERO,     R_NONE};
+        place(9, 2):    return '{PART_B1,  A_I_D,              B_PSI_Q_PREVIOUS,   SUBTRACT,  START_NONE,     R_P};
+        place(9, 3):    return '{PART_B1,  A_EC_Q,             B_SIN_PREVIOUS_A,   SUBTRACT,  START_NONE,     R_E_A};
 
-        place(10, 0):   return '{PART_A,   A_I_D,             B_R_S,             ADD,       START_ZERO,     R_NONE};
-        place(10, 1):   return '{PART_B1,  A_R_A,             B_Q_A,             ADD,       START_ZERO,     R_R_A};
-        place(10, 3):   return '{PART_B1,  A_R_C,             B_S_SHIFTED_C,     SUBTRACT,  START_Q_BIAS,   R_Q_C};
+        place(10, 0):   return '{PART_A,   A_I_D_SHIFTED,      B_R_S,              ADD,       START_ZERO,     R_NONE};
+        place(10, 1):   return '{PART_B2,  A_E_B,              B_NU_B,             ADD,       START_NONE,     R_NONE};
+        place(10, 2):   return '{PART_B1,  A_R_A,              B_Q_A,              ADD,       START_ZERO,     R_R_A};
+        place(10, 3):   return '{PART_B1,  A_EC_D,             B_COS_PREVIOUS_B,   ADD,       START_ZERO,     R_NONE};
 
-        place(11, 0):   return '{PART_A,   A_PSI_Q_PREVIOUS,  B_W,               SUBTRACT,  START_NONE,     R_E_D};
+        place(11, 0):   return '{PART_A,   A_W,                B_PSI_Q_PREVIOUS,   SUBTRACT,  START_NONE,     R_E_D};
+        place(11, 1):   return '{PART_B2,  A_E_C_PREVIOUS,     B_NU_C,             ADD,       START_NONE,     R_EN};
+        place(11, 2):   return '{PART_B1,  A_R_B,              B_Q_B,              ADD,       START_ZERO,     R_R_B};
+        place(11, 3):   return '{PART_B1,  A_EC_Q,             B_SIN_PREVIOUS_B,   SUBTRACT,  START_NONE,     R_E_B};
 
-        place(12, 1):   return '{PART_B1,  A_R_B,             B_Q_B,             ADD,       START_ZERO,     R_R_B};
-        place(12, 2):   return '{PART_B2,  A_E_A_PREVIOUS,    B_NU_A,            ADD,       START_ZERO,     R_NONE};
+        place(12, 0):   return '{PART_B1,  A_R_C,              B_Q_C,              ADD,       START_ZERO,     R_R_C};
+        place(12, 1):   return '{PART_B1,  A_P,                B_K_TQ,             ADD,       START_ZERO,     R_TQ};
 
-        place(13, 0):   return '{PART_B1,  A_R_C,             B_Q_C,             ADD,       START_ZERO,     R_R_C};
-        place(13, 1):   return '{PART_A,   A_ROW_G_Q_0,       B_ROW_LOW,         ADD,       START_ZERO,     R_NONE};
-        place(13, 2):   return '{PART_B2,  A_E_B_PREVIOUS,    B_NU_B,            ADD,       START_NONE,     R_NONE};
-        place(13, 3):   return '{PART_A,   A_ROW_G_D_0,       B_ROW_LOW,         ADD,       START_ZERO,     R_NONE};
+        place(13, 0):   return '{PART_B1,  A_R_A,              B_H,                ADD,       START_ZERO,     R_Y_A};
+        place(13, 1):   return '{PART_A,   A_ROW_G_Q_0,        B_ROW_LOW,          ADD,       START_ZERO,     R_NONE};
+        place(13, 2):   return '{PART_B1,  A_R_A,              B_H,                ADD,       START_ZERO,     R_NONE};
+        place(13, 3):   return '{PART_A,   A_ROW_G_D_0,        B_ROW_LOW,          ADD,       START_ZERO,     R_NONE};
 
-        place(14, 0):   return '{PART_A,   A_ROW_I_D_0,       B_ROW_LOW,         ADD,       START_ZERO,     R_NONE};
-        place(14, 1):   return '{PART_A,   A_ROW_G_Q_1,       B_ROW_HIGH,        ADD,       START_NONE,     R_G_Q};
-        place(14, 2):   return '{PART_B2,  A_E_C_PREVIOUS,    B_NU_C,            ADD,       START_NONE,     R_EN};
-        place(14, 3):   return '{PART_A,   A_ROW_G_D_1,       B_ROW_HIGH,        ADD,       START_NONE,     R_G_D};
+        place(14, 0):   return '{PART_A,   A_ROW_I_D_0,        B_ROW_LOW,          ADD,       START_ZERO,     R_NONE};
+        place(14, 1):   return '{PART_A,   A_ROW_G_Q_1,        B_ROW_HIGH,         ADD,       START_NONE,     R_G_Q};
+        place(14, 2):   return '{PART_B1,  A_R_B,              B_H,                ADD,       START_NONE,     R_NONE};
+        place(14, 3):   return '{PART_A,   A_ROW_G_D_1,        B_ROW_HIGH,         ADD,       START_NONE,     R_G_D};
 
-        place(15, 0):   return '{PART_A,   A_ROW_I_D_1,       B_ROW_HIGH,        ADD,       START_NONE,     R_I_D};
-        place(15, 1):   return '{PART_B1,  A_G_A,             B_R_A,             ADD,       START_ZERO,     R_NONE};
-        place(15, 2):   return '{PART_B1,  A_G_A,             B_R_A,             ADD,       START_ZERO,     R_Y_A};
+        place(15, 0):   return '{PART_A,   A_ROW_I_D_1,        B_ROW_HIGH,         ADD,       START_NONE,     R_I_D};
+        place(15, 1):   return '{PART_A,   A_G_D,              B_SIGMA_PLUS_ONE,   ADD,       START_ZERO,     R_H};
+        place(15, 2):   return '{PART_B1,  A_R_C,              B_H,                ADD,       START_NONE,     R_SY};
+        place(15, 3):   return '{PART_B1,  A_R_B,              B_H,                ADD,       START_ZERO,     R_Y_B};
 
-        place(16, 0):   return '{PART_B1,  A_G_B,             B_R_B,             ADD,       START_ZERO,     R_Y_B};
-        place(16, 1):   return '{PART_B1,  A_G_B,             B_R_B,             ADD,       START_NONE,     R_NONE};
-        place(16, 2):   return '{PART_A,   A_ROW_I_Q_0,       B_ROW_LOW,         ADD,       START_ZERO,     R_NONE};
-        place(16, 3):   return '{PART_B1,  A_G_C,             B_R_C,             ADD,       START_ZERO,     R_Y_C};
+        place(16, 0):   return '{PART_A,   A_E_D,              B_CONST_4096,       ADD,       START_ZERO,     R_NONE};
+        place(16, 1):   return '{PART_B1,  A_R_C,              B_H,                ADD,       START_ZERO,     R_Y_C};
+        place(16, 2):   return '{PART_A,   A_ROW_I_Q_0,        B_ROW_LOW,          ADD,       START_ZERO,     R_NONE};
+        place(16, 3):   return '{PART_A,   A_E_Q,              B_CONST_4096,       ADD,       START_ZERO,     R_NONE};
 
-        place(17, 1):   return '{PART_B1,  A_G_C,             B_R_C,             ADD,       START_NONE,     R_SY};
-        place(17, 2):   return '{PART_A,   A_ROW_I_Q_1,       B_ROW_HIGH,        ADD,       START_NONE,     R_I_Q};
+        place(17, 0):   return '{PART_A,   A_W,                B_FLUX_Q,           ADD,       START_NONE,     R_EC_D};
+        place(17, 2):   return '{PART_A,   A_ROW_I_Q_1,        B_ROW_HIGH,         ADD,       START_NONE,     R_I_Q};
+        place(17, 3):   return '{PART_A,   A_W,                B_FLUX_D,           SUBTRACT,  START_NONE,     R_EC_Q};
 
         default:        return IDLE;
       endcase
     end else if (MAC_LANES == 3) begin
       // 3 lanes, 24-cycle step
       case (place(slot, lane))
-        place(0, 0):    return '{PART_A,   A_VS_A,            B_COS_A,           ADD,       START_PSI_D,    R_NONE};
-        place(0, 1):    return '{PART_B1,  A_G_D,             B_COS_SQUARE_A,    ADD,       START_ZERO,     R_NONE};
-        place(0, 2):    return '{PART_B1,  A_G_D,             B_COS_SQUARE_B,    ADD,       START_ZERO,     R_NONE};
+        place(0, 0):    return '{PART_A,   A_VS_A,             B_COS_A,            ADD,       START_PSI_D,    R_NONE};
+        place(0, 1):    return '{PART_B2,  A_SY,               B_RS,               SUBTRACT,  START_QS_BIAS,  R_QS};
+        place(0, 2):    return '{PART_A,   A_OMEGA,            B_K_W,              ADD,       START_ZERO,     R_W};
 
-        place(1, 0):    return '{PART_A,   A_VS_B,            B_COS_B,           ADD,       START_NONE,     R_NONE};
-        place(1, 1):    return '{PART_B1,  A_G_Q,             B_SIN_SQUARE_A,    ADD,       START_NONE,     R_G_A};
-        place(1, 2):    return '{PART_B1,  A_G_Q,             B_SIN_SQUARE_B,    ADD,       START_NONE,     R_G_B};
+        place(1, 0):    return '{PART_A,   A_VS_B,             B_COS_B,            ADD,       START_NONE,     R_NONE};
+        place(1, 1):    return '{PART_B2,  A_Y_A,              B_R_LEG_A,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_A};
+        place(1, 2):    return '{PART_B1,  A_EC_D,             B_COS_PREVIOUS_A,   ADD,       START_ZERO,     R_NONE};
 
-        place(2, 0):    return '{PART_A,   A_VS_C,            B_COS_C,           ADD,       START_NONE,     R_NONE};
-        place(2, 1):    return '{PART_B1,  A_G_D,             B_COS_SQUARE_C,    ADD,       START_ZERO,     R_NONE};
-        place(2, 2):    return '{PART_B2,  A_SY,              B_RS,              SUBTRACT,  START_QS_BIAS,  R_QS};
+        place(2, 0):    return '{PART_A,   A_VS_C,             B_COS_C,            ADD,       START_NONE,     R_NONE};
+        place(2, 1):    return '{PART_B2,  A_Y_B,              B_R_LEG_B,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_B};
+        place(2, 2):    return '{PART_B1,  A_EC_Q,             B_SIN_PREVIOUS_A,   SUBTRACT,  START_NONE,     R_E_A};
 
-        place(3, 0):    return '{PART_A,   A_E_D,             B_STEP_COUNT,      SUBTRACT,  START_NONE,     R_PSI_D};
-        place(3, 1):    return '{PART_B1,  A_G_Q,             B_SIN_SQUARE_C,    ADD,       START_NONE,     R_G_C};
-        place(3, 2):    return '{PART_B1,  A_I_Q,             B_PSI_D,           ADD,       START_ZERO,     R_NONE};
+        place(3, 0):    return '{PART_A,   A_E_D,              B_STEP_COUNT,       SUBTRACT,  START_NONE,     R_PSI_D};
+        place(3, 1):    return '{PART_B2,  A_RS,               B_QS,               ADD,       START_ZERO,     R_RS};
 
-        place(4, 0):    return '{PART_A,   A_OMEGA,           B_K_W,             ADD,       START_ZERO,     R_W};
-        place(4, 1):    return '{PART_B1,  A_E_D,             B_COS_PREVIOUS_B,  ADD,       START_ZERO,     R_NONE};
-        place(4, 2):    return '{PART_B1,  A_I_D,             B_PSI_Q,           SUBTRACT,  START_NONE,     R_P};
+        place(4, 0):    return '{PART_B1,  A_SIGMA_DOUBLE,     B_COS_DOUBLE_A,     ADD,       START_S_BIAS,   R_NONE};
+        place(4, 1):    return '{PART_B2,  A_Y_C,              B_R_LEG_C,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_C};
+        place(4, 2):    return '{PART_B1,  A_SIGMA_DOUBLE,     B_COS_DOUBLE_B,     ADD,       START_S_BIAS,   R_NONE};
 
-        place(5, 0):    return '{PART_B2,  A_RS,              B_QS,              ADD,       START_ZERO,     R_RS};
-        place(5, 1):    return '{PART_B1,  A_E_Q,             B_SIN_PREVIOUS_B,  SUBTRACT,  START_NONE,     R_E_B};
-        place(5, 2):    return '{PART_B1,  A_E_D,             B_COS_PREVIOUS_A,  ADD,       START_ZERO,     R_NONE};
+        place(5, 0):    return '{PART_B1,  A_H,                B_R_LEG_A,          ADD,       START_NONE,     R_S_A};
+        place(5, 2):    return '{PART_B1,  A_H,                B_R_LEG_B,          ADD,       START_NONE,     R_S_B};
 
-        place(6, 0):    return '{PART_A,   A_I_D,             B_R_S,             ADD,       START_ZERO,     R_NONE};
-        place(6, 1):    return '{PART_A,   A_VS_A,            B_SIN_A,           SUBTRACT,  START_PSI_Q,    R_NONE};
-        place(6, 2):    return '{PART_B1,  A_E_Q,             B_SIN_PREVIOUS_A,  SUBTRACT,  START_NONE,     R_E_A};
+        place(6, 0):    return '{PART_B1,  A_SIGMA_DOUBLE,     B_COS_DOUBLE_C,     ADD,       START_S_BIAS,   R_NONE};
+        place(6, 1):    return '{PART_A,   A_VS_A,             B_SIN_A,            SUBTRACT,  START_PSI_Q,    R_NONE};
+        place(6, 2):    return '{PART_A,   A_I_Q_SHIFTED,      B_R_S,              ADD,       START_ZERO,     R_NONE};
 
-        place(7, 0):    return '{PART_A,   A_PSI_Q,           B_W,               SUBTRACT,  START_NONE,     R_E_D};
-        place(7, 1):    return '{PART_A,   A_VS_B,            B_SIN_B,           SUBTRACT,  START_NONE,     R_NONE};
-        place(7, 2):    return '{PART_A,   A_I_Q,             B_R_S,             ADD,       START_ZERO,     R_NONE};
+        place(7, 0):    return '{PART_B1,  A_H,                B_R_LEG_C,          ADD,       START_NONE,     R_S_C};
+        place(7, 1):    return '{PART_A,   A_VS_B,             B_SIN_B,            SUBTRACT,  START_NONE,     R_NONE};
+        place(7, 2):    return '{PART_A,   A_W,                B_PSI_D_PREVIOUS,   ADD,       START_NONE,     R_E_Q};
 
-        place(8, 0):    return '{PART_B2,  A_Y_C,             B_RS,              ADD,       START_ZERO,     R_NU_C};
-        place(8, 1):    return '{PART_A,   A_VS_C,            B_SIN_C,           SUBTRACT,  START_NONE,     R_NONE};
-        place(8, 2):    return '{PART_A,   A_PSI_D_PREVIOUS,  B_W,               ADD,       START_NONE,     R_E_Q};
+        place(8, 0):    return '{PART_A,   A_I_D_SHIFTED,      B_R_S,              ADD,       START_ZERO,     R_NONE};
+        place(8, 1):    return '{PART_A,   A_VS_C,             B_SIN_C,            SUBTRACT,  START_NONE,     R_NONE};
+        place(8, 2):    return '{PART_B1,  A_R_A,              B_S_SHIFTED_A,      SUBTRACT,  START_Q_BIAS,   R_Q_A};
 
-        place(9, 0):    return '{PART_B2,  A_R_C,             B_RS,              ADD,       START_ZERO,     R_ETA_C};
-        place(9, 1):    return '{PART_A,   A_E_Q,             B_STEP_COUNT,      SUBTRACT,  START_NONE,     R_PSI_Q};
-        place(9, 2):    return '{PART_B1,  A_E_D,             B_COS_PREVIOUS_C,  ADD,       START_ZERO,     R_NONE};
+        place(9, 0):    return '{PART_A,   A_W,                B_PSI_Q,            SUBTRACT,  START_NONE,     R_E_D};
+        place(9, 1):    return '{PART_A,   A_E_Q,              B_STEP_COUNT,       SUBTRACT,  START_NONE,     R_PSI_Q};
+        place(9, 2):    return '{PART_B1,  A_R_B,              B_S_SHIFTED_B,      SUBTRACT,  START_Q_BIAS,   R_Q_B};
 
-        place(10, 0):   return '{PART_B1,  A_G_B,             B_R_LEG_B,         ADD,       START_S_BIAS,   R_S_B};
-        place(10, 1):   return '{PART_B2,  A_Y_B,             B_RS,              ADD,       START_ZERO,     R_NU_B};
-        place(10, 2):   return '{PART_B1,  A_E_Q,             B_SIN_PREVIOUS_C,  SUBTRACT,  START_NONE,     R_E_C};
+        place(10, 0):   return '{PART_B1,  A_I_Q,              B_PSI_D_PREVIOUS,   ADD,       START_ZERO,     R_NONE};
+        place(10, 1):   return '{PART_B2,  A_Y_A,              B_RS,               ADD,       START_ZERO,     R_NU_A};
+        place(10, 2):   return '{PART_B1,  A_R_C,              B_S_SHIFTED_C,      SUBTRACT,  START_Q_BIAS,   R_Q_C};
 
-        place(11, 0):   return '{PART_B2,  A_R_B,             B_RS,              ADD,       START_ZERO,     R_ETA_B};
-        place(11, 1):   return '{PART_B1,  A_G_A,             B_R_LEG_A,         ADD,       START_S_BIAS,   R_S_A};
-        place(11, 2):   return '{PART_B2,  A_Y_A,             B_RS,              ADD,       START_ZERO,     R_NU_A};
+        place(11, 0):   return '{PART_B1,  A_I_D,              B_PSI_Q,            SUBTRACT,  START_NONE,     R_P};
+        place(11, 1):   return '{PART_B2,  A_Y_B,              B_RS,               ADD,       START_ZERO,     R_NU_B};
+        place(11, 2):   return '{PART_B1,  A_R_A,              B_Q_A,              ADD,       START_ZERO,     R_R_A};
 
-        place(12, 0):   return '{PART_B1,  A_P,               B_K_TQ,            ADD,       START_ZERO,     R_TQ};
-        place(12, 1):   return '{PART_B2,  A_R_A,             B_RS,              ADD,       START_ZERO,     R_ETA_A};
-        place(12, 2):   return '{PART_B1,  A_G_C,             B_R_LEG_C,         ADD,       START_S_BIAS,   R_S_C};
+        place(12, 0):   return '{PART_B1,  A_EC_D,             B_COS_PREVIOUS_B,   ADD,       START_ZERO,     R_NONE};
+        place(12, 1):   return '{PART_B2,  A_Y_C,              B_RS,               ADD,       START_ZERO,     R_NU_C};
+        place(12, 2):   return '{PART_B1,  A_R_B,              B_Q_B,              ADD,       START_ZERO,     R_R_B};
 
-        place(13, 0):   return '{PART_B1,  A_R_B,             B_S_SHIFTED_B,     SUBTRACT,  START_Q_BIAS,   R_Q_B};
+        place(13, 0):   return '{PART_B1,  A_EC_Q,             B_SIN_PREVIOUS_B,   SUBTRACT,  START_NONE,     R_E_B};
+        place(13, 1):   return '{PART_B2,  A_WEIGHT_A,         B_RS,               ADD,       START_ZERO,     R_ETA_A};
+        place(13, 2):   return '{PART_B1,  A_R_C,              B_Q_C,              ADD,       START_ZERO,     R_R_C};
 
-        place(14, 0):   return '{PART_B1,  A_R_A,             B_S_SHIFTED_A,     SUBTRACT,  START_Q_BIAS,   R_Q_A};
-        place(14, 1):   return '{PART_B2,  A_E_A_PREVIOUS,    B_NU_A,            ADD,       START_ZERO,     R_NONE};
+        place(14, 0):   return '{PART_B1,  A_P,                B_K_TQ,             ADD,       START_ZERO,     R_TQ};
+        place(14, 1):   return '{PART_B2,  A_WEIGHT_B,         B_RS,               ADD,       START_ZERO,     R_ETA_B};
+        place(14, 2):   return '{PART_B1,  A_R_A,              B_H,                ADD,       START_ZERO,     R_Y_A};
 
-        place(15, 0):   return '{PART_B1,  A_R_C,             B_S_SHIFTED_C,     SUBTRACT,  START_Q_BIAS,   R_Q_C};
-        place(15, 1):   return '{PART_B2,  A_E_B_PREVIOUS,    B_NU_B,            ADD,       START_NONE,     R_NONE};
+        place(15, 0):   return '{PART_B1,  A_R_A,              B_H,                ADD,       START_ZERO,     R_NONE};
+        place(15, 1):   return '{PART_B2,  A_WEIGHT_C,         B_RS,               ADD,       START_ZERO,     R_ETA_C};
+        place(15, 2):   return '{PART_B1,  A_R_B,              B_H,                ADD,       START_ZERO,     R_Y_B};
 
-        place(16, 0):   return '{PART_B1,  A_R_B,             B_Q_B,             ADD,       START_ZERO,     R_R_B};
-        place(16, 1):   return '{PART_B2,  A_E_C_PREVIOUS,    B_NU_C,            ADD,       START_NONE,     R_EN};
+        place(16, 0):   return '{PART_B1,  A_R_B,              B_H,                ADD,       START_NONE,     R_NONE};
+        place(16, 1):   return '{PART_B2,  A_E_A_PREVIOUS,     B_NU_A,             ADD,       START_ZERO,     R_NONE};
+        place(16, 2):   return '{PART_B1,  A_R_C,              B_H,                ADD,       START_ZERO,     R_Y_C};
 
-        place(17, 0):   return '{PART_B1,  A_R_A,             B_Q_A,             ADD,       START_ZERO,     R_R_A};
+        place(17, 0):   return '{PART_B1,  A_R_C,              B_H,                ADD,       START_NONE,     R_SY};
+        place(17, 1):   return '{PART_B2,  A_E_B_PREVIOUS,     B_NU_B,             ADD,       START_NONE,     R_NONE};
+        place(17, 2):   return '{PART_A,   A_E_D,              B_CONST_4096,       ADD,       START_ZERO,     R_NONE};
 
-        place(18, 0):   return '{PART_B1,  A_R_C,             B_Q_C,             ADD,       START_ZERO,     R_R_C};
+        place(18, 0):   return '{PART_A,   A_G_D,              B_SIGMA_PLUS_ONE,   ADD,       START_ZERO,     R_H};
+        place(18, 1):   return '{PART_B2,  A_E_C,              B_NU_C,             ADD,       START_NONE,     R_EN};
+        place(18, 2):   return '{PART_A,   A_W,                B_FLUX_Q,           ADD,       START_NONE,     R_EC_D};
 
-        place(19, 0):   return '{PART_A,   A_ROW_I_D_0,       B_ROW_LOW,         ADD,       START_ZERO,     R_NONE};
-        place(19, 1):   return '{PART_A,   A_ROW_I_Q_0,       B_ROW_LOW,         ADD,       START_ZERO,     R_NONE};
-        place(19, 2):   return '{PART_A,   A_ROW_G_D_0,       B_ROW_LOW,         ADD,       START_ZERO,     R_NONE};
+        place(19, 0):   return '{PART_A,   A_ROW_I_D_0,        B_ROW_LOW,          ADD,       START_ZERO,     R_NONE};
+        place(19, 1):   return '{PART_A,   A_ROW_I_Q_0,        B_ROW_LOW,          ADD,       START_ZERO,     R_NONE};
+        place(19, 2):   return '{PART_A,   A_ROW_G_D_0,        B_ROW_LOW,          ADD,       START_ZERO,     R_NONE};
 
-        place(20, 0):   return '{PART_A,   A_ROW_I_D_1,       B_ROW_HIGH,        ADD,       START_NONE,     R_I_D};
-        place(20, 1):   return '{PART_A,   A_ROW_I_Q_1,       B_ROW_HIGH,        ADD,       START_NONE,     R_I_Q};
-        place(20, 2):   return '{PART_A,   A_ROW_G_D_1,       B_ROW_HIGH,        ADD,       START_NONE,     R_G_D};
+        place(20, 0):   return '{PART_A,   A_ROW_I_D_1,        B_ROW_HIGH,         ADD,       START_NONE,     R_I_D};
+        place(20, 1):   return '{PART_A,   A_ROW_I_Q_1,        B_ROW_HIGH,         ADD,       START_NONE,     R_I_Q};
+        place(20, 2):   return '{PART_A,   A_ROW_G_D_1,        B_ROW_HIGH,         ADD,       START_NONE,     R_G_D};
 
-        place(21, 0):   return '{PART_A,   A_ROW_G_Q_0,       B_ROW_LOW,         ADD,       START_ZERO,     R_NONE};
-        place(21, 1):   return '{PART_B1,  A_G_A,             B_R_A,             ADD,       START_ZERO,     R_Y_A};
-        place(21, 2):   return '{PART_B1,  A_G_A,             B_R_A,             ADD,       START_ZERO,     R_NONE};
+        place(21, 0):   return '{PART_A,   A_ROW_G_Q_0,        B_ROW_LOW,          ADD,       START_ZERO,     R_NONE};
+        place(21, 1):   return '{PART_A,   A_E_Q,              B_CONST_4096,       ADD,       START_ZERO,     R_NONE};
+        place(21, 2):   return '{PART_B1,  A_EC_D_PREVIOUS,    B_COS_PREVIOUS_C,   ADD,       START_ZERO,     R_NONE};
 
-        place(22, 0):   return '{PART_A,   A_ROW_G_Q_1,       B_ROW_HIGH,        ADD,       START_NONE,     R_G_Q};
-        place(22, 1):   return '{PART_B1,  A_G_C,             B_R_C,             ADD,       START_ZERO,     R_Y_C};
-        place(22, 2):   return '{PART_B1,  A_G_B,             B_R_B,             ADD,       START_NONE,     R_NONE};
-
-        place(23, 0):   return '{PART_B1,  A_G_B,             B_R_B,             ADD,       START_ZERO,     R_Y_B};
-        place(23, 2):   return '{PART_B1,  A_G_C,             B_R_C,             ADD,       START_NONE,     R_SY};
+        place(22, 0):   return '{PART_A,   A_ROW_G_Q_1,        B_ROW_HIGH,         ADD,       START_NONE,     R_G_Q};
+        place(22, 1):   return '{PART_A,   A_W,                B_FLUX_D,           SUBTRACT,  START_NONE,     R_EC_Q};
+        place(22, 2):   return '{PART_B1,  A_EC_Q,             B_SIN_PREVIOUS_C,   SUBTRACT,  START_NONE,     R_E_C};
 
         default:        return IDLE;
       endcase
     end else begin
       // 2 lanes, 36-cycle step
       case (place(slot, lane))
-        place(0, 0):    return '{PART_B1,  A_G_D,           B_COS_SQUARE_B,    ADD,       START_ZERO,     R_NONE};
-        place(0, 1):    return '{PART_B1,  A_G_D,           B_COS_SQUARE_A,    ADD,       START_ZERO,     R_NONE};
+        place(0, 0):    return '{PART_A,   A_OMEGA,            B_K_W,              ADD,       START_ZERO,     R_W};
+        place(0, 1):    return '{PART_B1,  A_G_D_PREVIOUS,     B_SIGMA_PLUS_ONE,   ADD,       START_ZERO,     R_H};
 
-        place(1, 0):    return '{PART_B1,  A_G_Q,           B_SIN_SQUARE_B,    ADD,       START_NONE,     R_G_B};
-        place(1, 1):    return '{PART_B1,  A_G_Q,           B_SIN_SQUARE_A,    ADD,       START_NONE,     R_G_A};
+        place(1, 0):    return '{PART_B2,  A_SY,               B_RS,               SUBTRACT,  START_QS_BIAS,  R_QS};
 
-        place(2, 0):    return '{PART_B2,  A_SY,            B_RS,              SUBTRACT,  START_QS_BIAS,  R_QS};
-        place(2, 1):    return '{PART_B1,  A_G_D,           B_COS_SQUARE_C,    ADD,       START_ZERO,     R_NONE};
+        place(2, 0):    return '{PART_A,   A_I_D_SHIFTED,      B_R_S,              ADD,       START_ZERO,     R_NONE};
+        place(2, 1):    return '{PART_A,   A_I_Q_SHIFTED,      B_R_S,              ADD,       START_ZERO,     R_NONE};
 
-        place(3, 0):    return '{PART_A,   A_OMEGA,         B_K_W,             ADD,       START_ZERO,     R_W};
-        place(3, 1):    return '{PART_B1,  A_G_Q,           B_SIN_SQUARE_C,    ADD,       START_NONE,     R_G_C};
+        place(3, 0):    return '{PART_A,   A_W,                B_PSI_Q,            SUBTRACT,  START_NONE,     R_E_D};
+        place(3, 1):    return '{PART_A,   A_W,                B_PSI_D,            ADD,       START_NONE,     R_E_Q};
 
-        place(4, 0):    return '{PART_A,   A_I_D,           B_R_S,             ADD,       START_ZERO,     R_NONE};
-        place(4, 1):    return '{PART_A,   A_I_Q,           B_R_S,             ADD,       START_ZERO,     R_NONE};
+        place(4, 0):    return '{PART_B1,  A_SIGMA_DOUBLE,     B_COS_DOUBLE_A,     ADD,       START_S_BIAS,   R_NONE};
+        place(4, 1):    return '{PART_B1,  A_SIGMA_DOUBLE,     B_COS_DOUBLE_B,     ADD,       START_S_BIAS,   R_NONE};
 
-        place(6, 0):    return '{PART_A,   A_PSI_Q,         B_W,               SUBTRACT,  START_NONE,     R_E_D};
-        place(6, 1):    return '{PART_A,   A_PSI_D,         B_W,               ADD,       START_NONE,     R_E_Q};
+        place(5, 0):    return '{PART_B1,  A_H,                B_R_LEG_A,          ADD,       START_NONE,     R_S_A};
+        place(5, 1):    return '{PART_B1,  A_H,                B_R_LEG_B,          ADD,       START_NONE,     R_S_B};
 
-        place(7, 0):    return '{PART_B1,  A_I_Q,           B_PSI_D,           ADD,       START_ZERO,     R_NONE};
-        place(7, 1):    return '{PART_B2,  A_RS,            B_QS,              ADD,       START_ZERO,     R_RS};
+        place(6, 0):    return '{PART_B2,  A_RS,               B_QS,               ADD,       START_ZERO,     R_RS};
+        place(6, 1):    return '{PART_B1,  A_SIGMA_DOUBLE,     B_COS_DOUBLE_C,     ADD,       START_S_BIAS,   R_NONE};
 
-        place(8, 0):    return '{PART_B1,  A_I_D,           B_PSI_Q,           SUBTRACT,  START_NONE,     R_P};
-        place(8, 1):    return '{PART_B1,  A_E_D,           B_COS_PREVIOUS_A,  ADD,       START_ZERO,     R_NONE};
+        place(7, 0):    return '{PART_B1,  A_I_Q,              B_PSI_D,            ADD,       START_ZERO,     R_NONE};
+        place(7, 1):    return '{PART_B1,  A_H,                B_R_LEG_C,          ADD,       START_NONE,     R_S_C};
 
-        place(9, 0):    return '{PART_B1,  A_G_B,           B_R_LEG_B,         ADD,       START_S_BIAS,   R_S_B};
-        place(9, 1):    return '{PART_B1,  A_E_Q_PREVIOUS,  B_SIN_PREVIOUS_A,  SUBTRACT,  START_NONE,     R_E_A};
+        place(8, 0):    return '{PART_B1,  A_I_D,              B_PSI_Q,            SUBTRACT,  START_NONE,     R_P};
+        place(8, 1):    return '{PART_B1,  A_R_B,              B_S_SHIFTED_B,      SUBTRACT,  START_Q_BIAS,   R_Q_B};
 
-        place(10, 0):   return '{PART_B2,  A_Y_A,           B_RS,              ADD,       START_ZERO,     R_NU_A};
-        place(10, 1):   return '{PART_B1,  A_E_D_PREVIOUS,  B_COS_PREVIOUS_B,  ADD,       START_ZERO,     R_NONE};
+        place(9, 0):    return '{PART_B1,  A_R_A,              B_S_SHIFTED_A,      SUBTRACT,  START_Q_BIAS,   R_Q_A};
+        place(9, 1):    return '{PART_B2,  A_Y_A,              B_RS,               ADD,       START_ZERO,     R_NU_A};
 
-        place(11, 0):   return '{PART_B2,  A_Y_B,           B_RS,              ADD,       START_ZERO,     R_NU_B};
-        place(11, 1):   return '{PART_B1,  A_E_Q_PREVIOUS,  B_SIN_PREVIOUS_B,  SUBTRACT,  START_NONE,     R_E_B};
+        place(10, 0):   return '{PART_B1,  A_R_C,              B_S_SHIFTED_C,      SUBTRACT,  START_Q_BIAS,   R_Q_C};
+        place(10, 1):   return '{PART_B2,  A_Y_B,              B_RS,               ADD,       START_ZERO,     R_NU_B};
 
-        place(12, 0):   return '{PART_B1,  A_R_B,           B_S_SHIFTED_B,     SUBTRACT,  START_Q_BIAS,   R_Q_B};
-        place(12, 1):   return '{PART_A,   A_VS_A,          B_COS_A,           ADD,       START_PSI_D,    R_NONE};
+        place(11, 0):   return '{PART_B1,  A_R_B,              B_Q_B,              ADD,       START_ZERO,     R_R_B};
+        place(11, 1):   return '{PART_B1,  A_P,                B_K_TQ,             ADD,       START_ZERO,     R_TQ};
 
-        place(13, 0):   return '{PART_B1,  A_E_D_PREVIOUS,  B_COS_PREVIOUS_C,  ADD,       START_ZERO,     R_NONE};
-        place(13, 1):   return '{PART_A,   A_VS_B,          B_COS_B,           ADD,       START_NONE,     R_NONE};
+        place(12, 0):   return '{PART_B1,  A_R_A,              B_Q_A,              ADD,       START_ZERO,     R_R_A};
+        place(12, 1):   return '{PART_A,   A_VS_A,             B_COS_A,            ADD,       START_PSI_D,    R_NONE};
 
-        place(14, 0):   return '{PART_B1,  A_E_Q_PREVIOUS,  B_SIN_PREVIOUS_C,  SUBTRACT,  START_NONE,     R_E_C};
-        place(14, 1):   return '{PART_A,   A_VS_C,          B_COS_C,           ADD,       START_NONE,     R_NONE};
+        place(13, 0):   return '{PART_B1,  A_R_C,              B_Q_C,              ADD,       START_ZERO,     R_R_C};
+        place(13, 1):   return '{PART_A,   A_VS_B,             B_COS_B,            ADD,       START_NONE,     R_NONE};
 
-        place(15, 0):   return '{PART_B1,  A_R_B,           B_Q_B,             ADD,       START_ZERO,     R_R_B};
-        place(15, 1):   return '{PART_A,   A_E_D_PREVIOUS,  B_STEP_COUNT,      SUBTRACT,  START_NONE,     R_PSI_D};
+        place(14, 0):   return '{PART_B1,  A_EC_D,             B_COS_PREVIOUS_A,   ADD,       START_ZERO,     R_NONE};
+        place(14, 1):   return '{PART_A,   A_VS_C,             B_COS_C,            ADD,       START_NONE,     R_NONE};
 
-        place(16, 0):   return '{PART_B2,  A_R_A,           B_RS,              ADD,       START_ZERO,     R_ETA_A};
-        place(16, 1):   return '{PART_A,   A_VS_A,          B_SIN_A,           SUBTRACT,  START_PSI_Q,    R_NONE};
+        place(15, 0):   return '{PART_B1,  A_EC_Q,             B_SIN_PREVIOUS_A,   SUBTRACT,  START_NONE,     R_E_A};
+        place(15, 1):   return '{PART_A,   A_E_D_PREVIOUS,     B_STEP_COUNT,       SUBTRACT,  START_NONE,     R_PSI_D};
 
-        place(17, 0):   return '{PART_B2,  A_R_B,           B_RS,              ADD,       START_ZERO,     R_ETA_B};
-        place(17, 1):   return '{PART_A,   A_VS_B,          B_SIN_B,           SUBTRACT,  START_NONE,     R_NONE};
+        place(16, 0):   return '{PART_B2,  A_WEIGHT_A,         B_RS,               ADD,       START_ZERO,     R_ETA_A};
+        place(16, 1):   return '{PART_A,   A_VS_A,             B_SIN_A,            SUBTRACT,  START_PSI_Q,    R_NONE};
 
-        place(18, 0):   return '{PART_B1,  A_G_B,           B_R_B,             ADD,       START_ZERO,     R_Y_B};
-        place(18, 1):   return '{PART_A,   A_VS_C,          B_SIN_C,           SUBTRACT,  START_NONE,     R_NONE};
+        place(17, 0):   return '{PART_B2,  A_WEIGHT_B,         B_RS,               ADD,       START_ZERO,     R_ETA_B};
+        place(17, 1):   return '{PART_A,   A_VS_B,             B_SIN_B,            SUBTRACT,  START_NONE,     R_NONE};
 
-        place(19, 0):   return '{PART_B2,  A_R_C,           B_RS,              ADD,       START_ZERO,     R_ETA_C};
-        place(19, 1):   return '{PART_A,   A_E_Q_PREVIOUS,  B_STEP_COUNT,      SUBTRACT,  START_NONE,     R_PSI_Q};
+        place(18, 0):   return '{PART_B1,  A_R_A,              B_H,                ADD,       START_ZERO,     R_Y_A};
+        place(18, 1):   return '{PART_A,   A_VS_C,             B_SIN_C,            SUBTRACT,  START_NONE,     R_NONE};
 
-        place(20, 0):   return '{PART_B2,  A_Y_C,           B_RS,              ADD,       START_ZERO,     R_NU_C};
-        place(20, 1):   return '{PART_B2,  A_E_A_PREVIOUS,  B_NU_A,            ADD,       START_ZERO,     R_NONE};
+        place(19, 0):   return '{PART_B1,  A_R_B,              B_H,                ADD,       START_ZERO,     R_Y_B};
+        place(19, 1):   return '{PART_A,   A_E_Q_PREVIOUS,     B_STEP_COUNT,       SUBTRACT,  START_NONE,     R_PSI_Q};
 
-        place(21, 0):   return '{PART_B1,  A_G_C,           B_R_LEG_C,         ADD,       START_S_BIAS,   R_S_C};
-        place(21, 1):   return '{PART_B2,  A_E_B_PREVIOUS,  B_NU_B,            ADD,       START_NONE,     R_NONE};
+        place(20, 0):   return '{PART_B1,  A_R_C,              B_H,                ADD,       START_ZERO,     R_Y_C};
+        place(20, 1):   return '{PART_B2,  A_Y_C,              B_RS,               ADD,       START_ZERO,     R_NU_C};
 
-        place(22, 0):   return '{PART_B1,  A_G_A,           B_R_LEG_A,         ADD,       START_S_BIAS,   R_S_A};
+        place(21, 0):   return '{PART_B1,  A_R_A,              B_H,                ADD,       START_ZERO,     R_NONE};
+        place(21, 1):   return '{PART_B2,  A_WEIGHT_C,         B_RS,               ADD,       START_ZERO,     R_ETA_C};
 
-        place(23, 0):   return '{PART_B1,  A_P,             B_K_TQ,            ADD,       START_ZERO,     R_TQ};
-        place(23, 1):   return '{PART_B2,  A_E_C_PREVIOUS,  B_NU_C,            ADD,       START_NONE,     R_EN};
+        place(22, 0):   return '{PART_B1,  A_R_B,              B_H,                ADD,       START_NONE,     R_NONE};
+        place(22, 1):   return '{PART_B2,  A_E_A_PREVIOUS,     B_NU_A,             ADD,       START_ZERO,     R_NONE};
 
-        place(24, 1):   return '{PART_B1,  A_R_C,           B_S_SHIFTED_C,     SUBTRACT,  START_Q_BIAS,   R_Q_C};
+        place(23, 0):   return '{PART_B1,  A_R_C,              B_H,                ADD,       START_NONE,     R_SY};
+        place(23, 1):   return '{PART_B2,  A_E_B,              B_NU_B,             ADD,       START_NONE,     R_NONE};
 
-        place(25, 1):   return '{PART_B1,  A_R_A,           B_S_SHIFTED_A,     SUBTRACT,  START_Q_BIAS,   R_Q_A};
+        place(24, 0):   return '{PART_B1,  A_Y_A,              B_R_LEG_A,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_A};
+        place(24, 1):   return '{PART_B2,  A_E_C,              B_NU_C,             ADD,       START_NONE,     R_EN};
 
-        place(27, 1):   return '{PART_B1,  A_R_C,           B_Q_C,             ADD,       START_ZERO,     R_R_C};
+        place(25, 0):   return '{PART_B1,  A_Y_B,              B_R_LEG_B,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_B};
+        place(25, 1):   return '{PART_A,   A_E_D,              B_CONST_4096,       ADD,       START_ZERO,     R_NONE};
 
-        place(28, 1):   return '{PART_B1,  A_R_A,           B_Q_A,             ADD,       START_ZERO,     R_R_A};
+        place(26, 0):   return '{PART_B1,  A_Y_C,              B_R_LEG_C,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_C};
+        place(26, 1):   return '{PART_A,   A_W,                B_FLUX_Q,           ADD,       START_NONE,     R_EC_D};
 
-        place(29, 0):   return '{PART_A,   A_ROW_I_D_0,     B_ROW_LOW,         ADD,       START_ZERO,     R_NONE};
-        place(29, 1):   return '{PART_A,   A_ROW_G_D_0,     B_ROW_LOW,         ADD,       START_ZERO,     R_NONE};
+        place(27, 0):   return '{PART_B1,  A_EC_D,             B_COS_PREVIOUS_B,   ADD,       START_ZERO,     R_NONE};
+        place(27, 1):   return '{PART_A,   A_E_Q,              B_CONST_4096,       ADD,       START_ZERO,     R_NONE};
 
-        place(30, 0):   return '{PART_A,   A_ROW_I_D_1,     B_ROW_HIGH,        ADD,       START_NONE,     R_I_D};
-        place(30, 1):   return '{PART_A,   A_ROW_G_D_1,     B_ROW_HIGH,        ADD,       START_NONE,     R_G_D};
+        place(28, 0):   return '{PART_B1,  A_EC_Q,             B_SIN_PREVIOUS_B,   SUBTRACT,  START_NONE,     R_E_B};
+        place(28, 1):   return '{PART_A,   A_W,                B_FLUX_D,           SUBTRACT,  START_NONE,     R_EC_Q};
 
-        place(31, 0):   return '{PART_A,   A_ROW_I_Q_0,     B_ROW_LOW,         ADD,       START_ZERO,     R_NONE};
-        place(31, 1):   return '{PART_A,   A_ROW_G_Q_0,     B_ROW_LOW,         ADD,       START_ZERO,     R_NONE};
+        place(29, 0):   return '{PART_A,   A_ROW_I_D_0,        B_ROW_LOW,          ADD,       START_ZERO,     R_NONE};
+        place(29, 1):   return '{PART_A,   A_ROW_G_D_0,        B_ROW_LOW,          ADD,       START_ZERO,     R_NONE};
 
-        place(32, 0):   return '{PART_A,   A_ROW_I_Q_1,     B_ROW_HIGH,        ADD,       START_NONE,     R_I_Q};
-        place(32, 1):   return '{PART_A,   A_ROW_G_Q_1,     B_ROW_HIGH,        ADD,       START_NONE,     R_G_Q};
+        place(30, 0):   return '{PART_A,   A_ROW_I_D_1,        B_ROW_HIGH,         ADD,       START_NONE,     R_I_D};
+        place(30, 1):   return '{PART_A,   A_ROW_G_D_1,        B_ROW_HIGH,         ADD,       START_NONE,     R_G_D};
 
-        place(33, 0):   return '{PART_B1,  A_G_A,           B_R_A,             ADD,       START_ZERO,     R_NONE};
-        place(33, 1):   return '{PART_B1,  A_G_C,           B_R_C,             ADD,       START_ZERO,     R_Y_C};
+        place(31, 0):   return '{PART_A,   A_ROW_I_Q_0,        B_ROW_LOW,          ADD,       START_ZERO,     R_NONE};
+        place(31, 1):   return '{PART_A,   A_ROW_G_Q_0,        B_ROW_LOW,          ADD,       START_ZERO,     R_NONE};
 
-        place(34, 0):   return '{PART_B1,  A_G_B,           B_R_B,             ADD,       START_NONE,     R_NONE};
-        place(34, 1):   return '{PART_B1,  A_G_A,           B_R_A,             ADD,       START_ZERO,     R_Y_A};
+        place(32, 0):   return '{PART_A,   A_ROW_I_Q_1,        B_ROW_HIGH,         ADD,       START_NONE,     R_I_Q};
+        place(32, 1):   return '{PART_A,   A_ROW_G_Q_1,        B_ROW_HIGH,         ADD,       START_NONE,     R_G_Q};
 
-        place(35, 0):   return '{PART_B1,  A_G_C,           B_R_C,             ADD,       START_NONE,     R_SY};
+        place(33, 0):   return '{PART_B1,  A_EC_D_PREVIOUS,    B_COS_PREVIOUS_C,   ADD,       START_ZERO,     R_NONE};
+
+        place(34, 0):   return '{PART_B1,  A_EC_Q_PREVIOUS,    B_SIN_PREVIOUS_C,   SUBTRACT,  START_NONE,     R_E_C};
 
         default:        return IDLE;
       endcase
@@ -451,15 +465,16 @@ module mac_engine
   // result properties
   function automatic int shift_of(input result_t result);
     case (result)
-      R_PSI_D, R_PSI_Q:                    return 24;
-      R_W, R_E_D, R_E_Q:                   return 18;
-      R_I_D, R_I_Q, R_NU_A, R_NU_B, R_NU_C: return 10;
-      R_S_A, R_S_B, R_S_C, R_QS:           return 11;
-      R_Q_A, R_Q_B, R_Q_C:                 return 21;
-      R_TQ:                                return 20;
-      R_ETA_A, R_ETA_B, R_ETA_C:           return 22;
-      R_EN:                                return 17;
-      default:                             return 16;
+      R_PSI_D, R_PSI_Q:                          return 24;
+      R_W:                                       return 18;
+      R_E_D, R_E_Q, R_EC_D, R_EC_Q:              return 12;
+      R_I_D, R_I_Q, R_NU_A, R_NU_B, R_NU_C:      return 10;
+      R_S_A, R_S_B, R_S_C, R_QS:                 return 11;
+      R_WEIGHT_A, R_WEIGHT_B, R_WEIGHT_C:        return 15;
+      R_Y_A, R_Y_B, R_Y_C, R_SY:                 return 17;
+      R_ETA_A, R_ETA_B, R_ETA_C, R_EN:           return 17;
+      R_TQ:                                      return 20;
+      default:                                   return 16;
     endcase
   endfunction
 
@@ -486,6 +501,16 @@ module mac_engine
     return table_value;
   endfunction
 
+  // The divider starts once the map results of the last part A are in their registers.
+  function automatic int divide_start_slot(input result_table_t table_value);
+    int last;
+    last = table_value[R_G_D];
+    last = (table_value[R_G_Q] > last) ? table_value[R_G_Q] : last;
+    last = (table_value[R_I_D] > last) ? table_value[R_I_D] : last;
+    last = (table_value[R_I_Q] > last) ? table_value[R_I_Q] : last;
+    return (last + 1 >= ML) ? last + 1 - ML : 0;
+  endfunction
+
   function automatic result_table_t result_writes();
     result_table_t table_value;
     table_value = '{default: 0};
@@ -494,11 +519,27 @@ module mac_engine
         table_value[microcode(lane, slot).result] = slot + 2;
       end
     end
+    table_value[R_SIGMA] = divide_start_slot(table_value) + DIVIDE_CYCLES;
+    table_value[R_FLUX_D] = table_value[R_SIGMA];
+    table_value[R_FLUX_Q] = table_value[R_SIGMA];
+    return table_value;
+  endfunction
+
+  function automatic result_table_t result_parts();
+    result_table_t table_value;
+    table_value = '{default: 0};
+    for (int slot = 0; slot < ML; slot++) begin
+      for (int lane = 0; lane < MAC_LANES; lane++) begin
+        table_value[microcode(lane, slot).result] = int'(microcode(lane, slot).part);
+      end
+    end
     return table_value;
   endfunction
 
   localparam result_table_t RESULT_LANE = result_lanes();
+  localparam result_table_t RESULT_PART = result_parts();
   localparam result_table_t WRITE_CYCLE = result_writes();
+  localparam int DIVIDE_START = WRITE_CYCLE[R_SIGMA] - DIVIDE_CYCLES;
 
   // A value of the previous data step that is read in cycle X has been replaced already when its write
   // cycle lies before X, and is then read from its copy.
@@ -511,34 +552,38 @@ module mac_engine
 
   // values that keep a copy of their previous version
   localparam logic [RESULT_COUNT-1:0] KEEPS_PREVIOUS = (RESULT_COUNT'(1) << R_PSI_D) | (RESULT_COUNT'(1) << R_PSI_Q)
-      | (RESULT_COUNT'(1) << R_E_D) | (RESULT_COUNT'(1) << R_E_Q)
+      | (RESULT_COUNT'(1) << R_E_D) | (RESULT_COUNT'(1) << R_E_Q) | (RESULT_COUNT'(1) << R_G_D)
+      | (RESULT_COUNT'(1) << R_SIGMA) | (RESULT_COUNT'(1) << R_EC_D) | (RESULT_COUNT'(1) << R_EC_Q)
       | (RESULT_COUNT'(1) << R_R_A) | (RESULT_COUNT'(1) << R_R_B) | (RESULT_COUNT'(1) << R_R_C)
       | (RESULT_COUNT'(1) << R_Y_A) | (RESULT_COUNT'(1) << R_Y_B) | (RESULT_COUNT'(1) << R_Y_C)
+      | (RESULT_COUNT'(1) << R_WEIGHT_A) | (RESULT_COUNT'(1) << R_WEIGHT_B) | (RESULT_COUNT'(1) << R_WEIGHT_C)
       | (RESULT_COUNT'(1) << R_E_A) | (RESULT_COUNT'(1) << R_E_B) | (RESULT_COUNT'(1) << R_E_C);
 
   // register read by each operand source
   function automatic result_t a_result(input source_a_t source);
     case (source)
-      A_PSI_D, A_PSI_D_PREVIOUS: return R_PSI_D;
-      A_PSI_Q, A_PSI_Q_PREVIOUS: return R_PSI_Q;
       A_E_D, A_E_D_PREVIOUS:     return R_E_D;
       A_E_Q, A_E_Q_PREVIOUS:     return R_E_Q;
-      A_I_D:                     return R_I_D;
-      A_I_Q:                     return R_I_Q;
-      A_G_D:                     return R_G_D;
-      A_G_Q:                     return R_G_Q;
-      A_G_A:                     return R_G_A;
-      A_G_B:                     return R_G_B;
-      A_G_C:                     return R_G_C;
+      A_I_D, A_I_D_SHIFTED:      return R_I_D;
+      A_I_Q, A_I_Q_SHIFTED:      return R_I_Q;
+      A_W:                       return R_W;
+      A_G_D, A_G_D_PREVIOUS:     return R_G_D;
+      A_SIGMA_DOUBLE:            return R_SIGMA;
+      A_H:                       return R_H;
+      A_EC_D, A_EC_D_PREVIOUS:   return R_EC_D;
+      A_EC_Q, A_EC_Q_PREVIOUS:   return R_EC_Q;
       A_R_A:                     return R_R_A;
       A_R_B:                     return R_R_B;
       A_R_C:                     return R_R_C;
       A_Y_A:                     return R_Y_A;
       A_Y_B:                     return R_Y_B;
       A_Y_C:                     return R_Y_C;
-      A_E_A_PREVIOUS:            return R_E_A;
-      A_E_B_PREVIOUS:            return R_E_B;
-      A_E_C_PREVIOUS:            return R_E_C;
+      A_WEIGHT_A:                return R_WEIGHT_A;
+      A_WEIGHT_B:                return R_WEIGHT_B;
+      A_WEIGHT_C:                return R_WEIGHT_C;
+      A_E_A, A_E_A_PREVIOUS:     return R_E_A;
+      A_E_B, A_E_B_PREVIOUS:     return R_E_B;
+      A_E_C, A_E_C_PREVIOUS:     return R_E_C;
       A_P:                       return R_P;
       A_SY:                      return R_SY;
       A_RS:                      return R_RS;
@@ -548,18 +593,18 @@ module mac_engine
 
   function automatic result_t b_result(input source_b_t source);
     case (source)
-      B_W:           return R_W;
       B_S_SHIFTED_A: return R_S_A;
       B_S_SHIFTED_B: return R_S_B;
       B_S_SHIFTED_C: return R_S_C;
       B_Q_A:         return R_Q_A;
       B_Q_B:         return R_Q_B;
       B_Q_C:         return R_Q_C;
-      B_R_A:         return R_R_A;
-      B_R_B:         return R_R_B;
-      B_R_C:         return R_R_C;
-      B_PSI_D:       return R_PSI_D;
-      B_PSI_Q:       return R_PSI_Q;
+      B_SIGMA_PLUS_ONE: return R_SIGMA;
+      B_H:           return R_H;
+      B_FLUX_D:      return R_FLUX_D;
+      B_FLUX_Q:      return R_FLUX_Q;
+      B_PSI_D, B_PSI_D_PREVIOUS: return R_PSI_D;
+      B_PSI_Q, B_PSI_Q_PREVIOUS: return R_PSI_Q;
       B_RS:          return R_RS;
       B_QS:          return R_QS;
       B_NU_A:        return R_NU_A;
@@ -608,6 +653,10 @@ module mac_engine
                                                                     WRITE_CYCLE[int'(R_R_A) + leg]);
     end
     mask[R_QS] = mask[R_QS] | read_late(R_QS, WRITE_CYCLE[R_RS]);
+    mask[R_G_D] = mask[R_G_D] | read_late(R_G_D, DIVIDE_START);
+    mask[R_G_Q] = mask[R_G_Q] | read_late(R_G_Q, DIVIDE_START);
+    mask[R_I_D] = mask[R_I_D] | read_late(R_I_D, DIVIDE_START);
+    mask[R_I_Q] = mask[R_I_Q] | read_late(R_I_Q, DIVIDE_START);
     mask[R_SY] = mask[R_SY] | read_late(R_SY, WRITE_CYCLE[R_RS]);
     for (int index = int'(R_R_A); index <= int'(R_EN); index++) begin
       mask[index] = mask[index] | read_late(result_t'(index), ML - 1);
@@ -623,15 +672,6 @@ module mac_engine
   localparam logic [RESULT_COUNT-1:0] LATE_READ = late_reads();
 
   // clamps
-  function automatic logic [23:0] saturate18(input logic [23:0] number);
-    if (number[23] && !(&number[22:17])) begin
-      return 24'hFE_0000;
-    end else if (!number[23] && (|number[22:17])) begin
-      return 24'h01_FFFF;
-    end
-    return number;
-  endfunction
-
   function automatic logic [17:0] clamp_unsigned18(input logic [23:0] number);
     if (number[23]) begin
       return 18'd0;
@@ -664,14 +704,16 @@ module mac_engine
     return !factor[23] && (factor >= 24'd32768) && (factor <= 24'd98304);
   endfunction
 
-  // Newton factor within 2^-8 of one
-  function automatic logic settled(input logic [23:0] factor);
-    return !factor[23] && (factor >= 24'd65280) && (factor <= 24'd65792);
-  endfunction
-
-  // leg seed from the leading one of S, bit 21 or 22
-  function automatic logic [23:0] leg_seed(input logic [1:0] sum_top);
-    return (sum_top == 2'b01) ? 24'h10_0000 : 24'h20_0000;
+  // leg seed from the leading one of S, bit 16 to 22
+  function automatic logic [23:0] leg_seed(input logic [23:0] sum);
+    logic [23:0] seed;
+    seed = 24'h00_8000;
+    for (int bit_index = 16; bit_index <= 22; bit_index++) begin
+      if (sum[bit_index]) begin
+        seed = 24'(1) << (37 - bit_index);
+      end
+    end
+    return seed;
   endfunction
 
   // sum seed from the leading one of SYc, bit 10 to 22
@@ -759,6 +801,13 @@ module mac_engine
 
   assign sum_clamped = ($signed(fresh[R_SY]) < 24'sd1024) ? 24'd1024 : fresh[R_SY];
 
+  // 1 + sigma, limited to the multiplier's positive range
+  logic [17:0] sigma_plus_one;
+  logic [24:0] sigma_sum;
+
+  assign sigma_sum = 25'($signed(fresh[R_SIGMA])) + 25'd65536;
+  assign sigma_plus_one = sigma_sum[24] ? 18'd0 : (|sigma_sum[23:17]) ? 18'h1_FFFF : sigma_sum[17:0];
+
   // operand sources
   logic [A_SOURCES-1:0][23:0] a_value;
   logic [B_SOURCES-1:0][17:0] b_value;
@@ -769,18 +818,17 @@ module mac_engine
     a_value[A_VS_B] = taken_vs_b;
     a_value[A_VS_C] = taken_vs_c;
     a_value[A_OMEGA] = omega;
-    a_value[A_PSI_D] = fresh[R_PSI_D];
-    a_value[A_PSI_Q] = fresh[R_PSI_Q];
-    a_value[A_PSI_D_PREVIOUS] = aged[R_PSI_D];
-    a_value[A_PSI_Q_PREVIOUS] = aged[R_PSI_Q];
     a_value[A_E_D] = fresh[R_E_D];
     a_value[A_E_Q] = fresh[R_E_Q];
     a_value[A_E_D_PREVIOUS] = aged[R_E_D];
     a_value[A_E_Q_PREVIOUS] = aged[R_E_Q];
     a_value[A_I_D] = fresh[R_I_D];
     a_value[A_I_Q] = fresh[R_I_Q];
+    a_value[A_I_D_SHIFTED] = 24'($signed(fresh[R_I_D]) >>> 6);
+    a_value[A_I_Q_SHIFTED] = 24'($signed(fresh[R_I_Q]) >>> 6);
+    a_value[A_W] = fresh[R_W];
     a_value[A_G_D] = fresh[R_G_D];
-    a_value[A_G_Q] = fresh[R_G_Q];
+    a_value[A_G_D_PREVIOUS] = aged[R_G_D];
     a_value[A_ROW_I_D_0] = row_i_d_0;
     a_value[A_ROW_I_D_1] = row_i_d_1;
     a_value[A_ROW_I_Q_0] = row_i_q_0;
@@ -789,15 +837,24 @@ module mac_engine
     a_value[A_ROW_G_D_1] = row_g_d_1;
     a_value[A_ROW_G_Q_0] = row_g_q_0;
     a_value[A_ROW_G_Q_1] = row_g_q_1;
-    a_value[A_G_A] = fresh[R_G_A];
-    a_value[A_G_B] = fresh[R_G_B];
-    a_value[A_G_C] = fresh[R_G_C];
+    a_value[A_SIGMA_DOUBLE] = {fresh[R_SIGMA][22:0], 1'b0};
+    a_value[A_H] = fresh[R_H];
+    a_value[A_EC_D] = fresh[R_EC_D];
+    a_value[A_EC_Q] = fresh[R_EC_Q];
+    a_value[A_EC_D_PREVIOUS] = aged[R_EC_D];
+    a_value[A_EC_Q_PREVIOUS] = aged[R_EC_Q];
     a_value[A_R_A] = fresh[R_R_A];
     a_value[A_R_B] = fresh[R_R_B];
     a_value[A_R_C] = fresh[R_R_C];
     a_value[A_Y_A] = fresh[R_Y_A];
     a_value[A_Y_B] = fresh[R_Y_B];
     a_value[A_Y_C] = fresh[R_Y_C];
+    a_value[A_WEIGHT_A] = fresh[R_WEIGHT_A];
+    a_value[A_WEIGHT_B] = fresh[R_WEIGHT_B];
+    a_value[A_WEIGHT_C] = fresh[R_WEIGHT_C];
+    a_value[A_E_A] = fresh[R_E_A];
+    a_value[A_E_B] = fresh[R_E_B];
+    a_value[A_E_C] = fresh[R_E_C];
     a_value[A_E_A_PREVIOUS] = aged[R_E_A];
     a_value[A_E_B_PREVIOUS] = aged[R_E_B];
     a_value[A_E_C_PREVIOUS] = aged[R_E_C];
@@ -820,12 +877,9 @@ module mac_engine
     b_value[B_SIN_PREVIOUS_A] = sin_previous_a;
     b_value[B_SIN_PREVIOUS_B] = sin_previous_b;
     b_value[B_SIN_PREVIOUS_C] = sin_previous_c;
-    b_value[B_COS_SQUARE_A] = cos_square_a;
-    b_value[B_COS_SQUARE_B] = cos_square_b;
-    b_value[B_COS_SQUARE_C] = cos_square_c;
-    b_value[B_SIN_SQUARE_A] = sin_square_a;
-    b_value[B_SIN_SQUARE_B] = sin_square_b;
-    b_value[B_SIN_SQUARE_C] = sin_square_c;
+    b_value[B_COS_DOUBLE_A] = cos_double_a;
+    b_value[B_COS_DOUBLE_B] = cos_double_b;
+    b_value[B_COS_DOUBLE_C] = cos_double_c;
     b_value[B_STEP_COUNT] = count_scaled;
     b_value[B_K_W] = {1'b0, const_k_w};
     b_value[B_R_S] = {1'b0, const_r_s};
@@ -835,7 +889,11 @@ module mac_engine
     b_value[B_R_LEG_A] = {2'b00, r_leg_a};
     b_value[B_R_LEG_B] = {2'b00, r_leg_b};
     b_value[B_R_LEG_C] = {2'b00, r_leg_c};
-    b_value[B_W] = fresh[R_W][17:0];
+    b_value[B_SIGMA_PLUS_ONE] = sigma_plus_one;
+    b_value[B_H] = limit18(fresh[R_H]);
+    b_value[B_CONST_4096] = 18'd4096;
+    b_value[B_FLUX_D] = fresh[R_FLUX_D][23:6];
+    b_value[B_FLUX_Q] = fresh[R_FLUX_Q][23:6];
     b_value[B_S_SHIFTED_A] = fresh[R_S_A][23:6];
     b_value[B_S_SHIFTED_B] = fresh[R_S_B][23:6];
     b_value[B_S_SHIFTED_C] = fresh[R_S_C][23:6];
@@ -846,11 +904,10 @@ module mac_engine
     b_value[B_Q_C] = fresh[R_Q_C][17:0];
     b_value[B_QS] = fresh[R_QS][17:0];
 
-    b_value[B_R_A] = fresh[R_R_A][23:6];
-    b_value[B_R_B] = fresh[R_R_B][23:6];
-    b_value[B_R_C] = fresh[R_R_C][23:6];
     b_value[B_PSI_D] = fresh[R_PSI_D][23:6];
     b_value[B_PSI_Q] = fresh[R_PSI_Q][23:6];
+    b_value[B_PSI_D_PREVIOUS] = aged[R_PSI_D][23:6];
+    b_value[B_PSI_Q_PREVIOUS] = aged[R_PSI_Q][23:6];
     b_value[B_RS] = fresh[R_RS][23:6];
     b_value[B_NU_A] = limit18(fresh[R_NU_A]);
     b_value[B_NU_B] = limit18(fresh[R_NU_B]);
@@ -865,7 +922,7 @@ module mac_engine
     start_source[START_PSI_D] = fresh[R_PSI_D];
     start_source[START_PSI_Q] = fresh[R_PSI_Q];
     start_source[START_S_BIAS] = 24'd1 << 8;
-    start_source[START_Q_BIAS] = 24'd1 << 14;
+    start_source[START_Q_BIAS] = 24'd1 << 9;
     start_source[START_QS_BIAS] = 24'd1 << 4;
   end
 
@@ -943,6 +1000,73 @@ module mac_engine
     );
   end
 
+  // saliency and inductance flux dividers
+  // They start once the last part A's map results are in their registers, from the values at the start of the
+  // step, and write their quotients DIVIDE_CYCLES later like a lane result.
+  logic        divide_start;
+  logic        divide_done;
+  logic [23:0] sigma_quotient;
+  logic [23:0] flux_d_quotient;
+  logic [23:0] flux_q_quotient;
+  logic [15:0] divide_g_d;
+  logic [15:0] divide_g_q;
+  logic [23:0] current_d_size;
+  logic [23:0] current_q_size;
+
+  assign divide_start = running && (ms_slot == 6'(DIVIDE_START));
+  assign divide_g_d = fresh[R_G_D][15:0];
+  assign divide_g_q = fresh[R_G_Q][15:0];
+  assign current_d_size = fresh[R_I_D][23] ? 24'(-$signed(fresh[R_I_D])) : fresh[R_I_D];
+  assign current_q_size = fresh[R_I_Q][23] ? 24'(-$signed(fresh[R_I_Q])) : fresh[R_I_Q];
+
+  divider #(
+    .NUMERATOR_WIDTH(32),
+    .DENOMINATOR_WIDTH(17),
+    .QUOTIENT_WIDTH(17),
+    .STEPS(2 * DIVIDE_CYCLES)
+  ) u_sigma_divider (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (divide_start),
+    .negative   (divide_g_q < divide_g_d),
+    .numerator  ({(divide_g_q < divide_g_d) ? divide_g_d - divide_g_q : divide_g_q - divide_g_d, 16'd0}),
+    .denominator(17'(divide_g_d) + 17'(divide_g_q)),
+    .done       (divide_done),
+    .quotient   (sigma_quotient)
+  );
+
+  divider #(
+    .NUMERATOR_WIDTH(37),
+    .DENOMINATOR_WIDTH(16),
+    .QUOTIENT_WIDTH(23),
+    .STEPS(2 * DIVIDE_CYCLES)
+  ) u_flux_d_divider (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (divide_start),
+    .negative   (fresh[R_I_D][23]),
+    .numerator  (37'({current_d_size, 1'b0} + current_d_size) << 11),
+    .denominator(divide_g_q),
+    .done       (),
+    .quotient   (flux_d_quotient)
+  );
+
+  divider #(
+    .NUMERATOR_WIDTH(37),
+    .DENOMINATOR_WIDTH(16),
+    .QUOTIENT_WIDTH(23),
+    .STEPS(2 * DIVIDE_CYCLES)
+  ) u_flux_q_divider (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (divide_start),
+    .negative   (fresh[R_I_Q][23]),
+    .numerator  (37'({current_q_size, 1'b0} + current_q_size) << 11),
+    .denominator(divide_g_d),
+    .done       (),
+    .quotient   (flux_q_quotient)
+  );
+
   // decode writebacks
   logic [RESULT_COUNT-1:0]       write;
   logic [RESULT_COUNT-1:0][23:0] written;
@@ -963,6 +1087,9 @@ module mac_engine
         end
       end
     end
+    write[R_SIGMA] = divide_done;
+    write[R_FLUX_D] = divide_done;
+    write[R_FLUX_Q] = divide_done;
   end
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -971,6 +1098,9 @@ module mac_engine
     for (int index = 1; index < RESULT_COUNT; index++) begin
       written[index] = lane_result[RESULT_LANE[index]];
     end
+    written[R_SIGMA] = sigma_quotient;
+    written[R_FLUX_D] = flux_d_quotient;
+    written[R_FLUX_Q] = flux_q_quotient;
   end
 
   // reciprocal seeds, decided in the write cycle
@@ -984,26 +1114,20 @@ module mac_engine
   assign leg_reseed[2] = !leg_valid[2] || !in_range(fresh[R_Q_C]);
   assign sum_reseed = !sum_valid || !in_range(fresh[R_QS]);
 
-  logic [2:0] leg_unsettled;
-
-  assign leg_unsettled[0] = !settled(fresh[R_Q_A]);
-  assign leg_unsettled[1] = !settled(fresh[R_Q_B]);
-  assign leg_unsettled[2] = !settled(fresh[R_Q_C]);
-
   // seed values
-  logic [2:0]  leg_seed_top;
-  logic [23:0] sum_seed_value;
-  logic [2:0]  leg_seeded;
-  logic        sum_seeded;
+  logic [2:0][23:0] leg_seed_value;
+  logic [23:0]      sum_seed_value;
+  logic [2:0]       leg_seeded;
+  logic             sum_seeded;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      leg_seed_top <= '0;
+      leg_seed_value <= '0;
       sum_seed_value <= '0;
     end else begin
       for (int leg = 0; leg < 3; leg++) begin
         if (write[int'(R_R_A) + leg]) begin
-          leg_seed_top[leg] <= (fresh[int'(R_S_A) + leg][23:22] == 2'b01);
+          leg_seed_value[leg] <= leg_seed(fresh[int'(R_S_A) + leg]);
         end
       end
       if (write[R_RS]) begin
@@ -1015,10 +1139,14 @@ module mac_engine
   // stored forms
   always_comb begin
     stored = written;
-    stored[R_W] = saturate18(written[R_W]);
-    stored[R_R_A] = leg_seeded[0] ? leg_seed({1'b0, leg_seed_top[0]}) : written[R_R_A];
-    stored[R_R_B] = leg_seeded[1] ? leg_seed({1'b0, leg_seed_top[1]}) : written[R_R_B];
-    stored[R_R_C] = leg_seeded[2] ? leg_seed({1'b0, leg_seed_top[2]}) : written[R_R_C];
+    for (int leg = 0; leg < 3; leg++) begin
+      if ($signed(written[int'(R_S_A) + leg]) < $signed(LEG_SUM_FLOOR)) begin
+        stored[int'(R_S_A) + leg] = LEG_SUM_FLOOR;
+      end
+    end
+    stored[R_R_A] = leg_seeded[0] ? leg_seed_value[0] : written[R_R_A];
+    stored[R_R_B] = leg_seeded[1] ? leg_seed_value[1] : written[R_R_B];
+    stored[R_R_C] = leg_seeded[2] ? leg_seed_value[2] : written[R_R_C];
     stored[R_RS] = sum_seeded ? sum_seed_value : written[R_RS];
   end
 
@@ -1047,13 +1175,15 @@ module mac_engine
     end
   end
 
-  // seed and closeness flags and settle count
+  // seed flags and settle count
+  // Only the seeds of invalid reciprocals, after a core reset, load the count. A later seed answers a jump of its
+  // sum and never withholds a set, so the sets keep coming whatever the inputs do.
   logic [2:0] leg_seeded_previous;
-  logic [2:0] leg_far;
-  logic [2:0] leg_far_previous;
-  logic       sum_far;
+  logic [2:0] leg_first;
+  logic [2:0] leg_first_previous;
+  logic       sum_first;
   logic       step_seeded;
-  logic       step_far;
+  logic       step_first;
   logic [3:0] settle;
   logic [3:0] settle_next;
   logic       commit_seen;
@@ -1061,20 +1191,18 @@ module mac_engine
 
   always_comb begin
     step_seeded = sum_seeded;
-    step_far = sum_far;
+    step_first = sum_first;
     for (int leg = 0; leg < 3; leg++) begin
       if (copy_at(result_t'(int'(R_R_A) + leg), ML - 2)) begin
         step_seeded = step_seeded | leg_seeded_previous[leg];
-        step_far = step_far | leg_far_previous[leg];
+        step_first = step_first | leg_first_previous[leg];
       end else begin
         step_seeded = step_seeded | leg_seeded[leg];
-        step_far = step_far | leg_far[leg];
+        step_first = step_first | leg_first[leg];
       end
     end
-    if (step_seeded) begin
+    if (step_first) begin
       settle_next = 4'(SETTLE_STEPS);
-    end else if (step_far) begin
-      settle_next = (settle == 4'd0) ? 4'd1 : settle;
     end else if (settle != 4'd0) begin
       settle_next = settle - 4'd1;
     end else begin
@@ -1088,10 +1216,10 @@ module mac_engine
       sum_valid <= 1'b0;
       leg_seeded <= '0;
       leg_seeded_previous <= '0;
-      leg_far <= '0;
-      leg_far_previous <= '0;
+      leg_first <= '0;
+      leg_first_previous <= '0;
       sum_seeded <= 1'b0;
-      sum_far <= 1'b0;
+      sum_first <= 1'b0;
       settle <= '0;
       cset_commit <= 1'b0;
       commit_seen <= 1'b0;
@@ -1103,14 +1231,14 @@ module mac_engine
           leg_valid[leg] <= 1'b1;
           leg_seeded[leg] <= leg_reseed[leg];
           leg_seeded_previous[leg] <= leg_seeded[leg];
-          leg_far[leg] <= leg_unsettled[leg];
-          leg_far_previous[leg] <= leg_far[leg];
+          leg_first[leg] <= !leg_valid[leg];
+          leg_first_previous[leg] <= leg_first[leg];
         end
       end
       if (write[R_RS]) begin
         sum_valid <= 1'b1;
         sum_seeded <= sum_reseed;
-        sum_far <= !settled(fresh[R_QS]);
+        sum_first <= !sum_valid;
       end
 
       // Seeds count for the flag from the second step after the first commit, when that set is
@@ -1136,22 +1264,28 @@ module mac_engine
   assign settle_count = settle;
 
   // companion set
-  localparam bit Y_A_COPY = copy_at(R_Y_A, ML - 1);
-  localparam bit Y_B_COPY = copy_at(R_Y_B, ML - 1);
-  localparam bit Y_C_COPY = copy_at(R_Y_C, ML - 1);
-  localparam bit R_A_COPY = copy_at(R_R_A, ML - 1);
-  localparam bit R_B_COPY = copy_at(R_R_B, ML - 1);
-  localparam bit R_C_COPY = copy_at(R_R_C, ML - 1);
-  localparam bit E_A_COPY = copy_at(R_E_A, ML - 1);
-  localparam bit E_B_COPY = copy_at(R_E_B, ML - 1);
-  localparam bit E_C_COPY = copy_at(R_E_C, ML - 1);
+  // A B1 result of the committed step has been replaced already when its write cycle lies before the commit,
+  // while a B2 result is always the current one.
+  function automatic bit set_copy(input result_t result);
+    return (RESULT_PART[result] == int'(PART_B1)) && copy_at(result, ML - 1);
+  endfunction
+
+  localparam bit Y_A_COPY = set_copy(R_Y_A);
+  localparam bit Y_B_COPY = set_copy(R_Y_B);
+  localparam bit Y_C_COPY = set_copy(R_Y_C);
+  localparam bit WEIGHT_A_COPY = set_copy(R_WEIGHT_A);
+  localparam bit WEIGHT_B_COPY = set_copy(R_WEIGHT_B);
+  localparam bit WEIGHT_C_COPY = set_copy(R_WEIGHT_C);
+  localparam bit E_A_COPY = set_copy(R_E_A);
+  localparam bit E_B_COPY = set_copy(R_E_B);
+  localparam bit E_C_COPY = set_copy(R_E_C);
 
   assign cset_y_a = clamp_unsigned18(Y_A_COPY ? aged[R_Y_A] : fresh[R_Y_A]);
   assign cset_y_b = clamp_unsigned18(Y_B_COPY ? aged[R_Y_B] : fresh[R_Y_B]);
   assign cset_y_c = clamp_unsigned18(Y_C_COPY ? aged[R_Y_C] : fresh[R_Y_C]);
-  assign cset_w_a = clamp_unsigned18(24'($signed(R_A_COPY ? aged[R_R_A] : fresh[R_R_A]) >>> 5));
-  assign cset_w_b = clamp_unsigned18(24'($signed(R_B_COPY ? aged[R_R_B] : fresh[R_R_B]) >>> 5));
-  assign cset_w_c = clamp_unsigned18(24'($signed(R_C_COPY ? aged[R_R_C] : fresh[R_R_C]) >>> 5));
+  assign cset_w_a = clamp_unsigned18(WEIGHT_A_COPY ? aged[R_WEIGHT_A] : fresh[R_WEIGHT_A]);
+  assign cset_w_b = clamp_unsigned18(WEIGHT_B_COPY ? aged[R_WEIGHT_B] : fresh[R_WEIGHT_B]);
+  assign cset_w_c = clamp_unsigned18(WEIGHT_C_COPY ? aged[R_WEIGHT_C] : fresh[R_WEIGHT_C]);
   assign cset_nu_a = clamp_unsigned18(fresh[R_NU_A]);
   assign cset_nu_b = clamp_unsigned18(fresh[R_NU_B]);
   assign cset_nu_c = clamp_unsigned18(fresh[R_NU_C]);

@@ -31,12 +31,9 @@ module sine_lookup (
   output logic [17:0] sin_previous_a,
   output logic [17:0] sin_previous_b,
   output logic [17:0] sin_previous_c,
-  output logic [17:0] cos_square_a,
-  output logic [17:0] cos_square_b,
-  output logic [17:0] cos_square_c,
-  output logic [17:0] sin_square_a,
-  output logic [17:0] sin_square_b,
-  output logic [17:0] sin_square_c
+  output logic [17:0] cos_double_a,
+  output logic [17:0] cos_double_b,
+  output logic [17:0] cos_double_c
 );
 
   localparam int READS = 9;
@@ -52,7 +49,7 @@ module sine_lookup (
     end
   end
 
-  // Read n serves phase n / 3: s at theta, c at theta + 0x4000, cc at 2 theta + 0x4000.
+  // Read n serves phase n / 3: s at theta, c at theta + 0x4000, c2 at 2 theta + 0x4000.
   logic [15:0] phase_angle;
   logic [15:0] lookup_angle;
   logic [1:0]  phase;
@@ -116,26 +113,22 @@ module sine_lookup (
   assign sine_read = read_valid[0];
   assign sine_address = address_index;
 
-  // D times f plus S times 256, with 2^23 more for cc. Every other kind is doubled here, so that
-  // the coefficient always sits at bits 25:8 of the sum.
-  logic [9:0][25:0] terms;
+  // 2 S times 256 plus 2 D times f, so that the coefficient sits at bits 25:8 of the sum
+  logic [8:0][25:0] terms;
   logic [25:0]      next_sum;
   logic [25:0]      next_carry;
-  logic             square;
   logic [25:0]      difference;
   logic [25:0]      sample;
 
-  assign square = (read_tag[4][1:0] == 2'd2);
-  assign difference = square ? 26'(signed'(word[31:16])) : 26'(signed'({word[31:16], 1'b0}));
-  assign sample = square ? {{2{word[15]}}, word[15:0], 8'd0} : {word[15], word[15:0], 9'd0};
+  assign difference = 26'(signed'({word[31:16], 1'b0}));
+  assign sample = {word[15], word[15:0], 9'd0};
   assign terms[8] = sample;
-  assign terms[9] = square ? 26'h80_0000 : 26'd0;
   for (genvar position = 0; position < 8; position++) begin : fraction_bits
     assign terms[position] = read_fraction[4][position] ? (difference << position) : 26'd0;
   end
 
   mac_csa_tree #(
-    .ROWS(10),
+    .ROWS(9),
     .WIDTH(26)
   ) u_tree (
     .rows(terms),
@@ -176,35 +169,31 @@ module sine_lookup (
   // set under construction, then current and previous sets
   logic [2:0][17:0] build_sin;
   logic [2:0][17:0] build_cos;
-  logic [2:0][17:0] build_square;
+  logic [2:0][17:0] build_double;
   logic [2:0][17:0] current_sin;
   logic [2:0][17:0] current_cos;
-  logic [2:0][17:0] current_square;
+  logic [2:0][17:0] current_double;
   logic [2:0][17:0] previous_sin;
   logic [2:0][17:0] previous_cos;
-  logic [2:0][17:0] previous_square;
-  logic [2:0][17:0] previous_complement;
-  logic             current_filled;
+  logic [2:0][17:0] previous_double;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       build_sin <= '0;
       build_cos <= '0;
-      build_square <= '0;
+      build_double <= '0;
       current_sin <= '0;
       current_cos <= '0;
-      current_square <= '0;
+      current_double <= '0;
       previous_sin <= '0;
       previous_cos <= '0;
-      previous_square <= '0;
-      previous_complement <= '0;
-      current_filled <= 1'b0;
+      previous_double <= '0;
     end else begin
       if (coefficient_valid) begin
         case (coefficient_tag[1:0])
           2'd0:    build_sin[coefficient_tag[3:2]] <= coefficient;
           2'd1:    build_cos[coefficient_tag[3:2]] <= coefficient;
-          default: build_square[coefficient_tag[3:2]] <= coefficient;
+          default: build_double[coefficient_tag[3:2]] <= coefficient;
         endcase
       end
 
@@ -212,16 +201,10 @@ module sine_lookup (
       if (take) begin
         current_sin <= build_sin;
         current_cos <= build_cos;
-        current_square <= build_square;
+        current_double <= build_double;
         previous_sin <= current_sin;
         previous_cos <= current_cos;
-        previous_square <= current_square;
-        current_filled <= 1'b1;
-
-        // The cleared set after a core reset has ss = 0 as well.
-        for (int leg = 0; leg < 3; leg++) begin
-          previous_complement[leg] <= current_filled ? 18'd65536 - current_square[leg] : 18'd0;
-        end
+        previous_double <= current_double;
       end
     end
   end
@@ -238,11 +221,8 @@ module sine_lookup (
   assign cos_previous_a = previous_cos[0];
   assign cos_previous_b = previous_cos[1];
   assign cos_previous_c = previous_cos[2];
-  assign cos_square_a = previous_square[0];
-  assign cos_square_b = previous_square[1];
-  assign cos_square_c = previous_square[2];
-  assign sin_square_a = previous_complement[0];
-  assign sin_square_b = previous_complement[1];
-  assign sin_square_c = previous_complement[2];
+  assign cos_double_a = previous_double[0];
+  assign cos_double_b = previous_double[1];
+  assign cos_double_c = previous_double[2];
 
 endmodule

@@ -74,12 +74,7 @@ reason = "microcode() is called only with constant lane and slot numbers, so eve
 [[coverage.exclude]]
 module = "mac_engine"
 text = ["if (copy_at(result_t'(int'(R_R_A) + leg), ML - 2)) begin"]
-reason = "with two lanes the leg reciprocals are written in cycles 19 to 30 of the 36-cycle step, before cycle ML - 2, so copy_at() is constant true and the other arm serves the three- and four-lane schedules only"
-
-[[coverage.exclude]]
-module = "mac_engine"
-text = ["return (sum_top == 2'b01) ? 24'h10_0000 : 24'h20_0000;"]
-reason = "S = (2^32 + G * R_leg) >> 11 stays below 2^22, because G is at most 49,087 (15-bit map words weighted by sine table values of at most 1.5) and R_leg at most 65,535, so a leading one at bit 22 never occurs"
+reason = "with two lanes the leg reciprocals are written in cycles 13 to 15 of the 36-cycle step, before cycle ML - 2, so copy_at() is constant true and the other arm serves the three- and four-lane schedules only"
 
 # Clock-domain crossings of the register port (doc/plan.rst, Clocks and resets; doc/interface.rst, Register port)
 [[crossing]]

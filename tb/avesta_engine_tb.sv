@@ -601,6 +601,8 @@ module avesta_engine_tb;
   longint gate_noise_end = 0;
 
   // First switch slot edge at or after the end of a machine step, counted from R0.
+  localparam int FIRST_COMMIT_STEP = 10;
+
   function automatic longint first_live_edge(input int machine_step);
     return SWITCH_CYCLES * (((machine_step + 1) * MACHINE_CYCLES + SWITCH_CYCLES - 1) / SWITCH_CYCLES);
   endfunction
@@ -731,10 +733,11 @@ module avesta_engine_tb;
                        run_start_cycle));
       end
 
-      // Every case from core reset makes its first commit at the end of machine step 13.
-      if (phase_index == 0 && core_cycle != run_start_cycle + first_live_edge(13) + PHASE_LATENCY) begin
+      // The seeds of the first parts B1 and B2 load the settle count at the end of machine step 2, so every case
+      // from core reset makes its first commit at the end of machine step 10.
+      if (phase_index == 0 && core_cycle != run_start_cycle + first_live_edge(FIRST_COMMIT_STEP) + PHASE_LATENCY) begin
         fail($sformatf("first live switch step registered at edge R0 + %0d, expected R0 + %0d", core_cycle
-                       - run_start_cycle, first_live_edge(13) + PHASE_LATENCY));
+                       - run_start_cycle, first_live_edge(FIRST_COMMIT_STEP) + PHASE_LATENCY));
       end
       if (phase_index == 0) begin
         $display("bench: first live switch step at edge R0 + %0d", core_cycle - PHASE_LATENCY - run_start_cycle);
@@ -1849,7 +1852,7 @@ module avesta_engine_tb;
     int live_reads;
     held_reads = 0;
     live_reads = 0;
-    live_edge = run_start_cycle + first_live_edge(13);
+    live_edge = run_start_cycle + first_live_edge(FIRST_COMMIT_STEP);
     $display("bench: polling STATUS.held until the first live switch step (edge %0d)", live_edge);
     while (live_reads == 0) begin
       read_status(status);
@@ -1891,7 +1894,7 @@ module avesta_engine_tb;
       @(negedge core_clk);
     end
     // Noise runs to the end of the window of the second live step, since the first two live steps ignore theirs.
-    gate_noise_end = run_start_cycle + first_live_edge(13) + 5;
+    gate_noise_end = run_start_cycle + first_live_edge(FIRST_COMMIT_STEP) + 5;
     $display("bench: random gate words while the switch steps are held and in the first two windows, up to edge %0d",
              gate_noise_end);
 
@@ -2023,7 +2026,7 @@ module avesta_engine_tb;
     end
   endtask
 
-  // R5 and R7: saturated operating point and an inductance step, then a settle step caused by one leg alone.
+  // R5 and R7: saturated operating point and an inductance step, then a Newton step moved by one leg alone.
   task automatic test_saturated();
     set_watchdog(20000.0);
     run_case("saturated", -1, -1);
@@ -2031,7 +2034,7 @@ module avesta_engine_tb;
 
     run_segments("inductance_step", 0);
 
-    // A far q on leg b alone must hold the commit.
+    // A Newton step of leg b alone, 0.5% from one, leaves the commits going.
     run_segments("leg_settle", 0);
   endtask
 
