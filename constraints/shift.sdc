@@ -70,7 +70,8 @@ set_input_delay {*}$core -max 0.0 [get_ports core_rst_n]
 set_input_delay {*}$core -min 0.0 [get_ports core_rst_n]
 set_input_delay {*}$host -max 0.0 [get_ports host_rst_n]
 set_input_delay {*}$host -min 0.0 [get_ports host_rst_n]
-# Both resets are asserted asynchronously and released through reset_sync, so only their delay to the synchronizers is bounded.
+# The host reset is asserted asynchronously and the core reset is sampled on both edges, each through its reset_sync,
+# so only their delay to the synchronizers is bounded.
 set_max_delay 12.82 -ignore_clock_latency -from [get_ports {core_rst_n host_rst_n}]
 # The synchronizers take the release, so hold has no meaning on the raw reset.
 set_false_path -hold -from [get_ports {core_rst_n host_rst_n}]

@@ -100,15 +100,18 @@ Both clocks carry 0.38 ns of setup and 0.05 ns of hold uncertainty, and their sl
 The block's clock tree targets 0.6 ns of skew and at most 3.5 ns of insertion delay, and the models' clock tree paths
 give the insertion delay of the routed block.
 
-Each reset is active low, asserted asynchronously and released through a two-stage synchronizer in its own domain,
-so you may drive it from any clock or none. The clocks must run during a reset.
+Each reset is active low, and you may drive it from any clock or none. The host reset is asserted asynchronously and
+released through a two-stage synchronizer on ``host_clk``. The core reset is sampled by a two-stage synchronizer on
+``core_clk``, so it takes effect at the second ``core_clk`` edge after ``core_rst_n`` falls and ends at the second edge
+after it rises. The clocks must run during a reset.
 
 ==============  ======================================  ============================================================
 Reset           Minimum length                          Effect alone
 ==============  ======================================  ============================================================
 ``core_rst_n``  4 ``core_clk`` cycles (51.3 ns)         Clears every core register, so the engine halts. The SRAM
-                                                        contents stay, and a pending register request is carried
-                                                        out once afterwards.
+                                                        contents stay. A write that the core has already taken
+                                                        completes and is acknowledged once, and a request that it
+                                                        has not taken is carried out once afterwards.
 ``host_rst_n``  4 ``host_clk`` cycles (160 ns)          Clears the host front end and ``reg_ack``. The engine
                                                         keeps running.
 ==============  ======================================  ============================================================
@@ -242,7 +245,8 @@ The models leave out the following:
   driver adds a little to the setup arcs.
 - Scan shift. ``scan_mode`` and ``scan_en`` are held low, so they have no arcs. Use the netlist with the shift SDC
   for that mode.
-- Hold arcs on the resets, because sign-off checks no hold on them. Their setup arcs bound only the release.
+- Hold arcs on the resets, because sign-off checks no hold on them. Their setup arcs bound only the release of
+  ``host_rst_n`` and the sampling of ``core_rst_n``.
 - Paths between registers inside the block, and between the two clocks, which sign-off covers.
 
 Constraints

@@ -34,7 +34,7 @@ Port                   Width  Dir  Edge    Clock, budget      Meaning
 ``reg_ack``            1      out  north   host, 16 ns        acknowledge level
 ``reg_rdata``          32     out  north   host, 16 ns        read data, valid while ``reg_ack`` is high
 ``core_clk``           1      in   south                      core clock, 78 MHz
-``core_rst_n``         1      in   south   async              core domain reset, active low
+``core_rst_n``         1      in   south   async              core domain reset, active low, sampled on ``core_clk``
 ``scan_mode``          1      in   south   static             test mode
 ``scan_en``            1      in   south   core and host      shift enable
 ``scan_in``            8      in   south   core, bit 7 host   chain inputs
@@ -52,9 +52,12 @@ drops ``reg_ack``. Hold the request fields stable from the rising edge of ``reg_
 transfer takes about ten host cycles, most of it in the two synchronizers.
 
 You must hold ``reg_req`` low while ``host_rst_n`` is low. A request raised in the first host cycle after the reset
-ends is carried out once, as soon as the core is ready. The block takes a request only while the core is out of reset,
-so a request made during a core reset waits and is carried out once after it. Every acknowledged write was carried out
-exactly once, and no access is carried out without a request.
+ends is carried out once, as soon as the core is ready. The core reset takes effect at the second ``core_clk`` edge
+after ``core_rst_n`` falls. The block takes a request only while the core is out of reset, so a request made during a
+core reset waits and is carried out once after it. A write that the core has taken before its reset takes effect is
+issued to the memory or register, acknowledged once and never replayed. A read whose data the core has not captured
+by then is carried out again after the reset, so it is acknowledged once, with its own data. Every acknowledged write
+was carried out exactly once, and no access is carried out without a request.
 
 Word addresses
 --------------
@@ -126,6 +129,8 @@ two or more gate words in one window (overrun)             the last word serves,
 upper and lower gate of a leg on together (shoot-through)  the overlap counts as dead time, ``FLAGS.shoot_through``
 gate words while halted or while switch steps are held     ignored
 request during a core reset                                waits, then carried out once
+core reset while the core carries out a request            a write completes and is acknowledged once, a read is
+                                                           acknowledged once with its own data
 host reset while the core carries out a request            the access completes or never starts, never in part
 =========================================================  =========================================================
 

@@ -28,8 +28,11 @@ them in phase from one source, so paths between the two clocks are timed there a
 not bounded as crossings. Hold between them is not checked in that mode, because no scan chain links the two clocks
 and their functional paths are not captured while ``scan_en`` is high.
 
-Each reset is active low, asserted asynchronously and released through a two-stage ``reset_sync`` in its own domain.
-The clocks must run during reset.
+Each reset is active low and may be driven from any clock or none. ``host_rst_n`` is asserted asynchronously and
+released through a two-stage ``reset_sync`` on ``host_clk``. ``core_rst_n`` is sampled by the two stages of its
+``reset_sync`` on ``core_clk``, so the core reset is asserted at the second ``core_clk`` edge after the pin falls (the
+third if it falls inside the first stage's setup and hold window) and released at the second edge after it rises. The
+clocks must run during reset.
 
 ========================  =======================================  ======================================
 Reset                     Minimum length                           What it clears
@@ -46,8 +49,12 @@ contents are never cleared by a reset.
 A core reset alone stops the engine and returns it to the halted state with cleared state registers. A request that
 is waiting on the register port stays pending and is carried out once, after the core leaves reset. A host reset
 alone leaves the engine running. A request that the core has already started is finished in the core, and its
-acknowledgement is dropped once the core sees the request withdrawn. The registers that drive SRAM pins are cleared
-synchronously, on a core clock edge, so that a reset never changes an SRAM input between its setup and hold window.
+acknowledgement is dropped once the core sees the request withdrawn. Every core register takes the reset at a
+``core_clk`` edge, so a core reset never changes an SRAM pin input, a memory clock-gate enable or the inputs of the
+acknowledgement and read-data registers between two edges. An access already in the SRAM pins finishes, because its
+chip select keeps the memory clock gate open. A host write that the core has taken before the core reset takes effect
+is issued at the next edge, acknowledged once and never replayed. A memory read whose data has not been captured by
+then is carried out again after the reset, so it is acknowledged once, with its own data.
 The request fields that cross from the host (address, data, direction) are never reset, so that an access that the
 core starts always sees one consistent request.
 

@@ -185,7 +185,11 @@ module avesta_engine (
   logic [31:0] host_wdata;
 
   // Reset synchronizers
-  reset_sync u_core_reset_sync (
+  // The core reset is sampled on core_clk rather than asserted at once, so that every core register, SRAM pin
+  // input and memory clock-gate enable takes it at a clock edge and none moves between edges.
+  reset_sync #(
+    .SAMPLE_ASSERTION (1'b1)
+  ) u_core_reset_sync (
     .clk         (core_clk),
     .scan_mode   (scan_mode),
     .reset_in_n  (core_rst_n),

@@ -138,8 +138,7 @@ module host_bridge (
     .q     (host_reset_sync_n)
   );
 
-  // Signal readiness after the wrappers leave reset
-  // The SRAM wrappers release their own pin reset two edges after rst_n, so the bridge waits as long.
+  // Signal readiness after the core leaves reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_stage <= 2'b00;

@@ -15,7 +15,6 @@ module sram_256x32 (
   output logic [31:0] read_data
 );
 
-  logic        reset_local_n;
   logic        request;
   logic        gate_enable;
   logic        memory_clk;
@@ -26,21 +25,11 @@ module sram_256x32 (
   logic        read_pending;
   logic [31:0] macro_data;
 
-  // Sample the core reset
-  // The pins are cleared on a clock edge, never by the asynchronous reset, so that a reset cannot move an
-  // SRAM input inside its setup and hold window.
-  sync_2ff u_reset_sample (
-    .clk   (clk),
-    .rst_n (1'b1),
-    .d     (rst_n),
-    .q     (reset_local_n)
-  );
-
   // Select the requester
   assign request = clock_enable && (host_select ? (host_read || host_write) : engine_read);
 
   // Keep the clock for an access in the pins and for its capture
-  // A reset can drop clock_enable at any time, and these terms let an access already in the pins finish.
+  // A core reset drops clock_enable, and these terms let an access already in the pins finish.
   assign gate_enable = clock_enable || !chip_select_n || read_pending;
 
   clock_gate u_clock_gate (
@@ -51,8 +40,10 @@ module sram_256x32 (
   );
 
   // Register pins
+  // The core reset comes from a flop on clk, so it clears the chip select on an edge and never moves a pin
+  // inside its setup and hold window.
   always_ff @(posedge memory_clk) begin
-    chip_select_n  <= !(reset_local_n && request);
+    chip_select_n  <= !(rst_n && request);
     write_enable_n <= !(host_select && host_write);
     address        <= host_select ? host_address : engine_address;
     write_data     <= host_wdata;
