@@ -121,6 +121,7 @@ clean-flow:
 .PHONY: vectors check-vectors check-model fourstate bench ci
 vectors:
 	python3 model/gen_vectors.py
+	python3 model/gen_machine_cases.py
 
 check-model:
 	python3 model/check_model.py
@@ -128,6 +129,11 @@ check-model:
 # Regenerate the vectors and fail if the committed ones differ
 check-vectors: vectors
 	git diff --exit-code --stat -- tests/cases
+
+# Machine and reset tests at two and four MAC lanes, on the SRAM models of make views
+.PHONY: bench-lanes
+bench-lanes: views
+	tests/lanes/run.sh
 
 # Four-state reset check on Icarus
 fourstate:
@@ -139,13 +145,13 @@ bench: views
 	signoff run signoff/avesta_engine.toml -j $(BENCH_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Continuous integration
-# The flow and the bench run side by side, with six bench jobs beside the flow's eight threads. Global placement runs
-# without its timing-driven trial repairs, which take most of its time on one thread and keep no cell; the placement
-# therefore differs from that of `make signoff`, and CI's placement stamp differs from its stamp, so a later
-# `make signoff` in the same folder places again.
+# The flow, the bench and the lane tests run side by side, with six bench jobs beside the flow's eight threads. Global
+# placement runs without its timing-driven trial repairs, which take most of its time on one thread and keep no cell;
+# the placement therefore differs from that of `make signoff`, and CI's placement stamp differs from its stamp, so a
+# later `make signoff` in the same folder places again.
 CI_PLACE_TIMING_DRIVEN ?= 0
 ci: check-model check-vectors fourstate
-	$(MAKE) --no-print-directory -j2 ci-flow bench BENCH_JOBS=6 PLACE_TIMING_DRIVEN=$(CI_PLACE_TIMING_DRIVEN)
+	$(MAKE) --no-print-directory -j3 ci-flow bench bench-lanes BENCH_JOBS=6 PLACE_TIMING_DRIVEN=$(CI_PLACE_TIMING_DRIVEN)
 
 # Later stages and own checks
 include flow/scan.mk

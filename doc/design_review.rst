@@ -160,3 +160,58 @@ the same way. Each finding below names the run or check that covers it and its o
      - Starting utilization judged on the floorplan database, every instance over the core.
      - ``make check-utilization``: 46.00% on the floorplan database, and FAIL at 41.71% with the sine table macro
        removed (``runs/own_checks.rst``). The die, 4.544 mm2, lies in the die_area_um2 goal.
+
+Review of the machine model and reset
+-------------------------------------
+
+The signed-off design was reviewed once more against the machine's own physics and the reset rules, with cases
+built from a shorted magnet-free machine, a salient machine at standstill, a fast rotor and a core reset in the middle
+of a register access. Each case below failed on that design at two and four lanes, and the plan, the model and the RTL
+were repaired at every lane count. The tests run with ``make bench-lanes`` at two and four lanes, and
+``make check-model`` repeats the first three on the model at two, three and four lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Shorted magnet-free round machine, 1 mH, 4 A, rotor at 400 Hz electrical: the stator current vector turned
+       -11.2 degrees in 6000 cycles, because the phase back-EMF held the speed voltage of the flux that the
+       companion's inductance already carries.
+     - high
+     - Phase back-EMF ``E`` of the stator drop and ``omega (J psi - L_inc J i)``, with ``L_inc i`` from a divider
+       beside the lanes. The rotor-frame back-EMF stays in the flux recurrence.
+     - ``stator_current``: 0.00 degrees at both lane counts
+   * - M2
+     - Salient machine (1 mH and 2 mH) at standstill: the phase currents in the rotor frame moved 13 to 20% away from
+       the flux state's, because per-phase conductances weighted by angle give the network other d and q
+       conductances.
+     - high
+     - A star of ``G*_k = H / (1 + 2 sigma c2_k)``, whose network has the maps' ``G_d`` and ``G_q``, exact up to a
+       saliency of about 2.9 to 1.
+     - ``saliency``: at most 1.0% at both lane counts
+   * - M3
+     - Rotor at 14,000 rad/s: the flux state of a shorted machine turned -21.1 degrees while the rotor turned 41.5,
+       because the speed factor was clamped to 18 bits (7,142 rad/s).
+     - high
+     - ``W`` is the 24-bit multiplicand, and the flux and current take the 18-bit side.
+     - ``high_speed``: -41.44 degrees against 41.46 (two lanes), -41.41 (four)
+   * - M4
+     - A rotor turning at 12 LSB a cycle behind 256 ohm legs moved ``S_k`` by more than 2^-8 every step, so no
+       companion set was committed, and after a core reset the switch steps stayed held.
+     - high
+     - Only the seeds of invalid reciprocals load the settle count, and every set is committed from the first commit
+       on.
+     - ``settle_commit``: no nonzero ``SETTLE`` read in 200 steps, first live switch step 11.11 machine steps after
+       the run start
+   * - M5
+     - A core reset that fell in the cycle of a pending host write or before a read's capture changed SRAM pin
+       inputs, clock-gate enables and the acknowledgement's inputs between clock edges.
+     - high
+     - The core reset is sampled on both edges by its ``reset_sync``, so every core register takes it at an edge.
+     - ``reset_pins`` (write and read), ``core_reset`` and ``both_resets``

@@ -26,3 +26,14 @@ and 19 of 20 in control logic are caught. The placed design meets the placement 
 (``runs/delay_mapping.rst``). Global routing still overflows, and setup at global route is -1.2 ns after repair
 (``runs/first_full_pass.rst``). That is left to the floorplan and placement, not the RTL, until a report shows a
 path that placement cannot shorten.
+
+Changes after the freeze
+------------------------
+
+===========  ==============================================================  ================================================
+Commit       Change                                                          Reason
+===========  ==============================================================  ================================================
+``8321979``  phase back-EMF, star conductances, 24-bit speed factor, settle  review findings M1 to M4 and their failing tests
+             count loaded only by the seeds of invalid reciprocals           (``runs/machine_model.rst``)
+``6c5a03c``  core reset sampled on ``core_clk`` by its ``reset_sync``        review finding M5 and ``reset_pins``
+===========  ==============================================================  ================================================

@@ -767,6 +767,7 @@ module avesta_engine_tb;
     if (compare_enable) begin
       schedule_gates(phase_index);
     end
+    schedule_planned_gate(phase_index);
     phase_index++;
   endtask
 
@@ -2282,6 +2283,590 @@ module avesta_engine_tb;
     engine_running = 1'b1;
   endtask
 
+  // Machine and settle properties
+
+  // time base of the machine constants and vectors
+  localparam real STEP_SECONDS = 102.56e-9;
+  localparam real CYCLE_SECONDS = STEP_SECONDS / SWITCH_CYCLES;
+  localparam real PI = 3.141592653589793;
+  localparam real DEGREES = 180.0 / PI;
+  localparam int ANGLE_STEPS = 65536;
+
+  // gate words of the cases
+  localparam logic [5:0] VECTOR_ZERO = 6'b101010;
+  localparam logic [5:0] VECTOR_BUILD = 6'b011010;
+  localparam int PLAN_FIRST_STEP = 3;
+  localparam int BUILD_STEPS = 150;
+  localparam int SHORT_STEPS = 750;
+  localparam int SETTLE_STEPS_BEFORE_HALT = 12;
+
+  // stator_current
+  localparam int STATOR_SPEED = 160850;
+  // A shorted machine without magnet, saliency or resistance keeps its stator current where it is, and 1 degree is
+  // about four times the port rounding of the 4 A vector.
+  localparam real STATOR_TURN_LIMIT_DEGREES = 1.0;
+  // Below this the vector angle is rounding, so the case did not build its current.
+  localparam real STATOR_CURRENT_MINIMUM = 2.0;
+
+  // saliency
+  localparam int SALIENCY_STEPS = 188;
+  // The network must carry the maps' own d and q inductances, and 6% leaves room for the sine table and port
+  // rounding on currents of 3 to 5 A.
+  localparam real SALIENCY_LIMIT = 0.06;
+
+  // high_speed
+  localparam int REFERENCE_SPEED = 128000;
+  localparam int HIGH_SPEED = 896000;
+  localparam int TURN_RUN_CYCLES = 4000;
+  // A shorted machine's flux stands still in the stator, so in the rotor frame it turns by minus the rotor's turn,
+  // and 1 degree is under three machine steps at 14,000 rad/s.
+  localparam real FLUX_TURN_LIMIT_DEGREES = 1.0;
+
+  // settle_commit
+  localparam int RAMP_STEPS = 20;
+  localparam int TOP_RATE = 12;
+  localparam int WATCH_STEPS = 200;
+  // The companion set is due in every machine step, so no read of SETTLE may find it withheld.
+  localparam int SETTLE_NONZERO_LIMIT = 0;
+  // A seed and its eight Newton steps give the first commit near machine step 10 to 13, and 16 leaves the pipeline
+  // of parts B1 and B2 on top.
+  localparam int FIRST_LIVE_LIMIT_STEPS = 16;
+  localparam int START_WAIT_STEPS = 200;
+
+  // Gate plan: from each listed step on, one word a switch step with the listed levels and no edges
+  bit plan_enable = 1'b0;
+  int plan_count = 0;
+  int plan_first [0:15];
+  logic [5:0] plan_level [0:15];
+
+  task automatic clear_gate_plan();
+    plan_enable = 1'b0;
+    plan_count = 0;
+  endtask
+
+  task automatic add_gate_plan(input int first, input logic [5:0] level);
+    if (plan_count >= 16) begin
+      fail("the gate plan is full");
+      return;
+    end
+    plan_first[plan_count] = first;
+    plan_level[plan_count] = level;
+    plan_count++;
+  endtask
+
+  function automatic logic [5:0] planned_level(input int step);
+    logic [5:0] level;
+    level = '0;
+    for (int index = 0; index < plan_count; index++) begin
+      if (plan_first[index] <= step) begin
+        level = plan_level[index];
+      end
+    end
+    return level;
+  endfunction
+
+  // Drive the word of step s + 3 at its edge c0 - 7, which is seven edges after the output of step s.
+  task automatic schedule_planned_gate(input int step);
+    if (!plan_enable || compare_enable) begin
+      return;
+    end
+    gate_schedule[(core_cycle + 6) % 64] = {1'b1, planned_level(step + 3), 6'b0, 42'b0};
+  endtask
+
+  // Rotor: the angle advances by a fixed rate in every core cycle
+  bit plant_turning = 1'b0;
+  real plant_position = 0.0;
+  real plant_rate = 0.0;
+
+  always @(posedge core_clk) begin
+    #(DRIVE_DELAY_NS);
+    if (plant_turning) begin
+      plant_position = plant_position + plant_rate;
+      if (plant_position >= real'(ANGLE_STEPS)) begin
+        plant_position = plant_position - real'(ANGLE_STEPS);
+      end
+      plant_angle = 16'(longint'($floor(plant_position)));
+    end
+  end
+
+  function automatic real speed_radians(input int speed);
+    return real'(speed) / 64.0;
+  endfunction
+
+  function automatic real speed_rate(input int speed);
+    return speed_radians(speed) * CYCLE_SECONDS * real'(ANGLE_STEPS) / (2.0 * PI);
+  endfunction
+
+  function automatic int rate_speed(input int rate);
+    return int'(real'(rate) * 2.0 * PI / real'(ANGLE_STEPS) / CYCLE_SECONDS * 64.0);
+  endfunction
+
+  // Turn the rotor on from its present angle, or hold it there at speed 0.
+  task automatic set_rotor(input int speed, input real rate);
+    plant_turning = 1'b0;
+    plant_speed = 24'(speed);
+    plant_rate = rate;
+    plant_position = real'(plant_angle);
+    plant_turning = (rate != 0.0);
+  endtask
+
+  // Angle arithmetic
+  function automatic real wrap_degrees(input real angle);
+    real result;
+    result = angle;
+    while (result > 180.0) begin
+      result = result - 360.0;
+    end
+    while (result <= -180.0) begin
+      result = result + 360.0;
+    end
+    return result;
+  endfunction
+
+  function automatic real angle_radians(input logic [15:0] angle);
+    return real'(angle) * 2.0 * PI / real'(ANGLE_STEPS);
+  endfunction
+
+  function automatic real phase_amperes(input logic [47:0] value, input int phase);
+    return real'($signed(value[16 * phase +: 16])) / 64.0;
+  endfunction
+
+  // Clarke transform of phase_current, amplitude invariant, b at +120 degrees
+  task automatic stator_vector(input logic [47:0] value, output real alpha, output real beta);
+    real a;
+    real b;
+    real c;
+    a = phase_amperes(value, 0);
+    b = phase_amperes(value, 1);
+    c = phase_amperes(value, 2);
+    alpha = (2.0 * a - b - c) / 3.0;
+    beta = (b - c) / $sqrt(3.0);
+  endtask
+
+  // Park transform at a plant angle
+  task automatic rotor_vector(input logic [47:0] value, input logic [15:0] angle, output real d, output real q);
+    real alpha;
+    real beta;
+    real theta;
+    stator_vector(value, alpha, beta);
+    theta = angle_radians(angle);
+    d = alpha * $cos(theta) + beta * $sin(theta);
+    q = -alpha * $sin(theta) + beta * $cos(theta);
+  endtask
+
+  function automatic real magnitude(input real x, input real y);
+    return $sqrt(x * x + y * y);
+  endfunction
+
+  task automatic read_signed(input logic [11:0] address, output int value);
+    logic [31:0] word;
+    host_read(address, word);
+    value = $signed(word);
+  endtask
+
+  // Inductances of a linear case, from its conductance map word G = T / L at 2^-24 S
+  real case_inductance_d = 0.0;
+  real case_inductance_q = 0.0;
+
+  task automatic read_case_inductances();
+    logic [31:0] word;
+    word = memory_image[12'h400];
+    if (word[14:0] == 0 || word[30:16] == 0) begin
+      fail("the case has no conductance map");
+      finish_bench();
+    end
+    case_inductance_d = STEP_SECONDS * 16777216.0 / real'(word[14:0]);
+    case_inductance_q = STEP_SECONDS * 16777216.0 / real'(word[30:16]);
+    $display("bench: map inductances L_d %0.3f mH, L_q %0.3f mH", case_inductance_d * 1.0e3,
+             case_inductance_q * 1.0e3);
+  endtask
+
+  // Flux-state currents of a linear map, i = psi T / (1.5 L)
+  task automatic flux_currents(input real inductance_d, input real inductance_q, output real i_d, output real i_q,
+                               output int psi_d, output int psi_q);
+    read_signed(ADDRESS_PSI_D, psi_d);
+    read_signed(ADDRESS_PSI_Q, psi_q);
+    i_d = real'(psi_d) * STEP_SECONDS / (1.5 * inductance_d);
+    i_q = real'(psi_q) * STEP_SECONDS / (1.5 * inductance_q);
+  endtask
+
+  // Load a machine case: memory images, registers and plant state, no streams
+  task automatic load_machine_case(input string name);
+    string directory;
+    directory = {"tests/cases/", name, "/"};
+    $display("bench: loading case %s", name);
+    if (!file_exists({directory, "regs.hex"}) || !file_exists({directory, "plant.hex"})) begin
+      fail($sformatf("case %s has no regs.hex or plant.hex (run make vectors)", name));
+      finish_bench();
+    end
+    read_memory_file(name, "mem_map_current_even.hex", 12'h000, 512);
+    read_memory_file(name, "mem_map_current_odd.hex", 12'h200, 512);
+    read_memory_file(name, "mem_map_inductance_even.hex", 12'h400, 512);
+    read_memory_file(name, "mem_map_inductance_odd.hex", 12'h600, 512);
+    read_memory_file(name, "mem_sine_table.hex", 12'h800, 256);
+    read_memory_file(name, "mem_switch_sets.hex", 12'h900, 256);
+    for (int index = 0; index < 64; index++) begin
+      case_registers[index] = 32'h0000_0FFF;
+    end
+    $readmemh({directory, "regs.hex"}, case_registers);
+    case_register_count = 0;
+    while (case_register_count < 32 && case_registers[2 * case_register_count] != 32'h0000_0FFF) begin
+      case_register_count++;
+    end
+    $readmemh({directory, "plant.hex"}, case_plant);
+    case_gate_count = 0;
+  endtask
+
+  // Write every map and sine word and the active set, then the registers, with the engine halted.
+  task automatic prepare_machine_case(input string name);
+    logic [4:0] set_select;
+    compare_enable = 1'b0;
+    timing_check_enable = 1'b0;
+    clear_gate_plan();
+    plant_turning = 1'b0;
+    load_machine_case(name);
+    set_select = case_register(ADDRESS_SET_SELECT);
+    for (int address = 0; address < MEMORY_WORDS; address++) begin
+      memory_needed[address] = address < 12'h900 || (address >= 12'h900 + 8 * set_select
+                                                     && address < 12'h900 + 8 * set_select + 8);
+    end
+    write_memory_image(1'b0);
+    write_case_registers();
+    set_plant_inputs();
+    clear_gate_schedule();
+    gate_valid = 1'b0;
+    gate_level = '0;
+    gate_edge = '0;
+    gate_stamp = '0;
+  endtask
+
+  // Core reset between runs of a case; the memories stay and the constants are written again.
+  task automatic restart_machine_case(input real length_ns);
+    clear_gate_plan();
+    clear_gate_schedule();
+    @(posedge core_clk);
+    #(2.0);
+    pulse_core_reset(length_ns);
+    wait_core(4);
+    check_outputs_zero("after a core reset");
+    write_case_registers();
+  endtask
+
+  // Start and wait for the first live switch step, at most some machine steps after the run write.
+  task automatic start_and_wait_live(input int steps, output bit live);
+    longint limit;
+    start_engine();
+    limit = core_cycle + longint'(steps) * MACHINE_CYCLES;
+    while (phase_index == 0 && core_cycle < limit) begin
+      @(negedge core_clk);
+    end
+    live = phase_index > 0;
+  endtask
+
+  // Build a current with one vector, short the terminals for 6000 cycles and measure the turn of the stator current.
+  task automatic shorted_turn(input int speed, output real turn, output real rotor_turn, output real current);
+    int last_build;
+    int last_short;
+    real alpha_start;
+    real beta_start;
+    real alpha_end;
+    real beta_end;
+    real current_end;
+    real flux_d;
+    real flux_q;
+    real phase_d;
+    real phase_q;
+    int psi_d;
+    int psi_q;
+    set_rotor(speed, speed_rate(speed));
+    add_gate_plan(PLAN_FIRST_STEP, VECTOR_BUILD);
+    add_gate_plan(PLAN_FIRST_STEP + BUILD_STEPS, VECTOR_ZERO);
+    plan_enable = 1'b1;
+    last_build = PLAN_FIRST_STEP + BUILD_STEPS - 1;
+    last_short = last_build + SHORT_STEPS;
+    $display("bench: plant_speed %0d (%0.1f rad/s), %0.4f angle LSB a core cycle", speed, speed_radians(speed),
+             plant_rate);
+    $display("bench: vector 0b%06b for switch steps %0d to %0d, zero vector to step %0d", VECTOR_BUILD,
+             PLAN_FIRST_STEP, last_build, last_short);
+    start_engine();
+    wait_phase_index(last_short + 1);
+    stator_vector(phase_current_seen[last_build], alpha_start, beta_start);
+    stator_vector(phase_current_seen[last_short], alpha_end, beta_end);
+    current = magnitude(alpha_start, beta_start);
+    current_end = magnitude(alpha_end, beta_end);
+    turn = wrap_degrees(($atan2(beta_end, alpha_end) - $atan2(beta_start, alpha_start)) * DEGREES);
+    rotor_turn = plant_rate * real'(phase_cycles[last_short] - phase_cycles[last_build]) * 360.0 / real'(ANGLE_STEPS);
+    $display("bench: stator current %0.2f A at %0.1f deg after the vector", current,
+             $atan2(beta_start, alpha_start) * DEGREES);
+    $display("bench: stator current %0.2f A at %0.1f deg after %0d cycles of zero vector", current_end,
+             $atan2(beta_end, alpha_end) * DEGREES, phase_cycles[last_short] - phase_cycles[last_build]);
+    $display("bench: rotor turned %0.2f deg, stator current vector turned %0.2f deg", rotor_turn, turn);
+
+    // Stop the rotor, halt, and compare the flux state with the phase currents in the rotor frame.
+    set_rotor(0, 0.0);
+    wait_core(4 * MACHINE_CYCLES);
+    stop_engine();
+    flux_currents(case_inductance_d, case_inductance_q, flux_d, flux_q, psi_d, psi_q);
+    rotor_vector(phase_current, plant_angle, phase_d, phase_q);
+    $display("bench: halted: flux state (%0.2f, %0.2f) A, phase currents in the rotor frame (%0.2f, %0.2f) A",
+             flux_d, flux_q, phase_d, phase_q);
+    $display("bench: halted: flux state and phase currents %0.1f%% apart",
+             100.0 * magnitude(phase_d - flux_d, phase_q - flux_q) / magnitude(flux_d, flux_q));
+  endtask
+
+  // Stator current of a shorted machine without magnet, which must not follow the rotor
+  task automatic test_stator_current();
+    real turn;
+    real rotor_turn;
+    real current;
+    set_watchdog(5000.0);
+    prepare_machine_case(case_name);
+    read_case_inductances();
+
+    $display("bench: stator_current: standstill reference");
+    shorted_turn(0, turn, rotor_turn, current);
+    if (current < STATOR_CURRENT_MINIMUM) begin
+      fail($sformatf("standstill: the vector built only %0.2f A", current));
+    end
+    if (turn > STATOR_TURN_LIMIT_DEGREES || turn < -STATOR_TURN_LIMIT_DEGREES) begin
+      fail($sformatf("standstill: the stator current turned %0.2f deg, limit %0.1f", turn, STATOR_TURN_LIMIT_DEGREES));
+    end
+
+    $display("bench: stator_current: 400 Hz electrical");
+    restart_machine_case(6.0 * core_period_ns);
+    shorted_turn(STATOR_SPEED, turn, rotor_turn, current);
+    if (current < STATOR_CURRENT_MINIMUM) begin
+      fail($sformatf("400 Hz: the vector built only %0.2f A", current));
+    end
+    if (turn > STATOR_TURN_LIMIT_DEGREES || turn < -STATOR_TURN_LIMIT_DEGREES) begin
+      fail($sformatf("400 Hz: the stator current turned %0.2f deg while the rotor turned %0.2f deg, limit %0.1f",
+                     turn, rotor_turn, STATOR_TURN_LIMIT_DEGREES));
+    end
+  endtask
+
+  // Phase currents of a salient machine (L_q = 2 L_d), which must follow the flux maps
+  // Each vector's change is judged, because the six vectors together add up to no flux.
+  task automatic test_saliency();
+    logic [5:0] vectors [0:5];
+    real flux_d;
+    real flux_q;
+    real phase_d;
+    real phase_q;
+    real flux_d_last;
+    real flux_q_last;
+    real phase_d_last;
+    real phase_q_last;
+    real change;
+    real error;
+    real worst;
+    int psi_d;
+    int psi_q;
+    int first;
+    vectors[0] = 6'b101001;
+    vectors[1] = 6'b100101;
+    vectors[2] = 6'b100110;
+    vectors[3] = 6'b010110;
+    vectors[4] = 6'b011010;
+    vectors[5] = 6'b011001;
+    set_watchdog(5000.0);
+    prepare_machine_case(case_name);
+    read_case_inductances();
+    set_rotor(0, 0.0);
+    $display("bench: rotor at rest at angle %0d (%0.2f deg)", plant_angle, angle_radians(plant_angle) * DEGREES);
+    flux_d_last = 0.0;
+    flux_q_last = 0.0;
+    phase_d_last = 0.0;
+    phase_q_last = 0.0;
+    worst = 0.0;
+    plan_enable = 1'b1;
+    start_engine();
+    wait_phase_index(1);
+    for (int vector = 0; vector < 6; vector++) begin
+      first = phase_index + 3;
+      add_gate_plan(first, vectors[vector]);
+      add_gate_plan(first + SALIENCY_STEPS, VECTOR_ZERO);
+      wait_phase_index(first + SALIENCY_STEPS + SETTLE_STEPS_BEFORE_HALT);
+      stop_engine();
+      flux_currents(case_inductance_d, case_inductance_q, flux_d, flux_q, psi_d, psi_q);
+      rotor_vector(phase_current, plant_angle, phase_d, phase_q);
+      change = magnitude(flux_d - flux_d_last, flux_q - flux_q_last);
+      error = magnitude((phase_d - phase_d_last) - (flux_d - flux_d_last),
+                        (phase_q - phase_q_last) - (flux_q - flux_q_last)) / change;
+      $display("bench: vector 0b%06b, %0d switch steps: flux state (%0.2f, %0.2f) A, phase currents (%0.2f, %0.2f) A",
+               vectors[vector], SALIENCY_STEPS, flux_d, flux_q, phase_d, phase_q);
+      $display("bench: vector 0b%06b changed them by (%0.2f, %0.2f) and (%0.2f, %0.2f) A, %0.1f%% apart",
+               vectors[vector], flux_d - flux_d_last, flux_q - flux_q_last, phase_d - phase_d_last,
+               phase_q - phase_q_last, 100.0 * error);
+      if (change < 1.0) begin
+        fail($sformatf("vector 0b%06b moved the flux state by only %0.2f A", vectors[vector], change));
+      end
+      if (error > SALIENCY_LIMIT) begin
+        fail($sformatf("vector 0b%06b: phase currents %0.1f%% from the flux state's, limit %0.1f%%", vectors[vector],
+                       100.0 * error, 100.0 * SALIENCY_LIMIT));
+      end
+      if (error > worst) begin
+        worst = error;
+      end
+      flux_d_last = flux_d;
+      flux_q_last = flux_q;
+      phase_d_last = phase_d;
+      phase_q_last = phase_q;
+      if (vector < 5) begin
+        start_engine();
+        wait_phase_index(phase_index + 1);
+      end
+    end
+    $display("bench: saliency: largest difference %0.1f%%", 100.0 * worst);
+  endtask
+
+  // Halt, then read the flux state and the machine step count.
+  task automatic halt_and_read_flux(output int psi_d, output int psi_q, output int steps);
+    logic [31:0] count;
+    stop_engine();
+    read_signed(ADDRESS_PSI_D, psi_d);
+    read_signed(ADDRESS_PSI_Q, psi_q);
+    host_read(ADDRESS_MACHINE_COUNT, count);
+    steps = int'(count);
+  endtask
+
+  // Turn of the flux state over 4000 running cycles of a shorted machine, against the rotor's turn in that time.
+  task automatic flux_turn(input int speed, output real turn, output real rotor_turn);
+    int psi_d_start;
+    int psi_q_start;
+    int psi_d_end;
+    int psi_q_end;
+    int steps_start;
+    int steps_end;
+    real flux;
+    set_rotor(speed, speed_rate(speed));
+    add_gate_plan(PLAN_FIRST_STEP, VECTOR_BUILD);
+    add_gate_plan(PLAN_FIRST_STEP + BUILD_STEPS, VECTOR_ZERO);
+    plan_enable = 1'b1;
+    $display("bench: plant_speed %0d (%0.1f rad/s), %0.4f angle LSB a core cycle", speed, speed_radians(speed),
+             plant_rate);
+    start_engine();
+    wait_phase_index(PLAN_FIRST_STEP + BUILD_STEPS + SETTLE_STEPS_BEFORE_HALT);
+    halt_and_read_flux(psi_d_start, psi_q_start, steps_start);
+    flux = magnitude(real'(psi_d_start), real'(psi_q_start)) * STEP_SECONDS / (1.5 * case_inductance_d);
+    $display("bench: halted at machine step %0d: psi (%0d, %0d), %0.2f A", steps_start, psi_d_start, psi_q_start, flux);
+    if (flux < STATOR_CURRENT_MINIMUM) begin
+      fail($sformatf("the vector built a flux of only %0.2f A", flux));
+    end
+    start_engine();
+    wait_core(TURN_RUN_CYCLES);
+    halt_and_read_flux(psi_d_end, psi_q_end, steps_end);
+    turn = wrap_degrees(($atan2(real'(psi_q_end), real'(psi_d_end))
+                         - $atan2(real'(psi_q_start), real'(psi_d_start))) * DEGREES);
+    rotor_turn = speed_radians(speed) * real'(steps_end - steps_start) * MACHINE_CYCLES * CYCLE_SECONDS * DEGREES;
+    $display("bench: halted at machine step %0d: psi (%0d, %0d)", steps_end, psi_d_end, psi_q_end);
+    $display("bench: over %0d machine steps the rotor turned %0.2f deg and the flux state %0.2f deg",
+             steps_end - steps_start, rotor_turn, turn);
+  endtask
+
+  // Flux state of a shorted machine at 2,000 and 14,000 rad/s, which must turn against the rotor at any speed
+  task automatic test_high_speed();
+    int speeds [0:1];
+    real turn;
+    real rotor_turn;
+    speeds[0] = REFERENCE_SPEED;
+    speeds[1] = HIGH_SPEED;
+    set_watchdog(5000.0);
+    prepare_machine_case(case_name);
+    read_case_inductances();
+    for (int index = 0; index < 2; index++) begin
+      if (index > 0) begin
+        restart_machine_case(6.0 * core_period_ns);
+      end
+      flux_turn(speeds[index], turn, rotor_turn);
+      if (turn + rotor_turn > FLUX_TURN_LIMIT_DEGREES || turn + rotor_turn < -FLUX_TURN_LIMIT_DEGREES) begin
+        fail($sformatf("%0.0f rad/s: the flux state turned %0.2f deg, expected %0.2f deg within %0.1f",
+                       speed_radians(speeds[index]), turn, -rotor_turn, FLUX_TURN_LIMIT_DEGREES));
+      end
+    end
+  endtask
+
+  task automatic set_rate(input int rate);
+    set_rotor(rate_speed(rate), real'(rate));
+    $display("bench: angle rate %0d LSB a core cycle, plant_speed %0d (%0.0f rad/s)", rate, plant_speed,
+             speed_radians(rate_speed(rate)));
+  endtask
+
+  // Companion commits while S_k moves in every machine step, and the first commit after a core reset
+  task automatic test_settle_commit();
+    int rates [0:2];
+    int reads;
+    int nonzero;
+    int largest;
+    longint limit;
+    logic [31:0] value;
+    bit live;
+    real live_steps;
+    rates[0] = TOP_RATE;
+    rates[1] = 4;
+    rates[2] = 8;
+    set_watchdog(5000.0);
+    prepare_machine_case(case_name);
+
+    // ramp the rotor up from 1 LSB a cycle
+    set_rate(1);
+    start_and_wait_live(START_WAIT_STEPS, live);
+    if (!live) begin
+      fail($sformatf("no live switch step within %0d machine steps at 1 LSB a cycle", START_WAIT_STEPS));
+    end else begin
+      $display("bench: first live switch step at edge R0 + %0d", phase_cycles[0] - PHASE_LATENCY - run_start_cycle);
+    end
+    for (int rate = 2; rate <= TOP_RATE; rate++) begin
+      wait_core(RAMP_STEPS * MACHINE_CYCLES);
+      set_rate(rate);
+    end
+
+    // read SETTLE for 200 machine steps
+    reads = 0;
+    nonzero = 0;
+    largest = 0;
+    limit = core_cycle + longint'(WATCH_STEPS) * MACHINE_CYCLES;
+    while (core_cycle < limit) begin
+      host_read(ADDRESS_SETTLE, value);
+      reads++;
+      if (value != 0) begin
+        nonzero++;
+      end
+      if (int'(value) > largest) begin
+        largest = int'(value);
+      end
+    end
+    $display("bench: at %0d LSB a cycle, %0d of %0d reads of SETTLE in %0d machine steps were nonzero, largest %0d",
+             TOP_RATE, nonzero, reads, WATCH_STEPS, largest);
+    if (reads == 0 || nonzero > SETTLE_NONZERO_LIMIT) begin
+      fail($sformatf("at %0d LSB a cycle SETTLE read nonzero %0d times of %0d", TOP_RATE, nonzero, reads));
+    end
+    stop_engine();
+
+    // first commit after a core reset at three rates
+    for (int index = 0; index < 3; index++) begin
+      set_rate(rates[index]);
+      restart_machine_case(core_reset_minimum());
+      start_and_wait_live(START_WAIT_STEPS, live);
+      if (!(timing_enable && run_start_segment == run_segment)) begin
+        fail("no torque output after the run start, so R0 is unknown");
+      end else if (!live) begin
+        $display("bench: %0d LSB a cycle: no phase_valid within %0d machine steps of the run start", rates[index],
+                 START_WAIT_STEPS);
+        fail($sformatf("%0d LSB a cycle: no phase_valid within %0d machine steps after a core reset", rates[index],
+                       START_WAIT_STEPS));
+      end else begin
+        live_steps = real'(phase_cycles[0] - PHASE_LATENCY - run_start_cycle) / real'(MACHINE_CYCLES);
+        $display("bench: %0d LSB a cycle: first live switch step at edge R0 + %0d, %0.2f machine steps", rates[index],
+                 phase_cycles[0] - PHASE_LATENCY - run_start_cycle, live_steps);
+        if (live_steps > real'(FIRST_LIVE_LIMIT_STEPS)) begin
+          fail($sformatf("%0d LSB a cycle: first live switch step %0.2f machine steps after R0, limit %0d",
+                         rates[index], live_steps, FIRST_LIVE_LIMIT_STEPS));
+        end
+      end
+      stop_engine();
+    end
+  endtask
+
   // test selection
   initial begin
     test_name = "workload";
@@ -2316,6 +2901,10 @@ module avesta_engine_tb;
       "grid_edges": test_grid_edges();
       "leg_break": test_leg_break();
       "resume": test_resume();
+      "stator_current": test_stator_current();
+      "saliency": test_saliency();
+      "high_speed": test_high_speed();
+      "settle_commit": test_settle_commit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -1,0 +1,80 @@
+Machine model and reset repairs
+===============================
+
+Five cases failed on the signed-off RTL (commit ``abf4488``, the RTL frozen at ``a4cabb2`` with the lane-count
+define added for the testbench) at two and four lanes, and were repaired in the plan, the reference model and the
+RTL at two, three and four lanes. The cases are the tests ``stator_current``, ``saliency``, ``high_speed`` and
+``settle_commit`` of ``tb/avesta_engine_tb.sv`` and the testbench ``tb/reset_pins_tb.sv``, all run by
+``make bench-lanes`` (``tests/lanes/run.sh``), and the first three are repeated on the model by
+``make check-model``. No layout of the repaired RTL has been made yet.
+
+Causes and fixes
+----------------
+
+The phase companion's back-EMF was the rotor-frame back-EMF of the flux recurrence, ``omega J psi`` with the stator
+drop. In the stator frame the companion's conductance already carries ``L_inc di/dt``, so the speed voltage of the
+current's own flux was counted twice. The phase back-EMF is now ``R_S i + omega (J psi - L_inc J i)``, formed from the
+flux terms ``M_q = L_d i_q`` and ``M_d = L_q i_d``, which a divider beside the lanes computes from the current and the
+map conductances. The divider takes 24 quotient bits in 12 cycles.
+
+The per-phase conductances ``G_d cc_k + G_q ss_k`` interpolated the maps by angle but ignored how the three phases
+combine through the isolated neutral. A star of ``G*_k = H / (1 + 2 sigma c2_k)`` with
+``sigma = (G_q - G_d) / (G_d + G_q)`` and ``H = 2 G_d G_q / (G_d + G_q)`` has exactly the maps' d and q conductances.
+The leg sum becomes ``S_k = 1 + 2 sigma c2_k + H R_leg``, its reciprocal gives ``Y_k = H r_k``, and the history factor
+is ``w_k = 1 - R_leg Y_k``. ``sigma`` comes from the same divider. The sine lookup now gives ``cos 2 theta`` instead
+of its squares.
+
+The speed factor ``W`` was stored as 18 bits and used as the 18-bit operand, which clamped the back-EMF at 7,142 rad/s.
+It is now the 24-bit operand, with the flux and current shifted down 6 bits to the 18-bit side.
+
+The settle count was raised whenever a Newton factor ``q`` lay more than 2^-8 from one, which measures how far ``S``
+moved, not how accurate the new reciprocal is. Only the seeds of invalid reciprocals load the count now, so the first
+set comes eight steps after the first seeds and every later set is committed. A reciprocal seeded again after a
+jump of its sum is flagged by ``FLAGS.reseed`` as before.
+
+The core reset cleared the bridge's pending request and read stages at its asynchronous assertion, and these drive
+SRAM pin registers, memory clock-gate enables and the acknowledgement. The core's ``reset_sync`` now samples
+``core_rst_n`` on both edges, so every core register takes the reset at a ``core_clk`` edge.
+
+Results
+-------
+
+Lines from the runs on the repaired RTL, at two lanes::
+
+    bench: rotor turned 11.08 deg, stator current vector turned 0.00 deg
+    bench: vector 0b101001 changed them by (-4.03, 1.60) and (-3.99, 1.62) A, 1.0% apart
+    bench: over 112 machine steps the rotor turned 41.46 deg and the flux state -41.44 deg
+    bench: at 12 LSB a cycle, 0 of 232 reads of SETTLE in 200 machine steps were nonzero, largest 0
+    reset_pins: the read after the reset returned the written word
+
+===============================================  ======================  =======================  ===================
+Case (two lanes; four lanes where it differs)    Limit                   Before                   After
+===============================================  ======================  =======================  ===================
+stator current turn, 400 Hz, shorted             under 1 degree          -11.24 (-11.26)          0.00
+phase currents against flux state, salient       within 6%               12.7 to 19.7%            0.5 to 1.0%
+flux turn at 14,000 rad/s, rotor 41.46           -41.46 within 1 degree  -21.12 (-21.10)          -41.44 (-41.41)
+nonzero SETTLE reads at 12 LSB a cycle           none                    233 of 233 (116 of 116)  0 of 232 (0 of 117)
+first live step after a reset, 12 LSB a cycle    within 16 steps         none in 200              11.11
+inputs changed by a reset in a write's cycle     none                    6                        0
+inputs changed by a reset before a read capture  none                    3                        0
+===============================================  ======================  =======================  ===================
+
+The reference model was changed with the plan, and the sign-off bench compares the RTL with it bit for bit: 12 of 12
+runs pass at two lanes (``signoff run --only design,bench,coverage,mutants``, with 100% of lines and 99.5% of branches
+and 28 of 30 and 18 of 20 mutants caught), and the same 12 runs pass on copies of the tree built at three and at four
+lanes with vectors generated for them. ``make check-model`` passes 48 checks at two, three and four lanes, among them
+0.00 degrees for the shorted round machine, 3.4% for the salient machine over six vectors, and -41.38 degrees at
+14,000 rad/s. The four-state check passes.
+
+Two test cases were adjusted to the repaired model. ``back_emf_limit`` now uses a speed word of 457,053, which gives
+the ``W`` of 131,071 that its construction needs, since ``W`` no longer saturates at full-scale speed. ``leg_break``
+rewrites the conductance map in columns 0 to 13 instead of 0 to 7, because its flux now reaches column 12 at four
+lanes. The model's current-sum check leaves out the switch steps under a set whose ``rs`` was just seeded and the set
+after it, nine steps in ``inductance_step`` at two lanes.
+
+Not yet checked
+---------------
+
+The repaired RTL has not been synthesized into a layout, so its cell count, timing (the dividers, the ``1 + sigma``
+operand and the new sources of the lanes), gate-level simulation, equivalence, crossings with the sampled core reset,
+power and IR drop are still to come from its first full run.

@@ -16,6 +16,12 @@ and the integration notes for the chip are in [doc/integration.rst](doc/integrat
 
 ## Targets and results
 
+The RTL was repaired after run V: the phase back-EMF, the companion conductances of a salient machine, the speed range
+of the back-EMF, the settle rule and the core reset ([runs/machine_model.rst](runs/machine_model.rst)). The repaired
+RTL passes the sign-off bench against the reference model, coverage and mutants, and the machine and reset tests at two
+and four lanes, but it has not been laid out yet. The layout figures below are those of run V, made from the RTL frozen
+at `a4cabb2`, and a full run of the present RTL is the next step.
+
 Sign-off passes on run V, `make signoff` from a clean checkout at the pinned 8 threads
 ([runs/run_v.rst](runs/run_v.rst)): it ran at commit `88ffc76` to the first ECO timing pass and, in the same folder, at
 `4cc0110`, which changes no flow input, from there to the end. Its sign-off step gave SIGNOFF PASS with 28 checks
@@ -27,18 +33,20 @@ and 3.5 ns) and the trunk rule does not hold (433 misses on 447 trunk nets). Eve
 final picture of run V equal those of runs R to U, which first built the same stages in a chain of build folders (runs
 R, R2, S, T and U; [runs/run_r.rst](runs/run_r.rst), [runs/run_s.rst](runs/run_s.rst)). The closing rounds took setup at
 slow from -0.384 ns after the second timing pass to -0.337, -0.126, -0.034 and +0.054 ns on the flow's own extraction.
-The RTL is frozen at commit `a4cabb2` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+The RTL was frozen at commit `a4cabb2` and changed after it at `8321979` and `6c5a03c` for the review findings M1 to M5
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | switch step | 8 cycles | 8 cycles | bench `+test=workload` (`FIGURE switch_step_cycles`) |
 | machine step | at most 36 cycles, lanes x cycles at most 72 | 36 cycles at 2 lanes | bench `+test=workload` |
-| function against the reference model | bit exact | 12 of 12 runs pass; gate-level simulation passed (24 of 24 items) | sign-off, run V |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 | sign-off, run V |
+| function against the reference model | bit exact | 12 of 12 runs pass at 2 lanes, and at 3 and 4 lanes on vectors made for them; gate-level simulation passed on run V (24 of 24 items) | sign-off `--only design,bench,coverage,mutants` on the present RTL; run V |
+| machine and reset tests | stator current, saliency, speed range, settle rule, reset at the SRAM pins | 10 of 10 runs pass at 2 and 4 lanes | `make bench-lanes` on the present RTL |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 and 18 of 20 | sign-off on the present RTL |
 | cell count | about 37,000 (estimate) | 56,219 after synthesis at 2 lanes with the delay mapping | sign-off, run V |
 | starting utilization, every instance over the core | 46% | 46.00% on the floorplan database; 49.6% placed | run V |
 | die | 1.25 to 1, 4.40 to 4.68 mm2 | 2383.26 x 1906.72 um, 4.544 mm2 | sign-off, run V |
-| code coverage | lines and branches at 90% or more | 100% and 100%, three listed exclusions | sign-off, run V |
+| code coverage | lines and branches at 90% or more | 100% and 99.5%, two listed exclusions | sign-off on the present RTL |
 | clock skew | 0.6 ns at every corner | 0.776 ns slow (missed), 0.419 ns typical, 0.273 ns fast, on the extraction | `make check-clock-tree`, run V |
 | clock insertion delay | 3.5 ns | 3.594 ns slow (missed), 1.856 ns typical, 1.213 ns fast | `make check-clock-tree`, run V |
 | clock-pin slew at typical | 150 ps | 145.0 ps | sign-off, run V |
@@ -53,7 +61,7 @@ The RTL is frozen at commit `a4cabb2` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst
 | transition and capacitance | 1.0 ns data, 0.5 ns clock, no capacitance over | no pin over any limit at any corner | sign-off, run V |
 | clock trunks | met3 and met4 at double width | 433 misses on 447 trunk nets: missed | `make check-trunks`, run V |
 | idle power ratio | at most 15% | 7.9% (standard cells 3.832 of 48.619 mW; SRAMs typical only, estimate) | `make idle-power`, run V |
-| static IR drop | 2% per rail | 0.370% (6.66 mV), worst rail | sign-off, run V |
+| static IR drop | 2% per rail | not measured yet with the supply fed at the block's met5 pins and the running window | first full run of the present RTL |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed); with `--release`, SIGNOFF PASS (30 passed) | sign-off, run V |
 
 Timing through the SRAMs rests on their typical-only Liberty view with the grade's derates, so every figure on an
@@ -81,11 +89,13 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   check (402 nets, 0 misses) with 514 nets over the antenna ratio; the flow does not use it yet, because antenna
   repair and the ECO passes, which route every net again, would also have to keep the hold
   ([runs/trunk_hold.rst](runs/trunk_hold.rst)).
-- Two mutants survive, and neither changes an output that the specification defines. The lookup's read-first flag
+- Four mutants survive, and none changes an output that the specification defines. The lookup's read-first flag
   is redone at the next lookup before use, and the pending eta is written well before the commit, so an inverted
-  commit enable leaves the bus stable. The case `back_emf_limit` takes the leg Thevenin voltage less the back-EMF
-  below -2^23 while the neutral is saturated low, on all three phases, and catches the mutant that inverted the low
-  limit of phase c's difference.
+  commit enable leaves the bus stable. A lane issue enable stuck at one adds products of zero operands, because the
+  operands keep their own slot decode, so every sum is unchanged. The host reset's stage in the core stuck at one
+  leaves the capture gated by the request's own synchronizer, which the host reset clears with the same two-edge
+  delay. The case `back_emf_limit` takes the leg Thevenin voltage less the back-EMF below -2^23 while the neutral is
+  saturated low, on all three phases, and catches the mutant that inverted the low limit of phase c's difference.
 
 ## Test command
 
@@ -94,7 +104,8 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 This is what `.ci/run` calls. It checks the reference model (`python3 model/check_model.py`), regenerates the test
 vectors and fails if they differ from the committed ones, runs the four-state reset check on Icarus, takes the design
 through global placement and scan stitching with the floorplan and scan check and `signoff run --early`, and runs
-`signoff run signoff/avesta_engine.toml --only lock,design,bench,coverage,mutants`, the flow and the bench side by side.
+`signoff run signoff/avesta_engine.toml --only lock,design,bench,coverage,mutants` and `make bench-lanes` (the machine
+and reset tests at two and four lanes), the flow and the benches side by side.
 Global placement runs there without its timing-driven trial repairs (`CI_PLACE_TIMING_DRIVEN=0`): they keep no cell, but
 the second of them took about 870 s on one thread in run V's global placement (1,303 s in all), and with them CI took 26
 to 37 minutes. Without them CI took 7.9 minutes (475 s, global placement 103 s) on a clean clone at `902f5ce`, on 6
@@ -141,9 +152,10 @@ flow needs are made under `build/` by `flow/sram_views.sh`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `avesta_engine` |
-| `tb/` | the self-checking testbench |
+| `tb/` | the self-checking testbench and the reset probe of the SRAM pins |
 | `model/` | the bit-exact reference model and the vector generator |
-| `tests/cases/` | vectors written by `model/gen_vectors.py` |
+| `tests/cases/` | vectors written by `model/gen_vectors.py` and `model/gen_machine_cases.py` |
+| `tests/lanes/` | the runner of the machine and reset tests at two and four lanes |
 | `tests/fourstate/` | the four-state reset check |
 | `constraints/` | SDC by mode and the long-life grade |
 | `flow/` | one Yosys or OpenROAD script per stage, and the settings |
