@@ -136,6 +136,9 @@ Each own check was seen to fail on a broken input ([runs/own_checks.rst](runs/ow
 repeats that for four of them. The design is one
 level with no partitions, so it needs no flat timing across a hierarchy.
 
+The study scripts under `scripts/` (`study_*`) read databases of runs M to V, all made from the RTL frozen at
+`a4cabb2`, and each run record names the run it read. The flow and CI do not call them.
+
 Other targets: `make vectors` (regenerate `tests/cases/`), `make place` (the flow through detailed placement),
 `make fourstate`, `make bench`, and one target for each stage (`cts`, `global-route`, `detail-route`, `eco`,
 `eco-pass`, `eco-timing`, `eco-fix`, `eco-fix-2`, `eco-fix-3`, `eco-fix-4`, `finish`, `gds`, `handoff`).
@@ -159,7 +162,7 @@ flow needs are made under `build/` by `flow/sram_views.sh`.
 | `tests/fourstate/` | the four-state reset check |
 | `constraints/` | SDC by mode and the long-life grade |
 | `flow/` | one Yosys or OpenROAD script per stage, and the settings |
-| `scripts/` | the own checks and the study scripts of the run records |
+| `scripts/` | the own checks, and the study scripts of the run records, outside the build and CI |
 | `tests/scan/` | the scan shift testbench |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | the runs table and a record of each run that decided something |
