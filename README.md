@@ -19,8 +19,9 @@ and the integration notes for the chip are in [doc/integration.rst](doc/integrat
 The RTL was repaired after run V: the phase back-EMF, the companion conductances of a salient machine, the speed range
 of the back-EMF, the settle rule and the core reset ([runs/machine_model.rst](runs/machine_model.rst)). The repaired
 RTL passes the sign-off bench against the reference model, coverage and mutants, and the machine and reset tests at two
-and four lanes, but it has not been laid out yet. The layout figures below are those of run V, made from the RTL frozen
-at `a4cabb2`, and a full run of the present RTL is the next step.
+and four lanes, but its layout is not finished. The layout figures below are those of run V, made from the RTL frozen
+at `a4cabb2`. Run W, the first full run of the present RTL, reached its first closing ECO round with setup at slow
+-0.210 ns on the flow's extraction and is to be resumed ([runs/run_w.rst](runs/run_w.rst)).
 
 Sign-off passes on run V, `make signoff` from a clean checkout at the pinned 8 threads
 ([runs/run_v.rst](runs/run_v.rst)): it ran at commit `88ffc76` to the first ECO timing pass and, in the same folder, at
