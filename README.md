@@ -110,7 +110,8 @@ and reset tests at two and four lanes), the flow and the benches side by side.
 Global placement runs there without its timing-driven trial repairs (`CI_PLACE_TIMING_DRIVEN=0`): they keep no cell, but
 the second of them took about 870 s on one thread in run V's global placement (1,303 s in all), and with them CI took 26
 to 37 minutes. Without them CI took 7.9 minutes (475 s, global placement 103 s) on a clean clone at `902f5ce`, on 6
-pinned cores beside a flow run, and 5.7 minutes (340 s) at `e1861f5` on 14 pinned cores. CI's placement is therefore not
+pinned cores beside a flow run, and 5.7 minutes (340 s) at `e1861f5` on 14 pinned cores. With the lane tests it took
+6.3 minutes (378 s) at `fe60561` on 6 pinned cores beside a flow run. CI's placement is therefore not
 the one that `make signoff` makes, and the early sign-off check in CI judges CI's placement; the timing-driven placement
 runs in every `make signoff`.
 
