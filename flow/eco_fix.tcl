@@ -9,7 +9,8 @@
 # The round leaves alone what its incremental route could not take back cleanly:
 # * clock nets, the tree cells, clock gates and the registers' cells, so that the tree stays as it is. The route
 #   keeps the clock nets' wires, except the trunk nets', which it routes again from their guides
-#   (flow/eco_fix_route.tcl);
+#   (flow/eco_fix_route.tcl). The one exception is a tree cell whose register clock pins see more than the flow's
+#   clock-pin slew limit at typical: it takes the next stronger cell of its kind, and its nets are routed again;
 # * nets of more than ECO_FIX_KEEP_LOADS loads and their drivers. A rerouted net needs an access point at each of its
 #   pins among the kept wires of its neighbours, and run O's incremental route of 1,204 touched nets stopped on
 #   DRT-1231 at RESET_B pins of unchanged registers on the reset nets that it had touched (runs/run_o.rst).
@@ -101,9 +102,43 @@ set_dont_touch [lmap name [dict keys $kept_insts] { sta_cell $name }]
 puts "eco_fix: $clock_nets clock nets and $wide_nets nets of more than $::env(ECO_FIX_KEEP_LOADS) loads kept, with\
 [dict size $kept_insts] drivers; register families [join [dict keys $register_families] {, }] not chosen"
 
+# Upsize the tree cells that drive register clock pins over the clock-pin slew limit at typical
+# The timing passes' balance may weaken a leaf gate that is early at slow and whose pins were within the limit before
+# the pass's full route; run W's second pass left sdlclkp_1 gates at up to 0.230 ns at typical, against the flow's
+# 0.135 ns and sign-off's 150 ps. Each such cell takes the next stronger cell of its kind outside DONT_USE, as in the
+# timing passes (flow/eco_timing.tcl), and is legalized and routed again with the round's other changes. The swaps
+# come before the parasitics are read, because the resizer refuses a block edited outside it since (EST-0104).
+proc next_stronger_cell {master} {
+  if {![regexp {^(.*_)(\d+)$} $master -> stem size]} { return $master }
+  foreach bigger {2 4 8 12 16} {
+    if {$bigger <= $size} continue
+    set candidate [[ord::get_db] findMaster $stem$bigger]
+    if {$candidate ne "NULL" && [lsearch -glob -nocase $::env(DONT_USE) [$candidate getName]] < 0} {
+      return [$candidate getName]
+    }
+  }
+  return $master
+}
+lassign [snapshot] cells_before nets_before
+lassign [clock_slew_session $build/$input.odb $build/$input.typical.spef $reports/$stage.clock_slew_before.txt] \
+  clock_slew_over clock_slew_before slow_clock_drivers
+set clock_upsized 0
+dict for {name master} $slow_clock_drivers {
+  set stronger [next_stronger_cell $master]
+  if {$stronger eq $master} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco_fix: no tree cell $name" }
+  $inst swapMaster [[ord::get_db] findMaster $stronger]
+  puts "eco_fix: $name $master upsized to $stronger for clock-pin slew"
+  incr clock_upsized
+}
+puts [format "eco_fix: clock-pin slew at typical %.4f ns before, %d pins over %.3f ns, %d tree cells upsized" \
+  $clock_slew_before $clock_slew_over $clock_slew_limit $clock_upsized]
+
 # Read the parasitics and count what is open
 read_repair_parasitics $build/$input
 set items [open_items]
+if {$clock_upsized > 0} { dict set items clock_slew $clock_upsized }
 set before [corner_slacks]
 read_constraints shift
 set_propagated_clock [all_clocks]
@@ -172,7 +207,6 @@ proc buffer_slow_nets {} {
   sta::find_timing_cmd 1
   return $buffered
 }
-lassign [snapshot] cells_before nets_before
 set slow_nets [buffer_slow_nets]
 puts "eco_fix: $slow_nets small nets with slow edges buffered at their driver"
 
@@ -217,6 +251,7 @@ puts $handle "removed_cells $removed"
 puts $handle "rerouted_nets [llength $reroute]"
 puts $handle "kept_nets_rerouted $kept_touched"
 puts $handle "slow_nets_buffered $slow_nets"
+puts $handle "clock_cells_upsized $clock_upsized"
 puts $handle "trunks_relaxed $relaxed"
 puts $handle "shift after repair, before legalization and routing\n$shift_after"
 puts $handle "nets"
