@@ -58,6 +58,40 @@ proc repair_timing {args} {
   repair_timing_with_buffering {*}$args
 }
 
+# Upsize the tree cells that drive register clock pins over the clock-pin slew limit at typical
+# The timing passes' balance may weaken a leaf gate that is early at slow and whose pins were within the limit before
+# the pass's full route; run W's second pass left sdlclkp_1 gates at up to 0.230 ns at typical, against the flow's
+# 0.135 ns and sign-off's 150 ps. Each such cell takes the next stronger cell of its kind outside DONT_USE, as in the
+# timing passes (flow/eco_timing.tcl), and is legalized and routed again with the round's other changes. The swaps
+# come before the parasitics are read, because the resizer refuses a block edited outside it since (EST-0104), and
+# before the dont-touch marks, which bar a change of master (ODB-0368).
+proc next_stronger_cell {master} {
+  if {![regexp {^(.*_)(\d+)$} $master -> stem size]} { return $master }
+  foreach bigger {2 4 8 12 16} {
+    if {$bigger <= $size} continue
+    set candidate [[ord::get_db] findMaster $stem$bigger]
+    if {$candidate ne "NULL" && [lsearch -glob -nocase $::env(DONT_USE) [$candidate getName]] < 0} {
+      return [$candidate getName]
+    }
+  }
+  return $master
+}
+lassign [snapshot] cells_before nets_before
+lassign [clock_slew_session $build/$input.odb $build/$input.typical.spef $reports/$stage.clock_slew_before.txt] \
+  clock_slew_over clock_slew_before slow_clock_drivers
+set clock_upsized 0
+dict for {name master} $slow_clock_drivers {
+  set stronger [next_stronger_cell $master]
+  if {$stronger eq $master} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco_fix: no tree cell $name" }
+  $inst swapMaster [[ord::get_db] findMaster $stronger]
+  puts "eco_fix: $name $master upsized to $stronger for clock-pin slew"
+  incr clock_upsized
+}
+puts [format "eco_fix: clock-pin slew at typical %.4f ns before, %d pins over %.3f ns, %d tree cells upsized" \
+  $clock_slew_before $clock_slew_over $clock_slew_limit $clock_upsized]
+
 # Objects the round leaves alone
 proc load_count {net} {
   set count 0
@@ -101,39 +135,6 @@ set_dont_touch [lmap name [dict keys $kept_nets] { sta_net $name }]
 set_dont_touch [lmap name [dict keys $kept_insts] { sta_cell $name }]
 puts "eco_fix: $clock_nets clock nets and $wide_nets nets of more than $::env(ECO_FIX_KEEP_LOADS) loads kept, with\
 [dict size $kept_insts] drivers; register families [join [dict keys $register_families] {, }] not chosen"
-
-# Upsize the tree cells that drive register clock pins over the clock-pin slew limit at typical
-# The timing passes' balance may weaken a leaf gate that is early at slow and whose pins were within the limit before
-# the pass's full route; run W's second pass left sdlclkp_1 gates at up to 0.230 ns at typical, against the flow's
-# 0.135 ns and sign-off's 150 ps. Each such cell takes the next stronger cell of its kind outside DONT_USE, as in the
-# timing passes (flow/eco_timing.tcl), and is legalized and routed again with the round's other changes. The swaps
-# come before the parasitics are read, because the resizer refuses a block edited outside it since (EST-0104).
-proc next_stronger_cell {master} {
-  if {![regexp {^(.*_)(\d+)$} $master -> stem size]} { return $master }
-  foreach bigger {2 4 8 12 16} {
-    if {$bigger <= $size} continue
-    set candidate [[ord::get_db] findMaster $stem$bigger]
-    if {$candidate ne "NULL" && [lsearch -glob -nocase $::env(DONT_USE) [$candidate getName]] < 0} {
-      return [$candidate getName]
-    }
-  }
-  return $master
-}
-lassign [snapshot] cells_before nets_before
-lassign [clock_slew_session $build/$input.odb $build/$input.typical.spef $reports/$stage.clock_slew_before.txt] \
-  clock_slew_over clock_slew_before slow_clock_drivers
-set clock_upsized 0
-dict for {name master} $slow_clock_drivers {
-  set stronger [next_stronger_cell $master]
-  if {$stronger eq $master} continue
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { error "eco_fix: no tree cell $name" }
-  $inst swapMaster [[ord::get_db] findMaster $stronger]
-  puts "eco_fix: $name $master upsized to $stronger for clock-pin slew"
-  incr clock_upsized
-}
-puts [format "eco_fix: clock-pin slew at typical %.4f ns before, %d pins over %.3f ns, %d tree cells upsized" \
-  $clock_slew_before $clock_slew_over $clock_slew_limit $clock_upsized]
 
 # Read the parasitics and count what is open
 read_repair_parasitics $build/$input
