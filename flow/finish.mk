@@ -30,8 +30,8 @@ gds: $(GDS)
 handoff: $(HANDOFF)/done
 
 # Fill and final database
-$(BUILD)/stamps/finish.hash: FORCE $(ECO_FIX_4)
-	@$(STAMP) $@ '$(FINISH_SETTINGS)' flow/finish.tcl $(COMMON) $(ECO_FIX_4)
+$(BUILD)/stamps/finish.hash: FORCE $(ECO_NETS)
+	@$(STAMP) $@ '$(FINISH_SETTINGS)' flow/finish.tcl $(COMMON) $(ECO_NETS)
 $(FINAL): $(BUILD)/stamps/finish.hash
 	$(RUN) finish $(OPENROAD) flow/finish.tcl
 
