@@ -211,8 +211,11 @@ standard-cell power at full load             sustained workload, typical corner,
 standard-cell power halted, clocks running   same                                           15% of full load
 ===========================================  =============================================  =====================
 
-The present RTL has not been through a full run yet, so no figure of these is given here. Figures will rest on the
-SRAMs' typical-only views and stated power, so they are estimates.
+Run W, the layout delivered, gives at sign-off a static IR drop of 0.035% on ``VPWR`` (0.623 mV, at the SRAM
+``u_map_inductance_odd``) and 0.035% on ``VGND`` (0.626 mV, at ``u_map_current_odd``), fed at 207 ``VPWR`` and 210
+``VGND`` pin shapes on met5, over the workload's running window (831.5 to 985.9 us of the bench run), and a power of
+92.77 mW at the typical corner over the same window, 41.75 mW of it in the SRAMs. The SRAMs' power and views are
+typical only, so both figures are estimates.
 
 Measured figures are in the README's table of targets, with the run that made them.
 

@@ -2,21 +2,21 @@ name,figure,value
 avesta_engine,bench_idle_end_ns,1.0135e+06
 avesta_engine,bench_idle_start_ns,987864
 avesta_engine,bench_load_end_ns,985922
-avesta_engine,bench_load_start_ns,832800
+avesta_engine,bench_load_start_ns,831467
 avesta_engine,bench_mac_lanes,2
 avesta_engine,bench_machine_step_cycles,36
 avesta_engine,bench_switch_step_cycles,8
-avesta_engine,cell_area_um2,644225
-avesta_engine,core_area_um2,4.4542e+06
-avesta_engine,die_area_um2,4.54421e+06
-avesta_engine,excepted_endpoints,22114
+avesta_engine,cell_area_um2,679278
+avesta_engine,core_area_um2,4.51865e+06
+avesta_engine,die_area_um2,4.60931e+06
+avesta_engine,excepted_endpoints,23600
 avesta_engine,exceptions,13
-avesta_engine,hold_slack_ns,0.072458
+avesta_engine,hold_slack_ns,0.077714
 avesta_engine,machine_step_lane_cycles,72
 avesta_engine,max_delays_ns,12.82
 avesta_engine,period_ns,12.82
-avesta_engine,power_mw,42.9911
-avesta_engine,setup_slack_ns,0.045199
-avesta_engine,synth_cells,56219
-avesta_engine,timed_endpoints,57001
-avesta_engine,wire_length_um,4.07341e+06
+avesta_engine,power_mw,92.7731
+avesta_engine,setup_slack_ns,0.063765
+avesta_engine,synth_cells,59743
+avesta_engine,timed_endpoints,60579
+avesta_engine,wire_length_um,4.28547e+06
