@@ -6,7 +6,7 @@ define added for the testbench) at two and four lanes, and were repaired in the 
 RTL at two, three and four lanes. The cases are the tests ``stator_current``, ``saliency``, ``high_speed`` and
 ``settle_commit`` of ``tb/avesta_engine_tb.sv`` and the testbench ``tb/reset_pins_tb.sv``, all run by
 ``make bench-lanes`` (``tests/lanes/run.sh``), and the first three are repeated on the model by
-``make check-model``. No layout of the repaired RTL has been made yet.
+``make check-model``. The layout of the repaired RTL is run W (``runs/run_w.rst``).
 
 Causes and fixes
 ----------------
@@ -72,9 +72,10 @@ rewrites the conductance map in columns 0 to 13 instead of 0 to 7, because its f
 lanes. The model's current-sum check leaves out the switch steps under a set whose ``rs`` was just seeded and the set
 after it, nine steps in ``inductance_step`` at two lanes.
 
-Not yet checked
----------------
+Layout
+------
 
-The repaired RTL has not been synthesized into a layout, so its cell count, timing (the dividers, the ``1 + sigma``
-operand and the new sources of the lanes), gate-level simulation, equivalence, crossings with the sampled core reset,
-power and IR drop are still to come from its first full run.
+Run W laid the repaired RTL out from synthesis (``runs/run_w.rst``): 59,743 cells after synthesis against 56,219
+before, and SIGNOFF PASS with 28 checks passed, among them setup +0.064 ns at the aged slow corner, hold, the
+equivalence check (with ``scan_en`` and ``scan_mode`` at 0), crossings with the core reset sampled on ``core_clk``,
+gate-level simulation (24 of 24 items) and a static IR drop of 0.035% per rail.

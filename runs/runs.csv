@@ -84,4 +84,4 @@ trunk_hold_def,"study on run R's 8_grt.odb (the copy in run U's folder) at 88ffc
 clock_step_u,"trial at 88ffc76 plus the study scripts: fifth closing round with a clock step on run U's fourth (91 tree cells changed, 94 delay cells; 366 nets and the 402 trunks routed again, 0 router violations, 0 antenna nets; flow's own extraction): core_clk at slow 2.934 to 3.526 ns (skew 0.592), clock-pin slew at typical 0.1928 ns on 96 pins over 0.135; not signed off",0.014,0.000,0.049,-,0,-
 v_signoff,"run V: make signoff from an empty folder at 88ffc76 (to the first timing pass) and 4cc0110 (to the end), every report equal to runs R to U: SIGNOFF PASS, 28 passed; own checks: clock tree misses at slow (0.776 ns skew, 3.594 ns insertion), trunks 433 misses on 447",0.045,0.000,0.072,-,0,644225
 v_release,"signoff run --release on run V's databases from a clone at 4cc0110 with the locked files beside it: SIGNOFF PASS, 30 passed (lock and record among them)",0.045,0.000,0.072,-,0,644225
-w_partial,"run W: make signoff from an empty folder at 2eb9e9e (repaired RTL), stopped with the session in the first closing round; second timing pass on the flow's extraction",-0.210,-2.866,-0.016,0,0,-
+w_signoff,"run W: make signoff of the repaired RTL from an empty folder at 2eb9e9e, 2dbd73d, 73a4c7e and 36174c4 (closing rounds with the clock-pin slew step, slow-net round): SIGNOFF PASS, 28 passed; own checks: clock tree misses at slow (0.957 ns skew, 3.769 ns insertion), trunks 439 misses on 448",0.064,0.000,0.078,0,0,679278
