@@ -147,7 +147,13 @@ gate-level simulation                24 of 24 items pass on the synthesized netl
 ===================================  ==================================================================================
 
 The power and IR-drop figures rest on the SRAMs' typical-only views and their stated power, so they are estimates.
-``--record`` rewrote ``runs/signoff.csv`` with run W's figures.
+``--record`` rewrote ``runs/signoff.csv`` with run W's figures. ``signoff run signoff/avesta_engine.toml --release
+-j 6`` on the same databases, from a clone at ``0686643`` (which commits that file) with the locked limits beside it,
+on cores 9 to 14, took about 2,650 s and ended with::
+
+    SIGNOFF PASS avesta_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the lock and the record (23 of 23 figures) among the passed checks.
 
 The own checks that followed: four-state reset, floorplan and scan, utilization (45.97% on the floorplan database),
 gated share (97.9%, 7,807 of 7,974 flops), scan shift (8 chains, 0 mismatches) and idle power (7.5% of full load for

@@ -85,3 +85,4 @@ clock_step_u,"trial at 88ffc76 plus the study scripts: fifth closing round with 
 v_signoff,"run V: make signoff from an empty folder at 88ffc76 (to the first timing pass) and 4cc0110 (to the end), every report equal to runs R to U: SIGNOFF PASS, 28 passed; own checks: clock tree misses at slow (0.776 ns skew, 3.594 ns insertion), trunks 433 misses on 447",0.045,0.000,0.072,-,0,644225
 v_release,"signoff run --release on run V's databases from a clone at 4cc0110 with the locked files beside it: SIGNOFF PASS, 30 passed (lock and record among them)",0.045,0.000,0.072,-,0,644225
 w_signoff,"run W: make signoff of the repaired RTL from an empty folder at 2eb9e9e, 2dbd73d, 73a4c7e and 36174c4 (closing rounds with the clock-pin slew step, slow-net round): SIGNOFF PASS, 28 passed; own checks: clock tree misses at slow (0.957 ns skew, 3.769 ns insertion), trunks 439 misses on 448",0.064,0.000,0.078,0,0,679278
+w_release,"signoff run --release on run W's databases from a clone at 0686643 with the locked files beside it: SIGNOFF PASS, 30 passed (lock and record among them)",0.064,0.000,0.078,-,0,679278

@@ -21,7 +21,9 @@ Sign-off passes on run W, `make signoff` from a clean checkout of the present RT
 timing pass), `2dbd73d` (no flow change), `73a4c7e` (the clock-pin slew step of the closing rounds) and `36174c4`
 (the slow-net round before the fill, and from there to the end), and `make idle-power` ran again at `2036e33` after
 a repair of the VCD window script. Its sign-off step gave SIGNOFF PASS with 28 checks
-passed, setup +0.064 ns at the aged slow corner and hold met at every corner among them. The block is not signed off
+passed, setup +0.064 ns at the aged slow corner and hold met at every corner among them, and `signoff run
+signoff/avesta_engine.toml --release` on the same databases, from a clone at `0686643` with the locked limits beside
+it, gave SIGNOFF PASS with 30 passed, lock and record among them. The block is not signed off
 against its own checks: the clock tree misses skew and insertion at the slow corner (0.957 and 3.769 ns against 0.6
 and 3.5 ns) and the trunk rule does not hold (439 misses on 448 trunk nets). The closing rounds took setup at slow
 from -0.210 ns after the second timing pass to -0.013, +0.036, +0.049 and +0.063 ns on the flow's own extraction,
@@ -57,7 +59,7 @@ RTL before them.
 | idle power ratio | at most 15% | 7.5% (standard cells 3.822 of 51.241 mW; SRAMs typical only, estimate) | `make idle-power`, run W |
 | static IR drop | 2% per rail | 0.035% (0.623 mV) on VPWR and 0.035% (0.626 mV) on VGND, fed at the 207 and 210 met5 pin shapes, over the running window (831.5 to 985.9 us); estimate, SRAMs typical only | sign-off, run W |
 | power while the engine runs | for the chip's budget | 92.77 mW at typical over the running window, 41.75 mW of it in the SRAMs at their stated power (estimate) | sign-off, run W |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed) | sign-off, run W |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed); with `--release`, SIGNOFF PASS (30 passed) | sign-off, run W |
 
 Timing through the SRAMs rests on their typical-only Liberty view with the grade's derates, so every figure on an
 SRAM path is an estimate, and so are the power and IR-drop figures of the SRAMs.
@@ -111,7 +113,8 @@ Global placement runs there without its timing-driven trial repairs (`CI_PLACE_T
 the second of them took about 870 s on one thread in run V's global placement (1,303 s in all), and with them CI took 26
 to 37 minutes. Without them CI took 7.9 minutes (475 s, global placement 103 s) on a clean clone at `902f5ce`, on 6
 pinned cores beside a flow run, and 5.7 minutes (340 s) at `e1861f5` on 14 pinned cores. With the lane tests it took
-6.3 minutes (378 s) at `fe60561` on 6 pinned cores beside a flow run. CI's placement is therefore not
+6.3 minutes (378 s) at `fe60561` on 6 pinned cores beside a flow run, and 8.2 minutes (495 s) at `d9e9986` beside a
+sign-off run. CI's placement is therefore not
 the one that `make signoff` makes, and the early sign-off check in CI judges CI's placement; the timing-driven placement
 runs in every `make signoff`.
 
