@@ -150,9 +150,9 @@ The host loads the block as follows:
 A memory access while the engine runs is refused: a write changes nothing, a read returns 0, the request is
 acknowledged and ``FLAGS.refused`` is set. The formats of the memories and registers are in Ports and registers.
 
-The companion reproduces the conductance map's ``G_d`` and ``G_q`` exactly while they stay within a factor of about
-2.9 of each other at every point the flux reaches. Beyond that ratio the network's conductances fall short of the map's
-on the weaker axis.
+The conductance maps may hold any ``G_d`` and ``G_q``. The phase network carries them in full: up to a ratio of 2.75
+between the axes in its star of phase conductances, and beyond that ratio the rest of the stronger axis as a current
+injected into the phases once a machine step, from that step's flux change.
 
 Scan
 ----

@@ -133,14 +133,15 @@ With ``neg = (i < 0)`` and ``sgn = neg ? -1 : +1``, each step computes, per phas
     vn     = sat24( ((nu_a*vth_a + nu_b*vth_b + nu_c*vth_c) >> 17)
                   + ((eta_a*i_a + eta_b*i_b + eta_c*i_c) >> 5) - en )
     u_k    = sat24(vth_k - e_k - vn)
-    i_k'   = sat24( ((Y_k * u_k) >> 22) + ((w_k * i_k) >> 17) )
+    i_k'   = sat24( ((Y_k * u_k) >> 22) + ((w_k * i_k) >> 17) + x_k )
     v_k    = sat24(vth_k - vn - ((R_leg_k * i_k') >> 10))
 
 ``i_k'`` replaces ``i_k`` as the phase current and history. ``v_k`` is the voltage across the machine winding,
 reported on ``phase_voltage`` and added to the phase's volt-second accumulator. The companion set (``Y``, ``w``,
-``nu``, ``eta``, ``e`` and ``en``) comes from the machine step. The neutral weights make the three new currents sum to
-zero up to rounding, except in a step in which ``vn``, a phase difference ``u`` or a current ``i'`` saturates, and
-under the set of a step that seeded ``rs`` and the set after it.
+``nu``, ``eta``, ``e``, ``en`` and the injection ``x``) comes from the machine step. ``x_k`` is added only in the first
+switch step that uses a newly committed set, and is 0 in every other step. The three injections sum to zero, and the
+neutral weights make the three new currents sum to zero up to rounding, except in a step in which ``vn``, a phase
+difference ``u`` or a current ``i'`` saturates.
 
 Timing
 ~~~~~~
@@ -161,7 +162,7 @@ Cycle  Work
 =====  ===================================================================================
 0      input registers, history sum ``eta * i`` partial products
 1      sign-selected drop and ``vdc24 * vhi`` partial products, carry-save ``vth``
-2      ``vth`` carry-propagate, history sum carry-propagate, ``w * i`` partial products
+2      ``vth`` carry-propagate, history sum carry-propagate, ``w * i`` partial products with the injection ``x``
 3      ``nu * vth`` product tree with the history sum, ``vth - e``
 4      three-phase sum and neutral carry-propagate
 5      neutral saturation and the phase differences ``u``
@@ -205,12 +206,17 @@ step, and primed names are the new ones::
     W'     = sat24((omega * K_W) >> 18)
     e_d'   = sat24(((i_d >> 6) * R_S - W' * (psi_q >> 6)) >> 12)
     e_q'   = sat24(((i_q >> 6) * R_S + W' * (psi_d >> 6)) >> 12)
-    sigma  = div((G_q - G_d) << 16, G_d + G_q, 17)                 # saliency, 1.0 = 2^16
-    M_q    = div(6144 * i_q, G_d, 23)                               # L_d * i_q as scaled flux
-    M_d    = div(6144 * i_d, G_q, 23)                               # L_q * i_d
+    G*_d   = min(G_d, (11 * G_q) >> 2)                               # the star's conductances, within 2.75 to 1
+    G*_q   = min(G_q, (11 * G_d) >> 2)
+    sigma  = div((G*_q - G*_d) << 16, G*_d + G*_q, 17)              # saliency, 1.0 = 2^16
+    M_q    = div(6144 * i_q, G*_d, 23)                              # L*_d * i_q as scaled flux
+    M_d    = div(6144 * i_d, G*_q, 23)                              # L*_q * i_d
     E_d'   = sat24((e_d' * 4096 + W' * (M_q >> 6)) >> 12)
     E_q'   = sat24((e_q' * 4096 - W' * (M_d >> 6)) >> 12)
-    H      = sat24((G_d * min(max(65536 + sigma, 0), 2^17 - 1)) >> 16)   # 2 G_d G_q / (G_d + G_q)
+    H      = sat24((G*_d * min(max(65536 + sigma, 0), 2^17 - 1)) >> 16)   # 2 G*_d G*_q / (G*_d + G*_q)
+    K      = ((G_d - G*_d + G_q - G*_q) * 43691) >> 16              # 2/3 of the conductance left out
+    dpsi   = sat24(psi_d' - psi_d) if G*_d < G_d else sat24(psi_q' - psi_q)
+    D      = sat24((dpsi * K) >> 12)                                  # current of the left-out conductance
 
 ``div(x, y, b)`` rounds the quotient toward zero and limits its magnitude to ``2^b - 1``. A zero ``y`` gives that
 limit, or 0 when ``x`` is 0. ``W'`` is the 24-bit operand of its products and the flux the 18-bit one, so the back-EMF
@@ -219,10 +225,16 @@ a flux near full scale can reach.
 
 ``e_d'`` and ``e_q'`` are the rotor-frame back-EMF of the flux recurrence, ``omega * J * psi`` with the stator drop.
 ``E_d'`` and ``E_q'`` are the back-EMF of the phase companion. In the stator frame a phase obeys
-``v = R_S i + d psi / dt``, and the companion's conductance already carries ``L_inc di / dt``, so its source holds
-the rest: the stator drop and ``omega * (J psi - L_inc J i)``, where ``L_inc`` is the incremental inductance
-``diag(L_d, L_q)`` of the maps and ``J`` turns a dq vector by 90 degrees. For a machine without saliency this is the
-magnet's speed voltage alone, and for a salient one it adds the reluctance term ``omega (L_d - L_q) (i_q, i_d)``.
+``v = R_S i + d psi / dt``, and the companion's conductance already carries ``L* di / dt``, so its source holds
+the rest: the stator drop and ``omega * (J psi - L* J i)``, where ``L*`` is the incremental inductance
+``diag(1 / G*_d, 1 / G*_q)`` of the star and ``J`` turns a dq vector by 90 degrees. For a machine without saliency this
+is the magnet's speed voltage alone, and for a salient one it adds the reluctance term ``omega (L*_d - L*_q) (i_q, i_d)``.
+
+The star carries the maps' conductances while they lie within a factor of 2.75 of each other, and ``G* = G`` there.
+Beyond that ratio the stronger axis keeps 2.75 times the weaker one in the star, and the rest of its conductance,
+``G - G*``, is carried by the injection: the current ``D`` that this conductance draws from the step's flux change,
+which part B1 turns into the phases as ``x_k``. With ``L*`` in the star's source, the star alone follows the rotation
+of the flux, so what it leaves out is ``(G - G*)`` times the change of flux and nothing else.
 ``M_q`` and ``M_d`` come from a divider beside the lanes, which starts once the values at the start of the step are
 in their registers and takes 24 quotient bits in 12 cycles. The back-EMF reaches the flux one machine step late,
 which keeps part A's dependency chain (flux, map read, row interpolation) within 18 cycles at every lane count.
@@ -230,68 +242,81 @@ which keeps part A's dependency chain (flux, map read, row interpolation) within
 Parts B1 and B2
 ~~~~~~~~~~~~~~~
 
-Parts B1 and B2 of step ``m`` use the values of part A of step ``m`` (``sigma``, ``H``, ``E_d'``, ``E_q'`` and the
-new ``i`` and ``psi`` of the torque), the sine coefficients that part A of step ``m`` used, and the leg resistances
+Parts B1 and B2 of step ``m`` use the values of part A of step ``m`` (``sigma``, ``H``, ``E_d'``, ``E_q'``, ``D`` and
+the new ``i`` and ``psi`` of the torque), the sine coefficients that part A of step ``m`` used, and the leg resistances
 of the active conductance set as the switch solver read them last, so after a resume those of the set selected then.
-B1 computes the lines down to ``w_k`` and the torque, B2 the rest::
+B1 computes the lines down to ``w_k``, the torque and the injection, B2 the rest::
 
-    S_k   = max(sat24(((1 << 32) + 2 * sigma * c2_k + H * R_leg_k) >> 11), 2^16)   # 1 + 2 sigma c2 + H R, 1.0 = 2^21
+    S_k   = sat24(((1 << 32) + 2 * sigma * c2_k + H * R_leg_k) >> 11)  # 1 + 2 sigma c2 + H R, 1.0 = 2^21
     q_k   = sat24(((2 << 32) - r_k * (S_k >> 6)) >> 16)               # 2 - S*r, 1.0 = 2^16
     r_k   = seed(S_k) if reseed_k else sat24((r_k * q_k) >> 16)       # 1 / S, 1.0 = 2^17
     Y_k   = sat24((r_k * H) >> 17)
     SY    = sat24((r_a * H + r_b * H + r_c * H) >> 17)
     w_k   = sat24(((1 << 32) - Y_k * R_leg_k) >> 15)                  # 1 - R Y, 1.0 = 2^17
-    SYc   = max(SY, 1024)
-    qs    = sat24(((2 << 27) - SYc * (rs >> 6)) >> 11)
-    rs    = seedS(SYc) if reseed_s else sat24((rs * qs) >> 16)        # 2^33 / SY
-    nu_k  = sat24((Y_k * (rs >> 6)) >> 10)
-    eta_k = sat24((w_k * (rs >> 6)) >> 17)
     e_k   = sat24((E_d' * c_k - E_q' * s_k) >> 16)
-    en    = sat24((e_a * nu_a + e_b * nu_b + e_c * nu_c) >> 17)
     p      = sat24((i_q' * sat18(psi_d' >> 6) - i_d' * sat18(psi_q' >> 6)) >> 16)
     torque = sat16((p * K_TQ) >> 20)
+    x_a   = sat24((sat22(D) * (G*_d < G_d ? c_a : -s_a)) >> 16)       # injection, LSB 2^-12 A
+    x_b   = sat24((sat22(D) * (G*_d < G_d ? c_b : -s_b)) >> 16)
+    x_c   = -(x_a + x_b)
+    rs    = div(2^27, max(SY, 1024), 17)                              # 1 / SY, 2^27 / SY
+    nu_k  = sat24((Y_k * rs) >> 10)
+    eta_k = sat24((w_k * rs) >> 17)
+    ey    = sat24((Y_a * (e_a >> 6) + Y_b * (e_b >> 6) + Y_c * (e_c >> 6)) >> 11)
+    en    = sat24((ey * rs) >> 10)                                    # nu_a e_a + nu_b e_b + nu_c e_c
 
-Operands used as the 18-bit multiplier input are first clamped with ``sat18``. The committed ``Y``, ``w``, ``nu`` and
-``eta`` are clamped to 0 to 2^18 - 1. The lines run in the order given, and each line sees the results of the lines
-above it. ``r_k`` and ``rs`` on the right-hand side of ``q_k`` and ``qs`` are the values from the previous machine
-step's parts.
+Operands used as the 18-bit multiplier input are first clamped with ``sat18``, and ``sat22`` clamps ``D`` to
++-2^21 (512 A) so that ``x_c`` fits. The committed ``Y``, ``w``, ``nu`` and ``eta`` are clamped to 0 to 2^18 - 1. The
+lines run in the order given, and each line sees the results of the lines above it. ``r_k`` on the right-hand side of
+``q_k`` is the value from the previous machine step's part B1. The choice between ``c_k`` and ``-s_k`` in ``x_k``
+follows the axis on which ``G* < G`` at the start of step ``m``, as in ``dpsi``.
 
 The star conductance of phase ``k`` is ``G*_k = H / (1 + 2 sigma c2_k)``. With the neutral isolated, a star of
-these conductances has exactly the maps' ``G_d`` and ``G_q`` on the rotor's axes, at every angle, while
-``1 + 2 sigma c2_k`` stays positive, that is for ``G_d`` and ``G_q`` within a factor of 3 of each other (a saliency
-up to 3 to 1). ``S_k`` is ``1 + G*_k R_leg`` scaled by ``1 + 2 sigma c2_k``, so ``Y_k = G*_k / (1 + G*_k R_leg)``
-and ``w_k = 1 / (1 + G*_k R_leg)``. ``S_k`` is kept at 1/32 or more, which binds only beyond a saliency of about 2.9
-to 1, where the network's conductances fall short of the maps'. The star uses ``G_d`` and ``G_q`` at the start of step
-``m``, one machine step older than the flux of the torque, and so does the back-EMF.
+these conductances has exactly ``G*_d`` and ``G*_q`` on the rotor's axes, at every angle, while ``1 + 2 sigma c2_k``
+stays positive, that is for a saliency below 3 to 1. The star's own limit of 2.75 to 1 keeps ``1 + 2 sigma c2_k`` at
+1/15 or more, inside the range of the seed below. ``S_k`` is ``1 + G*_k R_leg`` scaled by
+``1 + 2 sigma c2_k``, so ``Y_k = G*_k / (1 + G*_k R_leg)`` and ``w_k = 1 / (1 + G*_k R_leg)``. The star uses ``G_d``
+and ``G_q`` at the start of step ``m``, one machine step older than the flux of the torque, and so do the back-EMF and
+the injection.
+
+``rs`` is the quotient of a divider beside the lanes, which starts in the cycle after ``SY`` is written and takes 17
+quotient bits in 9 cycles, so ``nu_k`` and ``eta_k`` divide by the same ``SY`` that the three ``Y_k`` add up to, in every
+step, and the weights sum to one up to the rounding of ``rs``. ``en`` is ``rs`` times the conductance-weighted sum
+``ey`` of the phase back-EMF, which needs one product after the quotient instead of three.
+
+The injection carries the conductance that the star leaves out. Part A of step ``m`` forms ``D`` from the flux change
+of that step, and part B1 turns it into the phases with the coefficients that turned the volt-seconds of that step
+into the flux, so the phase currents add up over the steps to the current change that the maps' own conductances give.
 
 Reciprocals
 ~~~~~~~~~~~
 
-The four reciprocals ``r_a``, ``r_b``, ``r_c`` and ``rs`` are refined by one Newton step ``r' = r (2 - S r)`` in every
-machine step, the leg reciprocals in B1 and ``rs`` in B2. A reciprocal is seeded instead when it is invalid (after a
-core reset) or when its ``q`` lies outside 32768 to 98304, that is, when ``S r`` leaves 0.5 to 1.5. The seed is a
-leading-one shift, which puts ``S r`` in 0.5 to 1::
+The three leg reciprocals ``r_a``, ``r_b`` and ``r_c`` are refined by one Newton step ``r' = r (2 - S r)`` in every
+part B1. A reciprocal is seeded instead when it is invalid (after a core reset) or when its ``q`` lies outside 32768
+to 98304, that is, when ``S r`` leaves 0.5 to 1.5. The seed is a leading-one shift, which puts ``S r`` in 0.5 to 1::
 
     seed(S)    = 1 << (37 - L)      where bit L is the leading one of S_k (16 <= L <= 22)
-    seedS(SYc) = min(1 << (32 - L), 2^23 - 1)   where bit L is the leading one of SYc
 
-The settle count is updated at the end of each part B2. It is set to 8 when B1 or B2 of that step seeded an invalid
+The settle count is updated at the end of each part B2. It is set to 8 when part B1 of the same step seeded an invalid
 reciprocal, which happens only in the first step after a core reset, and is otherwise lowered by one if it is not zero.
 The companion set of a part B2 is committed only when the count is zero after that update. The first set after a core
-reset therefore follows eight Newton steps of every reciprocal, and from then on the set of every step is committed,
-whatever the inputs do. A Newton step leaves ``r`` with the square of the error of ``S r``, so a reciprocal whose ``S``
-moves by a few percent a step still stays within a fraction of a percent. A reciprocal is seeded again when its ``S``
-changes by more than half in one step (the leg sums through the rotor angle of a salient machine, ``SYc`` through the
-maps), and the set of that step then carries the seed. Reciprocals keep their values across a halt and are seeded at run
-start only when they are invalid. A seed after the first commit since the core reset sets the sticky reseed flag. For a
-seed in the machine step in which the first commit lands, the flag is free. The band includes its edges.
+reset therefore follows eight Newton steps of every leg reciprocal, and from then on the set of every step is
+committed, whatever the inputs do. A Newton step leaves ``r`` with the square of the error of ``S r``, so a reciprocal
+whose ``S`` moves by a few percent a step still stays within a fraction of a percent. A leg reciprocal is seeded again
+when its ``S`` changes by more than half in one step, as the leg sums of a salient machine can through the rotor angle,
+and the set of that step then carries the seed. Such a set has other conductances than the maps' for a step or two,
+but its neutral weights still divide by its own conductance sum, so its currents still sum to zero. Reciprocals keep
+their values across a halt and are seeded at run start only when they are invalid. A seed after the first commit
+since the core reset sets the sticky reseed flag. For a seed in the machine step in which the first commit lands, the
+flag is free. The band includes its edges.
 
 Commit and torque
 ~~~~~~~~~~~~~~~~~
 
 The companion set of step ``m`` (``Y_k``, ``w_k``, ``nu_k``, ``eta_k``, ``e_k``, ``en``) is committed at the first
-switch-step edge ``c0`` at or after the end of machine step ``m + 2``. A switch step uses the set of the latest commit
-at or before its ``c0``. The torque of step ``m`` is registered at the end of machine step ``m + 1``, and
+switch-step edge ``c0`` at or after the end of machine step ``m + 2``, together with the injection ``x_k`` that part B1
+of step ``m + 1`` formed. A switch step uses the set of the latest commit at or before its ``c0``, and the first switch
+step that uses a set adds its injection. The torque of step ``m`` is registered at the end of machine step ``m + 1``, and
 ``torque_valid`` is high for the one cycle that follows.
 
 Schedule
@@ -301,8 +326,8 @@ A lane multiplies a 24-bit A operand by an 18-bit B operand and adds the product
 one product term per cycle, and a result can feed a term issued three cycles after the last term that makes it. The
 lane's carry-propagate and its saturation take one cycle each, so the register file is written three cycles after the
 last term, and a read in the cycle before that takes the result from the lane. A constant added to an accumulator costs
-no slot, and neither does the old flux, which is preloaded into the accumulator. The machine step holds 67 product terms
-against 72 lane slots at every lane count (93%). The three divisions run beside the lanes.
+no slot, and neither does the old flux, which is preloaded into the accumulator. The machine step holds 69 product terms
+against 72 lane slots at every lane count (96%). The four divisions run beside the lanes.
 
 ====================================================  =====
 Work                                                  Terms
@@ -313,17 +338,18 @@ speed factor ``W`` and back-EMF ``e_d, e_q``          5
 phase back-EMF ``E_d, E_q`` and the gain ``H``        5
 ``S_k``, ``q_k``, ``r_k``                             12
 ``Y_k``, the sum ``SY`` and the history factors       9
-``qs``, ``rs``                                        2
 neutral weights ``nu_k`` and ``eta_k``                6
-phase back-EMF ``e_k`` and ``en``                     9
+phase back-EMF ``e_k``, ``ey`` and ``en``             10
 torque                                                3
-total                                                 67
+injection ``D``, ``x_a``, ``x_b``                     3
+total                                                 69
 ====================================================  =====
 
-The chain from ``S_k`` through ``q_k``, ``r_k``, ``SY``, ``qs`` and ``rs`` to ``nu`` and ``en`` spans about 27
-cycles, more than one machine step at four lanes, which is why it is split. Part A's chain (flux, map read, row
-interpolation) takes about 17 cycles, B1's (``S_k`` to ``SY``) 15 and B2's (``qs`` to ``en``) 14, so each fits the
-18-cycle step of 4 lanes. After a run start the switch solver has the new leg resistances of leg a, b and c only in
+The chain from ``S_k`` through ``q_k``, ``r_k``, ``SY`` and the quotient ``rs`` to ``nu``, ``eta`` and ``en`` spans
+about 27 cycles, more than one machine step at four lanes, which is why it is split. Part A's chain (flux, map read, row
+interpolation) takes about 17 cycles, B1's (``S_k`` to ``SY``) 15 and B2's (``rs`` to ``en``) 12, so each fits the
+18-cycle step of 4 lanes. The dividers of ``sigma``, ``M_q`` and ``M_d`` start two cycles after the last map value
+of part A is written, so their operands and the star's limit come from registers. After a run start the switch solver has the new leg resistances of leg a, b and c only in
 cycles 4, 5 and 6 of the first step, so B1 reads them no earlier. Where a schedule leaves ``w_k`` to the next step, it
 reads the leg resistances before those cycles, which gives the words that B1 of the same step saw.
 

@@ -19,8 +19,11 @@ SPEED_SHIFT = 18
 # flux of one current LSB through a conductance LSB, 1.5 * 2^12
 FLUX_PER_CURRENT = 6144
 
-# lowest leg sum, 1/32, reached only beyond a saliency of about 2.9
-LEG_SUM_FLOOR = 1 << 16
+# 2/3 in 16 bits
+TWO_THIRDS = 43691
+
+# leg sums that the seed covers (leading one at bit 16 to 22), which the star's 2.75 to 1 limit keeps
+LEG_SUM_RANGE = (1 << 16, 1 << 23)
 
 MEMORY_NAMES = (
     "map_current_even",
@@ -150,16 +153,14 @@ class GateAverager:
 
 
 class CompanionSet:
-    def __init__(self, y=(0, 0, 0), w=(0, 0, 0), nu=(0, 0, 0), eta=(0, 0, 0), e=(0, 0, 0), en=0, sum_age=None):
+    def __init__(self, y=(0, 0, 0), w=(0, 0, 0), nu=(0, 0, 0), eta=(0, 0, 0), e=(0, 0, 0), en=0, x=(0, 0, 0)):
         self.y = list(y)
         self.w = list(w)
         self.nu = list(nu)
         self.eta = list(eta)
         self.e = list(e)
         self.en = en
-
-        # machine steps since the sum reciprocal was last seeded
-        self.sum_age = sum_age
+        self.x = list(x)
 
 
 class SwitchSolver:
@@ -170,7 +171,7 @@ class SwitchSolver:
         self.neutral_sum = 0
         self.thevenin_less_emf = [0, 0, 0]
 
-    def step(self, fractions, companion, set_words, vdc):
+    def step(self, fractions, companion, set_words, vdc, injection):
         sat = self.saturation.sat
         vdc24 = vdc << 4
 
@@ -202,7 +203,8 @@ class SwitchSolver:
         voltages = []
         for k in range(3):
             difference = sat("u", thevenin[k] - companion.e[k] - neutral, 24)
-            current = sat("i", ((companion.y[k] * difference) >> 22) + ((companion.w[k] * self.current[k]) >> 17), 24)
+            current = sat("i", ((companion.y[k] * difference) >> 22) + ((companion.w[k] * self.current[k]) >> 17)
+                          + injection[k], 24)
             r_leg = set_words[k][0]
             voltage = sat("v", thevenin[k] - neutral - ((r_leg * current) >> 10), 24)
             currents.append(current)
@@ -320,8 +322,6 @@ class MachineModel:
         self.r = [0, 0, 0]
         self.r_valid = [False, False, False]
         self.rs = 0
-        self.rs_valid = False
-        self.rs_age = 0
         self.settle = 0
 
     def sat(self, name, value, bits):
@@ -355,15 +355,28 @@ class MachineModel:
         e_q = sat("e_dq", self.accumulate("mac_wrap", (self.i_q >> 6) * r_s + speed_factor * (self.psi_d >> 6)) >> 12,
                   24)
 
-        # saliency and the flux of the incremental inductance, from the values at the start of the step
-        sigma = divide((self.g_q - self.g_d) << 16, self.g_d + self.g_q, 18)
-        flux_q = divide(FLUX_PER_CURRENT * self.i_q, self.g_d, 24)
-        flux_d = divide(FLUX_PER_CURRENT * self.i_d, self.g_q, 24)
+        # star conductances, within 2.75 to 1, from the values at the start of the step
+        g_d_star = min(self.g_d, (11 * self.g_q) >> 2)
+        g_q_star = min(self.g_q, (11 * self.g_d) >> 2)
+        d_clipped = g_d_star < self.g_d
 
-        # phase back-EMF without the speed voltage of the inductance's own flux
+        # saliency and the flux of the star's inductance
+        sigma = divide((g_q_star - g_d_star) << 16, g_d_star + g_q_star, 18)
+        flux_q = divide(FLUX_PER_CURRENT * self.i_q, g_d_star, 24)
+        flux_d = divide(FLUX_PER_CURRENT * self.i_d, g_q_star, 24)
+
+        # phase back-EMF without the speed voltage of the star's own flux
         e_d_phase = sat("e_phase_dq", self.accumulate("mac_wrap", e_d * 4096 + speed_factor * (flux_q >> 6)) >> 12, 24)
         e_q_phase = sat("e_phase_dq", self.accumulate("mac_wrap", e_q * 4096 - speed_factor * (flux_d >> 6)) >> 12, 24)
-        g_d_start = self.g_d
+        gain = sat("h", (g_d_star * clamp(65536 + sigma, 0, (1 << 17) - 1)) >> 16, 24)
+
+        # current that the conductance left out of the star draws from the flux change
+        left_out = ((self.g_d - g_d_star + self.g_q - g_q_star) * TWO_THIRDS) >> 16
+        if d_clipped:
+            flux_change = sat("dpsi", psi_d - self.psi_d, 24)
+        else:
+            flux_change = sat("dpsi", psi_q - self.psi_q, 24)
+        drawn = sat("d_left_out", (flux_change * left_out) >> 12, 24)
 
         self.psi_d, self.psi_q = psi_d, psi_q
         self.i_d, self.i_q = i_d, i_q
@@ -374,7 +387,8 @@ class MachineModel:
         return {
             "psi_d": psi_d, "psi_q": psi_q, "i_d": i_d, "i_q": i_q, "g_d": g_d, "g_q": g_q,
             "e_d": e_d, "e_q": e_q, "e_d_phase": e_d_phase, "e_q_phase": e_q_phase,
-            "sigma": sigma, "g_d_start": g_d_start, "coefficients": coefficients, "corner": corner,
+            "sigma": sigma, "gain": gain, "d_clipped": d_clipped, "drawn": drawn,
+            "coefficients": coefficients, "corner": corner,
         }
 
     def part_b1(self, values, r_leg):
@@ -384,18 +398,20 @@ class MachineModel:
 
         # star conductances G*_k = H / (1 + 2 sigma cos(2 theta_k)) in series with the legs
         sigma = values["sigma"]
-        gain = sat("h", (values["g_d_start"] * clamp(65536 + sigma, 0, (1 << 17) - 1)) >> 16, 24)
+        gain = values["gain"]
         leg_sum = []
         seeded = False
         first_seed = False
         for k in range(3):
             total = sat("s_leg", self.accumulate("mac_wrap", (1 << 32) + 2 * sigma * doubles[k] + gain * r_leg[k]) >> 11,
                         24)
-            total = max(total, LEG_SUM_FLOOR)
             q = sat("q_leg", self.accumulate("mac_wrap", (2 << 32) - self.r[k] * (total >> 6)) >> 16, 24)
             if self.r_valid[k] and 32768 <= q <= 98304 and self.fault != "newton":
                 self.r[k] = sat("r_leg", self.accumulate("mac_wrap", self.r[k] * q) >> 16, 24)
             else:
+                # Stop on a leg sum outside the seed's range, which the star's limit should rule out.
+                if not LEG_SUM_RANGE[0] <= total < LEG_SUM_RANGE[1]:
+                    raise ValueError(f"leg sum {total} of phase {'abc'[k]} outside the seed's range")
                 self.r[k] = 1 << (37 - leading_one(total))
                 first_seed = first_seed or not self.r_valid[k]
                 self.r_valid[k] = True
@@ -413,62 +429,61 @@ class MachineModel:
         power = sat("p", self.accumulate("mac_wrap", product) >> 16, 24)
         torque = sat("torque", (power * self.registers["K_TQ"]) >> 20, 16)
 
+        # injection of the left-out current on the clipped axis
+        c = [sat("b18", x, 18) for x in coefficients.c]
+        s = [sat("b18", x, 18) for x in coefficients.s]
+        turn = c if values["d_clipped"] else [-x for x in s]
+        drawn = clamp(values["drawn"], -(1 << 21), (1 << 21) - 1)
+        injection = [sat("x", (drawn * turn[k]) >> 16, 24) for k in range(2)]
+        injection.append(-(injection[0] + injection[1]))
+
         return {
             "values": values, "gain": gain, "s": leg_sum, "r": list(self.r), "y": series, "w": history,
-            "sy": series_sum, "torque": torque, "seeded": seeded, "first_seed": first_seed,
+            "sy": series_sum, "torque": torque, "x": injection, "seeded": seeded, "first_seed": first_seed,
         }
 
-    def part_b2(self, stage):
+    def part_b2(self, stage, injection):
         sat = self.sat
         values = stage["values"]
         coefficients = values["coefficients"]
         c = [sat("b18", x, 18) for x in coefficients.c]
         s = [sat("b18", x, 18) for x in coefficients.s]
+        y = stage["y"]
+        w = stage["w"]
 
         # reciprocal of the sum
-        clamped_sum = max(stage["sy"], 1024)
-        q = sat("q_sum", self.accumulate("mac_wrap", (2 << 27) - clamped_sum * (self.rs >> 6)) >> 11, 24)
-        seeded = stage["seeded"]
-        first_seed = stage["first_seed"]
-        if self.rs_valid and 32768 <= q <= 98304:
-            self.rs = sat("r_sum", (self.rs * q) >> 16, 24)
-            self.rs_age += 1
-        else:
-            self.rs = min(1 << (32 - leading_one(clamped_sum)), (1 << 23) - 1)
-            first_seed = first_seed or not self.rs_valid
-            self.rs_valid = True
-            self.rs_age = 0
-            seeded = True
+        self.rs = divide(1 << 27, max(stage["sy"], 1024), 18)
 
         # weights
-        w = stage["w"]
-        nu = [sat("nu", (stage["y"][k] * (self.rs >> 6)) >> 10, 24) for k in range(3)]
-        eta = [sat("eta", (w[k] * (self.rs >> 6)) >> 17, 24) for k in range(3)]
+        nu = [sat("nu", (y[k] * self.rs) >> 10, 24) for k in range(3)]
+        eta = [sat("eta", (w[k] * self.rs) >> 17, 24) for k in range(3)]
 
-        # phase back-EMF
+        # phase back-EMF and its weighted sum
         e = [sat("e_phase", self.accumulate("mac_wrap", values["e_d_phase"] * c[k] - values["e_q_phase"] * s[k]) >> 16,
                  24) for k in range(3)]
-        en = sat("en", self.accumulate("mac_wrap", sum(e[k] * sat("b18", nu[k], 18) for k in range(3))) >> 17, 24)
+        weighted = sat("ey", self.accumulate("mac_wrap", sum(y[k] * sat("b18", e[k] >> 6, 18) for k in range(3))) >> 11,
+                       24)
+        en = sat("en", (weighted * self.rs) >> 10, 24)
 
         # settle count
         # Only the seeds of invalid reciprocals load the count, so a set is committed in every step from the first
         # commit on, whatever the inputs do.
-        if first_seed:
+        if stage["first_seed"]:
             self.settle = SETTLE_STEPS
         elif self.settle:
             self.settle -= 1
 
         limit = (1 << 18) - 1
         companion = CompanionSet(
-            [clamp(x, 0, limit) for x in stage["y"]],
+            [clamp(x, 0, limit) for x in y],
             [clamp(x, 0, limit) for x in w],
             [clamp(x, 0, limit) for x in nu],
             [clamp(x, 0, limit) for x in eta],
             e,
             en,
-            self.rs_age,
+            injection,
         )
-        return companion, self.settle == 0, seeded
+        return companion, self.settle == 0, stage["seeded"]
 
 
 class Engine:
@@ -587,8 +602,9 @@ class Engine:
             stage_b1 = machine.part_b1(self.stage_a, r_leg)
             self.torque.append({"time": edge + self.machine_cycles, "step": index - 1, "value": stage_b1["torque"]})
 
+        # The set of step m carries the injection that B1 of step m + 1 formed in this machine step.
         if self.stage_b1 is not None:
-            companion, ready, seeded = machine.part_b2(self.stage_b1)
+            companion, ready, seeded = machine.part_b2(self.stage_b1, stage_b1["x"])
             if seeded and self.committed:
                 self.flags["reseed"] += 1
             if ready:
@@ -615,11 +631,13 @@ class Engine:
     def switch_step(self, edge, live_in_run, gate_source):
         # commit due sets
         due = [item for item in self.pending_commits if item[0] <= edge]
+        injection = [0, 0, 0]
         self.pending_commits = [item for item in self.pending_commits if item[0] > edge]
         for _, step, companion in due:
             self.active = companion
             self.committed = True
             self.active_step = step
+            injection = companion.x
             if self.fault == "history":
                 self.overwrite_history()
 
@@ -644,7 +662,7 @@ class Engine:
                 self.flags[f"shoot_through_{'abc'[leg]}"] += 1
 
         _, _, vdc = self.plant
-        currents, voltages = self.solver.step(fractions, self.active, step_set, vdc)
+        currents, voltages = self.solver.step(fractions, self.active, step_set, vdc, injection)
         output_time = edge + PHASE_LATENCY
         self.entries.append((output_time, voltages))
 
@@ -655,7 +673,7 @@ class Engine:
             "word": word, "machine_set": self.active_step,
         })
         self.trace.append({"step": index, "edge": edge, "currents": currents, "voltages": voltages,
-                           "sum_age": self.active.sum_age,
+                           "injection": list(injection),
                            "fractions": fractions, "neutral_sum": self.solver.neutral_sum,
                            "thevenin_less_emf": self.solver.thevenin_less_emf})
         self.previous_levels = word.level

@@ -11,7 +11,6 @@ import avesta_model as model
 import gen_vectors as vectors
 
 SUM_LIMIT = 8
-SUM_SEED_STEPS = 2
 RAMP_LIMIT = 4
 LEG_LIMIT = 2e-3
 SUM_RECIPROCAL_LIMIT = 5e-3
@@ -48,13 +47,10 @@ def live_currents(engine):
 
 
 def check_sums(checker, name, engine, skip=0):
-    # Leave out the steps under the set of a step that seeded rs and the set after it, whose weights are still off.
-    rows = [row for row in engine.trace[skip:] if row["sum_age"] >= SUM_SEED_STEPS]
-    left_out = len(engine.trace[skip:]) - len(rows)
+    rows = engine.trace[skip:]
     worst = max((abs(sum(row["currents"])) for row in rows), default=None)
     checker.expect(worst is not None and worst <= SUM_LIMIT,
-                   f"{name}: three currents sum to zero, worst {worst} LSB over {len(rows)} steps "
-                   f"({left_out} under a new seed of rs left out)")
+                   f"{name}: three currents sum to zero, worst {worst} LSB over {len(rows)} steps")
 
 
 def ramp_steps(engine, lanes):
@@ -111,7 +107,7 @@ def check_reciprocals(checker, name, engine, last=None):
             leg_error = max(leg_error, abs(stage["r"][k] * stage["s"][k] / 2 ** 38 - 1))
         previous = trace[index - 1]["b1"]
         clamped = max(previous["sy"], 1024)
-        sum_error = max(sum_error, abs(trace[index]["rs"] * clamped / 2 ** 33 - 1))
+        sum_error = max(sum_error, abs(trace[index]["rs"] * clamped / 2 ** 27 - 1))
     checker.expect(leg_error < LEG_LIMIT and sum_error < SUM_RECIPROCAL_LIMIT,
                    f"{name}: reciprocals converge, |S r - 1| at most {leg_error:.2e} (legs) and {sum_error:.2e} (sum)")
 

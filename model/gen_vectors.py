@@ -416,9 +416,9 @@ def inductance_step_case(lanes, common):
         "inductance_step",
         "The saturated start, halted after machine step {last}; while halted the conductance map is "
         "replaced by one with every G multiplied by 0.4, as if the incremental inductance rose by 2.5 times, "
-        "then the run resumes. The sum reciprocal then leaves its range and is seeded, and the "
-        "leg reciprocals take a large Newton correction. Gates are static (leg a high, legs b and c low), so the two hold steps at the resume "
-        "change nothing.",
+        "then the run resumes. The leg reciprocals then take a large Newton correction, and the divider gives the "
+        "reciprocal of the new conductance sum in the same step. Gates are static (leg a high, legs b and c low), so "
+        "the two hold steps at the resume change nothing.",
         common,
         saturated_registers(),
         (angle_word(25), 0, VDC_NOMINAL),
@@ -528,7 +528,8 @@ def leg_settle_case(lanes, common):
         "with every map conductance at 0 and halts after machine step {last}. While halted the conductance map "
         "is set to {small} on both axes (about 20 uS). After the resume only S_b = 1 + G*R_b moves (by 0.5%), "
         "so q_b alone is 0.5% from 1 for one machine step: the legs a and c keep S = 1 and the sum stays below "
-        "1024, where SYc is clamped. The set of that step is committed like every other after the first commit. "
+        "1024, so the divider of rs reads 1024. The set of that step is committed like every other after the first "
+        "commit. "
         "Gates are static (leg a high, legs b and c low).".replace("{small}", str(SMALL_CONDUCTANCE)),
         single_leg_memories(common, 0),
         nominal_registers(SET_SELECT=SINGLE_LEG_SET),
@@ -622,11 +623,11 @@ BACK_EMF_SPEED = 457053
 BACK_EMF_LIVE = 90
 BACK_EMF_DRIVE = 16
 BACK_EMF_HOLD = 40
-BACK_EMF_TURN = 20
+BACK_EMF_TURN = 36
 FULL_SCALE = 1 << 23
 LEGS_LOW = 0b101010
 LEGS_A_C_HIGH = 0b011001
-LEG_B_HIGH = 0b100110
+LEGS_A_B_HIGH = 0b100101
 
 
 def sine_reads(angle):
@@ -719,8 +720,8 @@ def back_emf_case(lanes, common):
         "whose flux would give every phase a back-EMF beyond sat24 through the second table. While halted, the c "
         "words are set to S = D = 32767 and the s words to S = D = -32768, so the same flux gives e = 2^23 - 1 on "
         "every phase and the neutral saturates low. Each low leg whose current is not negative then has vth - e below "
-        f"-2^23: legs a and c first, and leg b once it has been high for {BACK_EMF_TURN} switch steps from switch "
-        f"step {BACK_EMF_HOLD} after the resume.",
+        f"-2^23: legs a and c first, and leg b once legs a and b have been high for {BACK_EMF_TURN} switch steps "
+        f"from switch step {BACK_EMF_HOLD} after the resume, which leaves a negative current on leg c alone.",
         memories,
         registers,
         plant,
@@ -734,8 +735,10 @@ def back_emf_case(lanes, common):
     halt = simulate(case, lanes).halts[0]["phase_outputs"]
     words = list(case.words)
     words[halt - BACK_EMF_DRIVE:halt] = hold_words(BACK_EMF_DRIVE, LEGS_A_C_HIGH)
+    # Turn leg b together with leg a. The neutral weights fall short of one by the rounding of rs, which keeps the
+    # neutral just above -2^23 while two low legs carry negative currents, since their drops raise vth.
     turn = halt + BACK_EMF_HOLD
-    words[turn:turn + BACK_EMF_TURN] = hold_words(BACK_EMF_TURN, LEG_B_HIGH)
+    words[turn:turn + BACK_EMF_TURN] = hold_words(BACK_EMF_TURN, LEGS_A_B_HIGH)
     case.words = words
 
     # Count the switch steps of each leg that reach the low limit of its difference.

@@ -117,6 +117,9 @@ module avesta_engine (
   logic [23:0] cset_e_b;
   logic [23:0] cset_e_c;
   logic [23:0] cset_en;
+  logic [23:0] cset_x_a;
+  logic [23:0] cset_x_b;
+  logic [23:0] cset_x_c;
 
   // Take and leg resistances
   logic [23:0] vs_a;
@@ -323,6 +326,9 @@ module avesta_engine (
     .cset_e_b           (cset_e_b),
     .cset_e_c           (cset_e_c),
     .cset_en            (cset_en),
+    .cset_x_a           (cset_x_a),
+    .cset_x_b           (cset_x_b),
+    .cset_x_c           (cset_x_c),
     .cset_valid         (),
     .ctrl_set_select    (ctrl_set_select),
     .set_engine_read    (sets_read),
@@ -402,6 +408,9 @@ module avesta_engine (
     .cset_e_b        (cset_e_b),
     .cset_e_c        (cset_e_c),
     .cset_en         (cset_en),
+    .cset_x_a        (cset_x_a),
+    .cset_x_b        (cset_x_b),
+    .cset_x_c        (cset_x_c),
     .cset_commit     (cset_commit),
     .torque_valid    (torque_valid),
     .torque_value    (torque_value),

@@ -13,6 +13,7 @@ module loop_companion_set (
   input  logic [2:0][17:0] cset_eta,
   input  logic [2:0][23:0] cset_e,
   input  logic [23:0]      cset_en,
+  input  logic [2:0][23:0] cset_x,
 
   // active set, weights Booth coded
   output logic [2:0][9:0]  y_one,
@@ -26,6 +27,7 @@ module loop_companion_set (
   output logic [2:0][9:0]  nu_neg,
   output logic [2:0][23:0] back_emf,
   output logic [24:0]      neutral_emf_negated,
+  output logic [2:0][23:0] injection,
   output logic             cset_valid,
 
   // history weight codes that are active after this edge
@@ -45,6 +47,7 @@ module loop_companion_set (
   logic [2:0][17:0] pending_eta;
   logic [2:0][23:0] pending_e;
   logic [23:0]      pending_en;
+  logic [2:0][23:0] pending_x;
 
   logic             load_active;
   logic [2:0][17:0] source_y;
@@ -53,6 +56,7 @@ module loop_companion_set (
   logic [2:0][17:0] source_eta;
   logic [2:0][23:0] source_e;
   logic [23:0]      source_en;
+  logic [2:0][23:0] source_x;
 
   logic [2:0][9:0]  code_y_one;
   logic [2:0][9:0]  code_y_two;
@@ -77,6 +81,7 @@ module loop_companion_set (
       pending_eta   <= '0;
       pending_e     <= '0;
       pending_en    <= '0;
+      pending_x     <= '0;
     end else if (sw_start) begin
       pending_valid <= 1'b0;
     end else if (cset_commit) begin
@@ -87,6 +92,7 @@ module loop_companion_set (
       pending_eta   <= cset_eta;
       pending_e     <= cset_e;
       pending_en    <= cset_en;
+      pending_x     <= cset_x;
     end
   end
 
@@ -99,6 +105,7 @@ module loop_companion_set (
   assign source_eta = cset_commit ? cset_eta : pending_eta;
   assign source_e = cset_commit ? cset_e : pending_e;
   assign source_en = cset_commit ? cset_en : pending_en;
+  assign source_x = cset_commit ? cset_x : pending_x;
 
   // Booth code the weights
   for (genvar phase = 0; phase < 3; phase++) begin : g_phase
@@ -178,6 +185,17 @@ module loop_companion_set (
       back_emf            <= source_e;
       neutral_emf_negated <= -25'($signed(source_en));
       cset_valid          <= 1'b1;
+    end
+  end
+
+  // Keep the injection for the one step that activates its set
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      injection <= '0;
+    end else if (load_active) begin
+      injection <= source_x;
+    end else if (sw_start) begin
+      injection <= '0;
     end
   end
 

@@ -74,6 +74,9 @@ module mac_engine
   output logic [23:0] cset_e_b,
   output logic [23:0] cset_e_c,
   output logic [23:0] cset_en,
+  output logic [23:0] cset_x_a,
+  output logic [23:0] cset_x_b,
+  output logic [23:0] cset_x_c,
   output logic        cset_commit,
 
   // torque and status
@@ -89,7 +92,7 @@ module mac_engine
   localparam int SHIFT_COUNT = 11;
   localparam int SHIFTS [SHIFT_COUNT] = '{10, 11, 12, 15, 16, 17, 18, 20, 21, 22, 24};
   localparam int DIVIDE_CYCLES = 12;
-  localparam logic [23:0] LEG_SUM_FLOOR = 24'h01_0000;
+  localparam int SUM_DIVIDE_CYCLES = 9;
   localparam logic ADD = 1'b0;
   localparam logic SUBTRACT = 1'b1;
 
@@ -102,15 +105,14 @@ module mac_engine
     A_NONE,
     A_VS_A, A_VS_B, A_VS_C, A_OMEGA, A_W,
     A_E_D, A_E_Q, A_E_D_PREVIOUS, A_E_Q_PREVIOUS,
-    A_I_D, A_I_Q, A_I_D_SHIFTED, A_I_Q_SHIFTED, A_G_D, A_G_D_PREVIOUS,
+    A_I_D, A_I_Q, A_I_D_SHIFTED, A_I_Q_SHIFTED, A_G_STAR,
     A_ROW_I_D_0, A_ROW_I_D_1, A_ROW_I_Q_0, A_ROW_I_Q_1,
     A_ROW_G_D_0, A_ROW_G_D_1, A_ROW_G_Q_0, A_ROW_G_Q_1,
     A_SIGMA_DOUBLE, A_H, A_EC_D, A_EC_Q, A_EC_D_PREVIOUS, A_EC_Q_PREVIOUS,
     A_R_A, A_R_B, A_R_C,
-    A_Y_A, A_Y_B, A_Y_C,
+    A_Y_A, A_Y_B, A_Y_C, A_Y_A_PREVIOUS, A_Y_B_PREVIOUS, A_Y_C_PREVIOUS,
     A_WEIGHT_A, A_WEIGHT_B, A_WEIGHT_C,
-    A_E_A, A_E_B, A_E_C, A_E_A_PREVIOUS, A_E_B_PREVIOUS, A_E_C_PREVIOUS,
-    A_P, A_SY, A_RS,
+    A_P, A_EY, A_FLUX_CHANGE, A_D,
     A_SOURCES
   } source_a_t;
 
@@ -125,25 +127,26 @@ module mac_engine
     B_SIGMA_PLUS_ONE, B_H, B_CONST_4096, B_FLUX_D, B_FLUX_Q,
     B_S_SHIFTED_A, B_S_SHIFTED_B, B_S_SHIFTED_C,
     B_Q_A, B_Q_B, B_Q_C,
-    B_PSI_D, B_PSI_Q, B_PSI_D_PREVIOUS, B_PSI_Q_PREVIOUS, B_RS, B_QS,
-    B_NU_A, B_NU_B, B_NU_C,
+    B_PSI_D, B_PSI_Q, B_PSI_D_PREVIOUS, B_PSI_Q_PREVIOUS, B_RS,
+    B_E_SHIFTED_A, B_E_SHIFTED_B, B_E_SHIFTED_C, B_E_SHIFTED_A_PREVIOUS,
+    B_LEFT_OUT, B_PROJECT_A, B_PROJECT_B,
     B_SOURCES
   } source_b_t;
 
   typedef enum logic [2:0] {
     START_NONE, START_ZERO, START_PSI_D, START_PSI_Q,
-    START_S_BIAS, START_Q_BIAS, START_QS_BIAS
+    START_S_BIAS, START_Q_BIAS
   } start_t;
 
-  // The divider writes R_SIGMA, R_FLUX_D and R_FLUX_Q, the lanes every other result.
+  // The dividers write R_SIGMA, R_FLUX_D, R_FLUX_Q and R_RS, the lanes every other result.
   typedef enum logic [5:0] {
     R_NONE,
     R_PSI_D, R_PSI_Q, R_W, R_E_D, R_E_Q, R_I_D, R_I_Q, R_G_D, R_G_Q,
-    R_SIGMA, R_FLUX_D, R_FLUX_Q, R_H, R_EC_D, R_EC_Q,
+    R_SIGMA, R_FLUX_D, R_FLUX_Q, R_H, R_EC_D, R_EC_Q, R_D,
     R_S_A, R_S_B, R_S_C, R_Q_A, R_Q_B, R_Q_C,
     R_R_A, R_R_B, R_R_C, R_Y_A, R_Y_B, R_Y_C, R_WEIGHT_A, R_WEIGHT_B, R_WEIGHT_C, R_E_A, R_E_B, R_E_C,
     R_SY, R_P, R_TQ,
-    R_QS, R_RS, R_NU_A, R_NU_B, R_NU_C, R_ETA_A, R_ETA_B, R_ETA_C, R_EN,
+    R_RS, R_NU_A, R_NU_B, R_NU_C, R_ETA_A, R_ETA_B, R_ETA_C, R_EY, R_EN, R_X_A, R_X_B,
     RESULT_COUNT
   } result_t;
 
@@ -171,7 +174,7 @@ module mac_engine
       // 4 lanes, 18-cycle step
       case (place(slot, lane))
         place(0, 0):    return '{PART_A,   A_OMEGA,            B_K_W,              ADD,       START_ZERO,     R_W};
-        place(0, 1):    return '{PART_B2,  A_SY,               B_RS,               SUBTRACT,  START_QS_BIAS,  R_QS};
+        place(0, 1):    return '{PART_B1,  A_D,                B_PROJECT_A,        ADD,       START_ZERO,     R_X_A};
         place(0, 2):    return '{PART_A,   A_VS_A,             B_COS_A,            ADD,       START_PSI_D,    R_NONE};
         place(0, 3):    return '{PART_A,   A_VS_A,             B_SIN_A,            SUBTRACT,  START_PSI_Q,    R_NONE};
 
@@ -181,15 +184,17 @@ module mac_engine
         place(1, 3):    return '{PART_A,   A_VS_B,             B_SIN_B,            SUBTRACT,  START_NONE,     R_NONE};
 
         place(2, 0):    return '{PART_B2,  A_Y_C,              B_R_LEG_C,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_C};
+        place(2, 1):    return '{PART_B2,  A_Y_A,              B_E_SHIFTED_A,      ADD,       START_ZERO,     R_NONE};
         place(2, 2):    return '{PART_A,   A_VS_C,             B_COS_C,            ADD,       START_NONE,     R_NONE};
         place(2, 3):    return '{PART_A,   A_VS_C,             B_SIN_C,            SUBTRACT,  START_NONE,     R_NONE};
 
         place(3, 0):    return '{PART_B1,  A_SIGMA_DOUBLE,     B_COS_DOUBLE_A,     ADD,       START_S_BIAS,   R_NONE};
-        place(3, 1):    return '{PART_B2,  A_RS,               B_QS,               ADD,       START_ZERO,     R_RS};
+        place(3, 1):    return '{PART_B2,  A_Y_B,              B_E_SHIFTED_B,      ADD,       START_NONE,     R_NONE};
         place(3, 2):    return '{PART_A,   A_E_D,              B_STEP_COUNT,       SUBTRACT,  START_NONE,     R_PSI_D};
         place(3, 3):    return '{PART_A,   A_E_Q,              B_STEP_COUNT,       SUBTRACT,  START_NONE,     R_PSI_Q};
 
         place(4, 0):    return '{PART_B1,  A_H,                B_R_LEG_A,          ADD,       START_NONE,     R_S_A};
+        place(4, 1):    return '{PART_B2,  A_Y_C,              B_E_SHIFTED_C,      ADD,       START_NONE,     R_EY};
         place(4, 2):    return '{PART_B1,  A_SIGMA_DOUBLE,     B_COS_DOUBLE_B,     ADD,       START_S_BIAS,   R_NONE};
         place(4, 3):    return '{PART_A,   A_I_Q_SHIFTED,      B_R_S,              ADD,       START_ZERO,     R_NONE};
 
@@ -200,36 +205,36 @@ module mac_engine
 
         place(6, 0):    return '{PART_B1,  A_EC_Q,             B_SIN_PREVIOUS_C,   SUBTRACT,  START_NONE,     R_E_C};
         place(6, 1):    return '{PART_B1,  A_H,                B_R_LEG_C,          ADD,       START_NONE,     R_S_C};
-        place(6, 2):    return '{PART_B2,  A_Y_A,              B_RS,               ADD,       START_ZERO,     R_NU_A};
-        place(6, 3):    return '{PART_B2,  A_Y_B,              B_RS,               ADD,       START_ZERO,     R_NU_B};
+        place(6, 2):    return '{PART_A,   A_I_D_SHIFTED,      B_R_S,              ADD,       START_ZERO,     R_NONE};
+        place(6, 3):    return '{PART_B1,  A_EC_D,             B_COS_PREVIOUS_B,   ADD,       START_ZERO,     R_NONE};
 
         place(7, 0):    return '{PART_B1,  A_R_A,              B_S_SHIFTED_A,      SUBTRACT,  START_Q_BIAS,   R_Q_A};
-        place(7, 1):    return '{PART_B2,  A_Y_C,              B_RS,               ADD,       START_ZERO,     R_NU_C};
-        place(7, 2):    return '{PART_B2,  A_WEIGHT_A,         B_RS,               ADD,       START_ZERO,     R_ETA_A};
-        place(7, 3):    return '{PART_B2,  A_WEIGHT_B,         B_RS,               ADD,       START_ZERO,     R_ETA_B};
+        place(7, 1):    return '{PART_B1,  A_D,                B_PROJECT_B,        ADD,       START_ZERO,     R_X_B};
+        place(7, 2):    return '{PART_A,   A_W,                B_PSI_Q_PREVIOUS,   SUBTRACT,  START_NONE,     R_E_D};
+        place(7, 3):    return '{PART_B1,  A_EC_Q,             B_SIN_PREVIOUS_B,   SUBTRACT,  START_NONE,     R_E_B};
 
-        place(8, 0):    return '{PART_B2,  A_WEIGHT_C,         B_RS,               ADD,       START_ZERO,     R_ETA_C};
+        place(8, 0):    return '{PART_A,   A_FLUX_CHANGE,      B_LEFT_OUT,         ADD,       START_ZERO,     R_D};
         place(8, 1):    return '{PART_B1,  A_R_B,              B_S_SHIFTED_B,      SUBTRACT,  START_Q_BIAS,   R_Q_B};
         place(8, 2):    return '{PART_B1,  A_I_Q,              B_PSI_D_PREVIOUS,   ADD,       START_ZERO,     R_NONE};
         place(8, 3):    return '{PART_B1,  A_EC_D,             B_COS_PREVIOUS_A,   ADD,       START_ZERO,     R_NONE};
 
         place(9, 0):    return '{PART_B1,  A_R_C,              B_S_SHIFTED_C,      SUBTRACT,  START_Q_BIAS,   R_Q_C};
-        place(9, 1):    return '{PART_B2,  A_E_A,              B_NU_A,             ADD,       START_ZERO,     R_NONE};
         place(9, 2):    return '{PART_B1,  A_I_D,              B_PSI_Q_PREVIOUS,   SUBTRACT,  START_NONE,     R_P};
         place(9, 3):    return '{PART_B1,  A_EC_Q,             B_SIN_PREVIOUS_A,   SUBTRACT,  START_NONE,     R_E_A};
 
-        place(10, 0):   return '{PART_A,   A_I_D_SHIFTED,      B_R_S,              ADD,       START_ZERO,     R_NONE};
-        place(10, 1):   return '{PART_B2,  A_E_B,              B_NU_B,             ADD,       START_NONE,     R_NONE};
+        place(10, 0):   return '{PART_B2,  A_Y_A,              B_RS,               ADD,       START_ZERO,     R_NU_A};
+        place(10, 1):   return '{PART_B2,  A_Y_B,              B_RS,               ADD,       START_ZERO,     R_NU_B};
         place(10, 2):   return '{PART_B1,  A_R_A,              B_Q_A,              ADD,       START_ZERO,     R_R_A};
-        place(10, 3):   return '{PART_B1,  A_EC_D,             B_COS_PREVIOUS_B,   ADD,       START_ZERO,     R_NONE};
+        place(10, 3):   return '{PART_B2,  A_Y_C,              B_RS,               ADD,       START_ZERO,     R_NU_C};
 
-        place(11, 0):   return '{PART_A,   A_W,                B_PSI_Q_PREVIOUS,   SUBTRACT,  START_NONE,     R_E_D};
-        place(11, 1):   return '{PART_B2,  A_E_C_PREVIOUS,     B_NU_C,             ADD,       START_NONE,     R_EN};
+        place(11, 0):   return '{PART_B2,  A_WEIGHT_A,         B_RS,               ADD,       START_ZERO,     R_ETA_A};
+        place(11, 1):   return '{PART_B2,  A_WEIGHT_B,         B_RS,               ADD,       START_ZERO,     R_ETA_B};
         place(11, 2):   return '{PART_B1,  A_R_B,              B_Q_B,              ADD,       START_ZERO,     R_R_B};
-        place(11, 3):   return '{PART_B1,  A_EC_Q,             B_SIN_PREVIOUS_B,   SUBTRACT,  START_NONE,     R_E_B};
+        place(11, 3):   return '{PART_B2,  A_WEIGHT_C,         B_RS,               ADD,       START_ZERO,     R_ETA_C};
 
         place(12, 0):   return '{PART_B1,  A_R_C,              B_Q_C,              ADD,       START_ZERO,     R_R_C};
         place(12, 1):   return '{PART_B1,  A_P,                B_K_TQ,             ADD,       START_ZERO,     R_TQ};
+        place(12, 2):   return '{PART_B2,  A_EY,               B_RS,               ADD,       START_ZERO,     R_EN};
 
         place(13, 0):   return '{PART_B1,  A_R_A,              B_H,                ADD,       START_ZERO,     R_Y_A};
         place(13, 1):   return '{PART_A,   A_ROW_G_Q_0,        B_ROW_LOW,          ADD,       START_ZERO,     R_NONE};
@@ -242,7 +247,6 @@ module mac_engine
         place(14, 3):   return '{PART_A,   A_ROW_G_D_1,        B_ROW_HIGH,         ADD,       START_NONE,     R_G_D};
 
         place(15, 0):   return '{PART_A,   A_ROW_I_D_1,        B_ROW_HIGH,         ADD,       START_NONE,     R_I_D};
-        place(15, 1):   return '{PART_A,   A_G_D,              B_SIGMA_PLUS_ONE,   ADD,       START_ZERO,     R_H};
         place(15, 2):   return '{PART_B1,  A_R_C,              B_H,                ADD,       START_NONE,     R_SY};
         place(15, 3):   return '{PART_B1,  A_R_B,              B_H,                ADD,       START_ZERO,     R_Y_B};
 
@@ -252,6 +256,7 @@ module mac_engine
         place(16, 3):   return '{PART_A,   A_E_Q,              B_CONST_4096,       ADD,       START_ZERO,     R_NONE};
 
         place(17, 0):   return '{PART_A,   A_W,                B_FLUX_Q,           ADD,       START_NONE,     R_EC_D};
+        place(17, 1):   return '{PART_A,   A_G_STAR,           B_SIGMA_PLUS_ONE,   ADD,       START_ZERO,     R_H};
         place(17, 2):   return '{PART_A,   A_ROW_I_Q_1,        B_ROW_HIGH,         ADD,       START_NONE,     R_I_Q};
         place(17, 3):   return '{PART_A,   A_W,                B_FLUX_D,           SUBTRACT,  START_NONE,     R_EC_Q};
 
@@ -261,25 +266,27 @@ module mac_engine
       // 3 lanes, 24-cycle step
       case (place(slot, lane))
         place(0, 0):    return '{PART_A,   A_VS_A,             B_COS_A,            ADD,       START_PSI_D,    R_NONE};
-        place(0, 1):    return '{PART_B2,  A_SY,               B_RS,               SUBTRACT,  START_QS_BIAS,  R_QS};
+        place(0, 1):    return '{PART_B2,  A_Y_A,              B_E_SHIFTED_A,      ADD,       START_ZERO,     R_NONE};
         place(0, 2):    return '{PART_A,   A_OMEGA,            B_K_W,              ADD,       START_ZERO,     R_W};
 
         place(1, 0):    return '{PART_A,   A_VS_B,             B_COS_B,            ADD,       START_NONE,     R_NONE};
-        place(1, 1):    return '{PART_B2,  A_Y_A,              B_R_LEG_A,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_A};
+        place(1, 1):    return '{PART_B2,  A_Y_B,              B_E_SHIFTED_B,      ADD,       START_NONE,     R_NONE};
         place(1, 2):    return '{PART_B1,  A_EC_D,             B_COS_PREVIOUS_A,   ADD,       START_ZERO,     R_NONE};
 
         place(2, 0):    return '{PART_A,   A_VS_C,             B_COS_C,            ADD,       START_NONE,     R_NONE};
-        place(2, 1):    return '{PART_B2,  A_Y_B,              B_R_LEG_B,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_B};
+        place(2, 1):    return '{PART_B2,  A_Y_C,              B_E_SHIFTED_C,      ADD,       START_NONE,     R_EY};
         place(2, 2):    return '{PART_B1,  A_EC_Q,             B_SIN_PREVIOUS_A,   SUBTRACT,  START_NONE,     R_E_A};
 
         place(3, 0):    return '{PART_A,   A_E_D,              B_STEP_COUNT,       SUBTRACT,  START_NONE,     R_PSI_D};
-        place(3, 1):    return '{PART_B2,  A_RS,               B_QS,               ADD,       START_ZERO,     R_RS};
+        place(3, 1):    return '{PART_B2,  A_Y_A,              B_R_LEG_A,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_A};
+        place(3, 2):    return '{PART_B1,  A_D,                B_PROJECT_A,        ADD,       START_ZERO,     R_X_A};
 
         place(4, 0):    return '{PART_B1,  A_SIGMA_DOUBLE,     B_COS_DOUBLE_A,     ADD,       START_S_BIAS,   R_NONE};
-        place(4, 1):    return '{PART_B2,  A_Y_C,              B_R_LEG_C,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_C};
+        place(4, 1):    return '{PART_B2,  A_Y_B,              B_R_LEG_B,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_B};
         place(4, 2):    return '{PART_B1,  A_SIGMA_DOUBLE,     B_COS_DOUBLE_B,     ADD,       START_S_BIAS,   R_NONE};
 
         place(5, 0):    return '{PART_B1,  A_H,                B_R_LEG_A,          ADD,       START_NONE,     R_S_A};
+        place(5, 1):    return '{PART_B2,  A_Y_C,              B_R_LEG_C,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_C};
         place(5, 2):    return '{PART_B1,  A_H,                B_R_LEG_B,          ADD,       START_NONE,     R_S_B};
 
         place(6, 0):    return '{PART_B1,  A_SIGMA_DOUBLE,     B_COS_DOUBLE_C,     ADD,       START_S_BIAS,   R_NONE};
@@ -323,15 +330,15 @@ module mac_engine
         place(15, 2):   return '{PART_B1,  A_R_B,              B_H,                ADD,       START_ZERO,     R_Y_B};
 
         place(16, 0):   return '{PART_B1,  A_R_B,              B_H,                ADD,       START_NONE,     R_NONE};
-        place(16, 1):   return '{PART_B2,  A_E_A_PREVIOUS,     B_NU_A,             ADD,       START_ZERO,     R_NONE};
+        place(16, 1):   return '{PART_B2,  A_EY,               B_RS,               ADD,       START_ZERO,     R_EN};
         place(16, 2):   return '{PART_B1,  A_R_C,              B_H,                ADD,       START_ZERO,     R_Y_C};
 
         place(17, 0):   return '{PART_B1,  A_R_C,              B_H,                ADD,       START_NONE,     R_SY};
-        place(17, 1):   return '{PART_B2,  A_E_B_PREVIOUS,     B_NU_B,             ADD,       START_NONE,     R_NONE};
+        place(17, 1):   return '{PART_A,   A_FLUX_CHANGE,      B_LEFT_OUT,         ADD,       START_ZERO,     R_D};
         place(17, 2):   return '{PART_A,   A_E_D,              B_CONST_4096,       ADD,       START_ZERO,     R_NONE};
 
-        place(18, 0):   return '{PART_A,   A_G_D,              B_SIGMA_PLUS_ONE,   ADD,       START_ZERO,     R_H};
-        place(18, 1):   return '{PART_B2,  A_E_C,              B_NU_C,             ADD,       START_NONE,     R_EN};
+        place(18, 0):   return '{PART_A,   A_G_STAR,           B_SIGMA_PLUS_ONE,   ADD,       START_ZERO,     R_H};
+        place(18, 1):   return '{PART_B1,  A_D,                B_PROJECT_B,        ADD,       START_ZERO,     R_X_B};
         place(18, 2):   return '{PART_A,   A_W,                B_FLUX_Q,           ADD,       START_NONE,     R_EC_D};
 
         place(19, 0):   return '{PART_A,   A_ROW_I_D_0,        B_ROW_LOW,          ADD,       START_ZERO,     R_NONE};
@@ -356,9 +363,10 @@ module mac_engine
       // 2 lanes, 36-cycle step
       case (place(slot, lane))
         place(0, 0):    return '{PART_A,   A_OMEGA,            B_K_W,              ADD,       START_ZERO,     R_W};
-        place(0, 1):    return '{PART_B1,  A_G_D_PREVIOUS,     B_SIGMA_PLUS_ONE,   ADD,       START_ZERO,     R_H};
+        place(0, 1):    return '{PART_B1,  A_G_STAR,           B_SIGMA_PLUS_ONE,   ADD,       START_ZERO,     R_H};
 
-        place(1, 0):    return '{PART_B2,  A_SY,               B_RS,               SUBTRACT,  START_QS_BIAS,  R_QS};
+        place(1, 0):    return '{PART_B1,  A_D,                B_PROJECT_A,        ADD,       START_ZERO,     R_X_A};
+        place(1, 1):    return '{PART_B1,  A_D,                B_PROJECT_B,        ADD,       START_ZERO,     R_X_B};
 
         place(2, 0):    return '{PART_A,   A_I_D_SHIFTED,      B_R_S,              ADD,       START_ZERO,     R_NONE};
         place(2, 1):    return '{PART_A,   A_I_Q_SHIFTED,      B_R_S,              ADD,       START_ZERO,     R_NONE};
@@ -372,7 +380,6 @@ module mac_engine
         place(5, 0):    return '{PART_B1,  A_H,                B_R_LEG_A,          ADD,       START_NONE,     R_S_A};
         place(5, 1):    return '{PART_B1,  A_H,                B_R_LEG_B,          ADD,       START_NONE,     R_S_B};
 
-        place(6, 0):    return '{PART_B2,  A_RS,               B_QS,               ADD,       START_ZERO,     R_RS};
         place(6, 1):    return '{PART_B1,  A_SIGMA_DOUBLE,     B_COS_DOUBLE_C,     ADD,       START_S_BIAS,   R_NONE};
 
         place(7, 0):    return '{PART_B1,  A_I_Q,              B_PSI_D,            ADD,       START_ZERO,     R_NONE};
@@ -421,13 +428,13 @@ module mac_engine
         place(21, 1):   return '{PART_B2,  A_WEIGHT_C,         B_RS,               ADD,       START_ZERO,     R_ETA_C};
 
         place(22, 0):   return '{PART_B1,  A_R_B,              B_H,                ADD,       START_NONE,     R_NONE};
-        place(22, 1):   return '{PART_B2,  A_E_A_PREVIOUS,     B_NU_A,             ADD,       START_ZERO,     R_NONE};
+        place(22, 1):   return '{PART_B2,  A_Y_A_PREVIOUS,     B_E_SHIFTED_A_PREVIOUS, ADD,   START_ZERO,     R_NONE};
 
         place(23, 0):   return '{PART_B1,  A_R_C,              B_H,                ADD,       START_NONE,     R_SY};
-        place(23, 1):   return '{PART_B2,  A_E_B,              B_NU_B,             ADD,       START_NONE,     R_NONE};
+        place(23, 1):   return '{PART_B2,  A_Y_B_PREVIOUS,     B_E_SHIFTED_B,      ADD,       START_NONE,     R_NONE};
 
         place(24, 0):   return '{PART_B1,  A_Y_A,              B_R_LEG_A,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_A};
-        place(24, 1):   return '{PART_B2,  A_E_C,              B_NU_C,             ADD,       START_NONE,     R_EN};
+        place(24, 1):   return '{PART_B2,  A_Y_C_PREVIOUS,     B_E_SHIFTED_C,      ADD,       START_NONE,     R_EY};
 
         place(25, 0):   return '{PART_B1,  A_Y_B,              B_R_LEG_B,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_B};
         place(25, 1):   return '{PART_A,   A_E_D,              B_CONST_4096,       ADD,       START_ZERO,     R_NONE};
@@ -435,10 +442,10 @@ module mac_engine
         place(26, 0):   return '{PART_B1,  A_Y_C,              B_R_LEG_C,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_C};
         place(26, 1):   return '{PART_A,   A_W,                B_FLUX_Q,           ADD,       START_NONE,     R_EC_D};
 
-        place(27, 0):   return '{PART_B1,  A_EC_D,             B_COS_PREVIOUS_B,   ADD,       START_ZERO,     R_NONE};
+        place(27, 0):   return '{PART_B2,  A_EY,               B_RS,               ADD,       START_ZERO,     R_EN};
         place(27, 1):   return '{PART_A,   A_E_Q,              B_CONST_4096,       ADD,       START_ZERO,     R_NONE};
 
-        place(28, 0):   return '{PART_B1,  A_EC_Q,             B_SIN_PREVIOUS_B,   SUBTRACT,  START_NONE,     R_E_B};
+        place(28, 0):   return '{PART_A,   A_FLUX_CHANGE,      B_LEFT_OUT,         ADD,       START_ZERO,     R_D};
         place(28, 1):   return '{PART_A,   A_W,                B_FLUX_D,           SUBTRACT,  START_NONE,     R_EC_Q};
 
         place(29, 0):   return '{PART_A,   A_ROW_I_D_0,        B_ROW_LOW,          ADD,       START_ZERO,     R_NONE};
@@ -454,8 +461,10 @@ module mac_engine
         place(32, 1):   return '{PART_A,   A_ROW_G_Q_1,        B_ROW_HIGH,         ADD,       START_NONE,     R_G_Q};
 
         place(33, 0):   return '{PART_B1,  A_EC_D_PREVIOUS,    B_COS_PREVIOUS_C,   ADD,       START_ZERO,     R_NONE};
+        place(33, 1):   return '{PART_B1,  A_EC_D_PREVIOUS,    B_COS_PREVIOUS_B,   ADD,       START_ZERO,     R_NONE};
 
         place(34, 0):   return '{PART_B1,  A_EC_Q_PREVIOUS,    B_SIN_PREVIOUS_C,   SUBTRACT,  START_NONE,     R_E_C};
+        place(34, 1):   return '{PART_B1,  A_EC_Q_PREVIOUS,    B_SIN_PREVIOUS_B,   SUBTRACT,  START_NONE,     R_E_B};
 
         default:        return IDLE;
       endcase
@@ -467,12 +476,13 @@ module mac_engine
     case (result)
       R_PSI_D, R_PSI_Q:                          return 24;
       R_W:                                       return 18;
-      R_E_D, R_E_Q, R_EC_D, R_EC_Q:              return 12;
+      R_E_D, R_E_Q, R_EC_D, R_EC_Q, R_D:         return 12;
       R_I_D, R_I_Q, R_NU_A, R_NU_B, R_NU_C:      return 10;
-      R_S_A, R_S_B, R_S_C, R_QS:                 return 11;
+      R_EN:                                      return 10;
+      R_S_A, R_S_B, R_S_C, R_EY:                 return 11;
       R_WEIGHT_A, R_WEIGHT_B, R_WEIGHT_C:        return 15;
       R_Y_A, R_Y_B, R_Y_C, R_SY:                 return 17;
-      R_ETA_A, R_ETA_B, R_ETA_C, R_EN:           return 17;
+      R_ETA_A, R_ETA_B, R_ETA_C:                 return 17;
       R_TQ:                                      return 20;
       default:                                   return 16;
     endcase
@@ -501,14 +511,15 @@ module mac_engine
     return table_value;
   endfunction
 
-  // The divider starts once the map results of the last part A are in their registers.
+  // The dividers start once the map results of the last part A are in their registers, so that the star's limit
+  // works on registers rather than on results still in the lanes.
   function automatic int divide_start_slot(input result_table_t table_value);
     int last;
     last = table_value[R_G_D];
     last = (table_value[R_G_Q] > last) ? table_value[R_G_Q] : last;
     last = (table_value[R_I_D] > last) ? table_value[R_I_D] : last;
     last = (table_value[R_I_Q] > last) ? table_value[R_I_Q] : last;
-    return (last + 1 >= ML) ? last + 1 - ML : 0;
+    return (last + 2 >= ML) ? last + 2 - ML : 0;
   endfunction
 
   function automatic result_table_t result_writes();
@@ -522,6 +533,7 @@ module mac_engine
     table_value[R_SIGMA] = divide_start_slot(table_value) + DIVIDE_CYCLES;
     table_value[R_FLUX_D] = table_value[R_SIGMA];
     table_value[R_FLUX_Q] = table_value[R_SIGMA];
+    table_value[R_RS] = (table_value[R_SY] + 1) % ML + SUM_DIVIDE_CYCLES;
     return table_value;
   endfunction
 
@@ -540,6 +552,7 @@ module mac_engine
   localparam result_table_t RESULT_PART = result_parts();
   localparam result_table_t WRITE_CYCLE = result_writes();
   localparam int DIVIDE_START = WRITE_CYCLE[R_SIGMA] - DIVIDE_CYCLES;
+  localparam int SUM_DIVIDE_START = WRITE_CYCLE[R_RS] - SUM_DIVIDE_CYCLES;
 
   // A value of the previous data step that is read in cycle X has been replaced already when its write
   // cycle lies before X, and is then read from its copy.
@@ -552,7 +565,7 @@ module mac_engine
 
   // values that keep a copy of their previous version
   localparam logic [RESULT_COUNT-1:0] KEEPS_PREVIOUS = (RESULT_COUNT'(1) << R_PSI_D) | (RESULT_COUNT'(1) << R_PSI_Q)
-      | (RESULT_COUNT'(1) << R_E_D) | (RESULT_COUNT'(1) << R_E_Q) | (RESULT_COUNT'(1) << R_G_D)
+      | (RESULT_COUNT'(1) << R_E_D) | (RESULT_COUNT'(1) << R_E_Q)
       | (RESULT_COUNT'(1) << R_SIGMA) | (RESULT_COUNT'(1) << R_EC_D) | (RESULT_COUNT'(1) << R_EC_Q)
       | (RESULT_COUNT'(1) << R_R_A) | (RESULT_COUNT'(1) << R_R_B) | (RESULT_COUNT'(1) << R_R_C)
       | (RESULT_COUNT'(1) << R_Y_A) | (RESULT_COUNT'(1) << R_Y_B) | (RESULT_COUNT'(1) << R_Y_C)
@@ -567,7 +580,6 @@ module mac_engine
       A_I_D, A_I_D_SHIFTED:      return R_I_D;
       A_I_Q, A_I_Q_SHIFTED:      return R_I_Q;
       A_W:                       return R_W;
-      A_G_D, A_G_D_PREVIOUS:     return R_G_D;
       A_SIGMA_DOUBLE:            return R_SIGMA;
       A_H:                       return R_H;
       A_EC_D, A_EC_D_PREVIOUS:   return R_EC_D;
@@ -575,18 +587,16 @@ module mac_engine
       A_R_A:                     return R_R_A;
       A_R_B:                     return R_R_B;
       A_R_C:                     return R_R_C;
-      A_Y_A:                     return R_Y_A;
-      A_Y_B:                     return R_Y_B;
-      A_Y_C:                     return R_Y_C;
+      A_Y_A, A_Y_A_PREVIOUS:     return R_Y_A;
+      A_Y_B, A_Y_B_PREVIOUS:     return R_Y_B;
+      A_Y_C, A_Y_C_PREVIOUS:     return R_Y_C;
       A_WEIGHT_A:                return R_WEIGHT_A;
       A_WEIGHT_B:                return R_WEIGHT_B;
       A_WEIGHT_C:                return R_WEIGHT_C;
-      A_E_A, A_E_A_PREVIOUS:     return R_E_A;
-      A_E_B, A_E_B_PREVIOUS:     return R_E_B;
-      A_E_C, A_E_C_PREVIOUS:     return R_E_C;
       A_P:                       return R_P;
-      A_SY:                      return R_SY;
-      A_RS:                      return R_RS;
+      A_EY:                      return R_EY;
+      A_FLUX_CHANGE:             return R_PSI_D;
+      A_D:                       return R_D;
       default:                   return R_NONE;
     endcase
   endfunction
@@ -606,10 +616,9 @@ module mac_engine
       B_PSI_D, B_PSI_D_PREVIOUS: return R_PSI_D;
       B_PSI_Q, B_PSI_Q_PREVIOUS: return R_PSI_Q;
       B_RS:          return R_RS;
-      B_QS:          return R_QS;
-      B_NU_A:        return R_NU_A;
-      B_NU_B:        return R_NU_B;
-      B_NU_C:        return R_NU_C;
+      B_E_SHIFTED_A, B_E_SHIFTED_A_PREVIOUS: return R_E_A;
+      B_E_SHIFTED_B: return R_E_B;
+      B_E_SHIFTED_C: return R_E_C;
       default:       return R_NONE;
     endcase
   endfunction
@@ -652,13 +661,12 @@ module mac_engine
       mask[int'(R_S_A) + leg] = mask[int'(R_S_A) + leg] | read_late(result_t'(int'(R_S_A) + leg),
                                                                     WRITE_CYCLE[int'(R_R_A) + leg]);
     end
-    mask[R_QS] = mask[R_QS] | read_late(R_QS, WRITE_CYCLE[R_RS]);
     mask[R_G_D] = mask[R_G_D] | read_late(R_G_D, DIVIDE_START);
     mask[R_G_Q] = mask[R_G_Q] | read_late(R_G_Q, DIVIDE_START);
     mask[R_I_D] = mask[R_I_D] | read_late(R_I_D, DIVIDE_START);
     mask[R_I_Q] = mask[R_I_Q] | read_late(R_I_Q, DIVIDE_START);
-    mask[R_SY] = mask[R_SY] | read_late(R_SY, WRITE_CYCLE[R_RS]);
-    for (int index = int'(R_R_A); index <= int'(R_EN); index++) begin
+    mask[R_SY] = mask[R_SY] | read_late(R_SY, SUM_DIVIDE_START);
+    for (int index = int'(R_R_A); index <= int'(R_X_B); index++) begin
       mask[index] = mask[index] | read_late(result_t'(index), ML - 1);
     end
     mask[R_TQ] = mask[R_TQ] | read_late(R_TQ, ML - 1);
@@ -711,18 +719,6 @@ module mac_engine
     for (int bit_index = 16; bit_index <= 22; bit_index++) begin
       if (sum[bit_index]) begin
         seed = 24'(1) << (37 - bit_index);
-      end
-    end
-    return seed;
-  endfunction
-
-  // sum seed from the leading one of SYc, bit 10 to 22
-  function automatic logic [23:0] sum_seed(input logic [23:0] sum);
-    logic [23:0] seed;
-    seed = 24'h40_0000;
-    for (int bit_index = 10; bit_index <= 22; bit_index++) begin
-      if (sum[bit_index]) begin
-        seed = 24'(1) << (32 - bit_index);
       end
     end
     return seed;
@@ -801,6 +797,81 @@ module mac_engine
 
   assign sum_clamped = ($signed(fresh[R_SY]) < 24'sd1024) ? 24'd1024 : fresh[R_SY];
 
+  // divider starts
+  logic divide_start;
+  logic sum_divide_start;
+
+  assign divide_start = running && (ms_slot == 6'(DIVIDE_START));
+  assign sum_divide_start = running && (ms_slot == 6'(SUM_DIVIDE_START));
+
+  // star limit
+  // The star keeps each axis within 2.75 times the other. The conductance it leaves out and its axis are held
+  // for the flux change of the same step, two thirds of it in the units of that change.
+  logic [15:0] map_g_d;
+  logic [15:0] map_g_q;
+  logic [17:0] limit_g_d;
+  logic [17:0] limit_g_q;
+  logic [15:0] star_g_d;
+  logic [15:0] star_g_q;
+  logic [15:0] star_g_d_held;
+  logic [16:0] left_out;
+  logic [16:0] left_out_held;
+  logic [16:0] left_out_scaled;
+  logic        left_out_d;
+  logic        left_out_d_held;
+  logic        injection_d;
+
+  assign map_g_d = fresh[R_G_D][15:0];
+  assign map_g_q = fresh[R_G_Q][15:0];
+  assign limit_g_q = 18'((20'(map_g_d) * 20'd11) >> 2);
+  assign limit_g_d = 18'((20'(map_g_q) * 20'd11) >> 2);
+  assign star_g_d = (18'(map_g_d) > limit_g_d) ? limit_g_d[15:0] : map_g_d;
+  assign star_g_q = (18'(map_g_q) > limit_g_q) ? limit_g_q[15:0] : map_g_q;
+  assign left_out = 17'(map_g_d - star_g_d) + 17'(map_g_q - star_g_q);
+  assign left_out_d = (star_g_d != map_g_d);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      star_g_d_held <= '0;
+      left_out_held <= '0;
+      left_out_d_held <= 1'b0;
+      left_out_scaled <= '0;
+    end else begin
+      if (divide_start) begin
+        star_g_d_held <= star_g_d;
+        left_out_held <= left_out;
+        left_out_d_held <= left_out_d;
+      end
+      left_out_scaled <= 17'((34'(left_out_held) * 34'd43691) >> 16);
+    end
+  end
+
+  // flux change of the axis left out
+  logic [24:0] flux_change_d;
+  logic [24:0] flux_change_q;
+  logic [24:0] flux_change;
+  logic [23:0] flux_change_clamped;
+  logic [23:0] injection_current;
+
+  assign flux_change_d = 25'($signed(fresh[R_PSI_D])) - 25'($signed(aged[R_PSI_D]));
+  assign flux_change_q = 25'($signed(fresh[R_PSI_Q])) - 25'($signed(aged[R_PSI_Q]));
+  assign flux_change = left_out_d_held ? flux_change_d : flux_change_q;
+  assign flux_change_clamped = (flux_change[24] != flux_change[23]) ? {flux_change[24], {23{!flux_change[24]}}}
+                                                                      : flux_change[23:0];
+
+  // D within +-2^21, so that the third injection fits
+  assign injection_current = (fresh[R_D][23] && !(&fresh[R_D][22:21])) ? 24'hE0_0000
+                           : (!fresh[R_D][23] && (|fresh[R_D][22:21])) ? 24'h1F_FFFF : fresh[R_D];
+
+  // The axis of D follows D into its register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      injection_d <= 1'b0;
+    end else if (write_late[R_D]) begin
+      injection_d <= left_out_d_held;
+    end
+  end
+
   // 1 + sigma, limited to the multiplier's positive range
   logic [17:0] sigma_plus_one;
   logic [24:0] sigma_sum;
@@ -827,8 +898,7 @@ module mac_engine
     a_value[A_I_D_SHIFTED] = 24'($signed(fresh[R_I_D]) >>> 6);
     a_value[A_I_Q_SHIFTED] = 24'($signed(fresh[R_I_Q]) >>> 6);
     a_value[A_W] = fresh[R_W];
-    a_value[A_G_D] = fresh[R_G_D];
-    a_value[A_G_D_PREVIOUS] = aged[R_G_D];
+    a_value[A_G_STAR] = {8'd0, star_g_d_held};
     a_value[A_ROW_I_D_0] = row_i_d_0;
     a_value[A_ROW_I_D_1] = row_i_d_1;
     a_value[A_ROW_I_Q_0] = row_i_q_0;
@@ -849,18 +919,16 @@ module mac_engine
     a_value[A_Y_A] = fresh[R_Y_A];
     a_value[A_Y_B] = fresh[R_Y_B];
     a_value[A_Y_C] = fresh[R_Y_C];
+    a_value[A_Y_A_PREVIOUS] = aged[R_Y_A];
+    a_value[A_Y_B_PREVIOUS] = aged[R_Y_B];
+    a_value[A_Y_C_PREVIOUS] = aged[R_Y_C];
     a_value[A_WEIGHT_A] = fresh[R_WEIGHT_A];
     a_value[A_WEIGHT_B] = fresh[R_WEIGHT_B];
     a_value[A_WEIGHT_C] = fresh[R_WEIGHT_C];
-    a_value[A_E_A] = fresh[R_E_A];
-    a_value[A_E_B] = fresh[R_E_B];
-    a_value[A_E_C] = fresh[R_E_C];
-    a_value[A_E_A_PREVIOUS] = aged[R_E_A];
-    a_value[A_E_B_PREVIOUS] = aged[R_E_B];
-    a_value[A_E_C_PREVIOUS] = aged[R_E_C];
     a_value[A_P] = fresh[R_P];
-    a_value[A_SY] = sum_clamped;
-    a_value[A_RS] = fresh[R_RS];
+    a_value[A_EY] = fresh[R_EY];
+    a_value[A_FLUX_CHANGE] = flux_change_clamped;
+    a_value[A_D] = injection_current;
   end
 
   always_comb begin
@@ -902,20 +970,23 @@ module mac_engine
     b_value[B_Q_A] = fresh[R_Q_A][17:0];
     b_value[B_Q_B] = fresh[R_Q_B][17:0];
     b_value[B_Q_C] = fresh[R_Q_C][17:0];
-    b_value[B_QS] = fresh[R_QS][17:0];
 
     b_value[B_PSI_D] = fresh[R_PSI_D][23:6];
     b_value[B_PSI_Q] = fresh[R_PSI_Q][23:6];
     b_value[B_PSI_D_PREVIOUS] = aged[R_PSI_D][23:6];
     b_value[B_PSI_Q_PREVIOUS] = aged[R_PSI_Q][23:6];
-    b_value[B_RS] = fresh[R_RS][23:6];
-    b_value[B_NU_A] = limit18(fresh[R_NU_A]);
-    b_value[B_NU_B] = limit18(fresh[R_NU_B]);
-    b_value[B_NU_C] = limit18(fresh[R_NU_C]);
+    b_value[B_RS] = fresh[R_RS][17:0];
+    b_value[B_E_SHIFTED_A] = fresh[R_E_A][23:6];
+    b_value[B_E_SHIFTED_B] = fresh[R_E_B][23:6];
+    b_value[B_E_SHIFTED_C] = fresh[R_E_C][23:6];
+    b_value[B_E_SHIFTED_A_PREVIOUS] = aged[R_E_A][23:6];
+    b_value[B_LEFT_OUT] = {1'b0, left_out_scaled};
+    b_value[B_PROJECT_A] = injection_d ? cos_previous_a : 18'(-$signed(sin_previous_a));
+    b_value[B_PROJECT_B] = injection_d ? cos_previous_b : 18'(-$signed(sin_previous_b));
   end
 
   // start values, placed at bits 47:24 of the accumulator
-  logic [6:0][23:0] start_source;
+  logic [5:0][23:0] start_source;
 
   always_comb begin
     start_source = '0;
@@ -923,7 +994,6 @@ module mac_engine
     start_source[START_PSI_Q] = fresh[R_PSI_Q];
     start_source[START_S_BIAS] = 24'd1 << 8;
     start_source[START_Q_BIAS] = 24'd1 << 9;
-    start_source[START_QS_BIAS] = 24'd1 << 4;
   end
 
   // fetch
@@ -1003,7 +1073,6 @@ module mac_engine
   // saliency and inductance flux dividers
   // They start once the last part A's map results are in their registers, from the values at the start of the
   // step, and write their quotients DIVIDE_CYCLES later like a lane result.
-  logic        divide_start;
   logic        divide_done;
   logic [23:0] sigma_quotient;
   logic [23:0] flux_d_quotient;
@@ -1013,9 +1082,8 @@ module mac_engine
   logic [23:0] current_d_size;
   logic [23:0] current_q_size;
 
-  assign divide_start = running && (ms_slot == 6'(DIVIDE_START));
-  assign divide_g_d = fresh[R_G_D][15:0];
-  assign divide_g_q = fresh[R_G_Q][15:0];
+  assign divide_g_d = star_g_d;
+  assign divide_g_q = star_g_q;
   assign current_d_size = fresh[R_I_D][23] ? 24'(-$signed(fresh[R_I_D])) : fresh[R_I_D];
   assign current_q_size = fresh[R_I_Q][23] ? 24'(-$signed(fresh[R_I_Q])) : fresh[R_I_Q];
 
@@ -1067,6 +1135,26 @@ module mac_engine
     .quotient   (flux_q_quotient)
   );
 
+  // reciprocal of the conductance sum
+  logic        sum_divide_done;
+  logic [23:0] sum_quotient;
+
+  divider #(
+    .NUMERATOR_WIDTH(28),
+    .DENOMINATOR_WIDTH(24),
+    .QUOTIENT_WIDTH(17),
+    .STEPS(2 * SUM_DIVIDE_CYCLES)
+  ) u_sum_divider (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (sum_divide_start),
+    .negative   (1'b0),
+    .numerator  (28'd1 << 27),
+    .denominator(sum_clamped),
+    .done       (sum_divide_done),
+    .quotient   (sum_quotient)
+  );
+
   // decode writebacks
   logic [RESULT_COUNT-1:0]       write;
   logic [RESULT_COUNT-1:0][23:0] written;
@@ -1090,6 +1178,7 @@ module mac_engine
     write[R_SIGMA] = divide_done;
     write[R_FLUX_D] = divide_done;
     write[R_FLUX_Q] = divide_done;
+    write[R_RS] = sum_divide_done;
   end
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -1101,37 +1190,29 @@ module mac_engine
     written[R_SIGMA] = sigma_quotient;
     written[R_FLUX_D] = flux_d_quotient;
     written[R_FLUX_Q] = flux_q_quotient;
+    written[R_RS] = sum_quotient;
   end
 
   // reciprocal seeds, decided in the write cycle
   logic [2:0] leg_reseed;
-  logic       sum_reseed;
   logic [2:0] leg_valid;
-  logic       sum_valid;
 
   assign leg_reseed[0] = !leg_valid[0] || !in_range(fresh[R_Q_A]);
   assign leg_reseed[1] = !leg_valid[1] || !in_range(fresh[R_Q_B]);
   assign leg_reseed[2] = !leg_valid[2] || !in_range(fresh[R_Q_C]);
-  assign sum_reseed = !sum_valid || !in_range(fresh[R_QS]);
 
   // seed values
   logic [2:0][23:0] leg_seed_value;
-  logic [23:0]      sum_seed_value;
   logic [2:0]       leg_seeded;
-  logic             sum_seeded;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       leg_seed_value <= '0;
-      sum_seed_value <= '0;
     end else begin
       for (int leg = 0; leg < 3; leg++) begin
         if (write[int'(R_R_A) + leg]) begin
           leg_seed_value[leg] <= leg_seed(fresh[int'(R_S_A) + leg]);
         end
-      end
-      if (write[R_RS]) begin
-        sum_seed_value <= sum_seed(sum_clamped);
       end
     end
   end
@@ -1139,15 +1220,9 @@ module mac_engine
   // stored forms
   always_comb begin
     stored = written;
-    for (int leg = 0; leg < 3; leg++) begin
-      if ($signed(written[int'(R_S_A) + leg]) < $signed(LEG_SUM_FLOOR)) begin
-        stored[int'(R_S_A) + leg] = LEG_SUM_FLOOR;
-      end
-    end
     stored[R_R_A] = leg_seeded[0] ? leg_seed_value[0] : written[R_R_A];
     stored[R_R_B] = leg_seeded[1] ? leg_seed_value[1] : written[R_R_B];
     stored[R_R_C] = leg_seeded[2] ? leg_seed_value[2] : written[R_R_C];
-    stored[R_RS] = sum_seeded ? sum_seed_value : written[R_RS];
   end
 
   // register file, one cycle after the write cycle
@@ -1181,7 +1256,6 @@ module mac_engine
   logic [2:0] leg_seeded_previous;
   logic [2:0] leg_first;
   logic [2:0] leg_first_previous;
-  logic       sum_first;
   logic       step_seeded;
   logic       step_first;
   logic [3:0] settle;
@@ -1190,8 +1264,8 @@ module mac_engine
   logic       commit_old;
 
   always_comb begin
-    step_seeded = sum_seeded;
-    step_first = sum_first;
+    step_seeded = 1'b0;
+    step_first = 1'b0;
     for (int leg = 0; leg < 3; leg++) begin
       if (copy_at(result_t'(int'(R_R_A) + leg), ML - 2)) begin
         step_seeded = step_seeded | leg_seeded_previous[leg];
@@ -1213,13 +1287,10 @@ module mac_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       leg_valid <= '0;
-      sum_valid <= 1'b0;
       leg_seeded <= '0;
       leg_seeded_previous <= '0;
       leg_first <= '0;
       leg_first_previous <= '0;
-      sum_seeded <= 1'b0;
-      sum_first <= 1'b0;
       settle <= '0;
       cset_commit <= 1'b0;
       commit_seen <= 1'b0;
@@ -1235,12 +1306,6 @@ module mac_engine
           leg_first_previous[leg] <= leg_first[leg];
         end
       end
-      if (write[R_RS]) begin
-        sum_valid <= 1'b1;
-        sum_seeded <= sum_reseed;
-        sum_first <= !sum_valid;
-      end
-
       // Seeds count for the flag from the second step after the first commit, when that set is
       // already active in the loop.
       if (cset_commit) begin
@@ -1296,6 +1361,11 @@ module mac_engine
   assign cset_e_b = E_B_COPY ? aged[R_E_B] : fresh[R_E_B];
   assign cset_e_c = E_C_COPY ? aged[R_E_C] : fresh[R_E_C];
   assign cset_en = fresh[R_EN];
+
+  // injection of the next part B1
+  assign cset_x_a = fresh[R_X_A];
+  assign cset_x_b = fresh[R_X_B];
+  assign cset_x_c = 24'(-($signed(fresh[R_X_A]) + $signed(fresh[R_X_B])));
 
   // torque of the previous step
   always_ff @(posedge clk or negedge rst_n) begin

@@ -39,6 +39,9 @@ module switch_solver
   input  logic [23:0]      cset_e_b,
   input  logic [23:0]      cset_e_c,
   input  logic [23:0]      cset_en,
+  input  logic [23:0]      cset_x_a,
+  input  logic [23:0]      cset_x_b,
+  input  logic [23:0]      cset_x_c,
   output logic             cset_valid,
 
   // conductance set memory
@@ -121,6 +124,7 @@ module switch_solver
   logic [2:0][9:0]  nu_two;
   logic [2:0][9:0]  nu_neg;
   logic [2:0][23:0] back_emf;
+  logic [2:0][23:0] injection;
   logic [24:0]      neutral_emf_negated;
   logic [2:0][9:0]  eta_next_one;
   logic [2:0][9:0]  eta_next_two;
@@ -152,12 +156,12 @@ module switch_solver
 
   logic [2:0][21:0]      stage2_vth;
   logic [39:0]           stage2_history;
-  logic [2:0][41:0]      stage2_weighted_sum;
-  logic [2:0][41:0]      stage2_weighted_carry;
+  logic [2:0][42:0]      stage2_weighted_sum;
+  logic [2:0][42:0]      stage2_weighted_carry;
 
   logic [5:0][44:0]      stage3_neutral;
   logic [2:0][24:0]      stage3_vth_minus_emf;
-  logic [2:0][24:0]      stage3_history_term;
+  logic [2:0][25:0]      stage3_history_term;
 
   logic [27:0]           stage4_neutral;
 
@@ -187,6 +191,7 @@ module switch_solver
     .cset_eta           ({cset_eta_c, cset_eta_b, cset_eta_a}),
     .cset_e             ({cset_e_c, cset_e_b, cset_e_a}),
     .cset_en            (cset_en),
+    .cset_x             ({cset_x_c, cset_x_b, cset_x_a}),
     .y_one              (y_one),
     .y_two              (y_two),
     .y_neg              (y_neg),
@@ -198,6 +203,7 @@ module switch_solver
     .nu_neg             (nu_neg),
     .back_emf           (back_emf),
     .neutral_emf_negated(neutral_emf_negated),
+    .injection          (injection),
     .cset_valid         (cset_valid),
     .eta_next_one       (eta_next_one),
     .eta_next_two       (eta_next_two),
@@ -387,6 +393,7 @@ module switch_solver
   // The operands and digits of each use are registered at the edge before it,
   // which keeps the selection out of the product stages.
   logic                  use_history;
+  logic                  use_weight;
   logic                  use_neutral;
   logic                  use_current;
   logic                  use_voltage;
@@ -407,6 +414,7 @@ module switch_solver
   logic [26:0]           history_clamped;
 
   assign use_history = live_phase[0];
+  assign use_weight = live_phase[1];
   assign use_neutral = live_phase[2];
   assign use_current = live_phase[5];
   assign use_voltage = live_phase[7];
@@ -471,20 +479,22 @@ module switch_solver
     end
   end
 
-  // Add -32 en to the history sum, the clamped history sum to the weighted
-  // leg sum, the history term to Y * u, and to R * ~i' the leg resistance and
-  // (vth - vn) * 1024 + 1023.
+  // Add -32 en to the history sum, the injection to w * i, the clamped history
+  // sum to the weighted leg sum, the history term to Y * u, and to R * ~i' the
+  // leg resistance and (vth - vn) * 1024 + 1023.
   // v = (vth - vn) - floor(R i' / 1024) is the floor of that sum by 1024,
   // because -i' = ~i' + 1.
   assign history_clamped = clamp27(stage2_history);
 
   assign bank_extra_early[0] = ({48{use_history}} & (48'($signed(neutral_emf_negated)) << 5))
+                             | ({48{use_weight}} & (48'($signed(injection[0])) << 17))
                              | ({48{use_neutral}} & (48'($signed(history_clamped)) << 17))
                              | ({48{use_current}} & (48'($signed(stage3_history_term[0])) << 22))
                              | ({48{use_voltage}} & 48'(step_resistance[0]));
 
   for (genvar phase = 1; phase < 3; phase++) begin : g_bank_extra
-    assign bank_extra_early[phase] = ({48{use_current}} & (48'($signed(stage3_history_term[phase])) << 22))
+    assign bank_extra_early[phase] = ({48{use_weight}} & (48'($signed(injection[phase])) << 17))
+                                   | ({48{use_current}} & (48'($signed(stage3_history_term[phase])) << 22))
                                    | ({48{use_voltage}} & 48'(step_resistance[phase]));
   end
 
@@ -542,8 +552,8 @@ module switch_solver
       stage2_vth     <= vth;
       stage2_history <= 40'((history_reduced[0] + history_reduced[1]) >> 5);
       for (int phase = 0; phase < 3; phase++) begin
-        stage2_weighted_sum[phase]   <= bank_result[phase][0][41:0];
-        stage2_weighted_carry[phase] <= bank_result[phase][1][41:0];
+        stage2_weighted_sum[phase]   <= bank_result[phase][0][42:0];
+        stage2_weighted_carry[phase] <= bank_result[phase][1][42:0];
       end
     end
   end
@@ -552,11 +562,11 @@ module switch_solver
   // The history sum enters the bank as (H << 17), which equals adding H after
   // the floor of the weighted leg sum by 2^17.
   logic [2:0][24:0] vth_minus_emf;
-  logic [2:0][24:0] history_term;
+  logic [2:0][25:0] history_term;
 
   for (genvar phase = 0; phase < 3; phase++) begin : g_emf
     assign vth_minus_emf[phase] = 25'($signed(stage2_vth[phase])) - 25'($signed(back_emf[phase]));
-    assign history_term[phase] = 25'((stage2_weighted_sum[phase] + stage2_weighted_carry[phase]) >> 17);
+    assign history_term[phase] = 26'((stage2_weighted_sum[phase] + stage2_weighted_carry[phase]) >> 17);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
