@@ -130,7 +130,7 @@ check-model:
 check-vectors: vectors
 	git diff --exit-code --stat -- tests/cases
 
-# Machine and reset tests at two and four MAC lanes, on the SRAM models of make views
+# Machine and reset tests at two, three and four MAC lanes, on the SRAM models of make views
 .PHONY: bench-lanes
 bench-lanes: views
 	tests/lanes/run.sh

@@ -166,9 +166,10 @@ Review of the machine model and reset
 
 The signed-off design was reviewed once more against the machine's own physics and the reset rules, with cases
 built from a shorted magnet-free machine, a salient machine at standstill, a fast rotor and a core reset in the middle
-of a register access. Each case below failed on that design at two and four lanes, and the plan, the model and the RTL
-were repaired at every lane count. The tests run with ``make bench-lanes`` at two and four lanes, and
-``make check-model`` repeats the first three on the model at two, three and four lanes.
+of a register access. Cases M1 to M5 failed on that design, and M6 and M7 on the design repaired for them, at two and
+four lanes, and the plan, the model and the RTL were repaired at every lane count. The tests run with
+``make bench-lanes`` at two, three and four lanes, and ``make check-model`` repeats M1 to M3 and the current sum of M6
+on the model at two, three and four lanes.
 
 .. list-table::
    :header-rows: 1
@@ -192,8 +193,8 @@ were repaired at every lane count. The tests run with ``make bench-lanes`` at tw
        the flux state's, because per-phase conductances weighted by angle give the network other d and q
        conductances.
      - high
-     - A star of ``G*_k = H / (1 + 2 sigma c2_k)``, whose network has the maps' ``G_d`` and ``G_q``, exact up to a
-       saliency of about 2.9 to 1.
+     - A star of ``G*_k = H / (1 + 2 sigma c2_k)``, whose network has the maps' ``G_d`` and ``G_q`` (see M7 beyond
+       2.75 to 1).
      - ``saliency``: at most 1.0% at both lane counts
    * - M3
      - Rotor at 14,000 rad/s: the flux state of a shorted machine turned -21.1 degrees while the rotor turned 41.5,
@@ -215,3 +216,20 @@ were repaired at every lane count. The tests run with ``make bench-lanes`` at tw
      - high
      - The core reset is sampled on both edges by its ``reset_sync``, so every core register takes it at an edge.
      - ``reset_pins`` (write and read), ``core_reset`` and ``both_resets``
+   * - M6
+     - A step of the conductance map from 2000 to 32000 at psi_d = 0, rotor still: the three phase currents summed to
+       42 LSB (0.66 A) after psi_d crossed the step. A salient map at 82,000 rad/s gave 62 LSB. Each set is committed
+       every step, and its neutral weights used a reciprocal of the conductance sum one Newton step behind a sum that
+       had moved.
+     - high
+     - The weights divide by the quotient ``rs = 2^27 / SY`` of a divider, formed from the same set's ``SY`` in every
+       step, and ``en = ey * rs``.
+     - ``neutral_sum``: at most 2 LSB over 535 and 1,534 switch steps at two lanes, 371 and 1,541 at four
+   * - M7
+     - Magnet-free linear machine with ``L_q = 4 L_d`` at rest, phase a near the d axis: the phase currents in the
+       rotor frame fell 20.5% short of the flux state's, because the star cannot carry a saliency of 3 to 1 or more
+       and the floor of ``S_k`` cut the stronger axis.
+     - high
+     - The star holds each axis within 2.75 times the other, and the conductance it leaves out is injected into the
+       phases once a machine step from that step's flux change.
+     - ``high_saliency``: at most 2.4% at two lanes, 1.8% at three and 1.9% at four, in 5 rounds above 2 A

@@ -224,11 +224,11 @@ follows every speed that ``plant_speed`` can carry. The sums are formed in a 48-
 a flux near full scale can reach.
 
 ``e_d'`` and ``e_q'`` are the rotor-frame back-EMF of the flux recurrence, ``omega * J * psi`` with the stator drop.
-``E_d'`` and ``E_q'`` are the back-EMF of the phase companion. In the stator frame a phase obeys
-``v = R_S i + d psi / dt``, and the companion's conductance already carries ``L* di / dt``, so its source holds
-the rest: the stator drop and ``omega * (J psi - L* J i)``, where ``L*`` is the incremental inductance
-``diag(1 / G*_d, 1 / G*_q)`` of the star and ``J`` turns a dq vector by 90 degrees. For a machine without saliency this
-is the magnet's speed voltage alone, and for a salient one it adds the reluctance term ``omega (L*_d - L*_q) (i_q, i_d)``.
+``E_d'`` and ``E_q'`` are the back-EMF of the phase companion. In the stator frame a phase obeys ``v = R_S i + d psi /
+dt``, and the companion's conductance already carries ``L* di / dt``, so its source holds the rest: the stator drop and
+``omega * (J psi - L* J i)``, where ``L*`` is the incremental inductance ``diag(1 / G*_d, 1 / G*_q)`` of the star and
+``J`` turns a dq vector by 90 degrees. For a machine without saliency this is the magnet's speed voltage alone, and for
+a salient one it adds the reluctance term ``omega (L*_d - L*_q) (i_q, i_d)``.
 
 The star carries the maps' conductances while they lie within a factor of 2.75 of each other, and ``G* = G`` there.
 Beyond that ratio the stronger axis keeps 2.75 times the weaker one in the star, and the rest of its conductance,
@@ -280,8 +280,8 @@ and ``G_q`` at the start of step ``m``, one machine step older than the flux of 
 the injection.
 
 ``rs`` is the quotient of a divider beside the lanes, which starts in the cycle after ``SY`` is written and takes 17
-quotient bits in 9 cycles, so ``nu_k`` and ``eta_k`` divide by the same ``SY`` that the three ``Y_k`` add up to, in every
-step, and the weights sum to one up to the rounding of ``rs``. ``en`` is ``rs`` times the conductance-weighted sum
+quotient bits in 9 cycles, so ``nu_k`` and ``eta_k`` divide by the same ``SY`` that the three ``Y_k`` add up to, in
+every step, and the weights sum to one up to the rounding of ``rs``. ``en`` is ``rs`` times the conductance-weighted sum
 ``ey`` of the phase back-EMF, which needs one product after the quotient instead of three.
 
 The injection carries the conductance that the star leaves out. Part A of step ``m`` forms ``D`` from the flux change
@@ -316,8 +316,8 @@ Commit and torque
 The companion set of step ``m`` (``Y_k``, ``w_k``, ``nu_k``, ``eta_k``, ``e_k``, ``en``) is committed at the first
 switch-step edge ``c0`` at or after the end of machine step ``m + 2``, together with the injection ``x_k`` that part B1
 of step ``m + 1`` formed. A switch step uses the set of the latest commit at or before its ``c0``, and the first switch
-step that uses a set adds its injection. The torque of step ``m`` is registered at the end of machine step ``m + 1``, and
-``torque_valid`` is high for the one cycle that follows.
+step that uses a set adds its injection. The torque of step ``m`` is registered at the end of machine step ``m + 1``,
+and ``torque_valid`` is high for the one cycle that follows.
 
 Schedule
 ~~~~~~~~
@@ -348,10 +348,11 @@ total                                                 69
 The chain from ``S_k`` through ``q_k``, ``r_k``, ``SY`` and the quotient ``rs`` to ``nu``, ``eta`` and ``en`` spans
 about 27 cycles, more than one machine step at four lanes, which is why it is split. Part A's chain (flux, map read, row
 interpolation) takes about 17 cycles, B1's (``S_k`` to ``SY``) 15 and B2's (``rs`` to ``en``) 12, so each fits the
-18-cycle step of 4 lanes. The dividers of ``sigma``, ``M_q`` and ``M_d`` start two cycles after the last map value
-of part A is written, so their operands and the star's limit come from registers. After a run start the switch solver has the new leg resistances of leg a, b and c only in
-cycles 4, 5 and 6 of the first step, so B1 reads them no earlier. Where a schedule leaves ``w_k`` to the next step, it
-reads the leg resistances before those cycles, which gives the words that B1 of the same step saw.
+18-cycle step of 4 lanes. The dividers of ``sigma``, ``M_q`` and ``M_d`` start two cycles after the last map value of
+part A is written, so their operands and the star's limit come from registers. After a run start the switch solver has
+the new leg resistances of leg a, b and c only in cycles 4, 5 and 6 of the first step, so B1 reads them no earlier.
+Where a schedule leaves ``w_k`` to the next step, it reads the leg resistances before those cycles, which gives the
+words that B1 of the same step saw.
 
 Lookups
 -------

@@ -36,6 +36,26 @@ REGISTER_ADDRESSES = {
 }
 
 SALIENCY_ANGLE = 39775
+HIGH_SALIENCY_ANGLE = 63761
+
+# neutral_step: conductance step at psi_d = 0, one grid cell wide
+STEP_GRID_SHIFT = 0
+STEP_ORIGIN = -4096
+STEP_LOW = 2000
+STEP_HIGH = 32000
+
+# neutral_turning: stripes of conductance along psi_q and saliency near 3 to 1 under a fast rotor
+TURNING_GRID_SHIFT = 2
+TURNING_ORIGIN = -31 << (TURNING_GRID_SHIFT + 7)
+TURNING_G_Q = 8000
+TURNING_SCALE_LOW = 0.26
+TURNING_STRIPE_ROWS = 3
+TURNING_RATIO = 3.05
+TURNING_RATIO_SWING = 0.3
+TURNING_RATIO_COLUMNS = 4.0
+TURNING_RATE = 11
+TURNING_RADIUS = 11000
+TURNING_MOVES_MINIMUM = 4
 
 
 def to16(value):
@@ -75,6 +95,58 @@ def constant_maps(g_d, g_q):
         banks["map_current_" + parity] = [0] * MAP_WORDS
         banks["map_inductance_" + parity] = [(g_q << 16) | g_d] * MAP_WORDS
     return banks
+
+
+# conductance maps with no current, G_d and G_q given per grid point
+def conductance_maps(g_d, g_q):
+    banks = {name: [0] * MAP_WORDS for name in ("map_current_even", "map_current_odd",
+                                                "map_inductance_even", "map_inductance_odd")}
+    for row in range(32):
+        for column in range(32):
+            parity = "even" if row % 2 == 0 else "odd"
+            index = (row >> 1) * 32 + column
+            banks["map_inductance_" + parity][index] = (g_q(row, column) << 16) | g_d(row, column)
+    return banks
+
+
+# Moves of the star's conductance sum between machine steps, along a flux circle that turns with the rotor. Each
+# phase is H / (1 + 2 sigma c2) with 1 + 2 sigma c2 kept at 1/32, from G_d and G_q looked up as the engine does
+# and, with a limit, held within that ratio of each other.
+def star_moves(g_d, g_q, shift, origin, radius, rate, cycles, limit=None):
+    def axis(psi):
+        x = psi - origin
+        u = x >> shift
+        if x < 0:
+            return 0, 0
+        if u >= 31 * 256:
+            return 30, 256
+        return u >> 8, u & 255
+
+    def lookup(conductance, psi_d, psi_q):
+        column, a = axis(psi_d)
+        row, b = axis(psi_q)
+
+        def along(r):
+            return (256 - a) * conductance(r, column) + a * conductance(r, column + 1)
+        return ((256 - b) * along(row) + b * along(row + 1)) / 65536
+
+    def star_sum(theta):
+        psi_d = round(radius * math.cos(theta))
+        psi_q = round(-radius * math.sin(theta))
+        d = lookup(g_d, psi_d, psi_q)
+        q = lookup(g_q, psi_d, psi_q)
+        if limit is not None:
+            d, q = min(d, limit * q), min(q, limit * d)
+        sigma = (q - d) / (d + q)
+        h = 2 * d * q / (d + q)
+        return sum(h / max(1 + 2 * sigma * math.cos(2 * (theta - k * 2 * math.pi / 3)), 1 / 32) for k in range(3))
+
+    steps = 65536 // (rate * cycles)
+    sums = [star_sum(2 * math.pi * rate * cycles * m / 65536) for m in range(steps + 1)]
+    ratios = [sums[m + 1] / sums[m] for m in range(steps)]
+    moves = sum(1 for x in ratios if 0.5 <= x <= 0.7 or 1.3 <= x <= 1.5)
+    beyond = sum(1 for x in ratios if x < 0.5 or x > 1.5)
+    return moves, beyond
 
 
 def switch_sets(r_leg):
@@ -180,6 +252,84 @@ def main():
         "Magnet-free linear machine with L_d = 1 mH and L_q = 2 mH (G_d = 1721, G_q = 860), set 0 without leg "
         "resistance or drops, R_S 0, rotor at rest at angle 39775. Six voltage vectors in turn.",
         dict(salient_maps, switch_sets=shorted), registers(), (SALIENCY_ANGLE, 0, VDC), sine_words)
+
+    # high_saliency: L_d = 1 mH, L_q = 4 mH
+    high_maps, g_d, g_q = linear_maps(1e-3, 4e-3)
+    if (g_d, g_q) != (1721, 430):
+        raise SystemExit(f"gen_machine_cases: high saliency conductances {g_d}, {g_q}, expected 1721 and 430")
+    write_case(
+        "high_saliency",
+        "Magnet-free linear machine with L_d = 1 mH and L_q = 4 mH (G_d = 1721, G_q = 430), set 0 without leg "
+        "resistance or drops, R_S 0, rotor at rest at angle 63761 with phase a near the d axis. Six voltage "
+        "vectors in turn.",
+        dict(high_maps, switch_sets=shorted), registers(), (HIGH_SALIENCY_ANGLE, 0, VDC), sine_words)
+
+    # neutral_step: conductance step across psi_d = 0
+    def step_conductance(row, column):
+        return STEP_LOW if column < 16 else STEP_HIGH
+
+    write_case(
+        "neutral_step",
+        f"Conductance map G_d = G_q = {STEP_LOW} in columns 0 to 15 and {STEP_HIGH} in columns 16 to 31, current "
+        f"map zero. GRID_SHIFT {STEP_GRID_SHIFT} and PSI_D0 = PSI_Q0 = {STEP_ORIGIN}, so the step lies between "
+        "psi_d = -256 and 0. Set 0 without leg resistance or drops, R_S 0, rotor at rest at angle 0.",
+        dict(conductance_maps(step_conductance, step_conductance), switch_sets=shorted),
+        registers(GRID_SHIFT=STEP_GRID_SHIFT, PSI_D0=STEP_ORIGIN, PSI_Q0=STEP_ORIGIN), (0, 0, VDC), sine_words)
+
+    # neutral_turning: G_q in stripes along psi_q, G_q / G_d rising along psi_d
+    def turning_g_q(row, column):
+        stripe = (1 + math.cos(2 * math.pi * (row - 15.5) / TURNING_STRIPE_ROWS)) / 2
+        return round(TURNING_G_Q * (TURNING_SCALE_LOW + (1 - TURNING_SCALE_LOW) * stripe))
+
+    def turning_g_d(row, column):
+        ratio = TURNING_RATIO + TURNING_RATIO_SWING * math.tanh((column - 15.5) / TURNING_RATIO_COLUMNS)
+        return round(turning_g_q(row, column) / ratio)
+
+    turning_q = [turning_g_q(row, column) for row in range(32) for column in range(32)]
+    turning_d = [turning_g_d(row, column) for row in range(32) for column in range(32)]
+    if min(turning_d) < 600 or max(turning_q) > 8000:
+        raise SystemExit("gen_machine_cases: neutral_turning conductances leave 600 to 8000")
+
+    # Give the current map the middle point's conductances, so that the back-EMF stays small.
+    turning_maps = conductance_maps(turning_g_d, turning_g_q)
+    middle_d = turning_g_d(15.5, 15.5)
+    middle_q = turning_g_q(15.5, 15.5)
+    spacing = 1 << (TURNING_GRID_SHIFT + 8)
+    for row in range(32):
+        for column in range(32):
+            i_d = (TURNING_ORIGIN + column * spacing) * middle_d / (1.5 * 2 ** 24)
+            i_q = (TURNING_ORIGIN + row * spacing) * middle_q / (1.5 * 2 ** 24)
+            parity = "even" if row % 2 == 0 else "odd"
+            index = (row >> 1) * 32 + column
+            turning_maps["map_current_" + parity][index] = (to16(i_q * 64) << 16) | to16(i_d * 64)
+
+    # Check that the star's conductance sum moves by 30 to 50% in a machine step at every lane count, with the
+    # maps' own conductances and with the star held within 2.75 to 1.
+    counts = []
+    for limit in (None, 2.75):
+        for lanes in (2, 3, 4):
+            moves, beyond = star_moves(turning_g_d, turning_g_q, TURNING_GRID_SHIFT, TURNING_ORIGIN, TURNING_RADIUS,
+                                       TURNING_RATE, 72 // lanes, limit)
+            if moves < TURNING_MOVES_MINIMUM:
+                raise SystemExit(f"gen_machine_cases: neutral_turning moves its conductance sum by 30 to 50% only "
+                                 f"{moves} times a revolution at {lanes} lanes")
+            counts.append((moves, beyond))
+    write_case(
+        "neutral_turning",
+        f"Conductance maps with G_q in stripes along psi_q, a cosine over {TURNING_STRIPE_ROWS} rows between "
+        f"{min(turning_q)} and {max(turning_q)}, and G_q / G_d rising from {TURNING_RATIO - TURNING_RATIO_SWING:.2f} "
+        f"to {TURNING_RATIO + TURNING_RATIO_SWING:.2f} along psi_d (G_d {min(turning_d)} to {max(turning_d)}), so "
+        "that the star's conductances swing widely as the rotor turns. The current map is linear with the "
+        f"conductances of the middle point. GRID_SHIFT {TURNING_GRID_SHIFT}, origin {TURNING_ORIGIN} on both axes. "
+        "Set 0 without leg resistance or drops, R_S 0. Along a flux circle of radius "
+        f"{TURNING_RADIUS} at {TURNING_RATE} angle LSB a core cycle, the conductance sum of a star with the maps' "
+        "own conductances moves by 30 to 50% from one machine step to the next {0}, {2} and {4} times a "
+        "revolution at 2, 3 and 4 lanes, and by more than half {1}, {3} and {5} times. A star held within 2.75 to 1 "
+        "moves by 30 to 50% {6}, {8} and {10} times, and by more than half {7}, {9} and {11} times.".format(
+            *[value for pair in counts for value in pair]),
+        dict(turning_maps, switch_sets=shorted),
+        registers(GRID_SHIFT=TURNING_GRID_SHIFT, PSI_D0=TURNING_ORIGIN, PSI_Q0=TURNING_ORIGIN), (0, 0, VDC),
+        sine_words)
 
     # settle_commit: salient conductance behind 256 ohm legs
     write_case(

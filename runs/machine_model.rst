@@ -72,6 +72,50 @@ rewrites the conductance map in columns 0 to 13 instead of 0 to 7, because its f
 lanes. The model's current-sum check leaves out the switch steps under a set whose ``rs`` was just seeded and the set
 after it, nine steps in ``inductance_step`` at two lanes.
 
+Neutral weights and high saliency
+---------------------------------
+
+Two more cases failed on the repaired RTL of run W (commit ``d93b337``) at two and four lanes, found against the
+machine's physics rather than the model, which followed the same plan. They are the tests ``neutral_sum`` and
+``high_saliency`` of ``tb/avesta_engine_tb.sv``, run by ``make bench-lanes`` at two, three and four lanes.
+
+Since every set is committed, a set could carry neutral weights ``nu_k = Y_k rs`` whose ``rs`` was one Newton step
+behind a conductance sum that had moved. The neutral then sat at the wrong voltage, and the three currents summed to
+``SY (1 - SY rs) vn`` instead of zero. ``rs`` is now the quotient ``2^27 / SY`` of a fourth divider beside the lanes
+(17 bits in 9 cycles, started in the cycle after ``SY`` is written), so the weights divide by the sum of the same
+set's conductances in every step. The Newton step and seed of ``rs`` are gone, and ``en = ey * rs`` takes one product
+after the quotient instead of three.
+
+The star ``G*_k = H / (1 + 2 sigma c2_k)`` needs a saliency below 3 to 1, and beyond about 2.9 the floor of ``S_k``
+left the stronger axis short. The star now keeps each axis within 2.75 times the other, with ``sigma``, ``H`` and the
+flux terms of the back-EMF taken from the star's own conductances. Part A forms the current ``D`` that the left-out
+conductance draws from the step's flux change, part B1 turns it into the three phases, and the first switch step of
+the next committed set adds it to its current sum. The three injections sum to zero. The dividers of ``sigma``,
+``M_q`` and ``M_d`` start one cycle later so that the limit works on registers, and the floor of ``S_k`` is removed,
+since the limit keeps ``1 + 2 sigma c2_k`` at 1/15 or more. The schedules hold 69 terms of 72 at every lane count.
+
+==============================================  =============  ========================  =========================
+Case (two lanes; four lanes where it differs)   Limit          Before (``d93b337``)      After
+==============================================  =============  ========================  =========================
+current sum, conductance step 2000 to 32000     8 LSB          42 LSB (0.66 A)           2 LSB over 535 steps
+                                                                                         (371 at four lanes)
+current sum, salient map at 82,000 rad/s        8 LSB          62 LSB (0.97 A)           2 LSB over 1,534 steps
+                                                                                         (1,541)
+phase currents against flux state, 1 and 4 mH   5%             20.5%                     2.4% (1.9%)
+==============================================  =============  ========================  =========================
+
+The reference model follows the plan, and its current-sum check no longer leaves any step out: ``make check-model``
+passes 48 checks, with sums of at most 7 LSB over every step of ``inductance_step``. At two lanes the bit-exact tests
+``constant_voltage``, ``saturated``, ``grid_edges``, ``leg_break``, ``workload`` and ``resume`` pass on vectors made by
+the model, and ``stator_current``, ``saliency`` (1.0%), ``high_speed`` (-41.44 degrees against 41.46) and
+``settle_commit`` (first live step 11.11 machine steps after the run start) pass unchanged at two, three and four
+lanes. ``back_emf_limit`` now turns legs a and b high for 36 steps, because leg b had reached the limit only through
+the error of the Newton step.
+
+The injection lags the flux by two to three machine steps, so right after a change of voltage the phase currents of a
+machine beyond 2.75 to 1 trail the flux state by the left-out conductance's share of those steps. That is most of
+the 2.4% above.
+
 Layout
 ------
 

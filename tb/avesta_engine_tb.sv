@@ -733,7 +733,7 @@ module avesta_engine_tb;
                        run_start_cycle));
       end
 
-      // The seeds of the first parts B1 and B2 load the settle count at the end of machine step 2, so every case
+      // The seeds of the first part B1 load the settle count at the end of machine step 2, so every case
       // from core reset makes its first commit at the end of machine step 10.
       if (phase_index == 0 && core_cycle != run_start_cycle + first_live_edge(FIRST_COMMIT_STEP) + PHASE_LATENCY) begin
         fail($sformatf("first live switch step registered at edge R0 + %0d, expected R0 + %0d", core_cycle
@@ -768,6 +768,7 @@ module avesta_engine_tb;
       schedule_gates(phase_index);
     end
     schedule_planned_gate(phase_index);
+    check_neutral_sum(phase_index);
     phase_index++;
   endtask
 
@@ -2333,11 +2334,45 @@ module avesta_engine_tb;
   localparam int FIRST_LIVE_LIMIT_STEPS = 16;
   localparam int START_WAIT_STEPS = 200;
 
+  // neutral_sum
+  localparam logic [5:0] VECTOR_A_LOW = 6'b010110;
+  localparam logic [5:0] VECTOR_A_HIGH = 6'b101001;
+  localparam logic [5:0] VECTOR_ALL_HIGH = 6'b010101;
+  localparam int STEP_LEAD_STEPS = 20;
+  localparam int STEP_TURN_FLUX = 2048;
+  localparam int STEP_CROSSINGS = 5;
+  localparam int STEP_SWING_CYCLES = 4000;
+  localparam int STEP_CHECKED_MINIMUM = 200;
+  localparam int TURNING_RATE = 11;
+  localparam int TURNING_BUILD_STEPS = 24;
+  localparam int TURNING_RUN_STEPS = 1;
+  localparam int TURNING_CYCLES = 9000;
+  localparam int TURNING_CHECKED_MINIMUM = 1000;
+  // A seed reaches the sets committed in the next two to four machine steps.
+  localparam int RESEED_REACH_STEPS = 5;
+  // The phases meet at an isolated neutral, so their currents sum to zero. Truncating three phases to the port
+  // costs at most 3 LSB of the sum, and the rounding of the neutral weights less than 1 LSB.
+  localparam int NEUTRAL_SUM_LIMIT = 8;
+  // A case that stays below 2 A drives too little through the neutral to show a wrong weight.
+  localparam real NEUTRAL_CURRENT_MINIMUM = 2.0;
+  localparam int NEUTRAL_REPORTED = 4;
+
+  // high_saliency
+  localparam int HIGH_SALIENCY_CYCLES = 1500;
+  // The network must carry the maps' own d and q inductances at any saliency. 5% leaves room for the sine
+  // table and the port rounding, which take under 3% at L_q = 2 L_d.
+  localparam real HIGH_SALIENCY_LIMIT = 0.05;
+  // Below 2 A the port rounding is a large part of the current, so such a round is reported and not judged.
+  localparam real HIGH_SALIENCY_CURRENT_MINIMUM = 2.0;
+  localparam int HIGH_SALIENCY_ROUNDS_MINIMUM = 4;
+
   // Gate plan: from each listed step on, one word a switch step with the listed levels and no edges
   bit plan_enable = 1'b0;
   int plan_count = 0;
   int plan_first [0:15];
   logic [5:0] plan_level [0:15];
+  logic [5:0] plan_other [0:15];
+  int plan_run [0:15];
 
   task automatic clear_gate_plan();
     plan_enable = 1'b0;
@@ -2351,7 +2386,16 @@ module avesta_engine_tb;
     end
     plan_first[plan_count] = first;
     plan_level[plan_count] = level;
+    plan_other[plan_count] = level;
+    plan_run[plan_count] = 1;
     plan_count++;
+  endtask
+
+  // From a step on, two levels in turn, each for a run of switch steps
+  task automatic add_gate_pair(input int first, input logic [5:0] level, input logic [5:0] other, input int run);
+    add_gate_plan(first, level);
+    plan_other[plan_count - 1] = other;
+    plan_run[plan_count - 1] = run;
   endtask
 
   function automatic logic [5:0] planned_level(input int step);
@@ -2359,7 +2403,7 @@ module avesta_engine_tb;
     level = '0;
     for (int index = 0; index < plan_count; index++) begin
       if (plan_first[index] <= step) begin
-        level = plan_level[index];
+        level = ((step - plan_first[index]) / plan_run[index] % 2 == 0) ? plan_level[index] : plan_other[index];
       end
     end
     return level;
@@ -2867,12 +2911,348 @@ module avesta_engine_tb;
     end
   endtask
 
+  // Neutral sum monitor, fed by the phase output monitor while enabled
+  bit neutral_enable = 1'b0;
+  int neutral_checked;
+  int neutral_over;
+  int neutral_largest;
+  int neutral_largest_step;
+  longint neutral_largest_cycle;
+  logic [47:0] neutral_largest_current;
+  string neutral_largest_note;
+  real neutral_peak;
+  string neutral_note;
+  int neutral_sums [0:MAX_SWITCH_STEPS-1];
+  int reseed_count;
+  longint reseed_start [0:255];
+  longint reseed_end [0:255];
+
+  task automatic clear_neutral_monitor();
+    neutral_checked = 0;
+    neutral_over = 0;
+    neutral_largest = -1;
+    neutral_largest_step = -1;
+    neutral_largest_cycle = 0;
+    neutral_largest_current = '0;
+    neutral_largest_note = "";
+    neutral_peak = 0.0;
+    neutral_note = "";
+    reseed_count = 0;
+    for (int step = 0; step < MAX_SWITCH_STEPS; step++) begin
+      neutral_sums[step] = 0;
+    end
+  endtask
+
+  task automatic check_neutral_sum(input int step);
+    int value;
+    int sum;
+    int size;
+    if (!neutral_enable) begin
+      return;
+    end
+    sum = 0;
+    for (int phase = 0; phase < 3; phase++) begin
+      value = int'($signed(phase_current[16 * phase +: 16]));
+      sum += value;
+      size = (value < 0) ? -value : value;
+      if (real'(size) / 64.0 > neutral_peak) begin
+        neutral_peak = real'(size) / 64.0;
+      end
+    end
+    neutral_checked++;
+    if (step < MAX_SWITCH_STEPS) begin
+      neutral_sums[step] = sum;
+    end
+    size = (sum < 0) ? -sum : sum;
+    if (size > neutral_largest) begin
+      neutral_largest = size;
+      neutral_largest_step = step;
+      neutral_largest_cycle = core_cycle;
+      neutral_largest_current = phase_current;
+      neutral_largest_note = neutral_note;
+    end
+    if (size > NEUTRAL_SUM_LIMIT) begin
+      neutral_over++;
+      if (neutral_over <= NEUTRAL_REPORTED) begin
+        $display("bench: switch step %0d at edge %0d: phase currents %s sum to %0d LSB (%s)", step, core_cycle,
+                 phase_text(phase_current), sum, neutral_note);
+      end
+    end
+  endtask
+
+  // Report and judge one run of the neutral monitor.
+  task automatic judge_neutral_sum(input string what, input int checked_minimum);
+    $display("bench: %s: %0d switch steps checked, %0d over %0d LSB, largest phase current %0.2f A", what,
+             neutral_checked, neutral_over, NEUTRAL_SUM_LIMIT, neutral_peak);
+    if (neutral_largest >= 0) begin
+      $display("bench: %s: largest |sum| %0d LSB (%0.3f A) at switch step %0d, edge %0d, currents %s (%s)", what,
+               neutral_largest, real'(neutral_largest) / 64.0, neutral_largest_step, neutral_largest_cycle,
+               phase_text(neutral_largest_current), neutral_largest_note);
+    end
+    if (neutral_checked < checked_minimum) begin
+      fail($sformatf("%s: only %0d switch steps checked, at least %0d needed", what, neutral_checked,
+                     checked_minimum));
+    end
+    if (neutral_peak < NEUTRAL_CURRENT_MINIMUM) begin
+      fail($sformatf("%s: the phase currents reached only %0.2f A", what, neutral_peak));
+    end
+    if (neutral_over > 0) begin
+      fail($sformatf("%s: phase currents sum to %0d LSB at switch step %0d (%s), limit %0d, %0d of %0d steps over",
+                     what, neutral_largest, neutral_largest_step, phase_text(neutral_largest_current),
+                     NEUTRAL_SUM_LIMIT, neutral_over, neutral_checked));
+    end
+  endtask
+
+  // Drive psi_d back and forth across the conductance step, turning at +-2048.
+  task automatic step_crossings(output int rises, output int falls);
+    int psi_d;
+    bit rising;
+    longint limit;
+    add_gate_plan(0, VECTOR_A_LOW);
+    plan_enable = 1'b1;
+    neutral_note = $sformatf("vector 0b%06b", VECTOR_A_LOW);
+    start_engine();
+    wait_phase_index(1);
+    wait_core(STEP_LEAD_STEPS * MACHINE_CYCLES);
+
+    // Steer on host reads of PSI_D, which return the flux at their own core cycle while the engine runs.
+    add_gate_plan(phase_index + 3, VECTOR_A_HIGH);
+    rising = 1'b1;
+    rises = 0;
+    falls = 0;
+    limit = core_cycle + STEP_SWING_CYCLES;
+    while (rises < STEP_CROSSINGS || falls < STEP_CROSSINGS) begin
+      read_signed(ADDRESS_PSI_D, psi_d);
+      neutral_note = $sformatf("vector 0b%06b, psi_d %0d at the last read", rising ? VECTOR_A_HIGH : VECTOR_A_LOW,
+                               psi_d);
+      if (rising && psi_d > STEP_TURN_FLUX) begin
+        rises++;
+        rising = 1'b0;
+        add_gate_plan(phase_index + 3, VECTOR_A_LOW);
+        limit = core_cycle + STEP_SWING_CYCLES;
+        $display("bench: upward crossing %0d: psi_d %0d, currents %s, vector 0b%06b from switch step %0d", rises,
+                 psi_d, phase_text(phase_current), VECTOR_A_LOW, phase_index + 3);
+      end else if (!rising && psi_d < -STEP_TURN_FLUX) begin
+        falls++;
+        rising = 1'b1;
+        add_gate_plan(phase_index + 3, VECTOR_A_HIGH);
+        limit = core_cycle + STEP_SWING_CYCLES;
+        $display("bench: downward crossing %0d: psi_d %0d, currents %s, vector 0b%06b from switch step %0d", falls,
+                 psi_d, phase_text(phase_current), VECTOR_A_HIGH, phase_index + 3);
+      end
+      if (core_cycle > limit) begin
+        fail($sformatf("psi_d stayed at %0d for %0d cycles under vector 0b%06b", psi_d, STEP_SWING_CYCLES,
+                       rising ? VECTOR_A_HIGH : VECTOR_A_LOW));
+        break;
+      end
+    end
+    stop_engine();
+  endtask
+
+  // Build a flux while the rotor turns, then alternate all legs high and all legs low. The zero vectors hold the
+  // flux on its circle through the maps, and every other step puts the whole DC link on the isolated neutral.
+  task automatic turning_run();
+    int psi_d;
+    int psi_q;
+    int reads;
+    logic [31:0] flags;
+    longint poll_start;
+    real radius;
+    real radius_low;
+    real radius_high;
+    longint limit;
+    set_rate(TURNING_RATE);
+    neutral_note = "building the flux";
+    add_gate_plan(0, VECTOR_ZERO);
+    add_gate_plan(PLAN_FIRST_STEP, VECTOR_A_HIGH);
+    add_gate_pair(PLAN_FIRST_STEP + TURNING_BUILD_STEPS, VECTOR_ALL_HIGH, VECTOR_ZERO, TURNING_RUN_STEPS);
+    plan_enable = 1'b1;
+    start_engine();
+    wait_phase_index(PLAN_FIRST_STEP + TURNING_BUILD_STEPS);
+    host_write(ADDRESS_FLAGS, 32'h1 << FLAG_RESEED);
+    reads = 0;
+    radius_low = 1.0e9;
+    radius_high = 0.0;
+    poll_start = core_cycle;
+    limit = core_cycle + TURNING_CYCLES;
+    while (core_cycle < limit) begin
+
+      // Clear the flag each time it is seen, so that every seed lies between two reads.
+      host_read(ADDRESS_FLAGS, flags);
+      if (flags[FLAG_RESEED] && reseed_count < 256) begin
+        reseed_start[reseed_count] = poll_start;
+        reseed_end[reseed_count] = acknowledge_cycle;
+        reseed_count++;
+        host_write(ADDRESS_FLAGS, 32'h1 << FLAG_RESEED);
+      end
+      poll_start = request_cycle;
+
+      // follow the flux
+      if (reads % 4 == 0) begin
+        read_signed(ADDRESS_PSI_D, psi_d);
+        read_signed(ADDRESS_PSI_Q, psi_q);
+        radius = magnitude(real'(psi_d), real'(psi_q));
+        neutral_note = $sformatf("psi (%0d, %0d) at the last read", psi_d, psi_q);
+        radius_low = (radius < radius_low) ? radius : radius_low;
+        radius_high = (radius > radius_high) ? radius : radius_high;
+        if (reads % 64 == 0) begin
+          $display("bench: switch step %0d: psi (%0d, %0d), radius %0.0f, reseed flag seen %0d times", phase_index,
+                   psi_d, psi_q, radius, reseed_count);
+        end
+      end
+      reads++;
+    end
+    stop_engine();
+    $display("bench: flux radius %0.0f to %0.0f, reseed flag seen %0d times", radius_low, radius_high, reseed_count);
+  endtask
+
+  // Count the steps over the limit that came out later than a few machine steps after every reseed seen.
+  task automatic report_reseed_distance(input string what);
+    int far;
+    int largest;
+    int largest_step;
+    int size;
+    bit near;
+    far = 0;
+    largest = -1;
+    largest_step = -1;
+    for (int step = 0; step < phase_index && step < MAX_SWITCH_STEPS; step++) begin
+      near = 1'b0;
+      for (int index = 0; index < reseed_count; index++) begin
+        if (phase_cycles[step] >= reseed_start[index]
+            && phase_cycles[step] <= reseed_end[index] + RESEED_REACH_STEPS * MACHINE_CYCLES + PHASE_LATENCY) begin
+          near = 1'b1;
+        end
+      end
+      size = (neutral_sums[step] < 0) ? -neutral_sums[step] : neutral_sums[step];
+      if (!near && size > NEUTRAL_SUM_LIMIT) begin
+        far++;
+      end
+      if (!near && size > largest) begin
+        largest = size;
+        largest_step = step;
+      end
+    end
+    if (largest_step >= 0) begin
+      $display("bench: %s: %0d steps over %0d LSB lie more than %0d machine steps after every reseed, the largest |sum| there %0d LSB at switch step %0d (%s)",
+               what, far, NEUTRAL_SUM_LIMIT, RESEED_REACH_STEPS, largest, largest_step,
+               phase_text(phase_current_seen[largest_step]));
+    end
+  endtask
+
+  // Phase currents of an isolated neutral, which must sum to zero in every switch step
+  task automatic test_neutral_sum();
+    int rises;
+    int falls;
+    set_watchdog(5000.0);
+
+    // conductance step at psi_d = 0, rotor at rest
+    $display("bench: neutral_sum: conductance step, case %s", case_name);
+    prepare_machine_case(case_name);
+    set_rotor(0, 0.0);
+    clear_neutral_monitor();
+    neutral_enable = 1'b1;
+    step_crossings(rises, falls);
+    neutral_enable = 1'b0;
+    $display("bench: %s: %0d upward and %0d downward crossings of the step", case_name, rises, falls);
+    if (rises < STEP_CROSSINGS || falls < STEP_CROSSINGS) begin
+      fail($sformatf("%s: only %0d upward and %0d downward crossings", case_name, rises, falls));
+    end
+    judge_neutral_sum(case_name, STEP_CHECKED_MINIMUM);
+
+    // salient maps under a fast rotor, from core reset
+    $display("bench: neutral_sum: salient maps at %0d angle LSB a cycle, case neutral_turning", TURNING_RATE);
+    reset_core_for_case();
+    prepare_machine_case("neutral_turning");
+    clear_neutral_monitor();
+    neutral_enable = 1'b1;
+    turning_run();
+    neutral_enable = 1'b0;
+    set_rotor(0, 0.0);
+    report_reseed_distance("neutral_turning");
+    judge_neutral_sum("neutral_turning", TURNING_CHECKED_MINIMUM);
+  endtask
+
+  // Phase currents of a machine with L_q = 4 L_d, which must follow the flux maps
+  task automatic test_high_saliency();
+    logic [5:0] vectors [0:5];
+    real flux_d;
+    real flux_q;
+    real phase_d;
+    real phase_q;
+    real flux;
+    real error;
+    real worst;
+    int psi_d;
+    int psi_q;
+    int step;
+    int judged;
+    longint halt_edge;
+    vectors[0] = 6'b101001;
+    vectors[1] = 6'b011001;
+    vectors[2] = 6'b100101;
+    vectors[3] = 6'b100110;
+    vectors[4] = 6'b011010;
+    vectors[5] = 6'b010110;
+    set_watchdog(5000.0);
+    prepare_machine_case(case_name);
+    read_case_inductances();
+    set_rotor(0, 0.0);
+    $display("bench: rotor at rest at angle %0d (%0.2f deg)", plant_angle, angle_radians(plant_angle) * DEGREES);
+    worst = 0.0;
+    judged = 0;
+    plan_enable = 1'b1;
+    start_engine();
+    wait_phase_index(1);
+    for (int round = 0; round < 6; round++) begin
+      add_gate_plan(phase_index + 3, vectors[round]);
+      wait_core(HIGH_SALIENCY_CYCLES);
+      stop_engine();
+      wait_core(PHASE_LATENCY);
+
+      // The take at the halt edge waits for the next run, so the halted flux holds the switch steps whose
+      // voltages entered before the take one machine step earlier.
+      halt_edge = torque_cycle_last;
+      step = phase_index - 1;
+      while (step > 0 && phase_cycles[step] >= halt_edge - MACHINE_CYCLES) begin
+        step--;
+      end
+      flux_currents(case_inductance_d, case_inductance_q, flux_d, flux_q, psi_d, psi_q);
+      rotor_vector(phase_current_seen[step], plant_angle, phase_d, phase_q);
+      flux = magnitude(flux_d, flux_q);
+      error = magnitude(phase_d - flux_d, phase_q - flux_q);
+      $display("bench: round %0d, vector 0b%06b: flux state (%0.2f, %0.2f) A, switch step %0d, %0d cycles before the halt edge, (%0.2f, %0.2f) A in the rotor frame, %0.2f A apart",
+               round, vectors[round], flux_d, flux_q, step, halt_edge - phase_cycles[step], phase_d, phase_q, error);
+      if (flux > HIGH_SALIENCY_CURRENT_MINIMUM) begin
+        judged++;
+        if (error / flux > worst) begin
+          worst = error / flux;
+        end
+        if (error > HIGH_SALIENCY_LIMIT * flux) begin
+          fail($sformatf("round %0d: phase currents (%0.2f, %0.2f) A against the flux state's (%0.2f, %0.2f) A, %0.1f%% apart, limit %0.1f%%",
+                         round, phase_d, phase_q, flux_d, flux_q, 100.0 * error / flux, 100.0 * HIGH_SALIENCY_LIMIT));
+        end
+      end
+      if (round < 5) begin
+        start_engine();
+        wait_phase_index(phase_index + 1);
+      end
+    end
+    $display("bench: high_saliency: %0d rounds above %0.1f A, largest difference %0.1f%%", judged,
+             HIGH_SALIENCY_CURRENT_MINIMUM, 100.0 * worst);
+    if (judged < HIGH_SALIENCY_ROUNDS_MINIMUM) begin
+      fail($sformatf("only %0d rounds built more than %0.1f A, at least %0d needed", judged,
+                     HIGH_SALIENCY_CURRENT_MINIMUM, HIGH_SALIENCY_ROUNDS_MINIMUM));
+    end
+  endtask
+
   // test selection
   initial begin
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "memories", "both_resets", "core_reset", "host_reset", "refused", "gates": case_name = "workload";
+      "neutral_sum": case_name = "neutral_step";
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -2905,6 +3285,8 @@ module avesta_engine_tb;
       "saliency": test_saliency();
       "high_speed": test_high_speed();
       "settle_commit": test_settle_commit();
+      "neutral_sum": test_neutral_sum();
+      "high_saliency": test_high_saliency();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -1,13 +1,14 @@
 #!/bin/bash
-# Machine and reset tests at two and four MAC lanes
+# Machine and reset tests at two, three and four MAC lanes
 
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 BUILD=${BUILD:-build/flow}
 VIEWS=$BUILD/views
 OUT=$BUILD/lanes
-LANES=${LANES:-"2 4"}
-TESTS=${TESTS:-"stator_current saliency high_speed settle_commit"}
+LANES=${LANES:-"2 3 4"}
+TESTS=${TESTS:-"stator_current saliency high_speed settle_commit neutral_sum high_saliency"}
+BUILD_JOBS=${BUILD_JOBS:-4}
 PERIOD_NS=12.82
 SRAM_MACROS="sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8"
 mkdir -p "$OUT"
@@ -42,7 +43,7 @@ build() {
   local folder=$1 top=$2 bench=$3 lanes=$4
   rm -rf "$folder"
   mkdir -p "$folder"
-  verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing --timescale 1ns/1ps -j "$BUILD_JOBS" -Wno-fatal -Wno-lint -Wno-style \
     -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN -DFUNCTIONAL -DUNIT_DELAY= \
     -DAVESTA_MAC_LANES="$lanes" --x-initial unique --x-assign unique -CFLAGS -O0 \
     --top-module "$top" --Mdir "$folder/obj" -o "$top" \
