@@ -348,11 +348,11 @@ total                                                 69
 The chain from ``S_k`` through ``q_k``, ``r_k``, ``SY`` and the quotient ``rs`` to ``nu``, ``eta`` and ``en`` spans
 about 27 cycles, more than one machine step at four lanes, which is why it is split. Part A's chain (flux, map read, row
 interpolation) takes about 17 cycles, B1's (``S_k`` to ``SY``) 15 and B2's (``rs`` to ``en``) 12, so each fits the
-18-cycle step of 4 lanes. The dividers of ``sigma``, ``M_q`` and ``M_d`` start two cycles after the last map value of
-part A is written, so their operands and the star's limit come from registers. After a run start the switch solver has
-the new leg resistances of leg a, b and c only in cycles 4, 5 and 6 of the first step, so B1 reads them no earlier.
-Where a schedule leaves ``w_k`` to the next step, it reads the leg resistances before those cycles, which gives the
-words that B1 of the same step saw.
+18-cycle step of 4 lanes. The star's limit is taken from registers two cycles after the last map value of part A is
+written, and the dividers of ``sigma``, ``M_q`` and ``M_d`` start from its registers in the cycle after. After a run
+start the switch solver has the new leg resistances of leg a, b and c only in cycles 4, 5 and 6 of the first step, so B1
+reads them no earlier. Where a schedule leaves ``w_k`` to the next step, it reads the leg resistances before those
+cycles, which gives the words that B1 of the same step saw.
 
 Lookups
 -------

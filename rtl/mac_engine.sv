@@ -511,15 +511,15 @@ module mac_engine
     return table_value;
   endfunction
 
-  // The dividers start once the map results of the last part A are in their registers, so that the star's limit
-  // works on registers rather than on results still in the lanes.
+  // The star's limit is taken once the map results of the last part A are in their registers, and the dividers
+  // start in the cycle after it, because limit and divider start together are longer than a cycle.
   function automatic int divide_start_slot(input result_table_t table_value);
     int last;
     last = table_value[R_G_D];
     last = (table_value[R_G_Q] > last) ? table_value[R_G_Q] : last;
     last = (table_value[R_I_D] > last) ? table_value[R_I_D] : last;
     last = (table_value[R_I_Q] > last) ? table_value[R_I_Q] : last;
-    return (last + 2 >= ML) ? last + 2 - ML : 0;
+    return (last + 3 >= ML) ? last + 3 - ML : 1;
   endfunction
 
   function automatic result_table_t result_writes();
@@ -552,6 +552,7 @@ module mac_engine
   localparam result_table_t RESULT_PART = result_parts();
   localparam result_table_t WRITE_CYCLE = result_writes();
   localparam int DIVIDE_START = WRITE_CYCLE[R_SIGMA] - DIVIDE_CYCLES;
+  localparam int STAR_CAPTURE = DIVIDE_START - 1;
   localparam int SUM_DIVIDE_START = WRITE_CYCLE[R_RS] - SUM_DIVIDE_CYCLES;
 
   // A value of the previous data step that is read in cycle X has been replaced already when its write
@@ -661,8 +662,8 @@ module mac_engine
       mask[int'(R_S_A) + leg] = mask[int'(R_S_A) + leg] | read_late(result_t'(int'(R_S_A) + leg),
                                                                     WRITE_CYCLE[int'(R_R_A) + leg]);
     end
-    mask[R_G_D] = mask[R_G_D] | read_late(R_G_D, DIVIDE_START);
-    mask[R_G_Q] = mask[R_G_Q] | read_late(R_G_Q, DIVIDE_START);
+    mask[R_G_D] = mask[R_G_D] | read_late(R_G_D, STAR_CAPTURE);
+    mask[R_G_Q] = mask[R_G_Q] | read_late(R_G_Q, STAR_CAPTURE);
     mask[R_I_D] = mask[R_I_D] | read_late(R_I_D, DIVIDE_START);
     mask[R_I_Q] = mask[R_I_Q] | read_late(R_I_Q, DIVIDE_START);
     mask[R_SY] = mask[R_SY] | read_late(R_SY, SUM_DIVIDE_START);
@@ -798,9 +799,11 @@ module mac_engine
   assign sum_clamped = ($signed(fresh[R_SY]) < 24'sd1024) ? 24'd1024 : fresh[R_SY];
 
   // divider starts
+  logic star_capture;
   logic divide_start;
   logic sum_divide_start;
 
+  assign star_capture = running && (ms_slot == 6'(STAR_CAPTURE));
   assign divide_start = running && (ms_slot == 6'(DIVIDE_START));
   assign sum_divide_start = running && (ms_slot == 6'(SUM_DIVIDE_START));
 
@@ -811,9 +814,12 @@ module mac_engine
   logic [15:0] map_g_q;
   logic [17:0] limit_g_d;
   logic [17:0] limit_g_q;
+  logic [18:0] excess_g_d;
+  logic [18:0] excess_g_q;
   logic [15:0] star_g_d;
   logic [15:0] star_g_q;
   logic [15:0] star_g_d_held;
+  logic [15:0] star_g_q_held;
   logic [16:0] left_out;
   logic [16:0] left_out_held;
   logic [16:0] left_out_scaled;
@@ -821,24 +827,29 @@ module mac_engine
   logic        left_out_d_held;
   logic        injection_d;
 
+  // The excess over the limit decides the clip and is the conductance left out.
   assign map_g_d = fresh[R_G_D][15:0];
   assign map_g_q = fresh[R_G_Q][15:0];
-  assign limit_g_q = 18'((20'(map_g_d) * 20'd11) >> 2);
   assign limit_g_d = 18'((20'(map_g_q) * 20'd11) >> 2);
-  assign star_g_d = (18'(map_g_d) > limit_g_d) ? limit_g_d[15:0] : map_g_d;
-  assign star_g_q = (18'(map_g_q) > limit_g_q) ? limit_g_q[15:0] : map_g_q;
-  assign left_out = 17'(map_g_d - star_g_d) + 17'(map_g_q - star_g_q);
-  assign left_out_d = (star_g_d != map_g_d);
+  assign limit_g_q = 18'((20'(map_g_d) * 20'd11) >> 2);
+  assign excess_g_d = 19'(map_g_d) - 19'(limit_g_d);
+  assign excess_g_q = 19'(map_g_q) - 19'(limit_g_q);
+  assign left_out_d = !excess_g_d[18] && (excess_g_d != '0);
+  assign star_g_d = left_out_d ? limit_g_d[15:0] : map_g_d;
+  assign star_g_q = (!excess_g_q[18] && (excess_g_q != '0)) ? limit_g_q[15:0] : map_g_q;
+  assign left_out = left_out_d ? excess_g_d[16:0] : (!excess_g_q[18] ? excess_g_q[16:0] : 17'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       star_g_d_held <= '0;
+      star_g_q_held <= '0;
       left_out_held <= '0;
       left_out_d_held <= 1'b0;
       left_out_scaled <= '0;
     end else begin
-      if (divide_start) begin
+      if (star_capture) begin
         star_g_d_held <= star_g_d;
+        star_g_q_held <= star_g_q;
         left_out_held <= left_out;
         left_out_d_held <= left_out_d;
       end
@@ -1082,8 +1093,8 @@ module mac_engine
   logic [23:0] current_d_size;
   logic [23:0] current_q_size;
 
-  assign divide_g_d = star_g_d;
-  assign divide_g_q = star_g_q;
+  assign divide_g_d = star_g_d_held;
+  assign divide_g_q = star_g_q_held;
   assign current_d_size = fresh[R_I_D][23] ? 24'(-$signed(fresh[R_I_D])) : fresh[R_I_D];
   assign current_q_size = fresh[R_I_Q][23] ? 24'(-$signed(fresh[R_I_Q])) : fresh[R_I_Q];
 
