@@ -197,9 +197,10 @@ met5   1.6 um straps running west to east, 27.2 um pitch,  the supply pins, reac
        y = 38.08 + 27.2 k um
 =====  ==================================================  ======================================================
 
-You must feed every met5 strap at both its west and its east end, at the block's ``VPWR`` and ``VGND`` pins there,
-because sign-off computes the block's IR drop with a source at each of those pins and none elsewhere. Your grid's drop
-up to the strap ends adds to the block's own, so the two together must stay within the chip's limit.
+The block's ``VPWR`` and ``VGND`` pins are 1.6 um squares on met5 at the west and east end of each strap, and the
+block has no supply pin elsewhere. You must feed every met5 strap at both its west and its east end, at those pins,
+because sign-off computes the block's IR drop with a source at each of them and none elsewhere. Your grid's drop up to
+the strap ends adds to the block's own, so the two together must stay within the chip's limit.
 
 ===========================================  =============================================  =====================
 Figure                                       Conditions                                     Limit
@@ -211,11 +212,13 @@ standard-cell power at full load             sustained workload, typical corner,
 standard-cell power halted, clocks running   same                                           15% of full load
 ===========================================  =============================================  =====================
 
-Run W, the layout delivered, gives at sign-off a static IR drop of 0.035% on ``VPWR`` (0.623 mV, at the SRAM
-``u_map_inductance_odd``) and 0.035% on ``VGND`` (0.626 mV, at ``u_map_current_odd``), fed at 207 ``VPWR`` and 210
-``VGND`` pin shapes on met5, over the workload's running window (831.5 to 985.9 us of the bench run), and a power of
-92.77 mW at the typical corner over the same window, 41.75 mW of it in the SRAMs. The SRAMs' power and views are
-typical only, so both figures are estimates.
+The layout of the present RTL has no IR-drop or power figure yet. Run W, the last layout delivered (of the RTL before
+the repair of the neutral weights and the saliency limit), gives a power of 92.77 mW at the typical corner over the
+workload's running window (831.5 to 985.9 us of the bench run), 41.75 mW of it in the SRAMs. Its pins covered every
+met5 strap along its whole length, so its sign-off drop of 0.035% per rail was fed along the straps. With only the
+strap-end pins kept on a copy of its final database, the drop is 0.232% on ``VPWR`` (4.18 mV, at
+``clock_switch_branch_21`` near the middle of the die) and 0.231% on ``VGND`` (4.15 mV), rising from about 1.7 mV at
+the edges. The SRAMs' power and views are typical only, so these figures are estimates.
 
 Measured figures are in the README's table of targets, with the run that made them.
 

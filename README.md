@@ -8,7 +8,7 @@ dq flux, reads the flux maps, refreshes the companion and computes the torque. A
 loads the maps and tables while the engine is halted. The block is hardened flat on sky130hd with six SRAM macros,
 under a 15-year long-life timing grade.
 
-![Final layout of run W](runs/11_final.png)
+![Final layout of run W, the RTL before the repair of the neutral weights and the saliency limit](runs/11_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review of the plan is in [doc/design_review.rst](doc/design_review.rst),
@@ -16,7 +16,15 @@ and the integration notes for the chip are in [doc/integration.rst](doc/integrat
 
 ## Targets and results
 
-Sign-off passes on run W, `make signoff` from a clean checkout of the present RTL at the pinned 8 threads
+The present RTL is not signed off. Commit `bdfea27` repaired the machine model for the review findings M6 (the phase
+currents did not sum to zero after the conductance sum moved) and M7 (a saliency beyond about 2.9 to 1 left the network
+short of the maps), and `da76469` registered the star's limit for timing
+([runs/machine_model.rst](runs/machine_model.rst)). Its layout, run X, is `make signoff` from synthesis at `da76469`
+and has not finished ([runs/run_x.rst](runs/run_x.rst)). The function rows of the table below are of the present RTL.
+The layout rows are of run W, the layout of the RTL before that repair (`d93b337`), except where a row says otherwise,
+and none of them has been measured on the present RTL yet.
+
+Sign-off passed on run W, `make signoff` from a clean checkout of the RTL of that time at the pinned 8 threads
 ([runs/run_w.rst](runs/run_w.rst)). It ran in four invocations in the same folder, at `2eb9e9e` (to the second ECO
 timing pass), `2dbd73d` (no flow change), `73a4c7e` (the clock-pin slew step of the closing rounds) and `36174c4`
 (the slow-net round before the fill, and from there to the end), and `make idle-power` ran again at `2036e33` after
@@ -36,13 +44,13 @@ RTL before them.
 |---|---|---|---|
 | switch step | 8 cycles | 8 cycles | bench `+test=workload` (`FIGURE switch_step_cycles`) |
 | machine step | at most 36 cycles, lanes x cycles at most 72 | 36 cycles at 2 lanes | bench `+test=workload` |
-| function against the reference model | bit exact | 12 of 12 runs pass at 2 lanes, and at 3 and 4 lanes on vectors made for them; gate-level simulation on the synthesized netlist passed (24 of 24 items) | sign-off, run W; 3 and 4 lanes: sign-off `--only design,bench,coverage,mutants` on copies of the tree |
-| machine and reset tests | stator current, saliency, speed range, settle rule, reset at the SRAM pins | 10 of 10 runs pass at 2 and 4 lanes | `make bench-lanes` on the present RTL |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 and 18 of 20 | sign-off, run W |
-| cell count | about 37,000 (estimate) | 59,743 after synthesis at 2 lanes with the delay mapping | sign-off, run W |
+| function against the reference model | bit exact | 16 of 16 bench items pass at 2 lanes, and at 3 and 4 lanes on vectors made for them; gate-level simulation not yet run on the present RTL (run W: 24 of 24 items) | `signoff run --only lock,design,bench,coverage,mutants` at `da76469`; 3 and 4 lanes: `--only design,bench` on copies of the tree |
+| machine and reset tests | stator current, saliency, speed range, settle rule, neutral current sum, high saliency, reset at the SRAM pins | 21 of 21 runs pass at 2, 3 and 4 lanes; current sum at most 2 LSB, phase currents within 2.4% of the flux state at 1 to 4 | `make bench-lanes` at `da76469` |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 and 17 of 20 | sign-off `--only` at `da76469` |
+| cell count | about 37,000 (estimate) | 65,065 after synthesis at 2 lanes with the delay mapping (run W: 59,743) | `make synth` at `da76469` |
 | starting utilization, every instance over the core | 46% | 45.97% on the floorplan database; 49.7% placed | `make check-utilization`, sign-off, run W |
-| die | 1.25 to 1, 4.40 to 4.68 mm2 | 2400.28 x 1920.32 um, 4.609 mm2 | sign-off, run W |
-| code coverage | lines and branches at 90% or more | 100% and 99.5%, two listed exclusions | sign-off, run W |
+| die | 1.25 to 1, 4.40 to 4.68 mm2 | 2400.28 x 1920.32 um, 4.609 mm2 on run W; 2417.30 x 1933.92 um, 4.675 mm2 on the present RTL's floorplan | sign-off, run W; floorplan stage of run X |
+| code coverage | lines and branches at 90% or more | 99.8% and 98.9%, two listed exclusions | sign-off `--only` at `da76469` |
 | clock skew | 0.6 ns at every corner | 0.957 ns slow (missed), 0.503 ns typical, 0.332 ns fast, on the extraction | `make check-clock-tree`, run W |
 | clock insertion delay | 3.5 ns | 3.769 ns slow (missed), 1.938 ns typical, 1.264 ns fast | `make check-clock-tree`, run W |
 | clock-pin slew at typical | 150 ps | 138.3 ps | sign-off, run W |
@@ -57,7 +65,7 @@ RTL before them.
 | transition and capacitance | 1.0 ns data, 0.5 ns clock, no capacitance over | no pin over any limit at any corner | sign-off, run W |
 | clock trunks | met3 and met4 at double width | 439 misses on 448 trunk nets: missed | `make check-trunks`, run W |
 | idle power ratio | at most 15% | 7.5% (standard cells 3.822 of 51.241 mW; SRAMs typical only, estimate) | `make idle-power`, run W |
-| static IR drop | 2% per rail | 0.035% (0.623 mV) on VPWR and 0.035% (0.626 mV) on VGND, fed at the 207 and 210 met5 pin shapes, over the running window (831.5 to 985.9 us); estimate, SRAMs typical only | sign-off, run W |
+| static IR drop | 2% per rail, fed where the chip feeds the block | not measured on the present RTL. Run W's 0.035% per rail was fed along every met5 strap, because its pins covered the straps. With only the strap-end pins that the flow now makes, kept on a copy of run W's final database: 0.232% (4.18 mV) on VPWR and 0.231% (4.15 mV) on VGND, estimate, SRAMs typical only | `signoff run --only power,ir` on a copy of run W's final database |
 | power while the engine runs | for the chip's budget | 92.77 mW at typical over the running window, 41.75 mW of it in the SRAMs at their stated power (estimate) | sign-off, run W |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed); with `--release`, SIGNOFF PASS (30 passed) | sign-off, run W |
 
@@ -68,6 +76,13 @@ SRAM path is an estimate, and so are the power and IR-drop figures of the SRAMs.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
+- The present RTL has no layout yet. Run X, its first, was started at `8c8bf40` and stopped after the clock tree
+  stage, because the star's limit and the dividers' start sat in one cycle (setup at slow -1.451 ns after the tree's
+  repair, against -0.007 ns on run W). It runs again from synthesis at `da76469` ([runs/run_x.rst](runs/run_x.rst)).
+  The clock tree, trunk, IR-drop and power figures of the present RTL come from that run.
+- The injection that carries the conductance beyond the star's limit of 2.75 to 1 follows the flux two to three
+  machine steps late. Right after a change of voltage the phase currents of such a machine trail the flux state by
+  the left-out conductance's share of those steps, 2.4% at most in `high_saliency`.
 - Setup is met on run W by +0.064 ns at sign-off, after four closing ECO rounds and the slow-net round, so the margin
   is small. The worst path runs from a MAC lane's result register (`total_kept[47]` of lane 1) into the map lookup's
   column register.
@@ -92,12 +107,14 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   sign-off check times the `scan_en` transition before a capture edge ([runs/run_w.rst](runs/run_w.rst)).
 - In run W's first closing round the detailed route stopped three times on DRT-1231 at `RESET_B` pins of unchanged
   registers before it routed clean, which cost about 12 minutes.
-- Four mutants survive, and none changes an output that the specification defines. The lookup's read-first flag
-  is redone at the next lookup before use, and the pending eta is written well before the commit, so an inverted
-  commit enable leaves the bus stable. A lane issue enable stuck at one adds products of zero operands, because the
-  operands keep their own slot decode, so every sum is unchanged. The host reset's stage in the core stuck at one
-  leaves the capture gated by the request's own synchronizer, which the host reset clears with the same two-edge
-  delay. The case `back_emf_limit` takes the leg Thevenin voltage less the back-EMF below -2^23 while the neutral is
+- Five mutants survive at `da76469`, and none changes an output that the specification defines. The pending eta is
+  written well before the commit, so an inverted commit enable leaves the bus stable. A lane issue enable stuck at
+  one, in either of its two drawn forms, adds products of zero operands, because the operands keep their own slot
+  decode, so every sum is unchanged. The host reset's stage in the core stuck at one leaves the capture gated by the
+  request's own synchronizer, which the host reset clears with the same two-edge delay. Bit 22 of `1 + sigma` stuck
+  at zero cannot change anything, since the star's limit keeps `sigma` within 7/15 of zero, and the two limits of
+  `1 + sigma` are the uncovered branches for the same reason. The limits of the flux change and of `D` are also not
+  reached by any case. The case `back_emf_limit` takes the leg Thevenin voltage less the back-EMF below -2^23 while the neutral is
   saturated low, on all three phases, and catches the mutant that inverted the low limit of phase c's difference.
 
 ## Test command
@@ -108,7 +125,7 @@ This is what `.ci/run` calls. It checks the reference model (`python3 model/chec
 vectors and fails if they differ from the committed ones, runs the four-state reset check on Icarus, takes the design
 through global placement and scan stitching with the floorplan and scan check and `signoff run --early`, and runs
 `signoff run signoff/avesta_engine.toml --only lock,design,bench,coverage,mutants` and `make bench-lanes` (the machine
-and reset tests at two and four lanes), the flow and the benches side by side.
+and reset tests at two, three and four lanes), the flow and the benches side by side.
 Global placement runs there without its timing-driven trial repairs (`CI_PLACE_TIMING_DRIVEN=0`): they keep no cell, but
 the second of them took about 870 s on one thread in run V's global placement (1,303 s in all), and with them CI took 26
 to 37 minutes. Without them CI took 7.9 minutes (475 s, global placement 103 s) on a clean clone at `902f5ce`, on 6
@@ -163,7 +180,7 @@ flow needs are made under `build/` by `flow/sram_views.sh`.
 | `tb/` | the self-checking testbench and the reset probe of the SRAM pins |
 | `model/` | the bit-exact reference model and the vector generator |
 | `tests/cases/` | vectors written by `model/gen_vectors.py` and `model/gen_machine_cases.py` |
-| `tests/lanes/` | the runner of the machine and reset tests at two and four lanes |
+| `tests/lanes/` | the runner of the machine and reset tests at two, three and four lanes |
 | `tests/fourstate/` | the four-state reset check |
 | `constraints/` | SDC by mode and the long-life grade |
 | `flow/` | one Yosys or OpenROAD script per stage, and the settings |
