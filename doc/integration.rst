@@ -39,8 +39,8 @@ pins to the SDC's 1.0 ns limit instead. The flow makes these copies in ``build/f
 Outline
 -------
 
-The block is a rectangle of 2383.26 x 1906.72 um with its origin at the south-west corner. The core, which holds every
-cell and macro, runs from (10.12, 10.88) to (2373.14, 1895.84) um, so it is inset by 10.12 um on the west and east
+The block is a rectangle of 2417.30 x 1933.92 um with its origin at the south-west corner. The core, which holds every
+cell and macro, runs from (10.12, 10.88) to (2407.18, 1923.04) um, so it is inset by 10.12 um on the west and east
 and by 10.88 um on the south and north.
 
 Nothing of yours may route over the block. Its signals use met1 to met5 and its supply straps met4 and met5, so the
@@ -51,7 +51,8 @@ the block on its own layer (met3 on the west and east edges, met2 on the north a
 Pins
 ----
 
-The spans below run along the edge, measured from the south-west corner. The exact pin shapes are in the abstract.
+The spans below run along the edge from the first pin of each group to its last, measured from the south-west corner,
+as the floorplan of the present RTL places them. The exact pin shapes are in the abstract.
 Delays are those of the SDC and sign-off. They are measured from the clock edge as it reaches the block's registers,
 at the mean arrival over them, so an input delay is how late your data may arrive at the pin, and an output delay is
 how much of the period your side takes from the pin, setup included. Every minimum is 0 ns, so your inputs may change
@@ -62,21 +63,21 @@ loads.
 =====  ====================================================  =====  ====================  ==========  ============
 Edge   Ports                                                 Layer  Span (um)             Clock       Delay (ns)
 =====  ====================================================  =====  ====================  ==========  ============
-west   ``gate_valid``, ``gate_level``, ``gate_edge``,         met3   10.88 to 953.36       core_clk    input 5.1
+west   ``gate_valid``, ``gate_level``, ``gate_edge``,         met3   892.35 to 966.09      core_clk    input 5.1
        ``gate_stamp`` (55)
-west   ``plant_angle``, ``plant_speed``, ``plant_vdc`` (56)  met3   953.36 to 1478.34     core_clk    input 6.4
-east   ``phase_valid``, ``phase_current``,                   met3   428.38 to 953.36      core_clk    output 5.8
+west   ``plant_angle``, ``plant_speed``, ``plant_vdc`` (56)  met3   967.15 to 1042.25     core_clk    input 6.4
+east   ``phase_valid``, ``phase_current``,                   met3   835.23 to 966.09      core_clk    output 5.8
        ``phase_voltage`` (97)
-east   ``torque_valid``, ``torque_value`` (17)               met3   953.36 to 1895.84     core_clk    output 6.4
-north  ``reg_req``, ``reg_write``, ``reg_addr``,             met2   2076.10 to 2373.14    host_clk    input 16
+east   ``torque_valid``, ``torque_value`` (17)               met3   967.15 to 989.21      core_clk    output 6.4
+north  ``reg_req``, ``reg_write``, ``reg_addr``,             met2   2077.98 to 2148.96    host_clk    input 16
        ``reg_wdata`` (46)
-north  ``reg_ack``, ``reg_rdata`` (33)                       met2   2076.10 to 2373.14    host_clk    output 16
-north  ``host_clk``                                          met2   2076.10 to 2373.14    clock
-north  ``host_rst_n``                                        met2   2076.10 to 2373.14    reset
-south  ``core_clk``                                          met2   1060.53 (center)      clock
-south  ``core_rst_n``                                        met2   10.12 to 307.16       reset
-south  ``scan_mode``, ``scan_en``, ``scan_in`` (10)          met2   10.12 to 307.16       see Scan    see Scan
-south  ``scan_out`` (8)                                      met2   1813.36 to 1873.36    see Scan    see Scan
+north  ``reg_ack``, ``reg_rdata`` (33)                       met2   2077.06 to 2117.68    host_clk    output 16
+north  ``host_clk``                                          met2   2149.81 (center)      clock
+north  ``host_rst_n``                                        met2   2076.21 (center)      reset
+south  ``core_clk``                                          met2   1094.57 (center)      clock
+south  ``core_rst_n``                                        met2   339.25 (center)       reset
+south  ``scan_mode``, ``scan_en``, ``scan_in`` (10)          met2   10.74 to 341.16       see Scan    see Scan
+south  ``scan_out`` (8)                                      met2   1847.98 to 1854.56    see Scan    see Scan
 =====  ====================================================  =====  ====================  ==========  ============
 
 ``core_clk`` is a 0.28 x 2.0 um pin in the channel between the two inductance-map macros, where the root clock buffer
