@@ -107,14 +107,17 @@ puts [format "clock_balance: before, insertion %.3f to %.3f ns, skew %.3f ns" $b
   [expr {$before_latest - $before_earliest}]]
 
 # Choose the cells from the root down
-# The root buffers stay, because they stand in the channel's fence at the port.
+# The root buffers stay, because they stand in the channel's fence at the port. CLOCK_BALANCE_FIRST_LEVEL, when set,
+# keeps every level above it as well (level 3 holds the branch buffers, level 5 the leaf gates and leaf buffers).
 set target $::env(CLOCK_BALANCE_TARGET_NS)
+set first_level 2
+if {[info exists ::env(CLOCK_BALANCE_FIRST_LEVEL)]} { set first_level $::env(CLOCK_BALANCE_FIRST_LEVEL) }
 set start {}
 dict for {inst depth} $depths { dict set start $inst [[$inst getMaster] getName] }
 set tolerance $::env(CTS_TRIM_TOLERANCE_NS)
 set deepest [tcl::mathfunc::max {*}[dict values $depths]]
 for {set pass 0} {$pass < 2} {incr pass} {
-  for {set level 2} {$level <= $deepest} {incr level} {
+  for {set level $first_level} {$level <= $deepest} {incr level} {
     dict for {inst depth} $depths {
       if {$depth != $level || [llength [dict get $reached $inst]] == 0} continue
       set master [[$inst getMaster] getName]
