@@ -80,6 +80,10 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   stage, because the star's limit and the dividers' start sat in one cycle (setup at slow -1.451 ns after the tree's
   repair, against -0.007 ns on run W). It runs again from synthesis at `da76469` ([runs/run_x.rst](runs/run_x.rst)).
   The clock tree, trunk, IR-drop and power figures of the present RTL come from that run.
+- Current density is not judged. On the strap-end feed of a copy of run W's final database, the busiest met4 to met5
+  via (a single cut, VGND at (12.35, 1710.69) um near the sine table) carries 2.31 mA against the technology LEF's
+  average limit of 2.49 mA at 90 C, 93% of it. Sign-off writes each segment's current but has no check of it, and no
+  own check reads it yet.
 - The injection that carries the conductance beyond the star's limit of 2.75 to 1 follows the flux two to three
   machine steps late. Right after a change of voltage the phase currents of such a machine trail the flux state by
   the left-out conductance's share of those steps, 2.4% at most in `high_saliency`.
