@@ -9,8 +9,9 @@
 # The round leaves alone what its incremental route could not take back cleanly:
 # * clock nets, the tree cells, clock gates and the registers' cells, so that the tree stays as it is. The route
 #   keeps the clock nets' wires, except the trunk nets', which it routes again from their guides
-#   (flow/eco_fix_route.tcl). The one exception is a tree cell whose register clock pins see more than the flow's
-#   clock-pin slew limit at typical: it takes the next stronger cell of its kind, and its nets are routed again;
+#   (flow/eco_fix_route.tcl). The exceptions are a tree cell whose register clock pins see more than the flow's
+#   clock-pin slew limit at typical, which takes the next stronger cell of its kind, and in the balancing rounds the
+#   tree cells that the balance resizes; their nets are routed again;
 # * nets of more than ECO_FIX_KEEP_LOADS loads and their drivers. A rerouted net needs an access point at each of its
 #   pins among the kept wires of its neighbours, and run O's incremental route of 1,204 touched nets stopped on
 #   DRT-1231 at RESET_B pins of unchanged registers on the reset nets that it had touched (runs/run_o.rst).
@@ -18,8 +19,8 @@ source flow/common.tcl
 source flow/channels.tcl
 source flow/corners.tcl
 source flow/eco_procs.tcl
-foreach name {ECO_FIX_INPUT ECO_FIX_STAGE ECO_FIX_SETUP_MARGIN_NS ECO_FIX_SLOW_NET_NS ECO_FIX_SLOW_NET_LOADS
-    ECO_FIX_SLOW_NET_WIRE_PF ECO_FIX_KEEP_LOADS} {
+foreach name {ECO_FIX_INPUT ECO_FIX_STAGE ECO_FIX_BALANCE ECO_FIX_SETUP_MARGIN_NS ECO_FIX_SLOW_NET_NS
+    ECO_FIX_SLOW_NET_LOADS ECO_FIX_SLOW_NET_WIRE_PF ECO_FIX_KEEP_LOADS} {
   if {![info exists ::env($name)]} { error "eco_fix: $name is not set" }
 }
 set input $::env(ECO_FIX_INPUT)
@@ -79,18 +80,55 @@ proc next_stronger_cell {master} {
 lassign [snapshot] cells_before nets_before
 lassign [clock_slew_session $build/$input.odb $build/$input.typical.spef $reports/$stage.clock_slew_before.txt] \
   clock_slew_over clock_slew_before slow_clock_drivers
-set clock_upsized 0
+set floors {}
 dict for {name master} $slow_clock_drivers {
   set stronger [next_stronger_cell $master]
-  if {$stronger eq $master} continue
+  if {$stronger ne $master} { dict set floors $name $stronger }
+}
+
+# Balance the tree at slow on the input's extraction
+# The timing passes balance before a full reroute, which moves the tree again: run W's second pass planned 2.737 to
+# 3.414 ns and routed 2.818 to 3.770 ns (runs/run_w.rst). A round keeps the tree's wires, so the first two rounds
+# (ECO_FIX_BALANCE) balance again while the skew or the latest sink is over its target, and the last two repair what
+# the balance leaves: a strengthened delay cell loads the leaf gate above it, which can then exceed the typical slew
+# limit. The unit gates and stage buffers on the root nets stay as they are, because both root nets came out 306
+# and 771 um longer after the second pass had resized their loads. The cells upsized for clock-pin slew are floors,
+# and a balance that gains less than the trim tolerance is dropped.
+set round_skew_target 0.55
+set round_late_target 3.45
+set ::env(CLOCK_BALANCE_FIRST_LEVEL) 3
+lassign [clock_balance_session $build/$input.odb $build/$input.slow.spef $floors \
+  $reports/$stage.clock_balance.txt] tree_early tree_late balanced_early balanced_late balance_swaps
+set tree_skew [expr {$tree_late - $tree_early}]
+set balanced_skew [expr {$balanced_late - $balanced_early}]
+set gain [expr {max($tree_skew - $balanced_skew, $tree_late - $balanced_late)}]
+set over [expr {$tree_skew > $round_skew_target || $tree_late > $round_late_target}]
+if {$::env(ECO_FIX_BALANCE) && $over && $gain >= $::env(CTS_TRIM_TOLERANCE_NS) && $balanced_skew <= $tree_skew && \
+    $balanced_late <= max($tree_late, $::clock_balance_target)} {
+  set clock_balanced [dict size $balance_swaps]
+} else {
+  set clock_balanced 0
+  set balance_swaps {}
+}
+dict for {name master} $floors {
+  if {![dict exists $balance_swaps $name]} { dict set balance_swaps $name $master }
+}
+set clock_upsized 0
+dict for {name master} $balance_swaps {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { error "eco_fix: no tree cell $name" }
-  $inst swapMaster [[ord::get_db] findMaster $stronger]
-  puts "eco_fix: $name $master upsized to $stronger for clock-pin slew"
-  incr clock_upsized
+  set current [[$inst getMaster] getName]
+  if {$current eq $master} continue
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  if {[dict exists $floors $name]} {
+    puts "eco_fix: $name $current upsized to $master for clock-pin slew"
+    incr clock_upsized
+  }
 }
 puts [format "eco_fix: clock-pin slew at typical %.4f ns before, %d pins over %.3f ns, %d tree cells upsized" \
   $clock_slew_before $clock_slew_over $clock_slew_limit $clock_upsized]
+puts [format "eco_fix: tree at slow %.3f to %.3f ns, balance plans %.3f to %.3f ns, %d cells balanced" $tree_early \
+  $tree_late $balanced_early $balanced_late $clock_balanced]
 
 # Objects the round leaves alone
 proc load_count {net} {
@@ -140,6 +178,7 @@ puts "eco_fix: $clock_nets clock nets and $wide_nets nets of more than $::env(EC
 read_repair_parasitics $build/$input
 set items [open_items]
 if {$clock_upsized > 0} { dict set items clock_slew $clock_upsized }
+if {$clock_balanced > 0} { dict set items clock_tree $clock_balanced }
 set before [corner_slacks]
 read_constraints shift
 set_propagated_clock [all_clocks]
@@ -253,6 +292,8 @@ puts $handle "rerouted_nets [llength $reroute]"
 puts $handle "kept_nets_rerouted $kept_touched"
 puts $handle "slow_nets_buffered $slow_nets"
 puts $handle "clock_cells_upsized $clock_upsized"
+puts $handle [format "clock_tree_slow %.4f %.4f, balance plan %.4f %.4f, %d cells balanced" $tree_early $tree_late \
+  $balanced_early $balanced_late $clock_balanced]
 puts $handle "trunks_relaxed $relaxed"
 puts $handle "shift after repair, before legalization and routing\n$shift_after"
 puts $handle "nets"

@@ -38,7 +38,12 @@ global_route -start_incremental
 # planned 0.500 ns (runs/run_n.rst). A pass therefore balances again when the skew at slow exceeds pass_skew_target
 # and the balance lowers it; its own full reroute moves the tree again (runs/run_o.rst). The
 # swaps come before the parasitics are read, because the resizer refuses a block edited outside it since (EST-0104).
+# A pass changes only the leaf gates, leaf buffers and delay cells (level 5 and below), whose nets are short. Run W's
+# second pass also resized unit gates and area buffers, and the global router then detoured both root nets and two
+# switch branch nets by 306 to 986 um, which took the tree from a plan of 2.737 to 3.414 ns to 2.818 to 3.770 ns;
+# the closing rounds balance the upper levels on kept wires instead (flow/eco_fix.tcl).
 set pass_skew_target 0.55
+set ::env(CLOCK_BALANCE_FIRST_LEVEL) 5
 proc stronger_cell {master} {
   if {![regexp {^(.*_)(\d+)$} $master -> stem size]} { return $master }
   foreach bigger {2 4 8 12 16} {

@@ -43,7 +43,8 @@ ECO_PASS_SETTINGS := $(ECO_SETTINGS) ECO_PASS_SETUP_MARGIN_NS ECO_PASS_ANTENNA_R
 # ECO_FIX_SLOW_NET_WIRE_PF or more of wire gets a buffer at its driver. Clock nets and nets of more than
 # ECO_FIX_KEEP_LOADS loads keep their wires, except the trunk nets, which are routed again from their guides. The
 # route may take ECO_FIX_ROUTE_ATTEMPTS sessions when pins lack access, and antennas ECO_FIX_ANTENNA_ROUNDS rounds.
-# The round fails if a net is left open (a driver without parasitics to some of its loads).
+# The round fails if a net is left open (a driver without parasitics to some of its loads). The first two rounds
+# balance the tree on kept wires (ECO_FIX_BALANCE), and the last two leave it to their clock-pin slew step.
 export ECO_FIX_SETUP_MARGIN_NS := 0.1
 export ECO_FIX_SLOW_NET_NS := 0.9
 export ECO_FIX_SLOW_NET_WIRE_PF := 0.04
@@ -116,11 +117,12 @@ $(ECO_TIMING): $(BUILD)/stamps/eco_timing.hash
 
 # Closing round on the second pass's result
 ECO_FIX_FILES := flow/eco_fix.sh flow/eco_fix.tcl flow/eco_fix_route.tcl flow/eco_fix_report.tcl flow/eco_procs.tcl \
-	flow/clock_slew.tcl flow/channels.tcl flow/corners.tcl $(COMMON) $(TIMING_INPUTS) constraints/shift.sdc
+	flow/clock_slew.tcl flow/clock_balance.tcl flow/channels.tcl flow/corners.tcl $(COMMON) $(TIMING_INPUTS) \
+	constraints/shift.sdc
 $(BUILD)/stamps/eco_fix.hash: FORCE $(ECO_TIMING)
 	@$(STAMP) $@ '$(ECO_FIX_SETTINGS)' $(ECO_FIX_FILES) $(ECO_TIMING)
 $(ECO_FIX): $(BUILD)/stamps/eco_fix.hash
-	ECO_FIX_INPUT=10_eco_timing ECO_FIX_STAGE=10_eco_fix $(RUN) eco_fix flow/eco_fix.sh
+	ECO_FIX_BALANCE=1 ECO_FIX_INPUT=10_eco_timing ECO_FIX_STAGE=10_eco_fix $(RUN) eco_fix flow/eco_fix.sh
 	cat $(BUILD)/reports/10_eco_fix.summary.txt
 
 # Second closing round on the first one's result
@@ -130,7 +132,7 @@ $(ECO_FIX): $(BUILD)/stamps/eco_fix.hash
 $(BUILD)/stamps/eco_fix_2.hash: FORCE $(ECO_FIX)
 	@$(STAMP) $@ '$(ECO_FIX_SETTINGS)' $(ECO_FIX_FILES) $(ECO_FIX)
 $(ECO_FIX_2): $(BUILD)/stamps/eco_fix_2.hash
-	ECO_FIX_INPUT=10_eco_fix ECO_FIX_STAGE=10_eco_fix_2 $(RUN) eco_fix_2 flow/eco_fix.sh
+	ECO_FIX_BALANCE=1 ECO_FIX_INPUT=10_eco_fix ECO_FIX_STAGE=10_eco_fix_2 $(RUN) eco_fix_2 flow/eco_fix.sh
 	cat $(BUILD)/reports/10_eco_fix_2.summary.txt
 
 # Third closing round on the second one's result
@@ -139,7 +141,7 @@ $(ECO_FIX_2): $(BUILD)/stamps/eco_fix_2.hash
 $(BUILD)/stamps/eco_fix_3.hash: FORCE $(ECO_FIX_2)
 	@$(STAMP) $@ '$(ECO_FIX_SETTINGS)' $(ECO_FIX_FILES) $(ECO_FIX_2)
 $(ECO_FIX_3): $(BUILD)/stamps/eco_fix_3.hash
-	ECO_FIX_INPUT=10_eco_fix_2 ECO_FIX_STAGE=10_eco_fix_3 $(RUN) eco_fix_3 flow/eco_fix.sh
+	ECO_FIX_BALANCE=0 ECO_FIX_INPUT=10_eco_fix_2 ECO_FIX_STAGE=10_eco_fix_3 $(RUN) eco_fix_3 flow/eco_fix.sh
 	cat $(BUILD)/reports/10_eco_fix_3.summary.txt
 
 # Fourth closing round on the third one's result
@@ -148,7 +150,7 @@ $(ECO_FIX_3): $(BUILD)/stamps/eco_fix_3.hash
 $(BUILD)/stamps/eco_fix_4.hash: FORCE $(ECO_FIX_3)
 	@$(STAMP) $@ '$(ECO_FIX_SETTINGS)' $(ECO_FIX_FILES) $(ECO_FIX_3)
 $(ECO_FIX_4): $(BUILD)/stamps/eco_fix_4.hash
-	ECO_FIX_INPUT=10_eco_fix_3 ECO_FIX_STAGE=10_eco_fix_4 $(RUN) eco_fix_4 flow/eco_fix.sh
+	ECO_FIX_BALANCE=0 ECO_FIX_INPUT=10_eco_fix_3 ECO_FIX_STAGE=10_eco_fix_4 $(RUN) eco_fix_4 flow/eco_fix.sh
 	cat $(BUILD)/reports/10_eco_fix_4.summary.txt
 
 # Slow-net round on the fourth closing round's result
