@@ -619,8 +619,8 @@ the nets that it leaves alone on their extraction and the nets that it creates o
 the slow corner's wire capacitance at 1.47 times met2's, the ratio measured on a routed block. The first round
 (``flow/eco.tcl``) makes the clock edits and the repair, and reroutes the whole block on its guides when it touches
 more than 200 nets. Two timing passes follow (``flow/eco_timing.tcl``), each on the extraction of the one before at
-every corner. A pass upsizes the tree cells that drive clock pins over 135 ps at typical, balances the tree again when
-the slow skew exceeds 0.55 ns, splits wide nets with slow edges,
+every corner. A pass upsizes the tree cells that drive clock pins over 135 ps at typical, balances the leaf gates, leaf
+buffers and delay cells again when the slow skew exceeds 0.55 ns, splits wide nets with slow edges,
 buffers detoured nets, and repairs slew, capacitance, setup (to 0.05 ns above zero) and hold. It then routes the
 whole block again on its guides, clock nets included: an incremental route of a pass's touched nets stopped on
 reset pins without an access point, and a route that kept the untouched clock nets' wires left 110 of them open. No round clones gates or removes buffers at setup.
@@ -646,6 +646,12 @@ cover stops the router (DRT-1231); the round then starts again from the unrouted
 wires of that pin's net and of every net within 2 um of it removed too, up to six times. Antennas are repaired in up
 to five rounds with incremental routes. The round fails if its extraction finds a driver that reaches some of its
 loads without parasitics, that is an open net.
+
+The first two closing rounds also balance the tree at slow on their input's extraction, from the branch buffers down,
+while the skew exceeds 0.55 ns or the latest sink 3.45 ns and the balance gains at least 0.05 ns. The unit gates and
+stage buffers keep the cells that the first round gave them, because a resized load sends its root net through the
+global router again, and a pass that resized them made both root nets and two branch nets 306 to 986 um longer. The
+last two rounds only upsize the leaf gates whose clock pins exceed 135 ps at typical.
 
 Three more closing rounds (``make eco-fix-2`` to ``make eco-fix-4``) repeat the round, each on the one before and its
 extraction. A round knows the nets that it changes only by their placement estimate, so what it leaves open is

@@ -116,6 +116,41 @@ fourth round's database and extraction linked in (cores 9 to 14, 8 threads, 1,30
 ran; its database, extraction, reports and stamp were then copied into the run's folder, where the stamp equals the
 one that make computes, so make went on from the fill.
 
+Clock tree by stage
+-------------------
+
+The clock tree's figures at slow were read afterwards on each stage's database and its own slow extraction, with the
+commands of ``scripts/check_clock_tree.tcl`` (placement estimates for the clock tree and global route stages):
+
+=====================  ========  ========  ======  ===================================================================
+Stage                  Earliest  Latest    Skew    Tree change in the stage
+=====================  ========  ========  ======  ===================================================================
+clock tree             2.789     3.379     0.591
+global route           2.827     3.407     0.580
+detailed route         2.675     3.299     0.624
+first ECO round        2.852     3.445     0.593   balance of 393 cells, full reroute
+first timing pass      2.865     3.569     0.704   20 leaf gates upsized, no tree net moved by more than 116 um
+second timing pass     2.818     3.770     0.952   balance of 263 cells, planned 2.737 to 3.414 ns, full reroute
+closing rounds         2.806     3.775     0.914   22 leaf gates upsized; 0.949, 0.946, 0.914 and 0.961 ns
+                       to 2.826  to 3.720  to
+                                           0.961
+final                  2.812     3.769     0.957
+=====================  ========  ========  ======  ===================================================================
+
+The second timing pass resized loads of both root nets and of two switch branch nets, and its global route then
+detoured those four nets by 306 to 986 um (``clock_switch_branch_29`` from 1,454 to 2,440 um, ``clock_root_0`` from
+1,410 to 2,181 um), which the closing rounds kept. The latest sink, ``u_switch_solver.accumulator[52]``, sits behind
+``clock_root_1``, ``clock_switch_branch_18`` (1,958 um, 0.57 ns edge) and a leaf delay cell. The earliest,
+``u_map_inductance_odd.read_data[12]`` at 2.812 ns, sits behind two clock gates on one and two loads, which no
+smaller cell would slow.
+
+On a copy of the final database, a closing round that balanced from the branch buffers down and a repair round after
+it reached 2.829 to 3.666 ns (0.837 ns) at slow, 0.449 and 1.888 ns at typical and 0.292 and 1.230 ns at fast, with
+hold +0.051 ns at fast and clock-pin slew 138.3 ps at typical, but left setup at slow at -0.020 ns on the flow's
+extraction and the trunk count at 438 misses. The balance held through its route (latest sink +0.007 ns against its
+plan). ``cb4f558`` puts that balance into the first two closing rounds and keeps the timing passes to the leaf level;
+the passes' part was not tried on run W.
+
 Sign-off and own checks
 -----------------------
 
