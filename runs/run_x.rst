@@ -38,6 +38,22 @@ were within 0.11 ns of run W's after its clock tree (the worst at -0.01 ns, ``u_
 Second start, at ``da76469``
 ----------------------------
 
-The same folder, so the views were kept and every later stage ran again. Synthesis gave 65,065 cells and the same
-floorplan. The run had not finished when this record was written; its stages, sign-off and own checks will be added
-here.
+The same folder, so the views were kept and every later stage ran again. Make was stopped once more as the detailed
+route began and started again at ``c8d5e5b``, whose changes to the timing passes and closing rounds
+(``cb4f558``, ``runs/run_w.rst``, Clock tree by stage) act only from the first ECO round on; the detailed route then
+started afresh.
+
+========================  =======  ===============================================================================
+Stage                     Time     Result
+========================  =======  ===============================================================================
+synthesis                 104 s    65,065 cells
+floorplan, power grid     22 s     as in the first start
+global placement          1,473 s  utilization 46.06% of the core
+timing repair             1,435 s  setup at slow -0.167 ns, TNS -1.1 ns (run W: -0.565 ns)
+clock tree                1,221 s  setup at slow +0.081 ns after repair, hold +0.137 ns slow and +0.051 ns fast;
+                                   core_clk at slow 2.769 to 3.337 ns (skew 0.568 ns), at fast 1.058 to 1.340 ns
+global route              -        overflow 0; setup at slow -0.156 ns, TNS -1.989 ns, hold at fast -0.023 ns;
+                                   410 trunk nets with their rule
+========================  =======  ===============================================================================
+
+The run had not finished when this record was written; its later stages, sign-off and own checks will be added here.

@@ -19,8 +19,8 @@ and the integration notes for the chip are in [doc/integration.rst](doc/integrat
 The present RTL is not signed off. Commit `bdfea27` repaired the machine model for the review findings M6 (the phase
 currents did not sum to zero after the conductance sum moved) and M7 (a saliency beyond about 2.9 to 1 left the network
 short of the maps), and `da76469` registered the star's limit for timing
-([runs/machine_model.rst](runs/machine_model.rst)). Its layout, run X, is `make signoff` from synthesis at `da76469`
-and has not finished ([runs/run_x.rst](runs/run_x.rst)). The function rows of the table below are of the present RTL.
+([runs/machine_model.rst](runs/machine_model.rst)). Its layout, run X, is `make signoff` from synthesis at `da76469`,
+continued at `c8d5e5b`, and has not finished ([runs/run_x.rst](runs/run_x.rst)). The function rows of the table below are of the present RTL.
 The layout rows are of run W, the layout of the RTL before that repair (`d93b337`), except where a row says otherwise,
 and none of them has been measured on the present RTL yet.
 
@@ -78,8 +78,11 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 
 - The present RTL has no layout yet. Run X, its first, was started at `8c8bf40` and stopped after the clock tree
   stage, because the star's limit and the dividers' start sat in one cycle (setup at slow -1.451 ns after the tree's
-  repair, against -0.007 ns on run W). It runs again from synthesis at `da76469` ([runs/run_x.rst](runs/run_x.rst)).
-  The clock tree, trunk, IR-drop and power figures of the present RTL come from that run.
+  repair, against -0.007 ns on run W). It runs again from synthesis at `da76469`, and from its detailed route at
+  `c8d5e5b` with the timing passes balancing only the leaf level of the tree and the first two closing rounds
+  balancing from the branch buffers down ([runs/run_x.rst](runs/run_x.rst)). Its clock tree stage met setup at slow
+  by +0.081 ns with a skew of 0.568 ns. The clock tree, trunk, IR-drop and power figures of the present RTL come from
+  that run.
 - Current density is not judged. On the strap-end feed of a copy of run W's final database, the busiest met4 to met5
   via (a single cut, VGND at (12.35, 1710.69) um near the sine table) carries 2.31 mA against the technology LEF's
   average limit of 2.49 mA at 90 C, 93% of it. Sign-off writes each segment's current but has no check of it, and no
