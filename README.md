@@ -17,12 +17,12 @@ and the integration notes for the chip are in [doc/integration.rst](doc/integrat
 ## Targets and results
 
 The present RTL is not signed off. Commit `bdfea27` repaired the machine model for the review findings M6 (the phase
-currents did not sum to zero after the conductance sum moved) and M7 (a saliency beyond about 2.9 to 1 left the network
-short of the maps), and `da76469` registered the star's limit for timing
+currents did not sum to zero after the conductance sum moved) and M7 (a saliency beyond about 2.9 to 1 left the
+network short of the maps), and `da76469` registered the star's limit for timing
 ([runs/machine_model.rst](runs/machine_model.rst)). Its layout, run X, is `make signoff` from synthesis at `da76469`,
-continued at `c8d5e5b`, and has not finished ([runs/run_x.rst](runs/run_x.rst)). The function rows of the table below are of the present RTL.
-The layout rows are of run W, the layout of the RTL before that repair (`d93b337`), except where a row says otherwise,
-and none of them has been measured on the present RTL yet.
+continued at `c8d5e5b`, and has not finished ([runs/run_x.rst](runs/run_x.rst)). The function rows of the table below
+are of the present RTL. The layout rows are of run W, the layout of the RTL before that repair (`d93b337`), except
+where a row says otherwise, and none of them has been measured on the present RTL yet.
 
 Sign-off passed on run W, `make signoff` from a clean checkout of the RTL of that time at the pinned 8 threads
 ([runs/run_w.rst](runs/run_w.rst)). It ran in four invocations in the same folder, at `2eb9e9e` (to the second ECO
@@ -36,9 +36,10 @@ against its own checks: the clock tree misses skew and insertion at the slow cor
 and 3.5 ns) and the trunk rule does not hold (439 misses on 448 trunk nets). The closing rounds took setup at slow
 from -0.210 ns after the second timing pass to -0.013, +0.036, +0.049 and +0.063 ns on the flow's own extraction,
 and the slow-net round left it at +0.062 ns. The RTL was frozen at commit `a4cabb2` and changed after it at `8321979`
-and `6c5a03c` for the review findings M1 to M5 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst),
-[runs/machine_model.rst](runs/machine_model.rst)); run V ([runs/run_v.rst](runs/run_v.rst)) is the last layout of the
-RTL before them.
+and `6c5a03c` for the review findings M1 to M5 and at `bdfea27` and `da76469` for M6 and M7
+([runs/rtl_freeze.rst](runs/rtl_freeze.rst), [runs/machine_model.rst](runs/machine_model.rst)); run V
+([runs/run_v.rst](runs/run_v.rst)) is the last layout of the RTL before M1 to M5, and run W of the RTL before M6 and
+M7.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
