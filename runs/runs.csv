@@ -86,3 +86,6 @@ v_signoff,"run V: make signoff from an empty folder at 88ffc76 (to the first tim
 v_release,"signoff run --release on run V's databases from a clone at 4cc0110 with the locked files beside it: SIGNOFF PASS, 30 passed (lock and record among them)",0.045,0.000,0.072,-,0,644225
 w_signoff,"run W: make signoff of the repaired RTL from an empty folder at 2eb9e9e, 2dbd73d, 73a4c7e and 36174c4 (closing rounds with the clock-pin slew step, slow-net round): SIGNOFF PASS, 28 passed; own checks: clock tree misses at slow (0.957 ns skew, 3.769 ns insertion), trunks 439 misses on 448",0.064,0.000,0.078,0,0,679278
 w_release,"signoff run --release on run W's databases from a clone at 0686643 with the locked files beside it: SIGNOFF PASS, 30 passed (lock and record among them)",0.064,0.000,0.078,-,0,679278
+x_first,"run X first start at 8c8bf40 (repaired machine model, strap-end supply pins): clock tree stage, setup at slow after repair; stopped, star limit and divider start in one cycle",-1.451,-30.810,0.145,-,-,-
+x_cts,"run X second start at da76469 (star limit registered): clock tree stage, setup at slow after repair, core_clk skew 0.568 ns",0.081,0.000,0.137,-,-,741275
+x_grt,"run X at da76469: global route, before the detailed route and the restart at c8d5e5b",-0.156,-1.989,-0.023,0,-,-
