@@ -45,7 +45,7 @@ M7.
 |---|---|---|---|
 | switch step | 8 cycles | 8 cycles | bench `+test=workload` (`FIGURE switch_step_cycles`) |
 | machine step | at most 36 cycles, lanes x cycles at most 72 | 36 cycles at 2 lanes | bench `+test=workload` |
-| function against the reference model | bit exact | 16 of 16 bench items pass at 2 lanes, and at 3 and 4 lanes on vectors made for them; gate-level simulation not yet run on the present RTL (run W: 24 of 24 items) | `signoff run --only lock,design,bench,coverage,mutants` at `da76469`; 3 and 4 lanes: `--only design,bench` on copies of the tree |
+| function against the reference model | bit exact | 16 of 16 bench items pass at 2 lanes, and at 3 and 4 lanes on vectors made for them; gate-level simulation on run X's synthesized netlist: 12 of 12 bench runs pass, the final netlist not yet made (run W: 24 of 24 items) | `signoff run --only lock,design,bench,coverage,mutants` and `--only gatesim` at `da76469`; 3 and 4 lanes: `--only design,bench` on copies of the tree |
 | machine and reset tests | stator current, saliency, speed range, settle rule, neutral current sum, high saliency, reset at the SRAM pins | 21 of 21 runs pass at 2, 3 and 4 lanes; current sum at most 2 LSB, phase currents within 2.4% of the flux state at 1 to 4 | `make bench-lanes` at `da76469` |
 | mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 and 17 of 20 | sign-off `--only` at `da76469` |
 | cell count | about 37,000 (estimate) | 65,065 after synthesis at 2 lanes with the delay mapping (run W: 59,743) | `make synth` at `da76469` |
