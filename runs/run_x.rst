@@ -54,6 +54,8 @@ clock tree                1,221 s  setup at slow +0.081 ns after repair, hold +0
                                    core_clk at slow 2.769 to 3.337 ns (skew 0.568 ns), at fast 1.058 to 1.340 ns
 global route              -        overflow 0; setup at slow -0.156 ns, TNS -1.989 ns, hold at fast -0.023 ns;
                                    410 trunk nets with their rule
+detailed route            2,340 s  0 router violations, 267 nets over the antenna ratio; core_clk at slow 2.651 to
+                                   3.503 ns (skew 0.852 ns) on its extraction before the first ECO round's balance
 ========================  =======  ===============================================================================
 
 The run had not finished when this record was written; its later stages, sign-off and own checks will be added here.
