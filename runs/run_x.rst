@@ -58,4 +58,9 @@ detailed route            2,340 s  0 router violations, 267 nets over the antenn
                                    3.503 ns (skew 0.852 ns) on its extraction before the first ECO round's balance
 ========================  =======  ===============================================================================
 
+The first ECO round's balance planned 2.649 to 3.520 ns at slow from 2.651 to 3.503 ns, a wider spread than it
+started from, and changed 471 tree cells; it also upsized 73 tree cells and split 13 for clock-pin slew at typical
+(355 pins over 0.135 ns, worst 0.1615 ns). The latest sinks after the detailed route, 0.17 ns later than after the
+clock tree stage, are to be read on the route's database.
+
 The run had not finished when this record was written; its later stages, sign-off and own checks will be added here.
