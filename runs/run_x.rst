@@ -63,4 +63,9 @@ started from, and changed 471 tree cells; it also upsized 73 tree cells and spli
 (355 pins over 0.135 ns, worst 0.1615 ns). The latest sinks after the detailed route, 0.17 ns later than after the
 clock tree stage, are to be read on the route's database.
 
+The first ECO round took 3,186 s (run W: 1,711 s) and ended at setup -0.611 ns and TNS -2.483 ns at slow, hold
++0.028 ns at fast, on its extraction. The first timing pass, the first with the balance kept to the leaf level,
+found the tree at 2.940 to 3.634 ns at slow and planned 2.948 to 3.530 ns (skew 0.582 ns) by changing 401 leaf cells
+and upsizing 12 for clock-pin slew; its first setup repair call reached +0.016 ns before its route.
+
 The run had not finished when this record was written; its later stages, sign-off and own checks will be added here.
