@@ -9,9 +9,9 @@ voltages to the analog-output block. Every machine step (``72 / MAC_LANES`` core
 integrates the dq flux, looks up currents and companion conductances in the flux maps, refreshes the companion model and
 computes the torque. A register port on its own clock loads the maps and tables while the engine is halted.
 
-The block is hardened flat as the level ``avesta_engine``. It holds six SRAM macros and 56,219 standard cells after
-synthesis, with two MAC lanes and the delay mapping (synthesis of the second full pass, ``runs/second_full_pass.rst``).
-The requirements estimated about 37,000 cells.
+The block is hardened flat as the level ``avesta_engine``. It holds six SRAM macros and 65,065 standard cells after
+synthesis, with two MAC lanes and the delay mapping (synthesis of run X, ``runs/run_x.rst``). The requirements estimated
+about 37,000 cells.
 
 Clocks and resets
 -----------------
@@ -80,7 +80,7 @@ leg resistance ``R_leg``   u16         2^-8 Ω             conductance set word
 forward drops              u16         2^-10 V            conductance set word
 weights ``w``, ``nu``      u18         2^-17              history and neutral weights
 history factor ``eta``     u18         2^-3 Ω             ``w / sum(Y)``
-sine coefficients          s18         2^-16              ``c``, ``s``, ``cc``, ``ss``
+sine coefficients          s18         2^-16              ``c``, ``s``, ``c2``
 duty fractions             u8          1/128 step         0 to 128
 torque                     s16         2^-6 N·m           ``torque_value``
 =========================  ==========  =================  ==========================================
