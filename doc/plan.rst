@@ -78,8 +78,10 @@ speed ``omega``            s24         2^-6 rad/s         ``plant_speed``, elect
 conductance ``G``, ``Y``   u18         2^-24 S            companion and series conductances
 leg resistance ``R_leg``   u16         2^-8 Ω             conductance set word
 forward drops              u16         2^-10 V            conductance set word
-weights ``w``, ``nu``      u18         2^-17              history and neutral weights
-history factor ``eta``     u18         2^-3 Ω             ``w / sum(Y)``
+neutral weights ``nu``     u18         2^-17              ``Y / sum(Y)``
+reciprocal ``rs``          u18         2^-3 Ω             ``1 / sum(Y)``
+current fraction ``f``     u22         2^-34 A            held below each phase current
+flux fraction ``phi``      u24         2^-24 V·T          held below each scaled flux
 sine coefficients          s18         2^-16              ``c``, ``s``, ``c2``
 duty fractions             u8          1/128 step         0 to 128
 torque                     s16         2^-6 N·m           ``torque_value``
@@ -129,19 +131,31 @@ With ``neg = (i < 0)`` and ``sgn = neg ? -1 : +1``, each step computes, per phas
 
     vhi_k  = d_u + (neg_k ? d_d : 0)
     drop_k = (d_u + d_l) * V_sw_k + d_d * V_d_k
-    vth_k  = (vdc24 * vhi_k - sgn_k * drop_k) >> 7
-    vn     = sat24( ((nu_a*vth_a + nu_b*vth_b + nu_c*vth_c) >> 17)
-                  + ((eta_a*i_a + eta_b*i_b + eta_c*i_c) >> 5) - en )
-    u_k    = sat24(vth_k - e_k - vn)
-    i_k'   = sat24( ((Y_k * u_k) >> 22) + ((w_k * i_k) >> 17) + x_k )
-    v_k    = sat24(vth_k - vn - ((R_leg_k * i_k') >> 10))
+    vt_k   = vdc24 * vhi_k - sgn_k * drop_k
+    vth_k  = vt_k >> 7
+    vr_k   = sat24(((vt_k << 3) - R_leg_k * i_k + 512) >> 10)     # vth_k less the leg drop of i_k
+    I_k    = (i_k << 22) + f_k                                     # current with its fraction, LSB 2^-34 A
+    is     = sat24((I_a + I_b + I_c) >> 12)                        # current sum, LSB 2^-22 A
+    vn     = sat24((nu_a*vr_a + nu_b*vr_b + nu_c*vr_c + ((rs * is) << 2) - (en << 17)) >> 17)
+    u_k    = sat24(vr_k - e_k - vn)
+    I_k'   = I_k + Y_k * u_k + (x_k << 22)
+    i_k'   = sat24(I_k' >> 22)
+    f_k'   = I_k' mod 2^22, or 0 when i_k' saturates
+    v_k    = sat24(vth_k - vn - ((R_leg_k * i_k' + 512) >> 10))
 
-``i_k'`` replaces ``i_k`` as the phase current and history. ``v_k`` is the voltage across the machine winding,
-reported on ``phase_voltage`` and added to the phase's volt-second accumulator. The companion set (``Y``, ``w``,
-``nu``, ``eta``, ``e``, ``en`` and the injection ``x``) comes from the machine step. ``x_k`` is added only in the first
-switch step that uses a newly committed set, and is 0 in every other step. The three injections sum to zero, and the
-neutral weights make the three new currents sum to zero up to rounding, except in a step in which ``vn``, a phase
-difference ``u`` or a current ``i'`` saturates.
+``i_k'`` and ``f_k'`` replace ``i_k`` and ``f_k`` as the phase current and history. ``v_k`` is the voltage across the
+machine winding, reported on ``phase_voltage`` and added to the phase's volt-second accumulator. The companion set
+(``Y``, ``nu``, ``rs``, ``e``, ``en`` and the injection ``x``) comes from the machine step. ``x_k`` is added only in
+the first switch step that uses a newly committed set, and is 0 in every other step.
+
+With the leg in series, backward Euler gives ``i' = w i + Y (vth - e - vn)`` with ``w = 1 / (1 + G* R_leg)`` and
+``Y = G* w``. Since ``1 - w = Y R_leg``, this is ``i' = i + Y (vr - e - vn)``: the leg drop of the starting current
+enters ``vr`` at the resolution of a voltage, and no weight below one is rounded. The fraction ``f`` keeps all of
+``Y u``, so a small steady voltage moves the current at its own rate. ``vn`` makes the three new currents, fractions
+included, sum to zero: the neutral weights share the phase voltages by conductance, and ``rs * is`` draws back the
+sum that the currents hold. ``is`` spans 2 A either way, so a larger sum is drawn back by 2 A a step. The three
+injections sum to zero, and the sum stays zero up to rounding except in a step in which ``vn``, a phase difference
+``u`` or a current ``i'`` saturates. Both resistive drops round to the nearest ``2^-10`` V.
 
 Timing
 ~~~~~~
@@ -160,19 +174,19 @@ Save Networks (Paterson, Pippenger and Zwick), section 2.
 =====  ===================================================================================
 Cycle  Work
 =====  ===================================================================================
-0      input registers, history sum ``eta * i`` partial products
-1      sign-selected drop and ``vdc24 * vhi`` partial products, carry-save ``vth``
-2      ``vth`` carry-propagate, history sum carry-propagate, ``w * i`` partial products with the injection ``x``
-3      ``nu * vth`` product tree with the history sum, ``vth - e``
+0      input registers, operands of the leg drop ``R_leg * i``
+1      sign-selected drop and ``vdc24 * vhi`` partial products, carry-save ``vt``, ``R_leg * i``, current sum ``is``
+2      ``vth`` and ``vr`` carry-propagate, ``rs * is`` partial products
+3      ``nu * vr`` product tree with ``rs * is`` and ``en``, ``vr - e``
 4      three-phase sum and neutral carry-propagate
 5      neutral saturation and the phase differences ``u``
-6      ``Y * u`` product tree with the history term ``w * i``
-7      ``i'`` carry-propagate and saturation, whose sign bits are the next signs
+6      ``Y * u`` product tree with ``I`` and ``x``
+7      ``I'`` carry-propagate, ``i'`` saturation and ``f'``, whose sign bits are the next signs
 =====  ===================================================================================
 
-The history sum ``eta * i`` is formed off the loop in cycles 0 to 2, and ``v_k`` in cycles 8 and 9. Where a candidate
-can be formed before a selection is known, the loop forms every candidate side by side and selects at the end, as for
-``u`` against the raw and the two saturated neutral voltages.
+The leg drop and ``rs * is`` are formed beside the loop in cycles 0 to 2, and ``v_k`` in cycles 8 and 9. Where a
+candidate can be formed before a selection is known, the loop forms every candidate side by side and selects at the end,
+as for ``u`` against the raw and the two saturated neutral voltages.
 
 Machine step
 ------------
@@ -186,13 +200,14 @@ A of this step, part B1 of the previous one and part B2 of the one before that.
 Inputs
 ~~~~~~
 
-At every machine-step edge while running, the engine takes the volt-seconds and step count from the switch solver
-and clears the accumulators. A switch step whose voltages entered the accumulators at an edge before the take is
-counted in it. Only live switch steps add volt-seconds. The take at the halt edge is held for the first machine step
-of the next run, and the run-start edge ``R0`` makes no take, so machine step ``m`` always uses the take made at the
-edge where it is due. ``VS_k = sat24(acc_k >> 2)`` and ``n`` is the number of steps counted, 0 to 5. ``plant_angle`` and ``plant_speed``
-are sampled at edge ``cm - 1``. The sine lookup turns the angle of step ``m`` into the coefficients used in step
-``m + 1``, so each part A uses the coefficients of the angle sampled one machine step earlier.
+At every machine-step edge while running, the engine takes the volt-seconds and step count from the switch solver and
+clears the accumulators down to their two lowest bits. A switch step whose voltages entered the accumulators at an edge
+before the take is counted in it. Only live switch steps add volt-seconds. The take at the halt edge is held for the
+first machine step of the next run, and the run-start edge ``R0`` makes no take, so machine step ``m`` always uses the
+take made at the edge where it is due. ``VS_k = sat24(acc_k >> 2)``, the take leaves ``acc_k mod 4`` in the accumulator,
+and ``n`` is the number of steps counted, 0 to 5. ``plant_angle`` and ``plant_speed`` are sampled at edge ``cm - 1``.
+The sine lookup turns the angle of step ``m`` into the coefficients used in step ``m + 1``, so each part A uses the
+coefficients of the angle sampled one machine step earlier.
 
 Part A
 ~~~~~~
@@ -200,8 +215,9 @@ Part A
 ``e_d``, ``e_q``, ``psi_d``, ``psi_q``, ``i_d``, ``i_q``, ``G_d``, ``G_q`` and ``W`` below are the values at the start of the
 step, and primed names are the new ones::
 
-    psi_d' = sat24(((psi_d << 24) + VS_a*c_a + VS_b*c_b + VS_c*c_c - e_d*(24576*n)) >> 24)
-    psi_q' = sat24(((psi_q << 24) - VS_a*s_a - VS_b*s_b - VS_c*s_c - e_q*(24576*n)) >> 24)
+    P_d    = (psi_d << 24) + phi_d + VS_a*c_a + VS_b*c_b + VS_c*c_c - e_d*(24576*n)
+    P_q    = (psi_q << 24) + phi_q - VS_a*s_a - VS_b*s_b - VS_c*s_c - e_q*(24576*n)
+    psi_d' = P_d >> 24,  phi_d' = P_d mod 2^24                      # likewise q
     (i_d', i_q', G_d', G_q') = map lookup at (psi_d', psi_q')
     W'     = sat24((omega * K_W) >> 18)
     e_d'   = sat24(((i_d >> 6) * R_S - W' * (psi_q >> 6)) >> 12)
@@ -218,10 +234,11 @@ step, and primed names are the new ones::
     dpsi   = sat24(psi_d' - psi_d) if G*_d < G_d else sat24(psi_q' - psi_q)
     D      = sat24((dpsi * K) >> 12)                                  # current of the left-out conductance
 
-``div(x, y, b)`` rounds the quotient toward zero and limits its magnitude to ``2^b - 1``. A zero ``y`` gives that
-limit, or 0 when ``x`` is 0. ``W'`` is the 24-bit operand of its products and the flux the 18-bit one, so the back-EMF
-follows every speed that ``plant_speed`` can carry. The sums are formed in a 48-bit accumulator that wraps, which only
-a flux near full scale can reach.
+The flux fractions ``phi_d`` and ``phi_q`` keep the part of the sum below the flux LSB, so a small steady voltage moves
+the flux at its own rate. ``div(x, y, b)`` rounds the quotient toward zero and limits its magnitude to ``2^b - 1``. A
+zero ``y`` gives that limit, or 0 when ``x`` is 0. ``W'`` is the 24-bit operand of its products and the flux the 18-bit
+one, so the back-EMF follows every speed that ``plant_speed`` can carry. The sums are formed in a 48-bit accumulator
+that wraps, which only a flux near full scale can reach.
 
 ``e_d'`` and ``e_q'`` are the rotor-frame back-EMF of the flux recurrence, ``omega * J * psi`` with the stator drop.
 ``E_d'`` and ``E_q'`` are the back-EMF of the phase companion. In the stator frame a phase obeys ``v = R_S i + d psi /
@@ -245,14 +262,13 @@ Parts B1 and B2
 Parts B1 and B2 of step ``m`` use the values of part A of step ``m`` (``sigma``, ``H``, ``E_d'``, ``E_q'``, ``D`` and
 the new ``i`` and ``psi`` of the torque), the sine coefficients that part A of step ``m`` used, and the leg resistances
 of the active conductance set as the switch solver read them last, so after a resume those of the set selected then.
-B1 computes the lines down to ``w_k``, the torque and the injection, B2 the rest::
+B1 computes the lines down to ``SY``, the torque and the injection, B2 the rest::
 
     S_k   = sat24(((1 << 32) + 2 * sigma * c2_k + H * R_leg_k) >> 11)  # 1 + 2 sigma c2 + H R, 1.0 = 2^21
     q_k   = sat24(((2 << 32) - r_k * (S_k >> 6)) >> 16)               # 2 - S*r, 1.0 = 2^16
     r_k   = seed(S_k) if reseed_k else sat24((r_k * q_k) >> 16)       # 1 / S, 1.0 = 2^17
     Y_k   = sat24((r_k * H) >> 17)
     SY    = sat24((r_a * H + r_b * H + r_c * H) >> 17)
-    w_k   = sat24(((1 << 32) - Y_k * R_leg_k) >> 15)                  # 1 - R Y, 1.0 = 2^17
     e_k   = sat24((E_d' * c_k - E_q' * s_k) >> 16)
     p      = sat24((i_q' * sat18(psi_d' >> 6) - i_d' * sat18(psi_q' >> 6)) >> 16)
     torque = sat16((p * K_TQ) >> 20)
@@ -261,12 +277,11 @@ B1 computes the lines down to ``w_k``, the torque and the injection, B2 the rest
     x_c   = -(x_a + x_b)
     rs    = div(2^27, max(SY, 1024), 17)                              # 1 / SY, 2^27 / SY
     nu_k  = sat24((Y_k * rs) >> 10)
-    eta_k = sat24((w_k * rs) >> 17)
     ey    = sat24((Y_a * (e_a >> 6) + Y_b * (e_b >> 6) + Y_c * (e_c >> 6)) >> 11)
     en    = sat24((ey * rs) >> 10)                                    # nu_a e_a + nu_b e_b + nu_c e_c
 
 Operands used as the 18-bit multiplier input are first clamped with ``sat18``, and ``sat22`` clamps ``D`` to
-+-2^21 (512 A) so that ``x_c`` fits. The committed ``Y``, ``w``, ``nu`` and ``eta`` are clamped to 0 to 2^18 - 1. The
++-2^21 (512 A) so that ``x_c`` fits. The committed ``Y``, ``nu`` and ``rs`` are clamped to 0 to 2^18 - 1. The
 lines run in the order given, and each line sees the results of the lines above it. ``r_k`` on the right-hand side of
 ``q_k`` is the value from the previous machine step's part B1. The choice between ``c_k`` and ``-s_k`` in ``x_k``
 follows the axis on which ``G* < G`` at the start of step ``m``, as in ``dpsi``.
@@ -275,12 +290,12 @@ The star conductance of phase ``k`` is ``G*_k = H / (1 + 2 sigma c2_k)``. With t
 these conductances has exactly ``G*_d`` and ``G*_q`` on the rotor's axes, at every angle, while ``1 + 2 sigma c2_k``
 stays positive, that is for a saliency below 3 to 1. The star's own limit of 2.75 to 1 keeps ``1 + 2 sigma c2_k`` at
 1/15 or more, inside the range of the seed below. ``S_k`` is ``1 + G*_k R_leg`` scaled by
-``1 + 2 sigma c2_k``, so ``Y_k = G*_k / (1 + G*_k R_leg)`` and ``w_k = 1 / (1 + G*_k R_leg)``. The star uses ``G_d``
+``1 + 2 sigma c2_k``, so ``Y_k = G*_k / (1 + G*_k R_leg)``. The star uses ``G_d``
 and ``G_q`` at the start of step ``m``, one machine step older than the flux of the torque, and so do the back-EMF and
 the injection.
 
 ``rs`` is the quotient of a divider beside the lanes, which starts in the cycle after ``SY`` is written and takes 17
-quotient bits in 9 cycles, so ``nu_k`` and ``eta_k`` divide by the same ``SY`` that the three ``Y_k`` add up to, in
+quotient bits in 9 cycles, so ``nu_k`` and ``rs`` divide by the same ``SY`` that the three ``Y_k`` add up to, in
 every step, and the weights sum to one up to the rounding of ``rs``. ``en`` is ``rs`` times the conductance-weighted sum
 ``ey`` of the phase back-EMF, which needs one product after the quotient instead of three.
 
@@ -313,7 +328,7 @@ flag is free. The band includes its edges.
 Commit and torque
 ~~~~~~~~~~~~~~~~~
 
-The companion set of step ``m`` (``Y_k``, ``w_k``, ``nu_k``, ``eta_k``, ``e_k``, ``en``) is committed at the first
+The companion set of step ``m`` (``Y_k``, ``nu_k``, ``rs``, ``e_k``, ``en``) is committed at the first
 switch-step edge ``c0`` at or after the end of machine step ``m + 2``, together with the injection ``x_k`` that part B1
 of step ``m + 1`` formed. A switch step uses the set of the latest commit at or before its ``c0``, and the first switch
 step that uses a set adds its injection. The torque of step ``m`` is registered at the end of machine step ``m + 1``,
@@ -326,8 +341,8 @@ A lane multiplies a 24-bit A operand by an 18-bit B operand and adds the product
 one product term per cycle, and a result can feed a term issued three cycles after the last term that makes it. The
 lane's carry-propagate and its saturation take one cycle each, so the register file is written three cycles after the
 last term, and a read in the cycle before that takes the result from the lane. A constant added to an accumulator costs
-no slot, and neither does the old flux, which is preloaded into the accumulator. The machine step holds 69 product terms
-against 72 lane slots at every lane count (96%). The four divisions run beside the lanes.
+no slot, and neither does the old flux, which is preloaded into the accumulator. The machine step holds 63 product terms
+against 72 lane slots at every lane count (88%). The four divisions run beside the lanes.
 
 ====================================================  =====
 Work                                                  Terms
@@ -337,22 +352,21 @@ row interpolation of the map (four values)            8
 speed factor ``W`` and back-EMF ``e_d, e_q``          5
 phase back-EMF ``E_d, E_q`` and the gain ``H``        5
 ``S_k``, ``q_k``, ``r_k``                             12
-``Y_k``, the sum ``SY`` and the history factors       9
-neutral weights ``nu_k`` and ``eta_k``                6
+``Y_k`` and the sum ``SY``                            6
+neutral weights ``nu_k``                              3
 phase back-EMF ``e_k``, ``ey`` and ``en``             10
 torque                                                3
 injection ``D``, ``x_a``, ``x_b``                     3
-total                                                 69
+total                                                 63
 ====================================================  =====
 
-The chain from ``S_k`` through ``q_k``, ``r_k``, ``SY`` and the quotient ``rs`` to ``nu``, ``eta`` and ``en`` spans
+The chain from ``S_k`` through ``q_k``, ``r_k``, ``SY`` and the quotient ``rs`` to ``nu`` and ``en`` spans
 about 27 cycles, more than one machine step at four lanes, which is why it is split. Part A's chain (flux, map read, row
 interpolation) takes about 17 cycles, B1's (``S_k`` to ``SY``) 15 and B2's (``rs`` to ``en``) 12, so each fits the
 18-cycle step of 4 lanes. The star's limit is taken from registers two cycles after the last map value of part A is
 written, and the dividers of ``sigma``, ``M_q`` and ``M_d`` start from its registers in the cycle after. After a run
 start the switch solver has the new leg resistances of leg a, b and c only in cycles 4, 5 and 6 of the first step, so B1
-reads them no earlier. Where a schedule leaves ``w_k`` to the next step, it reads the leg resistances before those
-cycles, which gives the words that B1 of the same step saw.
+reads them no earlier.
 
 Lookups
 -------

@@ -153,11 +153,10 @@ class GateAverager:
 
 
 class CompanionSet:
-    def __init__(self, y=(0, 0, 0), w=(0, 0, 0), nu=(0, 0, 0), eta=(0, 0, 0), e=(0, 0, 0), en=0, x=(0, 0, 0)):
+    def __init__(self, y=(0, 0, 0), nu=(0, 0, 0), rs=0, e=(0, 0, 0), en=0, x=(0, 0, 0)):
         self.y = list(y)
-        self.w = list(w)
         self.nu = list(nu)
-        self.eta = list(eta)
+        self.rs = rs
         self.e = list(e)
         self.en = en
         self.x = list(x)
@@ -168,6 +167,7 @@ class SwitchSolver:
         self.saturation = saturation
         self.fault = fault
         self.current = [0, 0, 0]
+        self.fraction = [0, 0, 0]
         self.neutral_sum = 0
         self.thevenin_less_emf = [0, 0, 0]
 
@@ -175,8 +175,9 @@ class SwitchSolver:
         sat = self.saturation.sat
         vdc24 = vdc << 4
 
-        # leg Thevenin voltages
+        # leg Thevenin voltages, with and without the leg drop of the present current
         thevenin = []
+        behind_leg = []
         for k in range(3):
             d_u, d_l, d_d = fractions[k]
             negative = self.current[k] < 0
@@ -184,32 +185,42 @@ class SwitchSolver:
             r_leg, v_switch, v_diode = set_words[k]
             high_time = d_u + (d_d if negative else 0)
             drop = (d_u + d_l) * v_switch + d_d * v_diode
-            thevenin.append((vdc24 * high_time - sign * drop) >> 7)
+            source = vdc24 * high_time - sign * drop
+            thevenin.append(source >> 7)
+            behind_leg.append(sat("vr", ((source << 3) - r_leg * self.current[k] + 512) >> 10, 24))
+
+        # current sum with the fractions
+        full = [(self.current[k] << 22) + self.fraction[k] for k in range(3)]
+        current_sum = sat("is", sum(full) >> 12, 24)
 
         # neutral voltage
-        weighted = sum(companion.nu[k] * thevenin[k] for k in range(3)) >> 17
-        history = sum(companion.eta[k] * self.current[k] for k in range(3)) >> 5
+        drawn_back = (companion.rs * current_sum) << 2
         if self.fault == "neutral":
-            history = 0
-        neutral_sum = weighted + history - companion.en
+            drawn_back = 0
+        neutral_sum = (sum(companion.nu[k] * behind_leg[k] for k in range(3)) + drawn_back
+                       - (companion.en << 17)) >> 17
         neutral = sat("vn", neutral_sum, 24)
 
         # Keep the operands of the neutral and difference limits for the generator's checks.
         self.neutral_sum = neutral_sum
-        self.thevenin_less_emf = [thevenin[k] - companion.e[k] for k in range(3)]
+        self.thevenin_less_emf = [behind_leg[k] - companion.e[k] for k in range(3)]
 
         # phase currents and winding voltages
         currents = []
+        fractions_next = []
         voltages = []
         for k in range(3):
-            difference = sat("u", thevenin[k] - companion.e[k] - neutral, 24)
-            current = sat("i", ((companion.y[k] * difference) >> 22) + ((companion.w[k] * self.current[k]) >> 17)
-                          + injection[k], 24)
+            difference = sat("u", behind_leg[k] - companion.e[k] - neutral, 24)
+            updated = full[k] + companion.y[k] * difference + (injection[k] << 22)
+            current = sat("i", updated >> 22, 24)
+            fraction = updated & ((1 << 22) - 1) if current == updated >> 22 else 0
             r_leg = set_words[k][0]
-            voltage = sat("v", thevenin[k] - neutral - ((r_leg * current) >> 10), 24)
+            voltage = sat("v", thevenin[k] - neutral - ((r_leg * current + 512) >> 10), 24)
             currents.append(current)
+            fractions_next.append(fraction)
             voltages.append(voltage)
         self.current = currents
+        self.fraction = fractions_next
         return currents, voltages
 
 
@@ -308,6 +319,8 @@ class MachineModel:
         # part A state
         self.psi_d = 0
         self.psi_q = 0
+        self.phi_d = 0
+        self.phi_q = 0
         self.i_d = 0
         self.i_q = 0
         self.g_d = 0
@@ -330,6 +343,13 @@ class MachineModel:
     def accumulate(self, name, value):
         return self.saturation.wrap(name, value)
 
+    def flux(self, total):
+        wrapped = self.accumulate("psi_wrap", total)
+        psi = self.sat("psi", wrapped >> 24, 24)
+        if psi != wrapped >> 24:
+            return psi, 0
+        return psi, wrapped & ((1 << 24) - 1)
+
     def part_a(self, take, coefficients, omega):
         sat = self.sat
         volt_seconds, count = take
@@ -337,11 +357,11 @@ class MachineModel:
         s = [sat("b18", x, 18) for x in coefficients.s]
         scale = 24576 * count
 
-        # flux
-        sum_d = (self.psi_d << 24) + sum(volt_seconds[k] * c[k] for k in range(3)) - self.e_d * scale
-        sum_q = (self.psi_q << 24) - sum(volt_seconds[k] * s[k] for k in range(3)) - self.e_q * scale
-        psi_d = sat("psi", self.accumulate("psi_wrap", sum_d) >> 24, 24)
-        psi_q = sat("psi", self.accumulate("psi_wrap", sum_q) >> 24, 24)
+        # flux and its fractions
+        sum_d = (self.psi_d << 24) + self.phi_d + sum(volt_seconds[k] * c[k] for k in range(3)) - self.e_d * scale
+        sum_q = (self.psi_q << 24) + self.phi_q - sum(volt_seconds[k] * s[k] for k in range(3)) - self.e_q * scale
+        psi_d, phi_d = self.flux(sum_d)
+        psi_q, phi_q = self.flux(sum_q)
 
         # map lookup
         i_d, i_q, g_d, g_q, corner = self.map_lookup.lookup(psi_d, psi_q, sat)
@@ -379,6 +399,7 @@ class MachineModel:
         drawn = sat("d_left_out", (flux_change * left_out) >> 12, 24)
 
         self.psi_d, self.psi_q = psi_d, psi_q
+        self.phi_d, self.phi_q = phi_d, phi_q
         self.i_d, self.i_q = i_d, i_q
         self.g_d, self.g_q = g_d, g_q
         self.speed_factor = speed_factor
@@ -418,10 +439,9 @@ class MachineModel:
                 seeded = True
             leg_sum.append(total)
 
-        # series conductances and history factors
+        # series conductances and their sum
         series = [sat("y", (self.r[k] * gain) >> 17, 24) for k in range(3)]
         series_sum = sat("sy", self.accumulate("mac_wrap", sum(self.r[k] * gain for k in range(3))) >> 17, 24)
-        history = [sat("w", self.accumulate("mac_wrap", (1 << 32) - series[k] * r_leg[k]) >> 15, 24) for k in range(3)]
 
         # torque
         product = (values["i_q"] * sat("b18", values["psi_d"] >> 6, 18)
@@ -438,7 +458,7 @@ class MachineModel:
         injection.append(-(injection[0] + injection[1]))
 
         return {
-            "values": values, "gain": gain, "s": leg_sum, "r": list(self.r), "y": series, "w": history,
+            "values": values, "gain": gain, "s": leg_sum, "r": list(self.r), "y": series,
             "sy": series_sum, "torque": torque, "x": injection, "seeded": seeded, "first_seed": first_seed,
         }
 
@@ -449,14 +469,12 @@ class MachineModel:
         c = [sat("b18", x, 18) for x in coefficients.c]
         s = [sat("b18", x, 18) for x in coefficients.s]
         y = stage["y"]
-        w = stage["w"]
 
         # reciprocal of the sum
         self.rs = divide(1 << 27, max(stage["sy"], 1024), 18)
 
         # weights
         nu = [sat("nu", (y[k] * self.rs) >> 10, 24) for k in range(3)]
-        eta = [sat("eta", (w[k] * self.rs) >> 17, 24) for k in range(3)]
 
         # phase back-EMF and its weighted sum
         e = [sat("e_phase", self.accumulate("mac_wrap", values["e_d_phase"] * c[k] - values["e_q_phase"] * s[k]) >> 16,
@@ -476,9 +494,8 @@ class MachineModel:
         limit = (1 << 18) - 1
         companion = CompanionSet(
             [clamp(x, 0, limit) for x in y],
-            [clamp(x, 0, limit) for x in w],
             [clamp(x, 0, limit) for x in nu],
-            [clamp(x, 0, limit) for x in eta],
+            clamp(self.rs, 0, limit),
             e,
             en,
             injection,
@@ -509,6 +526,7 @@ class Engine:
 
         # volt-second accumulators and the held take
         self.entries = []
+        self.remainder = [0, 0, 0]
         self.held_take = ([0, 0, 0], 0)
 
         # machine step pipeline
@@ -543,7 +561,7 @@ class Engine:
 
     # volt-second take
     def take(self, edge):
-        totals = [0, 0, 0]
+        totals = list(self.remainder)
         count = 0
         remaining = []
         for time, voltages in self.entries:
@@ -555,6 +573,7 @@ class Engine:
                 remaining.append((time, voltages))
         self.entries = remaining
         volt_seconds = [self.saturation.sat("vs", total >> 2, 24) for total in totals]
+        self.remainder = [total & 3 for total in totals]
         return volt_seconds, count
 
     def run(self, machine_steps, gate_source, gap=0):
@@ -614,7 +633,7 @@ class Engine:
             "step": index, "edge": edge, "take": take, "psi_d": machine.psi_d, "psi_q": machine.psi_q,
             "i_d": machine.i_d, "i_q": machine.i_q, "g_d": machine.g_d, "g_q": machine.g_q,
             "e_d": machine.e_d, "e_q": machine.e_q, "e_d_phase": machine.e_d_phase, "e_q_phase": machine.e_q_phase,
-            "r": list(machine.r), "rs": machine.rs,
+            "r": list(machine.r), "rs": machine.rs, "phi_d": machine.phi_d, "phi_q": machine.phi_q,
             "settle": machine.settle, "b1": stage_b1,
         })
         self.stage_b1 = stage_b1
@@ -627,6 +646,7 @@ class Engine:
         for k in range(3):
             value = self.machine.i_d * coefficients.c[k] - self.machine.i_q * coefficients.s[k]
             self.solver.current[k] = to_signed(value >> 16, 24)
+            self.solver.fraction[k] = 0
 
     def switch_step(self, edge, live_in_run, gate_source):
         # commit due sets

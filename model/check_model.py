@@ -23,6 +23,13 @@ TURN_LIMIT_DEGREES = 1.0
 SHORTED_SPEED = 2513.0
 FAST_SPEED = 14000.0
 
+# resistive decay of a shorted round machine at rest
+CORE_PERIOD = 12.82e-9
+DECAY_ANGLE = 22756
+DECAY_INDUCTANCE = 1e-3
+LEG_DECAY_LIMIT = 0.001
+STATOR_DECAY_LIMIT = 0.003
+
 
 class Checker:
     def __init__(self):
@@ -157,12 +164,12 @@ def no_magnet_maps(inductance_d, inductance_q):
     return vectors.map_banks(point)
 
 
-def rotating_run(lanes, common, fault, inductances, speed, angle, vectors_held):
-    # Drive the given gate levels for the given cycles with no leg resistance, drops or stator resistance.
+def rotating_run(lanes, common, fault, inductances, speed, angle, vectors_held, r_leg=0, r_s=0):
+    # Drive the given gate levels for the given cycles with no drops, and by default no resistance either.
     memories = dict(common)
     memories.update(no_magnet_maps(*inductances))
-    memories["switch_sets"] = [0] * model.SET_WORDS
-    registers = vectors.nominal_registers(R_S=0, PSI_D0=NO_MAGNET_ORIGIN, PSI_Q0=NO_MAGNET_ORIGIN, GRID_SHIFT=8,
+    memories["switch_sets"] = [r_leg] * 3 + [0] * (model.SET_WORDS - 3)
+    registers = vectors.nominal_registers(R_S=r_s, PSI_D0=NO_MAGNET_ORIGIN, PSI_Q0=NO_MAGNET_ORIGIN, GRID_SHIFT=8,
                                           SET_SELECT=0)
     rate = speed * 12.82e-9 * 65536 / (2 * math.pi)
     engine = RotatingEngine(memories, registers, lanes, (angle, round(speed * 64), vectors.VDC_NOMINAL), fault, rate)
@@ -233,6 +240,71 @@ def check_fast_flux(checker, lanes, common, fault):
                    f"rotor turns {rotor:.2f}")
 
 
+def rotor_currents(currents, angle):
+    theta = angle / 65536 * 2 * math.pi
+    phases = (theta, theta - 2 * math.pi / 3, theta + 2 * math.pi / 3)
+    d = 2 / 3 * sum(currents[k] * math.cos(phases[k]) for k in range(3))
+    q = -2 / 3 * sum(currents[k] * math.sin(phases[k]) for k in range(3))
+    return d, q
+
+
+def decay_run(lanes, common, fault, r_leg, r_s, drive_cycles, short_cycles):
+    # Build a current with phase c high, short the terminals with every lower switch and measure what is left.
+    engine = rotating_run(lanes, common, fault, (DECAY_INDUCTANCE, DECAY_INDUCTANCE), 0.0, DECAY_ANGLE,
+                          [(0b011010, drive_cycles), (0b101010, short_cycles)], r_leg=r_leg, r_s=r_s)
+    first = drive_cycles // 8 - 1
+    last = first + short_cycles // 8
+    current_start = rotor_currents(engine.trace[first]["currents"], DECAY_ANGLE)
+    current_end = rotor_currents(engine.trace[last]["currents"], DECAY_ANGLE)
+    current_time = (engine.trace[last]["edge"] - engine.trace[first]["edge"]) * CORE_PERIOD
+
+    # Start the flux once the drive's last volt-seconds are in, and end it a whole short later.
+    machine = engine.machine_trace
+    begin = next(row for row in machine if row["edge"] > engine.trace[first]["edge"] + model.PHASE_LATENCY)
+    end = next(row for row in machine if row["edge"] >= begin["edge"] + short_cycles)
+    flux_time = (end["edge"] - begin["edge"]) * CORE_PERIOD
+    return {
+        "current": (current_start, current_end, current_time),
+        "flux": ((begin["psi_d"], begin["psi_q"]), (end["psi_d"], end["psi_q"]), flux_time),
+    }
+
+
+def check_leg_resistance(checker, lanes, common, fault):
+    # One LSB of leg resistance in every leg takes a shorted round machine down by its own L / R.
+    r_leg = 1
+    resistance = r_leg / 2 ** 8
+    result = decay_run(lanes, common, fault, r_leg, 0, 6000, 39000)
+    figures = []
+    worst = 0.0
+    for name in ("current", "flux"):
+        start, end, time = result[name]
+        kept = math.hypot(*end) / max(1e-9, math.hypot(*start))
+        expected = math.exp(-resistance * time / DECAY_INDUCTANCE)
+        worst = max(worst, abs(kept - expected))
+        figures.append(f"{name} {kept:.4%} of {expected:.4%}")
+    checker.expect(worst < LEG_DECAY_LIMIT,
+                   f"leg resistance of {resistance * 1e3:.2f} mOhm: a shorted 1 mH machine keeps "
+                   f"{', '.join(figures)} after 39000 cycles, limit {LEG_DECAY_LIMIT:.1%}")
+
+
+def check_stator_resistance(checker, lanes, common, fault):
+    # The stator resistance alone takes each axis of the shorted machine down by L / R_S.
+    r_s = round(0.020 * 2 ** 16)
+    resistance = r_s / 2 ** 16
+    result = decay_run(lanes, common, fault, 0, r_s, 1500, 156000)
+    figures = []
+    worst = 0.0
+    for name in ("current", "flux"):
+        start, end, time = result[name]
+        expected = math.exp(-resistance * time / DECAY_INDUCTANCE)
+        kept = [end[axis] / start[axis] if start[axis] else 0.0 for axis in range(2)]
+        worst = max(worst, *(abs(x - expected) for x in kept))
+        figures.append(f"{name} d {kept[0]:.3%}, q {kept[1]:.3%} of {expected:.3%}")
+    checker.expect(worst < STATOR_DECAY_LIMIT,
+                   f"stator resistance of {resistance * 1e3:.2f} mOhm: a shorted 1 mH machine keeps "
+                   f"{', '.join(figures)} after 156000 cycles, limit {STATOR_DECAY_LIMIT:.1%}")
+
+
 def check_resume(checker, lanes, common, fault):
     # static gates, halted run against the uninterrupted one
     case = vectors.resume_case(lanes, common)
@@ -293,6 +365,8 @@ def main():
         check_saliency(checker, lanes, common, arguments.fault)
         check_shorted_rotor(checker, lanes, common, arguments.fault)
         check_fast_flux(checker, lanes, common, arguments.fault)
+        check_leg_resistance(checker, lanes, common, arguments.fault)
+        check_stator_resistance(checker, lanes, common, arguments.fault)
 
         round_case = round_machine(lanes, common)
         round_run = simulate(round_case, lanes, arguments.fault)

@@ -546,7 +546,7 @@ LEG_BREAK_SET = 26
 LEG_BREAK_LIVE = (30, 100, 60, 150)
 LEG_BREAK_LEVELS = (UPPER_A_LOWER_BC, UPPER_A_LOWER_BC, 0b010110, 0b011010)
 LEG_BREAK_ROWS = range(12, 20)
-LEG_BREAK_COLUMNS = range(0, 14)
+LEG_BREAK_COLUMNS = range(0, 24)
 
 
 def leg_break_memories(common, conductance, resistance_a):
@@ -585,12 +585,13 @@ def leg_break_case(lanes, common):
     case = Case(
         "leg_break",
         "Set 26 starts with no leg resistance, and the conductance map holds 32767 (about 52 uH) in rows 12 to 19 "
-        "and columns 0 to 13, where the flux stays. Leg a high and legs b and c low at a 1024 V link drive a large "
-        "current. While halted, leg a gets 256 ohm and those cells drop to 330, which swings the neutral and winding "
-        "voltages far beyond sat24: the neutral voltage, the phase differences, the winding voltages and the "
-        "volt-seconds saturate, negative on leg a. The third segment restores the first set with leg a low to "
-        "reverse the current, and the fourth breaks leg a again with legs a and b low, which saturates them the "
-        "other way. The first switch step after each resume still uses the leg resistances read before the halt.",
+        "and columns 0 to 23, where the flux stays. Leg a high and legs b and c low at a 1024 V link drive a large "
+        "current. While halted, leg a gets 256 ohm and those cells drop to 330, so the drop of that current in leg a "
+        "takes the voltage behind the leg (vr) far below -2^23, and the winding voltage of leg a saturates with it. "
+        "The third segment restores the first set with leg a low to reverse the current, and the fourth breaks leg "
+        "a again with legs a and b low, which saturates both the other way. The neutral voltage and the phase "
+        "differences stay in range, because the neutral weights share out leg voltages that are already limited. "
+        "The first switch step after each resume still uses the leg resistances read before the halt.",
         memories,
         nominal_registers(SET_SELECT=LEG_BREAK_SET),
         (angle_word(0), 0, 0xFFFF),

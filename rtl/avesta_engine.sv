@@ -104,15 +104,10 @@ module avesta_engine (
   logic [17:0] cset_y_a;
   logic [17:0] cset_y_b;
   logic [17:0] cset_y_c;
-  logic [17:0] cset_w_a;
-  logic [17:0] cset_w_b;
-  logic [17:0] cset_w_c;
   logic [17:0] cset_nu_a;
   logic [17:0] cset_nu_b;
   logic [17:0] cset_nu_c;
-  logic [17:0] cset_eta_a;
-  logic [17:0] cset_eta_b;
-  logic [17:0] cset_eta_c;
+  logic [17:0] cset_rs;
   logic [23:0] cset_e_a;
   logic [23:0] cset_e_b;
   logic [23:0] cset_e_c;
@@ -313,15 +308,10 @@ module avesta_engine (
     .cset_y_a           (cset_y_a),
     .cset_y_b           (cset_y_b),
     .cset_y_c           (cset_y_c),
-    .cset_w_a           (cset_w_a),
-    .cset_w_b           (cset_w_b),
-    .cset_w_c           (cset_w_c),
     .cset_nu_a          (cset_nu_a),
     .cset_nu_b          (cset_nu_b),
     .cset_nu_c          (cset_nu_c),
-    .cset_eta_a         (cset_eta_a),
-    .cset_eta_b         (cset_eta_b),
-    .cset_eta_c         (cset_eta_c),
+    .cset_rs            (cset_rs),
     .cset_e_a           (cset_e_a),
     .cset_e_b           (cset_e_b),
     .cset_e_c           (cset_e_c),
@@ -395,15 +385,10 @@ module avesta_engine (
     .cset_y_a        (cset_y_a),
     .cset_y_b        (cset_y_b),
     .cset_y_c        (cset_y_c),
-    .cset_w_a        (cset_w_a),
-    .cset_w_b        (cset_w_b),
-    .cset_w_c        (cset_w_c),
     .cset_nu_a       (cset_nu_a),
     .cset_nu_b       (cset_nu_b),
     .cset_nu_c       (cset_nu_c),
-    .cset_eta_a      (cset_eta_a),
-    .cset_eta_b      (cset_eta_b),
-    .cset_eta_c      (cset_eta_c),
+    .cset_rs         (cset_rs),
     .cset_e_a        (cset_e_a),
     .cset_e_b        (cset_e_b),
     .cset_e_c        (cset_e_c),

@@ -61,15 +61,10 @@ module mac_engine
   output logic [17:0] cset_y_a,
   output logic [17:0] cset_y_b,
   output logic [17:0] cset_y_c,
-  output logic [17:0] cset_w_a,
-  output logic [17:0] cset_w_b,
-  output logic [17:0] cset_w_c,
   output logic [17:0] cset_nu_a,
   output logic [17:0] cset_nu_b,
   output logic [17:0] cset_nu_c,
-  output logic [17:0] cset_eta_a,
-  output logic [17:0] cset_eta_b,
-  output logic [17:0] cset_eta_c,
+  output logic [17:0] cset_rs,
   output logic [23:0] cset_e_a,
   output logic [23:0] cset_e_b,
   output logic [23:0] cset_e_c,
@@ -89,8 +84,8 @@ module mac_engine
 );
 
   localparam int ML = MACHINE_STEP_CYCLES;
-  localparam int SHIFT_COUNT = 11;
-  localparam int SHIFTS [SHIFT_COUNT] = '{10, 11, 12, 15, 16, 17, 18, 20, 21, 22, 24};
+  localparam int SHIFT_COUNT = 10;
+  localparam int SHIFTS [SHIFT_COUNT] = '{10, 11, 12, 16, 17, 18, 20, 21, 22, 24};
   localparam int DIVIDE_CYCLES = 12;
   localparam int SUM_DIVIDE_CYCLES = 9;
   localparam logic ADD = 1'b0;
@@ -111,7 +106,6 @@ module mac_engine
     A_SIGMA_DOUBLE, A_H, A_EC_D, A_EC_Q, A_EC_D_PREVIOUS, A_EC_Q_PREVIOUS,
     A_R_A, A_R_B, A_R_C,
     A_Y_A, A_Y_B, A_Y_C, A_Y_A_PREVIOUS, A_Y_B_PREVIOUS, A_Y_C_PREVIOUS,
-    A_WEIGHT_A, A_WEIGHT_B, A_WEIGHT_C,
     A_P, A_EY, A_FLUX_CHANGE, A_D,
     A_SOURCES
   } source_a_t;
@@ -144,9 +138,9 @@ module mac_engine
     R_PSI_D, R_PSI_Q, R_W, R_E_D, R_E_Q, R_I_D, R_I_Q, R_G_D, R_G_Q,
     R_SIGMA, R_FLUX_D, R_FLUX_Q, R_H, R_EC_D, R_EC_Q, R_D,
     R_S_A, R_S_B, R_S_C, R_Q_A, R_Q_B, R_Q_C,
-    R_R_A, R_R_B, R_R_C, R_Y_A, R_Y_B, R_Y_C, R_WEIGHT_A, R_WEIGHT_B, R_WEIGHT_C, R_E_A, R_E_B, R_E_C,
+    R_R_A, R_R_B, R_R_C, R_Y_A, R_Y_B, R_Y_C, R_E_A, R_E_B, R_E_C,
     R_SY, R_P, R_TQ,
-    R_RS, R_NU_A, R_NU_B, R_NU_C, R_ETA_A, R_ETA_B, R_ETA_C, R_EY, R_EN, R_X_A, R_X_B,
+    R_RS, R_NU_A, R_NU_B, R_NU_C, R_EY, R_EN, R_X_A, R_X_B,
     RESULT_COUNT
   } result_t;
 
@@ -178,12 +172,9 @@ module mac_engine
         place(0, 2):    return '{PART_A,   A_VS_A,             B_COS_A,            ADD,       START_PSI_D,    R_NONE};
         place(0, 3):    return '{PART_A,   A_VS_A,             B_SIN_A,            SUBTRACT,  START_PSI_Q,    R_NONE};
 
-        place(1, 0):    return '{PART_B2,  A_Y_A,              B_R_LEG_A,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_A};
-        place(1, 1):    return '{PART_B2,  A_Y_B,              B_R_LEG_B,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_B};
         place(1, 2):    return '{PART_A,   A_VS_B,             B_COS_B,            ADD,       START_NONE,     R_NONE};
         place(1, 3):    return '{PART_A,   A_VS_B,             B_SIN_B,            SUBTRACT,  START_NONE,     R_NONE};
 
-        place(2, 0):    return '{PART_B2,  A_Y_C,              B_R_LEG_C,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_C};
         place(2, 1):    return '{PART_B2,  A_Y_A,              B_E_SHIFTED_A,      ADD,       START_ZERO,     R_NONE};
         place(2, 2):    return '{PART_A,   A_VS_C,             B_COS_C,            ADD,       START_NONE,     R_NONE};
         place(2, 3):    return '{PART_A,   A_VS_C,             B_SIN_C,            SUBTRACT,  START_NONE,     R_NONE};
@@ -227,10 +218,7 @@ module mac_engine
         place(10, 2):   return '{PART_B1,  A_R_A,              B_Q_A,              ADD,       START_ZERO,     R_R_A};
         place(10, 3):   return '{PART_B2,  A_Y_C,              B_RS,               ADD,       START_ZERO,     R_NU_C};
 
-        place(11, 0):   return '{PART_B2,  A_WEIGHT_A,         B_RS,               ADD,       START_ZERO,     R_ETA_A};
-        place(11, 1):   return '{PART_B2,  A_WEIGHT_B,         B_RS,               ADD,       START_ZERO,     R_ETA_B};
         place(11, 2):   return '{PART_B1,  A_R_B,              B_Q_B,              ADD,       START_ZERO,     R_R_B};
-        place(11, 3):   return '{PART_B2,  A_WEIGHT_C,         B_RS,               ADD,       START_ZERO,     R_ETA_C};
 
         place(12, 0):   return '{PART_B1,  A_R_C,              B_Q_C,              ADD,       START_ZERO,     R_R_C};
         place(12, 1):   return '{PART_B1,  A_P,                B_K_TQ,             ADD,       START_ZERO,     R_TQ};
@@ -278,15 +266,12 @@ module mac_engine
         place(2, 2):    return '{PART_B1,  A_EC_Q,             B_SIN_PREVIOUS_A,   SUBTRACT,  START_NONE,     R_E_A};
 
         place(3, 0):    return '{PART_A,   A_E_D,              B_STEP_COUNT,       SUBTRACT,  START_NONE,     R_PSI_D};
-        place(3, 1):    return '{PART_B2,  A_Y_A,              B_R_LEG_A,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_A};
         place(3, 2):    return '{PART_B1,  A_D,                B_PROJECT_A,        ADD,       START_ZERO,     R_X_A};
 
         place(4, 0):    return '{PART_B1,  A_SIGMA_DOUBLE,     B_COS_DOUBLE_A,     ADD,       START_S_BIAS,   R_NONE};
-        place(4, 1):    return '{PART_B2,  A_Y_B,              B_R_LEG_B,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_B};
         place(4, 2):    return '{PART_B1,  A_SIGMA_DOUBLE,     B_COS_DOUBLE_B,     ADD,       START_S_BIAS,   R_NONE};
 
         place(5, 0):    return '{PART_B1,  A_H,                B_R_LEG_A,          ADD,       START_NONE,     R_S_A};
-        place(5, 1):    return '{PART_B2,  A_Y_C,              B_R_LEG_C,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_C};
         place(5, 2):    return '{PART_B1,  A_H,                B_R_LEG_B,          ADD,       START_NONE,     R_S_B};
 
         place(6, 0):    return '{PART_B1,  A_SIGMA_DOUBLE,     B_COS_DOUBLE_C,     ADD,       START_S_BIAS,   R_NONE};
@@ -318,15 +303,12 @@ module mac_engine
         place(12, 2):   return '{PART_B1,  A_R_B,              B_Q_B,              ADD,       START_ZERO,     R_R_B};
 
         place(13, 0):   return '{PART_B1,  A_EC_Q,             B_SIN_PREVIOUS_B,   SUBTRACT,  START_NONE,     R_E_B};
-        place(13, 1):   return '{PART_B2,  A_WEIGHT_A,         B_RS,               ADD,       START_ZERO,     R_ETA_A};
         place(13, 2):   return '{PART_B1,  A_R_C,              B_Q_C,              ADD,       START_ZERO,     R_R_C};
 
         place(14, 0):   return '{PART_B1,  A_P,                B_K_TQ,             ADD,       START_ZERO,     R_TQ};
-        place(14, 1):   return '{PART_B2,  A_WEIGHT_B,         B_RS,               ADD,       START_ZERO,     R_ETA_B};
         place(14, 2):   return '{PART_B1,  A_R_A,              B_H,                ADD,       START_ZERO,     R_Y_A};
 
         place(15, 0):   return '{PART_B1,  A_R_A,              B_H,                ADD,       START_ZERO,     R_NONE};
-        place(15, 1):   return '{PART_B2,  A_WEIGHT_C,         B_RS,               ADD,       START_ZERO,     R_ETA_C};
         place(15, 2):   return '{PART_B1,  A_R_B,              B_H,                ADD,       START_ZERO,     R_Y_B};
 
         place(16, 0):   return '{PART_B1,  A_R_B,              B_H,                ADD,       START_NONE,     R_NONE};
@@ -409,10 +391,8 @@ module mac_engine
         place(15, 0):   return '{PART_B1,  A_EC_Q,             B_SIN_PREVIOUS_A,   SUBTRACT,  START_NONE,     R_E_A};
         place(15, 1):   return '{PART_A,   A_E_D_PREVIOUS,     B_STEP_COUNT,       SUBTRACT,  START_NONE,     R_PSI_D};
 
-        place(16, 0):   return '{PART_B2,  A_WEIGHT_A,         B_RS,               ADD,       START_ZERO,     R_ETA_A};
         place(16, 1):   return '{PART_A,   A_VS_A,             B_SIN_A,            SUBTRACT,  START_PSI_Q,    R_NONE};
 
-        place(17, 0):   return '{PART_B2,  A_WEIGHT_B,         B_RS,               ADD,       START_ZERO,     R_ETA_B};
         place(17, 1):   return '{PART_A,   A_VS_B,             B_SIN_B,            SUBTRACT,  START_NONE,     R_NONE};
 
         place(18, 0):   return '{PART_B1,  A_R_A,              B_H,                ADD,       START_ZERO,     R_Y_A};
@@ -425,7 +405,6 @@ module mac_engine
         place(20, 1):   return '{PART_B2,  A_Y_C,              B_RS,               ADD,       START_ZERO,     R_NU_C};
 
         place(21, 0):   return '{PART_B1,  A_R_A,              B_H,                ADD,       START_ZERO,     R_NONE};
-        place(21, 1):   return '{PART_B2,  A_WEIGHT_C,         B_RS,               ADD,       START_ZERO,     R_ETA_C};
 
         place(22, 0):   return '{PART_B1,  A_R_B,              B_H,                ADD,       START_NONE,     R_NONE};
         place(22, 1):   return '{PART_B2,  A_Y_A_PREVIOUS,     B_E_SHIFTED_A_PREVIOUS, ADD,   START_ZERO,     R_NONE};
@@ -433,13 +412,10 @@ module mac_engine
         place(23, 0):   return '{PART_B1,  A_R_C,              B_H,                ADD,       START_NONE,     R_SY};
         place(23, 1):   return '{PART_B2,  A_Y_B_PREVIOUS,     B_E_SHIFTED_B,      ADD,       START_NONE,     R_NONE};
 
-        place(24, 0):   return '{PART_B1,  A_Y_A,              B_R_LEG_A,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_A};
         place(24, 1):   return '{PART_B2,  A_Y_C_PREVIOUS,     B_E_SHIFTED_C,      ADD,       START_NONE,     R_EY};
 
-        place(25, 0):   return '{PART_B1,  A_Y_B,              B_R_LEG_B,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_B};
         place(25, 1):   return '{PART_A,   A_E_D,              B_CONST_4096,       ADD,       START_ZERO,     R_NONE};
 
-        place(26, 0):   return '{PART_B1,  A_Y_C,              B_R_LEG_C,          SUBTRACT,  START_S_BIAS,   R_WEIGHT_C};
         place(26, 1):   return '{PART_A,   A_W,                B_FLUX_Q,           ADD,       START_NONE,     R_EC_D};
 
         place(27, 0):   return '{PART_B2,  A_EY,               B_RS,               ADD,       START_ZERO,     R_EN};
@@ -480,9 +456,7 @@ module mac_engine
       R_I_D, R_I_Q, R_NU_A, R_NU_B, R_NU_C:      return 10;
       R_EN:                                      return 10;
       R_S_A, R_S_B, R_S_C, R_EY:                 return 11;
-      R_WEIGHT_A, R_WEIGHT_B, R_WEIGHT_C:        return 15;
       R_Y_A, R_Y_B, R_Y_C, R_SY:                 return 17;
-      R_ETA_A, R_ETA_B, R_ETA_C:                 return 17;
       R_TQ:                                      return 20;
       default:                                   return 16;
     endcase
@@ -570,8 +544,8 @@ module mac_engine
       | (RESULT_COUNT'(1) << R_SIGMA) | (RESULT_COUNT'(1) << R_EC_D) | (RESULT_COUNT'(1) << R_EC_Q)
       | (RESULT_COUNT'(1) << R_R_A) | (RESULT_COUNT'(1) << R_R_B) | (RESULT_COUNT'(1) << R_R_C)
       | (RESULT_COUNT'(1) << R_Y_A) | (RESULT_COUNT'(1) << R_Y_B) | (RESULT_COUNT'(1) << R_Y_C)
-      | (RESULT_COUNT'(1) << R_WEIGHT_A) | (RESULT_COUNT'(1) << R_WEIGHT_B) | (RESULT_COUNT'(1) << R_WEIGHT_C)
-      | (RESULT_COUNT'(1) << R_E_A) | (RESULT_COUNT'(1) << R_E_B) | (RESULT_COUNT'(1) << R_E_C);
+      | (RESULT_COUNT'(1) << R_E_A) | (RESULT_COUNT'(1) << R_E_B) | (RESULT_COUNT'(1) << R_E_C)
+      | (RESULT_COUNT'(1) << R_RS);
 
   // register read by each operand source
   function automatic result_t a_result(input source_a_t source);
@@ -591,9 +565,6 @@ module mac_engine
       A_Y_A, A_Y_A_PREVIOUS:     return R_Y_A;
       A_Y_B, A_Y_B_PREVIOUS:     return R_Y_B;
       A_Y_C, A_Y_C_PREVIOUS:     return R_Y_C;
-      A_WEIGHT_A:                return R_WEIGHT_A;
-      A_WEIGHT_B:                return R_WEIGHT_B;
-      A_WEIGHT_C:                return R_WEIGHT_C;
       A_P:                       return R_P;
       A_EY:                      return R_EY;
       A_FLUX_CHANGE:             return R_PSI_D;
@@ -933,9 +904,6 @@ module mac_engine
     a_value[A_Y_A_PREVIOUS] = aged[R_Y_A];
     a_value[A_Y_B_PREVIOUS] = aged[R_Y_B];
     a_value[A_Y_C_PREVIOUS] = aged[R_Y_C];
-    a_value[A_WEIGHT_A] = fresh[R_WEIGHT_A];
-    a_value[A_WEIGHT_B] = fresh[R_WEIGHT_B];
-    a_value[A_WEIGHT_C] = fresh[R_WEIGHT_C];
     a_value[A_P] = fresh[R_P];
     a_value[A_EY] = fresh[R_EY];
     a_value[A_FLUX_CHANGE] = flux_change_clamped;
@@ -996,15 +964,58 @@ module mac_engine
     b_value[B_PROJECT_B] = injection_d ? cos_previous_b : 18'(-$signed(sin_previous_b));
   end
 
-  // start values, placed at bits 47:24 of the accumulator
-  logic [5:0][23:0] start_source;
+  // flux fractions
+  // A flux start in the cycle after the flux write takes the new fraction from the lane, as it takes the flux.
+  function automatic bit start_late(input start_t source);
+    bit late;
+    late = 1'b0;
+    for (int slot = 0; slot < ML; slot++) begin
+      for (int lane = 0; lane < MAC_LANES; lane++) begin
+        if (microcode(lane, slot).start == source) begin
+          late = late | read_late(start_result(source), slot);
+        end
+      end
+    end
+    return late;
+  endfunction
+
+  localparam bit FRACTION_D_LATE = start_late(START_PSI_D);
+  localparam bit FRACTION_Q_LATE = start_late(START_PSI_Q);
+
+  logic [MAC_LANES-1:0][23:0] lane_result_low;
+  logic [23:0]                fraction_d;
+  logic [23:0]                fraction_q;
+  logic [23:0]                fraction_d_fresh;
+  logic [23:0]                fraction_q_fresh;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fraction_d <= '0;
+      fraction_q <= '0;
+    end else begin
+      if (write_late[R_PSI_D]) begin
+        fraction_d <= lane_result_low[RESULT_LANE[R_PSI_D]];
+      end
+      if (write_late[R_PSI_Q]) begin
+        fraction_q <= lane_result_low[RESULT_LANE[R_PSI_Q]];
+      end
+    end
+  end
+
+  assign fraction_d_fresh = (FRACTION_D_LATE && write_late[R_PSI_D]) ? lane_result_low[RESULT_LANE[R_PSI_D]]
+                                                                      : fraction_d;
+  assign fraction_q_fresh = (FRACTION_Q_LATE && write_late[R_PSI_Q]) ? lane_result_low[RESULT_LANE[R_PSI_Q]]
+                                                                      : fraction_q;
+
+  // start values of the whole accumulator
+  logic [5:0][47:0] start_source;
 
   always_comb begin
     start_source = '0;
-    start_source[START_PSI_D] = fresh[R_PSI_D];
-    start_source[START_PSI_Q] = fresh[R_PSI_Q];
-    start_source[START_S_BIAS] = 24'd1 << 8;
-    start_source[START_Q_BIAS] = 24'd1 << 9;
+    start_source[START_PSI_D] = {fresh[R_PSI_D], fraction_d_fresh};
+    start_source[START_PSI_Q] = {fresh[R_PSI_Q], fraction_q_fresh};
+    start_source[START_S_BIAS] = 48'd1 << 32;
+    start_source[START_Q_BIAS] = 48'd1 << 33;
   end
 
   // fetch
@@ -1014,7 +1025,7 @@ module mac_engine
   logic [MAC_LANES-1:0]       start;
   logic [MAC_LANES-1:0][23:0] operand_a;
   logic [MAC_LANES-1:0][17:0] operand_b;
-  logic [MAC_LANES-1:0][23:0] start_value;
+  logic [MAC_LANES-1:0][47:0] start_value;
 
   assign part_enabled = {b2_valid, b1_valid, 1'b1, 1'b0};
 
@@ -1038,7 +1049,7 @@ module mac_engine
           start[lane] = start[lane] | (hit & (entry.start != START_NONE));
           operand_a[lane] = operand_a[lane] | ({24{hit}} & a_value[entry.a]);
           operand_b[lane] = operand_b[lane] | ({18{hit}} & b_value[entry.b]);
-          start_value[lane] = start_value[lane] | ({24{hit}} & start_source[entry.start]);
+          start_value[lane] = start_value[lane] | ({48{hit}} & start_source[entry.start]);
         end
       end
     end
@@ -1077,7 +1088,8 @@ module mac_engine
       .start_value(start_value[lane]),
       .shift_select(shift_select[lane]),
       .result_valid(result_valid[lane]),
-      .result(lane_result[lane])
+      .result(lane_result[lane]),
+      .result_low(lane_result_low[lane])
     );
   end
 
@@ -1349,25 +1361,21 @@ module mac_engine
   localparam bit Y_A_COPY = set_copy(R_Y_A);
   localparam bit Y_B_COPY = set_copy(R_Y_B);
   localparam bit Y_C_COPY = set_copy(R_Y_C);
-  localparam bit WEIGHT_A_COPY = set_copy(R_WEIGHT_A);
-  localparam bit WEIGHT_B_COPY = set_copy(R_WEIGHT_B);
-  localparam bit WEIGHT_C_COPY = set_copy(R_WEIGHT_C);
   localparam bit E_A_COPY = set_copy(R_E_A);
   localparam bit E_B_COPY = set_copy(R_E_B);
   localparam bit E_C_COPY = set_copy(R_E_C);
 
+  // The quotient of the next set replaces this one before the commit only when its divider starts and finishes
+  // inside the step of its part B1, ahead of cycle ML - 1.
+  localparam bit RS_COPY = (WRITE_CYCLE[R_SY] + 1 + SUM_DIVIDE_CYCLES) < ML - 1;
+
   assign cset_y_a = clamp_unsigned18(Y_A_COPY ? aged[R_Y_A] : fresh[R_Y_A]);
   assign cset_y_b = clamp_unsigned18(Y_B_COPY ? aged[R_Y_B] : fresh[R_Y_B]);
   assign cset_y_c = clamp_unsigned18(Y_C_COPY ? aged[R_Y_C] : fresh[R_Y_C]);
-  assign cset_w_a = clamp_unsigned18(WEIGHT_A_COPY ? aged[R_WEIGHT_A] : fresh[R_WEIGHT_A]);
-  assign cset_w_b = clamp_unsigned18(WEIGHT_B_COPY ? aged[R_WEIGHT_B] : fresh[R_WEIGHT_B]);
-  assign cset_w_c = clamp_unsigned18(WEIGHT_C_COPY ? aged[R_WEIGHT_C] : fresh[R_WEIGHT_C]);
   assign cset_nu_a = clamp_unsigned18(fresh[R_NU_A]);
   assign cset_nu_b = clamp_unsigned18(fresh[R_NU_B]);
   assign cset_nu_c = clamp_unsigned18(fresh[R_NU_C]);
-  assign cset_eta_a = clamp_unsigned18(fresh[R_ETA_A]);
-  assign cset_eta_b = clamp_unsigned18(fresh[R_ETA_B]);
-  assign cset_eta_c = clamp_unsigned18(fresh[R_ETA_C]);
+  assign cset_rs = clamp_unsigned18(RS_COPY ? aged[R_RS] : fresh[R_RS]);
   assign cset_e_a = E_A_COPY ? aged[R_E_A] : fresh[R_E_A];
   assign cset_e_b = E_B_COPY ? aged[R_E_B] : fresh[R_E_B];
   assign cset_e_c = E_C_COPY ? aged[R_E_C] : fresh[R_E_C];

@@ -13,12 +13,13 @@ module mac_lane #(
   input  logic [17:0]            operand_b,
   input  logic                   negate,
   input  logic                   start,
-  input  logic [23:0]            start_value,
+  input  logic [47:0]            start_value,
 
   // carry-propagate cycle, then the saturated result
   input  logic [SHIFT_COUNT-1:0] shift_select,
   output logic                   result_valid,
-  output logic [23:0]            result
+  output logic [23:0]            result,
+  output logic [23:0]            result_low
 );
 
   localparam int DIGITS = 9;
@@ -29,7 +30,7 @@ module mac_lane #(
   logic [DIGITS-1:0] digit_two;
   logic [DIGITS-1:0] digit_negative;
   logic              restart;
-  logic [23:0]       restart_value;
+  logic [47:0]       restart_value;
   logic              multiply_valid;
 
   logic [47:0] accumulator_sum;
@@ -106,7 +107,7 @@ module mac_lane #(
   end
 
   // accumulator rows
-  assign rows[0] = restart ? {restart_value, 24'd0} : accumulator_sum;
+  assign rows[0] = restart ? restart_value : accumulator_sum;
   assign rows[1] = restart ? 48'd0 : accumulator_carry;
   assign rows[DIGITS+2] = negative_bits;
 
@@ -130,22 +131,24 @@ module mac_lane #(
     end
   end
 
-  // The bits below the smallest shift only carry into the sum, so the register keeps the rest.
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [47:0] total;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   assign total = accumulator_sum + accumulator_carry;
 
-  logic [47:SHIFTS[0]]   total_kept;
+  logic [47:SHIFTS[0]]    total_kept;
+  logic [SHIFTS[0]-1:0]   total_low;
   logic [SHIFT_COUNT-1:0] kept_shift;
 
   always_ff @(posedge clk) begin
     if (result_valid) begin
       total_kept <= total[47:SHIFTS[0]];
+      total_low <= total[SHIFTS[0]-1:0];
       kept_shift <= shift_select;
     end
   end
+
+  // low half of the sum, unsaturated
+  assign result_low = {total_kept[23:SHIFTS[0]], total_low};
 
   // shift right and saturate, in the cycle after result_valid
   always_comb begin

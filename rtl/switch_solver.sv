@@ -26,15 +26,10 @@ module switch_solver
   input  logic [17:0]      cset_y_a,
   input  logic [17:0]      cset_y_b,
   input  logic [17:0]      cset_y_c,
-  input  logic [17:0]      cset_w_a,
-  input  logic [17:0]      cset_w_b,
-  input  logic [17:0]      cset_w_c,
   input  logic [17:0]      cset_nu_a,
   input  logic [17:0]      cset_nu_b,
   input  logic [17:0]      cset_nu_c,
-  input  logic [17:0]      cset_eta_a,
-  input  logic [17:0]      cset_eta_b,
-  input  logic [17:0]      cset_eta_c,
+  input  logic [17:0]      cset_rs,
   input  logic [23:0]      cset_e_a,
   input  logic [23:0]      cset_e_b,
   input  logic [23:0]      cset_e_c,
@@ -69,11 +64,11 @@ module switch_solver
   // Saturation
   // Overflow is read from the bits above the target width, which keeps a
   // comparator carry chain off the end of every adder.
-  function automatic logic [23:0] saturate24(input logic signed [31:0] value);
+  function automatic logic [23:0] saturate24(input logic signed [39:0] value);
     logic high;
     logic low;
-    high = !value[31] && (value[30:23] != 8'h00);
-    low = value[31] && (value[30:23] != 8'hFF);
+    high = !value[39] && (value[38:23] != 16'h0000);
+    low = value[39] && (value[38:23] != 16'hFFFF);
     if (high) begin
       return 24'h7FFFFF;
     end
@@ -97,38 +92,19 @@ module switch_solver
     return value[15:0];
   endfunction
 
-  // Clamping the history sum to 27 bits leaves every saturated neutral voltage
-  // unchanged, because the weighted leg sum stays within 2^23 in magnitude.
-  function automatic logic [26:0] clamp27(input logic signed [39:0] value);
-    logic high;
-    logic low;
-    high = !value[39] && (value[38:26] != 13'h0000);
-    low = value[39] && (value[38:26] != 13'h1FFF);
-    if (high) begin
-      return 27'h3FFFFFF;
-    end
-    if (low) begin
-      return 27'h4000000;
-    end
-    return value[26:0];
-  endfunction
-
   // active companion set
   logic [2:0][9:0]  y_one;
   logic [2:0][9:0]  y_two;
   logic [2:0][9:0]  y_neg;
-  logic [2:0][9:0]  w_one;
-  logic [2:0][9:0]  w_two;
-  logic [2:0][9:0]  w_neg;
   logic [2:0][9:0]  nu_one;
   logic [2:0][9:0]  nu_two;
   logic [2:0][9:0]  nu_neg;
+  logic [9:0]       rs_one;
+  logic [9:0]       rs_two;
+  logic [9:0]       rs_neg;
   logic [2:0][23:0] back_emf;
   logic [2:0][23:0] injection;
   logic [24:0]      neutral_emf_negated;
-  logic [2:0][9:0]  eta_next_one;
-  logic [2:0][9:0]  eta_next_two;
-  logic [2:0][9:0]  eta_next_neg;
 
   // conductance set words
   logic [2:0][15:0] leg_resistance;
@@ -151,17 +127,14 @@ module switch_solver
   logic [2:0][3:0]       stage0_diode_neg;
   logic [15:0]           stage0_vdc;
 
-  logic [2:0][1:0][28:0] stage1_vth;
-  logic [5:0][44:0]      stage1_history;
+  logic [2:0][1:0][37:0] stage1_vt;
+  logic [2:0][1:0][40:0] stage1_drop;
 
   logic [2:0][21:0]      stage2_vth;
-  logic [39:0]           stage2_history;
-  logic [2:0][42:0]      stage2_weighted_sum;
-  logic [2:0][42:0]      stage2_weighted_carry;
+  logic [1:0][42:0]      stage2_drawn;
 
   logic [5:0][44:0]      stage3_neutral;
-  logic [2:0][24:0]      stage3_vth_minus_emf;
-  logic [2:0][25:0]      stage3_history_term;
+  logic [2:0][24:0]      stage3_vr_minus_emf;
 
   logic [27:0]           stage4_neutral;
 
@@ -172,6 +145,7 @@ module switch_solver
   logic [2:0][24:0]      stage6_drive;
 
   logic [2:0][23:0]      stage7_current;
+  logic [2:0][21:0]      stage7_fraction;
 
   // winding voltage registers
   logic [2:0][40:0]      voltage_sum;
@@ -186,28 +160,24 @@ module switch_solver
     .sw_start           (sw_start),
     .cset_commit        (cset_commit),
     .cset_y             ({cset_y_c, cset_y_b, cset_y_a}),
-    .cset_w             ({cset_w_c, cset_w_b, cset_w_a}),
     .cset_nu            ({cset_nu_c, cset_nu_b, cset_nu_a}),
-    .cset_eta           ({cset_eta_c, cset_eta_b, cset_eta_a}),
+    .cset_rs            (cset_rs),
     .cset_e             ({cset_e_c, cset_e_b, cset_e_a}),
     .cset_en            (cset_en),
     .cset_x             ({cset_x_c, cset_x_b, cset_x_a}),
     .y_one              (y_one),
     .y_two              (y_two),
     .y_neg              (y_neg),
-    .w_one              (w_one),
-    .w_two              (w_two),
-    .w_neg              (w_neg),
     .nu_one             (nu_one),
     .nu_two             (nu_two),
     .nu_neg             (nu_neg),
+    .rs_one             (rs_one),
+    .rs_two             (rs_two),
+    .rs_neg             (rs_neg),
     .back_emf           (back_emf),
     .neutral_emf_negated(neutral_emf_negated),
     .injection          (injection),
-    .cset_valid         (cset_valid),
-    .eta_next_one       (eta_next_one),
-    .eta_next_two       (eta_next_two),
-    .eta_next_neg       (eta_next_neg)
+    .cset_valid         (cset_valid)
   );
 
   // Read the conductance set
@@ -316,21 +286,23 @@ module switch_solver
     end
   end
 
-  // Stage 1: leg Thevenin voltages in carry-save form
-  logic [2:0][1:0][28:0] vth_reduced;
+  // Stage 1: leg source voltages vt in carry-save form
+  // The rows are 38 bits wide, although vt fits in 29, so that the pair still
+  // sums to vt once shifted into the 41-bit leg drop sum of cycle 1.
+  logic [2:0][1:0][37:0] vt_reduced;
 
   for (genvar leg = 0; leg < 3; leg++) begin : g_thevenin
-    logic [3:0][28:0]  source_rows;
-    logic [3:0][28:0]  switch_rows;
-    logic [3:0][28:0]  diode_rows;
-    logic [11:0][28:0] rows;
+    logic [3:0][37:0]  source_rows;
+    logic [3:0][37:0]  switch_rows;
+    logic [3:0][37:0]  diode_rows;
+    logic [11:0][37:0] rows;
     logic [1:0]        spill;
 
     // vdc24 * vhi, with vdc24 = plant_vdc << 4
     csa_booth_rows #(
       .MULTIPLICAND_WIDTH(17),
       .DIGITS            (4),
-      .WIDTH             (29),
+      .WIDTH             (38),
       .SHIFT             (4)
     ) u_source (
       .multiplicand({1'b0, stage0_vdc}),
@@ -344,7 +316,7 @@ module switch_solver
     csa_booth_rows #(
       .MULTIPLICAND_WIDTH(17),
       .DIGITS            (4),
-      .WIDTH             (29),
+      .WIDTH             (38),
       .SHIFT             (0)
     ) u_switch (
       .multiplicand({1'b0, switch_drop[leg]}),
@@ -358,7 +330,7 @@ module switch_solver
     csa_booth_rows #(
       .MULTIPLICAND_WIDTH(17),
       .DIGITS            (4),
-      .WIDTH             (29),
+      .WIDTH             (38),
       .SHIFT             (0)
     ) u_diode (
       .multiplicand({1'b0, diode_drop[leg]}),
@@ -374,26 +346,25 @@ module switch_solver
     // memory in this cycle.
     assign spill = {stage0_switch_neg[leg][3] & stage0_diode_neg[leg][3],
                     stage0_switch_neg[leg][3] ^ stage0_diode_neg[leg][3]};
-    assign rows = {diode_rows, source_rows[3] | (29'(spill) << 6), source_rows[2:0], switch_rows};
+    assign rows = {diode_rows, source_rows[3] | (38'(spill) << 6), source_rows[2:0], switch_rows};
 
     csa_tree #(
       .ROWS    (12),
-      .WIDTH   (29),
+      .WIDTH   (38),
       .OUT_ROWS(2)
     ) u_tree (
       .rows  (rows),
-      .result(vth_reduced[leg])
+      .result(vt_reduced[leg])
     );
   end
 
   // Product bank
   // Each large product of the loop falls in its own cycle of the step, so one
-  // bank of three multipliers serves them all: eta * i in cycle 0, w * i in
-  // cycle 1, nu * vth in cycle 2, Y * u in cycle 5 and R * ~i' in cycle 7.
-  // The operands and digits of each use are registered at the edge before it,
-  // which keeps the selection out of the product stages.
-  logic                  use_history;
-  logic                  use_weight;
+  // bank of three multipliers serves them all: R * ~i in cycle 0, rs * is in
+  // cycle 1 (first multiplier only), nu * vr in cycle 2, Y * u in cycle 5 and
+  // R * ~i' in cycle 7. The operands and digits of each use are registered at
+  // the edge before it, which keeps the selection out of the product stages.
+  logic                  use_leg;
   logic                  use_neutral;
   logic                  use_current;
   logic                  use_voltage;
@@ -405,16 +376,16 @@ module switch_solver
   logic [2:0][47:0]      bank_extra_late;
   logic [2:0][1:0][47:0] bank_result;
   logic [2:0][15:0]      step_resistance;
+  logic [2:0][15:0]      resistance_word;
   logic [2:0][8:0]       resistance_one;
   logic [2:0][8:0]       resistance_two;
   logic [2:0][8:0]       resistance_neg;
-  logic [2:0][21:0]      vth;
+  logic [23:0]           current_sum;
+  logic [2:0][23:0]      vr;
   logic [2:0][23:0]      difference;
   logic [2:0][23:0]      current_next;
-  logic [26:0]           history_clamped;
 
-  assign use_history = live_phase[0];
-  assign use_weight = live_phase[1];
+  assign use_leg = live_phase[0];
   assign use_neutral = live_phase[2];
   assign use_current = live_phase[5];
   assign use_voltage = live_phase[7];
@@ -429,16 +400,27 @@ module switch_solver
     end
   end
 
+  // Code the leg resistance, the reader's word at c0 and the step copy at c0 + 7
   for (genvar phase = 0; phase < 3; phase++) begin : g_bank_code
+    assign resistance_word[phase] = live_phase[6] ? step_resistance[phase] : leg_resistance[phase];
+
     loop_booth_code #(
       .WIDTH(16)
     ) u_code_resistance (
-      .value(step_resistance[phase]),
+      .value(resistance_word[phase]),
       .one  (resistance_one[phase]),
       .two  (resistance_two[phase]),
       .neg  (resistance_neg[phase])
     );
   end
+
+  // Sum the three currents with their fractions
+  logic [35:0] current_total;
+
+  assign current_total = 36'((48'($signed({stage7_current[0], stage7_fraction[0]}))
+                              + 48'($signed({stage7_current[1], stage7_fraction[1]}))
+                              + 48'($signed({stage7_current[2], stage7_fraction[2]}))) >> 12);
+  assign current_sum = saturate24(40'($signed(current_total)));
 
   // Load the operands of the next use
   always_ff @(posedge clk or negedge rst_n) begin
@@ -448,22 +430,22 @@ module switch_solver
       bank_two          <= '0;
       bank_neg          <= '0;
     end else if (sw_start_live) begin
-      bank_multiplicand <= stage7_current;
-      bank_one          <= eta_next_one;
-      bank_two          <= eta_next_two;
-      bank_neg          <= eta_next_neg;
-    end else if (live_phase[0]) begin
-      bank_multiplicand <= stage7_current;
-      bank_one          <= w_one;
-      bank_two          <= w_two;
-      bank_neg          <= w_neg;
-    end else if (live_phase[1]) begin
       for (int phase = 0; phase < 3; phase++) begin
-        bank_multiplicand[phase] <= 24'($signed(vth[phase]));
+        bank_multiplicand[phase] <= ~stage7_current[phase];
+        bank_one[phase]          <= {1'b0, resistance_one[phase]};
+        bank_two[phase]          <= {1'b0, resistance_two[phase]};
+        bank_neg[phase]          <= {1'b0, resistance_neg[phase]};
       end
-      bank_one <= nu_one;
-      bank_two <= nu_two;
-      bank_neg <= nu_neg;
+    end else if (live_phase[0]) begin
+      bank_multiplicand[0] <= current_sum;
+      bank_one             <= 30'(rs_one);
+      bank_two             <= 30'(rs_two);
+      bank_neg             <= 30'(rs_neg);
+    end else if (live_phase[1]) begin
+      bank_multiplicand <= vr;
+      bank_one          <= nu_one;
+      bank_two          <= nu_two;
+      bank_neg          <= nu_neg;
     end else if (live_phase[4]) begin
       bank_multiplicand <= difference;
       bank_one          <= y_one;
@@ -479,27 +461,29 @@ module switch_solver
     end
   end
 
-  // Add -32 en to the history sum, the injection to w * i, the clamped history
-  // sum to the weighted leg sum, the history term to Y * u, and to R * ~i' the
-  // leg resistance and (vth - vn) * 1024 + 1023.
-  // v = (vth - vn) - floor(R i' / 1024) is the floor of that sum by 1024,
-  // because -i' = ~i' + 1.
-  assign history_clamped = clamp27(stage2_history);
+  // Add the extra rows of each use
+  // Because -i = ~i + 1, R * ~i + R + 512 is 512 - R i, and the floor by 1024
+  // of R * ~i' + R + (vth - vn) * 1024 + 511 is (vth - vn) - floor((R i' + 512) / 1024).
+  // The rs * is rows are needed only modulo 2^45, the width of the neutral
+  // tree, so they enter without sign extension.
+  for (genvar phase = 0; phase < 3; phase++) begin : g_bank_extra
+    logic [47:0] resistance_term;
+    logic [47:0] current_term;
+    logic [47:0] neutral_term;
 
-  assign bank_extra_early[0] = ({48{use_history}} & (48'($signed(neutral_emf_negated)) << 5))
-                             | ({48{use_weight}} & (48'($signed(injection[0])) << 17))
-                             | ({48{use_neutral}} & (48'($signed(history_clamped)) << 17))
-                             | ({48{use_current}} & (48'($signed(stage3_history_term[0])) << 22))
-                             | ({48{use_voltage}} & 48'(step_resistance[0]));
+    assign resistance_term = {48{use_leg | use_voltage}} & 48'(step_resistance[phase]);
+    assign current_term = {48{use_current}} & {26'($signed(stage7_current[phase])), stage7_fraction[phase]};
 
-  for (genvar phase = 1; phase < 3; phase++) begin : g_bank_extra
-    assign bank_extra_early[phase] = ({48{use_weight}} & (48'($signed(injection[phase])) << 17))
-                                   | ({48{use_current}} & (48'($signed(stage3_history_term[phase])) << 22))
-                                   | ({48{use_voltage}} & 48'(step_resistance[phase]));
-  end
+    if (phase == 0) begin : g_emf
+      assign neutral_term = {48{use_neutral}} & (48'($signed(neutral_emf_negated)) << 17);
+    end else begin : g_drawn
+      assign neutral_term = {48{use_neutral}} & (48'(stage2_drawn[phase - 1]) << 2);
+    end
 
-  for (genvar phase = 0; phase < 3; phase++) begin : g_bank_late
-    assign bank_extra_late[phase] = {48{use_voltage}} & {38'($signed(stage6_drive[phase])), 10'h3FF};
+    assign bank_extra_early[phase] = resistance_term | current_term | neutral_term;
+    assign bank_extra_late[phase] = ({48{use_voltage}} & {38'($signed(stage6_drive[phase])), 10'h1FF})
+                                  | ({48{use_current}} & {26'($signed(injection[phase])), 22'd0})
+                                  | ({48{use_leg}} & 48'd512);
   end
 
   loop_product_bank u_product_bank (
@@ -512,75 +496,79 @@ module switch_solver
     .result      (bank_result)
   );
 
-  // Stage 1: history rows, eta * i - 32 en
+  // Stage 1: vt and the leg drop rows 512 - R i
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1_vth     <= '0;
-      stage1_history <= '0;
+      stage1_vt   <= '0;
+      stage1_drop <= '0;
     end else if (live_phase[0]) begin
-      stage1_vth <= vth_reduced;
+      stage1_vt <= vt_reduced;
       for (int phase = 0; phase < 3; phase++) begin
-        stage1_history[2*phase]   <= bank_result[phase][0][44:0];
-        stage1_history[2*phase+1] <= bank_result[phase][1][44:0];
+        stage1_drop[phase][0] <= bank_result[phase][0][40:0];
+        stage1_drop[phase][1] <= bank_result[phase][1][40:0];
       end
     end
   end
 
-  // Stage 2: vth carry-propagate, history sum floored by 32, and w * i
-  logic [1:0][44:0] history_reduced;
+  // Stage 2: vth and vr carry-propagate, and rs * is from the bank
+  logic [2:0][21:0] vth;
 
-  for (genvar leg = 0; leg < 3; leg++) begin : g_thevenin_sum
-    assign vth[leg] = 22'((stage1_vth[leg][0] + stage1_vth[leg][1]) >> 7);
+  for (genvar leg = 0; leg < 3; leg++) begin : g_leg_sum
+    logic [3:0][40:0] rows;
+    logic [1:0][40:0] reduced;
+    logic [30:0]      total;
+
+    assign vth[leg] = 22'((stage1_vt[leg][0][28:0] + stage1_vt[leg][1][28:0]) >> 7);
+
+    // Subtract the leg drop from vt << 3 and round to a voltage
+    assign rows = {stage1_drop[leg], {stage1_vt[leg][1], 3'b000}, {stage1_vt[leg][0], 3'b000}};
+
+    csa_tree #(
+      .ROWS    (4),
+      .WIDTH   (41),
+      .OUT_ROWS(2)
+    ) u_tree (
+      .rows  (rows),
+      .result(reduced)
+    );
+
+    assign total = 31'((reduced[0] + reduced[1]) >> 10);
+    assign vr[leg] = saturate24(40'($signed(total)));
   end
-
-  csa_tree #(
-    .ROWS    (6),
-    .WIDTH   (45),
-    .OUT_ROWS(2)
-  ) u_history_finish (
-    .rows  (stage1_history),
-    .result(history_reduced)
-  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage2_vth            <= '0;
-      stage2_history        <= '0;
-      stage2_weighted_sum   <= '0;
-      stage2_weighted_carry <= '0;
+      stage2_vth   <= '0;
+      stage2_drawn <= '0;
     end else if (live_phase[1]) begin
-      stage2_vth     <= vth;
-      stage2_history <= 40'((history_reduced[0] + history_reduced[1]) >> 5);
-      for (int phase = 0; phase < 3; phase++) begin
-        stage2_weighted_sum[phase]   <= bank_result[phase][0][42:0];
-        stage2_weighted_carry[phase] <= bank_result[phase][1][42:0];
-      end
+      stage2_vth      <= vth;
+      stage2_drawn[0] <= bank_result[0][0][42:0];
+      stage2_drawn[1] <= bank_result[0][1][42:0];
     end
   end
 
-  // Stage 3: weighted leg sum nu * vth with the history sum, vth - e, and the history term
-  // The history sum enters the bank as (H << 17), which equals adding H after
-  // the floor of the weighted leg sum by 2^17.
-  logic [2:0][24:0] vth_minus_emf;
-  logic [2:0][25:0] history_term;
+  // Stage 3: weighted leg sum nu * vr with rs * is and -en, and vr - e
+  // The rs * is rows enter the second and third multipliers as (rows << 2),
+  // and -en the first as (-en << 17), so the neutral tree of cycle 3 adds the
+  // whole sum before its floor by 2^17.
+  // vr is read from the bank's multiplicand register, which holds it in this
+  // cycle only.
+  logic [2:0][24:0] vr_minus_emf;
 
   for (genvar phase = 0; phase < 3; phase++) begin : g_emf
-    assign vth_minus_emf[phase] = 25'($signed(stage2_vth[phase])) - 25'($signed(back_emf[phase]));
-    assign history_term[phase] = 26'((stage2_weighted_sum[phase] + stage2_weighted_carry[phase]) >> 17);
+    assign vr_minus_emf[phase] = 25'($signed(bank_multiplicand[phase])) - 25'($signed(back_emf[phase]));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage3_neutral       <= '0;
-      stage3_vth_minus_emf <= '0;
-      stage3_history_term  <= '0;
+      stage3_neutral      <= '0;
+      stage3_vr_minus_emf <= '0;
     end else if (live_phase[2]) begin
       for (int phase = 0; phase < 3; phase++) begin
         stage3_neutral[2*phase]   <= bank_result[phase][0][44:0];
         stage3_neutral[2*phase+1] <= bank_result[phase][1][44:0];
       end
-      stage3_vth_minus_emf <= vth_minus_emf;
-      stage3_history_term  <= history_term;
+      stage3_vr_minus_emf <= vr_minus_emf;
     end
   end
 
@@ -612,7 +600,7 @@ module switch_solver
   logic        neutral_high;
   logic        neutral_low;
 
-  assign neutral = saturate24(32'($signed(stage4_neutral)));
+  assign neutral = saturate24(40'($signed(stage4_neutral)));
   assign neutral_high = !stage4_neutral[27] && (stage4_neutral[26:23] != 4'b0000);
   assign neutral_low = stage4_neutral[27] && (stage4_neutral[26:23] != 4'b1111);
 
@@ -625,13 +613,13 @@ module switch_solver
     logic [23:0] difference_low;
 
     // subtract the raw sum and both limits
-    assign unsaturated = 29'($signed(stage3_vth_minus_emf[phase])) - 29'($signed(stage4_neutral));
-    assign below_high = 26'($signed(stage3_vth_minus_emf[phase])) - 26'sd8388607;
-    assign above_low = 26'($signed(stage3_vth_minus_emf[phase])) + 26'sd8388608;
+    assign unsaturated = 29'($signed(stage3_vr_minus_emf[phase])) - 29'($signed(stage4_neutral));
+    assign below_high = 26'($signed(stage3_vr_minus_emf[phase])) - 26'sd8388607;
+    assign above_low = 26'($signed(stage3_vr_minus_emf[phase])) + 26'sd8388608;
 
-    assign difference_raw = saturate24(32'($signed(unsaturated)));
-    assign difference_high = saturate24(32'($signed(below_high)));
-    assign difference_low = saturate24(32'($signed(above_low)));
+    assign difference_raw = saturate24(40'($signed(unsaturated)));
+    assign difference_high = saturate24(40'($signed(below_high)));
+    assign difference_low = saturate24(40'($signed(above_low)));
 
     // pick by the neutral saturation
     assign difference[phase] = neutral_high ? difference_high
@@ -647,9 +635,9 @@ module switch_solver
     end
   end
 
-  // Stage 6: product tree Y * u with the history term from the bank
-  // The history term enters as (term << 22), which equals adding it after the
-  // floor of Y * u by 2^22.
+  // Stage 6: product tree Y * u with the current, its fraction and the injection
+  // The current is still the step's starting value here, because stage 7 loads
+  // it only at the end of cycle 6.
   logic [2:0][24:0] drive;
 
   for (genvar phase = 0; phase < 3; phase++) begin : g_drive
@@ -670,19 +658,30 @@ module switch_solver
     end
   end
 
-  // Stage 7: new phase currents, whose signs steer the next step
-  for (genvar phase = 0; phase < 3; phase++) begin : g_current_sum
-    logic [25:0] total;
+  // Stage 7: new phase currents and fractions, whose signs steer the next step
+  logic [2:0][21:0] fraction_next;
 
-    assign total = 26'((stage6_sum[phase] + stage6_carry[phase]) >> 22);
-    assign current_next[phase] = saturate24(32'($signed(total)));
+  for (genvar phase = 0; phase < 3; phase++) begin : g_current_sum
+    logic [47:0] total;
+    logic        high;
+    logic        low;
+
+    assign total = stage6_sum[phase] + stage6_carry[phase];
+    assign high = !total[47] && (total[46:45] != 2'b00);
+    assign low = total[47] && (total[46:45] != 2'b11);
+
+    // drop the fraction of a saturated current
+    assign current_next[phase] = high ? 24'h7FFFFF : (low ? 24'h800000 : total[45:22]);
+    assign fraction_next[phase] = (high || low) ? 22'd0 : total[21:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage7_current <= '0;
+      stage7_current  <= '0;
+      stage7_fraction <= '0;
     end else if (live_phase[6]) begin
-      stage7_current <= current_next;
+      stage7_current  <= current_next;
+      stage7_fraction <= fraction_next;
     end
   end
 
@@ -706,7 +705,7 @@ module switch_solver
     logic [30:0] total;
 
     assign total = 31'((voltage_sum[phase] + voltage_carry[phase]) >> 10);
-    assign voltage_next[phase] = saturate24(32'($signed(total)));
+    assign voltage_next[phase] = saturate24(40'($signed(total)));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -742,22 +741,23 @@ module switch_solver
 
   assign switch_step_pulse = phase_valid;
 
-  // Clear at the take edge, and let a step at that edge start the new sums
+  // Take at the take edge, and let a step at that edge start the new sums
+  // The take keeps the two bits below the volt-second LSB for the next sum.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= '0;
       vs_count    <= 3'd0;
     end else begin
       for (int phase = 0; phase < 3; phase++) begin
-        accumulator[phase] <= (take ? 27'd0 : accumulator[phase])
+        accumulator[phase] <= (take ? {25'd0, accumulator[phase][1:0]} : accumulator[phase])
                             + (live_phase[PHASE_LATENCY-1] ? 27'($signed(voltage[phase])) : 27'd0);
       end
       vs_count <= (take ? 3'd0 : vs_count) + 3'(live_phase[PHASE_LATENCY-1]);
     end
   end
 
-  assign vs_a = saturate24(32'($signed(accumulator[0][26:2])));
-  assign vs_b = saturate24(32'($signed(accumulator[1][26:2])));
-  assign vs_c = saturate24(32'($signed(accumulator[2][26:2])));
+  assign vs_a = saturate24(40'($signed(accumulator[0][26:2])));
+  assign vs_b = saturate24(40'($signed(accumulator[1][26:2])));
+  assign vs_c = saturate24(40'($signed(accumulator[2][26:2])));
 
 endmodule
