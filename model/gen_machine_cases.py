@@ -38,6 +38,12 @@ REGISTER_ADDRESSES = {
 SALIENCY_ANGLE = 39775
 HIGH_SALIENCY_ANGLE = 63761
 
+# leg_resistance and stator_resistance: the build vector (c high) puts the current at 240 degrees in the stator,
+# so a rotor at 285 degrees sees it at -45 degrees, with equal shares of opposite sign on d and q.
+RESISTANCE_ANGLE = 51883
+LEG_RESISTANCE = 1
+STATOR_RESISTANCE = 1311
+
 # neutral_step: conductance step at psi_d = 0, one grid cell wide
 STEP_GRID_SHIFT = 0
 STEP_ORIGIN = -4096
@@ -263,6 +269,23 @@ def main():
         "resistance or drops, R_S 0, rotor at rest at angle 63761 with phase a near the d axis. Six voltage "
         "vectors in turn.",
         dict(high_maps, switch_sets=shorted), registers(), (HIGH_SALIENCY_ANGLE, 0, VDC), sine_words)
+
+    # leg_resistance: 3.9 mohm in every leg of set 0
+    write_case(
+        "leg_resistance",
+        f"The machine of stator_current with R_leg {LEG_RESISTANCE} ({LEG_RESISTANCE / 256 * 1e3:.1f} mohm) on every "
+        f"leg of set 0, no drops, R_S 0, rotor at rest at angle {RESISTANCE_ANGLE}. One vector builds about 20 A, "
+        "then the zero vector shorts the terminals through the leg resistance.",
+        dict(round_maps, switch_sets=switch_sets(LEG_RESISTANCE)), registers(), (RESISTANCE_ANGLE, 0, VDC),
+        sine_words)
+
+    # stator_resistance: 20 mohm of R_S behind ideal legs
+    write_case(
+        "stator_resistance",
+        f"The machine of stator_current with R_S {STATOR_RESISTANCE} ({STATOR_RESISTANCE / 65536 * 1e3:.1f} mohm), "
+        f"set 0 without leg resistance or drops, rotor at rest at angle {RESISTANCE_ANGLE}. One vector builds a "
+        "few amperes, then the zero vector shorts the terminals.",
+        memories, registers(R_S=STATOR_RESISTANCE), (RESISTANCE_ANGLE, 0, VDC), sine_words)
 
     # neutral_step: conductance step across psi_d = 0
     def step_conductance(row, column):

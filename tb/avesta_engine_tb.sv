@@ -595,6 +595,11 @@ module avesta_engine_tb;
   bit timing_check_enable = 1'b1;
   longint phase_cycles [0:MAX_SWITCH_STEPS-1];
   logic [47:0] phase_current_seen [0:MAX_SWITCH_STEPS-1];
+
+  // Recent phase outputs, kept past the end of the case arrays
+  localparam int RECENT_STEPS = 64;
+  longint recent_cycles [0:RECENT_STEPS-1];
+  logic [47:0] recent_currents [0:RECENT_STEPS-1];
   int gate_mode [0:MAX_SWITCH_STEPS-1];
   logic [54:0] gate_schedule [0:63];
   bit gate_noise = 1'b0;
@@ -764,6 +769,8 @@ module avesta_engine_tb;
       phase_cycles[phase_index] = core_cycle;
       phase_current_seen[phase_index] = phase_current;
     end
+    recent_cycles[phase_index % RECENT_STEPS] = core_cycle;
+    recent_currents[phase_index % RECENT_STEPS] = phase_current;
     if (compare_enable) begin
       schedule_gates(phase_index);
     end
@@ -2366,6 +2373,27 @@ module avesta_engine_tb;
   localparam real HIGH_SALIENCY_CURRENT_MINIMUM = 2.0;
   localparam int HIGH_SALIENCY_ROUNDS_MINIMUM = 4;
 
+  // leg_resistance and stator_resistance
+  localparam int PROGRESS_CYCLES = 20000;
+  localparam int LEG_BUILD_STEPS = 750;
+  localparam int LEG_DECAY_CYCLES = 39000;
+  // A leg resistance in series with the machine's inductance takes current and flux down alike, by about 0.2% in
+  // 0.5 ms. Both limits stay below that decay, so a leg resistance that acts not at all fails too. 0.12% covers the
+  // port rounding of a 20 A vector at both ends, and 0.05% the flux state's rounding of the leg drop.
+  localparam real LEG_CURRENT_LIMIT = 0.0012;
+  localparam real LEG_FLUX_LIMIT = 0.0005;
+  // Below 10 A the port rounding approaches the limit.
+  localparam real LEG_CURRENT_MINIMUM = 10.0;
+  localparam int STATOR_BUILD_STEPS = 188;
+  localparam int STATOR_DECAY_CYCLES = 156000;
+  // R_S takes each axis down on its own with L / R_S, whatever the sign of its flux. 1% covers the port rounding
+  // of a 3.6 A axis at both ends, and 0.3% the rounding of R_S i in the back-EMF over 2 ms.
+  localparam real STATOR_CURRENT_LIMIT = 0.01;
+  localparam real STATOR_FLUX_LIMIT = 0.003;
+  // Below 1 A the port rounding is a large part of an axis, so such an axis is reported and not judged.
+  localparam real STATOR_AXIS_MINIMUM = 1.0;
+  localparam int STATOR_AXES_MINIMUM = 2;
+
   // Gate plan: from each listed step on, one word a switch step with the listed levels and no edges
   bit plan_enable = 1'b0;
   int plan_count = 0;
@@ -3246,6 +3274,172 @@ module avesta_engine_tb;
     end
   endtask
 
+  // Takes of a decay run: flux state and phase currents in the rotor frame, d then q, and the switch step taken
+  real take_flux [0:1][0:1];
+  real take_phase [0:1][0:1];
+  int take_step [0:1];
+
+  // Run for a number of core cycles and report the progress.
+  task automatic run_cycles(input int cycles);
+    int done;
+    int chunk;
+    done = 0;
+    while (done < cycles) begin
+      chunk = (cycles - done < PROGRESS_CYCLES) ? cycles - done : PROGRESS_CYCLES;
+      wait_core(chunk);
+      done += chunk;
+      $display("bench: %0d of %0d cycles run, switch step %0d", done, cycles, phase_index);
+    end
+  endtask
+
+  // Halt, then take the flux state and the phase currents of the last switch step whose voltage entered it.
+  task automatic halt_and_take(input int take);
+    longint halt_edge;
+    int step;
+    int psi_d;
+    int psi_q;
+    stop_engine();
+    wait_core(PHASE_LATENCY);
+
+    // The take at the halt edge waits for the next run, so the flux holds the steps before the take one machine
+    // step earlier.
+    halt_edge = torque_cycle_last;
+    step = phase_index - 1;
+    while (step > 0 && step > phase_index - RECENT_STEPS
+           && recent_cycles[step % RECENT_STEPS] >= halt_edge - MACHINE_CYCLES) begin
+      step--;
+    end
+    if (recent_cycles[step % RECENT_STEPS] >= halt_edge - MACHINE_CYCLES) begin
+      fail($sformatf("take %0d: no switch step of the last %0d came out before edge %0d", take, RECENT_STEPS,
+                     halt_edge - MACHINE_CYCLES));
+    end
+    take_step[take] = step;
+    flux_currents(case_inductance_d, case_inductance_q, take_flux[take][0], take_flux[take][1], psi_d, psi_q);
+    rotor_vector(recent_currents[step % RECENT_STEPS], plant_angle, take_phase[take][0], take_phase[take][1]);
+    $display("bench: take %0d: psi (%0d, %0d), flux state (%0.3f, %0.3f) A", take, psi_d, psi_q,
+             take_flux[take][0], take_flux[take][1]);
+    $display("bench: take %0d: switch step %0d, %0d cycles before the halt edge, currents %s, (%0.3f, %0.3f) A in the rotor frame",
+             take, step, halt_edge - recent_cycles[step % RECENT_STEPS], phase_text(recent_currents[step % RECENT_STEPS]),
+             take_phase[take][0], take_phase[take][1]);
+  endtask
+
+  // Build a current with one vector, short the terminals and take, then run shorted and take again. The zero
+  // vector starts before the first halt, because the steps after the first take and the two held steps of the
+  // resume must all be shorted.
+  task automatic decay_run(input int build_steps, input int decay_cycles);
+    set_rotor(0, 0.0);
+    $display("bench: rotor at rest at angle %0d (%0.2f deg)", plant_angle, angle_radians(plant_angle) * DEGREES);
+    add_gate_plan(PLAN_FIRST_STEP, VECTOR_BUILD);
+    add_gate_plan(build_steps, VECTOR_ZERO);
+    plan_enable = 1'b1;
+    $display("bench: vector 0b%06b for switch steps %0d to %0d, zero vector from step %0d", VECTOR_BUILD,
+             PLAN_FIRST_STEP, build_steps - 1, build_steps);
+    start_engine();
+    wait_phase_index(build_steps + SETTLE_STEPS_BEFORE_HALT);
+    halt_and_take(0);
+    if (take_step[0] < build_steps) begin
+      fail($sformatf("the first take holds switch step %0d, before the zero vector began at %0d", take_step[0],
+                     build_steps));
+    end
+
+    $display("bench: zero vector for %0d cycles", decay_cycles);
+    start_engine();
+    run_cycles(decay_cycles);
+    halt_and_take(1);
+  endtask
+
+  // Decay of a shorted machine through one leg resistance, which phase currents and flux state must share
+  task automatic test_leg_resistance();
+    logic [4:0] set_select;
+    real resistance;
+    real expected;
+    real current;
+    real current_ratio;
+    real flux_ratio;
+    int steps;
+    set_watchdog(5000.0);
+    prepare_machine_case(case_name);
+    read_case_inductances();
+    set_select = case_register(ADDRESS_SET_SELECT);
+    for (int leg = 1; leg < 3; leg++) begin
+      if (memory_image[12'h900 + 8 * set_select + leg][15:0] != memory_image[12'h900 + 8 * set_select][15:0]) begin
+        fail("the legs of the active set differ in resistance");
+      end
+    end
+    resistance = real'(memory_image[12'h900 + 8 * set_select][15:0]) / 256.0;
+    $display("bench: R_leg %0.3f mohm on every leg, R_S %0d", resistance * 1.0e3, case_register(ADDRESS_R_S));
+    decay_run(LEG_BUILD_STEPS, LEG_DECAY_CYCLES);
+
+    // Both decay as exp(-R_leg N T / L) over the N switch steps between the takes.
+    steps = take_step[1] - take_step[0];
+    expected = $exp(-resistance * real'(steps) * STEP_SECONDS / case_inductance_d);
+    current = magnitude(take_phase[0][0], take_phase[0][1]);
+    current_ratio = magnitude(take_phase[1][0], take_phase[1][1]) / current;
+    flux_ratio = magnitude(take_flux[1][0], take_flux[1][1]) / magnitude(take_flux[0][0], take_flux[0][1]);
+    $display("bench: leg_resistance: %0d switch steps, expected ratio %0.5f, phase currents %0.5f, flux state %0.5f",
+             steps, expected, current_ratio, flux_ratio);
+    if (current < LEG_CURRENT_MINIMUM) begin
+      fail($sformatf("the vector built only %0.2f A, at least %0.1f A needed", current, LEG_CURRENT_MINIMUM));
+    end
+    if (current_ratio > expected + LEG_CURRENT_LIMIT || current_ratio < expected - LEG_CURRENT_LIMIT) begin
+      fail($sformatf("phase currents kept %0.3f%% over %0d switch steps, expected %0.3f%% within %0.3f",
+                     100.0 * current_ratio, steps, 100.0 * expected, 100.0 * LEG_CURRENT_LIMIT));
+    end
+    if (flux_ratio > expected + LEG_FLUX_LIMIT || flux_ratio < expected - LEG_FLUX_LIMIT) begin
+      fail($sformatf("flux state kept %0.3f%% over %0d switch steps, expected %0.3f%% within %0.3f",
+                     100.0 * flux_ratio, steps, 100.0 * expected, 100.0 * LEG_FLUX_LIMIT));
+    end
+  endtask
+
+  // Decay of a shorted machine through R_S, on each axis and for either sign of the flux
+  task automatic test_stator_resistance();
+    string axis_name [0:1];
+    real resistance;
+    real inductance;
+    real expected;
+    real current_ratio;
+    real flux_ratio;
+    int steps;
+    int judged;
+    axis_name[0] = "d";
+    axis_name[1] = "q";
+    set_watchdog(6000.0);
+    prepare_machine_case(case_name);
+    read_case_inductances();
+    resistance = real'(case_register(ADDRESS_R_S)) / 65536.0;
+    $display("bench: R_S %0.3f mohm, no leg resistance", resistance * 1.0e3);
+    decay_run(STATOR_BUILD_STEPS, STATOR_DECAY_CYCLES);
+
+    // Each axis decays as exp(-R_S N T / L) over the N switch steps between the takes.
+    steps = take_step[1] - take_step[0];
+    judged = 0;
+    for (int axis = 0; axis < 2; axis++) begin
+      inductance = (axis == 0) ? case_inductance_d : case_inductance_q;
+      expected = $exp(-resistance * real'(steps) * STEP_SECONDS / inductance);
+      current_ratio = take_phase[1][axis] / take_phase[0][axis];
+      flux_ratio = take_flux[1][axis] / take_flux[0][axis];
+      $display("bench: stator_resistance: %s axis from %0.3f A, %0d switch steps, expected ratio %0.4f, phase currents %0.4f, flux state %0.4f",
+               axis_name[axis], take_phase[0][axis], steps, expected, current_ratio, flux_ratio);
+      if (take_phase[0][axis] > STATOR_AXIS_MINIMUM || take_phase[0][axis] < -STATOR_AXIS_MINIMUM) begin
+        judged++;
+        if (current_ratio > expected + STATOR_CURRENT_LIMIT || current_ratio < expected - STATOR_CURRENT_LIMIT) begin
+          fail($sformatf("%s axis: phase currents kept %0.2f%% (%0.3f to %0.3f A), expected %0.2f%% within %0.1f",
+                         axis_name[axis], 100.0 * current_ratio, take_phase[0][axis], take_phase[1][axis],
+                         100.0 * expected, 100.0 * STATOR_CURRENT_LIMIT));
+        end
+        if (flux_ratio > expected + STATOR_FLUX_LIMIT || flux_ratio < expected - STATOR_FLUX_LIMIT) begin
+          fail($sformatf("%s axis: flux state kept %0.2f%% (%0.3f to %0.3f A), expected %0.2f%% within %0.1f",
+                         axis_name[axis], 100.0 * flux_ratio, take_flux[0][axis], take_flux[1][axis],
+                         100.0 * expected, 100.0 * STATOR_FLUX_LIMIT));
+        end
+      end
+    end
+    if (judged < STATOR_AXES_MINIMUM) begin
+      fail($sformatf("only %0d axes started above %0.1f A, %0d needed", judged, STATOR_AXIS_MINIMUM,
+                     STATOR_AXES_MINIMUM));
+    end
+  endtask
+
   // test selection
   initial begin
     test_name = "workload";
@@ -3287,6 +3481,8 @@ module avesta_engine_tb;
       "settle_commit": test_settle_commit();
       "neutral_sum": test_neutral_sum();
       "high_saliency": test_high_saliency();
+      "leg_resistance": test_leg_resistance();
+      "stator_resistance": test_stator_resistance();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
