@@ -164,12 +164,12 @@ the same way. Each finding below names the run or check that covers it and its o
 Review of the machine model and reset
 -------------------------------------
 
-The signed-off design was reviewed once more against the machine's own physics and the reset rules, with cases
-built from a shorted magnet-free machine, a salient machine at standstill, a fast rotor and a core reset in the middle
-of a register access. Cases M1 to M5 failed on that design, and M6 and M7 on the design repaired for them, at two and
-four lanes, and the plan, the model and the RTL were repaired at every lane count. The tests run with
-``make bench-lanes`` at two, three and four lanes, and ``make check-model`` repeats M1 to M3 and the current sum of M6
-on the model at two, three and four lanes.
+The signed-off design was reviewed once more against the machine's own physics and the reset rules, with cases built
+from a shorted magnet-free machine, a salient machine at standstill, a fast rotor and a core reset in the middle of a
+register access. Cases M1 to M5 failed on that design, M6 and M7 on the design repaired for them, and M8 and M9 on the
+design repaired for M6 and M7, at two and four lanes, and the plan, the model and the RTL were repaired at every lane
+count. The tests run with ``make bench-lanes`` at two, three and four lanes, and ``make check-model`` repeats M1 to M3,
+the current sum of M6, M8 and M9 on the model at two, three and four lanes.
 
 .. list-table::
    :header-rows: 1
@@ -233,3 +233,19 @@ on the model at two, three and four lanes.
      - The star holds each axis within 2.75 times the other, and the conductance it leaves out is injected into the
        phases once a machine step from that step's flux change.
      - ``high_saliency``: at most 2.4% at two lanes, 1.8% at three and 1.9% at four, in 5 rounds above 2 A
+   * - M8
+     - Shorted linear machine, 1 mH, 20 A, with 3.9 mOhm in every leg: over 0.5 ms the phase currents kept 96.10% and
+       the flux state 99.49 to 99.74%, against 99.80% for both. The history weight ``w = 1 - Y R_leg`` had 17
+       fraction bits, so every leg resistance acted at least at ``2^15 / Y`` (74 mOhm at 1 mH).
+     - high
+     - The step closes as ``i' = i + Y (vr - e - vn)`` with the leg drop of the starting current inside ``vr``, and
+       the weights ``w`` and ``eta`` are gone.
+     - ``leg_resistance``: 99.847% (currents) and 99.804% (flux) against 99.804% at two, three and four lanes
+   * - M9
+     - The same machine with 20 mOhm of stator resistance and 3.6 A: over 2 ms the phase currents did not change, and
+       the flux kept 100.00% on its negative axis and 91.71% (two lanes) or 83.41% (four) on its positive one,
+       against 96.08%. Each integrator floored its step to its own LSB.
+     - high
+     - Each phase current keeps a 22-bit fraction and the flux a 24-bit one, the volt-second take keeps its two low
+       bits, and the neutral draws back the current sum with its fractions.
+     - ``stator_resistance``: 96.03 to 96.13% on each axis of currents and flux at two, three and four lanes

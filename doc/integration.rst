@@ -155,6 +155,11 @@ The conductance maps may hold any ``G_d`` and ``G_q``. The phase network carries
 between the axes in its star of phase conductances, and beyond that ratio the rest of the stronger axis as a current
 injected into the phases once a machine step, from that step's flux change.
 
+The leg resistances of a conductance set and the stator resistance ``R_S`` act at their own values in both the phase
+currents and the flux state, however small they are. Each phase current keeps a fraction of 2^-34 A below its LSB and
+the flux one of 2^-24 V·T, so a steady winding voltage of one voltage LSB (2^-10 V) or more, such as the resistive drop
+of a machine shorted by the zero vector, moves both at its own rate.
+
 Scan
 ----
 
