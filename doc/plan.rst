@@ -9,8 +9,8 @@ voltages to the analog-output block. Every machine step (``72 / MAC_LANES`` core
 integrates the dq flux, looks up currents and companion conductances in the flux maps, refreshes the companion model and
 computes the torque. A register port on its own clock loads the maps and tables while the engine is halted.
 
-The block is hardened flat as the level ``avesta_engine``. It holds six SRAM macros and 65,065 standard cells after
-synthesis, with two MAC lanes and the delay mapping (synthesis of run X, ``runs/run_x.rst``). The requirements estimated
+The block is hardened flat as the level ``avesta_engine``. It holds six SRAM macros and 64,394 standard cells after
+synthesis, with two MAC lanes and the delay mapping (synthesis of run Y, ``runs/run_y.rst``). The requirements estimated
 about 37,000 cells.
 
 Clocks and resets
