@@ -13,7 +13,7 @@ Stage                     Time     Result
 ========================  =======  ===============================================================================
 synthesis                 98 s     64,394 cells (run X: 65,065)
 floorplan                 7 s      die 2407.18 x 1925.76 um (4.636 mm2), core 2386.94 x 1904.00 um
-power grid                15 s     70 ``VPWR`` and 70 ``VGND`` met5 straps, 140 pin shapes each, every one at a strap end
+power grid                15 s     70 ``VPWR`` and 70 ``VGND`` met5 straps, 140 pin shapes each, all at strap ends
 scan                      8 s      7,716 scan flops on eight chains, 116 clock gates take ``scan_en``
 ========================  =======  ===============================================================================
 
