@@ -16,13 +16,14 @@ and the integration notes for the chip are in [doc/integration.rst](doc/integrat
 
 ## Targets and results
 
-The present RTL is not signed off. Commit `bdfea27` repaired the machine model for the review findings M6 (the phase
-currents did not sum to zero after the conductance sum moved) and M7 (a saliency beyond about 2.9 to 1 left the
-network short of the maps), and `da76469` registered the star's limit for timing
-([runs/machine_model.rst](runs/machine_model.rst)). Its layout, run X, is `make signoff` from synthesis at `da76469`,
-continued at `c8d5e5b`, and has not finished ([runs/run_x.rst](runs/run_x.rst)). The function rows of the table below
-are of the present RTL. The layout rows are of run W, the layout of the RTL before that repair (`d93b337`), except
-where a row says otherwise, and none of them has been measured on the present RTL yet.
+The present RTL is not signed off. Commits `bdfea27` and `da76469` repaired the machine model for the review
+findings M6 and M7, and `1cdbdcc` for M8 and M9 (the leg and stator resistances lost to rounding): the leg drop of the
+starting current now enters the phase difference, and the phase currents and the flux keep fractions below their LSB
+([doc/design_review.rst](doc/design_review.rst)). Its layout, run Y, is `make signoff` from synthesis at `923d7be`
+and has not finished ([runs/run_y.rst](runs/run_y.rst)). Run X, the layout of the RTL before M8 and M9, is superseded
+([runs/run_x.rst](runs/run_x.rst)). The function rows of the table below are of the present RTL. The layout rows are
+of run W, the layout of the RTL before M6 to M9 (`d93b337`), except where a row says otherwise, and none of them has
+been measured on the present RTL yet.
 
 Sign-off passed on run W, `make signoff` from a clean checkout of the RTL of that time at the pinned 8 threads
 ([runs/run_w.rst](runs/run_w.rst)). It ran in four invocations in the same folder, at `2eb9e9e` (to the second ECO
@@ -45,13 +46,13 @@ M7.
 |---|---|---|---|
 | switch step | 8 cycles | 8 cycles | bench `+test=workload` (`FIGURE switch_step_cycles`) |
 | machine step | at most 36 cycles, lanes x cycles at most 72 | 36 cycles at 2 lanes | bench `+test=workload` |
-| function against the reference model | bit exact | 16 of 16 bench items pass at 2 lanes, and at 3 and 4 lanes on vectors made for them; gate-level simulation on run X's synthesized netlist: 12 of 12 bench runs pass, the final netlist not yet made (run W: 24 of 24 items) | `signoff run --only lock,design,bench,coverage,mutants` and `--only gatesim` at `da76469`; 3 and 4 lanes: `--only design,bench` on copies of the tree |
-| machine and reset tests | stator current, saliency, speed range, settle rule, neutral current sum, high saliency, reset at the SRAM pins | 21 of 21 runs pass at 2, 3 and 4 lanes; current sum at most 2 LSB, phase currents within 2.4% of the flux state at 1 to 4 | `make bench-lanes` at `da76469` |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 and 17 of 20 | sign-off `--only` at `da76469` |
-| cell count | about 37,000 (estimate) | 65,065 after synthesis at 2 lanes with the delay mapping (run W: 59,743) | `make synth` at `da76469` |
+| function against the reference model | bit exact | 16 of 16 bench items pass at 2 lanes; gate-level simulation not yet run on the present RTL (run W: 24 of 24 items) | `signoff run --only lock,design,bench,coverage,mutants` at `22d54e5` |
+| machine and reset tests | stator current, saliency, speed range, settle rule, neutral current sum, high saliency, leg and stator resistance, reset at the SRAM pins | leg resistance: currents 99.847% and flux 99.804% against 99.804%; stator resistance: 96.03 to 96.13% on each axis against 96.08%, at 2, 3 and 4 lanes; the other tests as at `da76469` (current sum at most 2 LSB, high saliency within 2.4%) | `make bench-lanes` on the RTL of `1cdbdcc`; CI runs all 27 |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 and 17 of 20 | sign-off `--only` at `22d54e5` |
+| cell count | about 37,000 (estimate) | 64,394 after synthesis at 2 lanes with the delay mapping (run W: 59,743) | synthesis of run Y at `923d7be` |
 | starting utilization, every instance over the core | 46% | 45.97% on the floorplan database; 49.7% placed | `make check-utilization`, sign-off, run W |
-| die | 1.25 to 1, 4.40 to 4.68 mm2 | 2400.28 x 1920.32 um, 4.609 mm2 on run W; 2417.30 x 1933.92 um, 4.675 mm2 on the present RTL's floorplan | sign-off, run W; floorplan stage of run X |
-| code coverage | lines and branches at 90% or more | 99.8% and 98.9%, two listed exclusions | sign-off `--only` at `da76469` |
+| die | 1.25 to 1, 4.40 to 4.68 mm2 | 2400.28 x 1920.32 um, 4.609 mm2 on run W; 2407.18 x 1925.76 um, 4.636 mm2 on the present RTL's floorplan | sign-off, run W; floorplan stage of run Y |
+| code coverage | lines and branches at 90% or more | 99.7% and 98.1%, two listed exclusions; the saturation of a new phase current and a phase difference against a neutral saturated high are reached by no vector | sign-off `--only` at `22d54e5` |
 | clock skew | 0.6 ns at every corner | 0.957 ns slow (missed), 0.503 ns typical, 0.332 ns fast, on the extraction | `make check-clock-tree`, run W |
 | clock insertion delay | 3.5 ns | 3.769 ns slow (missed), 1.938 ns typical, 1.264 ns fast | `make check-clock-tree`, run W |
 | clock-pin slew at typical | 150 ps | 138.3 ps | sign-off, run W |
@@ -77,13 +78,11 @@ SRAM path is an estimate, and so are the power and IR-drop figures of the SRAMs.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The present RTL has no layout yet. Run X, its first, was started at `8c8bf40` and stopped after the clock tree
-  stage, because the star's limit and the dividers' start sat in one cycle (setup at slow -1.451 ns after the tree's
-  repair, against -0.007 ns on run W). It runs again from synthesis at `da76469`, and from its detailed route at
-  `c8d5e5b` with the timing passes balancing only the leaf level of the tree and the first two closing rounds
-  balancing from the branch buffers down ([runs/run_x.rst](runs/run_x.rst)). Its clock tree stage met setup at slow
-  by +0.081 ns with a skew of 0.568 ns. The clock tree, trunk, IR-drop and power figures of the present RTL come from
-  that run.
+- The present RTL has no finished layout. Run Y had passed its first ECO timing pass (setup at slow +0.054 ns after
+  its repair, the leaf-level balance planning 2.887 to 3.425 ns at slow) when this was written, and its second pass
+  found the routed tree at 2.890 to 3.820 ns (skew 0.930 ns) again, so the tree's growth across a full reroute is not
+  cured by the leaf-level balance ([runs/run_y.rst](runs/run_y.rst)). The clock tree, trunk, IR-drop and power figures
+  of the present RTL come from that run.
 - Current density is not judged. On the strap-end feed of a copy of run W's final database, the busiest met4 to met5
   via (a single cut, VGND at (12.35, 1710.69) um near the sine table) carries 2.31 mA against the technology LEF's
   average limit of 2.49 mA at 90 C, 93% of it. Sign-off writes each segment's current but has no check of it, and no
@@ -115,15 +114,13 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   sign-off check times the `scan_en` transition before a capture edge ([runs/run_w.rst](runs/run_w.rst)).
 - In run W's first closing round the detailed route stopped three times on DRT-1231 at `RESET_B` pins of unchanged
   registers before it routed clean, which cost about 12 minutes.
-- Five mutants survive at `da76469`, and none changes an output that the specification defines. The pending eta is
-  written well before the commit, so an inverted commit enable leaves the bus stable. A lane issue enable stuck at
-  one, in either of its two drawn forms, adds products of zero operands, because the operands keep their own slot
-  decode, so every sum is unchanged. The host reset's stage in the core stuck at one leaves the capture gated by the
-  request's own synchronizer, which the host reset clears with the same two-edge delay. Bit 22 of `1 + sigma` stuck
-  at zero cannot change anything, since the star's limit keeps `sigma` within 7/15 of zero, and the two limits of
-  `1 + sigma` are the uncovered branches for the same reason. The limits of the flux change and of `D` are also not
-  reached by any case. The case `back_emf_limit` takes the leg Thevenin voltage less the back-EMF below -2^23 while the neutral is
-  saturated low, on all three phases, and catches the mutant that inverted the low limit of phase c's difference.
+- Seven mutants survive at `22d54e5`. Three are known: a lane issue enable stuck at one, in either of its two drawn
+  forms, adds products of zero operands, and the host reset's stage in the core stuck at one leaves the capture gated
+  by the request's own synchronizer. Four are new with that RTL and not yet analysed: a bit of the volt-second
+  saturation (`switch_solver.sv` line 78), `read_first` of the map lookup never reset, the fraction register loaded
+  in every cycle (its source registers change only when it is loaded, so it is likely equivalent), and the map
+  lookup's column load condition inverted. The limits of `1 + sigma`, of the flux change and of `D` are reached by no
+  case.
 
 ## Test command
 
