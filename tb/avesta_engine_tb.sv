@@ -3440,6 +3440,335 @@ module avesta_engine_tb;
     end
   endtask
 
+  // Machine-step edges, which are the take edges, with the torque registered at each
+  localparam int EDGE_HISTORY = 256;
+  longint torque_edges [0:EDGE_HISTORY-1];
+  logic [15:0] torque_values [0:EDGE_HISTORY-1];
+  int torque_edge_count = 0;
+
+  always @(negedge core_clk) begin
+    if (core_rst_n === 1'b1 && torque_valid === 1'b1) begin
+      torque_edges[torque_edge_count % EDGE_HISTORY] = core_cycle;
+      torque_values[torque_edge_count % EDGE_HISTORY] = torque_value;
+      torque_edge_count++;
+    end
+  end
+
+  // Wait for a number of machine steps to end while running.
+  task automatic wait_machine_steps(input int steps);
+    int target;
+    longint limit;
+    target = torque_edge_count + steps;
+    limit = core_cycle + longint'(steps + 8) * MACHINE_CYCLES + 2000;
+    while (torque_edge_count < target) begin
+      @(negedge core_clk);
+      if (core_cycle > limit) begin
+        fail($sformatf("only %0d of %0d machine steps ended", torque_edge_count - target + steps, steps));
+        return;
+      end
+    end
+  endtask
+
+  function automatic longint saturate(input longint value, input int width);
+    longint high;
+    high = (longint'(1) << (width - 1)) - 1;
+    if (value > high) begin
+      return high;
+    end
+    if (value < -high - 1) begin
+      return -high - 1;
+    end
+    return value;
+  endfunction
+
+  // sin16 of an angle from the loaded sine table
+  function automatic longint sine_coefficient(input logic [15:0] angle);
+    logic [31:0] word;
+    word = memory_image[12'h800 + angle[15:8]];
+    return 2 * longint'($signed(word[15:0])) + ((longint'($signed(word[31:16])) * longint'(angle[7:0])) >>> 7);
+  endfunction
+
+  // volt_second_limit
+  // The lookup is held at grid point (0, 0) by an origin above every flux, so four words give the conductance.
+  localparam logic [23:0] LIMIT_ORIGIN = 24'h7F_FFFF;
+  localparam logic [31:0] LIMIT_BUILD_CONDUCTANCE = 32'h7FFF_7FFF;
+  localparam logic [31:0] LIMIT_HOLD_CONDUCTANCE = 32'h06B9_06B9;
+  localparam logic [4:0] LIMIT_SET = 5'd1;
+  localparam logic [15:0] LIMIT_LEG_RESISTANCE = 16'hFFFF;
+  localparam int LIMIT_BUILD_STEPS = 240;
+  localparam int LIMIT_SETTLE_STEPS = 6;
+  localparam int LIMIT_LEAD_STEPS = 4;
+  localparam int LIMIT_WINDOW_STEPS = 8;
+  // |vth| stays below 1088 V and |vn| below 8192 V, so a leg drop above 17,472 V puts the winding voltage at its
+  // limit whatever the neutral does. At 255.996 ohm that takes 68.3 A, and 70 A leaves the port's truncation.
+  localparam int LIMIT_CURRENT_MINIMUM = 70 * 64;
+  localparam longint VOLTAGE_HIGH = (longint'(1) << 23) - 1;
+  localparam longint VOLTAGE_LOW = -(longint'(1) << 23);
+
+  task automatic write_limit_conductance(input logic [31:0] word);
+    host_write(12'h400, word);
+    host_write(12'h401, word);
+    host_write(12'h600, word);
+    host_write(12'h601, word);
+  endtask
+
+  // Flux of takes whose volt-second sums lie beyond 24 bits, which must move it by the saturated sums alone
+  task automatic test_volt_second_limit();
+    longint coefficient [0:2];
+    longint voltage [0:2];
+    longint low_total;
+    longint high_total;
+    longint term;
+    longint term_low;
+    longint term_high;
+    longint psi_low;
+    longint psi_high;
+    longint edge_low;
+    longint edge_high;
+    logic [15:0] angle;
+    logic [31:0] count;
+    int psi_start;
+    int psi_end;
+    int steps_start;
+    int steps_end;
+    int first_held;
+    int first_window;
+    int takes;
+    int counted;
+    int checked;
+    int current;
+    bit pinned;
+    set_watchdog(5000.0);
+    prepare_machine_case(case_name);
+    host_write(ADDRESS_PSI_D0, {8'h00, LIMIT_ORIGIN});
+    host_write(ADDRESS_PSI_Q0, {8'h00, LIMIT_ORIGIN});
+    write_limit_conductance(LIMIT_BUILD_CONDUCTANCE);
+    for (int word = 0; word < 6; word++) begin
+      host_write(12'h900 + 8 * LIMIT_SET + word, (word < 3) ? {16'h0000, LIMIT_LEG_RESISTANCE} : 32'h0);
+    end
+    plant_vdc = 16'hFFFF;
+    set_rotor(0, 0.0);
+    angle = plant_angle;
+
+    // build a large current on phase a
+    add_gate_plan(PLAN_FIRST_STEP, VECTOR_A_HIGH);
+    plan_enable = 1'b1;
+    $display("bench: vector 0b%06b from switch step %0d, G %0d, no leg resistance", VECTOR_A_HIGH, PLAN_FIRST_STEP,
+             LIMIT_BUILD_CONDUCTANCE[14:0]);
+    start_engine();
+    wait_phase_index(PLAN_FIRST_STEP + LIMIT_BUILD_STEPS);
+    stop_engine();
+    $display("bench: built currents %s", phase_text(phase_current));
+
+    // Lower the conductance first, so that the sets in flight at the next resume already carry it.
+    write_limit_conductance(LIMIT_HOLD_CONDUCTANCE);
+    start_engine();
+    wait_machine_steps(LIMIT_SETTLE_STEPS);
+    stop_engine();
+
+    // switch every leg to 256 ohm
+    host_write(ADDRESS_SET_SELECT, {27'd0, LIMIT_SET});
+    first_held = phase_index + 1;
+    $display("bench: set %0d with R_leg 0x%04h on every leg from switch step %0d, G %0d", LIMIT_SET,
+             LIMIT_LEG_RESISTANCE, first_held, LIMIT_HOLD_CONDUCTANCE[14:0]);
+    start_engine();
+    wait_machine_steps(LIMIT_LEAD_STEPS);
+    stop_engine();
+    read_signed(ADDRESS_PSI_D, psi_start);
+    host_read(ADDRESS_MACHINE_COUNT, count);
+    steps_start = int'(count);
+    first_window = torque_edge_count - 1;
+
+    start_engine();
+    wait_machine_steps(LIMIT_WINDOW_STEPS);
+    stop_engine();
+    read_signed(ADDRESS_PSI_D, psi_end);
+    host_read(ADDRESS_MACHINE_COUNT, count);
+    steps_end = int'(count);
+    takes = torque_edge_count - 1 - first_window;
+    $display("bench: psi_d %0d at machine step %0d, %0d at machine step %0d", psi_start, steps_start, psi_end,
+             steps_end);
+    if (steps_end - steps_start != takes || takes < 2) begin
+      fail($sformatf("MACHINE_COUNT moved by %0d while %0d machine steps ended", steps_end - steps_start, takes));
+      return;
+    end
+
+    // Every step of the takes must hold each winding voltage at its limit.
+    checked = 0;
+    edge_low = torque_edges[(first_window - 1) % EDGE_HISTORY];
+    edge_high = torque_edges[(first_window + takes - 1) % EDGE_HISTORY];
+    for (int step = 0; step < phase_index && step < MAX_SWITCH_STEPS; step++) begin
+      if (phase_cycles[step] >= edge_low && phase_cycles[step] < edge_high) begin
+        pinned = step >= first_held;
+        for (int phase = 0; phase < 3; phase++) begin
+          current = int'($signed(phase_current_seen[step][16 * phase +: 16]));
+          pinned = pinned && ((phase == 0) ? current >= LIMIT_CURRENT_MINIMUM : current <= -LIMIT_CURRENT_MINIMUM);
+        end
+        if (!pinned) begin
+          fail($sformatf("switch step %0d (currents %s) does not hold every winding voltage at its limit", step,
+                         phase_text(phase_current_seen[step])));
+          return;
+        end
+        checked++;
+      end
+    end
+    $display("bench: %0d switch steps in %0d takes, currents %s to %s", checked, takes,
+             phase_text(phase_current_seen[first_held]), phase_text(phase_current_seen[phase_index - 1]));
+
+    // P_d moves by VS_a c_a + VS_b c_b + VS_c c_c a take, with VS = sat24(acc >> 2) and 0 to 3 left from the take
+    // before. R_S and the speed are zero, so the back-EMF adds nothing.
+    coefficient[0] = sine_coefficient(angle + 16'h4000);
+    coefficient[1] = sine_coefficient(angle - 16'h5555 + 16'h4000);
+    coefficient[2] = sine_coefficient(angle + 16'h5555 + 16'h4000);
+    voltage[0] = VOLTAGE_LOW;
+    voltage[1] = VOLTAGE_HIGH;
+    voltage[2] = VOLTAGE_HIGH;
+    low_total = 0;
+    high_total = 0;
+    for (int take = 0; take < takes; take++) begin
+      edge_low = torque_edges[(first_window + take - 1) % EDGE_HISTORY];
+      edge_high = torque_edges[(first_window + take) % EDGE_HISTORY];
+      counted = 0;
+      for (int step = 0; step < phase_index && step < MAX_SWITCH_STEPS; step++) begin
+        if (phase_cycles[step] >= edge_low && phase_cycles[step] < edge_high) begin
+          counted++;
+        end
+      end
+      for (int phase = 0; phase < 3; phase++) begin
+        term_low = 0;
+        term_high = 0;
+        for (int left = 0; left <= 3; left += 3) begin
+          term = saturate((longint'(left) + longint'(counted) * voltage[phase]) >>> 2, 24) * coefficient[phase];
+          if (left == 0 || term < term_low) begin
+            term_low = term;
+          end
+          if (left == 0 || term > term_high) begin
+            term_high = term;
+          end
+        end
+        low_total += term_low;
+        high_total += term_high;
+      end
+      if (take < 2 || take == takes - 1) begin
+        $display("bench: take %0d at edge %0d counts %0d switch steps", take, edge_high, counted);
+      end
+    end
+    psi_low = ((longint'(psi_start) <<< 24) + low_total) >>> 24;
+    psi_high = ((longint'(psi_start) <<< 24) + (longint'(1) << 24) - 1 + high_total) >>> 24;
+    $display("bench: volt_second_limit: psi_d %0d, expected %0d to %0d (c %0d %0d %0d)", psi_end, psi_low, psi_high,
+             coefficient[0], coefficient[1], coefficient[2]);
+    if (longint'(psi_end) < psi_low || longint'(psi_end) > psi_high) begin
+      fail($sformatf("psi_d moved from %0d to %0d over %0d takes, expected %0d to %0d from the saturated sums",
+                     psi_start, psi_end, takes, psi_low, psi_high));
+    end
+  endtask
+
+  // torque_map
+  localparam logic [5:0] VECTOR_B_HIGH = 6'b100110;
+  localparam int TORQUE_BUILD_STEPS = 900;
+  localparam int TORQUE_RAMP_STEPS = 60;
+  localparam int TORQUE_HALTS = 4;
+  // Below this the flux barely moved between halts, so a stale lookup would go unseen.
+  localparam int TORQUE_RAMP_MINIMUM = 20000;
+
+  function automatic int map_word(input int row, input int column, input int half);
+    logic [31:0] word;
+    word = memory_image[((row % 2 == 0) ? 12'h000 : 12'h200) + (row >> 1) * 32 + column];
+    return half ? int'($signed(word[31:16])) : int'($signed(word[15:0]));
+  endfunction
+
+  task automatic grid_position(input int psi, input int origin, input int shift, output int index,
+                               output int fraction);
+    longint offset;
+    longint scaled;
+    offset = longint'(psi) - longint'(origin);
+    scaled = offset >>> shift;
+    if (offset < 0) begin
+      index = 0;
+      fraction = 0;
+    end else if (scaled >= 31 * 256) begin
+      index = 30;
+      fraction = 256;
+    end else begin
+      index = int'(scaled >> 8);
+      fraction = int'(scaled & 255);
+    end
+  endtask
+
+  // Torque of a flux state by the bilinear lookup of the current map
+  task automatic map_torque(input int psi_d, input int psi_q, output longint torque);
+    int column;
+    int column_fraction;
+    int row;
+    int row_fraction;
+    longint rows [0:1];
+    longint current [0:1];
+    longint product;
+    grid_position(psi_d, int'(case_register(ADDRESS_PSI_D0)), int'(case_register(ADDRESS_GRID_SHIFT)), column,
+                  column_fraction);
+    grid_position(psi_q, int'(case_register(ADDRESS_PSI_Q0)), int'(case_register(ADDRESS_GRID_SHIFT)), row,
+                  row_fraction);
+    for (int half = 0; half < 2; half++) begin
+      for (int offset = 0; offset < 2; offset++) begin
+        rows[offset] = longint'(256 - column_fraction) * map_word(row + offset, column, half)
+                       + longint'(column_fraction) * map_word(row + offset, column + 1, half);
+      end
+      current[half] = saturate((longint'(256 - row_fraction) * rows[0] + longint'(row_fraction) * rows[1]) >>> 10,
+                               24);
+    end
+    product = saturate((current[1] * saturate(longint'(psi_d) >>> 6, 18)
+                        - current[0] * saturate(longint'(psi_q) >>> 6, 18)) >>> 16, 24);
+    torque = saturate((product * longint'(case_register(ADDRESS_K_TQ))) >>> 20, 16);
+  endtask
+
+  // Torque after each halt, which must follow the current map at the flux read while halted
+  task automatic test_torque_map();
+    int psi_d;
+    int psi_q;
+    int psi_d_last;
+    int count;
+    longint expected;
+    logic [15:0] seen;
+    set_watchdog(5000.0);
+    prepare_machine_case(case_name);
+    plant_vdc = 16'hFFFF;
+    set_rotor(0, 0.0);
+
+    // build a flux with a large q part, then move it along d
+    add_gate_plan(PLAN_FIRST_STEP, VECTOR_B_HIGH);
+    add_gate_plan(PLAN_FIRST_STEP + TORQUE_BUILD_STEPS, VECTOR_A_HIGH);
+    plan_enable = 1'b1;
+    $display("bench: vector 0b%06b for switch steps %0d to %0d, then 0b%06b", VECTOR_B_HIGH, PLAN_FIRST_STEP,
+             PLAN_FIRST_STEP + TORQUE_BUILD_STEPS - 1, VECTOR_A_HIGH);
+    start_engine();
+    wait_phase_index(PLAN_FIRST_STEP + TORQUE_BUILD_STEPS + TORQUE_RAMP_STEPS);
+    psi_d_last = 0;
+    for (int halt = 0; halt < TORQUE_HALTS; halt++) begin
+      stop_engine();
+      read_signed(ADDRESS_PSI_D, psi_d);
+      read_signed(ADDRESS_PSI_Q, psi_q);
+      map_torque(psi_d, psi_q, expected);
+
+      // The torque of the last step before the halt comes out at the end of the first step of the next run.
+      count = torque_edge_count;
+      start_engine();
+      wait_machine_steps(1);
+      seen = torque_values[count % EDGE_HISTORY];
+      $display("bench: halt %0d: psi (%0d, %0d), torque %0d, expected %0d from the map", halt, psi_d, psi_q,
+               $signed(seen), expected);
+      if (longint'($signed(seen)) != expected) begin
+        fail($sformatf("halt %0d: torque %0d at psi (%0d, %0d), the current map gives %0d", halt, $signed(seen),
+                       psi_d, psi_q, expected));
+      end
+      if (halt > 0 && psi_d - psi_d_last < TORQUE_RAMP_MINIMUM) begin
+        fail($sformatf("halt %0d: psi_d moved only from %0d to %0d", halt, psi_d_last, psi_d));
+      end
+      psi_d_last = psi_d;
+      wait_phase_index(phase_index + TORQUE_RAMP_STEPS);
+    end
+    stop_engine();
+  endtask
+
   // test selection
   initial begin
     test_name = "workload";
@@ -3447,6 +3776,7 @@ module avesta_engine_tb;
     case (test_name)
       "memories", "both_resets", "core_reset", "host_reset", "refused", "gates": case_name = "workload";
       "neutral_sum": case_name = "neutral_step";
+      "volt_second_limit", "torque_map": case_name = "stator_current";
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -3483,6 +3813,8 @@ module avesta_engine_tb;
       "high_saliency": test_high_saliency();
       "leg_resistance": test_leg_resistance();
       "stator_resistance": test_stator_resistance();
+      "volt_second_limit": test_volt_second_limit();
+      "torque_map": test_torque_map();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

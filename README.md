@@ -47,7 +47,7 @@ M7.
 | switch step | 8 cycles | 8 cycles | bench `+test=workload` (`FIGURE switch_step_cycles`) |
 | machine step | at most 36 cycles, lanes x cycles at most 72 | 36 cycles at 2 lanes | bench `+test=workload` |
 | function against the reference model | bit exact | 16 of 16 bench items pass at 2 lanes; gate-level simulation not yet run on the present RTL (run W: 24 of 24 items) | `signoff run --only lock,design,bench,coverage,mutants` at `22d54e5` |
-| machine and reset tests | stator current, saliency, speed range, settle rule, neutral current sum, high saliency, leg and stator resistance, reset at the SRAM pins | leg resistance: currents 99.847% and flux 99.804% against 99.804%; stator resistance: 96.03 to 96.13% on each axis against 96.08%, at 2, 3 and 4 lanes; the other tests as at `da76469` (current sum at most 2 LSB, high saliency within 2.4%) | `make bench-lanes` on the RTL of `1cdbdcc`; CI runs all 27 |
+| machine and reset tests | stator current, saliency, speed range, settle rule, neutral current sum, high saliency, leg and stator resistance, volt-second limit, torque from the map, reset at the SRAM pins | leg resistance: currents 99.847% and flux 99.804% against 99.804%; stator resistance: 96.03 to 96.13% on each axis against 96.08%, at 2, 3 and 4 lanes; volt-second limit and torque map pass at 2, 3 and 4 lanes; the other tests as at `da76469` (current sum at most 2 LSB, high saliency within 2.4%) | `make bench-lanes` on the RTL of `1cdbdcc`; CI runs all 33 |
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 and 17 of 20 | sign-off `--only` at `22d54e5` |
 | cell count | about 37,000 (estimate) | 64,394 after synthesis at 2 lanes with the delay mapping (run W: 59,743) | synthesis of run Y at `923d7be` |
 | starting utilization, every instance over the core | 46% | 45.97% on the floorplan database; 49.7% placed | `make check-utilization`, sign-off, run W |
@@ -114,13 +114,18 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   sign-off check times the `scan_en` transition before a capture edge ([runs/run_w.rst](runs/run_w.rst)).
 - In run W's first closing round the detailed route stopped three times on DRT-1231 at `RESET_B` pins of unchanged
   registers before it routed clean, which cost about 12 minutes.
-- Seven mutants survive at `22d54e5`. Three are known: a lane issue enable stuck at one, in either of its two drawn
+- Seven mutants survive the sign-off bench at `22d54e5`. A lane issue enable stuck at one, in either of its two drawn
   forms, adds products of zero operands, and the host reset's stage in the core stuck at one leaves the capture gated
-  by the request's own synchronizer. Four are new with that RTL and not yet analysed: a bit of the volt-second
-  saturation (`switch_solver.sv` line 78), `read_first` of the map lookup never reset, the fraction register loaded
-  in every cycle (its source registers change only when it is loaded, so it is likely equivalent), and the map
-  lookup's column load condition inverted. The limits of `1 + sigma`, of the flux change and of `D` are reached by no
-  case.
+  by the request's own synchronizer. A bit of the volt-second saturation stuck at one (`switch_solver.sv` line 78)
+  fails `volt_second_limit` at two lanes, and the map lookup's column load condition inverted fails `torque_map` at
+  four lanes. Neither test is in the sign-off bench, which holds at most 12 runs, so sign-off still counts both as
+  survivors. No test found a difference from the saturation bit at three and four lanes or from the inverted column
+  load at two and three lanes. The two others are equivalent by reading of the RTL. A `read_first` of the map lookup
+  that is never reset starts at most one stale lookup, whose result is overwritten before it is used. The current
+  fraction register loaded in every cycle holds the same value as the original in every cycle, because the stage-6
+  sums that it copies change only at the edge before its own load. Eight bench runs at two lanes and probes of a core
+  reset at each cycle of the machine step showed no difference for either. The limits of `1 + sigma`, of the flux
+  change and of `D` are reached by no case.
 
 ## Test command
 
