@@ -478,23 +478,45 @@ def extreme_maps():
     return map_banks(point)
 
 
+FULL_SCALE = 1 << 23
+FULL_SCALE_ANGLE = 140
+
+
+def current_limits(engine):
+    # Count the phase currents held at each limit, and fail unless every one of them saturated in its step.
+    high = sum(entry["currents"].count(FULL_SCALE - 1) for entry in engine.trace)
+    low = sum(entry["currents"].count(-FULL_SCALE) for entry in engine.trace)
+    if high + low != engine.saturation.hits["i"]:
+        raise SystemExit(f"gen_vectors: {high + low} currents at a limit, {engine.saturation.hits['i']} saturated")
+    return high, low
+
+
 def full_scale_case(lanes, common):
     steps = machine_steps_for(lanes, 400)
     memories = dict(common)
     memories.update(extreme_maps())
-    return Case(
+    case = Case(
         "full_scale",
         "Full-scale values: the largest DC link (1024 V), extreme map words (i_d = -512 A, i_q = +512 A and "
-        "G = 32767 on both axes where the flux stays), the largest R_S, K_TQ and speed word, and set 31 "
-        "(leg resistances 0, 64 and 0 ohm, all drops 64 V). Leg a is high and legs b and c are low. The "
-        "phase currents reach sat24, both ports and the torque saturate (sat16), and W saturates (sat24 "
-        "and sat18).",
+        "G = 32767 on both axes in the quarter of the grid that the flux reads), the largest R_S, K_TQ and speed "
+        "word, and set 31 (leg resistances 0, 64 and 0 ohm, all drops 64 V). Leg a is high and legs b and c are "
+        f"low. At a rotor angle of {FULL_SCALE_ANGLE} degrees the back-EMF drives the current of phase a to "
+        "+2^23 and that of phase c to -2^23, so the new currents saturate both ways and lose their fractions. "
+        "Both ports and the torque saturate (sat16).",
         memories,
         nominal_registers(SET_SELECT=EXTREME_SET, R_S=0x1FFFF, K_TQ=0x1FFFF, PSI_D0=-40000, PSI_Q0=-40000, GRID_SHIFT=10),
-        (angle_word(40), 0x7FFFFF, 0xFFFF),
+        (angle_word(FULL_SCALE_ANGLE), 0x7FFFFF, 0xFFFF),
         leading_holds(hold_words(steps * 72 // lanes // 8, UPPER_A_LOWER_BC)),
         [{"machine_steps": steps}],
     )
+
+    # Count the saturated currents of each sign.
+    high, low = current_limits(simulate(case, lanes))
+    print(f"gen_vectors: full_scale: {high} currents saturated high and {low} low")
+    if high == 0 or low == 0:
+        raise SystemExit("gen_vectors: full_scale: the phase currents do not saturate both ways")
+    case.summary += f" New currents saturated at +2^23 - 1 and at -2^23, counted by phase and step: {high} and {low}."
+    return case
 
 
 SINGLE_LEG_SET = 12
@@ -625,8 +647,9 @@ BACK_EMF_LIVE = 90
 BACK_EMF_DRIVE = 16
 BACK_EMF_HOLD = 40
 BACK_EMF_TURN = 36
-FULL_SCALE = 1 << 23
+BACK_EMF_HIGH_LIVE = 24
 LEGS_LOW = 0b101010
+LEGS_HIGH = 0b010101
 LEGS_A_C_HIGH = 0b011001
 LEGS_A_B_HIGH = 0b100101
 
@@ -658,30 +681,33 @@ def even_word(value, fraction):
 
 # The first table reads c = s in every phase, so the flux grows along psi_d = -psi_q, where the speed term of the
 # back-EMF is at right angles to the reads and adds nothing. The second reads c = -s, which takes the whole speed
-# term of that flux into e.
+# term of that flux into e. The third negates the second, so the same flux gives e of the other sign.
 def back_emf_tables(angle):
     build = {}
     limit = {}
+    mirror = {}
     for read in sine_reads(angle):
         word, fraction = read["c"]
         build[word] = even_word(BACK_EMF_EVEN, fraction)
         limit[word] = sine_word(32767, 32767)
+        mirror[word] = sine_word(-32768, -32768)
         word, fraction = read["s"]
         build[word] = even_word(BACK_EMF_EVEN, fraction)
         limit[word] = sine_word(-32768, -32768)
+        mirror[word] = sine_word(32767, 32767)
         word, _ = read["d"]
         build[word] = sine_word(32767, 0)
         limit[word] = sine_word(32767, 0)
+        mirror[word] = sine_word(32767, 0)
     if len(build) != 9:
         raise SystemExit(f"gen_vectors: back_emf_limit: angle 0x{angle:04x} reads a sine word twice")
-    return ([build.get(index, 0) for index in range(model.SINE_WORDS)],
-            [limit.get(index, 0) for index in range(model.SINE_WORDS)])
+    return [[table.get(index, 0) for index in range(model.SINE_WORDS)] for table in (build, limit, mirror)]
 
 
 def back_emf_case(lanes, common):
     memories = dict(common)
     memories.update(map_banks(lambda row, column: (0x8000_7FFF, 0x7FFF_7FFF)))
-    build, limit = back_emf_tables(BACK_EMF_ANGLE)
+    build, limit, mirror = back_emf_tables(BACK_EMF_ANGLE)
     memories["sine_table"] = build
     registers = nominal_registers(R_S=0x1FFFF)
     plant = (BACK_EMF_ANGLE, BACK_EMF_SPEED, 0xFFFF)
@@ -706,6 +732,8 @@ def back_emf_case(lanes, common):
         {"machine_steps": first},
         {"machine_steps": machine_steps_for(lanes, BACK_EMF_LIVE, first=0), "gap": 150,
          "memories": {"sine_table": limit}},
+        {"machine_steps": machine_steps_for(lanes, BACK_EMF_HIGH_LIVE, first=0), "gap": 150,
+         "memories": {"sine_table": mirror}},
     ]
     case = Case(
         "back_emf_limit",
@@ -722,7 +750,12 @@ def back_emf_case(lanes, common):
         "words are set to S = D = 32767 and the s words to S = D = -32768, so the same flux gives e = 2^23 - 1 on "
         "every phase and the neutral saturates low. Each low leg whose current is not negative then has vth - e below "
         f"-2^23: legs a and c first, and leg b once legs a and b have been high for {BACK_EMF_TURN} switch steps "
-        f"from switch step {BACK_EMF_HOLD} after the resume, which leaves a negative current on leg c alone.",
+        f"from switch step {BACK_EMF_HOLD} after the resume, which leaves a negative current on leg c alone. "
+        "At the second halt the c words are set to S = D = -32768 and the s words to S = D = 32767, so e = -2^23 on "
+        "every phase. With the three legs high the neutral sum then lies above 2^23 - 1, the neutral saturates high "
+        "and each phase difference is formed against that limit. The run ends "
+        f"{BACK_EMF_HIGH_LIVE} switch steps after the resume, because the flux rises while the neutral is high and "
+        "would wrap in a longer run.",
         memories,
         registers,
         plant,
@@ -730,16 +763,18 @@ def back_emf_case(lanes, common):
         segments,
     )
 
-    # Find the halt with the legs low, since the gate words do not move it, then drive the currents.
+    # Find the halts with the legs low, since the gate words do not move them, then drive the currents.
     total = sum(segment["machine_steps"] for segment in segments)
     case.words = hold_words(total * 72 // lanes // 8, LEGS_LOW)
-    halt = simulate(case, lanes).halts[0]["phase_outputs"]
+    halts = [entry["phase_outputs"] for entry in simulate(case, lanes).halts]
+    halt = halts[0]
     words = list(case.words)
     words[halt - BACK_EMF_DRIVE:halt] = hold_words(BACK_EMF_DRIVE, LEGS_A_C_HIGH)
     # Turn leg b together with leg a. The neutral weights fall short of one by the rounding of rs, which keeps the
     # neutral just above -2^23 while two low legs carry negative currents, since their drops raise vth.
     turn = halt + BACK_EMF_HOLD
     words[turn:turn + BACK_EMF_TURN] = hold_words(BACK_EMF_TURN, LEGS_A_B_HIGH)
+    words[halts[1]:] = hold_words(len(words) - halts[1], LEGS_HIGH)
     case.words = words
 
     # Count the switch steps of each leg that reach the low limit of its difference.
@@ -753,9 +788,16 @@ def back_emf_case(lanes, common):
           f"{reached[1]} and {reached[2]} switch steps of legs a, b and c")
     if min(reached) == 0:
         raise SystemExit("gen_vectors: back_emf_limit: a leg never reaches the low limit of its difference")
+
+    # Count the switch steps whose differences are formed against the high limit of the neutral.
+    neutral_high = sum(1 for entry in engine.trace if entry["neutral_sum"] > FULL_SCALE - 1)
+    print(f"gen_vectors: back_emf_limit: neutral saturated high on {neutral_high} switch steps")
+    if neutral_high == 0:
+        raise SystemExit("gen_vectors: back_emf_limit: the neutral never saturates high")
     if engine.saturation.hits["psi_wrap"]:
         raise SystemExit("gen_vectors: back_emf_limit: the flux wraps")
-    case.summary += f" Switch steps at that limit on legs a, b and c: {reached[0]}, {reached[1]} and {reached[2]}."
+    case.summary += (f" Switch steps with vth - e below -2^23 under the low neutral on legs a, b and c: {reached[0]}, "
+                     f"{reached[1]} and {reached[2]}. Switch steps with the neutral saturated high: {neutral_high}.")
     return case
 
 

@@ -52,7 +52,7 @@ M7.
 | cell count | about 37,000 (estimate) | 64,394 after synthesis at 2 lanes with the delay mapping (run W: 59,743) | synthesis of run Y at `923d7be` |
 | starting utilization, every instance over the core | 46% | 45.97% on the floorplan database; 49.7% placed | `make check-utilization`, sign-off, run W |
 | die | 1.25 to 1, 4.40 to 4.68 mm2 | 2400.28 x 1920.32 um, 4.609 mm2 on run W; 2407.18 x 1925.76 um, 4.636 mm2 on the present RTL's floorplan | sign-off, run W; floorplan stage of run Y |
-| code coverage | lines and branches at 90% or more | 99.7% and 98.1%, two listed exclusions; the saturation of a new phase current and a phase difference against a neutral saturated high are reached by no vector | sign-off `--only` at `22d54e5` |
+| code coverage | lines and branches at 90% or more | 99.8% and 98.9%, two listed exclusions; the clamps of the flux change, the injection and `1 + sigma` are reached by no vector | sign-off `--only lock,design,bench,coverage` on the vectors of `full_scale` and `back_emf_limit` with saturated currents and neutral |
 | clock skew | 0.6 ns at every corner | 0.957 ns slow (missed), 0.503 ns typical, 0.332 ns fast, on the extraction | `make check-clock-tree`, run W |
 | clock insertion delay | 3.5 ns | 3.769 ns slow (missed), 1.938 ns typical, 1.264 ns fast | `make check-clock-tree`, run W |
 | clock-pin slew at typical | 150 ps | 138.3 ps | sign-off, run W |
