@@ -254,6 +254,37 @@ puts "eco_fix: $slow_nets small nets with slow edges buffered at their driver"
 set ::env(SETUP_MARGIN_NS) $::env(ECO_FIX_SETUP_MARGIN_NS)
 set shift_after [repair_block]
 legalize_changed $cells_before
+
+# Put back resized cells that the legalizer moved far
+# The repair resizes a cell where it stands, and where the row has no room for the larger cell the legalizer moves it
+# instead. In run Y's second closing round a nand4_4, an xor2_4 and a nand2_8 of the worst path moved 114 to 136 um,
+# and setup at slow fell from -0.322 to -1.607 ns once routed. A cell resized by the repair that moved more than
+# ECO_FIX_MOVE_UM takes its former cell and place again, and the other changed cells are legalized around it. Tree
+# cells keep the round's clock swaps.
+proc restore_moved {cells_before tree_swaps} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict exists $tree_swaps $name]} continue
+    lassign [dict get $cells_before $name] master x y orient
+    set current [[$inst getMaster] getName]
+    if {$current eq $master} continue
+    lassign [$inst getLocation] now_x now_y
+    set move [expr {double(abs($now_x - $x) + abs($now_y - $y)) / $dbu}]
+    if {$move <= $::env(ECO_FIX_MOVE_UM)} continue
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    puts [format "eco_fix: %s back from %s to %s, %.1f um from its place" $name $current $master $move]
+    incr restored
+  }
+  if {$restored > 0} { legalize_changed $cells_before }
+  return $restored
+}
+set restored [restore_moved $cells_before $balance_swaps]
+puts "eco_fix: $restored resized cells put back"
 lassign [changes_since $cells_before $nets_before $reports/$input.drc.rpt] changed removed reroute
 set kept_touched [llength [lmap name $reroute { if {![dict exists $kept_nets $name]} continue; set name }]]
 puts "eco_fix: [llength $changed] cells added or changed, $removed removed, [llength $reroute] nets to reroute,\

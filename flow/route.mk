@@ -43,6 +43,7 @@ ECO_PASS_SETTINGS := $(ECO_SETTINGS) ECO_PASS_SETUP_MARGIN_NS ECO_PASS_ANTENNA_R
 # ECO_FIX_SLOW_NET_WIRE_PF or more of wire gets a buffer at its driver. Clock nets and nets of more than
 # ECO_FIX_KEEP_LOADS loads keep their wires, except the trunk nets, which are routed again from their guides. The
 # route may take ECO_FIX_ROUTE_ATTEMPTS sessions when pins lack access, and antennas ECO_FIX_ANTENNA_ROUNDS rounds.
+# A resized cell that the legalizer moves more than ECO_FIX_MOVE_UM takes its former cell and place again.
 # The round fails if a net is left open (a driver without parasitics to some of its loads). The first two rounds
 # balance the tree on kept wires (ECO_FIX_BALANCE), and the last two leave it to their clock-pin slew step.
 export ECO_FIX_SETUP_MARGIN_NS := 0.1
@@ -50,10 +51,11 @@ export ECO_FIX_SLOW_NET_NS := 0.9
 export ECO_FIX_SLOW_NET_WIRE_PF := 0.04
 export ECO_FIX_SLOW_NET_LOADS := 3
 export ECO_FIX_KEEP_LOADS := 16
+export ECO_FIX_MOVE_UM := 10
 export ECO_FIX_ROUTE_ATTEMPTS := 6
 export ECO_FIX_ANTENNA_ROUNDS := 5
 ECO_FIX_SETTINGS := $(ECO_SETTINGS) ECO_FIX_SETUP_MARGIN_NS ECO_FIX_SLOW_NET_NS ECO_FIX_SLOW_NET_LOADS \
-	ECO_FIX_SLOW_NET_WIRE_PF ECO_FIX_KEEP_LOADS ECO_FIX_ROUTE_ATTEMPTS ECO_FIX_ANTENNA_ROUNDS
+	ECO_FIX_SLOW_NET_WIRE_PF ECO_FIX_KEEP_LOADS ECO_FIX_MOVE_UM ECO_FIX_ROUTE_ATTEMPTS ECO_FIX_ANTENNA_ROUNDS
 
 GRT := $(BUILD)/8_grt.odb
 ROUTED := $(BUILD)/9_route.odb
