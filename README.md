@@ -46,13 +46,13 @@ M7.
 |---|---|---|---|
 | switch step | 8 cycles | 8 cycles | bench `+test=workload` (`FIGURE switch_step_cycles`) |
 | machine step | at most 36 cycles, lanes x cycles at most 72 | 36 cycles at 2 lanes | bench `+test=workload` |
-| function against the reference model | bit exact | 16 of 16 bench items pass at 2 lanes; gate-level simulation not yet run on the present RTL (run W: 24 of 24 items) | `signoff run --only lock,design,bench,coverage,mutants` at `22d54e5` |
+| function against the reference model | bit exact | 16 of 16 bench items pass at 2 lanes; gate-level simulation not yet run on the present RTL (run W: 24 of 24 items) | `signoff run --only lock,design,bench,coverage,mutants` at `b253ede` |
 | machine and reset tests | stator current, saliency, speed range, settle rule, neutral current sum, high saliency, leg and stator resistance, volt-second limit, torque from the map, reset at the SRAM pins | leg resistance: currents 99.847% and flux 99.804% against 99.804%; stator resistance: 96.03 to 96.13% on each axis against 96.08%, at 2, 3 and 4 lanes; volt-second limit and torque map pass at 2, 3 and 4 lanes; the other tests as at `da76469` (current sum at most 2 LSB, high saliency within 2.4%) | `make bench-lanes` on the RTL of `1cdbdcc`; CI runs all 33 |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 and 17 of 20 | sign-off `--only` at `22d54e5` |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 and 17 of 20 | sign-off `--only` at `b253ede` |
 | cell count | about 37,000 (estimate) | 64,394 after synthesis at 2 lanes with the delay mapping (run W: 59,743) | synthesis of run Y at `923d7be` |
 | starting utilization, every instance over the core | 46% | 45.97% on the floorplan database; 49.7% placed | `make check-utilization`, sign-off, run W |
 | die | 1.25 to 1, 4.40 to 4.68 mm2 | 2400.28 x 1920.32 um, 4.609 mm2 on run W; 2407.18 x 1925.76 um, 4.636 mm2 on the present RTL's floorplan | sign-off, run W; floorplan stage of run Y |
-| code coverage | lines and branches at 90% or more | 99.8% and 98.9%, two listed exclusions; the clamps of the flux change, the injection and `1 + sigma` are reached by no vector | sign-off `--only lock,design,bench,coverage` on the vectors of `full_scale` and `back_emf_limit` with saturated currents and neutral |
+| code coverage | lines and branches at 90% or more | 99.8% and 98.9%, two listed exclusions; the clamps of the flux change, the injection and `1 + sigma` are reached by no vector | sign-off `--only` at `b253ede` |
 | clock skew | 0.6 ns at every corner | 0.957 ns slow (missed), 0.503 ns typical, 0.332 ns fast, on the extraction | `make check-clock-tree`, run W |
 | clock insertion delay | 3.5 ns | 3.769 ns slow (missed), 1.938 ns typical, 1.264 ns fast | `make check-clock-tree`, run W |
 | clock-pin slew at typical | 150 ps | 138.3 ps | sign-off, run W |
@@ -114,7 +114,7 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   sign-off check times the `scan_en` transition before a capture edge ([runs/run_w.rst](runs/run_w.rst)).
 - In run W's first closing round the detailed route stopped three times on DRT-1231 at `RESET_B` pins of unchanged
   registers before it routed clean, which cost about 12 minutes.
-- Seven mutants survive the sign-off bench at `22d54e5`. A lane issue enable stuck at one, in either of its two drawn
+- Seven mutants survive the sign-off bench at `b253ede`. A lane issue enable stuck at one, in either of its two drawn
   forms, adds products of zero operands, and the host reset's stage in the core stuck at one leaves the capture gated
   by the request's own synchronizer. A bit of the volt-second saturation stuck at one (`switch_solver.sv` line 78)
   fails `volt_second_limit` at two lanes, and the map lookup's column load condition inverted fails `torque_map` at
