@@ -261,29 +261,96 @@ legalize_changed $cells_before
 # and setup at slow fell from -0.322 to -1.607 ns once routed. A cell resized by the repair that moved more than
 # ECO_FIX_MOVE_UM takes its former cell and place again, and the other changed cells are legalized around it. Tree
 # cells keep the round's clock swaps.
-proc restore_moved {cells_before tree_swaps} {
+# With ECO_FIX_ROOM set, such a cell first returns to its place at its new size, and the unchanged cells within
+# ECO_FIX_ROOM_UM of it in its row and the rows beside it may move to make room. Only cells on no kept net and in no
+# fence are freed, so no kept wire opens. The rounds put back the same two cells again and again on run Y, because
+# the rows around the worst paths are full.
+proc far_moved {cells_before tree_swaps} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set restored 0
+  set far {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $cells_before $name] || [dict exists $tree_swaps $name]} continue
     lassign [dict get $cells_before $name] master x y orient
-    set current [[$inst getMaster] getName]
-    if {$current eq $master} continue
+    if {[[$inst getMaster] getName] eq $master} continue
     lassign [$inst getLocation] now_x now_y
     set move [expr {double(abs($now_x - $x) + abs($now_y - $y)) / $dbu}]
-    if {$move <= $::env(ECO_FIX_MOVE_UM)} continue
+    if {$move > $::env(ECO_FIX_MOVE_UM)} { dict set far $name $move }
+  }
+  return $far
+}
+proc room_cells {cells_before names kept_nets} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($::env(ECO_FIX_ROOM_UM) * $dbu)}]
+  set boxes {}
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    set rows [expr {[$box yMax] - [$box yMin]}]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $rows}] [expr {[$box xMax] + $reach}] \
+      [expr {[$box yMax] + $rows}]]
+  }
+  set room {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || [$inst getGroup] ne "NULL"} continue
+    if {![dict exists $cells_before $name] || [lsearch -exact $names $name] >= 0} continue
+    if {[regexp {__(decap|diode|fill|tapvpwrvgnd)_} [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set near 0
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} { set near 1; break }
+    }
+    if {!$near} continue
+    set kept 0
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [dict exists $kept_nets [$net getName]]} { set kept 1; break }
+    }
+    if {!$kept} { lappend room $name }
+  }
+  return $room
+}
+proc restore_moved {cells_before tree_swaps kept_nets} {
+  set block [ord::get_db_block]
+  set far [far_moved $cells_before $tree_swaps]
+  if {$::env(ECO_FIX_ROOM) && [dict size $far] > 0} {
+    dict for {name move} $far {
+      lassign [dict get $cells_before $name] master x y orient
+      set inst [$block findInst $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+    }
+    set room [room_cells $cells_before [dict keys $far] $kept_nets]
+    legalize_changed [dict remove $cells_before {*}$room]
+    set kept [far_moved $cells_before $tree_swaps]
+    set dbu [$block getDbUnitsPerMicron]
+    set farthest 0.0
+    foreach name $room {
+      lassign [dict get $cells_before $name] master x y orient
+      lassign [[$block findInst $name] getLocation] now_x now_y
+      set farthest [expr {max($farthest, double(abs($now_x - $x) + abs($now_y - $y)) / $dbu)}]
+    }
+    puts [format "eco_fix: %d resized cells moved far, %d cells around them freed and moved %.1f um at most, %d\
+resized cells placed within %s um" [dict size $far] [llength $room] $farthest \
+      [expr {[dict size $far] - [dict size $kept]}] $::env(ECO_FIX_MOVE_UM)]
+    set far $kept
+  }
+  dict for {name move} $far {
+    lassign [dict get $cells_before $name] master x y orient
+    set inst [$block findInst $name]
+    set current [[$inst getMaster] getName]
     $inst swapMaster [[ord::get_db] findMaster $master]
     $inst setOrient $orient
     $inst setLocation $x $y
     puts [format "eco_fix: %s back from %s to %s, %.1f um from its place" $name $current $master $move]
-    incr restored
   }
-  if {$restored > 0} { legalize_changed $cells_before }
-  return $restored
+  if {[dict size $far] > 0} { legalize_changed $cells_before }
+  return [dict size $far]
 }
-set restored [restore_moved $cells_before $balance_swaps]
+set restored [restore_moved $cells_before $balance_swaps $kept_nets]
 puts "eco_fix: $restored resized cells put back"
 lassign [changes_since $cells_before $nets_before $reports/$input.drc.rpt] changed removed reroute
 set kept_touched [llength [lmap name $reroute { if {![dict exists $kept_nets $name]} continue; set name }]]

@@ -43,7 +43,8 @@ ECO_PASS_SETTINGS := $(ECO_SETTINGS) ECO_PASS_SETUP_MARGIN_NS ECO_PASS_ANTENNA_R
 # ECO_FIX_SLOW_NET_WIRE_PF or more of wire gets a buffer at its driver. Clock nets and nets of more than
 # ECO_FIX_KEEP_LOADS loads keep their wires, except the trunk nets, which are routed again from their guides. The
 # route may take ECO_FIX_ROUTE_ATTEMPTS sessions when pins lack access, and antennas ECO_FIX_ANTENNA_ROUNDS rounds.
-# A resized cell that the legalizer moves more than ECO_FIX_MOVE_UM takes its former cell and place again.
+# A resized cell that the legalizer moves more than ECO_FIX_MOVE_UM takes its former cell and place again. In the
+# fourth round (ECO_FIX_ROOM) the cells within ECO_FIX_ROOM_UM of it may first move to make room for it.
 # The round fails if a net is left open (a driver without parasitics to some of its loads). The first two rounds
 # balance the tree on kept wires (ECO_FIX_BALANCE), and the last two leave it to their clock-pin slew step.
 export ECO_FIX_SETUP_MARGIN_NS := 0.1
@@ -52,10 +53,11 @@ export ECO_FIX_SLOW_NET_WIRE_PF := 0.04
 export ECO_FIX_SLOW_NET_LOADS := 3
 export ECO_FIX_KEEP_LOADS := 16
 export ECO_FIX_MOVE_UM := 10
+export ECO_FIX_ROOM_UM := 10
 export ECO_FIX_ROUTE_ATTEMPTS := 6
 export ECO_FIX_ANTENNA_ROUNDS := 5
 ECO_FIX_SETTINGS := $(ECO_SETTINGS) ECO_FIX_SETUP_MARGIN_NS ECO_FIX_SLOW_NET_NS ECO_FIX_SLOW_NET_LOADS \
-	ECO_FIX_SLOW_NET_WIRE_PF ECO_FIX_KEEP_LOADS ECO_FIX_MOVE_UM ECO_FIX_ROUTE_ATTEMPTS ECO_FIX_ANTENNA_ROUNDS
+	ECO_FIX_SLOW_NET_WIRE_PF ECO_FIX_KEEP_LOADS ECO_FIX_MOVE_UM ECO_FIX_ROOM_UM ECO_FIX_ROUTE_ATTEMPTS ECO_FIX_ANTENNA_ROUNDS
 
 GRT := $(BUILD)/8_grt.odb
 ROUTED := $(BUILD)/9_route.odb
@@ -124,7 +126,7 @@ ECO_FIX_FILES := flow/eco_fix.sh flow/eco_fix.tcl flow/eco_fix_route.tcl flow/ec
 $(BUILD)/stamps/eco_fix.hash: FORCE $(ECO_TIMING)
 	@$(STAMP) $@ '$(ECO_FIX_SETTINGS)' $(ECO_FIX_FILES) $(ECO_TIMING)
 $(ECO_FIX): $(BUILD)/stamps/eco_fix.hash
-	ECO_FIX_BALANCE=1 ECO_FIX_INPUT=10_eco_timing ECO_FIX_STAGE=10_eco_fix $(RUN) eco_fix flow/eco_fix.sh
+	ECO_FIX_BALANCE=1 ECO_FIX_ROOM=0 ECO_FIX_INPUT=10_eco_timing ECO_FIX_STAGE=10_eco_fix $(RUN) eco_fix flow/eco_fix.sh
 	cat $(BUILD)/reports/10_eco_fix.summary.txt
 
 # Second closing round on the first one's result
@@ -134,7 +136,7 @@ $(ECO_FIX): $(BUILD)/stamps/eco_fix.hash
 $(BUILD)/stamps/eco_fix_2.hash: FORCE $(ECO_FIX)
 	@$(STAMP) $@ '$(ECO_FIX_SETTINGS)' $(ECO_FIX_FILES) $(ECO_FIX)
 $(ECO_FIX_2): $(BUILD)/stamps/eco_fix_2.hash
-	ECO_FIX_BALANCE=1 ECO_FIX_INPUT=10_eco_fix ECO_FIX_STAGE=10_eco_fix_2 $(RUN) eco_fix_2 flow/eco_fix.sh
+	ECO_FIX_BALANCE=1 ECO_FIX_ROOM=0 ECO_FIX_INPUT=10_eco_fix ECO_FIX_STAGE=10_eco_fix_2 $(RUN) eco_fix_2 flow/eco_fix.sh
 	cat $(BUILD)/reports/10_eco_fix_2.summary.txt
 
 # Third closing round on the second one's result
@@ -143,7 +145,7 @@ $(ECO_FIX_2): $(BUILD)/stamps/eco_fix_2.hash
 $(BUILD)/stamps/eco_fix_3.hash: FORCE $(ECO_FIX_2)
 	@$(STAMP) $@ '$(ECO_FIX_SETTINGS)' $(ECO_FIX_FILES) $(ECO_FIX_2)
 $(ECO_FIX_3): $(BUILD)/stamps/eco_fix_3.hash
-	ECO_FIX_BALANCE=0 ECO_FIX_INPUT=10_eco_fix_2 ECO_FIX_STAGE=10_eco_fix_3 $(RUN) eco_fix_3 flow/eco_fix.sh
+	ECO_FIX_BALANCE=0 ECO_FIX_ROOM=0 ECO_FIX_INPUT=10_eco_fix_2 ECO_FIX_STAGE=10_eco_fix_3 $(RUN) eco_fix_3 flow/eco_fix.sh
 	cat $(BUILD)/reports/10_eco_fix_3.summary.txt
 
 # Fourth closing round on the third one's result
@@ -152,7 +154,7 @@ $(ECO_FIX_3): $(BUILD)/stamps/eco_fix_3.hash
 $(BUILD)/stamps/eco_fix_4.hash: FORCE $(ECO_FIX_3)
 	@$(STAMP) $@ '$(ECO_FIX_SETTINGS)' $(ECO_FIX_FILES) $(ECO_FIX_3)
 $(ECO_FIX_4): $(BUILD)/stamps/eco_fix_4.hash
-	ECO_FIX_BALANCE=0 ECO_FIX_INPUT=10_eco_fix_3 ECO_FIX_STAGE=10_eco_fix_4 $(RUN) eco_fix_4 flow/eco_fix.sh
+	ECO_FIX_BALANCE=0 ECO_FIX_ROOM=1 ECO_FIX_INPUT=10_eco_fix_3 ECO_FIX_STAGE=10_eco_fix_4 $(RUN) eco_fix_4 flow/eco_fix.sh
 	cat $(BUILD)/reports/10_eco_fix_4.summary.txt
 
 # Slow-net round on the fourth closing round's result
