@@ -261,8 +261,8 @@ legalize_changed $cells_before
 # and setup at slow fell from -0.322 to -1.607 ns once routed. A cell resized by the repair that moved more than
 # ECO_FIX_MOVE_UM takes its former cell and place again, and the other changed cells are legalized around it. Tree
 # cells keep the round's clock swaps.
-# With ECO_FIX_ROOM above zero, such a cell first returns to its place at its new size, and the unchanged cells within
-# ECO_FIX_ROOM um of it in its row and the rows beside it may move to make room. Only cells on no kept net and in no
+# With ECO_FIX_ROOM set, such a cell first returns to its place at its new size, and the unchanged cells within
+# ECO_FIX_ROOM_UM of it in its row and the rows beside it may move to make room. Only cells on no kept net and in no
 # fence are freed, so no kept wire opens. The rounds put back the same two cells again and again on run Y, because
 # the rows around the worst paths are full.
 proc far_moved {cells_before tree_swaps} {
@@ -283,7 +283,7 @@ proc far_moved {cells_before tree_swaps} {
 proc room_cells {cells_before names kept_nets} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {round($::env(ECO_FIX_ROOM) * $dbu)}]
+  set reach [expr {round($::env(ECO_FIX_ROOM_UM) * $dbu)}]
   set boxes {}
   foreach name $names {
     set box [[$block findInst $name] getBBox]
@@ -316,7 +316,7 @@ proc room_cells {cells_before names kept_nets} {
 proc restore_moved {cells_before tree_swaps kept_nets} {
   set block [ord::get_db_block]
   set far [far_moved $cells_before $tree_swaps]
-  if {$::env(ECO_FIX_ROOM) > 0 && [dict size $far] > 0} {
+  if {$::env(ECO_FIX_ROOM) && [dict size $far] > 0} {
     dict for {name move} $far {
       lassign [dict get $cells_before $name] master x y orient
       set inst [$block findInst $name]

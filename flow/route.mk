@@ -44,7 +44,7 @@ ECO_PASS_SETTINGS := $(ECO_SETTINGS) ECO_PASS_SETUP_MARGIN_NS ECO_PASS_ANTENNA_R
 # ECO_FIX_KEEP_LOADS loads keep their wires, except the trunk nets, which are routed again from their guides. The
 # route may take ECO_FIX_ROUTE_ATTEMPTS sessions when pins lack access, and antennas ECO_FIX_ANTENNA_ROUNDS rounds.
 # A resized cell that the legalizer moves more than ECO_FIX_MOVE_UM takes its former cell and place again. In the
-# fourth and fifth rounds the cells within ECO_FIX_ROOM um of it may first move to make room for it.
+# fourth round (ECO_FIX_ROOM) the cells within ECO_FIX_ROOM_UM of it may first move to make room for it.
 # The round fails if a net is left open (a driver without parasitics to some of its loads). The first two rounds
 # balance the tree on kept wires (ECO_FIX_BALANCE), and the last two leave it to their clock-pin slew step.
 export ECO_FIX_SETUP_MARGIN_NS := 0.1
@@ -53,10 +53,11 @@ export ECO_FIX_SLOW_NET_WIRE_PF := 0.04
 export ECO_FIX_SLOW_NET_LOADS := 3
 export ECO_FIX_KEEP_LOADS := 16
 export ECO_FIX_MOVE_UM := 10
+export ECO_FIX_ROOM_UM := 10
 export ECO_FIX_ROUTE_ATTEMPTS := 6
 export ECO_FIX_ANTENNA_ROUNDS := 5
 ECO_FIX_SETTINGS := $(ECO_SETTINGS) ECO_FIX_SETUP_MARGIN_NS ECO_FIX_SLOW_NET_NS ECO_FIX_SLOW_NET_LOADS \
-	ECO_FIX_SLOW_NET_WIRE_PF ECO_FIX_KEEP_LOADS ECO_FIX_MOVE_UM ECO_FIX_ROUTE_ATTEMPTS ECO_FIX_ANTENNA_ROUNDS
+	ECO_FIX_SLOW_NET_WIRE_PF ECO_FIX_KEEP_LOADS ECO_FIX_MOVE_UM ECO_FIX_ROOM_UM ECO_FIX_ROUTE_ATTEMPTS ECO_FIX_ANTENNA_ROUNDS
 
 GRT := $(BUILD)/8_grt.odb
 ROUTED := $(BUILD)/9_route.odb
@@ -67,10 +68,9 @@ ECO_FIX := $(BUILD)/10_eco_fix.odb
 ECO_FIX_2 := $(BUILD)/10_eco_fix_2.odb
 ECO_FIX_3 := $(BUILD)/10_eco_fix_3.odb
 ECO_FIX_4 := $(BUILD)/10_eco_fix_4.odb
-ECO_FIX_5 := $(BUILD)/10_eco_fix_5.odb
 TIMING_INPUTS := flow/corners.tcl constraints/func.sdc constraints/grade.tcl
 
-.PHONY: global-route detail-route eco eco-pass eco-timing eco-fix eco-fix-2 eco-fix-3 eco-fix-4 eco-fix-5
+.PHONY: global-route detail-route eco eco-pass eco-timing eco-fix eco-fix-2 eco-fix-3 eco-fix-4
 
 global-route: $(GRT)
 detail-route: $(ROUTED)
@@ -81,7 +81,6 @@ eco-fix: $(ECO_FIX)
 eco-fix-2: $(ECO_FIX_2)
 eco-fix-3: $(ECO_FIX_3)
 eco-fix-4: $(ECO_FIX_4)
-eco-fix-5: $(ECO_FIX_5)
 
 # Global route, decap and antenna repair
 $(BUILD)/stamps/grt.hash: FORCE $(BUILD)/7_cts.odb
@@ -155,20 +154,10 @@ $(ECO_FIX_3): $(BUILD)/stamps/eco_fix_3.hash
 $(BUILD)/stamps/eco_fix_4.hash: FORCE $(ECO_FIX_3)
 	@$(STAMP) $@ '$(ECO_FIX_SETTINGS)' $(ECO_FIX_FILES) $(ECO_FIX_3)
 $(ECO_FIX_4): $(BUILD)/stamps/eco_fix_4.hash
-	ECO_FIX_BALANCE=0 ECO_FIX_ROOM=10 ECO_FIX_INPUT=10_eco_fix_3 ECO_FIX_STAGE=10_eco_fix_4 $(RUN) eco_fix_4 flow/eco_fix.sh
+	ECO_FIX_BALANCE=0 ECO_FIX_ROOM=1 ECO_FIX_INPUT=10_eco_fix_3 ECO_FIX_STAGE=10_eco_fix_4 $(RUN) eco_fix_4 flow/eco_fix.sh
 	cat $(BUILD)/reports/10_eco_fix_4.summary.txt
 
-# Fifth closing round on the fourth one's result
-# On run Y the fourth round's room of 10 um placed a buf_6 beside its place but left a maj3_2 86 um away, so the maj3
-# kept its 0.046 pF load and 1.445 ns of delay on the worst path (-0.015 ns at slow). This round frees the cells
-# within 25 um.
-$(BUILD)/stamps/eco_fix_5.hash: FORCE $(ECO_FIX_4)
-	@$(STAMP) $@ '$(ECO_FIX_SETTINGS)' $(ECO_FIX_FILES) $(ECO_FIX_4)
-$(ECO_FIX_5): $(BUILD)/stamps/eco_fix_5.hash
-	ECO_FIX_BALANCE=0 ECO_FIX_ROOM=25 ECO_FIX_INPUT=10_eco_fix_4 ECO_FIX_STAGE=10_eco_fix_5 $(RUN) eco_fix_5 flow/eco_fix.sh
-	cat $(BUILD)/reports/10_eco_fix_5.summary.txt
-
-# Slow-net round on the fifth closing round's result
+# Slow-net round on the fourth closing round's result
 # The closing rounds keep every net of more than ECO_FIX_KEEP_LOADS loads and buffer only nets of at most
 # ECO_FIX_SLOW_NET_LOADS loads; a net in between that the last full route detoured keeps its slow edge (run W's
 # scan-enable nets, runs/run_w.rst). This round splits or repeats such nets and routes only what it changed.
@@ -177,8 +166,8 @@ ECO_NETS_FILES := flow/eco_nets.sh flow/eco_nets.tcl flow/eco_fix_route.tcl flow
 	flow/clock_slew.tcl flow/channels.tcl flow/corners.tcl $(COMMON) $(TIMING_INPUTS) constraints/shift.sdc
 .PHONY: eco-nets
 eco-nets: $(ECO_NETS)
-$(BUILD)/stamps/eco_nets.hash: FORCE $(ECO_FIX_5)
-	@$(STAMP) $@ '$(ECO_FIX_SETTINGS)' $(ECO_NETS_FILES) $(ECO_FIX_5)
+$(BUILD)/stamps/eco_nets.hash: FORCE $(ECO_FIX_4)
+	@$(STAMP) $@ '$(ECO_FIX_SETTINGS)' $(ECO_NETS_FILES) $(ECO_FIX_4)
 $(ECO_NETS): $(BUILD)/stamps/eco_nets.hash
-	ECO_FIX_INPUT=10_eco_fix_5 ECO_FIX_STAGE=10_eco_nets $(RUN) eco_nets flow/eco_nets.sh
+	ECO_FIX_INPUT=10_eco_fix_4 ECO_FIX_STAGE=10_eco_nets $(RUN) eco_nets flow/eco_nets.sh
 	cat $(BUILD)/reports/10_eco_nets.summary.txt
