@@ -127,15 +127,16 @@ puts "eco_nets: $nets nets with slow edges, $buffers buffers"
 # Buffer the drivers of long wires on the setup paths that still miss
 # A closing round resizes such a driver in place, and where its row is full the larger cell is put back, so on run Y
 # a maj3_1 kept 0.046 pF of wire and 1.445 ns of delay on the worst path (-0.015 ns at slow). On the worst path to
-# each missing endpoint, a net of at most ECO_FIX_KEEP_LOADS loads with ECO_NETS_PATH_WIRE_PF or more of wire gets a
-# buf_8 beside its driver, which then drives the whole wire.
+# each missing endpoint, a net of at most ECO_FIX_KEEP_LOADS loads behind a cell of drive strength 1 or 2, with
+# ECO_NETS_PATH_WIRE_PF or more of wire, gets a buf_8 beside its driver, which then drives the whole wire. A stronger
+# driver keeps its net, because a buffer after it would add a stage and gain little.
 set path_nets {}
 foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output"} continue
     set term [sta::sta_to_db_pin $pin]
-    if {$term eq "NULL" || [[[$term getInst] getMaster] isBlock]} continue
+    if {$term eq "NULL" || ![regexp {^sky130_fd_sc_hd__.*_[12]$} [[[$term getInst] getMaster] getName]]} continue
     set net [$term getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
     if {[dict exists $path_nets [$net getName]]} continue
@@ -154,7 +155,7 @@ dict for {name plan} $path_nets {
     -location [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
     -buffer_name path_net_$buffers -net_name path_net_${buffers}_net
   puts [format "eco_nets: %s (%s, %d loads, %.3f pF of wire) buffered at its driver, path slack %.3f ns" $name \
-    [[[$driver getInst] getMaster] getName] [llength $loads] [expr {$cap * 1e12}] [sta::time_sta_ui $slack]]
+    [[[$driver getInst] getMaster] getName] [llength $loads] [expr {$cap * 1e12}] $slack]
   incr buffers
   incr nets
 }
