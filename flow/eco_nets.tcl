@@ -14,7 +14,7 @@ source flow/common.tcl
 source flow/channels.tcl
 source flow/corners.tcl
 source flow/eco_procs.tcl
-foreach name {ECO_FIX_INPUT ECO_FIX_STAGE ECO_FIX_SLOW_NET_NS ECO_FIX_KEEP_LOADS ECO_NETS_PATH_WIRE_PF} {
+foreach name {ECO_FIX_INPUT ECO_FIX_STAGE ECO_FIX_SLOW_NET_NS ECO_FIX_KEEP_LOADS} {
   if {![info exists ::env($name)]} { error "eco_nets: $name is not set" }
 }
 set input $::env(ECO_FIX_INPUT)
@@ -123,47 +123,9 @@ foreach plan $plans {
 }
 sta::find_timing_cmd 1
 puts "eco_nets: $nets nets with slow edges, $buffers buffers"
-
-# Buffer the drivers of long wires on the setup paths that still miss
-# A closing round resizes such a driver in place, and where its row is full the larger cell is put back, so on run Y
-# a maj3_1 kept 0.046 pF of wire and 1.445 ns of delay on the worst path (-0.015 ns at slow). On the worst path to
-# each missing endpoint, a net of at most ECO_FIX_KEEP_LOADS loads behind a cell of drive strength 1 or 2, with
-# ECO_NETS_PATH_WIRE_PF or more of wire, gets a buf_8 beside its driver, which then drives the whole wire. A stronger
-# driver keeps its net, because a buffer after it would add a stage and gain little.
-set path_nets {}
-foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} continue
-    set term [sta::sta_to_db_pin $pin]
-    if {$term eq "NULL" || ![regexp {^sky130_fd_sc_hd__.*_[12]$} [[[$term getInst] getMaster] getName]]} continue
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
-    if {[dict exists $path_nets [$net getName]]} continue
-    set loads [lmap load [$net getITerms] { if {![$load isInputSignal]} continue; set load }]
-    if {[llength $loads] == 0 || [llength $loads] > $::env(ECO_FIX_KEEP_LOADS)} continue
-    set cap [[get_nets -of_objects $pin] wire_capacitance [sta::find_scene slow] max]
-    if {$cap < $::env(ECO_NETS_PATH_WIRE_PF) * 1e-12} continue
-    dict set path_nets [$net getName] [list $term $loads $cap [get_property $path slack]]
-  }
-}
-dict for {name plan} $path_nets {
-  lassign $plan driver loads cap slack
-  set pins [lmap term $loads { get_pins [string map {\\ {}} [[$term getInst] getName]]/[[$term getMTerm] getName] }]
-  set box [[$driver getInst] getBBox]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins \
-    -location [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
-    -buffer_name path_net_$buffers -net_name path_net_${buffers}_net
-  puts [format "eco_nets: %s (%s, %d loads, %.3f pF of wire) buffered at its driver, path slack %.3f ns" $name \
-    [[[$driver getInst] getMaster] getName] [llength $loads] [expr {$cap * 1e12}] $slack]
-  incr buffers
-  incr nets
-}
-sta::find_timing_cmd 1
-puts "eco_nets: [dict size $path_nets] nets on missing setup paths buffered at their driver"
 if {$nets == 0} {
   set handle [open $reports/$stage.kept w]
-  puts $handle "no slow nets and no long net on a missing setup path"
+  puts $handle "no slow nets"
   close $handle
   puts "eco_nets: no slow nets, $stage.odb will be $input.odb"
   exit

@@ -161,16 +161,13 @@ $(ECO_FIX_4): $(BUILD)/stamps/eco_fix_4.hash
 # The closing rounds keep every net of more than ECO_FIX_KEEP_LOADS loads and buffer only nets of at most
 # ECO_FIX_SLOW_NET_LOADS loads; a net in between that the last full route detoured keeps its slow edge (run W's
 # scan-enable nets, runs/run_w.rst). This round splits or repeats such nets and routes only what it changed.
-# It also buffers at its driver each net behind a cell of strength 1 or 2 with ECO_NETS_PATH_WIRE_PF or more of wire on
-# the worst path to an endpoint that still misses setup at slow.
-export ECO_NETS_PATH_WIRE_PF := 0.03
 ECO_NETS := $(BUILD)/10_eco_nets.odb
 ECO_NETS_FILES := flow/eco_nets.sh flow/eco_nets.tcl flow/eco_fix_route.tcl flow/eco_fix_report.tcl flow/eco_procs.tcl \
 	flow/clock_slew.tcl flow/channels.tcl flow/corners.tcl $(COMMON) $(TIMING_INPUTS) constraints/shift.sdc
 .PHONY: eco-nets
 eco-nets: $(ECO_NETS)
 $(BUILD)/stamps/eco_nets.hash: FORCE $(ECO_FIX_4)
-	@$(STAMP) $@ '$(ECO_FIX_SETTINGS) ECO_NETS_PATH_WIRE_PF' $(ECO_NETS_FILES) $(ECO_FIX_4)
+	@$(STAMP) $@ '$(ECO_FIX_SETTINGS)' $(ECO_NETS_FILES) $(ECO_FIX_4)
 $(ECO_NETS): $(BUILD)/stamps/eco_nets.hash
 	ECO_FIX_INPUT=10_eco_fix_4 ECO_FIX_STAGE=10_eco_nets $(RUN) eco_nets flow/eco_nets.sh
 	cat $(BUILD)/reports/10_eco_nets.summary.txt
