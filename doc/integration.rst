@@ -218,13 +218,11 @@ standard-cell power at full load             sustained workload, typical corner,
 standard-cell power halted, clocks running   same                                           15% of full load
 ===========================================  =============================================  =====================
 
-The layout of the present RTL has no IR-drop or power figure yet. Run W, the last layout delivered (of the RTL before
-the repair of the neutral weights and the saliency limit), gives a power of 92.77 mW at the typical corner over the
-workload's running window (831.5 to 985.9 us of the bench run), 41.75 mW of it in the SRAMs. Its pins covered every
-met5 strap along its whole length, so its sign-off drop of 0.035% per rail was fed along the straps. With only the
-strap-end pins kept on a copy of its final database, the drop is 0.232% on ``VPWR`` (4.18 mV, at
-``clock_switch_branch_21`` near the middle of the die) and 0.231% on ``VGND`` (4.15 mV), rising from about 1.7 mV at
-the edges. The SRAMs' power and views are typical only, so these figures are estimates.
+Fed so in run Y (the layout of the present RTL), at the typical corner over the workload's running window (831.5 to
+985.9 us of the bench run), the block draws 93.54 mW, 41.74 mW of it in the SRAMs at their stated power, and its
+static drop is 0.235% on ``VPWR`` (4.23 mV) and 0.227% on ``VGND`` (4.09 mV). Both worst points lie at the switch
+solver's clock branches near the middle of the die, about 1,200 um from either end of their straps. The SRAMs' power
+and views are typical only, so these figures are estimates.
 
 Measured figures are in the README's table of targets, with the run that made them.
 

@@ -89,3 +89,10 @@ w_release,"signoff run --release on run W's databases from a clone at 0686643 wi
 x_first,"run X first start at 8c8bf40 (repaired machine model, strap-end supply pins): clock tree stage, setup at slow after repair; stopped, star limit and divider start in one cycle",-1.451,-30.810,0.145,-,-,-
 x_cts,"run X second start at da76469 (star limit registered): clock tree stage, setup at slow after repair, core_clk skew 0.568 ns",0.081,0.000,0.137,-,-,741275
 x_grt,"run X at da76469: global route, before the detailed route and the restart at c8d5e5b",-0.156,-1.989,-0.023,0,-,-
+y_second_pass,"run Y at 923d7be: second timing pass (full route), before the closing rounds",-0.138,-0.748,0.039,-,0,-
+y_rounds_923d7be,"run Y: four closing rounds and the slow-net round of the flow of 923d7be; sign-off at 2275b3a SIGNOFF FAIL on setup (13 endpoints) and slew (5 pins up to 1.303 ns), the legalizer having moved upsized cells up to 184 um",-0.173,-1.631,0.087,-,0,-
+y_rounds_put_back,"run Y: closing rounds again from the second pass at 7550c39 (resized cells moved over 10 um put back), fourth round",-0.028,-0.037,0.045,-,0,-
+y_room_10um,"run Y: fourth closing round at b9703de (10 um of room around far-moved resized cells), on the flow extraction",-0.015,-0.022,0.047,-,0,-
+y_room_25um,"run Y: fifth closing round at 68c3c40 (25 um of room), reverted: a new worst path from u_step_ctrl.ms_slot[2]",-0.025,-0.033,0.055,-,0,-
+y_path_buffer,"run Y: slow-net round at b5cfc47 buffering the maj3_1 of the worst path (buf_8 at its driver), reverted: the maj3_1 still drove 0.023 pF and the other endpoint behind it fell to -0.038 ns",-0.038,-0.038,0.054,-,0,-
+y_signoff,"run Y final database (fourth closing round at b9703de, no slow net): make signoff SIGNOFF FAIL, 28 passed, slack failed (2 of 18100 endpoints); clock tree at slow skew 0.607 ns, insertion 3.444 ns; trunks 453 misses on 477; IR 0.235% VPWR",-0.014,-0.020,0.077,0,0,701993

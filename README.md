@@ -8,7 +8,7 @@ dq flux, reads the flux maps, refreshes the companion and computes the torque. A
 loads the maps and tables while the engine is halted. The block is hardened flat on sky130hd with six SRAM macros,
 under a 15-year long-life timing grade.
 
-![Final layout of run W, the RTL before the repair of the neutral weights and the saliency limit](runs/11_final.png)
+![Final layout of run Y, the present RTL](runs/11_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review of the plan is in [doc/design_review.rst](doc/design_review.rst),
@@ -16,60 +16,48 @@ and the integration notes for the chip are in [doc/integration.rst](doc/integrat
 
 ## Targets and results
 
-The present RTL is not signed off. Commits `bdfea27` and `da76469` repaired the machine model for the review
-findings M6 and M7, and `1cdbdcc` for M8 and M9 (the leg and stator resistances lost to rounding): the leg drop of the
-starting current now enters the phase difference, and the phase currents and the flux keep fractions below their LSB
-([doc/design_review.rst](doc/design_review.rst)). Its layout, run Y, is `make signoff` from synthesis at `923d7be`
-and has not finished ([runs/run_y.rst](runs/run_y.rst)). Run X, the layout of the RTL before M8 and M9, is superseded
-([runs/run_x.rst](runs/run_x.rst)). The function rows of the table below are of the present RTL. The layout rows are
-of run W, the layout of the RTL before M6 to M9 (`d93b337`), except where a row says otherwise, and none of them has
-been measured on the present RTL yet.
+The present RTL carries the repairs of the review findings M6 and M7 (`bdfea27`, `da76469`, the neutral weights and the
+saliency limit) and M8 and M9 (`1cdbdcc`, the leg and stator resistances lost to rounding)
+([doc/design_review.rst](doc/design_review.rst)). Its layout is run Y ([runs/run_y.rst](runs/run_y.rst)):
+`make signoff` from an empty folder at `923d7be` up to the second ECO timing pass, and from that pass's database the
+closing rounds of `7550c39` and `b9703de`, whose fourth round, slow-net round, hand-off views, sign-off and own checks
+ran at `b9703de`, at the pinned 8 threads. The flow of `bef012e` is that of `b9703de`.
 
-Sign-off passed on run W, `make signoff` from a clean checkout of the RTL of that time at the pinned 8 threads
-([runs/run_w.rst](runs/run_w.rst)). It ran in four invocations in the same folder, at `2eb9e9e` (to the second ECO
-timing pass), `2dbd73d` (no flow change), `73a4c7e` (the clock-pin slew step of the closing rounds) and `36174c4`
-(the slow-net round before the fill, and from there to the end), and `make idle-power` ran again at `2036e33` after
-a repair of the VCD window script. Its sign-off step gave SIGNOFF PASS with 28 checks
-passed, setup +0.064 ns at the aged slow corner and hold met at every corner among them, and `signoff run
-signoff/avesta_engine.toml --release` on the same databases, from a clone at `0686643` with the locked limits beside
-it, gave SIGNOFF PASS with 30 passed, lock and record among them. The block is not signed off
-against its own checks: the clock tree misses skew and insertion at the slow corner (0.957 and 3.769 ns against 0.6
-and 3.5 ns) and the trunk rule does not hold (439 misses on 448 trunk nets). The closing rounds took setup at slow
-from -0.210 ns after the second timing pass to -0.013, +0.036, +0.049 and +0.063 ns on the flow's own extraction,
-and the slow-net round left it at +0.062 ns. The RTL was frozen at commit `a4cabb2` and changed after it at `8321979`
-and `6c5a03c` for the review findings M1 to M5 and at `bdfea27` and `da76469` for M6 and M7
-([runs/rtl_freeze.rst](runs/rtl_freeze.rst), [runs/machine_model.rst](runs/machine_model.rst)); run V
-([runs/run_v.rst](runs/run_v.rst)) is the last layout of the RTL before M1 to M5, and run W of the RTL before M6 and
-M7.
+Run Y is not signed off. Sign-off gave SIGNOFF FAIL with 28 checks passed and one failed: setup at the aged slow
+corner misses by 0.014 ns at 2 of 18,100 endpoints (TNS -0.020 ns), both behind one maj3_1 that the closing rounds
+could not upsize in place. Of the own checks, the clock tree meets its targets at typical and fast and at slow
+misses skew by 7 ps (0.607 ns, insertion 3.444 ns), and the trunk rule misses on 453 of 477 trunk nets. Run W, the
+layout of the RTL before M6 to M9 (`d93b337`), passed sign-off ([runs/run_w.rst](runs/run_w.rst)). Every row of the
+table below is of the present RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | switch step | 8 cycles | 8 cycles | bench `+test=workload` (`FIGURE switch_step_cycles`) |
 | machine step | at most 36 cycles, lanes x cycles at most 72 | 36 cycles at 2 lanes | bench `+test=workload` |
-| function against the reference model | bit exact | 16 of 16 bench items pass at 2 lanes; gate-level simulation not yet run on the present RTL (run W: 24 of 24 items) | `signoff run --only lock,design,bench,coverage,mutants` at `b253ede` |
+| function against the reference model | bit exact | 16 of 16 bench items pass at 2 lanes; gate-level simulation of the synthesis and final netlists, 24 of 24 items | `signoff run --only lock,design,bench,coverage,mutants` at `b253ede`; sign-off, run Y |
 | machine and reset tests | stator current, saliency, speed range, settle rule, neutral current sum, high saliency, leg and stator resistance, volt-second limit, torque from the map, reset at the SRAM pins | leg resistance: currents 99.847% and flux 99.804% against 99.804%; stator resistance: 96.03 to 96.13% on each axis against 96.08%, at 2, 3 and 4 lanes; volt-second limit and torque map pass at 2, 3 and 4 lanes; the other tests as at `da76469` (current sum at most 2 LSB, high saliency within 2.4%) | `make bench-lanes` on the RTL of `1cdbdcc`; CI runs all 33 |
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 and 17 of 20 | sign-off `--only` at `b253ede` |
-| cell count | about 37,000 (estimate) | 64,394 after synthesis at 2 lanes with the delay mapping (run W: 59,743) | synthesis of run Y at `923d7be` |
-| starting utilization, every instance over the core | 46% | 45.97% on the floorplan database; 49.7% placed | `make check-utilization`, sign-off, run W |
-| die | 1.25 to 1, 4.40 to 4.68 mm2 | 2400.28 x 1920.32 um, 4.609 mm2 on run W; 2407.18 x 1925.76 um, 4.636 mm2 on the present RTL's floorplan | sign-off, run W; floorplan stage of run Y |
+| cell count | about 37,000 (estimate) | 64,388 after synthesis at 2 lanes with the delay mapping; 78,789 placed cells counted by sign-off on the final database | sign-off, run Y |
+| starting utilization, every instance over the core | 46% | 45.99% on the floorplan database; 49.93% placed | `make check-utilization`, sign-off, run Y |
+| die | 1.25 to 1, 4.40 to 4.68 mm2 | 2407.18 x 1925.76 um, 4.636 mm2 | sign-off, run Y |
 | code coverage | lines and branches at 90% or more | 99.8% and 98.9%, two listed exclusions; the clamps of the flux change, the injection and `1 + sigma` are reached by no vector | sign-off `--only` at `b253ede` |
-| clock skew | 0.6 ns at every corner | 0.957 ns slow (missed), 0.503 ns typical, 0.332 ns fast, on the extraction | `make check-clock-tree`, run W |
-| clock insertion delay | 3.5 ns | 3.769 ns slow (missed), 1.938 ns typical, 1.264 ns fast | `make check-clock-tree`, run W |
-| clock-pin slew at typical | 150 ps | 138.3 ps | sign-off, run W |
-| port-register skew | sign-off's bound, every corner | 0.330 ns for core_clk in func mode (at most 0.5), 0.478 ns in shift mode (at most 1.2) | sign-off, run W |
-| flops behind a clock gate | at least 90% | 97.9% (7,807 of 7,974) | `make check-gated-share`, run W |
-| global-route overflow | none before detailed routing | 0 | run W (global route report) |
-| detailed route, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS clean | sign-off, run W |
-| setup, aged slow corner | met | +0.064 ns (func) | sign-off, run W |
-| shift-mode setup, aged slow corner | met | +1.849 ns | sign-off, run W |
-| hold | met at every corner | +0.078 ns fast, +0.158 ns typical, +0.216 ns slow (func); +0.078 ns fast (shift) | sign-off, run W |
-| antenna | no net over the ratio | 0 nets | sign-off, run W |
-| transition and capacitance | 1.0 ns data, 0.5 ns clock, no capacitance over | no pin over any limit at any corner | sign-off, run W |
-| clock trunks | met3 and met4 at double width | 439 misses on 448 trunk nets: missed | `make check-trunks`, run W |
-| idle power ratio | at most 15% | 7.5% (standard cells 3.822 of 51.241 mW; SRAMs typical only, estimate) | `make idle-power`, run W |
-| static IR drop | 2% per rail, fed where the chip feeds the block | not measured on the present RTL. Run W's 0.035% per rail was fed along every met5 strap, because its pins covered the straps. With only the strap-end pins that the flow now makes, kept on a copy of run W's final database: 0.232% (4.18 mV) on VPWR and 0.231% (4.15 mV) on VGND, estimate, SRAMs typical only | `signoff run --only power,ir` on a copy of run W's final database |
-| power while the engine runs | for the chip's budget | 92.77 mW at typical over the running window, 41.75 mW of it in the SRAMs at their stated power (estimate) | sign-off, run W |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed); with `--release`, SIGNOFF PASS (30 passed) | sign-off, run W |
+| clock skew | 0.6 ns at every corner | 0.607 ns slow (missed by 7 ps), 0.335 ns typical, 0.225 ns fast, on the extraction | `make check-clock-tree`, run Y |
+| clock insertion delay | 3.5 ns | 3.444 ns slow, 1.795 ns typical, 1.180 ns fast | `make check-clock-tree`, run Y |
+| clock-pin slew at typical | 150 ps | 140.6 ps | sign-off, run Y |
+| port-register skew | sign-off's bound, every corner | 0.203 ns for core_clk in func mode (at most 0.5), 0.285 ns in shift mode (at most 1.2) | sign-off, run Y |
+| flops behind a clock gate | at least 90% | 97.8% (7,549 of 7,716) | `make check-gated-share`, run Y |
+| global-route overflow | none before detailed routing | 0 | run Y (global route report) |
+| detailed route, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS clean | sign-off, run Y |
+| setup, aged slow corner | met | -0.014 ns (func), 2 of 18,100 endpoints, TNS -0.020 ns: missed | sign-off, run Y |
+| shift-mode setup, aged slow corner | met | +1.990 ns | sign-off, run Y |
+| hold | met at every corner | +0.077 ns fast, +0.160 ns typical, +0.276 ns slow (func and shift) | sign-off, run Y |
+| antenna | no net over the ratio | 0 nets | sign-off, run Y |
+| transition and capacitance | 1.0 ns data, 0.5 ns clock, no capacitance over | no pin over any limit at any corner | sign-off, run Y |
+| clock trunks | met3 and met4 at double width | 453 misses on 477 trunk nets: missed | `make check-trunks`, run Y |
+| idle power ratio | at most 15% | 7.7% (standard cells 3.972 of 51.741 mW; SRAMs typical only, estimate) | `make idle-power`, run Y |
+| static IR drop | 2% per rail, fed where the chip feeds the block | 0.235% (4.23 mV) on VPWR and 0.227% (4.09 mV) on VGND, fed only at the pins at both ends of every met5 strap (estimate, SRAMs typical only) | sign-off, run Y |
+| power while the engine runs | for the chip's budget | 93.54 mW at typical over the running window, 41.74 mW of it in the SRAMs at their stated power (estimate) | sign-off, run Y |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 passed, `slack` failed (setup above) | sign-off, run Y |
 
 Timing through the SRAMs rests on their typical-only Liberty view with the grade's derates, so every figure on an
 SRAM path is an estimate, and so are the power and IR-drop figures of the SRAMs.
@@ -78,11 +66,12 @@ SRAM path is an estimate, and so are the power and IR-drop figures of the SRAMs.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- The present RTL has no finished layout. Run Y had passed its first ECO timing pass (setup at slow +0.054 ns after
-  its repair, the leaf-level balance planning 2.887 to 3.425 ns at slow) when this was written, and its second pass
-  found the routed tree at 2.890 to 3.820 ns (skew 0.930 ns) again, so the tree's growth across a full reroute is not
-  cured by the leaf-level balance ([runs/run_y.rst](runs/run_y.rst)). The clock tree, trunk, IR-drop and power figures
-  of the present RTL come from that run.
+- Setup misses at the aged slow corner by 0.014 ns at 2 endpoints (`stage6_carry[85]` and `stage1_drop[160]` of the
+  switch solver), both behind `_101115_`, a maj3_1 that drives `bank_result[181]` with 0.046 pF (1.445 ns). Every
+  closing round resized it to maj3_2, and the legalizer, which moves only the changed cells, placed the larger cell 86
+  um away, so the round put it back. Before the put-back was added, such moves took setup from -0.322 to -1.607 ns in
+  one round. Freeing the cells within 25 um, and buffering its net at the driver, each made another path worse
+  ([runs/run_y.rst](runs/run_y.rst)).
 - Current density is not judged. On the strap-end feed of a copy of run W's final database, the busiest met4 to met5
   via (a single cut, VGND at (12.35, 1710.69) um near the sine table) carries 2.31 mA against the technology LEF's
   average limit of 2.49 mA at 90 C, 93% of it. Sign-off writes each segment's current but has no check of it, and no
@@ -90,30 +79,21 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 - The injection that carries the conductance beyond the star's limit of 2.75 to 1 follows the flux two to three
   machine steps late. Right after a change of voltage the phase currents of such a machine trail the flux state by
   the left-out conductance's share of those steps, 2.4% at most in `high_saliency`.
-- Setup is met on run W by +0.064 ns at sign-off, after four closing ECO rounds and the slow-net round, so the margin
-  is small. The worst path runs from a MAC lane's result register (`total_kept[47]` of lane 1) into the map lookup's
-  column register.
-- The clock tree misses at slow: skew 0.957 ns against 0.6 ns and insertion 3.769 ns against 3.5 ns on run W (run V:
-  0.776 and 3.594 ns). The second timing pass balanced the tree at slow to a plan of 2.737 to 3.413 ns; that pass's
-  full route moved it again, and the closing rounds then upsized 22 leaf clock gates that the balance had weakened
-  below the clock-pin slew limit at typical. A balance on the routed block is undone in part by the next full
-  reroute, and keeping the clock wires through a reroute left clock nets open (run O's passes: 110 nets; run R's
-  closing round: 211 trunk nets). A clock step in a fifth closing round, tried on run U's database and not in the
-  flow, brought skew to 0.592 ns but left insertion at 3.526 ns, broke the 150 ps clock-pin slew at typical (0.193
-  ns) and cut setup to +0.014 ns ([runs/clock_step.rst](runs/clock_step.rst)).
-- The trunk rule does not hold (439 misses on 448 trunk nets on run W). A trunks-first detailed route kept the trunks
-  on met3 and met4 until the other nets were routed, which moved 493 of them again
+- The clock tree misses skew at slow by 7 ps (0.607 ns against 0.6 ns, insertion 3.444 ns, run V: 0.776 and 3.594
+  ns). The timing passes balance the leaf cells before a full reroute, which moves the tree again (run Y's second pass
+  found 2.890 to 3.820 ns), and the first two closing rounds balance from the branch buffers down on kept wires, which
+  held: the first round's plan of 2.846 to 3.426 ns routed to 2.843 to 3.481 ns.
+- The trunk rule does not hold (453 misses on 477 trunk nets on run Y, run V: 433 on 447). A trunks-first detailed
+  route kept the trunks on met3 and met4 until the other nets were routed, which moved 493 of them again
   ([runs/trunk_layers.rst](runs/trunk_layers.rst)). Held as special wiring, the trunks kept the rule while the other
-  nets routed to 0 violations, but the router stopped with signal 11 while writing that route back. Read from DEF,
-  the same hold wrote back, and the spliced block passes the trunk check (402 nets, 0 misses) with 514 nets over the
-  antenna ratio; the flow does not use it yet, because antenna repair and the ECO passes, which route every net
-  again, would also have to keep the hold ([runs/trunk_hold.rst](runs/trunk_hold.rst)).
+  nets routed to 0 violations, but the router stopped with signal 11 while writing that route back. Read from DEF, the
+  same hold wrote back, and the spliced block passes the trunk check (402 nets, 0 misses) with 514 nets over the
+  antenna ratio; the flow does not use it yet, because antenna repair and the ECO passes, which route every net again,
+  would also have to keep the hold ([runs/trunk_hold.rst](runs/trunk_hold.rst)).
 - The scan networks are repaired late. The second timing pass's full route left a 13-load `scan_en` net with 3,702 um
   of wire over 481 um of half-perimeter (2.58 ns at slow), which the closing rounds keep; the slow-net round after
   them splits it. Sign-off times these nets although its modes hold `scan_en` and `scan_mode` constant, and no
   sign-off check times the `scan_en` transition before a capture edge ([runs/run_w.rst](runs/run_w.rst)).
-- In run W's first closing round the detailed route stopped three times on DRT-1231 at `RESET_B` pins of unchanged
-  registers before it routed clean, which cost about 12 minutes.
 - Seven mutants survive the sign-off bench at `b253ede`. A lane issue enable stuck at one, in either of its two drawn
   forms, adds products of zero operands, and the host reset's stage in the core stuck at one leaves the capture gated
   by the request's own synchronizer. A bit of the volt-second saturation stuck at one (`switch_solver.sv` line 78)
@@ -158,7 +138,7 @@ the own checks, and fails if any of them fails. It takes several hours. Runs rep
 | starting utilization | 46% | `make check-utilization` |
 | clock gating | at least 90% of flops behind a gate | `make check-gated-share` |
 | clock tree | skew 0.6 ns, insertion 3.5 ns at every corner | `make check-clock-tree` |
-| clock trunks | met3 and met4 at double width | 439 misses on 448 trunk nets: missed | `make check-trunks`, run W |
+| clock trunks | met3 and met4 at double width and spacing | `make check-trunks` |
 | scan shift | every chain shifts bit for bit | `make scan-shift` |
 | idle power | idle at most 15% of full load | `make idle-power` |
 
@@ -170,7 +150,11 @@ repeats that for four of them. The design is one
 level with no partitions, so it needs no flat timing across a hierarchy.
 
 The study scripts under `scripts/` (`study_*`) read databases of runs M to V, all made from the RTL frozen at
-`a4cabb2`, and each run record names the run it read. The flow and CI do not call them.
+`a4cabb2`, and each run record names the run it read. The flow and CI do not call them, and the present flow does not
+need them. Each runs at the commit that last changed it, with the flow scripts of that commit: `study_branch_groups`
+at `695d884`, `study_clock_round` and `study_clock_step` at `cffe285`, `study_detours` at `89b94e1`,
+`study_routed_timing` at `694de66`, `study_slew_nets` at `dd1a0f7`, `study_trunk_route`, `study_trunk_hold` and
+`study_trunk_procs` at `911f124`, and `study_trunk_hold_def` and `study_trunk_splice` at `9818771`.
 
 Other targets: `make vectors` (regenerate `tests/cases/`), `make place` (the flow through detailed placement),
 `make fourstate`, `make bench`, and one target for each stage (`cts`, `global-route`, `detail-route`, `eco`,
