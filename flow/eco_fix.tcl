@@ -19,6 +19,7 @@ source flow/common.tcl
 source flow/channels.tcl
 source flow/corners.tcl
 source flow/eco_procs.tcl
+source flow/decap_room.tcl
 foreach name {ECO_FIX_INPUT ECO_FIX_STAGE ECO_FIX_BALANCE ECO_FIX_SETUP_MARGIN_NS ECO_FIX_SLOW_NET_NS
     ECO_FIX_SLOW_NET_LOADS ECO_FIX_SLOW_NET_WIRE_PF ECO_FIX_KEEP_LOADS} {
   if {![info exists ::env($name)]} { error "eco_fix: $name is not set" }
@@ -253,6 +254,7 @@ puts "eco_fix: $slow_nets small nets with slow edges buffered at their driver"
 # Repair, legalize and find what changed
 set ::env(SETUP_MARGIN_NS) $::env(ECO_FIX_SETUP_MARGIN_NS)
 set shift_after [repair_block]
+clear_decap_room $cells_before
 legalize_changed $cells_before
 
 # Put back resized cells that the legalizer moved far
@@ -324,6 +326,7 @@ proc restore_moved {cells_before tree_swaps kept_nets} {
       $inst setLocation $x $y
     }
     set room [room_cells $cells_before [dict keys $far] $kept_nets]
+    clear_decap_room $cells_before
     legalize_changed [dict remove $cells_before {*}$room]
     set kept [far_moved $cells_before $tree_swaps]
     set dbu [$block getDbUnitsPerMicron]

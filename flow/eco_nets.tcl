@@ -14,6 +14,7 @@ source flow/common.tcl
 source flow/channels.tcl
 source flow/corners.tcl
 source flow/eco_procs.tcl
+source flow/decap_room.tcl
 foreach name {ECO_FIX_INPUT ECO_FIX_STAGE ECO_FIX_SLOW_NET_NS ECO_FIX_KEEP_LOADS} {
   if {![info exists ::env($name)]} { error "eco_nets: $name is not set" }
 }
@@ -133,6 +134,7 @@ if {$nets == 0} {
 
 # Legalize the new buffers, find what changed and route it globally
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+clear_decap_room $cells_before
 legalize_changed $cells_before
 lassign [changes_since $cells_before $nets_before $reports/$input.drc.rpt] changed removed reroute
 puts "eco_nets: [llength $changed] cells added or changed, $removed removed, [llength $reroute] nets to reroute"

@@ -44,7 +44,8 @@ ECO_PASS_SETTINGS := $(ECO_SETTINGS) ECO_PASS_SETUP_MARGIN_NS ECO_PASS_ANTENNA_R
 # ECO_FIX_KEEP_LOADS loads keep their wires, except the trunk nets, which are routed again from their guides. The
 # route may take ECO_FIX_ROUTE_ATTEMPTS sessions when pins lack access, and antennas ECO_FIX_ANTENNA_ROUNDS rounds.
 # A resized cell that the legalizer moves more than ECO_FIX_MOVE_UM takes its former cell and place again. In the
-# fourth round (ECO_FIX_ROOM) the cells within ECO_FIX_ROOM_UM of it may first move to make room for it.
+# fourth round (ECO_FIX_ROOM) the cells within ECO_FIX_ROOM_UM of it may first move to make room for it. Before each
+# legalization, decap under a changed cell, or the nearest wide enough within ECO_FIX_DECAP_UM in its row, is removed.
 # The round fails if a net is left open (a driver without parasitics to some of its loads). The first two rounds
 # balance the tree on kept wires (ECO_FIX_BALANCE), and the last two leave it to their clock-pin slew step.
 export ECO_FIX_SETUP_MARGIN_NS := 0.1
@@ -54,10 +55,12 @@ export ECO_FIX_SLOW_NET_LOADS := 3
 export ECO_FIX_KEEP_LOADS := 16
 export ECO_FIX_MOVE_UM := 10
 export ECO_FIX_ROOM_UM := 10
+export ECO_FIX_DECAP_UM := 10
 export ECO_FIX_ROUTE_ATTEMPTS := 6
 export ECO_FIX_ANTENNA_ROUNDS := 5
 ECO_FIX_SETTINGS := $(ECO_SETTINGS) ECO_FIX_SETUP_MARGIN_NS ECO_FIX_SLOW_NET_NS ECO_FIX_SLOW_NET_LOADS \
-	ECO_FIX_SLOW_NET_WIRE_PF ECO_FIX_KEEP_LOADS ECO_FIX_MOVE_UM ECO_FIX_ROOM_UM ECO_FIX_ROUTE_ATTEMPTS ECO_FIX_ANTENNA_ROUNDS
+	ECO_FIX_SLOW_NET_WIRE_PF ECO_FIX_KEEP_LOADS ECO_FIX_MOVE_UM ECO_FIX_ROOM_UM ECO_FIX_DECAP_UM \
+	ECO_FIX_ROUTE_ATTEMPTS ECO_FIX_ANTENNA_ROUNDS
 
 GRT := $(BUILD)/8_grt.odb
 ROUTED := $(BUILD)/9_route.odb
@@ -120,9 +123,9 @@ $(ECO_TIMING): $(BUILD)/stamps/eco_timing.hash
 	cat $(BUILD)/reports/10_eco_timing.summary.txt
 
 # Closing round on the second pass's result
-ECO_FIX_FILES := flow/eco_fix.sh flow/eco_fix.tcl flow/eco_fix_route.tcl flow/eco_fix_report.tcl flow/eco_procs.tcl \
-	flow/clock_slew.tcl flow/clock_balance.tcl flow/channels.tcl flow/corners.tcl $(COMMON) $(TIMING_INPUTS) \
-	constraints/shift.sdc
+ECO_FIX_FILES := flow/eco_fix.sh flow/eco_fix.tcl flow/decap_room.tcl flow/eco_fix_route.tcl flow/eco_fix_report.tcl \
+	flow/eco_procs.tcl flow/clock_slew.tcl flow/clock_balance.tcl flow/channels.tcl flow/corners.tcl $(COMMON) \
+	$(TIMING_INPUTS) constraints/shift.sdc
 $(BUILD)/stamps/eco_fix.hash: FORCE $(ECO_TIMING)
 	@$(STAMP) $@ '$(ECO_FIX_SETTINGS)' $(ECO_FIX_FILES) $(ECO_TIMING)
 $(ECO_FIX): $(BUILD)/stamps/eco_fix.hash
@@ -162,8 +165,9 @@ $(ECO_FIX_4): $(BUILD)/stamps/eco_fix_4.hash
 # ECO_FIX_SLOW_NET_LOADS loads; a net in between that the last full route detoured keeps its slow edge (run W's
 # scan-enable nets, runs/run_w.rst). This round splits or repeats such nets and routes only what it changed.
 ECO_NETS := $(BUILD)/10_eco_nets.odb
-ECO_NETS_FILES := flow/eco_nets.sh flow/eco_nets.tcl flow/eco_fix_route.tcl flow/eco_fix_report.tcl flow/eco_procs.tcl \
-	flow/clock_slew.tcl flow/channels.tcl flow/corners.tcl $(COMMON) $(TIMING_INPUTS) constraints/shift.sdc
+ECO_NETS_FILES := flow/eco_nets.sh flow/eco_nets.tcl flow/decap_room.tcl flow/eco_fix_route.tcl \
+	flow/eco_fix_report.tcl flow/eco_procs.tcl flow/clock_slew.tcl flow/channels.tcl flow/corners.tcl $(COMMON) \
+	$(TIMING_INPUTS) constraints/shift.sdc
 .PHONY: eco-nets
 eco-nets: $(ECO_NETS)
 $(BUILD)/stamps/eco_nets.hash: FORCE $(ECO_FIX_4)
