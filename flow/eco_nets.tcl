@@ -9,7 +9,7 @@
 # half-perimeter, as in the timing passes (flow/eco_timing.tcl). With two groups or more, each group gets a buffer at
 # its centre. With one group, the net gets a repeater halfway between its driver and the group's centre. Nothing
 # else changes, so the round legalizes only the new buffers and reroutes only their nets; the route, antenna rounds
-# and extraction are the closing round's own sessions (flow/eco_nets.sh).
+# and extraction are the closing round's own sessions (flow/eco_round.sh).
 source flow/common.tcl
 source flow/channels.tcl
 source flow/corners.tcl

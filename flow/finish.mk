@@ -30,8 +30,8 @@ gds: $(GDS)
 handoff: $(HANDOFF)/done
 
 # Fill and final database
-$(BUILD)/stamps/finish.hash: FORCE $(ECO_NETS)
-	@$(STAMP) $@ '$(FINISH_SETTINGS)' flow/finish.tcl $(COMMON) $(ECO_NETS)
+$(BUILD)/stamps/finish.hash: FORCE $(CLOCK_TRIM)
+	@$(STAMP) $@ '$(FINISH_SETTINGS)' flow/finish.tcl $(COMMON) $(CLOCK_TRIM)
 $(FINAL): $(BUILD)/stamps/finish.hash
 	$(RUN) finish $(OPENROAD) flow/finish.tcl
 

@@ -1,6 +1,6 @@
 # Fill and final database
 source flow/common.tcl
-read_db $build/10_eco_nets.odb
+read_db $build/10_clock_trim.odb
 set block [ord::get_db_block]
 
 # Remove the channel fences

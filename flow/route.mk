@@ -165,7 +165,7 @@ $(ECO_FIX_4): $(BUILD)/stamps/eco_fix_4.hash
 # ECO_FIX_SLOW_NET_LOADS loads; a net in between that the last full route detoured keeps its slow edge (run W's
 # scan-enable nets, runs/run_w.rst). This round splits or repeats such nets and routes only what it changed.
 ECO_NETS := $(BUILD)/10_eco_nets.odb
-ECO_NETS_FILES := flow/eco_nets.sh flow/eco_nets.tcl flow/decap_room.tcl flow/eco_fix_route.tcl \
+ECO_NETS_FILES := flow/eco_round.sh flow/eco_nets.tcl flow/decap_room.tcl flow/eco_fix_route.tcl \
 	flow/eco_fix_report.tcl flow/eco_procs.tcl flow/clock_slew.tcl flow/channels.tcl flow/corners.tcl $(COMMON) \
 	$(TIMING_INPUTS) constraints/shift.sdc
 .PHONY: eco-nets
@@ -173,5 +173,22 @@ eco-nets: $(ECO_NETS)
 $(BUILD)/stamps/eco_nets.hash: FORCE $(ECO_FIX_4)
 	@$(STAMP) $@ '$(ECO_FIX_SETTINGS)' $(ECO_NETS_FILES) $(ECO_FIX_4)
 $(ECO_NETS): $(BUILD)/stamps/eco_nets.hash
-	ECO_FIX_INPUT=10_eco_fix_4 ECO_FIX_STAGE=10_eco_nets $(RUN) eco_nets flow/eco_nets.sh
+	ECO_FIX_INPUT=10_eco_fix_4 ECO_FIX_STAGE=10_eco_nets $(RUN) eco_nets flow/eco_round.sh flow/eco_nets.tcl
 	cat $(BUILD)/reports/10_eco_nets.summary.txt
+
+# Clock trim on the slow-net round's result
+# A useful-skew buffer of the first ECO round can end up setting the latest sink once the later routes have moved the
+# tree. Such a buffer is taken out where its registers' setup and hold allow (flow/clock_trim.tcl), and only the
+# net that it drove from is routed again.
+export CLOCK_TRIM_SKEW_NS := 0.57
+export CLOCK_TRIM_SETUP_MARGIN_NS := 0.1
+CLOCK_TRIM := $(BUILD)/10_clock_trim.odb
+CLOCK_TRIM_FILES := flow/eco_round.sh flow/clock_trim.tcl flow/eco_fix_route.tcl flow/eco_fix_report.tcl \
+	flow/eco_procs.tcl flow/channels.tcl flow/corners.tcl $(COMMON) $(TIMING_INPUTS) constraints/shift.sdc
+.PHONY: clock-trim
+clock-trim: $(CLOCK_TRIM)
+$(BUILD)/stamps/clock_trim.hash: FORCE $(ECO_NETS)
+	@$(STAMP) $@ '$(ECO_FIX_SETTINGS) CLOCK_TRIM_SKEW_NS CLOCK_TRIM_SETUP_MARGIN_NS' $(CLOCK_TRIM_FILES) $(ECO_NETS)
+$(CLOCK_TRIM): $(BUILD)/stamps/clock_trim.hash
+	ECO_FIX_INPUT=10_eco_nets ECO_FIX_STAGE=10_clock_trim $(RUN) clock_trim flow/eco_round.sh flow/clock_trim.tcl
+	cat $(BUILD)/reports/10_clock_trim.summary.txt

@@ -1,16 +1,19 @@
 #!/bin/bash
-# Slow-net round: buffers (flow/eco_nets.tcl), then the closing round's route in up to ECO_FIX_ROUTE_ATTEMPTS sessions
-# (flow/eco_fix_route.tcl, which exits with status 3 when pins lack access), and report (flow/eco_fix_report.tcl)
+# One round after the closing rounds: its edit (the script given, flow/eco_nets.tcl or flow/clock_trim.tcl), then the
+# closing round's route in up to ECO_FIX_ROUTE_ATTEMPTS sessions (flow/eco_fix_route.tcl, which exits with status 3
+# when pins lack access), and report (flow/eco_fix_report.tcl)
 set -euo pipefail
 openroad=(openroad -no_init -no_splash -exit)
+script=$1
 stage=$ECO_FIX_STAGE
 reports=$BUILD/reports
 rm -f "$reports/$stage.access_pins.txt" "$BUILD/$stage.odb"
-"${openroad[@]}" flow/eco_nets.tcl
+"${openroad[@]}" "$script"
 
-# Nothing open: the round keeps its input
+# Nothing open: the round keeps its input, and the input's last route report serves as its own
 if [ -f "$reports/$stage.kept" ]; then
   cp "$BUILD/$ECO_FIX_INPUT.odb" "$BUILD/$stage.odb"
+  if [ -f "$reports/$ECO_FIX_INPUT.drc.rpt" ]; then cp "$reports/$ECO_FIX_INPUT.drc.rpt" "$reports/$stage.drc.rpt"; fi
   for corner in slow fast typical; do
     cp "$BUILD/$ECO_FIX_INPUT.$corner.spef" "$BUILD/$stage.$corner.spef"
   done
