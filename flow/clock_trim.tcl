@@ -10,8 +10,9 @@
 # buffer is taken out, its loads joining the buffer's input net, when every load allows it:
 # * the setup slack at its data pins is at least CLOCK_TRIM_SETUP_MARGIN_NS above the buffer's delay, since the
 #   capture edge comes earlier by about that delay;
-# * the hold slack at its outputs, the worst over the slow and fast corners, is at least HOLD_MARGIN_NS above the
-#   buffer's delay at slow, which is the larger, since the launch edge comes earlier by about that delay;
+# * the hold slack of the paths that it launches is at least HOLD_MARGIN_NS above the buffer's delay, at slow with
+#   its late delay there, which is the larger, and at fast with its early delay there, since the launch edge comes
+#   earlier by about that delay;
 # * its arrival less the buffer's delay stays at or after the earliest sink, so that skew does not grow at that end.
 # The input net, which then drives registers only, is a leaf net again and loses the trunk rule. Nothing else
 # changes, so the stage reroutes that net alone; the route, antenna rounds and extraction are the closing round's
@@ -93,6 +94,8 @@ foreach name [dict keys $buffers] {
   set in_net [[$inst findITerm A] getNet]
   set out_net [[$inst findITerm X] getNet]
   set delay [expr {[late_arrival [pin_of [$inst findITerm X]]] - [late_arrival [pin_of [$inst findITerm A]]]}]
+  set early_delay [expr {[get_property [pin_of [$inst findITerm X]] arrival_min_rise] - \
+    [get_property [pin_of [$inst findITerm A]] arrival_min_rise]}]
   set ok 1
   set why ""
   foreach term [$out_net getITerms] {
@@ -106,19 +109,22 @@ foreach name [dict keys $buffers] {
       set slack [get_property $data slack_max]
       if {$slack ne "INF"} { set setup [expr {min($setup, $slack)}] }
     }
-    set hold 1e9
-    foreach out [get_pins -of_objects $sta_load -filter "direction == output"] {
-      set slack [get_property $out slack_min]
-      if {$slack ne "INF"} { set hold [expr {min($hold, $slack)}] }
+    set hold {}
+    foreach scene {slow fast} {
+      set paths [find_timing_paths -from $clock_pin -path_delay min -scenes [sta::find_scene $scene] \
+        -group_path_count 1]
+      dict set hold $scene [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
     }
     set after [expr {[late_arrival $clock_pin] - $delay}]
     if {$setup - $delay < $::env(CLOCK_TRIM_SETUP_MARGIN_NS)} {
       set ok 0
       append why [format " setup %.3f ns at %s" $setup [$load getName]]
     }
-    if {$hold - $delay < $::env(HOLD_MARGIN_NS)} {
+    if {[dict get $hold slow] - $delay < $::env(HOLD_MARGIN_NS) || \
+        [dict get $hold fast] - $early_delay < $::env(HOLD_MARGIN_NS)} {
       set ok 0
-      append why [format " hold %.3f ns at %s" $hold [$load getName]]
+      append why [format " hold %.3f ns at slow and %.3f ns at fast at %s" [dict get $hold slow] \
+        [dict get $hold fast] [$load getName]]
     }
     if {$after < $earliest} {
       set ok 0
@@ -126,7 +132,8 @@ foreach name [dict keys $buffers] {
     }
   }
   if {!$ok} {
-    puts [format "clock_trim: %s (%s, %.3f ns) kept:%s" $name [[$inst getMaster] getName] $delay $why]
+    puts [format "clock_trim: %s (%s, %.3f ns late at slow, %.3f ns early at fast) kept:%s" $name \
+      [[$inst getMaster] getName] $delay $early_delay $why]
     continue
   }
   set loads {}
