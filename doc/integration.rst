@@ -218,7 +218,7 @@ standard-cell power at full load             sustained workload, typical corner,
 standard-cell power halted, clocks running   same                                           15% of full load
 ===========================================  =============================================  =====================
 
-Fed so in run Y (the layout of the present RTL), at the typical corner over the workload's running window (831.5 to
+Fed so in run Z (the layout of the present RTL), at the typical corner over the workload's running window (831.5 to
 985.9 us of the bench run), the block draws 93.54 mW, 41.74 mW of it in the SRAMs at their stated power, and its
 static drop is 0.235% on ``VPWR`` (4.23 mV) and 0.227% on ``VGND`` (4.09 mV). Both worst points lie at the switch
 solver's clock branches near the middle of the die, about 1,200 um from either end of their straps. The SRAMs' power

@@ -109,7 +109,7 @@ at slow (1.445 ns), which no round could upsize without moving it 86 um. Sign-of
 Check                       Run Y                                             Run W (RTL before M6 to M9)
 ==========================  ================================================  ===================================
 setup at slow (func)        -0.014 ns, 2 endpoints (missed)                   +0.064 ns
-setup at slow (shift)       +1.990 ns                                         +1.849 ns
+setup at slow (shift)       +3.544 ns                                         +1.849 ns
 hold                        +0.077 ns fast, +0.160 typical, +0.276 slow       +0.078, +0.158, +0.216 ns
 clock tree at slow          skew 0.607 ns (missed by 7 ps), insertion 3.444   skew 0.957 ns, insertion 3.769 ns
                             ns (2.838 to 3.444 ns)

@@ -96,3 +96,7 @@ y_room_10um,"run Y: fourth closing round at b9703de (10 um of room around far-mo
 y_room_25um,"run Y: fifth closing round at 68c3c40 (25 um of room), reverted: a new worst path from u_step_ctrl.ms_slot[2]",-0.025,-0.033,0.055,-,0,-
 y_path_buffer,"run Y: slow-net round at b5cfc47 buffering the maj3_1 of the worst path (buf_8 at its driver), reverted: the maj3_1 still drove 0.023 pF and the other endpoint behind it fell to -0.038 ns",-0.038,-0.038,0.054,-,0,-
 y_signoff,"run Y final database (fourth closing round at b9703de, no slow net): make signoff SIGNOFF FAIL, 28 passed, slack failed (2 of 18100 endpoints); clock tree at slow skew 0.607 ns, insertion 3.444 ns; trunks 453 misses on 477; IR 0.235% VPWR",-0.014,-0.020,0.077,0,0,701993
+z_round4_probe,"run Y's third-round database, fourth closing round at f307651 (decap room) alone, on the flow extraction; a probe, not the product",0.013,0,0.045,-,0,-
+z_rounds,"run Z: closing rounds from run Y's second pass at f307651 (decap room): round 1 +0.041 ns, round 2 +0.100 ns, rounds 3 and 4 and the slow-net round found nothing open",0.100,0,0.044,-,0,-
+z_signoff_no_trim,"run Z before the clock trim (flow of f307651, pending list of b163ed1): make signoff SIGNOFF PASS, 28 passed; clock tree at slow skew 0.621 ns, insertion 3.458 ns (missed); trunks 453 misses on 477",0.099,0,0.087,0,0,-
+z_signoff,"run Z final database (clock trim at 3b51ed4 took out skew_1328156): make signoff SIGNOFF PASS, 28 passed; clock tree at slow skew 0.560 ns, insertion 3.397 ns (met); trunks 452 misses on 476; IR 0.235% VPWR",0.094,0,0.087,0,0,701968

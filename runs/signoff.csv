@@ -6,17 +6,17 @@ avesta_engine,bench_load_start_ns,831467
 avesta_engine,bench_mac_lanes,2
 avesta_engine,bench_machine_step_cycles,36
 avesta_engine,bench_switch_step_cycles,8
-avesta_engine,cell_area_um2,679278
-avesta_engine,core_area_um2,4.51865e+06
-avesta_engine,die_area_um2,4.60931e+06
-avesta_engine,excepted_endpoints,23600
+avesta_engine,cell_area_um2,701968
+avesta_engine,core_area_um2,4.54473e+06
+avesta_engine,die_area_um2,4.63565e+06
+avesta_engine,excepted_endpoints,22928
 avesta_engine,exceptions,13
-avesta_engine,hold_slack_ns,0.077714
+avesta_engine,hold_slack_ns,0.086874
 avesta_engine,machine_step_lane_cycles,72
 avesta_engine,max_delays_ns,12.82
 avesta_engine,period_ns,12.82
-avesta_engine,power_mw,92.7731
-avesta_engine,setup_slack_ns,0.063765
-avesta_engine,synth_cells,59743
-avesta_engine,timed_endpoints,60579
-avesta_engine,wire_length_um,4.28547e+06
+avesta_engine,power_mw,93.5432
+avesta_engine,setup_slack_ns,0.093529
+avesta_engine,synth_cells,64388
+avesta_engine,timed_endpoints,59147
+avesta_engine,wire_length_um,4.54607e+06

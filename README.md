@@ -8,7 +8,7 @@ dq flux, reads the flux maps, refreshes the companion and computes the torque. A
 loads the maps and tables while the engine is halted. The block is hardened flat on sky130hd with six SRAM macros,
 under a 15-year long-life timing grade.
 
-![Final layout of run Y, the present RTL](runs/11_final.png)
+![Final layout of run Z, the present RTL](runs/11_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review of the plan is in [doc/design_review.rst](doc/design_review.rst),
@@ -18,46 +18,44 @@ and the integration notes for the chip are in [doc/integration.rst](doc/integrat
 
 The present RTL carries the repairs of the review findings M6 and M7 (`bdfea27`, `da76469`, the neutral weights and the
 saliency limit) and M8 and M9 (`1cdbdcc`, the leg and stator resistances lost to rounding)
-([doc/design_review.rst](doc/design_review.rst)). Its layout is run Y ([runs/run_y.rst](runs/run_y.rst)):
-`make signoff` from an empty folder at `923d7be` up to the second ECO timing pass, and from that pass's database the
-closing rounds of `7550c39` and `b9703de`, whose fourth round, slow-net round, hand-off views, sign-off and own checks
-ran at `b9703de`, at the pinned 8 threads. The flow of `bef012e` is that of `b9703de`.
+([doc/design_review.rst](doc/design_review.rst)). Its layout is run Z ([runs/run_z.rst](runs/run_z.rst)): run Y's
+synthesis to second ECO timing pass (`make signoff` from an empty folder at `923d7be`,
+[runs/run_y.rst](runs/run_y.rst)), then, with make restarting by content, the closing rounds with the decap room at
+`f307651`, and the slow-net round, clock trim, hand-off views, sign-off and own checks at `3b51ed4`, at the pinned 8
+threads.
 
-Run Y is not signed off. Sign-off gave SIGNOFF FAIL with 28 checks passed and one failed: setup at the aged slow
-corner misses by 0.014 ns at 2 of 18,100 endpoints (TNS -0.020 ns), both behind one maj3_1 that the closing rounds
-could not upsize in place. Of the own checks, the clock tree meets its targets at typical and fast and at slow
-misses skew by 7 ps (0.607 ns, insertion 3.444 ns), and the trunk rule misses on 453 of 477 trunk nets. Run W, the
-layout of the RTL before M6 to M9 (`d93b337`), passed sign-off ([runs/run_w.rst](runs/run_w.rst)). Every row of the
-table below is of the present RTL.
+Run Z is signed off: SIGNOFF PASS with 28 checks passed, setup at the aged slow corner +0.094 ns. Of the own checks,
+the clock tree meets its targets at every corner (slow: skew 0.560 ns, insertion 3.397 ns), and the trunk rule misses
+on 452 of 476 trunk nets (run V: 433 on 447). Every row of the table below is of the present RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | switch step | 8 cycles | 8 cycles | bench `+test=workload` (`FIGURE switch_step_cycles`) |
 | machine step | at most 36 cycles, lanes x cycles at most 72 | 36 cycles at 2 lanes | bench `+test=workload` |
-| function against the reference model | bit exact | 16 of 16 bench items pass at 2 lanes; gate-level simulation of the synthesis and final netlists, 24 of 24 items | `signoff run --only lock,design,bench,coverage,mutants` at `b253ede`; sign-off, run Y |
+| function against the reference model | bit exact | 16 of 16 bench items pass at 2 lanes; gate-level simulation of the synthesis and final netlists, 24 of 24 items | `signoff run --only lock,design,bench,coverage,mutants` at `b253ede`; sign-off, run Z |
 | machine and reset tests | stator current, saliency, speed range, settle rule, neutral current sum, high saliency, leg and stator resistance, volt-second limit, torque from the map, reset at the SRAM pins | leg resistance: currents 99.847% and flux 99.804% against 99.804%; stator resistance: 96.03 to 96.13% on each axis against 96.08%, at 2, 3 and 4 lanes; volt-second limit and torque map pass at 2, 3 and 4 lanes; the other tests as at `da76469` (current sum at most 2 LSB, high saliency within 2.4%) | `make bench-lanes` on the RTL of `1cdbdcc`; CI runs all 33 |
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 and 17 of 20 | sign-off `--only` at `b253ede` |
-| cell count | about 37,000 (estimate) | 64,388 after synthesis at 2 lanes with the delay mapping; 78,789 placed cells counted by sign-off on the final database | sign-off, run Y |
-| starting utilization, every instance over the core | 46% | 45.99% on the floorplan database; 49.93% placed | `make check-utilization`, sign-off, run Y |
-| die | 1.25 to 1, 4.40 to 4.68 mm2 | 2407.18 x 1925.76 um, 4.636 mm2 | sign-off, run Y |
+| cell count | about 37,000 (estimate) | 64,388 after synthesis at 2 lanes with the delay mapping; 78,788 placed cells counted by sign-off on the final database | sign-off, run Z |
+| starting utilization, every instance over the core | 46% | 45.99% on the floorplan database; 49.93% placed | `make check-utilization`, sign-off, run Z |
+| die | 1.25 to 1, 4.40 to 4.68 mm2 | 2407.18 x 1925.76 um, 4.636 mm2 | sign-off, run Z |
 | code coverage | lines and branches at 90% or more | 99.8% and 98.9%, two listed exclusions; the clamps of the flux change, the injection and `1 + sigma` are reached by no vector | sign-off `--only` at `b253ede` |
-| clock skew | 0.6 ns at every corner | 0.607 ns slow (missed by 7 ps), 0.335 ns typical, 0.225 ns fast, on the extraction | `make check-clock-tree`, run Y |
-| clock insertion delay | 3.5 ns | 3.444 ns slow, 1.795 ns typical, 1.180 ns fast | `make check-clock-tree`, run Y |
-| clock-pin slew at typical | 150 ps | 140.6 ps | sign-off, run Y |
-| port-register skew | sign-off's bound, every corner | 0.203 ns for core_clk in func mode (at most 0.5), 0.285 ns in shift mode (at most 1.2) | sign-off, run Y |
-| flops behind a clock gate | at least 90% | 97.8% (7,549 of 7,716) | `make check-gated-share`, run Y |
-| global-route overflow | none before detailed routing | 0 | run Y (global route report) |
-| detailed route, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS clean | sign-off, run Y |
-| setup, aged slow corner | met | -0.014 ns (func), 2 of 18,100 endpoints, TNS -0.020 ns: missed | sign-off, run Y |
-| shift-mode setup, aged slow corner | met | +1.990 ns | sign-off, run Y |
-| hold | met at every corner | +0.077 ns fast, +0.160 ns typical, +0.276 ns slow (func and shift) | sign-off, run Y |
-| antenna | no net over the ratio | 0 nets | sign-off, run Y |
-| transition and capacitance | 1.0 ns data, 0.5 ns clock, no capacitance over | no pin over any limit at any corner | sign-off, run Y |
-| clock trunks | met3 and met4 at double width | 453 misses on 477 trunk nets: missed | `make check-trunks`, run Y |
-| idle power ratio | at most 15% | 7.7% (standard cells 3.972 of 51.741 mW; SRAMs typical only, estimate) | `make idle-power`, run Y |
-| static IR drop | 2% per rail, fed where the chip feeds the block | 0.235% (4.23 mV) on VPWR and 0.227% (4.09 mV) on VGND, fed only at the pins at both ends of every met5 strap (estimate, SRAMs typical only) | sign-off, run Y |
-| power while the engine runs | for the chip's budget | 93.54 mW at typical over the running window, 41.74 mW of it in the SRAMs at their stated power (estimate) | sign-off, run Y |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 passed, `slack` failed (setup above) | sign-off, run Y |
+| clock skew | 0.6 ns at every corner | 0.560 ns slow, 0.334 ns typical, 0.227 ns fast, on the extraction | `make check-clock-tree`, run Z |
+| clock insertion delay | 3.5 ns | 3.397 ns slow, 1.793 ns typical, 1.184 ns fast | `make check-clock-tree`, run Z |
+| clock-pin slew at typical | 150 ps | 140.6 ps | sign-off, run Z |
+| port-register skew | sign-off's bound, every corner | 0.206 ns for core_clk in func mode (at most 0.5), 0.283 ns in shift mode (at most 1.2) | sign-off, run Z |
+| flops behind a clock gate | at least 90% | 97.8% (7,549 of 7,716) | `make check-gated-share`, run Z |
+| global-route overflow | none before detailed routing | 0 | run Y's global route, which run Z shares |
+| detailed route, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS clean | sign-off, run Z |
+| setup, aged slow corner | met | +0.094 ns (func) | sign-off, run Z |
+| shift-mode setup, aged slow corner | met | +3.542 ns | sign-off, run Z |
+| hold | met at every corner | +0.087 ns fast, +0.171 ns typical, +0.258 ns slow (func and shift) | sign-off, run Z |
+| antenna | no net over the ratio | 0 nets | sign-off, run Z |
+| transition and capacitance | 1.0 ns data, 0.5 ns clock, no capacitance over | no pin over any limit at any corner | sign-off, run Z |
+| clock trunks | met3 and met4 at double width | 452 misses on 476 trunk nets: missed | `make check-trunks`, run Z |
+| idle power ratio | at most 15% | 7.7% (standard cells 3.971 of 51.744 mW; SRAMs typical only, estimate) | `make idle-power`, run Z |
+| static IR drop | 2% per rail, fed where the chip feeds the block | 0.235% (4.23 mV) on VPWR and 0.227% (4.09 mV) on VGND, fed only at the pins at both ends of every met5 strap (estimate, SRAMs typical only) | sign-off, run Z |
+| power while the engine runs | for the chip's budget | 93.54 mW at typical over the running window, 41.74 mW of it in the SRAMs at their stated power (estimate) | sign-off, run Z |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | sign-off, run Z |
 
 Timing through the SRAMs rests on their typical-only Liberty view with the grade's derates, so every figure on an
 SRAM path is an estimate, and so are the power and IR-drop figures of the SRAMs.
@@ -66,12 +64,6 @@ SRAM path is an estimate, and so are the power and IR-drop figures of the SRAMs.
 
 Every miss stands in `signoff/pending` with its figure. The main ones:
 
-- Setup misses at the aged slow corner by 0.014 ns at 2 endpoints (`stage6_carry[85]` and `stage1_drop[160]` of the
-  switch solver), both behind `_101115_`, a maj3_1 that drives `bank_result[181]` with 0.046 pF (1.445 ns). Every
-  closing round resized it to maj3_2, and the legalizer, which moves only the changed cells, placed the larger cell 86
-  um away, so the round put it back. Before the put-back was added, such moves took setup from -0.322 to -1.607 ns in
-  one round. Freeing the cells within 25 um, and buffering its net at the driver, each made another path worse
-  ([runs/run_y.rst](runs/run_y.rst)).
 - Current density is not judged. On the strap-end feed of a copy of run W's final database, the busiest met4 to met5
   via (a single cut, VGND at (12.35, 1710.69) um near the sine table) carries 2.31 mA against the technology LEF's
   average limit of 2.49 mA at 90 C, 93% of it. Sign-off writes each segment's current but has no check of it, and no
@@ -79,12 +71,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
 - The injection that carries the conductance beyond the star's limit of 2.75 to 1 follows the flux two to three
   machine steps late. Right after a change of voltage the phase currents of such a machine trail the flux state by
   the left-out conductance's share of those steps, 2.4% at most in `high_saliency`.
-- The clock tree misses skew at slow by 7 ps (0.607 ns against 0.6 ns, insertion 3.444 ns, run V: 0.776 and 3.594
-  ns). The timing passes balance the leaf cells before a full reroute, which moves the tree again (run Y's second pass
-  found 2.890 to 3.820 ns), and the first two closing rounds balance from the branch buffers down on kept wires, which
-  held: the first round's plan of 2.846 to 3.426 ns routed to 2.843 to 3.481 ns.
-- The trunk rule does not hold (453 misses on 477 trunk nets on run Y, run V: 433 on 447). A trunks-first detailed
-  route kept the trunks on met3 and met4 until the other nets were routed, which moved 493 of them again
+- The trunk rule does not hold (452 misses on 476 trunk nets on run Z, run V: 433 on 447); every trunk net carries
+  some met1 or met2 wire at its pins. A trunks-first detailed route kept the trunks on met3 and met4 until the other
+  nets were routed, which moved 493 of them again
   ([runs/trunk_layers.rst](runs/trunk_layers.rst)). Held as special wiring, the trunks kept the rule while the other
   nets routed to 0 violations, but the router stopped with signal 11 while writing that route back. Read from DEF, the
   same hold wrote back, and the spliced block passes the trunk check (402 nets, 0 misses) with 514 nets over the
