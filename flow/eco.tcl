@@ -13,6 +13,7 @@ set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 set reports $build/reports
 set summary $reports/10_eco.summary.txt
+file delete -force $reports/10_eco.drc.rpt
 
 # Extract the routed database at every corner
 extract_corners $build/9_route.odb $build/9_route
@@ -142,7 +143,7 @@ if {[dict size $items] == 0} {
   file copy -force $build/9_route.odb $build/10_eco.odb
   foreach corner [dict keys $eco_rc] { file copy -force $build/9_route.$corner.spef $build/10_eco.$corner.spef }
   set handle [open $summary w]
-  file copy -force $reports/9_route.drc.rpt $reports/10_eco.drc.rpt
+  copy_drc_report 9_route 10_eco
   puts $handle "changed_cells 0"
   puts $handle "rerouted_nets 0"
   puts $handle "router_violations 0"
@@ -376,7 +377,7 @@ if {[llength $changed] == 0 && $removed == 0 && [llength $reroute] == 0} {
   file copy -force $build/9_route.odb $build/10_eco.odb
   foreach corner [dict keys $eco_rc] { file copy -force $build/9_route.$corner.spef $build/10_eco.$corner.spef }
   set handle [open $summary w]
-  file copy -force $reports/9_route.drc.rpt $reports/10_eco.drc.rpt
+  copy_drc_report 9_route 10_eco
   puts $handle "changed_cells 0"
   puts $handle "rerouted_nets 0"
   puts $handle "router_violations $router_violations"

@@ -88,6 +88,7 @@ proc route_or_stop {args} {
 }
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
 route_or_stop -save_guide_updates -output_drc $reports/$stage.drc.rpt
+if {![file exists $reports/$stage.drc.rpt]} { error "eco_fix_route: the router wrote no route report $stage.drc.rpt" }
 set violations [drt::detailed_route_num_drvs]
 puts "eco_fix_route: routed with $violations violations"
 

@@ -301,6 +301,7 @@ proc legalize_changed {cells_before} {
 # Changed cells, removed cells and the nets to reroute: every net whose pins changed, every net of a changed cell,
 # and every net that the last route left with a marker in DRC_REPORT
 proc changes_since {cells_before nets_before drc_report} {
+  if {![file exists $drc_report]} { error "changes_since: the route report $drc_report is missing" }
   set block [ord::get_db_block]
   lassign [snapshot] cells_after nets_after
   set changed {}
@@ -325,6 +326,14 @@ proc changes_since {cells_before nets_before drc_report} {
   }
   close $handle
   return [list $changed $removed [dict keys $reroute]]
+}
+
+# A stage that keeps its input block keeps its input's route report too: the next stage that routes adds the nets
+# named there to the nets that it routes again
+proc copy_drc_report {input stage} {
+  set from $::build/reports/$input.drc.rpt
+  if {![file exists $from]} { error "copy_drc_report: the route report $from of the kept block is missing" }
+  file copy -force $from $::build/reports/$stage.drc.rpt
 }
 
 # Lift the channel fences for antenna repair, and rebuild them with the diodes that stand in them
@@ -417,6 +426,7 @@ proc reroute_nets {reroute full_limit stage antenna_rounds} {
     puts "eco: [llength $reroute] touched nets, all $count routed signal nets are routed again"
   }
   eco_detailed_route {*}$route_options -output_drc $reports/$stage.drc.rpt
+  if {![file exists $reports/$stage.drc.rpt]} { error "eco: the router wrote no route report $stage.drc.rpt" }
 
   # Keep the routed block before the antenna rounds, so that a later failure does not cost the route
   write_db $::build/${stage}_routed.odb

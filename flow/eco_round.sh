@@ -7,13 +7,17 @@ openroad=(openroad -no_init -no_splash -exit)
 script=$1
 stage=$ECO_FIX_STAGE
 reports=$BUILD/reports
-rm -f "$reports/$stage.access_pins.txt" "$BUILD/$stage.odb"
+rm -f "$reports/$stage.access_pins.txt" "$reports/$stage.drc.rpt" "$BUILD/$stage.odb"
 "${openroad[@]}" "$script"
 
-# Nothing open: the round keeps its input, and the input's last route report serves as its own
+# Nothing open: the round keeps its input block, its extraction and its route report
 if [ -f "$reports/$stage.kept" ]; then
   cp "$BUILD/$ECO_FIX_INPUT.odb" "$BUILD/$stage.odb"
-  if [ -f "$reports/$ECO_FIX_INPUT.drc.rpt" ]; then cp "$reports/$ECO_FIX_INPUT.drc.rpt" "$reports/$stage.drc.rpt"; fi
+  if [ ! -f "$reports/$ECO_FIX_INPUT.drc.rpt" ]; then
+    echo "eco_fix: the route report $reports/$ECO_FIX_INPUT.drc.rpt of the kept block is missing"
+    exit 1
+  fi
+  cp "$reports/$ECO_FIX_INPUT.drc.rpt" "$reports/$stage.drc.rpt"
   for corner in slow fast typical; do
     cp "$BUILD/$ECO_FIX_INPUT.$corner.spef" "$BUILD/$stage.$corner.spef"
   done

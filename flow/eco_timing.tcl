@@ -23,6 +23,7 @@ set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 set reports $build/reports
 set summary $reports/$stage.summary.txt
+file delete -force $reports/$stage.drc.rpt
 
 # Start from the routed guides, so that the global router follows every edit
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
@@ -110,9 +111,7 @@ proc keep_block {why} {
   foreach corner [dict keys $::eco_rc] {
     file copy -force $::build/$::input.$corner.spef $::build/$::stage.$corner.spef
   }
-  if {[file exists $::reports/$::input.drc.rpt]} {
-    file copy -force $::reports/$::input.drc.rpt $::reports/$::stage.drc.rpt
-  }
+  copy_drc_report $::input $::stage
   set handle [open $::summary w]
   puts $handle "changed_cells 0"
   puts $handle "rerouted_nets 0"
