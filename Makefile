@@ -150,7 +150,12 @@ bench: views
 # the placement therefore differs from that of `make signoff`, and CI's placement stamp differs from its stamp, so a
 # later `make signoff` in the same folder places again.
 CI_PLACE_TIMING_DRIVEN ?= 0
-ci: check-model check-vectors fourstate
+# Route report of a closing round that keeps its input block (flow/eco_fix.sh, flow/eco_round.sh)
+.PHONY: check-kept-report
+check-kept-report:
+	bash tests/flow/kept_report.sh
+
+ci: check-model check-vectors fourstate check-kept-report
 	$(MAKE) --no-print-directory -j3 ci-flow bench bench-lanes BENCH_JOBS=6 PLACE_TIMING_DRIVEN=$(CI_PLACE_TIMING_DRIVEN)
 
 # Later stages and own checks

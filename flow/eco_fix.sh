@@ -36,5 +36,6 @@ while :; do
     exit 1
   fi
   attempt=$((attempt + 1))
+  echo "eco_fix: attempt $attempt routes the nets of the listed pins and the nets within 2 um of them again"
 done
 "${openroad[@]}" flow/eco_fix_report.tcl

@@ -83,7 +83,8 @@ proc route_or_stop {args} {
   set handle [open $::pins_file a]
   foreach pin [lsort -unique $found] { puts $handle $pin }
   close $handle
-  puts "eco_fix_route: [llength [lsort -unique $found]] pins without an access point: [lsort -unique $found]"
+  puts "eco_fix_route: the router stopped with DRT-1231 on [llength [lsort -unique $found]] pins without an access\
+point: [lsort -unique $found]; they are listed in $::pins_file for the next attempt"
   exit 3
 }
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(CLOCK_LAYERS)
