@@ -647,21 +647,22 @@ box until each group holds at most 12 loads within 250 um of half-perimeter, and
 centre. Antenna repair, in up to eight rounds with incremental routes, follows each pass.
 
 Each full reroute moves the worst paths' nets again, so a closing round (``flow/eco_fix.tcl``) follows the passes and
-keeps every wire that it does not change. It reads the second pass's extraction and stops with that block when nothing
-is open. Otherwise it gives each net of at most three loads whose loads see more than 0.9 ns at slow on at least 0.04
-pF of wire a buffer beside its driver (``buf_8`` above 0.05 pF, ``buf_4`` below), repairs slew, capacitance, setup (to
-0.1 ns above zero) and hold in func and shift mode, with clock nets, nets of more than 16 loads and their drivers kept
-and no register resized, legalizes only the new and changed cells, and removes the wires of the nets whose pins
-changed or moved. Before it legalizes, the decap under each changed cell is removed, and where the cell still overlaps
-another, so is the decap within one cell width of it in its row (else the nearest decap at least as wide within 10
-um): the decap that fills the free sites at the supply hot spots otherwise leaves an upsized cell no room near its
+keeps every wire that it does not change. It reads the second pass's extraction and stops with that block, its
+extraction and its route report when nothing is open. Otherwise it gives each net of at most three loads whose loads see
+more than 0.9 ns at slow on at least 0.04 pF of wire a buffer beside its driver (``buf_8`` above 0.05 pF, ``buf_4``
+below), repairs slew, capacitance, setup (to 0.1 ns above zero) and hold in func and shift mode, with clock nets, nets
+of more than 16 loads and their drivers kept and no register resized, legalizes only the new and changed cells, and
+removes the wires of the nets whose pins changed or moved, and of every net that its input's route report names; a
+missing report stops it. Before it legalizes, the decap under each changed cell is removed, and where the cell still
+overlaps another, so is the decap within one cell width of it in its row (else the nearest decap at least as wide within
+10 um): the decap that fills the free sites at the supply hot spots otherwise leaves an upsized cell no room near its
 place, and the legalizer moved such cells up to 184 um (runs/run_y.rst). An incremental global route gives those nets
 new guides, and the detailed router routes them with every other wire in place, except the trunk nets': a route that
 read those wires from the database rewrote 442 of the 446 trunk nets and left 211 of them open without reporting a
 violation (runs/run_r.rst), so each route session removes them and routes them again from their guides. A pin of an
 unchanged cell whose access points the kept wires cover stops the router (DRT-1231); the round then starts again from
-the unrouted block in a new session, with the wires of that pin's net and of every net within 2 um of it removed too,
-up to six times. Antennas are repaired in up to five rounds with incremental routes. The round fails if its extraction
+the unrouted block in a new session, with the wires of that pin's net and of every net within 2 um of it removed too, up
+to six times. Antennas are repaired in up to five rounds with incremental routes. The round fails if its extraction
 finds a driver that reaches some of its loads without parasitics, that is an open net.
 
 The first two closing rounds also balance the tree at slow on their input's extraction, from the branch buffers down,
@@ -684,7 +685,8 @@ first ECO round delays its registers only up to the latest sink of that time, an
 Where a register behind such a buffer arrives more than 0.57 ns after the earliest ``core_clk`` sink at slow, the
 buffer is taken out if the register's setup keeps 0.1 ns over the buffer's delay, the hold of the paths that it
 launches keeps 0.05 ns over it at slow and at fast, and the register's clock stays at or after the earliest sink.
-Only the net that the buffer drove from is routed again (runs/run_z.rst).
+Only the net that the buffer drove from, and any net that the route report of the slow-net round's block names, is
+routed again (runs/run_z.rst).
 
 Test
 ----

@@ -28,6 +28,15 @@ Run Z is signed off: SIGNOFF PASS with 28 checks passed, setup at the aged slow 
 the clock tree meets its targets at every corner (slow: skew 0.560 ns, insertion 3.397 ns), and the trunk rule misses
 on 452 of 476 trunk nets (run V: 433 on 447). Every row of the table below is of the present RTL.
 
+Run Z was made in a folder that held run Y's files. Its third and fourth closing rounds and its slow-net round kept
+their input blocks and, with the flow of `3b51ed4`, wrote no route report of their own, so its clock trim read the
+route report that run Y's fourth closing round had left there. Run Z's record has the clock trim routing only the net
+that it changed, so that report named no net. The flow now carries a kept round's route report forward and stops where
+one is missing (`make check-kept-report`). Run AA, `make signoff` from an empty folder with the present flow
+([runs/run_aa.rst](runs/run_aa.rst)), gave run Y's figures at every stage through the first ECO round and was stopped
+in the first timing pass; its closing rounds, clock trim and sign-off have not run, so no build from an empty folder
+has yet been signed off, and the figures below are run Z's.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | switch step | 8 cycles | 8 cycles | bench `+test=workload` (`FIGURE switch_step_cycles`) |
@@ -101,7 +110,9 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
     make ci
 
 This is what `.ci/run` calls. It checks the reference model (`python3 model/check_model.py`), regenerates the test
-vectors and fails if they differ from the committed ones, runs the four-state reset check on Icarus, takes the design
+vectors and fails if they differ from the committed ones, runs the four-state reset check on Icarus and the
+route-report test of the closing rounds (`tests/flow/kept_report.sh`: a round that keeps its input block must copy its
+input's route report, remove a stale one of its own, and stop where the input's is missing), takes the design
 through global placement and scan stitching with the floorplan and scan check and `signoff run --early`, and runs
 `signoff run signoff/avesta_engine.toml --only lock,design,bench,coverage,mutants` and `make bench-lanes` (the machine
 and reset tests at two, three and four lanes), the flow and the benches side by side.
@@ -117,7 +128,8 @@ runs in every `make signoff`.
 
 `make signoff` builds from a clean checkout to GDS and the hand-off views (`build/flow/handoff`: GDS, LEF, Liberty at
 each corner with the aged slow model, netlist, SPEF and SDC), then runs `signoff run signoff/avesta_engine.toml` and
-the own checks, and fails if any of them fails. It takes several hours. Runs repeat at the pinned thread count
+the own checks, and fails if any of them fails. It takes about 7 hours at run Y's and run Z's stage times, and
+10 to 11 hours at run AA's, on a machine at 2.0 GHz. Runs repeat at the pinned thread count
 (`THREADS` in `flow/settings.mk`).
 
 | Own check | Target | Command |
@@ -166,6 +178,7 @@ flow needs are made under `build/` by `flow/sram_views.sh`.
 | `tests/cases/` | vectors written by `model/gen_vectors.py` and `model/gen_machine_cases.py` |
 | `tests/lanes/` | the runner of the machine and reset tests at two, three and four lanes |
 | `tests/fourstate/` | the four-state reset check |
+| `tests/flow/` | the route-report test of the closing rounds, with a stand-in edit session |
 | `constraints/` | SDC by mode and the long-life grade |
 | `flow/` | one Yosys or OpenROAD script per stage, and the settings |
 | `scripts/` | the own checks, and the study scripts of the run records, outside the build and CI |
