@@ -122,7 +122,8 @@ to 37 minutes. Without them CI took 7.9 minutes (475 s, global placement 103 s) 
 pinned cores beside a flow run, and 5.7 minutes (340 s) at `e1861f5` on 14 pinned cores. With the lane tests it took
 6.3 minutes (378 s) at `fe60561` on 6 pinned cores beside a flow run, and 8.2 minutes (495 s) at `d9e9986` beside a
 sign-off run. With the lane tests at three lane counts and the two new machine tests it took 20.3 minutes (1,218 s) at
-`57cb1f6` on 5 pinned cores beside a flow run. CI's placement is therefore not
+`57cb1f6` on 5 pinned cores beside a flow run, and 33.4 minutes (2,002 s) at `5a5563e` on 7 pinned cores beside a
+flow run. CI's placement is therefore not
 the one that `make signoff` makes, and the early sign-off check in CI judges CI's placement; the timing-driven placement
 runs in every `make signoff`.
 
