@@ -153,7 +153,9 @@ acknowledged and ``FLAGS.refused`` is set. The formats of the memories and regis
 
 The conductance maps may hold any ``G_d`` and ``G_q``. The phase network carries them in full: up to a ratio of 2.75
 between the axes in its star of phase conductances, and beyond that ratio the rest of the stronger axis as a current
-injected into the phases once a machine step, from that step's flux change.
+injected into the phases once a machine step, from that step's flux change. The part of that current below the LSB
+of a phase current goes into the current's fraction, so the phase currents of such a machine keep to its flux state
+however long it runs, also with no resistance in the phases.
 
 The leg resistances of a conductance set and the stator resistance ``R_S`` act at their own values in both the phase
 currents and the flux state, however small they are. Each phase current keeps a fraction of 2^-34 A below its LSB and

@@ -138,7 +138,7 @@ With ``neg = (i < 0)`` and ``sgn = neg ? -1 : +1``, each step computes, per phas
     is     = sat24((I_a + I_b + I_c) >> 12)                        # current sum, LSB 2^-22 A
     vn     = sat24((nu_a*vr_a + nu_b*vr_b + nu_c*vr_c + ((rs * is) << 2) - (en << 17)) >> 17)
     u_k    = sat24(vr_k - e_k - vn)
-    I_k'   = I_k + Y_k * u_k + (x_k << 22)
+    I_k'   = I_k + Y_k * u_k + (x_k << 6)
     i_k'   = sat24(I_k' >> 22)
     f_k'   = I_k' mod 2^22, or 0 when i_k' saturates
     v_k    = sat24(vth_k - vn - ((R_leg_k * i_k' + 512) >> 10))
@@ -151,11 +151,11 @@ the first switch step that uses a newly committed set, and is 0 in every other s
 With the leg in series, backward Euler gives ``i' = w i + Y (vth - e - vn)`` with ``w = 1 / (1 + G* R_leg)`` and
 ``Y = G* w``. Since ``1 - w = Y R_leg``, this is ``i' = i + Y (vr - e - vn)``: the leg drop of the starting current
 enters ``vr`` at the resolution of a voltage, and no weight below one is rounded. The fraction ``f`` keeps all of
-``Y u``, so a small steady voltage moves the current at its own rate. ``vn`` makes the three new currents, fractions
-included, sum to zero: the neutral weights share the phase voltages by conductance, and ``rs * is`` draws back the
-sum that the currents hold. ``is`` spans 2 A either way, so a larger sum is drawn back by 2 A a step. The three
-injections sum to zero, and the sum stays zero up to rounding except in a step in which ``vn``, a phase difference
-``u`` or a current ``i'`` saturates. Both resistive drops round to the nearest ``2^-10`` V.
+``Y u`` and of the injection, so a small steady voltage moves the current at its own rate. ``vn`` makes the three new
+currents, fractions included, sum to zero: the neutral weights share the phase voltages by conductance, and
+``rs * is`` draws back the sum that the currents hold. ``is`` spans 2 A either way, so a larger sum is drawn back by
+2 A a step. The three injections sum to zero, and the sum stays zero up to rounding except in a step in which ``vn``,
+a phase difference ``u`` or a current ``i'`` saturates. Both resistive drops round to the nearest ``2^-10`` V.
 
 Timing
 ~~~~~~
@@ -232,7 +232,8 @@ step, and primed names are the new ones::
     H      = sat24((G*_d * min(max(65536 + sigma, 0), 2^17 - 1)) >> 16)   # 2 G*_d G*_q / (G*_d + G*_q)
     K      = ((G_d - G*_d + G_q - G*_q) * 43691) >> 16              # 2/3 of the conductance left out
     dpsi   = sat24(psi_d' - psi_d) if G*_d < G_d else sat24(psi_q' - psi_q)
-    D      = sat24((dpsi * K) >> 12)                                  # current of the left-out conductance
+    D      = sat24((dpsi * K + rD) >> 12)                             # current of the left-out conductance
+    rD'    = (dpsi * K + rD) mod 2^12, or 0 when D lies outside +-2^21   # part of D below its LSB
 
 The flux fractions ``phi_d`` and ``phi_q`` keep the part of the sum below the flux LSB, so a small steady voltage moves
 the flux at its own rate. ``div(x, y, b)`` rounds the quotient toward zero and limits its magnitude to ``2^b - 1``. A
@@ -272,8 +273,8 @@ B1 computes the lines down to ``SY``, the torque and the injection, B2 the rest:
     e_k   = sat24((E_d' * c_k - E_q' * s_k) >> 16)
     p      = sat24((i_q' * sat18(psi_d' >> 6) - i_d' * sat18(psi_q' >> 6)) >> 16)
     torque = sat16((p * K_TQ) >> 20)
-    x_a   = sat24((sat22(D) * (G*_d < G_d ? c_a : -s_a)) >> 16)       # injection, LSB 2^-12 A
-    x_b   = sat24((sat22(D) * (G*_d < G_d ? c_b : -s_b)) >> 16)
+    x_a   = sat22(D) * (G*_d < G_d ? c_a : -s_a)                      # injection, LSB 2^-28 A
+    x_b   = sat22(D) * (G*_d < G_d ? c_b : -s_b)
     x_c   = -(x_a + x_b)
     rs    = div(2^27, max(SY, 1024), 17)                              # 1 / SY, 2^27 / SY
     nu_k  = sat24((Y_k * rs) >> 10)
@@ -281,7 +282,7 @@ B1 computes the lines down to ``SY``, the torque and the injection, B2 the rest:
     en    = sat24((ey * rs) >> 10)                                    # nu_a e_a + nu_b e_b + nu_c e_c
 
 Operands used as the 18-bit multiplier input are first clamped with ``sat18``, and ``sat22`` clamps ``D`` to
-+-2^21 (512 A) so that ``x_c`` fits. The committed ``Y``, ``nu`` and ``rs`` are clamped to 0 to 2^18 - 1. The
++-2^21 (512 A) so that ``x_c`` fits in 40 bits. The committed ``Y``, ``nu`` and ``rs`` are clamped to 0 to 2^18 - 1. The
 lines run in the order given, and each line sees the results of the lines above it. ``r_k`` on the right-hand side of
 ``q_k`` is the value from the previous machine step's part B1. The choice between ``c_k`` and ``-s_k`` in ``x_k``
 follows the axis on which ``G* < G`` at the start of step ``m``, as in ``dpsi``.
@@ -302,6 +303,10 @@ every step, and the weights sum to one up to the rounding of ``rs``. ``en`` is `
 The injection carries the conductance that the star leaves out. Part A of step ``m`` forms ``D`` from the flux change
 of that step, and part B1 turns it into the phases with the coefficients that turned the volt-seconds of that step
 into the flux, so the phase currents add up over the steps to the current change that the maps' own conductances give.
+``rD`` carries the part of ``D`` below its LSB into the next step's product, and ``x_k`` keeps its 16 bits below
+2^-12 A, which go into the fraction ``f_k``. So neither product rounds the injection once a step: what the phase
+currents receive over the steps differs from the sum of ``K dpsi`` by about one LSB of ``D``, not by one for every
+step, and the phases keep to the flux state without a resistance to draw them back. ``rD`` is 0 after a core reset.
 
 Reciprocals
 ~~~~~~~~~~~

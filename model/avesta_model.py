@@ -211,7 +211,7 @@ class SwitchSolver:
         voltages = []
         for k in range(3):
             difference = sat("u", behind_leg[k] - companion.e[k] - neutral, 24)
-            updated = full[k] + companion.y[k] * difference + (injection[k] << 22)
+            updated = full[k] + companion.y[k] * difference + (injection[k] << 6)
             current = sat("i", updated >> 22, 24)
             fraction = updated & ((1 << 22) - 1) if current == updated >> 22 else 0
             r_leg = set_words[k][0]
@@ -328,6 +328,7 @@ class MachineModel:
         self.speed_factor = 0
         self.e_d = 0
         self.e_q = 0
+        self.drawn_remainder = 0
         self.e_d_phase = 0
         self.e_q_phase = 0
 
@@ -396,7 +397,13 @@ class MachineModel:
             flux_change = sat("dpsi", psi_d - self.psi_d, 24)
         else:
             flux_change = sat("dpsi", psi_q - self.psi_q, 24)
-        drawn = sat("d_left_out", (flux_change * left_out) >> 12, 24)
+        # The part below the LSB goes into the next step's product, so D loses no current over the steps.
+        product = flux_change * left_out + self.drawn_remainder
+        if self.fault == "injection":
+            product = flux_change * left_out
+        drawn = sat("d_left_out", product >> 12, 24)
+        kept = -(1 << 21) <= product >> 12 < (1 << 21)
+        self.drawn_remainder = product & 0xFFF if kept else 0
 
         self.psi_d, self.psi_q = psi_d, psi_q
         self.phi_d, self.phi_q = phi_d, phi_q
@@ -454,7 +461,11 @@ class MachineModel:
         s = [sat("b18", x, 18) for x in coefficients.s]
         turn = c if values["d_clipped"] else [-x for x in s]
         drawn = clamp(values["drawn"], -(1 << 21), (1 << 21) - 1)
-        injection = [sat("x", (drawn * turn[k]) >> 16, 24) for k in range(2)]
+        # Keep x_k whole at 2^-28 A, so its part below 2^-12 A enters the current's fraction. The product of the
+        # clamped D and an 18-bit coefficient stays within 2^38, and the third injection within 2^39.
+        injection = [drawn * turn[k] for k in range(2)]
+        if self.fault == "injection":
+            injection = [(x >> 16) << 16 for x in injection]
         injection.append(-(injection[0] + injection[1]))
 
         return {

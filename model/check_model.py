@@ -17,6 +17,12 @@ SUM_RECIPROCAL_LIMIT = 5e-3
 SALIENT_LIMIT = 0.05
 ROUND_LIMIT = 0.03
 
+# A current that the injection loses never comes back without a leg resistance, so the phase currents of a machine
+# beyond the star's limit must keep to the flux state within a few LSB of 2^-12 A however long it runs.
+DRIFT_LIMIT = 8 / 4096
+DRIFT_ROUNDS = 3
+DRIFT_ROUND_CYCLES = 100000
+
 # machine cases of the rotating checks: no magnet, 1 mH, the grid of the nominal registers around zero flux
 NO_MAGNET_ORIGIN = -1015808
 TURN_LIMIT_DEGREES = 1.0
@@ -248,6 +254,37 @@ def rotor_currents(currents, angle):
     return d, q
 
 
+def check_injection_drift(checker, lanes, common, fault):
+    # Active vectors, each followed by its opposite, move the flux of a 4:1 machine in every step around zero.
+    levels = (0b011010, 0b100101, 0b101001, 0b010110, 0b100110, 0b011001)
+    short = 12 * (72 // lanes)
+    for inductances, angle in (((1e-3, 4e-3), 3765), ((4e-3, 1e-3), 23011)):
+        held = []
+        marks = []
+        cycles = 0
+        for _ in range(DRIFT_ROUNDS):
+            while cycles < DRIFT_ROUND_CYCLES * (len(marks) + 1):
+                held += [(level, 72) for level in levels]
+                cycles += 72 * len(levels)
+            held.append((0b101010, short + (-short) % 8))
+            cycles += short + (-short) % 8
+            marks.append(cycles)
+        engine = rotating_run(lanes, common, fault, inductances, 0.0, angle, held)
+        apart = []
+        for mark in marks:
+            row = engine.trace[mark // 8 - 1]
+            phase_d, phase_q = (x / 4096 for x in rotor_currents(row["currents"], angle))
+            state = [entry for entry in engine.machine_trace if entry["edge"] <= row["edge"]][-1]
+            flux_d = state["psi_d"] * vectors.STEP_TIME / 1.5 / inductances[0]
+            flux_q = state["psi_q"] * vectors.STEP_TIME / 1.5 / inductances[1]
+            apart.append(math.hypot(phase_d - flux_d, phase_q - flux_q))
+        figures = ", ".join(f"{x * 1e3:.2f}" for x in apart)
+        checker.expect(max(apart) < DRIFT_LIMIT,
+                       f"L_d {inductances[0] * 1e3:.0f} mH, L_q {inductances[1] * 1e3:.0f} mH at standstill: phase "
+                       f"currents and flux state {figures} mA apart after each {DRIFT_ROUND_CYCLES} cycles, limit "
+                       f"{DRIFT_LIMIT * 1e3:.2f} mA")
+
+
 def decay_run(lanes, common, fault, r_leg, r_s, drive_cycles, short_cycles):
     # Build a current with phase c high, short the terminals with every lower switch and measure what is left.
     engine = rotating_run(lanes, common, fault, (DECAY_INDUCTANCE, DECAY_INDUCTANCE), 0.0, DECAY_ANGLE,
@@ -342,7 +379,7 @@ def streams(engine):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--fault", choices=("neutral", "newton", "history"), help="perturb one equation of the model")
+    parser.add_argument("--fault", choices=("neutral", "newton", "history", "injection"), help="perturb one equation of the model")
     arguments = parser.parse_args()
 
     checker = Checker()
@@ -367,6 +404,7 @@ def main():
         check_fast_flux(checker, lanes, common, arguments.fault)
         check_leg_resistance(checker, lanes, common, arguments.fault)
         check_stator_resistance(checker, lanes, common, arguments.fault)
+        check_injection_drift(checker, lanes, common, arguments.fault)
 
         round_case = round_machine(lanes, common)
         round_run = simulate(round_case, lanes, arguments.fault)

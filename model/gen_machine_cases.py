@@ -38,6 +38,10 @@ REGISTER_ADDRESSES = {
 SALIENCY_ANGLE = 39775
 HIGH_SALIENCY_ANGLE = 63761
 
+# injection_drift_d and injection_drift_q: rotor angles at which the rounding of the injection runs one way
+DRIFT_D_ANGLE = 3765
+DRIFT_Q_ANGLE = 23011
+
 # leg_resistance and stator_resistance: the build vector (c high) puts the current at 240 degrees in the stator,
 # so a rotor at 285 degrees sees it at -45 degrees, with equal shares of opposite sign on d and q.
 RESISTANCE_ANGLE = 51883
@@ -269,6 +273,24 @@ def main():
         "resistance or drops, R_S 0, rotor at rest at angle 63761 with phase a near the d axis. Six voltage "
         "vectors in turn.",
         dict(high_maps, switch_sets=shorted), registers(), (HIGH_SALIENCY_ANGLE, 0, VDC), sine_words)
+
+    # injection_drift_d and injection_drift_q: saliency of 4 to 1 on either axis
+    write_case(
+        "injection_drift_d",
+        "The machine of high_saliency (L_d = 1 mH, L_q = 4 mH, G_d = 1721, G_q = 430), so the injection carries "
+        "the part of G_d beyond 2.75 G_q. Set 0 without leg resistance or drops, R_S 0, rotor at rest at angle "
+        f"{DRIFT_D_ANGLE}. Each of six voltage vectors is followed by its opposite, so the flux moves in every "
+        "machine step and stays near zero.",
+        dict(high_maps, switch_sets=shorted), registers(), (DRIFT_D_ANGLE, 0, VDC), sine_words)
+    drift_maps, g_d, g_q = linear_maps(4e-3, 1e-3)
+    if (g_d, g_q) != (430, 1721):
+        raise SystemExit(f"gen_machine_cases: injection_drift_q conductances {g_d}, {g_q}, expected 430 and 1721")
+    write_case(
+        "injection_drift_q",
+        "Magnet-free linear machine with L_d = 4 mH and L_q = 1 mH (G_d = 430, G_q = 1721), so the injection "
+        "carries the part of G_q beyond 2.75 G_d. Set 0 without leg resistance or drops, R_S 0, rotor at rest at "
+        f"angle {DRIFT_Q_ANGLE}. The vectors of injection_drift_d.",
+        dict(drift_maps, switch_sets=shorted), registers(), (DRIFT_Q_ANGLE, 0, VDC), sine_words)
 
     # leg_resistance: 3.9 mohm in every leg of set 0
     write_case(

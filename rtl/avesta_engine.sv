@@ -112,9 +112,9 @@ module avesta_engine (
   logic [23:0] cset_e_b;
   logic [23:0] cset_e_c;
   logic [23:0] cset_en;
-  logic [23:0] cset_x_a;
-  logic [23:0] cset_x_b;
-  logic [23:0] cset_x_c;
+  logic [39:0] cset_x_a;
+  logic [39:0] cset_x_b;
+  logic [39:0] cset_x_c;
 
   // Take and leg resistances
   logic [23:0] vs_a;

@@ -12,7 +12,7 @@ module loop_companion_set (
   input  logic [17:0]      cset_rs,
   input  logic [2:0][23:0] cset_e,
   input  logic [23:0]      cset_en,
-  input  logic [2:0][23:0] cset_x,
+  input  logic [2:0][39:0] cset_x,
 
   // active set, multipliers Booth coded
   output logic [2:0][9:0]  y_one,
@@ -26,7 +26,7 @@ module loop_companion_set (
   output logic [9:0]       rs_neg,
   output logic [2:0][23:0] back_emf,
   output logic [24:0]      neutral_emf_negated,
-  output logic [2:0][23:0] injection,
+  output logic [2:0][39:0] injection,
   output logic             cset_valid
 );
 
@@ -36,7 +36,7 @@ module loop_companion_set (
   logic [17:0]      pending_rs;
   logic [2:0][23:0] pending_e;
   logic [23:0]      pending_en;
-  logic [2:0][23:0] pending_x;
+  logic [2:0][39:0] pending_x;
 
   logic             load_active;
   logic [2:0][17:0] source_y;
@@ -44,7 +44,7 @@ module loop_companion_set (
   logic [17:0]      source_rs;
   logic [2:0][23:0] source_e;
   logic [23:0]      source_en;
-  logic [2:0][23:0] source_x;
+  logic [2:0][39:0] source_x;
 
   logic [2:0][9:0]  code_y_one;
   logic [2:0][9:0]  code_y_two;

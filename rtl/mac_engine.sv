@@ -69,9 +69,9 @@ module mac_engine
   output logic [23:0] cset_e_b,
   output logic [23:0] cset_e_c,
   output logic [23:0] cset_en,
-  output logic [23:0] cset_x_a,
-  output logic [23:0] cset_x_b,
-  output logic [23:0] cset_x_c,
+  output logic [39:0] cset_x_a,
+  output logic [39:0] cset_x_b,
+  output logic [39:0] cset_x_c,
   output logic        cset_commit,
 
   // torque and status
@@ -129,7 +129,7 @@ module mac_engine
 
   typedef enum logic [2:0] {
     START_NONE, START_ZERO, START_PSI_D, START_PSI_Q,
-    START_S_BIAS, START_Q_BIAS
+    START_S_BIAS, START_Q_BIAS, START_CARRY
   } start_t;
 
   // The dividers write R_SIGMA, R_FLUX_D, R_FLUX_Q and R_RS, the lanes every other result.
@@ -204,7 +204,7 @@ module mac_engine
         place(7, 2):    return '{PART_A,   A_W,                B_PSI_Q_PREVIOUS,   SUBTRACT,  START_NONE,     R_E_D};
         place(7, 3):    return '{PART_B1,  A_EC_Q,             B_SIN_PREVIOUS_B,   SUBTRACT,  START_NONE,     R_E_B};
 
-        place(8, 0):    return '{PART_A,   A_FLUX_CHANGE,      B_LEFT_OUT,         ADD,       START_ZERO,     R_D};
+        place(8, 0):    return '{PART_A,   A_FLUX_CHANGE,      B_LEFT_OUT,         ADD,       START_CARRY,    R_D};
         place(8, 1):    return '{PART_B1,  A_R_B,              B_S_SHIFTED_B,      SUBTRACT,  START_Q_BIAS,   R_Q_B};
         place(8, 2):    return '{PART_B1,  A_I_Q,              B_PSI_D_PREVIOUS,   ADD,       START_ZERO,     R_NONE};
         place(8, 3):    return '{PART_B1,  A_EC_D,             B_COS_PREVIOUS_A,   ADD,       START_ZERO,     R_NONE};
@@ -316,7 +316,7 @@ module mac_engine
         place(16, 2):   return '{PART_B1,  A_R_C,              B_H,                ADD,       START_ZERO,     R_Y_C};
 
         place(17, 0):   return '{PART_B1,  A_R_C,              B_H,                ADD,       START_NONE,     R_SY};
-        place(17, 1):   return '{PART_A,   A_FLUX_CHANGE,      B_LEFT_OUT,         ADD,       START_ZERO,     R_D};
+        place(17, 1):   return '{PART_A,   A_FLUX_CHANGE,      B_LEFT_OUT,         ADD,       START_CARRY,    R_D};
         place(17, 2):   return '{PART_A,   A_E_D,              B_CONST_4096,       ADD,       START_ZERO,     R_NONE};
 
         place(18, 0):   return '{PART_A,   A_G_STAR,           B_SIGMA_PLUS_ONE,   ADD,       START_ZERO,     R_H};
@@ -421,7 +421,7 @@ module mac_engine
         place(27, 0):   return '{PART_B2,  A_EY,               B_RS,               ADD,       START_ZERO,     R_EN};
         place(27, 1):   return '{PART_A,   A_E_Q,              B_CONST_4096,       ADD,       START_ZERO,     R_NONE};
 
-        place(28, 0):   return '{PART_A,   A_FLUX_CHANGE,      B_LEFT_OUT,         ADD,       START_ZERO,     R_D};
+        place(28, 0):   return '{PART_A,   A_FLUX_CHANGE,      B_LEFT_OUT,         ADD,       START_CARRY,    R_D};
         place(28, 1):   return '{PART_A,   A_W,                B_FLUX_D,           SUBTRACT,  START_NONE,     R_EC_Q};
 
         place(29, 0):   return '{PART_A,   A_ROW_I_D_0,        B_ROW_LOW,          ADD,       START_ZERO,     R_NONE};
@@ -983,6 +983,7 @@ module mac_engine
   localparam bit FRACTION_Q_LATE = start_late(START_PSI_Q);
 
   logic [MAC_LANES-1:0][23:0] lane_result_low;
+  logic [11:0]                drawn_remainder;
   logic [23:0]                fraction_d;
   logic [23:0]                fraction_q;
   logic [23:0]                fraction_d_fresh;
@@ -1008,7 +1009,7 @@ module mac_engine
                                                                       : fraction_q;
 
   // start values of the whole accumulator
-  logic [5:0][47:0] start_source;
+  logic [6:0][47:0] start_source;
 
   always_comb begin
     start_source = '0;
@@ -1016,6 +1017,7 @@ module mac_engine
     start_source[START_PSI_Q] = {fresh[R_PSI_Q], fraction_q_fresh};
     start_source[START_S_BIAS] = 48'd1 << 32;
     start_source[START_Q_BIAS] = 48'd1 << 33;
+    start_source[START_CARRY] = {36'd0, drawn_remainder};
   end
 
   // fetch
@@ -1177,6 +1179,49 @@ module mac_engine
     .done       (sum_divide_done),
     .quotient   (sum_quotient)
   );
+
+  // remainder of D
+  // The part of the product below the LSB of D starts the next step's product, so the injection loses no current
+  // over the steps. A clamped D keeps none.
+  logic [2:0] drawn_top;
+  logic       drawn_clamped;
+
+  assign drawn_top = lane_result[RESULT_LANE[R_D]][23:21];
+  assign drawn_clamped = drawn_top[2] ? !(&drawn_top[1:0]) : (|drawn_top[1:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drawn_remainder <= '0;
+    end else if (write_late[R_D]) begin
+      drawn_remainder <= drawn_clamped ? 12'd0 : lane_result_low[RESULT_LANE[R_D]][11:0];
+    end
+  end
+
+  // fractions of the injection
+  // x_a and x_b keep their 16 bits below 2^-12 A, which go into the phase currents' fractions.
+  logic [15:0] fraction_x_a;
+  logic [15:0] fraction_x_b;
+  logic [15:0] fraction_x_a_fresh;
+  logic [15:0] fraction_x_b_fresh;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fraction_x_a <= '0;
+      fraction_x_b <= '0;
+    end else begin
+      if (write_late[R_X_A]) begin
+        fraction_x_a <= lane_result_low[RESULT_LANE[R_X_A]][15:0];
+      end
+      if (write_late[R_X_B]) begin
+        fraction_x_b <= lane_result_low[RESULT_LANE[R_X_B]][15:0];
+      end
+    end
+  end
+
+  assign fraction_x_a_fresh = (LATE_READ[R_X_A] && write_late[R_X_A]) ? lane_result_low[RESULT_LANE[R_X_A]][15:0]
+                                                                        : fraction_x_a;
+  assign fraction_x_b_fresh = (LATE_READ[R_X_B] && write_late[R_X_B]) ? lane_result_low[RESULT_LANE[R_X_B]][15:0]
+                                                                        : fraction_x_b;
 
   // decode writebacks
   logic [RESULT_COUNT-1:0]       write;
@@ -1382,9 +1427,9 @@ module mac_engine
   assign cset_en = fresh[R_EN];
 
   // injection of the next part B1
-  assign cset_x_a = fresh[R_X_A];
-  assign cset_x_b = fresh[R_X_B];
-  assign cset_x_c = 24'(-($signed(fresh[R_X_A]) + $signed(fresh[R_X_B])));
+  assign cset_x_a = {fresh[R_X_A], fraction_x_a_fresh};
+  assign cset_x_b = {fresh[R_X_B], fraction_x_b_fresh};
+  assign cset_x_c = 40'(-($signed(cset_x_a) + $signed(cset_x_b)));
 
   // torque of the previous step
   always_ff @(posedge clk or negedge rst_n) begin

@@ -34,9 +34,9 @@ module switch_solver
   input  logic [23:0]      cset_e_b,
   input  logic [23:0]      cset_e_c,
   input  logic [23:0]      cset_en,
-  input  logic [23:0]      cset_x_a,
-  input  logic [23:0]      cset_x_b,
-  input  logic [23:0]      cset_x_c,
+  input  logic [39:0]      cset_x_a,
+  input  logic [39:0]      cset_x_b,
+  input  logic [39:0]      cset_x_c,
   output logic             cset_valid,
 
   // conductance set memory
@@ -103,7 +103,7 @@ module switch_solver
   logic [9:0]       rs_two;
   logic [9:0]       rs_neg;
   logic [2:0][23:0] back_emf;
-  logic [2:0][23:0] injection;
+  logic [2:0][39:0] injection;
   logic [24:0]      neutral_emf_negated;
 
   // conductance set words
@@ -482,7 +482,7 @@ module switch_solver
 
     assign bank_extra_early[phase] = resistance_term | current_term | neutral_term;
     assign bank_extra_late[phase] = ({48{use_voltage}} & {38'($signed(stage6_drive[phase])), 10'h1FF})
-                                  | ({48{use_current}} & {26'($signed(injection[phase])), 22'd0})
+                                  | ({48{use_current}} & {42'($signed(injection[phase])), 6'd0})
                                   | ({48{use_leg}} & 48'd512);
   end
 

@@ -2394,12 +2394,26 @@ module avesta_engine_tb;
   localparam real STATOR_AXIS_MINIMUM = 1.0;
   localparam int STATOR_AXES_MINIMUM = 2;
 
+  // injection_drift
+  localparam int DRIFT_RUN_CYCLES = 100000;
+  localparam int DRIFT_VECTOR_STEPS = 9;
+  localparam int DRIFT_SETTLE_MACHINE_STEPS = 12;
+  localparam int DRIFT_TAKES = 3;
+  // Truncating each phase to the 2^-6 A port moves the rotor-frame current vector by at most 2/3 LSB. The flux
+  // state is read at 1 V.T, under 0.01 LSB of current through the map's conductance word. The rounding of the
+  // star's weights and of the sine table on the flux's swing of at most 0.25 A takes about 0.1 LSB, and the
+  // injection's carried remainder 1/64 LSB. So one comparison stays within 1 LSB, and 2 LSB (31 mA) is the limit.
+  // Between two comparisons the port truncation can differ by 4/3 LSB, the rest by 0.2 LSB, which 2 LSB covers too.
+  localparam real DRIFT_LIMIT = 2.0 / 64.0;
+  localparam real DRIFT_GROWTH_LIMIT = 2.0 / 64.0;
+
   // Gate plan: from each listed step on, one word a switch step with the listed levels and no edges
+  localparam int PLAN_LEVELS = 6;
   bit plan_enable = 1'b0;
   int plan_count = 0;
   int plan_first [0:15];
-  logic [5:0] plan_level [0:15];
-  logic [5:0] plan_other [0:15];
+  logic [5:0] plan_level [0:15][0:PLAN_LEVELS-1];
+  int plan_length [0:15];
   int plan_run [0:15];
 
   task automatic clear_gate_plan();
@@ -2413,8 +2427,8 @@ module avesta_engine_tb;
       return;
     end
     plan_first[plan_count] = first;
-    plan_level[plan_count] = level;
-    plan_other[plan_count] = level;
+    plan_level[plan_count][0] = level;
+    plan_length[plan_count] = 1;
     plan_run[plan_count] = 1;
     plan_count++;
   endtask
@@ -2422,7 +2436,18 @@ module avesta_engine_tb;
   // From a step on, two levels in turn, each for a run of switch steps
   task automatic add_gate_pair(input int first, input logic [5:0] level, input logic [5:0] other, input int run);
     add_gate_plan(first, level);
-    plan_other[plan_count - 1] = other;
+    plan_level[plan_count - 1][1] = other;
+    plan_length[plan_count - 1] = 2;
+    plan_run[plan_count - 1] = run;
+  endtask
+
+  // From a step on, six levels in turn, each for a run of switch steps
+  task automatic add_gate_cycle(input int first, input logic [5:0] levels [0:PLAN_LEVELS-1], input int run);
+    add_gate_plan(first, levels[0]);
+    for (int index = 1; index < PLAN_LEVELS; index++) begin
+      plan_level[plan_count - 1][index] = levels[index];
+    end
+    plan_length[plan_count - 1] = PLAN_LEVELS;
     plan_run[plan_count - 1] = run;
   endtask
 
@@ -2431,7 +2456,7 @@ module avesta_engine_tb;
     level = '0;
     for (int index = 0; index < plan_count; index++) begin
       if (plan_first[index] <= step) begin
-        level = ((step - plan_first[index]) / plan_run[index] % 2 == 0) ? plan_level[index] : plan_other[index];
+        level = plan_level[index][(step - plan_first[index]) / plan_run[index] % plan_length[index]];
       end
     end
     return level;
@@ -3274,10 +3299,10 @@ module avesta_engine_tb;
     end
   endtask
 
-  // Takes of a decay run: flux state and phase currents in the rotor frame, d then q, and the switch step taken
-  real take_flux [0:1][0:1];
-  real take_phase [0:1][0:1];
-  int take_step [0:1];
+  // Takes of a run: flux state and phase currents in the rotor frame, d then q, and the switch step taken
+  real take_flux [0:2][0:1];
+  real take_phase [0:2][0:1];
+  int take_step [0:2];
 
   // Run for a number of core cycles and report the progress.
   task automatic run_cycles(input int cycles);
@@ -3769,6 +3794,91 @@ module avesta_engine_tb;
     stop_engine();
   endtask
 
+  // Flux state against the phase currents over a long run of opposite vectors, with the injection active
+  task automatic drift_run(input string name);
+    logic [5:0] levels [0:PLAN_LEVELS-1];
+    real difference [0:DRIFT_TAKES-1][0:1];
+    real size;
+    real worst;
+    real growth;
+    int worst_take;
+    int cycle_first;
+    int cycle_done;
+    int zero_first;
+    levels[0] = 6'b011010;
+    levels[1] = 6'b100101;
+    levels[2] = 6'b101001;
+    levels[3] = 6'b010110;
+    levels[4] = 6'b100110;
+    levels[5] = 6'b011001;
+    $display("bench: injection_drift: case %s", name);
+    prepare_machine_case(name);
+    read_case_inductances();
+    set_rotor(0, 0.0);
+    $display("bench: rotor at rest at angle %0d (%0.2f deg)", plant_angle, angle_radians(plant_angle) * DEGREES);
+    worst = 0.0;
+    worst_take = 0;
+    cycle_done = 0;
+    plan_enable = 1'b1;
+    start_engine();
+    wait_phase_index(1);
+    for (int take = 0; take < DRIFT_TAKES; take++) begin
+      if (take > 0) begin
+        start_engine();
+        wait_phase_index(phase_index + 1);
+      end
+
+      // Run the six vectors, each followed by its opposite. A later run takes the cycle up where the last one
+      // left it, so the flux never strays more than one vector from zero.
+      cycle_first = phase_index + 3 - cycle_done;
+      add_gate_cycle(cycle_first, levels, DRIFT_VECTOR_STEPS);
+      $display("bench: %s: six vectors of %0d switch steps each from switch step %0d, vector %0d, for %0d cycles",
+               name, DRIFT_VECTOR_STEPS, phase_index + 3, cycle_done / DRIFT_VECTOR_STEPS, DRIFT_RUN_CYCLES);
+      run_cycles(DRIFT_RUN_CYCLES);
+
+      // Short the terminals until the last injections have landed, then halt and compare.
+      zero_first = phase_index + 3;
+      cycle_done = (zero_first - cycle_first) % (PLAN_LEVELS * DRIFT_VECTOR_STEPS);
+      add_gate_plan(zero_first, VECTOR_ZERO);
+      wait_phase_index(zero_first + 1);
+      wait_machine_steps(DRIFT_SETTLE_MACHINE_STEPS);
+      halt_and_take(take);
+      difference[take][0] = take_phase[take][0] - take_flux[take][0];
+      difference[take][1] = take_phase[take][1] - take_flux[take][1];
+      size = magnitude(difference[take][0], difference[take][1]);
+      $display("bench: %s after %0d cycles: flux state (%0.4f, %0.4f) A, phase currents (%0.4f, %0.4f) A, difference (%0.4f, %0.4f) A, %0.4f A apart",
+               name, (take + 1) * DRIFT_RUN_CYCLES, take_flux[take][0], take_flux[take][1], take_phase[take][0],
+               take_phase[take][1], difference[take][0], difference[take][1], size);
+      if (size > worst) begin
+        worst = size;
+        worst_take = take;
+      end
+    end
+
+    // One failure each for size and growth, so the second case still runs on a bad engine.
+    growth = magnitude(difference[DRIFT_TAKES - 1][0] - difference[0][0],
+                       difference[DRIFT_TAKES - 1][1] - difference[0][1]);
+    $display("bench: %s: largest difference %0.4f A, limit %0.4f A; growth from the first to the last take %0.4f A, limit %0.4f A",
+             name, worst, DRIFT_LIMIT, growth, DRIFT_GROWTH_LIMIT);
+    if (worst > DRIFT_LIMIT) begin
+      fail($sformatf("%s: phase currents %0.4f A from the flux state after %0d cycles, limit %0.4f A", name, worst,
+                     (worst_take + 1) * DRIFT_RUN_CYCLES, DRIFT_LIMIT));
+    end
+    if (growth > DRIFT_GROWTH_LIMIT) begin
+      fail($sformatf("%s: the difference moved by %0.4f A from %0d to %0d cycles, limit %0.4f A", name, growth,
+                     DRIFT_RUN_CYCLES, DRIFT_TAKES * DRIFT_RUN_CYCLES, DRIFT_GROWTH_LIMIT));
+    end
+  endtask
+
+  // Injection on d, then on q from core reset
+  task automatic test_injection_drift();
+    set_watchdog(5000.0);
+    drift_run(case_name);
+    reset_core_for_case();
+    set_watchdog(5000.0);
+    drift_run("injection_drift_q");
+  endtask
+
   // test selection
   initial begin
     test_name = "workload";
@@ -3777,6 +3887,7 @@ module avesta_engine_tb;
       "memories", "both_resets", "core_reset", "host_reset", "refused", "gates": case_name = "workload";
       "neutral_sum": case_name = "neutral_step";
       "volt_second_limit", "torque_map": case_name = "stator_current";
+      "injection_drift": case_name = "injection_drift_d";
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -3815,6 +3926,7 @@ module avesta_engine_tb;
       "stator_resistance": test_stator_resistance();
       "volt_second_limit": test_volt_second_limit();
       "torque_map": test_torque_map();
+      "injection_drift": test_injection_drift();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
