@@ -224,7 +224,7 @@ the current sum of M6, M8 and M9 on the model at two, three and four lanes.
      - high
      - The weights divide by the quotient ``rs = 2^27 / SY`` of a divider, formed from the same set's ``SY`` in every
        step, and ``en = ey * rs``.
-     - ``neutral_sum``: at most 2 LSB over 535 and 1,534 switch steps at two lanes, 371 and 1,541 at four
+     - ``neutral_sum``: at most 2 LSB over 535 and 1,165 switch steps at two lanes, 371 and 1,163 at four
    * - M7
      - Magnet-free linear machine with ``L_q = 4 L_d`` at rest, phase a near the d axis: the phase currents in the
        rotor frame fell 20.5% short of the flux state's, because the star cannot carry a saliency of 3 to 1 or more
@@ -232,7 +232,7 @@ the current sum of M6, M8 and M9 on the model at two, three and four lanes.
      - high
      - The star holds each axis within 2.75 times the other, and the conductance it leaves out is injected into the
        phases once a machine step from that step's flux change.
-     - ``high_saliency``: at most 2.4% at two lanes, 1.8% at three and 1.9% at four, in 5 rounds above 2 A
+     - ``high_saliency``: at most 2.5% at two lanes, 1.7% at three and 1.5% at four, in 5 rounds above 2 A
    * - M8
      - Shorted linear machine, 1 mH, 20 A, with 3.9 mOhm in every leg: over 0.5 ms the phase currents kept 96.10% and
        the flux state 99.49 to 99.74%, against 99.80% for both. The history weight ``w = 1 - Y R_leg`` had 17

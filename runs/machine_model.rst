@@ -123,3 +123,51 @@ Run W laid the repaired RTL out from synthesis (``runs/run_w.rst``): 59,743 cell
 before, and SIGNOFF PASS with 28 checks passed, among them setup +0.064 ns at the aged slow corner, hold, the
 equivalence check (with ``scan_en`` and ``scan_mode`` at 0), crossings with the core reset sampled on ``core_clk``,
 gate-level simulation (24 of 24 items) and a static IR drop of 0.035% per rail.
+
+Injection rounding
+------------------
+
+Beyond a saliency of 2.75 to 1 the phase currents drifted away from the flux state on the RTL of ``1cdbdcc``, and
+nothing drew them back when the legs and the stator had no resistance. The injection was formed by two products
+floored to 2^-12 A: ``D = (dpsi * K) >> 12`` in part A and ``x_k = (sat22(D) * c_k) >> 16`` in part B1, and the switch
+solver added ``x_k`` with a zero fraction. Each floor took about half an LSB in the same direction in every machine
+step in which the flux moved, from phases a and b, and ``x_c = -(x_a + x_b)`` gave it to phase c.
+
+Since ``9ee2723``, ``D`` starts its product from the 12 bits below its LSB that the last step's ``D`` left (none after
+a clamped ``D``), ``x_a`` and ``x_b`` keep their 16 bits below 2^-12 A, and the switch solver adds the injection at
+2^-28 A into the current's 22-bit fraction (``x_k << 6``), at two, three and four lanes. The companion set carries
+the injection as 40 bits; synthesis at two lanes gives 65,430 cells against 64,394.
+
+The test ``injection_drift`` of ``tb/avesta_engine_tb.sv`` (``make bench-lanes``, cases ``injection_drift_d`` with
+L_d = 1 mH, L_q = 4 mH at rotor angle 3765, and ``injection_drift_q`` with L_d = 4 mH, L_q = 1 mH at 23011) holds a
+magnet-free machine at rest with no leg or stator resistance and drives six voltage vectors, each followed by its
+opposite, for 9 switch steps each. After each 100,000 cycles it shorts the terminals for 12 machine steps, halts, and
+compares the phase currents, turned into the rotor frame, with the currents of the flux state through the maps. It
+fails where they lie more than 2 LSB of the phase-current port (31.2 mA) apart, or where the difference moves by more
+than that from the first take to the third. The reference model's ``check_injection_drift`` runs the same drive at
+two, three and four lanes with a limit of 8 LSB of 2^-12 A.
+
+Lines of the testbench on the repaired RTL, two lanes::
+
+    bench: injection_drift_d: largest difference 0.0079 A, limit 0.0312 A; growth from the first to the last take 0.0052 A, limit 0.0312 A
+    bench: injection_drift_q: largest difference 0.0059 A, limit 0.0312 A; growth from the first to the last take 0.0021 A, limit 0.0312 A
+
+=========================================  =====================  ===========================  ======================
+Case, after 100,000, 200,000, 300,000      Limit                  Before (``a380db2`` RTL)     After (``9ee2723``)
+cycles
+=========================================  =====================  ===========================  ======================
+``injection_drift_d``, two lanes           31.2 mA                0.93, 1.68, 2.84 A           0.4, 7.9, 5.4 mA
+``injection_drift_d``, four lanes          31.2 mA                1.96, 3.98, 5.73 A           0.4, 7.9, 5.4 mA
+``injection_drift_q``, two lanes           31.2 mA                0.52, 0.83, 1.26 A           2.8, 5.9, 4.4 mA
+``injection_drift_q``, four lanes          31.2 mA                1.00, 1.91, 2.69 A           2.8, 5.9, 4.4 mA
+reference model, L_q = 4 L_d, two lanes    1.95 mA                0.88, 1.75, 2.63 A           0.07 mA each
+reference model, L_d = 4 L_q, two lanes    1.95 mA                0.33, 0.65, 0.98 A           0.08 mA each
+=========================================  =====================  ===========================  ======================
+
+The testbench figures before the repair come from the same testbench and cases on the RTL of ``a380db2`` (that of
+``1cdbdcc``), at two and four lanes; after the repair the test passes at two, three and four lanes with the same
+figures at every lane count, since the flux state and the injection no longer depend on how the switch steps fall into
+machine steps. The model's figures before the repair are those of ``python3 model/check_model.py --fault injection``,
+which floors both products as before and fails 6 checks (0.33 to 5.2 A at two, three and four lanes); without the
+fault it passes 60 checks. The test vectors of ``grid_edges``, whose injection now keeps its fraction, change by 1 LSB
+in some switch steps.

@@ -8,7 +8,7 @@ dq flux, reads the flux maps, refreshes the companion and computes the torque. A
 loads the maps and tables while the engine is halted. The block is hardened flat on sky130hd with six SRAM macros,
 under a 15-year long-life timing grade.
 
-![Final layout of run Z, the present RTL](runs/11_final.png)
+![Final layout of run Z, the RTL of 1cdbdcc](runs/11_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review of the plan is in [doc/design_review.rst](doc/design_review.rst),
@@ -16,17 +16,20 @@ and the integration notes for the chip are in [doc/integration.rst](doc/integrat
 
 ## Targets and results
 
-The present RTL carries the repairs of the review findings M6 and M7 (`bdfea27`, `da76469`, the neutral weights and the
-saliency limit) and M8 and M9 (`1cdbdcc`, the leg and stator resistances lost to rounding)
-([doc/design_review.rst](doc/design_review.rst)). Its layout is run Z ([runs/run_z.rst](runs/run_z.rst)): run Y's
-synthesis to second ECO timing pass (`make signoff` from an empty folder at `923d7be`,
-[runs/run_y.rst](runs/run_y.rst)), then, with make restarting by content, the closing rounds with the decap room at
-`f307651`, and the slow-net round, clock trim, hand-off views, sign-off and own checks at `3b51ed4`, at the pinned 8
-threads.
+The RTL at the head of main is not laid out. It carries the repairs of the review findings M6 and M7 (`bdfea27`,
+`da76469`, the neutral weights and the saliency limit) and M8 and M9 (`1cdbdcc`, the leg and stator resistances lost
+to rounding) ([doc/design_review.rst](doc/design_review.rst)), and since `9ee2723` an injection beyond the star's limit
+of 2.75 to 1 that rounds once instead of once a machine step ([runs/machine_model.rst](runs/machine_model.rst),
+Injection rounding). The last finished layout is run Z, signed off at `9a1bf53` from the RTL of `1cdbdcc`, which
+lacks that repair ([runs/run_z.rst](runs/run_z.rst)): run Y's synthesis to second ECO timing pass (`make signoff` from
+an empty folder at `923d7be`, [runs/run_y.rst](runs/run_y.rst)), then, with make restarting by content, the closing
+rounds with the decap room at `f307651`, and the slow-net round, clock trim, hand-off views, sign-off and own checks at
+`3b51ed4`, at the pinned 8 threads.
 
 Run Z is signed off: SIGNOFF PASS with 28 checks passed, setup at the aged slow corner +0.094 ns. Of the own checks,
 the clock tree meets its targets at every corner (slow: skew 0.560 ns, insertion 3.397 ns), and the trunk rule misses
-on 452 of 476 trunk nets (run V: 433 on 447). Every row of the table below is of the present RTL.
+on 452 of 476 trunk nets (run V: 433 on 447). The layout rows of the table below are run Z's, of the RTL of `1cdbdcc`;
+the function rows name the commit that they ran at.
 
 Run Z was made in a folder that held run Y's files. Its third and fourth closing rounds and its slow-net round kept
 their input blocks and, with the flow of `3b51ed4`, wrote no route report of their own, so its clock trim read the
@@ -41,13 +44,13 @@ has yet been signed off, and the figures below are run Z's.
 |---|---|---|---|
 | switch step | 8 cycles | 8 cycles | bench `+test=workload` (`FIGURE switch_step_cycles`) |
 | machine step | at most 36 cycles, lanes x cycles at most 72 | 36 cycles at 2 lanes | bench `+test=workload` |
-| function against the reference model | bit exact | 16 of 16 bench items pass at 2 lanes; gate-level simulation of the synthesis and final netlists, 24 of 24 items | `signoff run --only lock,design,bench,coverage,mutants` at `b253ede`; sign-off, run Z |
-| machine and reset tests | stator current, saliency, speed range, settle rule, neutral current sum, high saliency, leg and stator resistance, volt-second limit, torque from the map, reset at the SRAM pins | leg resistance: currents 99.847% and flux 99.804% against 99.804%; stator resistance: 96.03 to 96.13% on each axis against 96.08%, at 2, 3 and 4 lanes; volt-second limit and torque map pass at 2, 3 and 4 lanes; the other tests as at `da76469` (current sum at most 2 LSB, high saliency within 2.4%) | `make bench-lanes` on the RTL of `1cdbdcc`; CI runs all 33 |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 and 17 of 20 | sign-off `--only` at `b253ede` |
+| function against the reference model | bit exact | 16 of 16 bench items pass at 2 lanes; gate-level simulation of run Z's synthesis and final netlists (RTL of `1cdbdcc`), 24 of 24 items | `signoff run --only lock,design,bench,coverage,mutants` in CI at `9ee2723`; sign-off, run Z |
+| machine and reset tests | stator current, saliency, speed range, settle rule, neutral current sum, high saliency, injection drift, leg and stator resistance, volt-second limit, torque from the map, reset at the SRAM pins | injection drift: phase currents within 7.9 mA (L_q = 4 L_d) and 5.9 mA (L_d = 4 L_q) of the flux state over 300,000 cycles, limit 31.2 mA; leg resistance: currents 99.847% and flux 99.804% against 99.804%; stator resistance: 96.03 to 96.13% on each axis against 96.08%; current sum at most 2 LSB; high saliency within 2.5%; every test passes at 2, 3 and 4 lanes | `make bench-lanes` in CI at `9ee2723`, all 36 |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 and 17 of 20 | sign-off `--only` in CI at `9ee2723` |
 | cell count | about 37,000 (estimate) | 64,388 after synthesis at 2 lanes with the delay mapping; 78,788 placed cells counted by sign-off on the final database | sign-off, run Z |
 | starting utilization, every instance over the core | 46% | 45.99% on the floorplan database; 49.93% placed | `make check-utilization`, sign-off, run Z |
 | die | 1.25 to 1, 4.40 to 4.68 mm2 | 2407.18 x 1925.76 um, 4.636 mm2 | sign-off, run Z |
-| code coverage | lines and branches at 90% or more | 99.8% and 98.9%, two listed exclusions; the clamps of the flux change, the injection and `1 + sigma` are reached by no vector | sign-off `--only` at `b253ede` |
+| code coverage | lines and branches at 90% or more | 99.8% (1,148 of 1,150) and 98.7% (472 of 478), two listed exclusions; the clamps of the flux change, the injection (with the remainder of a clamped `D`) and `1 + sigma` are reached by no vector | sign-off `--only` in CI at `9ee2723` |
 | clock skew | 0.6 ns at every corner | 0.560 ns slow, 0.334 ns typical, 0.227 ns fast, on the extraction | `make check-clock-tree`, run Z |
 | clock insertion delay | 3.5 ns | 3.397 ns slow, 1.793 ns typical, 1.184 ns fast | `make check-clock-tree`, run Z |
 | clock-pin slew at typical | 150 ps | 140.6 ps | sign-off, run Z |
@@ -79,7 +82,16 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   own check reads it yet.
 - The injection that carries the conductance beyond the star's limit of 2.75 to 1 follows the flux two to three
   machine steps late. Right after a change of voltage the phase currents of such a machine trail the flux state by
-  the left-out conductance's share of those steps, 2.4% at most in `high_saliency`.
+  the left-out conductance's share of those steps, 2.5% at most in `high_saliency`.
+- The flux state and the phase currents integrate voltages that are rounded in different ways. This is found by
+  reading the plan, not measured. The volt-seconds take the terminal voltage floored to 2^-10 V (`vth_k`), the
+  currents take it rounded to the nearest (`vr_k`), and the phase back-EMF `e_k` of the companion is floored to
+  2^-10 V while the flux takes `e_d` and `e_q` whole. Where these roundings differ from phase to phase and hold still,
+  as at standstill with PWM edges that do not move or with a non-zero `R_S`, they are a bias of at most about 2 mV
+  between the two integrators. With no leg resistance nothing draws the phase currents back, and at 1 mH they would
+  move away from the flux state by up to about 2 A a second; a leg resistance holds the difference near that bias
+  divided by `R_leg`. No test drives such a case: `injection_drift` drives whole vectors with no stator resistance at
+  rest, where neither rounding leaves a remainder.
 - The trunk rule does not hold (452 misses on 476 trunk nets on run Z, run V: 433 on 447); every trunk net carries
   some met1 or met2 wire at its pins. A trunks-first detailed route kept the trunks on met3 and met4 until the other
   nets were routed, which moved 493 of them again
@@ -92,7 +104,7 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   of wire over 481 um of half-perimeter (2.58 ns at slow), which the closing rounds keep; the slow-net round after
   them splits it. Sign-off times these nets although its modes hold `scan_en` and `scan_mode` constant, and no
   sign-off check times the `scan_en` transition before a capture edge ([runs/run_w.rst](runs/run_w.rst)).
-- Seven mutants survive the sign-off bench at `b253ede`. A lane issue enable stuck at one, in either of its two drawn
+- Seven mutants survive the sign-off bench at `9ee2723`, the same seven as at `b253ede`. A lane issue enable stuck at one, in either of its two drawn
   forms, adds products of zero operands, and the host reset's stage in the core stuck at one leaves the capture gated
   by the request's own synchronizer. A bit of the volt-second saturation stuck at one (`switch_solver.sv` line 78)
   fails `volt_second_limit` at two lanes, and the map lookup's column load condition inverted fails `torque_map` at
@@ -122,10 +134,10 @@ to 37 minutes. Without them CI took 7.9 minutes (475 s, global placement 103 s) 
 pinned cores beside a flow run, and 5.7 minutes (340 s) at `e1861f5` on 14 pinned cores. With the lane tests it took
 6.3 minutes (378 s) at `fe60561` on 6 pinned cores beside a flow run, and 8.2 minutes (495 s) at `d9e9986` beside a
 sign-off run. With the lane tests at three lane counts and the two new machine tests it took 20.3 minutes (1,218 s) at
-`57cb1f6` on 5 pinned cores beside a flow run, and 33.4 minutes (2,002 s) at `5a5563e` on 7 pinned cores beside a
-flow run. CI's placement is therefore not
-the one that `make signoff` makes, and the early sign-off check in CI judges CI's placement; the timing-driven placement
-runs in every `make signoff`.
+`57cb1f6` on 5 pinned cores beside a flow run, 33.4 minutes (2,002 s) at `5a5563e` and, with `injection_drift` at
+three lane counts, 52.7 minutes (3,159 s) at `9ee2723`, each on 7 pinned cores beside a flow run. CI's placement is
+therefore not the one that `make signoff` makes, and the early sign-off check in CI judges CI's placement; the
+timing-driven placement runs in every `make signoff`.
 
 `make signoff` builds from a clean checkout to GDS and the hand-off views (`build/flow/handoff`: GDS, LEF, Liberty at
 each corner with the aged slow model, netlist, SPEF and SDC), then runs `signoff run signoff/avesta_engine.toml` and
