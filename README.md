@@ -104,18 +104,18 @@ Every miss stands in `signoff/pending` with its figure. The main ones:
   of wire over 481 um of half-perimeter (2.58 ns at slow), which the closing rounds keep; the slow-net round after
   them splits it. Sign-off times these nets although its modes hold `scan_en` and `scan_mode` constant, and no
   sign-off check times the `scan_en` transition before a capture edge ([runs/run_w.rst](runs/run_w.rst)).
-- Seven mutants survive the sign-off bench at `9ee2723`, the same seven as at `b253ede`. A lane issue enable stuck at one, in either of its two drawn
-  forms, adds products of zero operands, and the host reset's stage in the core stuck at one leaves the capture gated
-  by the request's own synchronizer. A bit of the volt-second saturation stuck at one (`switch_solver.sv` line 78)
-  fails `volt_second_limit` at two lanes, and the map lookup's column load condition inverted fails `torque_map` at
-  four lanes. Neither test is in the sign-off bench, which holds at most 12 runs, so sign-off still counts both as
-  survivors. No test found a difference from the saturation bit at three and four lanes or from the inverted column
-  load at two and three lanes. The two others are equivalent by reading of the RTL. A `read_first` of the map lookup
-  that is never reset starts at most one stale lookup, whose result is overwritten before it is used. The current
-  fraction register loaded in every cycle holds the same value as the original in every cycle, because the stage-6
-  sums that it copies change only at the edge before its own load. Eight bench runs at two lanes and probes of a core
-  reset at each cycle of the machine step showed no difference for either. The limits of `1 + sigma`, of the flux
-  change and of `D` are reached by no case.
+- Seven mutants survive the sign-off bench at `9ee2723`, the same seven as at `b253ede`, where the probes below were
+  run. A lane issue enable stuck at one, in either of its two drawn forms, adds products of zero operands, and the host
+  reset's stage in the core stuck at one leaves the capture gated by the request's own synchronizer. A bit of the
+  volt-second saturation stuck at one (`switch_solver.sv` line 78) fails `volt_second_limit` at two lanes, and the map
+  lookup's column load condition inverted fails `torque_map` at four lanes. Neither test is in the sign-off bench, which
+  holds at most 12 runs, so sign-off still counts both as survivors. No test found a difference from the saturation bit
+  at three and four lanes or from the inverted column load at two and three lanes. The two others are equivalent by
+  reading of the RTL. A `read_first` of the map lookup that is never reset starts at most one stale lookup, whose result
+  is overwritten before it is used. The current fraction register loaded in every cycle holds the same value as the
+  original in every cycle, because the stage-6 sums that it copies change only at the edge before its own load. Eight
+  bench runs at two lanes and probes of a core reset at each cycle of the machine step showed no difference for either.
+  The limits of `1 + sigma`, of the flux change and of `D` are reached by no case.
 
 ## Test command
 
