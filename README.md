@@ -37,8 +37,11 @@ route report that run Y's fourth closing round had left there. Run Z's record ha
 that it changed, so that report named no net. The flow now carries a kept round's route report forward and stops where
 one is missing (`make check-kept-report`). Run AA, `make signoff` from an empty folder with the present flow
 ([runs/run_aa.rst](runs/run_aa.rst)), gave run Y's figures at every stage through the first ECO round and was stopped
-in the first timing pass; its closing rounds, clock trim and sign-off have not run, so no build from an empty folder
-has yet been signed off, and the figures below are run Z's.
+in the first timing pass. Run AB, `make signoff` from an empty folder at `9ee2723`
+([runs/run_ab.rst](runs/run_ab.rst)), lays out the RTL at the head: it finished the first ECO round (0 router
+violations, setup at slow -0.482 ns before the timing passes) and was stopped in the first timing pass, about 6 hours
+of run short of sign-off. No build from an empty folder has yet been signed off, and the layout figures below are run
+Z's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
