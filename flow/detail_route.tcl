@@ -1,5 +1,6 @@
 # Detailed route
 source flow/common.tcl
+set_thread_count $::env(ROUTE_THREADS)
 read_db $build/8_grt.odb
 set reports $build/reports
 

@@ -72,7 +72,10 @@ routed again"
 
 # Route, or list the pins without access and stop
 proc route_or_stop {args} {
-  if {![catch {tee -variable output [list detailed_route {*}$args]} message]} return
+  set_thread_count $::env(ROUTE_THREADS)
+  set failed [catch {tee -variable output [list detailed_route {*}$args]} message]
+  set_thread_count $::env(THREADS)
+  if {!$failed} return
   set found {}
   foreach text [list $output $message] {
     foreach {- pin} [regexp -all -inline {DRT-1231\]? Pin (\S+) does not have access point} $text] {

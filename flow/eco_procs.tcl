@@ -104,7 +104,10 @@ proc eco_detailed_route {args} {
   set block [ord::get_db_block]
   set margin [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
   for {set attempt 0} {1} {incr attempt} {
-    if {![catch {tee -variable output [list detailed_route {*}$args]} message]} { return }
+    set_thread_count $::env(ROUTE_THREADS)
+    set failed [catch {tee -variable output [list detailed_route {*}$args]} message]
+    set_thread_count $::env(THREADS)
+    if {!$failed} { return }
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
     if {[llength $pins] == 0 || $attempt > $::access_retries} {
       error "eco: detailed route failed: $message"

@@ -145,8 +145,8 @@ timing-driven placement runs in every `make signoff`.
 `make signoff` builds from a clean checkout to GDS and the hand-off views (`build/flow/handoff`: GDS, LEF, Liberty at
 each corner with the aged slow model, netlist, SPEF and SDC), then runs `signoff run signoff/avesta_engine.toml` and
 the own checks, and fails if any of them fails. It takes about 7 hours at run Y's and run Z's stage times, and
-10 to 11 hours at run AA's, on a machine at 2.0 GHz. Runs repeat at the pinned thread count
-(`THREADS` in `flow/settings.mk`).
+10 to 11 hours at run AA's, on a machine at 2.0 GHz. Runs repeat at the pinned thread counts
+(`THREADS` in `flow/settings.mk`, and `ROUTE_THREADS` in `flow/route.mk` for the detailed router).
 
 | Own check | Target | Command |
 |---|---|---|
