@@ -102,3 +102,4 @@ z_signoff_no_trim,"run Z before the clock trim (flow of f307651, pending list of
 z_signoff,"run Z final database (clock trim at 3b51ed4 took out skew_1328156): make signoff SIGNOFF PASS, 28 passed; clock tree at slow skew 0.560 ns, insertion 3.397 ns (met); trunks 452 misses on 476; IR 0.235% VPWR",0.094,0,0.087,0,0,701968
 aa_eco,"run AA: make signoff from an empty folder at 39d4bc5 (closing-round files of 5a5563e), stopped in the first timing pass; first ECO round, every figure equal to run Y's",-0.246,-0.782,0.043,-,0,-
 ab_eco,"run AB: make signoff from an empty folder at 9ee2723 (injection repair), stopped in the first timing pass; first ECO round",-0.482,-2.019,0.023,-,0,-
+ac_eco_pass,"run AC: make signoff from an empty folder at ffc15c5 and, from the clock tree on, 8803878 (router on 14 threads), stopped in the second timing pass; first timing pass after its full route",-1.152,-3.802,0.023,-,0,-

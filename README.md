@@ -40,8 +40,11 @@ one is missing (`make check-kept-report`). Run AA, `make signoff` from an empty 
 in the first timing pass. Run AB, `make signoff` from an empty folder at `9ee2723`
 ([runs/run_ab.rst](runs/run_ab.rst)), lays out the RTL at the head: it finished the first ECO round (0 router
 violations, setup at slow -0.482 ns before the timing passes) and was stopped in the first timing pass, about 6 hours
-of run short of sign-off. No build from an empty folder has yet been signed off, and the layout figures below are run
-Z's.
+of run short of sign-off. Run AC, `make signoff` from an empty folder with the same RTL and the detailed router on 14
+threads ([runs/run_ac.rst](runs/run_ac.rst)), finished the first timing pass after 5 h 13 min, with setup at slow
+-1.152 ns after its full route, and was stopped in the second timing pass; the second timing pass, the closing
+rounds, the clock trim, the views, sign-off and the own checks have not run. No build from an empty folder has yet
+been signed off, and the layout figures below are run Z's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -143,10 +146,11 @@ therefore not the one that `make signoff` makes, and the early sign-off check in
 timing-driven placement runs in every `make signoff`.
 
 `make signoff` builds from a clean checkout to GDS and the hand-off views (`build/flow/handoff`: GDS, LEF, Liberty at
-each corner with the aged slow model, netlist, SPEF and SDC), then runs `signoff run signoff/avesta_engine.toml` and
-the own checks, and fails if any of them fails. It takes about 7 hours at run Y's and run Z's stage times, and
-10 to 11 hours at run AA's, on a machine at 2.0 GHz. Runs repeat at the pinned thread counts
-(`THREADS` in `flow/settings.mk`, and `ROUTE_THREADS` in `flow/route.mk` for the detailed router).
+each corner with the aged slow model, netlist, SPEF and SDC), then runs `signoff run signoff/avesta_engine.toml` and the
+own checks, and fails if any of them fails. It takes about 7 hours at run Y's and run Z's stage times, and 10 to 11
+hours at run AA's, on a machine at 2.0 GHz; on that machine run AC reached the end of the first ECO round after 3 h 18
+min with the router on 14 threads, against run AB's 4 h 19 min on 8. Runs repeat at the pinned thread counts (`THREADS`
+in `flow/settings.mk`, and `ROUTE_THREADS` in `flow/route.mk` for the detailed router).
 
 | Own check | Target | Command |
 |---|---|---|
